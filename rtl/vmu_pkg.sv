@@ -12,6 +12,7 @@ package vmu_pkg;
   parameter int REQ_CREDITS = 8;
   parameter int ST_CREDITS = 2;
   parameter int RET_CREDITS = 8;
+  parameter int REFILL_CREDITS = 2;
 
   // scan
   parameter int BANK_SCAN = 2;
