@@ -1,0 +1,220 @@
+module vmu_cmd_queue
+  import vmu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic cmd_valid,
+  output logic cmd_ready,
+  // reserved fields of the command are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0] cmd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic [2:0] head,
+  output logic [3:0] count,
+  input  logic pop,
+  output logic empty,
+
+  // access unit port
+  input  logic [2:0] au_index,
+  output logic au_op,
+  output logic au_strided,
+  output logic au_segment,
+  output logic [1:0] au_ew,
+  output logic [2:0] au_nf,
+  output logic [15:0] au_length,
+  output logic [39:0] au_addr,
+  output logic [31:0] au_stride,
+  output logic [16:0] au_blocks,
+  output logic [4:0] au_tail,
+
+  // refill-ahead port
+  input  logic [2:0] ra_index,
+  output logic ra_op,
+  output logic ra_strided,
+  output logic [39:0] ra_addr,
+  output logic [31:0] ra_stride,
+  output logic [16:0] ra_blocks
+);
+
+  localparam int DEPTH = 8;
+
+  logic accept;
+  logic [3:0] reserved;
+  logic [3:0] reserved_next;
+  logic ready_q;
+
+  assign accept = cmd_valid & ready_q;
+  assign cmd_ready = ready_q;
+
+  // room counts commands in the decode stages too
+  assign reserved_next = reserved + {3'd0, accept} - {3'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      reserved <= reserved_next;
+      ready_q <= reserved_next < 4'(DEPTH);
+    end
+  end
+
+  // decode stage 1: raw fields
+  logic s1_valid;
+  logic s1_op;
+  logic [1:0] s1_mode;
+  logic [1:0] s1_ew;
+  logic [2:0] s1_nf;
+  logic [15:0] s1_length;
+  logic [39:0] s1_base;
+  logic [31:0] s1_stride;
+  logic s1_clk;
+
+  vmu_clock_gate u_gate_s1 (
+    .clk(clk),
+    .enable(accept | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_op <= cmd_data[0];
+    s1_mode <= cmd_data[2:1];
+    s1_ew <= cmd_data[4:3];
+    s1_nf <= cmd_data[7:5];
+    s1_length <= cmd_data[31:16];
+    s1_base <= cmd_data[71:32];
+    s1_stride <= cmd_data[103:72];
+  end
+
+  // decode stage 2: mode, fields product, alignment
+  logic s1_strided;
+  logic s1_segment;
+  logic [2:0] s1_fields_minus_one;
+  logic [18:0] s1_product;
+  logic [39:0] s1_align_mask;
+  logic [39:0] s1_addr;
+  logic [31:0] s1_stride_aligned;
+
+  assign s1_strided = s1_mode == 2'd1;
+  assign s1_segment = s1_mode == 2'd2 && s1_nf != 3'd0;
+  assign s1_fields_minus_one = s1_segment ? s1_nf : 3'd0;
+  assign s1_product = 19'(s1_length) * (19'(s1_fields_minus_one) + 19'd1);
+  assign s1_align_mask = s1_strided ? ~((40'd1 << s1_ew) - 40'd1) : ~40'd31;
+  assign s1_addr = s1_base & s1_align_mask;
+  assign s1_stride_aligned = s1_stride & s1_align_mask[31:0];
+
+  logic s2_valid;
+  logic s2_op;
+  logic s2_strided;
+  logic s2_segment;
+  logic [1:0] s2_ew;
+  logic [2:0] s2_nf;
+  logic [15:0] s2_length;
+  logic [39:0] s2_addr;
+  logic [31:0] s2_stride;
+  logic [18:0] s2_product;
+  logic s2_clk;
+
+  vmu_clock_gate u_gate_s2 (
+    .clk(clk),
+    .enable(s1_valid | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_op <= s1_op;
+    s2_strided <= s1_strided;
+    s2_segment <= s1_segment;
+    s2_ew <= s1_ew;
+    s2_nf <= s1_fields_minus_one;
+    s2_length <= s1_length;
+    s2_addr <= s1_addr;
+    s2_stride <= s1_stride_aligned;
+    s2_product <= s1_product;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end else begin
+      s1_valid <= accept;
+      s2_valid <= s1_valid;
+    end
+  end
+
+  // decode stage 3: bytes, blocks and tail, written into the entry
+  logic [21:0] s2_bytes;
+  logic [16:0] s2_blocks;
+  logic [4:0] s2_tail;
+
+  assign s2_bytes = 22'(s2_product) << s2_ew;
+  assign s2_blocks = s2_strided ? 17'(s2_length) : s2_bytes[21:5] + 17'(|s2_bytes[4:0]);
+  assign s2_tail = s2_strided ? 5'd0 : s2_bytes[4:0];
+
+  // entries
+  localparam int ENTRY_BITS = 118;
+
+  logic [2:0] tail_index;
+  logic [ENTRY_BITS-1:0] s2_entry;
+  logic [ENTRY_BITS-1:0] entry [DEPTH];
+
+  assign s2_entry = {s2_op, s2_strided, s2_segment, s2_ew, s2_nf, s2_length, s2_addr, s2_stride, s2_blocks, s2_tail};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [ENTRY_BITS-1:0] value;
+
+    vmu_clock_gate u_gate (
+      .clk(clk),
+      .enable((s2_valid && tail_index == 3'(i)) | !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= s2_entry;
+    end
+
+    assign entry[i] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail_index <= '0;
+      count <= '0;
+    end else begin
+      head <= head + 3'(pop);
+      tail_index <= tail_index + 3'(s2_valid);
+      count <= count + 4'(s2_valid) - 4'(pop);
+    end
+  end
+
+  assign empty = reserved == 4'd0;
+
+  // read ports
+  logic [ENTRY_BITS-1:0] au_entry;
+  logic [ENTRY_BITS-1:0] ra_entry;
+
+  assign au_entry = entry[au_index];
+  assign ra_entry = entry[ra_index];
+  assign {au_op, au_strided, au_segment, au_ew, au_nf, au_length, au_addr, au_stride, au_blocks, au_tail} = au_entry;
+
+  // the refill-ahead unit has no use for the layout fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic ra_segment;
+  logic [1:0] ra_ew;
+  logic [2:0] ra_nf;
+  logic [15:0] ra_length;
+  logic [4:0] ra_tail;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign {ra_op, ra_strided, ra_segment, ra_ew, ra_nf, ra_length, ra_addr, ra_stride, ra_blocks, ra_tail} = ra_entry;
+
+endmodule

@@ -1,0 +1,242 @@
+module vmu_refill_ahead
+  import vmu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic cfg_valid,
+  input  logic cfg_ra_enable,
+  input  logic [7:0] cfg_ra_distance,
+  input  logic [4:0] cfg_ra_reserve,
+
+  // command queue, from the access unit's current command onward
+  input  logic [2:0] q_head,
+  input  logic [3:0] q_count,
+  input  logic q_pop,
+  output logic [2:0] q_index,
+  input  logic q_op,
+  input  logic q_strided,
+  input  logic [39:0] q_addr,
+  input  logic [31:0] q_stride,
+  input  logic [16:0] q_blocks,
+
+  // the access unit reached a new line of a load
+  input  logic line_event,
+
+  // bank status, far banks already retimed
+  input  logic [3:0] probe_done,
+  input  logic [3:0] probe_retry,
+  input  logic [19:0] free_entries,
+
+  output logic probe_valid,
+  output logic [33:0] probe_line,
+  input  logic probe_grant,
+
+  output logic idle
+);
+
+  localparam int TABLE = 4;
+  localparam int HOLDOFF = 15;
+
+  logic run;
+
+  assign run = cfg_valid && cfg_ra_enable;
+
+  // walker over the queued loads
+  logic [3:0] r_offset;
+  logic r_busy;
+  logic r_strided;
+  logic [39:0] r_addr;
+  logic [31:0] r_stride;
+  logic [16:0] r_left;
+  logic r_first;
+  logic [33:0] r_prev_line;
+  logic signed [17:0] lead;
+
+  logic r_avail;
+  logic r_skip;
+  logic r_start;
+  logic r_event;
+  logic r_step;
+  logic r_finish;
+  logic behind;
+  logic room;
+  logic new_probe;
+  logic new_granted;
+  logic abandon;
+
+  assign q_index = q_head + r_offset[2:0];
+  assign r_avail = !r_busy && r_offset < q_count;
+  assign r_start = r_avail && !q_op && q_blocks != 17'd0;
+  assign r_skip = r_avail && !r_start;
+  assign r_event = r_first || r_addr[39:6] != r_prev_line;
+  assign behind = lead < 18'sd0;
+  assign room = lead < $signed({10'd0, cfg_ra_distance});
+  assign abandon = q_pop && r_offset == 4'd0;
+
+  // a step without a new line, or a line already reached, needs no probe
+  assign r_step = r_busy && (!r_event || behind || new_granted);
+  assign r_finish = r_step && r_left == 17'd1;
+
+  logic [3:0] r_offset_up;
+
+  assign r_offset_up = r_offset + 4'(r_skip || r_finish);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_offset <= '0;
+      r_busy <= 1'b0;
+      lead <= '0;
+    end else begin
+      if (q_pop) begin
+        r_offset <= r_offset_up == 4'd0 ? 4'd0 : r_offset_up - 4'd1;
+      end else begin
+        r_offset <= r_offset_up;
+      end
+      if (abandon || r_finish) begin
+        r_busy <= 1'b0;
+      end else if (r_start) begin
+        r_busy <= 1'b1;
+      end
+      if (abandon) begin
+        lead <= '0;
+      end else begin
+        lead <= lead + 18'(r_step && r_event) - 18'(line_event);
+      end
+    end
+  end
+
+  // lines of a block command: (blocks + first block's position + 1) / 2
+  logic [16:0] q_lines;
+
+  assign q_lines = 17'((18'(q_blocks) + 18'(q_addr[5]) + 18'd1) >> 1);
+
+  always_ff @(posedge clk) begin
+    if (r_start) begin
+      r_strided <= q_strided;
+      r_addr <= q_addr;
+      r_stride <= q_stride;
+      r_left <= q_strided ? q_blocks : q_lines;
+      r_first <= 1'b1;
+    end else if (r_step) begin
+      r_addr <= r_addr + (r_strided ? {{8{r_stride[31]}}, r_stride} : 40'd64);
+      r_left <= r_left - 17'd1;
+      r_first <= 1'b0;
+      r_prev_line <= r_addr[39:6];
+    end
+  end
+
+  // probes in flight per bank in completion order, and one retried probe waiting
+  logic [31:0] f_line [4][TABLE];
+  logic [7:0] f_age [4][TABLE];
+  logic [1:0] f_head [4];
+  logic [2:0] f_count [4];
+  logic [3:0] rs_valid;
+  logic [31:0] rs_line [4];
+  logic [7:0] rs_age [4];
+  logic [3:0] hold [4];
+  logic [3:0] reserve_ok;
+  logic [3:0] resend_ok;
+  logic [3:0] push_ok;
+  logic [1:0] resend_bank;
+  logic resend_any;
+  logic [1:0] new_bank;
+
+  assign new_bank = r_addr[7:6];
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_ok
+    assign reserve_ok[b] = {1'b0, free_entries[5*b +: 5]} > {1'b0, cfg_ra_reserve} + 6'(f_count[b]);
+    assign resend_ok[b] = run && rs_valid[b] && hold[b] == 4'd0 && rs_age[b] != 8'd0 && reserve_ok[b]
+                          && f_count[b] != 3'(TABLE);
+    assign push_ok[b] = run && !rs_valid[b] && reserve_ok[b] && f_count[b] != 3'(TABLE);
+  end
+
+  always_comb begin
+    resend_any = 1'b0;
+    resend_bank = '0;
+    for (int b = 3; b >= 0; b--) begin
+      if (resend_ok[b]) begin
+        resend_any = 1'b1;
+        resend_bank = 2'(b);
+      end
+    end
+  end
+
+  assign new_probe = r_busy && r_event && !behind && room && push_ok[new_bank];
+  assign probe_valid = resend_any || new_probe;
+  assign probe_line = resend_any ? {rs_line[resend_bank], resend_bank} : r_addr[39:6];
+  assign new_granted = probe_grant && !resend_any;
+
+  for (genvar b = 0; b < 4; b++) begin : g_table
+    logic push;
+    logic resend;
+    logic done;
+    logic [1:0] tail;
+    logic [7:0] head_age;
+    logic retry;
+
+    assign push = new_granted && new_bank == 2'(b);
+    assign resend = probe_grant && resend_any && resend_bank == 2'(b);
+    assign done = probe_done[b];
+    assign tail = f_head[b] + f_count[b][1:0];
+    assign head_age = f_age[b][f_head[b]] - 8'(line_event && f_age[b][f_head[b]] != 8'd0);
+
+    // a retried probe waits only while the access unit has not reached its line
+    assign retry = done && probe_retry[b] && head_age != 8'd0 && (!rs_valid[b] || resend);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        f_head[b] <= '0;
+        f_count[b] <= '0;
+        rs_valid[b] <= 1'b0;
+        hold[b] <= '0;
+      end else begin
+        f_head[b] <= f_head[b] + 2'(done);
+        f_count[b] <= f_count[b] + 3'(push || resend) - 3'(done);
+        if (retry) begin
+          rs_valid[b] <= 1'b1;
+        end else if (resend || !run || (line_event && rs_age[b] <= 8'd1)) begin
+          rs_valid[b] <= 1'b0;
+        end
+        if (retry) begin
+          hold[b] <= 4'(HOLDOFF);
+        end else if (hold[b] != 4'd0) begin
+          hold[b] <= hold[b] - 4'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (retry) begin
+        rs_line[b] <= f_line[b][f_head[b]];
+        rs_age[b] <= head_age;
+      end else if (line_event && rs_age[b] != 8'd0) begin
+        rs_age[b] <= rs_age[b] - 8'd1;
+      end
+    end
+
+    for (genvar i = 0; i < TABLE; i++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (push && tail == 2'(i)) begin
+          f_line[b][i] <= r_addr[39:8];
+          f_age[b][i] <= lead[7:0];
+        end else if (resend && tail == 2'(i)) begin
+          f_line[b][i] <= rs_line[b];
+          f_age[b][i] <= rs_age[b] - 8'(line_event);
+        end else if (line_event && f_age[b][i] != 8'd0) begin
+          f_age[b][i] <= f_age[b][i] - 8'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    idle = !r_busy && rs_valid == 4'd0;
+    for (int b = 0; b < 4; b++) begin
+      if (f_count[b] != 3'd0) begin
+        idle = 1'b0;
+      end
+    end
+  end
+
+endmodule
