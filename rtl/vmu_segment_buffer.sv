@@ -1,0 +1,432 @@
+module vmu_segment_buffer
+  import vmu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // load commands from the access unit
+  input  logic cmd_valid,
+  output logic cmd_ready,
+  input  logic cmd_strided,
+  input  logic cmd_segment,
+  input  logic [1:0] cmd_ew,
+  input  logic [2:0] cmd_nf,
+  input  logic [16:0] cmd_count,
+  input  logic [4:0] cmd_tail,
+  input  logic [4:0] cmd_offset,
+  input  logic [4:0] cmd_stride,
+
+  // load data queue
+  output logic [SLOT_W-1:0] look_slot,
+  input  logic look_ready,
+  input  logic look_error,
+  output logic rd_valid,
+  output logic [SLOT_W-1:0] rd_slot,
+  input  logic [255:0] rd_data,
+  output logic [3:0] slot_free,
+
+  // lane load port
+  output logic ld_valid,
+  input  logic ld_ready,
+  output logic [255:0] ld_data,
+  output logic ld_last,
+  output logic ld_error,
+
+  output logic idle
+);
+
+  // load commands in flight between issue and the lanes
+  localparam int DEPTH = 8;
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int CMD_W = 39;
+
+  logic [PTR_W-1:0] c_write;
+  logic [PTR_W-1:0] c_read;
+  logic [PTR_W:0] c_count;
+  logic [CMD_W-1:0] c_entry [DEPTH];
+  logic [CMD_W-1:0] c_head;
+  logic c_pop;
+
+  assign cmd_ready = c_count != (PTR_W+1)'(DEPTH);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_cmd
+    logic [CMD_W-1:0] value;
+
+    always_ff @(posedge clk) begin
+      if (cmd_valid && c_write == PTR_W'(i)) begin
+        value <= {cmd_strided, cmd_segment, cmd_ew, cmd_nf, cmd_count, cmd_tail, cmd_offset, cmd_stride};
+      end
+    end
+
+    assign c_entry[i] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_write <= '0;
+      c_read <= '0;
+      c_count <= '0;
+    end else begin
+      c_write <= c_write + PTR_W'(cmd_valid);
+      c_read <= c_read + PTR_W'(c_pop);
+      c_count <= c_count + (PTR_W+1)'(cmd_valid) - (PTR_W+1)'(c_pop);
+    end
+  end
+
+  assign c_head = c_entry[c_read];
+
+  // staging register: group counts of a segment command are worked out ahead of the walk
+  logic h_strided;
+  logic h_segment;
+  logic [1:0] h_ew;
+  logic [2:0] h_nf;
+  logic [16:0] h_count;
+  logic [4:0] h_tail;
+  logic [4:0] h_offset;
+  logic [4:0] h_stride;
+
+  assign {h_strided, h_segment, h_ew, h_nf, h_count, h_tail, h_offset, h_stride} = c_head;
+
+  logic [5:0] h_elements;
+  logic [16:0] h_groups;
+  logic [4:0] h_rest;
+  logic [5:0] h_last_segments;
+  logic [8:0] h_last_bytes;
+  logic [3:0] h_last_blocks;
+
+  assign h_elements = 6'd32 >> h_ew;
+  assign h_groups = 17'((18'(h_count) + 18'(h_elements) - 18'd1) >> (3'd5 - 3'(h_ew)));
+  assign h_rest = h_count[4:0] & 5'(h_elements - 6'd1);
+  assign h_last_segments = h_rest == 5'd0 ? h_elements : 6'(h_rest);
+  assign h_last_bytes = 9'(h_last_segments << h_ew) * (9'(h_nf) + 9'd1);
+  assign h_last_blocks = 4'((h_last_bytes + 9'd31) >> 5);
+
+  logic s_valid;
+  logic s_strided;
+  logic s_segment;
+  logic [1:0] s_ew;
+  logic [2:0] s_nf;
+  logic [16:0] s_count;
+  logic [4:0] s_tail;
+  logic [4:0] s_offset;
+  logic [4:0] s_stride;
+  logic [5:0] s_last_segments;
+  logic [3:0] s_last_blocks;
+  logic s_take;
+
+  assign c_pop = c_count != '0 && (!s_valid || s_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_valid <= 1'b0;
+    end else if (!s_valid || s_take) begin
+      s_valid <= c_count != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_pop) begin
+      s_strided <= h_strided;
+      s_segment <= h_segment;
+      s_ew <= h_ew;
+      s_nf <= h_nf;
+      s_count <= h_segment ? h_groups : h_count;
+      s_tail <= h_tail;
+      s_offset <= h_offset;
+      s_stride <= h_stride;
+      s_last_segments <= h_last_segments;
+      s_last_blocks <= h_last_blocks;
+    end
+  end
+
+  // walk of the current command, one slot read per cycle
+  logic e_valid;
+  logic e_strided;
+  logic e_segment;
+  logic [1:0] e_ew;
+  logic [2:0] e_nf;
+  logic [16:0] e_count;
+  logic [4:0] e_tail;
+  logic [4:0] e_offset;
+  logic [4:0] e_stride;
+  logic [4:0] e_pos;
+  logic [5:0] e_last_segments;
+  logic [3:0] e_last_blocks;
+  logic [5:0] e_segments;
+  logic [3:0] e_blocks;
+  logic [2:0] e_field;
+  logic [4:0] e_seg;
+  logic [7:0] e_gaddr;
+  logic [7:0] e_fbase;
+  logic [6:0] e_span;
+  logic [SLOT_W-1:0] head;
+
+  logic [5:0] e_width;
+  logic e_last;
+  logic e_block_end;
+  logic e_group_end;
+  logic issue;
+  logic can_issue;
+  logic e_done;
+
+  assign e_width = 6'd1 << e_ew;
+  assign e_group_end = e_seg == 5'(e_segments - 6'd1) && e_field == e_nf;
+
+  always_comb begin
+    look_slot = head;
+    e_block_end = 1'b1;
+    e_last = e_count == 17'd1;
+    if (e_segment) begin
+      look_slot = head + SLOT_W'(e_gaddr[7:5]);
+      e_block_end = e_seg == 5'(e_segments - 6'd1);
+      e_last = e_group_end && e_count == 17'd1;
+    end else if (e_strided) begin
+      e_block_end = e_pos == 5'(6'd32 - e_width) || e_count == 17'd1;
+    end
+  end
+
+  assign issue = e_valid && look_ready && can_issue;
+  assign e_done = issue && e_last;
+  assign s_take = s_valid && (!e_valid || e_done);
+  assign rd_valid = issue;
+  assign rd_slot = look_slot;
+
+  always_comb begin
+    slot_free = 4'd0;
+    if (issue) begin
+      if (!e_segment) begin
+        slot_free = 4'd1;
+      end else if (e_group_end) begin
+        slot_free = e_blocks;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e_valid <= 1'b0;
+      head <= '0;
+    end else begin
+      if (s_take) begin
+        e_valid <= 1'b1;
+      end else if (e_done) begin
+        e_valid <= 1'b0;
+      end
+      head <= head + SLOT_W'(slot_free);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_take) begin
+      e_strided <= s_strided;
+      e_segment <= s_segment;
+      e_ew <= s_ew;
+      e_nf <= s_nf;
+      e_count <= s_count;
+      e_tail <= s_tail;
+      e_offset <= s_offset;
+      e_stride <= s_stride;
+      e_pos <= '0;
+      e_last_segments <= s_last_segments;
+      e_last_blocks <= s_last_blocks;
+      e_segments <= s_count == 17'd1 ? s_last_segments : 6'd32 >> s_ew;
+      e_blocks <= s_count == 17'd1 ? s_last_blocks : 4'(s_nf) + 4'd1;
+      e_field <= '0;
+      e_seg <= '0;
+      e_gaddr <= '0;
+      e_fbase <= '0;
+      e_span <= 7'(4'(s_nf) + 4'd1) << s_ew;
+    end else if (issue) begin
+      if (e_segment) begin
+        if (e_group_end) begin
+          e_count <= e_count - 17'd1;
+          e_segments <= e_count == 17'd2 ? e_last_segments : 6'd32 >> e_ew;
+          e_blocks <= e_count == 17'd2 ? e_last_blocks : 4'(e_nf) + 4'd1;
+          e_field <= '0;
+          e_seg <= '0;
+          e_gaddr <= '0;
+          e_fbase <= '0;
+        end else if (e_block_end) begin
+          e_field <= e_field + 3'd1;
+          e_seg <= '0;
+          e_gaddr <= e_fbase + 8'(e_width);
+          e_fbase <= e_fbase + 8'(e_width);
+        end else begin
+          e_seg <= e_seg + 5'd1;
+          e_gaddr <= e_gaddr + 8'(e_span);
+        end
+      end else begin
+        e_count <= e_count - 17'd1;
+        e_offset <= e_offset + e_stride;
+        e_pos <= e_pos + e_width[4:0];
+      end
+    end
+  end
+
+  // read pipeline: the queue's output register holds its data until the next read
+  logic v1;
+  logic v2;
+  logic o_valid;
+  logic o_take;
+  logic s1_go;
+  logic s2_go;
+
+  logic t1_block;
+  logic [4:0] t1_offset;
+  logic [4:0] t1_dest;
+  logic [1:0] t1_ew;
+  logic t1_first;
+  logic t1_end;
+  logic t1_last;
+  logic [4:0] t1_tail;
+  logic t1_error;
+
+  logic t2_block;
+  logic [4:0] t2_offset;
+  logic [4:0] t2_dest;
+  logic [1:0] t2_ew;
+  logic t2_first;
+  logic t2_end;
+  logic t2_last;
+  logic [4:0] t2_tail;
+  logic t2_error;
+  logic [255:0] t2_data;
+
+  assign o_take = o_valid && ld_ready;
+  assign s2_go = v2 && (!o_valid || o_take);
+  assign s1_go = v1 && (!v2 || s2_go);
+  assign can_issue = !v1 || s1_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      v1 <= 1'b0;
+      v2 <= 1'b0;
+      o_valid <= 1'b0;
+    end else begin
+      if (issue) begin
+        v1 <= 1'b1;
+      end else if (s1_go) begin
+        v1 <= 1'b0;
+      end
+      if (s1_go) begin
+        v2 <= 1'b1;
+      end else if (s2_go) begin
+        v2 <= 1'b0;
+      end
+      if (s2_go && t2_end) begin
+        o_valid <= 1'b1;
+      end else if (o_take) begin
+        o_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      t1_block <= !e_strided && !e_segment;
+      t1_offset <= e_segment ? e_gaddr[4:0] : e_offset;
+      t1_dest <= e_segment ? 5'(e_seg << e_ew) : e_pos;
+      t1_ew <= e_ew;
+      t1_first <= e_segment ? e_seg == 5'd0 : e_pos == 5'd0;
+      t1_end <= e_block_end;
+      t1_last <= e_last;
+      t1_tail <= e_last ? e_tail : 5'd0;
+      t1_error <= look_error;
+    end
+  end
+
+  logic t2_clk;
+
+  vmu_clock_gate u_gate_t2 (
+    .clk(clk),
+    .enable(s1_go | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(t2_clk)
+  );
+
+  always_ff @(posedge t2_clk) begin
+    t2_block <= t1_block;
+    t2_offset <= t1_offset;
+    t2_dest <= t1_dest;
+    t2_ew <= t1_ew;
+    t2_first <= t1_first;
+    t2_end <= t1_end;
+    t2_last <= t1_last;
+    t2_tail <= t1_tail;
+    t2_error <= t1_error;
+    t2_data <= rd_data;
+  end
+
+  // element extraction and replication across the block
+  logic [63:0] quarter;
+  logic [63:0] element;
+  logic [255:0] spread;
+  logic [31:0] tail_keep;
+
+  assign quarter = t2_data[64*t2_offset[4:3] +: 64];
+  assign element = quarter >> {t2_offset[2:0], 3'd0};
+
+  always_comb begin
+    case (t2_ew)
+      2'd0: spread = {32{element[7:0]}};
+      2'd1: spread = {16{element[15:0]}};
+      2'd2: spread = {8{element[31:0]}};
+      default: spread = {4{element[63:0]}};
+    endcase
+  end
+
+  assign tail_keep = t2_tail == 5'd0 ? 32'hffff_ffff : 32'((33'd1 << t2_tail) - 33'd1);
+
+  // lane block register, written a byte lane at a time
+  logic [255:0] o_data;
+  logic o_error;
+
+  for (genvar p = 0; p < 32; p++) begin : g_lane
+    logic hit;
+    logic write;
+    logic lane_clk;
+    logic [7:0] value;
+    logic [7:0] stored;
+
+    assign hit = (5'(p) & ~5'((6'd1 << t2_ew) - 6'd1)) == t2_dest;
+    assign write = s2_go && (t2_block || t2_first || hit);
+
+    always_comb begin
+      if (t2_block) begin
+        value = tail_keep[p] ? t2_data[8*p +: 8] : 8'd0;
+      end else begin
+        value = hit ? spread[8*p +: 8] : 8'd0;
+      end
+    end
+
+    vmu_clock_gate u_gate (
+      .clk(clk),
+      .enable(write | !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      stored <= value;
+    end
+
+    assign o_data[8*p +: 8] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_go) begin
+      o_error <= (t2_error || (!t2_first && !t2_block && o_error));
+      if (t2_end) begin
+        ld_last <= t2_last;
+      end
+    end
+  end
+
+  assign ld_valid = o_valid;
+  assign ld_data = o_error ? 256'd0 : o_data;
+  assign ld_error = o_error;
+
+  assign idle = c_count == '0 && !s_valid && !e_valid && !v1 && !v2 && !o_valid;
+
+endmodule
