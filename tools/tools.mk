@@ -1,0 +1,62 @@
+# place and route: laypnr takes OpenROAD's command line, so the flow runs it under OpenROAD's name
+export OPENROAD_EXE ?= /usr/local/bin/laypnr
+
+TOOLS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TOOLS_GRADE ?= $(TOOLS_ROOT)/build/grade
+TOOLS_THREADS ?= 4
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# synthesis: gatesyn runs tools/synth.tcl, which writes synth.v, cells.rpt and the stages for eqcheck
+SYNTH_EXE ?= gatesyn
+SYNTH_BANK_LIB ?=
+SYNTH_RTL := $(wildcard $(TOOLS_ROOT)/rtl/*.sv)
+
+$(TOOLS_ROOT)/build/synth/%/synth.v: $(TOOLS_GRADE)/done $(SYNTH_RTL) $(TOOLS_ROOT)/constraints/%.sdc \
+    $(TOOLS_ROOT)/tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cd $(TOOLS_ROOT) && GRADE_DIR=$(TOOLS_GRADE) SYNTH_THREADS=$(TOOLS_THREADS) \
+	  $(SYNTH_EXE) --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(if $(filter vmu_top,$*),$(SYNTH_BANK_LIB)) \
+	  > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	grep -E "^(Warning|Error)|FLOW-04[06]" $(@D)/synth.log || true
+	cat $(@D)/cells.rpt | head -9
+
+# equivalence: eqcheck refuses inputs in its working folder and paths through a link, so the job runs in
+# the real folder with its inputs one folder below
+EQUIV_EXE ?= eqcheck
+EQUIV_BUDGET_S ?= 3600
+EQUIV_SS_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOOLS_GRADE)/lib/asap7sc7p5t_*_$(vt)_SS_nldm_*))
+EQUIV_MACROS_vmu_bank = fakeram_256x128 fakeram7_64x28 fakeregfile_32x46
+EQUIV_MACROS_vmu_top = fakeregfile_128x64 fakeregfile_64x64
+
+$(TOOLS_ROOT)/build/eqcheck/%/pass: $(TOOLS_ROOT)/build/synth/%/synth.v
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp $< $(@D)/in/synth.v
+	cp -r $(<D)/stages $(@D)/in/stages
+	cd $(TOOLS_ROOT) && $(SYNTH_EXE) ref --top $* $(if $(filter vmu_top,$*),--blackbox vmu_bank) \
+	  $(addprefix --lib ,$(EQUIV_SS_LIBS) $(foreach m,$(EQUIV_MACROS_$*),$(TOOLS_GRADE)/lib/$(m)_SS.lib)) \
+	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.found rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(SYNTH_RTL)) \
+	  > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach f,$(EQUIV_SS_LIBS) $(foreach m,$(EQUIV_MACROS_$*),$(TOOLS_GRADE)/lib/$(m)_SS.lib),'$(f)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(if $(filter vmu_top,$*),'clk'$(comma) 'pclk','clk')]"; \
+	  $(if $(filter vmu_top,$*),echo "control_rule: off";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "threads: $(TOOLS_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(@D)/job.yaml
+	cd $(realpath $(@D)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Verdict" run.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved, see $(@D)/run.log"; exit 1; fi
+	touch $@
