@@ -1,0 +1,72 @@
+ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+THREADS ?= 4
+LEVELS := vmu_bank vmu_top
+
+export GRADE_DIR := $(ROOT)/build/grade
+TOOLS_GRADE := $(GRADE_DIR)
+TOOLS_THREADS := $(THREADS)
+
+.DEFAULT_GOAL := all
+.PHONY: all rtl-lint grade synth-bank synth-top eqcheck-bank signoff-early signoff ci \
+  $(addprefix signoff-,$(LEVELS)) $(addprefix signoff-early-,$(LEVELS))
+
+include tools/tools.mk
+-include protocol/protocol.mk
+-include tests/tests.mk
+-include flow/flow.mk
+
+all: synth-bank synth-top
+
+# rtl lint
+RTL := rtl/vmu_pkg.sv $(filter-out rtl/vmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_MODELS := $(sort $(wildcard rtl/macros/*.sv)) tests/models/icg_cell.sv
+
+rtl-lint:
+	verilator --lint-only -Wall --top-module vmu_bank $(RTL) $(RTL_MODELS)
+	verilator --lint-only -Wall --top-module vmu_top $(RTL) $(RTL_MODELS)
+
+# grade set-up
+$(GRADE_DIR)/done: scripts/grade/grade.py scripts/grade/check_liberty.py
+	rm -rf $(GRADE_DIR)
+	$(PYTHON) scripts/grade/grade.py --platform $(PLATFORM_DIR) --out $(GRADE_DIR) --jobs $(THREADS)
+	$(PYTHON) scripts/grade/check_liberty.py --platform $(PLATFORM_DIR) --lib $(GRADE_DIR)/lib --jobs $(THREADS)
+	touch $@
+
+grade: $(GRADE_DIR)/done
+
+# synthesis and equivalence
+synth-bank: $(ROOT)/build/synth/vmu_bank/synth.v
+synth-top: $(ROOT)/build/synth/vmu_top/synth.v
+eqcheck-bank: $(ROOT)/build/eqcheck/vmu_bank/pass
+
+# sign-off before routing: the bank on its placed layout, the top on its netlist
+EARLY_vmu_bank ?= $(ROOT)/build/flow/vmu_bank/placed.def
+EARLY_vmu_top ?= $(ROOT)/build/synth/vmu_top/synth.v
+
+$(addprefix signoff-early-,$(LEVELS)): signoff-early-%: $(GRADE_DIR)/done
+	$(MAKE) $(EARLY_$*)
+	signoff run signoff/$*.toml --early $(EARLY_$*)
+
+signoff-early: $(addprefix signoff-early-,$(LEVELS))
+
+# whole sign-off, bank first: each level's files come from the flow's rules
+SIGNOFF_FILES_vmu_bank ?= $(ROOT)/build/synth/vmu_bank/synth.v
+SIGNOFF_FILES_vmu_top ?= $(ROOT)/build/synth/vmu_top/synth.v
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(GRADE_DIR)/done
+	$(MAKE) $(SIGNOFF_FILES_$*)
+	signoff run signoff/$*.toml -j $(THREADS)
+
+signoff:
+	$(MAKE) signoff-vmu_bank
+	$(MAKE) signoff-vmu_top
+
+# continuous integration
+ci: grade
+	signoff run signoff/vmu_bank.toml --only lock,design,bench --out build/signoff/vmu_bank.ci
+	signoff run signoff/vmu_top.toml --only lock,design,bench --out build/signoff/vmu_top.ci
+	$(MAKE) eqcheck-bank
+	$(MAKE) signoff-early
