@@ -1,0 +1,90 @@
+{
+  "top": "vmu_bank",
+  "files": [
+    "rtl/vmu_pkg.sv",
+    "rtl/vmu_bank.sv",
+    "rtl/vmu_bank_input.sv",
+    "rtl/vmu_bank_lookup.sv",
+    "rtl/vmu_bank_data.sv",
+    "rtl/vmu_bank_store.sv",
+    "rtl/vmu_bank_return.sv",
+    "rtl/vmu_data_ram.sv",
+    "rtl/vmu_tag_ram.sv",
+    "rtl/vmu_replay_ram.sv",
+    "rtl/vmu_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vmu_tb",
+    "files": [
+      "rtl/vmu_top.sv",
+      "rtl/vmu_reset_sync.sv",
+      "rtl/vmu_sync.sv",
+      "rtl/vmu_apb_regs.sv",
+      "rtl/vmu_axi_master.sv",
+      "rtl/vmu_cmd_queue.sv",
+      "rtl/vmu_access_unit.sv",
+      "rtl/vmu_refill_ahead.sv",
+      "rtl/vmu_request_xbar.sv",
+      "rtl/vmu_far_link.sv",
+      "rtl/vmu_return_arbiter.sv",
+      "rtl/vmu_load_queue.sv",
+      "rtl/vmu_segment_buffer.sv",
+      "rtl/vmu_store_queue.sv",
+      "rtl/vmu_write_queue.sv",
+      "rtl/vmu_ldq_ram.sv",
+      "rtl/vmu_sdq_ram.sv",
+      "tests/vmu_tb_pkg.sv",
+      "tests/axi_memory.sv",
+      "tests/apb_master.sv",
+      "tests/vmu_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank1",
+    "plusargs": [
+      "+test=basic",
+      "+test=ordering",
+      "+test=capacity",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=axi_errors",
+      "+test=apb_traffic",
+      "+test=workload",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vmu_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vmu_bank/config.mk",
+    "sdc": [
+      "constraints/vmu_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
