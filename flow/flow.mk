@@ -1,0 +1,147 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifeq ($(origin OPENROAD_EXE),undefined)
+include $(FLOW_ROOT)/tools/tools.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 4
+FLOW_SCRIPT_DIR := $(FLOW_ROOT)/flow/scripts
+
+# the platform sets DONT_USE_CELLS outright, so additions go on the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS_$(1))
+
+# one rule a stage through global placement, so that a changed script reruns its stage onwards
+define flow_level
+$(call flow_results,$(1))/1_2_yosys.v: $(FLOW_NETLIST_$(1))
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(call flow_results,$(1))/1_2_yosys.sdc: $(FLOW_SDC_$(1))
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(call flow_results,$(1))/1_synth.odb: $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc \
+    $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_DEPS_$(1))
+	$$(call flow_make,$(1)) do-1_synth
+
+$(call flow_results,$(1))/2_1_floorplan.odb: $(call flow_results,$(1))/1_synth.odb $(FLOW_FLOORPLAN_$(1)) \
+    $(FLOW_SCRIPT_DIR)/scan_swap.tcl
+	$$(call flow_make,$(1)) do-2_1_floorplan do-2_floorplan.sdc
+
+$(call flow_results,$(1))/2_2_floorplan_macro.odb: $(call flow_results,$(1))/2_1_floorplan.odb $(FLOW_MACROS_$(1))
+	$$(call flow_make,$(1)) do-2_2_floorplan_macro
+
+$(call flow_results,$(1))/2_3_floorplan_tapcell.odb: $(call flow_results,$(1))/2_2_floorplan_macro.odb \
+    $(FLOW_SCRIPT_DIR)/tapcell.tcl
+	$$(call flow_make,$(1)) do-2_3_floorplan_tapcell
+
+$(call flow_results,$(1))/2_floorplan.odb: $(call flow_results,$(1))/2_3_floorplan_tapcell.odb $(FLOW_PDN_$(1)) \
+    $(FLOW_SCRIPT_DIR)/check_grid.tcl
+	$$(call flow_make,$(1)) do-2_4_floorplan_pdn do-2_floorplan
+
+$(call flow_results,$(1))/3_1_place_gp_skip_io.odb: $(call flow_results,$(1))/2_floorplan.odb \
+    $(FLOW_SCRIPT_DIR)/scan_stitch.tcl
+	$$(call flow_make,$(1)) do-3_1_place_gp_skip_io
+
+$(call flow_results,$(1))/3_2_place_iop.odb: $(call flow_results,$(1))/3_1_place_gp_skip_io.odb
+	$$(call flow_make,$(1)) do-3_2_place_iop
+
+$(call flow_results,$(1))/3_3_place_gp.odb: $(call flow_results,$(1))/3_2_place_iop.odb \
+    $(FLOW_SCRIPT_DIR)/place_checks.tcl
+	$$(call flow_make,$(1)) do-3_3_place_gp
+
+$(FLOW_BUILD)/$(1)/placed.def: $(call flow_results,$(1))/3_3_place_gp.odb
+	$$(call flow_make,$(1)) all_defs
+	cp $(call flow_results,$(1))/3_3_place_gp.odb.def $$@
+
+.PHONY: flow-$(1)-place
+flow-$(1)-place: $(FLOW_BUILD)/$(1)/placed.def
+endef
+
+FLOW_NETLIST_vmu_bank ?= $(FLOW_ROOT)/build/synth/vmu_bank/synth.v
+FLOW_SDC_vmu_bank ?= $(FLOW_ROOT)/constraints/vmu_bank.sdc
+FLOW_FLOORPLAN_vmu_bank = $(FLOW_SCRIPT_DIR)/bank_floorplan.tcl $(FLOW_SCRIPT_DIR)/bank_pins.tcl
+FLOW_MACROS_vmu_bank = $(FLOW_SCRIPT_DIR)/bank_macros.tcl
+FLOW_PDN_vmu_bank = $(FLOW_SCRIPT_DIR)/bank_pdn.tcl
+FLOW_ARGS_vmu_bank = SYNTH_NETLIST_FILES=$(FLOW_NETLIST_vmu_bank) SDC_FILE=$(FLOW_SDC_vmu_bank)
+
+$(eval $(call flow_level,vmu_bank))
+
+# the top places the bank by an abstract written from the bank's placement until a routed one exists
+FLOW_ABSTRACT_STAGE ?= 3_3_place_gp
+$(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef: $(call flow_results,vmu_bank)/$(FLOW_ABSTRACT_STAGE).odb
+	$(call flow_make,vmu_bank) ABSTRACT_SOURCE=$(FLOW_ABSTRACT_STAGE) do-generate_abstract
+	mkdir -p $(dir $@)
+	cp $(call flow_results,vmu_bank)/vmu_bank.lef $@
+	cp $(call flow_results,vmu_bank)/vmu_bank_typ.lib $(dir $@)vmu_bank_SS.lib
+
+FLOW_NETLIST_vmu_top ?= $(FLOW_ROOT)/build/synth/vmu_top/synth.v
+FLOW_SDC_vmu_top ?= $(FLOW_ROOT)/constraints/vmu_top.sdc
+FLOW_DEPS_vmu_top = $(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef
+FLOW_FLOORPLAN_vmu_top = $(FLOW_SCRIPT_DIR)/top_floorplan.tcl $(FLOW_SCRIPT_DIR)/top_notch.tcl $(FLOW_SCRIPT_DIR)/top_pins.tcl
+FLOW_MACROS_vmu_top = $(FLOW_SCRIPT_DIR)/top_macros.tcl
+FLOW_PDN_vmu_top = $(FLOW_SCRIPT_DIR)/top_pdn.tcl
+FLOW_ARGS_vmu_top = SYNTH_NETLIST_FILES=$(FLOW_NETLIST_vmu_top) SDC_FILE=$(FLOW_SDC_vmu_top) \
+  BANK_ABSTRACT=$(FLOW_BUILD)/vmu_bank/abstract
+
+$(eval $(call flow_level,vmu_top))
+
+# pictures and reports of a placed level
+flow_images = cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/$(1)/placed.def \
+  IMAGE_STEM=$(FLOW_BUILD)/$(1)/placed IMAGE_CONGESTION=$(FLOW_BUILD)/$(1)/congestion.rpt \
+  $(call flow_make,$(1)) OPENROAD_EXE=$(FLOW_VIEWER) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/save_images.tcl
+FLOW_VIEWER ?= openroad
+
+.PHONY: flow-vmu_bank-images flow-vmu_top-images
+flow-vmu_bank-images: $(FLOW_BUILD)/vmu_bank/placed.def
+	$(call flow_images,vmu_bank)
+flow-vmu_top-images: $(FLOW_BUILD)/vmu_top/placed.def
+	$(call flow_images,vmu_top)
+
+flow_report = PLACE_REPORT=$(FLOW_BUILD)/$(1)/place_report.txt PLACE_CONGESTION=$(FLOW_BUILD)/$(1)/congestion.rpt \
+  PLACE_GUIDES=$(FLOW_BUILD)/$(1)/place.guide $(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/place_report.tcl
+
+.PHONY: flow-vmu_bank-report flow-vmu_top-report
+flow-vmu_bank-report: $(FLOW_BUILD)/vmu_bank/placed.def
+	$(call flow_report,vmu_bank)
+flow-vmu_top-report: $(FLOW_BUILD)/vmu_top/placed.def
+	$(call flow_report,vmu_top)
+
+# floorplan and scan targets of a placed level, and the checker seen to fail on a bad bank
+FLOW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+FLOW_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_CHECK_LEFS_vmu_bank = $(FLOW_CELL_LEFS) $(addprefix $(FLOW_LEF_DIR)/,fakeram_256x128.lef fakeram7_64x28.lef fakeregfile_32x46.lef)
+FLOW_CHECK_LEFS_vmu_top = $(FLOW_CELL_LEFS) $(addprefix $(FLOW_LEF_DIR)/,fakeregfile_128x64.lef fakeregfile_64x64.lef) \
+  $(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef
+FLOW_CASES = $(FLOW_ROOT)/scripts/check_floorplan_cases
+
+.PHONY: check-floorplan-vmu_bank check-floorplan-vmu_top check-floorplan-bad
+check-floorplan-vmu_bank: $(FLOW_BUILD)/vmu_bank/placed.def
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level vmu_bank --placed $< \
+	  --floorplan $(call flow_results,vmu_bank)/2_1_floorplan.odb.def \
+	  --config $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/vmu_bank/config.mk --lef $(FLOW_CHECK_LEFS_vmu_bank)
+
+check-floorplan-vmu_top: $(FLOW_BUILD)/vmu_top/placed.def
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level vmu_top --placed $< \
+	  --config $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/vmu_top/config.mk --lef $(FLOW_CHECK_LEFS_vmu_top)
+
+check-floorplan-bad:
+	mkdir -p $(FLOW_BUILD)
+	! python3 $(FLOW_ROOT)/scripts/check_floorplan.py --level vmu_bank --placed $(FLOW_CASES)/bank_bad.def \
+	  --floorplan $(FLOW_CASES)/bank_bad_floorplan.def --config $(FLOW_CASES)/bank_bad.mk \
+	  --lef $(FLOW_CHECK_LEFS_vmu_bank) > $(FLOW_BUILD)/check_floorplan_bad.log
+	for item in utilization "pin side" orientation keep-out layers scan; do \
+	  grep -q "^FAIL $$item" $(FLOW_BUILD)/check_floorplan_bad.log || { echo "bad bank passed the $$item check"; exit 1; }; \
+	done
+	@echo "check_floorplan.py failed the bad bank on every kind of target, as it should"
+
+# continuous integration: the bank through global placement with the flow's own checks, then its floorplan
+.PHONY: flow-ci
+flow-ci: flow-vmu_bank-place check-floorplan-vmu_bank check-floorplan-bad

@@ -1,0 +1,200 @@
+# scan chains stitched by location after the first global placement
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+
+proc clock_root { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 16 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$inst findITerm A]
+    }
+    if { $input == "NULL" } {
+      return [$net getName]
+    }
+    set net [$input getNet]
+  }
+  return unknown
+}
+
+proc location { inst } {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# equal-count halves along the longer side, as many times as there are chains
+proc split_by_location { flops count } {
+  if { $count == 1 } {
+    return [list $flops]
+  }
+  set xs {}
+  set ys {}
+  foreach entry $flops {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $flops]
+  set first [expr { $count / 2 }]
+  set cut [expr { [llength $sorted] * $first / $count }]
+  return [concat [split_by_location [lrange $sorted 0 [expr { $cut - 1 }]] $first] \
+            [split_by_location [lrange $sorted $cut end] [expr { $count - $first }]]]
+}
+
+# bands across the longer side, walked back and forth
+proc serpentine { flops } {
+  set xs {}
+  set ys {}
+  foreach entry $flops {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set width [expr { max(1, [lindex $xs end] - [lindex $xs 0]) }]
+  set height [expr { max(1, [lindex $ys end] - [lindex $ys 0]) }]
+  if { $height >= $width } {
+    set along 1
+    set across 2
+    set low [lindex $ys 0]
+  } else {
+    set along 2
+    set across 1
+    set low [lindex $xs 0]
+  }
+  set band [expr { max(1, int(sqrt(3.0 * $width * $height / [llength $flops]))) }]
+  set keyed {}
+  foreach entry $flops {
+    set index [expr { ([lindex $entry $across] - $low) / $band }]
+    set key [expr { $index % 2 ? -[lindex $entry $along] : [lindex $entry $along] }]
+    lappend keyed [list $index $key {*}$entry]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lrange $entry 2 end]
+  }
+  return $ordered
+}
+
+# scan flops by clock root; chains never mix clocks, so no lockup latches are needed
+set domains {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [[$inst findITerm SI] getNet] != "NULL" } {
+    utl::error FLW 930 "scan flop [$inst getName] is already stitched"
+  }
+  dict lappend domains [clock_root [$inst findITerm CLK]] [list [$inst getName] {*}[location $inst]]
+}
+if { [dict size $domains] == 0 || [dict size $domains] > $chains } {
+  utl::error FLW 931 "scan: [dict size $domains] clock domains for $chains chains"
+}
+
+# chains shared out by flop count, at least one a domain
+set total 0
+dict for {root flops} $domains {
+  incr total [llength $flops]
+}
+set shares {}
+set left $chains
+set roots [lsort [dict keys $domains]]
+foreach root $roots {
+  set remaining_roots [expr { [llength $roots] - [llength $shares] - 1 }]
+  set share [expr { max(1, round(double($chains) * [llength [dict get $domains $root]] / $total)) }]
+  set share [expr { min($share, $left - $remaining_roots) }]
+  if { $root == [lindex $roots end] } {
+    set share $left
+  }
+  dict set shares $root $share
+  incr left -$share
+}
+
+# a chain must not end on a register whose data comes from another clock domain
+# (a synchronizer's first stage), since its output would then reach a port
+proc crosses_domains { name own_root } {
+  set pin [string map {[ \\[ ] \\]} $name]/D
+  foreach start [get_fanin -to [get_pins $pin] -startpoints_only -flat] {
+    if { [get_property $start is_port] } {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_name [get_property $start instance]]]
+    set clock [$inst findITerm CLK]
+    if { $clock != "NULL" && [clock_root $clock] != $own_root } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set chain 0
+foreach root $roots {
+  foreach group [split_by_location [dict get $domains $root] [dict get $shares $root]] {
+    set order [serpentine $group]
+    for { set tries 0 } { [crosses_domains [lindex $order end 0] $root] } { incr tries } {
+      if { $tries >= 8 || [llength $order] < 2 } {
+        utl::error FLW 932 "scan chain $chain ends on a synchronizer"
+      }
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if { $previous == "NULL" } {
+      set previous [odb::dbNet_create $block "scan_in_$chain"]
+      [$block findBTerm "scan_in\[$chain\]"] connect $previous
+    }
+    foreach entry $order {
+      set inst [$block findInst [lindex $entry 0]]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if { $previous == "NULL" } {
+        set previous [odb::dbNet_create $block "[lindex $entry 0]_scan"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # each SDFH inverts, so an odd chain ends in an inverter and scan_out repeats scan_in
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$port getNet]
+    $port disconnect
+    if { $tie_net != "NULL" } {
+      foreach iterm [$tie_net getITerms] {
+        if { [string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1 } {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if { [llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0 } {
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    set vt [lindex [split [[[$block findInst [lindex $order end 0]] getMaster] getName] _] end]
+    set cell [expr { [llength $order] % 2 ? "INVx2_ASAP7_75t_$vt" : "BUFx2_ASAP7_75t_$vt" }]
+    set driver [odb::dbInst_create $block [$db findMaster $cell] "scan_out_driver_$chain"]
+    $driver setLocation {*}[location [$block findInst [lindex $order end 0]]]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$driver findITerm Y] connect $out_net
+    $port connect $out_net
+
+    puts "scan chain $chain: clock $root, [llength $order] flops, ends in $cell"
+    incr chain
+  }
+}

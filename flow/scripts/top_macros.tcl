@@ -1,0 +1,68 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_bottom [expr { double([$core yMin]) / $dbu }]
+set core_top [expr { double([$core yMax]) / $dbu }]
+set row_height 0.27
+lassign [[odb::dbStringProperty_find $block inner_corner] getValue] inner_x inner_y
+lassign [[odb::dbStringProperty_find $block bank_columns] getValue] west east_of_west south_west south_east
+
+proc macros_of { master_name } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == $master_name } {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc macro_size { name } {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { double([$master getWidth]) / $dbu }] [expr { double([$master getHeight]) / $dbu }]]
+}
+
+proc place_fixed { name x y orient } {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# banks: the north arm at the north edge in R0, the east arm at the south edge in R180, so that
+# every bank's pin group faces the inner corner
+set banks [macros_of vmu_bank]
+if { $banks != {u_bank0 u_bank1 u_bank2 u_bank3} } {
+  utl::error FLW 970 "top macros: banks found are $banks"
+}
+lassign [macro_size u_bank0] bank_width bank_height
+set north_y [expr { $core_bottom + floor(($core_top - $bank_height - $core_bottom) / $row_height) * $row_height }]
+place_fixed u_bank0 $west $north_y R0
+place_fixed u_bank1 $east_of_west $north_y R0
+place_fixed u_bank2 $south_west $core_bottom R180
+place_fixed u_bank3 $south_east $core_bottom R180
+
+# load and store data queues in the corner quadrant, just off the inner corner so that the mouth
+# of the east band stays open. Each row holds two pairs whose pins face a channel of their own.
+set channel 16.2
+set offset 20.0
+proc place_pairs { macros right top } {
+  upvar channel channel
+  lassign [macro_size [lindex $macros 0]] width height
+  set x [expr { $right - 4 * $width - 2 * $channel }]
+  set y [expr { $top - $height }]
+  foreach {first second} $macros {
+    place_fixed $first $x $y MY
+    place_fixed $second [expr { $x + $width + $channel }] $y R0
+    set x [expr { $x + 2 * $width + $channel }]
+  }
+  return $y
+}
+
+set load_queue [macros_of fakeregfile_128x64]
+set store_queue [macros_of fakeregfile_64x64]
+if { [llength $load_queue] != 4 || [llength $store_queue] != 4 } {
+  utl::error FLW 971 "top macros: [llength $load_queue] load and [llength $store_queue] store queue macros"
+}
+set right [expr { $inner_x - $offset }]
+set bottom [place_pairs $load_queue $right [expr { $inner_y - $offset }]]
+place_pairs $store_queue $right [expr { $bottom - $channel }]
