@@ -1,0 +1,5 @@
+export FLOOR_UTILIZATION = 54
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAINS = 2
