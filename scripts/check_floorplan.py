@@ -186,6 +186,9 @@ def scan_chains(check, placed, chains, first_chain=0):
             net = net_of.get((flop, "QN"))
         check.expect(count > 0 and ended, f"scan: chain {chain} is not stitched from scan_in to scan_out")
         lengths.append(count)
+    widest = max((sum(1 for _, pin in pins if pin == "SE") for pins in loads.values()), default=0)
+    print(f"scan enable: at most {widest} scan-enable pins on one net")
+    check.expect(widest <= 32, f"scan: a net drives {widest} scan-enable pins, so scan_en has no buffer tree")
     print("scan chains: " + ", ".join(str(n) for n in lengths) + f" flops of {len(scan_flops)} scan flops")
     check.expect(len(seen) == len(scan_flops), f"scan: {len(scan_flops) - len(seen)} scan flops on no chain")
 

@@ -193,8 +193,55 @@ foreach root $roots {
     set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
     [$driver findITerm Y] connect $out_net
     $port connect $out_net
+    $driver setDoNotTouch 1
 
     puts "scan chain $chain: clock $root, [llength $order] flops, ends in $cell"
     incr chain
   }
 }
+
+# scan_en is held constant by the functional constraints, so the repairs leave its thousands of loads
+# on one net; it gets a tree here, by location, kept from later buffer removal
+set fanout 24
+set vt [lindex [split [[[$block findInst [lindex $order end 0]] getMaster] getName] _] end]
+set buffer_master [$db findMaster "BUFx4_ASAP7_75t_$vt"]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set tree {}
+for { set level 0 } { 1 } { incr level } {
+  set loads {}
+  foreach iterm [$scan_enable getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if { [llength $loads] <= $fanout } {
+    break
+  }
+  set groups [split_by_location $loads [expr { ([llength $loads] + $fanout - 1) / $fanout }]]
+  set index 0
+  foreach group $groups {
+    set name "scan_en_tree_${level}_$index"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    set x 0
+    set y 0
+    foreach entry $group {
+      lassign $entry iterm load_x load_y
+      $iterm disconnect
+      $iterm connect $net
+      incr x $load_x
+      incr y $load_y
+    }
+    $buffer setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm Y] connect $net
+    lappend tree $buffer $net
+    incr index
+  }
+  puts "scan_en tree: level $level, [llength $groups] buffers"
+}
+foreach object $tree {
+  $object setDoNotTouch 1
+}
+global_connect
