@@ -1,4 +1,4 @@
-PROTOCOL_MODELS := message
+PROTOCOL_MODELS := message pipeline
 PROTOCOL_BUILD := build/protocol
 RUMUR_FLAGS := --threads 4 --deadlock-detection stuck
 MODEL_CC := cc -O2 -mcx16
