@@ -435,11 +435,14 @@ end;
 rule "memory serves write"
   exists i : WriteIndex do i < write_count & !writes[i].served end
 ==>
+var done : boolean;
 begin
+  done := false;
   for i : WriteIndex do
-    if i < write_count & !writes[i].served & (i = 0 | writes[i - 1].served) then
+    if !done & i < write_count & !writes[i].served then
       memory[writes[i].line] := writes[i].value;
       writes[i].served := true;
+      done := true;
     end;
   end;
 end;
