@@ -266,6 +266,9 @@ module vmu_axi_master
 
   assign read_stale_next = (read_stale | (rst_n ? '0 : read_busy)) & ~read_done;
 
+  // any_stale lags the stale bits by a cycle, which only slows the fast path when they clear; they are set in
+  // the first cycle of a core reset, which lasts at least four, so it is up to date when the reset ends
+
   always_ff @(posedge clk) begin
     if (!record_rst_n) begin
       read_busy <= '0;
@@ -275,7 +278,7 @@ module vmu_axi_master
     end else begin
       read_busy <= (read_busy | read_issue) & ~read_done;
       read_stale <= read_stale_next;
-      any_stale <= |read_stale_next;
+      any_stale <= |read_stale;
       beat_held <= beat_held_next;
     end
   end
