@@ -1,0 +1,1317 @@
+`timescale 1ns/1ps
+
+module vmu_tb;
+
+  import vmu_tb_pkg::*;
+
+  // clocks and resets
+
+  real period_ns = 1.25;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic preset_n = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // pclk is offset from clk so that the two domains never share an edge
+  initial begin
+    #0.37;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  // ports
+
+  logic cmd_valid = 0;
+  logic cmd_ready;
+  logic [127:0] cmd_data = '0;
+
+  logic lane_ld_valid;
+  logic lane_ld_ready = 0;
+  logic [255:0] lane_ld_data;
+  logic lane_ld_last;
+  logic lane_ld_error;
+
+  logic lane_st_valid = 0;
+  logic lane_st_ready;
+  logic [255:0] lane_st_data = '0;
+
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [39:0] axi_araddr;
+  logic [6:0] axi_arid;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [255:0] axi_rdata;
+  logic [6:0] axi_rid;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [39:0] axi_awaddr;
+  logic [6:0] axi_awid;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [6:0] axi_bid;
+  logic [1:0] axi_bresp;
+
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  vmu_top dut (.*);
+
+  axi_memory u_memory (.core_rst_n(rst_n), .*);
+
+  apb_master u_apb (.*);
+
+  // register map
+
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_RA_DISTANCE = 12'h004;
+  localparam logic [11:0] REG_RA_RESERVE = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_ERROR = 12'h010;
+  localparam logic [11:0] REG_ID = 12'h014;
+  localparam logic [31:0] ID_VALUE = 32'h564D_5531;
+
+  // bench state
+
+  longint cycle = 0;
+  longint watchdog_cycles = 200000;
+  string test_name = "basic";
+  int unsigned seed = 1;
+  bit checks_armed = 0;
+
+  command_t command_queue[$];
+  int command_gap_percent = 0;
+  bit command_hold = 0;
+
+  block_t store_queue[$];
+  int store_gap_percent = 0;
+  bit store_hold = 0;
+
+  bit lanes_stalled = 0;
+  int lane_ready_percent = 100;
+  longint blocks_taken = 0;
+  realtime block_time[longint];
+  bit record_block_times = 0;
+  bit lane_waiting = 0;
+  block_t lane_held_data = '0;
+  logic lane_held_last = 0;
+  logic lane_held_error = 0;
+
+  int rst_high_cycles = 0;
+  address_t next_region = 64'h01_0000_0000;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still busy after %0d cycles", cycle));
+      finish_run();
+    end
+  end
+
+  // command driver
+
+  always @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      if (command_queue.size() == 0) begin
+        fail("command transfer with no command in the bench");
+      end else begin
+        board.accept(command_queue.pop_front());
+      end
+    end
+    if (command_queue.size() != 0 && ((cmd_valid && !cmd_ready) || (!command_hold && !chance(command_gap_percent)))) begin
+      cmd_valid <= 1;
+      cmd_data <= command_queue[0];
+    end else begin
+      cmd_valid <= 0;
+    end
+  end
+
+  // lane store source
+
+  always @(posedge clk) begin
+    if (lane_st_valid && lane_st_ready) begin
+      void'(store_queue.pop_front());
+    end
+    if (store_queue.size() != 0 && ((lane_st_valid && !lane_st_ready) || (!store_hold && !chance(store_gap_percent)))) begin
+      lane_st_valid <= 1;
+      lane_st_data <= store_queue[0];
+    end else begin
+      lane_st_valid <= 0;
+    end
+  end
+
+  // lane load sink
+
+  always @(posedge clk) begin
+    if (rst_n && lane_waiting && !(lane_ld_valid && lane_ld_data == lane_held_data &&
+                                   lane_ld_last == lane_held_last && lane_ld_error == lane_held_error)) begin
+      fail("lane load block withdrawn or changed before the lanes took it");
+    end
+    lane_waiting = rst_n && lane_ld_valid && !lane_ld_ready;
+    lane_held_data = lane_ld_data;
+    lane_held_last = lane_ld_last;
+    lane_held_error = lane_ld_error;
+    if (lane_ld_valid && lane_ld_ready) begin
+      board.check_lane(lane_ld_data, lane_ld_last, lane_ld_error);
+      if (record_block_times) begin
+        block_time[blocks_taken] = $realtime;
+      end
+      blocks_taken++;
+    end
+    lane_ld_ready <= !lanes_stalled && chance(lane_ready_percent);
+  end
+
+  // reset rules at the ports
+
+  always @(posedge clk) begin
+    rst_high_cycles <= rst_n ? rst_high_cycles + 1 : 0;
+    if (checks_armed && !rst_n &&
+        (cmd_ready || lane_ld_valid || lane_st_ready || axi_arvalid || axi_awvalid || axi_wvalid || axi_rready ||
+         axi_bready)) begin
+      fail($sformatf("valid or ready output high at a clk edge while rst_n is asserted (cmd_ready %0d lane_ld_valid %0d lane_st_ready %0d arvalid %0d awvalid %0d wvalid %0d rready %0d bready %0d)",
+                     cmd_ready, lane_ld_valid, lane_st_ready, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready,
+                     axi_bready));
+    end
+    if (checks_armed && rst_n && rst_high_cycles >= 8 && !axi_bready) begin
+      fail("axi_bready low outside reset");
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (checks_armed && !preset_n && apb_pready) begin
+      fail("apb_pready high at a pclk edge while preset_n is asserted");
+    end
+  end
+
+  task automatic check_forced_low(string which);
+    if (which == "rst_n" &&
+        (cmd_ready || lane_ld_valid || lane_st_ready || axi_arvalid || axi_awvalid || axi_wvalid || axi_rready ||
+         axi_bready)) begin
+      fail("valid or ready output not forced low at once by rst_n");
+    end
+    if (which == "preset_n" && apb_pready) begin
+      fail("apb_pready not forced low at once by preset_n");
+    end
+  endtask
+
+  // stimulus helpers
+
+  function automatic address_t fresh_region(int bytes = 65536);
+    address_t region = next_region;
+    next_region += address_t'((bytes + 65535) / 65536 * 65536 + 65536);
+    return region;
+  endfunction
+
+  function automatic void submit(command_t command);
+    if (command.op == OP_STORE) begin
+      for (int k = 0; k < lane_blocks(command); k++) begin
+        block_t data = random_block();
+        board.store_data.push_back(data);
+        store_queue.push_back(data);
+      end
+    end
+    command_queue.push_back(command);
+  endfunction
+
+  function automatic void load(int mode, int ew, int nf, int length, address_t base, int stride = 0);
+    submit(make_command(OP_LOAD, mode, ew, nf, length, base, stride));
+  endfunction
+
+  function automatic void store(int mode, int ew, int nf, int length, address_t base, int stride = 0);
+    submit(make_command(OP_STORE, mode, ew, nf, length, base, stride));
+  endfunction
+
+  function automatic void load_block(address_t address);
+    load(MODE_UNIT, 3, 0, 4, address);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit bench_busy();
+    return command_queue.size() != 0 || store_queue.size() != 0 || board.expected_lane.size() != 0 ||
+           board.expected_writes.size() != 0 || u_memory.busy() || cmd_valid || lane_st_valid;
+  endfunction
+
+  task automatic drain(string where, int limit = 30000);
+    longint start = cycle;
+    while (bench_busy()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles (%0d commands, %0d store blocks, %0d lane blocks, %0d writes left; memory: %s)",
+                       where, limit, command_queue.size(), store_queue.size(), board.expected_lane.size(),
+                       board.expected_writes.size(), u_memory.state()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic start_case(string name);
+    $display("CASE %s at %0.3f ns", name, $realtime);
+  endtask
+
+  // register helpers
+
+  task automatic wait_pclk(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic wait_config_landed(string where, int limit = 24);
+    logic [31:0] status;
+    int polls = 0;
+    forever begin
+      u_apb.read(REG_STATUS, status);
+      if (status[0]) begin
+        break;
+      end
+      polls++;
+      if (polls * 3 > limit) begin
+        fail($sformatf("%s: STATUS.config_landed still 0 after %0d pclk cycles", where, polls * 3));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_error_register(string where);
+    wait_pclk(20);
+    u_apb.check(REG_ERROR, {28'h0, u_memory.error_events}, $sformatf("ERROR (%s)", where));
+  endtask
+
+  task automatic clear_error_bits(logic [3:0] mask);
+    u_apb.write(REG_ERROR, {28'h0, mask});
+    u_memory.error_events &= ~mask;
+  endtask
+
+  task automatic set_run_ahead(bit enable, int distance, int reserve);
+    u_apb.write(REG_RA_DISTANCE, 32'(distance));
+    u_apb.write(REG_RA_RESERVE, 32'(reserve));
+    u_apb.write(REG_CTRL, {31'h0, enable});
+    wait_pclk(18);
+  endtask
+
+  task automatic check_idle_status(string where);
+    wait_pclk(20);
+    u_apb.check(REG_STATUS, 32'h3, $sformatf("STATUS when idle (%s)", where));
+  endtask
+
+  // power-up: both resets together, then release
+
+  task automatic power_up();
+    rst_n = 0;
+    preset_n = 0;
+    repeat (2) @(posedge clk);
+    checks_armed = 1;
+    repeat (6) @(posedge pclk);
+    #1.3;
+    preset_n = 1;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    wait_config_landed("power-up");
+  endtask
+
+  // end of run
+
+  task automatic finish_run();
+    if (board.expected_lane.size() != 0) begin
+      fail($sformatf("%0d lane load blocks never arrived", board.expected_lane.size()));
+    end
+    if (board.expected_writes.size() != 0) begin
+      fail($sformatf("%0d AXI writes never arrived", board.expected_writes.size()));
+    end
+    $display("checked %0d commands, %0d lane load blocks, %0d AXI writes, %0d AXI reads in %0d cycles",
+             board.commands_accepted, board.lane_blocks_checked, board.writes_checked, u_memory.ar_total, cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures, first: %s", failures, first_failure);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // refill-ahead bounds: with the lanes stalled, a unit-stride stream is fetched at most
+  // 64 + RA_DISTANCE lines beyond the last block the lanes took (none here)
+
+  task automatic check_run_ahead_bound(int distance, bit enabled, string where);
+    address_t region = fresh_region(65536);
+    longint highest = -1;
+    lanes_stalled = 1;
+    wait_cycles(4);
+    u_memory.clear_counts();
+    for (int c = 0; c < 4; c++) begin
+      load(MODE_UNIT, 3, 0, 512, region + address_t'(c) * 4096);
+    end
+    wait_cycles(1500);
+    foreach (u_memory.ar_log[i]) begin
+      if (u_memory.ar_log[i] >= region && u_memory.ar_log[i] < region + 16384) begin
+        longint index = longint'((u_memory.ar_log[i] - region) / 64);
+        if (index > highest) highest = index;
+      end
+    end
+    $display("%s: distance %0d enabled %0d, highest line fetched %0d", where, distance, enabled, highest);
+    if (highest > 63 + (enabled ? distance : 0)) begin
+      fail($sformatf("%s: line %0d fetched with the lanes stalled at block 0, limit %0d", where, highest,
+                     63 + (enabled ? distance : 0)));
+    end
+    if (enabled && distance >= 2 && highest < 64) begin
+      fail($sformatf("%s: refill-ahead enabled with distance %0d but nothing fetched past the load queue (line %0d)",
+                     where, distance, highest));
+    end
+    if (highest < 0) begin
+      fail($sformatf("%s: no line of the stream fetched", where));
+    end
+    lanes_stalled = 0;
+    drain(where);
+  endtask
+
+  // basic run
+
+  task automatic test_basic();
+    address_t region = fresh_region(65536);
+    address_t other = fresh_region(65536);
+
+    start_case("unit_stride_miss_then_hit");
+    u_memory.round_trip = 40;
+    load(MODE_UNIT, 3, 0, 128, region);
+    load(MODE_UNIT, 3, 0, 128, region);
+    drain("unit_stride_miss_then_hit");
+    u_memory.clear_counts();
+    load(MODE_UNIT, 2, 0, 64, region + 256);
+    drain("hits");
+    if (u_memory.ar_total != 0 && u_memory.ar_log.size() != 0) begin
+      fail($sformatf("hits: %0d reads for lines that were loaded before", u_memory.ar_log.size()));
+    end
+
+    start_case("merges_and_replays");
+    for (int i = 0; i < 6; i++) begin
+      load_block(region + 4096 + address_t'(32 * (i % 2)));
+    end
+    load(MODE_UNIT, 0, 0, 64, region + 4096);
+    drain("merges_and_replays");
+    if (u_memory.ar_count[region + 4096] != 1) begin
+      fail($sformatf("merges: line fetched %0d times", u_memory.ar_count[region + 4096]));
+    end
+
+    start_case("partial_blocks_and_tails");
+    load(MODE_UNIT, 0, 0, 45, region + 8192 + 7);
+    load(MODE_UNIT, 1, 0, 3, region + 8192 + 64);
+    load(MODE_UNIT, 2, 0, 9, region + 8192 + 128);
+    load(MODE_UNIT, 3, 0, 5, region + 8192 + 192);
+    load(3, 3, 0, 6, region + 8192 + 320, 4096);
+    drain("partial_blocks_and_tails");
+
+    start_case("length_zero");
+    load(MODE_UNIT, 3, 0, 0, region);
+    load(MODE_STRIDED, 2, 0, 0, region, 64);
+    store(MODE_SEGMENT, 1, 3, 0, region);
+    load(MODE_UNIT, 0, 0, 1, region + 12288);
+    store(MODE_UNIT, 3, 0, 0, region);
+    load(MODE_SEGMENT, 0, 7, 0, region);
+    drain("length_zero");
+
+    start_case("strided_loads");
+    load(MODE_STRIDED, 3, 0, 10, region + 16384, 64);
+    load(MODE_STRIDED, 2, 0, 17, region + 16384 + 3, 200);
+    load(MODE_STRIDED, 1, 0, 33, region + 20480, -34);
+    load(MODE_STRIDED, 0, 0, 70, region + 24576, 5);
+    load(MODE_STRIDED, 3, 0, 9, region + 16384, 0);
+    load(MODE_STRIDED, 2, 0, 12, region + 28672, 4096);
+    load(MODE_STRIDED, 3, 0, 8, other, 16);
+    drain("strided_loads");
+
+    start_case("segment_loads");
+    load(MODE_SEGMENT, 0, 1, 40, region + 32768);
+    load(MODE_SEGMENT, 1, 2, 20, region + 33792);
+    load(MODE_SEGMENT, 2, 7, 9, region + 34816);
+    load(MODE_SEGMENT, 3, 0, 7, region + 36864);
+    load(MODE_SEGMENT, 3, 4, 5, region + 37888);
+    load(MODE_SEGMENT, 2, 3, 8, region + 38912 + 17);
+    drain("segment_loads");
+
+    start_case("unit_stride_stores");
+    store(MODE_UNIT, 3, 0, 8, region);
+    load(MODE_UNIT, 3, 0, 8, region);
+    store(MODE_UNIT, 0, 0, 13, region + 64 + 5);
+    load(MODE_UNIT, 3, 0, 8, region + 64);
+    store(MODE_UNIT, 1, 0, 40, other + 1024);
+    load(MODE_UNIT, 1, 0, 48, other + 1024);
+    drain("unit_stride_stores");
+
+    start_case("strided_stores");
+    store(MODE_STRIDED, 3, 0, 6, region + 16384, 64);
+    load(MODE_STRIDED, 3, 0, 6, region + 16384, 64);
+    store(MODE_STRIDED, 0, 0, 40, region + 20480, 3);
+    load(MODE_UNIT, 0, 0, 128, region + 20480);
+    store(MODE_STRIDED, 2, 0, 5, other + 8192, -4);
+    store(MODE_STRIDED, 3, 0, 4, other + 9000, 0);
+    load(MODE_UNIT, 3, 0, 8, other + 8192 - 32);
+    load(MODE_UNIT, 3, 0, 4, other + 8992);
+    drain("strided_stores");
+
+    start_case("segment_stores");
+    store(MODE_SEGMENT, 2, 2, 10, region + 32768);
+    load(MODE_SEGMENT, 2, 2, 10, region + 32768);
+    load(MODE_UNIT, 2, 0, 30, region + 32768);
+    store(MODE_SEGMENT, 0, 6, 3, other + 16384);
+    load(MODE_UNIT, 0, 0, 21, other + 16384);
+    store(MODE_SEGMENT, 3, 1, 5, other + 20480);
+    load(MODE_SEGMENT, 3, 1, 5, other + 20480);
+    drain("segment_stores");
+
+    start_case("stalls_and_gaps");
+    lane_ready_percent = 40;
+    command_gap_percent = 30;
+    store_gap_percent = 50;
+    u_memory.ar_ready_percent = 60;
+    u_memory.aw_ready_percent = 50;
+    u_memory.w_ready_percent = 50;
+    u_memory.reorder = 1;
+    u_memory.jitter = 20;
+    for (int i = 0; i < 24; i++) begin
+      address_t base = region + address_t'(random_below(8192));
+      case (random_below(6))
+        0: load(MODE_UNIT, int'(random_below(4)), 0, 1 + int'(random_below(100)), base);
+        1: load(MODE_STRIDED, int'(random_below(4)), 0, 1 + int'(random_below(40)), base, int'(random_below(300)) - 150);
+        2: load(MODE_SEGMENT, int'(random_below(4)), int'(random_below(8)), 1 + int'(random_below(20)), base);
+        3: store(MODE_UNIT, int'(random_below(4)), 0, 1 + int'(random_below(100)), base);
+        4: store(MODE_STRIDED, int'(random_below(4)), 0, 1 + int'(random_below(20)), base, int'(random_below(300)) - 150);
+        default: store(MODE_SEGMENT, int'(random_below(4)), int'(random_below(8)), 1 + int'(random_below(12)), base);
+      endcase
+    end
+    drain("stalls_and_gaps");
+    lane_ready_percent = 100;
+    command_gap_percent = 0;
+    store_gap_percent = 0;
+    u_memory.ar_ready_percent = 100;
+    u_memory.aw_ready_percent = 100;
+    u_memory.w_ready_percent = 100;
+    u_memory.reorder = 0;
+    u_memory.jitter = 0;
+    check_idle_status("basic");
+  endtask
+
+  // ordering run
+
+  task automatic wait_for_read(address_t line, int limit = 2000);
+    int waited = 0;
+    while (!u_memory.ar_count.exists(line)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no read of line %010h after %0d cycles", line, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_reads(address_t line, int expected, string where);
+    int seen = u_memory.ar_count.exists(line) ? u_memory.ar_count[line] : 0;
+    if (seen != expected) begin
+      fail($sformatf("%s: line %010h read %0d times, expected %0d", where, line, seen, expected));
+    end
+  endtask
+
+  // a block of the line issued in every cycle from well before to well after its refill lands
+  task automatic landing_race(address_t line, bit strided);
+    u_memory.round_trip = 48;
+    load_block(line);
+    wait_for_read(line);
+    wait_cycles(48 - 24);
+    if (strided) begin
+      load(MODE_STRIDED, 3, 0, 48, line + 32, 0);
+    end else begin
+      for (int i = 0; i < 48; i++) begin
+        load_block(line + address_t'(32 * (i % 2)));
+      end
+    end
+    drain("landing_race");
+    check_reads(line, 1, "landing_race");
+  endtask
+
+  task automatic test_ordering();
+    address_t region = fresh_region(65536);
+    address_t line;
+
+    start_case("store_after_pending_load");
+    u_memory.round_trip = 200;
+    u_memory.write_latency = 2;
+    u_memory.reorder = 1;
+    for (int i = 0; i < 4; i++) begin
+      line = region + address_t'(64 * i);
+      load_block(line);
+      if (i % 2 == 0) begin
+        store(MODE_UNIT, 3, 0, 4, line);
+      end else begin
+        store(MODE_UNIT, 1, 0, 5, line + 32 + 6);
+      end
+      load(MODE_UNIT, 3, 0, 8, line);
+    end
+    drain("store_after_pending_load");
+    u_memory.clear_counts();
+
+    start_case("store_to_other_block_of_pending_line");
+    line = region + 1024;
+    load_block(line);
+    store(MODE_UNIT, 3, 0, 4, line + 32);
+    load(MODE_UNIT, 3, 0, 8, line);
+    drain("store_to_other_block_of_pending_line");
+
+    start_case("load_after_store_with_write_outstanding");
+    u_memory.round_trip = 40;
+    u_memory.write_latency = 300;
+    for (int i = 0; i < 4; i++) begin
+      line = region + 2048 + address_t'(64 * i);
+      if (i % 2 == 0) begin
+        store(MODE_UNIT, 3, 0, 4, line);
+      end else begin
+        store(MODE_STRIDED, 2, 0, 3, line + 4, 12);
+      end
+      load(MODE_UNIT, 3, 0, 8, line);
+    end
+    drain("load_after_store_with_write_outstanding");
+    u_memory.write_latency = 12;
+
+    start_case("store_after_store");
+    line = region + 3072;
+    load(MODE_UNIT, 3, 0, 8, line);
+    store(MODE_UNIT, 3, 0, 8, line);
+    store(MODE_UNIT, 0, 0, 40, line + 4);
+    store(MODE_STRIDED, 3, 0, 5, line + 16, 0);
+    load(MODE_UNIT, 3, 0, 8, line);
+    store(MODE_SEGMENT, 1, 1, 16, line);
+    store(MODE_UNIT, 3, 0, 8, line);
+    load(MODE_UNIT, 3, 0, 8, line);
+    drain("store_after_store");
+
+    start_case("landing_race");
+    u_memory.reorder = 0;
+    for (int b = 0; b < 4; b++) begin
+      landing_race(region + 8192 + address_t'(64 * b), b % 2 == 1);
+      landing_race(region + 12288 + address_t'(64 * b), b % 2 == 0);
+    end
+
+    start_case("returns_out_of_order");
+    u_memory.round_trip = 30;
+    u_memory.jitter = 60;
+    u_memory.reorder = 1;
+    u_memory.interleave = 1;
+    lane_ready_percent = 70;
+    load(MODE_UNIT, 3, 0, 256, region + 16384);
+    load(MODE_STRIDED, 2, 0, 24, region + 24576, 192);
+    load(MODE_SEGMENT, 1, 3, 30, region + 28672);
+    drain("returns_out_of_order");
+    lane_ready_percent = 100;
+    u_memory.jitter = 0;
+    u_memory.interleave = 0;
+
+    start_case("writes_ahead_of_older_reads");
+    u_memory.round_trip = 150;
+    u_memory.write_latency = 1;
+    for (int i = 0; i < 40; i++) begin
+      address_t base = region + 32768 + address_t'(64 * random_below(8)) + address_t'(random_below(64));
+      case (random_below(4))
+        0: store(MODE_UNIT, int'(random_below(4)), 0, 1 + int'(random_below(12)), base);
+        1: store(MODE_STRIDED, 3, 0, 1 + int'(random_below(4)), base, 64);
+        default: load(MODE_UNIT, int'(random_below(4)), 0, 1 + int'(random_below(40)), base);
+      endcase
+    end
+    drain("writes_ahead_of_older_reads");
+    u_memory.reorder = 0;
+    u_memory.write_latency = 12;
+
+    start_case("replays_with_lanes_stalled");
+    u_memory.round_trip = 60;
+    line = region + 40960;
+    lanes_stalled = 1;
+    load(MODE_UNIT, 3, 0, 64, region + 16384);
+    load_block(line);
+    for (int i = 0; i < 5; i++) begin
+      load_block(line + address_t'(32 * (i % 2)));
+    end
+    for (int i = 1; i <= 4; i++) begin
+      load_block(line + address_t'(16384 * i));
+      load(MODE_UNIT, 3, 0, 8, region + 16384 + address_t'(64 * i));
+    end
+    wait_cycles(600);
+    lanes_stalled = 0;
+    drain("replays_with_lanes_stalled");
+    check_reads(line, 1, "replays_with_lanes_stalled");
+
+    start_case("stride_16k_after_demand_miss");
+    u_memory.round_trip = 80;
+    set_run_ahead(1, 64, 2);
+    line = region + 49152 + 256;
+    load(MODE_UNIT, 3, 0, 256, region + 16384);
+    drain("stride_16k_after_demand_miss warm-up");
+    u_memory.extra_latency[line] = 500;
+    lanes_stalled = 1;
+    load_block(line);
+    load(MODE_UNIT, 3, 0, 252, region + 16384);
+    load(MODE_STRIDED, 3, 0, 12, line + 16384, 16384);
+    load(MODE_STRIDED, 3, 0, 12, line + 32, 16384);
+    wait_cycles(400);
+    lanes_stalled = 0;
+    drain("stride_16k_after_demand_miss");
+    set_run_ahead(0, 64, 2);
+
+    start_case("run_ahead_distance");
+    u_memory.round_trip = 40;
+    set_run_ahead(1, 8, 2);
+    check_run_ahead_bound(8, 1, "run_ahead_distance");
+    set_run_ahead(1, 0, 2);
+    check_run_ahead_bound(0, 1, "run_ahead_distance_zero");
+
+    start_case("run_ahead_reserve");
+    for (int i = 0; i < 3; i++) begin
+      int reserve = i == 0 ? 2 : (i == 1 ? 6 : 16);
+      address_t lines = fresh_region(65536);
+      set_run_ahead(1, 64, reserve);
+      u_memory.round_trip = 300;
+      store_hold = 1;
+      store(MODE_UNIT, 3, 0, 4, region + 60000);
+      wait_cycles(20);
+      u_memory.clear_peaks();
+      load(MODE_STRIDED, 3, 0, 40, lines, 256);
+      wait_cycles(250);
+      $display("run_ahead_reserve: reserve %0d, peak reads in bank 0 %0d", reserve, u_memory.bank_peak[0]);
+      if (u_memory.bank_peak[0] > PENDING_LINES - reserve) begin
+        fail($sformatf("run_ahead_reserve: %0d reads of bank 0 outstanding with the access unit stopped, reserve %0d",
+                       u_memory.bank_peak[0], reserve));
+      end
+      if (reserve < PENDING_LINES && u_memory.bank_peak[0] == 0) begin
+        fail($sformatf("run_ahead_reserve: refill-ahead fetched nothing with reserve %0d", reserve));
+      end
+      store_hold = 0;
+      drain("run_ahead_reserve");
+    end
+    set_run_ahead(0, 64, 2);
+    u_memory.round_trip = 128;
+  endtask
+
+  // capacity run
+
+  task automatic test_capacity();
+    address_t region = fresh_region(65536);
+    address_t line;
+
+    start_case("every_block_in_one_bank");
+    u_memory.round_trip = 100;
+    load(MODE_STRIDED, 3, 0, 96, region, 256);
+    for (int i = 0; i < 48; i++) begin
+      load_block(region + 32768 + address_t'(256 * i) + address_t'(32 * (i % 2)));
+    end
+    load(MODE_STRIDED, 0, 0, 64, region + 1, 256);
+    drain("every_block_in_one_bank");
+    store(MODE_STRIDED, 3, 0, 40, region + 8, 256);
+    load(MODE_STRIDED, 3, 0, 40, region + 8, 256);
+    drain("every_block_in_one_bank stores");
+
+    start_case("forty_loads_one_pending_line");
+    line = region + 49152 + 64;
+    for (int i = 0; i < 40; i++) begin
+      load_block(line + address_t'(32 * (i % 2)));
+    end
+    load(MODE_STRIDED, 3, 0, 40, line + 16384 + 32, 0);
+    drain("forty_loads_one_pending_line");
+    check_reads(line, 1, "forty_loads_one_pending_line");
+    check_reads(line + 16384, 1, "forty_loads_one_pending_line");
+
+    start_case("five_pending_lines_in_one_set");
+    u_memory.round_trip = 120;
+    line = fresh_region(131072) + 128;
+    load_block(line + 7 * 16384);
+    drain("five_pending_lines_in_one_set warm-up");
+    for (int i = 0; i < 6; i++) begin
+      load_block(line + address_t'(16384 * i));
+      load_block(line + 7 * 16384 + 32);
+    end
+    for (int i = 0; i < 6; i++) begin
+      load_block(line + address_t'(16384 * i) + 32);
+    end
+    drain("five_pending_lines_in_one_set");
+    u_memory.reorder = 1;
+    u_memory.jitter = 50;
+    for (int i = 0; i < 8; i++) begin
+      load(MODE_UNIT, 3, 0, 8, line + 65536 + address_t'(16384 * i));
+    end
+    drain("five_pending_lines_in_one_set reordered");
+    u_memory.reorder = 0;
+    u_memory.jitter = 0;
+
+    start_case("load_queue_full");
+    u_memory.round_trip = 40;
+    lanes_stalled = 1;
+    load(MODE_UNIT, 3, 0, 600, fresh_region(65536));
+    load(MODE_SEGMENT, 2, 2, 40, region + 20480);
+    wait_cycles(500);
+    lanes_stalled = 0;
+    drain("load_queue_full");
+
+    start_case("store_queue_full");
+    store_hold = 1;
+    for (int i = 0; i < 6; i++) begin
+      store(MODE_UNIT, 3, 0, 64, region + 24576 + address_t'(512 * i));
+    end
+    wait_cycles(50);
+    store_hold = 0;
+    for (int i = 0; i < 6; i++) begin
+      load(MODE_UNIT, 3, 0, 64, region + 24576 + address_t'(512 * i));
+    end
+    drain("store_queue_full");
+  endtask
+
+  // core reset run
+
+  task automatic assert_core_reset(bit keep_command);
+    rst_n = 0;
+    u_memory.core_reset();
+    #0.01;
+    check_forced_low("rst_n");
+    board.expected_lane.delete();
+    board.expected_writes.delete();
+    board.store_data.delete();
+    store_queue.delete();
+    if (!keep_command) begin
+      command_queue.delete();
+    end
+    board.image.copy_from(memory);
+  endtask
+
+  task automatic release_core_reset();
+    int waited = 0;
+    repeat (6) @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1;
+    while (!(cmd_ready && lane_st_ready)) begin
+      @(posedge clk);
+      #0.01;
+      waited++;
+      if (waited > 8) begin
+        fail($sformatf("cmd_ready %0d lane_st_ready %0d still low 8 cycles after rst_n rose", cmd_ready,
+                       lane_st_ready));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_core_reset();
+    address_t region = fresh_region(65536);
+    address_t written = region + 4096;
+    address_t orphan = region + 8192;
+    address_t failing = region + 12288;
+    address_t after = region + 16384;
+    int accepted;
+    int aw_before;
+
+    start_case("core_reset_with_reads_and_writes_outstanding");
+    set_run_ahead(1, 16, 2);
+    u_memory.round_trip = 60;
+    load(MODE_UNIT, 3, 0, 128, region);
+    drain("core_reset warm-up");
+    read_errors.add(failing, failing + 64, RESP_SLVERR);
+    u_memory.round_trip = 250;
+    u_memory.write_latency = 400;
+    aw_before = u_memory.aw_total;
+    store(MODE_UNIT, 3, 0, 4, written);
+    while (u_memory.aw_total == aw_before || u_memory.write_addresses.size() != 0) @(posedge clk);
+    u_memory.w_hold = 1;
+    store(MODE_UNIT, 3, 0, 4, orphan);
+    while (u_memory.aw_total < aw_before + 2) @(posedge clk);
+    load(MODE_UNIT, 3, 0, 64, region + 20480);
+    load_block(failing);
+    load(MODE_UNIT, 3, 0, 32, region);
+    wait_cycles(40);
+    if (u_memory.reads.size() < 4) begin
+      fail($sformatf("core_reset: only %0d reads outstanding before the reset", u_memory.reads.size()));
+    end
+
+    // reset falls between edges while a command transfer is pending
+    load_block(after);
+    forever begin
+      @(negedge clk);
+      if (cmd_valid && cmd_ready) break;
+    end
+    assert_core_reset(1);
+    release_core_reset();
+    accepted = board.commands_accepted;
+    @(posedge clk);
+    #0.01;
+    if (board.commands_accepted != accepted + 1 && command_queue.size() != 0) begin
+      fail("command held valid from the reset release was not taken in the first cycle of cmd_ready");
+    end
+    u_memory.w_hold = 0;
+    drain("core_reset first command");
+
+    // stale responses set no error bit
+    while (u_memory.stale_busy()) @(posedge clk);
+    check_error_register("stale responses after core reset");
+    u_apb.check(REG_CTRL, 32'h1, "CTRL after core reset");
+    u_apb.check(REG_RA_DISTANCE, 32'd16, "RA_DISTANCE after core reset");
+    wait_config_landed("core reset");
+
+    start_case("core_reset_every_later_load");
+    u_memory.round_trip = 60;
+    u_memory.write_latency = 12;
+    load(MODE_UNIT, 3, 0, 24, written - 32);
+    load(MODE_UNIT, 3, 0, 24, orphan - 32);
+    load(MODE_UNIT, 3, 0, 64, region + 20480);
+    load(MODE_UNIT, 3, 0, 128, region);
+    load(MODE_UNIT, 3, 0, 4, failing);
+    drain("core_reset_every_later_load");
+    check_error_register("after core reset");
+    clear_error_bits(4'hF);
+
+    start_case("core_reset_in_stream");
+    for (int round = 0; round < 3; round++) begin
+      u_memory.round_trip = 40 + 50 * round;
+      u_memory.reorder = round == 1;
+      lane_ready_percent = 60;
+      store_gap_percent = 20;
+      for (int i = 0; i < 12; i++) begin
+        address_t base = region + 32768 + address_t'(random_below(8192));
+        case (random_below(4))
+          0: store(MODE_UNIT, 3, 0, 1 + int'(random_below(32)), base);
+          1: store(MODE_STRIDED, 2, 0, 1 + int'(random_below(16)), base, 72);
+          2: load(MODE_SEGMENT, 1, 2, 1 + int'(random_below(40)), base);
+          default: load(MODE_UNIT, 3, 0, 1 + int'(random_below(200)), base);
+        endcase
+      end
+      wait_cycles(60 + int'(random_below(200)));
+      @(posedge clk);
+      #(period_ns * (0.1 + 0.2 * round));
+      assert_core_reset(0);
+      release_core_reset();
+      lane_ready_percent = 100;
+      store_gap_percent = 0;
+      load(MODE_UNIT, 3, 0, 1024, region + 32768);
+      load(MODE_STRIDED, 3, 0, 32, region + 32768 + 8, 200);
+      drain("core_reset_in_stream");
+    end
+    u_memory.reorder = 0;
+    set_run_ahead(0, 64, 2);
+  endtask
+
+  // APB reset run
+
+  task automatic check_defaults(string where);
+    u_apb.check(REG_CTRL, 32'h0, {"CTRL ", where});
+    u_apb.check(REG_RA_DISTANCE, 32'h40, {"RA_DISTANCE ", where});
+    u_apb.check(REG_RA_RESERVE, 32'h2, {"RA_RESERVE ", where});
+    u_apb.check(REG_ERROR, 32'h0, {"ERROR ", where});
+    u_apb.check(REG_ID, ID_VALUE, {"ID ", where});
+  endtask
+
+  task automatic assert_apb_reset();
+    preset_n = 0;
+    u_memory.error_events = '0;
+    #0.01;
+    check_forced_low("preset_n");
+  endtask
+
+  task automatic release_apb_reset();
+    repeat (5) @(posedge pclk);
+    #3.0;
+    preset_n = 1;
+  endtask
+
+  task automatic background_traffic(address_t region, int commands);
+    for (int i = 0; i < commands; i++) begin
+      address_t base = region + address_t'(random_below(16384));
+      while (command_queue.size() > 4) @(posedge clk);
+      case (random_below(5))
+        0: store(MODE_UNIT, 3, 0, 1 + int'(random_below(32)), base);
+        1: load(MODE_STRIDED, int'(random_below(4)), 0, 1 + int'(random_below(24)), base, int'(random_below(512)) - 256);
+        2: load(MODE_SEGMENT, int'(random_below(4)), int'(random_below(8)), 1 + int'(random_below(24)), base);
+        default: load(MODE_UNIT, 3, 0, 1 + int'(random_below(256)), base);
+      endcase
+      wait_cycles(int'(random_below(20)));
+    end
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    address_t region = fresh_region(65536);
+
+    start_case("register_defaults");
+    check_defaults("after power-up");
+    u_apb.check(REG_STATUS, 32'h3, "STATUS after power-up");
+    u_apb.read(12'h018, data, 1);
+    if (data !== 32'h0) fail($sformatf("unmapped read returned %08h", data));
+    u_apb.read(12'hFFC, data, 1);
+    u_apb.write(12'h020, 32'hFFFF_FFFF, 1);
+    u_apb.write(REG_STATUS, 32'hFFFF_FFFF);
+    u_apb.write(REG_ID, 32'h0);
+    u_apb.write(REG_CTRL, 32'hFFFF_FFFE);
+    u_apb.write(REG_RA_DISTANCE, 32'hFFFF_FF40);
+    u_apb.write(REG_RA_RESERVE, 32'hFFFF_FFE2);
+    check_defaults("after writes of unused bits");
+    u_apb.write(REG_CTRL, 32'hFFFF_FFFF);
+    u_apb.write(REG_RA_DISTANCE, 32'hFFFF_FFFF);
+    u_apb.write(REG_RA_RESERVE, 32'hFFFF_FFFF);
+    u_apb.check(REG_CTRL, 32'h1, "CTRL written with ones");
+    u_apb.check(REG_RA_DISTANCE, 32'hFF, "RA_DISTANCE written with ones");
+    u_apb.check(REG_RA_RESERVE, 32'h1F, "RA_RESERVE written with ones");
+    u_apb.write(12'h001, 32'h0);
+    u_apb.check(12'h003, 32'h0, "CTRL through paddr[1:0] ignored");
+
+    start_case("apb_reset_mid_traffic");
+    set_run_ahead(1, 32, 3);
+    lane_ready_percent = 70;
+    fork
+      background_traffic(region, 40);
+      begin
+        wait_cycles(300);
+        @(negedge pclk);
+        #2.0;
+        assert_apb_reset();
+        release_apb_reset();
+        u_apb.wait_limit = 2;
+        u_apb.check(REG_CTRL, 32'h0, "CTRL in the first access after preset_n");
+        if (u_apb.last_wait_states == 0) begin
+          $display("first APB access after preset_n took no wait states");
+        end
+        u_apb.wait_limit = 0;
+        check_defaults("after preset_n alone");
+        wait_config_landed("APB reset");
+      end
+    join
+    lane_ready_percent = 100;
+    drain("apb_reset_mid_traffic");
+
+    start_case("apb_reset_restores_default_image");
+    check_run_ahead_bound(64, 0, "apb_reset_restores_default_image");
+
+    start_case("apb_reset_during_register_write");
+    fork
+      u_apb.write(REG_RA_DISTANCE, 32'h10);
+      begin
+        wait (apb_penable === 1'b1);
+        #1.0;
+        u_apb.abort = 1;
+        assert_apb_reset();
+      end
+    join
+    release_apb_reset();
+    u_apb.abort = 0;
+    check_defaults("after preset_n during a write");
+
+    start_case("apb_reset_during_image_transfer");
+    u_apb.write(REG_RA_DISTANCE, 32'h20);
+    u_apb.write(REG_CTRL, 32'h1);
+    wait_pclk(1);
+    #2.0;
+    assert_apb_reset();
+    release_apb_reset();
+    wait_config_landed("APB reset during transfer");
+    check_defaults("after preset_n during a transfer");
+    check_run_ahead_bound(64, 0, "apb_reset_during_image_transfer");
+
+    start_case("apb_reset_error_bits");
+    read_errors.add(region + 65536 - 64, region + 65536, RESP_DECERR);
+    load_block(region + 65536 - 64);
+    drain("apb_reset_error_bits");
+    check_error_register("before preset_n");
+    assert_apb_reset();
+    release_apb_reset();
+    check_defaults("after preset_n with error bits set");
+  endtask
+
+  // AXI errors run
+
+  task automatic test_axi_errors();
+    address_t region = fresh_region(65536);
+    address_t slverr = region + 4096;
+    address_t decerr = region + 8192;
+    address_t second_beat = region + 12288;
+    address_t mixed = region + 16384;
+    address_t write_slverr = region + 20480;
+    address_t write_decerr = region + 24576;
+
+    read_errors.add(slverr, slverr + 128, RESP_SLVERR);
+    read_errors.add(decerr, decerr + 64, RESP_DECERR);
+    read_errors.add(second_beat, second_beat + 64, RESP_SLVERR, 1);
+    read_errors.add(mixed, mixed + 64, RESP_SLVERR, 1);
+    read_errors.add(mixed, mixed + 64, RESP_DECERR);
+    write_errors.add(write_slverr, write_slverr + 4096, RESP_SLVERR);
+    write_errors.add(write_decerr, write_decerr + 4096, RESP_DECERR);
+    u_memory.round_trip = 60;
+
+    start_case("read_slverr");
+    load(MODE_UNIT, 3, 0, 32, slverr - 64);
+    drain("read_slverr");
+    check_error_register("read SLVERR");
+    clear_error_bits(4'h1);
+    check_error_register("read SLVERR cleared");
+
+    start_case("read_decerr");
+    load(MODE_UNIT, 0, 0, 100, decerr);
+    drain("read_decerr");
+    check_error_register("read DECERR");
+
+    start_case("read_error_on_second_beat");
+    load_block(second_beat);
+    load(MODE_UNIT, 3, 0, 8, second_beat);
+    drain("read_error_on_second_beat");
+    check_error_register("read error on beat 1");
+
+    start_case("read_error_codes_differ");
+    clear_error_bits(4'h3);
+    load_block(mixed + 32);
+    drain("read_error_codes_differ");
+    check_error_register("DECERR and SLVERR on one line");
+
+    start_case("failed_line_merged_and_refetched");
+    u_memory.clear_counts();
+    for (int i = 0; i < 6; i++) begin
+      load_block(slverr + 64 + address_t'(32 * (i % 2)));
+    end
+    drain("failed_line_merged");
+    check_reads(slverr + 64, 1, "failed_line_merged");
+    load_block(slverr + 64);
+    drain("failed_line_refetched");
+    check_reads(slverr + 64, 2, "failed_line_refetched");
+
+    start_case("read_error_in_strided_and_segment_loads");
+    load(MODE_STRIDED, 3, 0, 8, slverr - 256 + 8, 64);
+    load(MODE_STRIDED, 0, 0, 40, decerr - 600, 30);
+    load(MODE_SEGMENT, 2, 1, 16, decerr - 64);
+    load(MODE_SEGMENT, 3, 3, 3, decerr + 32);
+    drain("read_error_in_strided_and_segment_loads");
+    check_error_register("strided and segment");
+
+    start_case("write_slverr");
+    store(MODE_UNIT, 3, 0, 8, write_slverr);
+    store(MODE_STRIDED, 2, 0, 3, write_slverr + 256, 64);
+    drain("write_slverr");
+    check_error_register("write SLVERR");
+
+    start_case("write_decerr");
+    store(MODE_SEGMENT, 0, 2, 10, write_decerr);
+    drain("write_decerr");
+    check_error_register("write DECERR");
+
+    start_case("error_register_write_one_to_clear");
+    clear_error_bits(4'h4);
+    check_error_register("bit 2 cleared");
+    u_apb.write(REG_ERROR, 32'h0);
+    check_error_register("write of zero");
+    clear_error_bits(4'hF);
+    check_error_register("all cleared");
+
+    start_case("read_and_write_errors_in_traffic");
+    u_memory.reorder = 1;
+    u_memory.jitter = 30;
+    lane_ready_percent = 60;
+    for (int i = 0; i < 30; i++) begin
+      address_t base = region + address_t'(random_below(28672));
+      if (base >= write_slverr && base < write_decerr + 4096) begin
+        store(MODE_UNIT, 3, 0, 1 + int'(random_below(16)), base);
+      end else begin
+        load(int'(random_below(3)), int'(random_below(4)), int'(random_below(4)), 1 + int'(random_below(40)),
+             base, 40);
+      end
+    end
+    drain("read_and_write_errors_in_traffic");
+    check_error_register("mixed traffic");
+    clear_error_bits(4'hF);
+    lane_ready_percent = 100;
+    u_memory.reorder = 0;
+    u_memory.jitter = 0;
+  endtask
+
+  // APB traffic run
+
+  task automatic test_apb_traffic();
+    address_t region = fresh_region(65536);
+    int distances[8] = '{1, 4, 16, 128, 255, 0, 32, 64};
+    int reserves[8] = '{0, 1, 3, 8, 15, 16, 4, 2};
+
+    start_case("apb_writes_in_traffic");
+    u_memory.round_trip = 100;
+    lane_ready_percent = 80;
+    fork
+      begin
+        background_traffic(region, 60);
+        for (int c = 0; c < 6; c++) begin
+          load(MODE_UNIT, 3, 0, 512, fresh_region(16384));
+        end
+      end
+      begin
+        for (int i = 0; i < 8; i++) begin
+          u_apb.write(REG_CTRL, {31'h0, i % 3 != 2});
+          u_apb.write(REG_RA_DISTANCE, 32'(distances[i]));
+          u_apb.write(REG_RA_RESERVE, 32'(reserves[i]));
+          u_apb.check(REG_RA_DISTANCE, 32'(distances[i]), "RA_DISTANCE in traffic");
+          u_apb.check(REG_RA_RESERVE, 32'(reserves[i]), "RA_RESERVE in traffic");
+          u_apb.check(REG_CTRL, {31'h0, i % 3 != 2}, "CTRL in traffic");
+          u_apb.check(REG_ID, ID_VALUE, "ID in traffic");
+          wait_pclk(10 + int'(random_below(30)));
+        end
+      end
+    join
+    drain("apb_writes_in_traffic");
+    lane_ready_percent = 100;
+    check_idle_status("apb_traffic");
+
+    start_case("status_busy_while_lanes_stalled");
+    lanes_stalled = 1;
+    load(MODE_UNIT, 3, 0, 16, region);
+    wait_pclk(24);
+    u_apb.check(REG_STATUS, 32'h1, "STATUS with a load waiting for the lanes");
+    lanes_stalled = 0;
+    drain("status_busy_while_lanes_stalled");
+    check_idle_status("after stall");
+    set_run_ahead(0, 64, 2);
+  endtask
+
+  // workload run
+
+  task automatic stream(address_t base, int commands, int blocks_per_command, longint first, longint last,
+                        string figure);
+    realtime start;
+    realtime stop;
+    longint offset = blocks_taken;
+    real mbps;
+    for (int c = 0; c < commands; c++) begin
+      load(MODE_UNIT, 3, 0, blocks_per_command * 4, base + address_t'(32 * blocks_per_command * c));
+    end
+    block_time.delete();
+    record_block_times = 1;
+    drain(figure, 20 * commands * blocks_per_command + 2000);
+    record_block_times = 0;
+    if (!block_time.exists(offset + first) || !block_time.exists(offset + last)) begin
+      fail($sformatf("%s: blocks %0d and %0d were not timed", figure, first, last));
+      return;
+    end
+    start = block_time[offset + first];
+    stop = block_time[offset + last];
+    mbps = real'((last - first) * 32) / (stop - start) * 1000.0;
+    $display("FIGURE %s %0d", figure, longint'(mbps));
+  endtask
+
+  task automatic test_workload();
+    longint start_cycle;
+    set_run_ahead(1, 128, 2);
+    u_memory.round_trip = 128;
+    u_memory.ar_ready_percent = 100;
+    lane_ready_percent = 100;
+    start_case("sustained_unit_stride_stream");
+    start_cycle = cycle;
+    stream(fresh_region(262144), 4, 2048, 2048, 6144, "sustained_load_mbps");
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+
+    // round trips that move the refill beats against the hit reads
+    start_case("stream_at_shifted_round_trips");
+    for (int shift = 1; shift <= 3; shift++) begin
+      u_memory.round_trip = 128 + shift;
+      stream(fresh_region(65536), 1, 1024, 256, 1024 - 1, $sformatf("sustained_load_mbps_rt%0d", 128 + shift));
+    end
+  endtask
+
+  // random run
+
+  task automatic test_random();
+    address_t region = fresh_region(262144);
+    read_errors.add(region + 4096, region + 4160, RESP_SLVERR);
+    for (int phase = 0; phase < 4; phase++) begin
+      start_case($sformatf("random_phase_%0d", phase));
+      u_memory.round_trip = 20 + int'(random_below(140));
+      u_memory.jitter = int'(random_below(60));
+      u_memory.reorder = random_below(2) == 1;
+      u_memory.interleave = random_below(2) == 1;
+      u_memory.write_latency = 1 + int'(random_below(80));
+      u_memory.ar_ready_percent = 50 + int'(random_below(51));
+      u_memory.aw_ready_percent = 50 + int'(random_below(51));
+      u_memory.w_ready_percent = 50 + int'(random_below(51));
+      lane_ready_percent = 30 + int'(random_below(71));
+      command_gap_percent = int'(random_below(40));
+      store_gap_percent = int'(random_below(40));
+      fork
+        for (int i = 0; i < 60; i++) begin
+          address_t base = region + address_t'(16384 * random_below(5)) + address_t'(random_below(6144));
+          int length = random_below(10) == 0 ? 0 : 1 + int'(random_below(64));
+          int stride = int'(random_below(400)) - 200;
+          while (command_queue.size() > 6) @(posedge clk);
+          submit(make_command(random_below(3) == 0 ? OP_STORE : OP_LOAD, int'(random_below(4)),
+                              int'(random_below(4)), int'(random_below(8)), length, base, stride));
+          if (random_below(8) == 0) begin
+            lanes_stalled = 1;
+            wait_cycles(int'(random_below(200)));
+            lanes_stalled = 0;
+          end
+        end
+        begin
+          u_apb.write(REG_RA_DISTANCE, random_below(64));
+          u_apb.write(REG_RA_RESERVE, random_below(6));
+          u_apb.write(REG_CTRL, random_below(2));
+        end
+      join
+      drain($sformatf("random_phase_%0d", phase), 60000);
+    end
+    command_gap_percent = 0;
+    store_gap_percent = 0;
+    lane_ready_percent = 100;
+    check_error_register("random");
+  endtask
+
+  // entry
+
+  initial begin
+    bench_setup();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    power_up();
+    case (test_name)
+      "basic": test_basic();
+      "ordering": test_ordering();
+      "capacity": test_capacity();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "axi_errors": test_axi_errors();
+      "apb_traffic": test_apb_traffic();
+      "workload": test_workload();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain("end of run");
+    finish_run();
+  end
+
+endmodule
