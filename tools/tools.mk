@@ -56,7 +56,7 @@ $(TOOLS_ROOT)/build/eqcheck/%/pass: $(TOOLS_ROOT)/build/synth/%/synth.v
 	  echo "threads: $(TOOLS_THREADS)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(@D)/job.yaml
-	cd $(realpath $(@D)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	cd "$$(realpath $(@D))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E "Verdict" run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved, see $(@D)/run.log"; exit 1; fi
 	touch $@
