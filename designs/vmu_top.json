@@ -22,6 +22,8 @@
     "rtl/vmu_bank.sv",
     "rtl/vmu_bank_input.sv",
     "rtl/vmu_bank_lookup.sv",
+    "rtl/vmu_bank_pending.sv",
+    "rtl/vmu_bank_replay.sv",
     "rtl/vmu_bank_data.sv",
     "rtl/vmu_bank_store.sv",
     "rtl/vmu_bank_return.sv",
@@ -64,6 +66,7 @@
       "tests/vmu_tb.sv"
     ],
     "inc": [],
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=basic",
       "+test=ordering",
