@@ -84,7 +84,10 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64",
-    "vmu_bank"
+    "vmu_bank",
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_32x46"
   ],
   "platform": "asap7",
   "flow": {
