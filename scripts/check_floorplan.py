@@ -233,9 +233,12 @@ def check_bank(check, placed, floorplan, settings, sizes):
         channels = [placed.um(boxes[1][0] - boxes[0][2]), placed.um(boxes[3][0] - boxes[2][2])]
         print("data channels: " + ", ".join(f"{c:.1f} um" for c in channels))
         check.expect(min(channels) >= 20.0, f"keep-out: data channels {channels} under 20 um")
-    others = [n for n, c in placed.components.items() if c[0] in ("fakeram7_64x28", "fakeregfile_32x46")]
-    check.expect(len(others) == 5, f"macros: {len(others)} tag and replay macros")
-    check.expect(all(placed.components[n][4] == "R0" for n in others), "orientation: tag or replay macro not R0")
+    tags = [n for n, c in placed.components.items() if c[0] == "fakeram7_64x28"]
+    replay = [n for n, c in placed.components.items() if c[0] == "fakeregfile_32x46"]
+    others = tags + replay
+    check.expect(len(tags) == 4 and len(replay) == 1, f"macros: {len(tags)} tag and {len(replay)} replay macros")
+    check.expect(all(placed.components[n][4] == "R0" for n in tags), "orientation: a tag macro is not R0")
+    check.expect(all(placed.components[n][4] == "MY" for n in replay), "orientation: the replay macro is not MY")
     memories = data + others
     keepouts(check, placed, sizes, float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]), memories)
     partial = [b for b, share in placed.blockages if share < 100.0]

@@ -57,14 +57,10 @@ place_fixed [lindex $data 1] $x1 $data_y R0
 place_fixed [lindex $data 2] $x2 $data_y MY
 place_fixed [lindex $data 3] $x3 $data_y R0
 
-# replay and tags in one column under data macro 3, flush with the east edge, pins toward the
-# lookup logic west of them
-set replay_x [expr { $x3 + $data_width - $replay_width }]
-set replay_y [expr { $data_y - $replay_height }]
-place_fixed [lindex $replay 0] $replay_x $replay_y R0
-
+# tags in a column under data macro 3 and the replay queue under data macro 2, each flush with the
+# macro above, their pins facing each other across the lookup logic
 set tag_x [expr { $x3 + $data_width - $tag_width }]
-set tag_y [expr { $replay_y - 4 * $tag_height }]
+set tag_y [expr { $data_y - 4 * $tag_height }]
 if { $tag_y - $core_bottom < 4 * $row_height } {
   utl::error FLW 912 "bank macros: the tag column reaches the pin edge"
 }
@@ -72,6 +68,7 @@ foreach tag $tags {
   place_fixed $tag $tag_x $tag_y R0
   set tag_y [expr { $tag_y + $tag_height }]
 }
+place_fixed [lindex $replay 0] [expr { $x2 + $data_width - $replay_width }] [expr { $data_y - $replay_height }] MY
 
 # a partial blockage along each pin edge keeps room for the hold buffers that every memory input
 # will need at each corner
