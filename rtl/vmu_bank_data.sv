@@ -17,7 +17,7 @@ module vmu_bank_data
   // beat written, to the pending-line table
   output logic written_valid,
   output logic [ENTRY_W-1:0] written_entry,
-  output logic written_beat,
+  output logic [7:0] written_row,
   output logic written_error,
 
   // hit read or store write from the lookup
@@ -32,7 +32,7 @@ module vmu_bank_data
   input  logic replay_block,
   input  logic [7:0] replay_row,
   input  logic replay_error,
-  input  logic return_ready,
+  input  logic replay_ready,
   output logic replay_take,
 
   output logic [511:0] array_rdata
@@ -95,25 +95,25 @@ module vmu_bank_data
     assign beat_data[k] = data;
   end
 
-  // pair arbitration: lookup, then refill write, then replay read
+  // pair arbitration: lookup, then replay read, then refill write
   assign lookup_use[0] = (array_read | array_write) & ~array_block;
   assign lookup_use[1] = (array_read | array_write) & array_block;
   assign lookup_write[0] = array_write & ~array_block;
   assign lookup_write[1] = array_write & array_block;
 
+  // replays follow hits on the return path; a failed line is not read
+  assign replay_take = replay_valid & replay_ready & ~array_read & (replay_error | ~lookup_use[replay_block]);
+  assign replay_use[0] = replay_take & ~replay_error & ~replay_block;
+  assign replay_use[1] = replay_take & ~replay_error & replay_block;
+
   // one beat written per cycle, the older first, so that one credit pulse suffices
-  assign ready[0] = beat_valid[0] & ~lookup_use[beat_block[0]];
-  assign ready[1] = beat_valid[1] & ~lookup_use[beat_block[1]];
+  assign ready[0] = beat_valid[0] & ~lookup_use[beat_block[0]] & ~replay_use[beat_block[0]];
+  assign ready[1] = beat_valid[1] & ~lookup_use[beat_block[1]] & ~replay_use[beat_block[1]];
   assign grant[0] = ready[0] & (~older | ~ready[1]);
   assign grant[1] = ready[1] & ~grant[0];
 
   assign refill_use[0] = (grant[0] & ~beat_block[0]) | (grant[1] & ~beat_block[1]);
   assign refill_use[1] = (grant[0] & beat_block[0]) | (grant[1] & beat_block[1]);
-
-  // replays follow hits on the return path; a failed line is not read
-  assign replay_take = replay_valid & return_ready & ~array_read & (replay_error | ~(lookup_use[replay_block] | refill_use[replay_block]));
-  assign replay_use[0] = replay_take & ~replay_error & ~replay_block;
-  assign replay_use[1] = replay_take & ~replay_error & replay_block;
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
     assign pair_ce[p] = lookup_use[p] | refill_use[p] | replay_use[p];
@@ -122,10 +122,10 @@ module vmu_bank_data
     always_comb begin
       if (lookup_use[p]) begin
         pair_addr[p] = array_row;
-      end else if (refill_use[p]) begin
-        pair_addr[p] = grant[1] ? beat_row[1] : beat_row[0];
-      end else begin
+      end else if (replay_use[p]) begin
         pair_addr[p] = replay_row;
+      end else begin
+        pair_addr[p] = written_row;
       end
     end
 
@@ -147,7 +147,7 @@ module vmu_bank_data
   // written beat
   assign written_valid = grant[0] | grant[1];
   assign written_entry = grant[1] ? beat_entry[1] : beat_entry[0];
-  assign written_beat = grant[1] ? beat_block[1] : beat_block[0];
+  assign written_row = grant[1] ? beat_row[1] : beat_row[0];
   assign written_error = grant[1] ? beat_error[1] : beat_error[0];
 
   // older is 1 while register 1 holds the older beat

@@ -16,6 +16,7 @@ module vmu_bank_lookup
   // pending-line table
   output logic [31:0] lookup_line,
   output logic [1:0] lookup_bank,
+  input  logic [31:0] write_line,
   input  logic pending_match,
   input  logic [ENTRY_W-1:0] pending_match_entry,
   input  logic [3:0] pending_reserved,
@@ -38,8 +39,12 @@ module vmu_bank_lookup
   input  logic [1:0] fill_way,
   input  logic fill_nyr,
 
-  // data array and return
-  input  logic return_ready,
+  // return credits
+  input  logic load_ready,
+  output logic load_take,
+  output logic refund,
+
+  // data array
   output logic array_read,
   output logic array_write,
   output logic array_block,
@@ -51,7 +56,7 @@ module vmu_bank_lookup
   output logic probe_retry
 );
 
-  localparam int WORD_W = 2 + 26 + 6 + 2 + 1 + SLOT_W + 1;
+  localparam int WORD_W = 2 + 26 + 6 + 6 + 2 + 1 + SLOT_W + 1;
 
   // lookup register
   logic lookup_valid;
@@ -63,14 +68,17 @@ module vmu_bank_lookup
   logic lookup_full;
   logic lookup_clk;
   logic [WORD_W-1:0] head_word;
+  logic head_load;
 
   // tag macros
   logic [5:0] tag_addr;
   logic [3:0] tag_ce;
   logic [3:0] tag_we;
   logic [27:0] tag_wdata;
+  logic tag_write;
+  logic [1:0] tag_write_way;
   /* verilator lint_off UNUSEDSIGNAL */
-  // state bits [27:26] of a tag word are written zero and never read: validity lives in flops
+  // the two state bits of a tag word are written as zero and never read, because validity lives in flops
   logic [27:0] tag_rdata [4];
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -81,6 +89,7 @@ module vmu_bank_lookup
   logic [3:0] way_valid;
   logic [3:0] way_nyr;
   logic [2:0] way_lru;
+  logic [5:0] state_set;
 
   // decision
   logic is_load;
@@ -115,15 +124,30 @@ module vmu_bank_lookup
   logic [3:0] nyr_set;
   logic [3:0] fill_way_onehot;
 
-  // tag port: an allocation writes the new tag, a held request reads its own set again
+  // tag port
+  // an allocation's tag is written in the next cycle from the fetch register, and no request enters in that cycle
+  // a held request reads its own set again whenever no tag is written, so that it never compares a stale tag
+  // a load enters only with a return credit in hand
   assign hold = lookup_valid & ~complete;
-  assign head_take = head_valid & ~hold & ~allocate;
-  assign tag_addr = (hold | allocate) ? lookup_set : head_addr[8:3];
-  assign tag_wdata = {2'b00, lookup_tag};
+  assign head_load = (head_op == OP_LOAD);
+  assign head_take = head_valid & ~hold & ~tag_write & (~head_load | load_ready);
+  assign load_take = head_take & head_load;
+  assign tag_addr = tag_write ? write_line[5:0] : (hold ? lookup_set : head_addr[8:3]);
+  assign tag_wdata = {2'b00, write_line[31:6]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_write <= 1'b0;
+      tag_write_way <= 2'd0;
+    end else begin
+      tag_write <= allocate;
+      tag_write_way <= victim;
+    end
+  end
 
   for (genvar w = 0; w < 4; w++) begin : g_tag
-    assign tag_we[w] = allocate & victim_way[w];
-    assign tag_ce[w] = allocate ? victim_way[w] : (hold | head_take);
+    assign tag_we[w] = tag_write & (tag_write_way == 2'(w));
+    assign tag_ce[w] = tag_write ? (tag_write_way == 2'(w)) : (hold | head_take);
 
     vmu_tag_ram u_tag (
       .clk(clk),
@@ -136,7 +160,7 @@ module vmu_bank_lookup
   end
 
   // lookup register
-  assign head_word = {head_op, head_addr[34:9], head_addr[8:3], head_addr[2:1], head_addr[0], head_slot, head_full};
+  assign head_word = {head_op, head_addr[34:9], head_addr[8:3], head_addr[8:3], head_addr[2:1], head_addr[0], head_slot, head_full};
 
   vmu_clock_gate u_lookup_gate (
     .clk(clk),
@@ -147,9 +171,9 @@ module vmu_bank_lookup
 
   always_ff @(posedge lookup_clk) begin
     if (!rst_n) begin
-      {lookup_op, lookup_tag, lookup_set, lookup_bank, lookup_block, lookup_slot, lookup_full} <= '0;
+      {lookup_op, lookup_tag, lookup_set, state_set, lookup_bank, lookup_block, lookup_slot, lookup_full} <= '0;
     end else begin
-      {lookup_op, lookup_tag, lookup_set, lookup_bank, lookup_block, lookup_slot, lookup_full} <= head_word;
+      {lookup_op, lookup_tag, lookup_set, state_set, lookup_bank, lookup_block, lookup_slot, lookup_full} <= head_word;
     end
   end
 
@@ -168,11 +192,12 @@ module vmu_bank_lookup
   assign is_store = ~lookup_op[1] & lookup_op[0];
   assign is_load = ~lookup_op[1] & ~lookup_op[0];
 
-  // tag compare
-  assign way_valid = valid_q[lookup_set];
-  assign way_nyr = nyr_q[lookup_set];
-  assign way_lru = lru_q[lookup_set];
+  // state of the lookup's set, through its own copy of the set register to keep the fan-out off the compare
+  assign way_valid = valid_q[state_set];
+  assign way_nyr = nyr_q[state_set];
+  assign way_lru = lru_q[state_set];
 
+  // tag compare
   for (genvar w = 0; w < 4; w++) begin : g_compare
     assign hit_way[w] = way_valid[w] & (tag_rdata[w][25:0] == lookup_tag);
   end
@@ -181,7 +206,7 @@ module vmu_bank_lookup
   assign hit_index = {hit_way[3] | hit_way[2], hit_way[3] | hit_way[1]};
 
   // victim choice
-  // a probe never takes a reserved or not-yet-read way; a demand miss takes a not-yet-read way only when no other is left
+  // a probe skips reserved and not-yet-read ways, and a demand miss takes a not-yet-read way only when no other is left
   assign clean = ~pending_reserved & ~way_nyr;
   assign pool = (is_probe | (|clean)) ? clean : ~pending_reserved;
   assign empty_pool = pool & ~way_valid;
@@ -222,7 +247,7 @@ module vmu_bank_lookup
     complete = 1'b0;
     if (lookup_valid) begin
       if (load_hit) begin
-        complete = return_ready;
+        complete = 1'b1;
       end else if (load_merge) begin
         complete = replay_space;
       end else if (load_new) begin
@@ -246,7 +271,8 @@ module vmu_bank_lookup
   assign replay_entry = pending_match ? pending_match_entry : pending_free_entry;
 
   // array access of a hit
-  assign array_read = lookup_valid & load_hit & return_ready;
+  assign array_read = lookup_valid & load_hit;
+  assign refund = lookup_valid & is_load & ~hit & complete;
   assign array_write = lookup_valid & is_store & lookup_full & hit & ~pending_match;
   assign array_block = lookup_block;
   assign array_row = {lookup_set, hit_index};

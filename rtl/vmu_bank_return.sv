@@ -5,6 +5,12 @@ module vmu_bank_return
   input  logic rst_n,
   input  logic scan_en,
 
+  // return credits: a load takes one as it enters the lookup and gives it back unless it hits
+  input  logic load_take,
+  input  logic refund,
+  output logic load_ready,
+  output logic replay_ready,
+
   // hit read issued by the lookup
   input  logic array_read,
   input  logic array_block,
@@ -19,7 +25,6 @@ module vmu_bank_return
   input  logic [511:0] array_rdata,
 
   input  logic ret_credit,
-  output logic return_ready,
 
   output logic ret_valid,
   output logic [SLOT_W-1:0] ret_slot,
@@ -31,23 +36,36 @@ module vmu_bank_return
 
   logic [CREDIT_W-1:0] credits;
   logic issue;
+  logic [CREDIT_W-1:0] credits_next;
   logic read_valid;
   logic read_block;
   logic read_zero;
   logic [SLOT_W-1:0] read_slot;
   logic data_clk;
 
-  // return credits are taken when the read is issued
+  // a replay always leaves the last credit to the input, so that a load and a replay never take it in one cycle
   assign issue = array_read | replay_take;
-  assign return_ready = (credits != '0);
+  assign load_ready = (credits != '0);
+  assign replay_ready = (credits > CREDIT_W'(1));
+
+  // the late terms only select among counts computed ahead
+  always_comb begin
+    case ({load_take | replay_take, load_take & replay_take, ret_credit | refund, ret_credit & refund})
+      4'b1100: credits_next = credits - CREDIT_W'(2);
+      4'b1000: credits_next = credits - 1'b1;
+      4'b1110: credits_next = credits - 1'b1;
+      4'b0010: credits_next = credits + 1'b1;
+      4'b1011: credits_next = credits + 1'b1;
+      4'b0011: credits_next = credits + CREDIT_W'(2);
+      default: credits_next = credits;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_W'(RET_CREDITS);
-    end else if (issue & ~ret_credit) begin
-      credits <= credits - 1'b1;
-    end else if (ret_credit & ~issue) begin
-      credits <= credits + 1'b1;
+    end else begin
+      credits <= credits_next;
     end
   end
 
