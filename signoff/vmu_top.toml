@@ -14,9 +14,10 @@ sdc = ["constraints/vmu_top.sdc"]
 name = "shift"
 sdc = ["constraints/vmu_top.sdc"]
 
-# Budgets that the specification leaves to the design. The resets' budget covers
+# Ports that the specification leaves to the design. The resets' budget covers
 # only their paths to the valid and ready outputs that they force low; their paths
-# into registers are bounded by set_max_delay. Scan ports take half the period.
+# into registers are bounded by set_max_delay. Clock ports take the specification's
+# driver, and scan ports half the period.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
@@ -28,6 +29,12 @@ load_ff = 10
 name = "preset_n"
 modes = ["func"]
 input_ns = [0.0, 0.250]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
