@@ -147,7 +147,7 @@ module vmu_bank_pending
   assign fill_way = written_row[1:0];
 
   for (genvar e = 0; e < PENDING_LINES; e++) begin : g_entry
-    logic take_here;
+    logic entry_enable;
     logic allocate_here;
     logic merge_here;
     logic push_here;
@@ -170,11 +170,11 @@ module vmu_bank_pending
 
     assign hits[e] = busy[e] & (line_q == lookup_line);
     assign reserved_by[e] = {4{busy[e] & (line_q[5:0] == lookup_line[5:0])}} & (4'b0001 << way_q);
-    assign take_here = allocate_here | ~rst_n;
+    assign entry_enable = allocate_here | ~rst_n;
 
     vmu_clock_gate u_gate (
       .clk(clk),
-      .enable(take_here),
+      .enable(entry_enable),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
