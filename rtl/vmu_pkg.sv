@@ -1,7 +1,7 @@
 package vmu_pkg;
 
   // sizing
-  parameter int PENDING_LINES = 16;
+  parameter int PENDING_LINES = 24;
   parameter int ENTRY_W = 5;
 
   // queues and credits
