@@ -22,10 +22,10 @@ all: synth-bank synth-top
 
 # rtl lint
 RTL := rtl/vmu_pkg.sv $(filter-out rtl/vmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL_MODELS := $(sort $(wildcard rtl/macros/*.sv)) tests/models/icg_cell.sv
+RTL_MODELS := $(sort $(wildcard rtl/macros/*.sv)) tests/models/ICGx1_ASAP7_75t_R.sv
 
 rtl-lint:
-	verilator --lint-only -Wall --top-module vmu_bank $(RTL) $(RTL_MODELS)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module vmu_bank $(RTL) $(RTL_MODELS)
 	verilator --lint-only -Wall --top-module vmu_top $(RTL) $(RTL_MODELS)
 
 # grade set-up

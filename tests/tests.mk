@@ -5,7 +5,7 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 1.25
 
 BENCH_RTL = rtl/vmu_pkg.sv $(filter-out rtl/vmu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-  $(sort $(wildcard rtl/macros/*.sv)) tests/models/icg_cell.sv
+  $(sort $(wildcard rtl/macros/*.sv)) tests/models/ICGx1_ASAP7_75t_R.sv
 BENCH_TB = tests/vmu_tb_pkg.sv tests/axi_memory.sv tests/apb_master.sv tests/vmu_tb.sv
 
 .PHONY: bench bench-build model-test
@@ -23,4 +23,4 @@ bench: $(BENCH_DIR)/obj/vmu_tb
 	python3 tests/run_bench.py --binary $(BENCH_DIR)/obj/vmu_tb --logs $(BENCH_DIR) --period $(BENCH_PERIOD_NS)
 
 model-test:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_cases.py
