@@ -103,8 +103,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "preset_n"]
+to = ["u_rst_sync.*", "u_preset_sync.*"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "preset_n"]
+modes = ["func"]
+reason = "each raw reset forces its domain's valid and ready outputs low, and the registers that count handshakes read those same gated outputs, so they agree with the interconnect on every transfer; all of them but the AXI master's outstanding record are held by the synchronized reset meanwhile"
 
 [[crossing]]
 scheme = "synchroniser"
