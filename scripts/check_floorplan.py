@@ -156,7 +156,7 @@ def scan_chains(check, placed, chains, first_chain=0):
     def reached(net):
         # repair buffers, port buffers and the chain's own end cell may stand between two links
         found, ports, frontier = [], [], [net]
-        for _ in range(8):
+        for _ in range(32):
             following = []
             for current in frontier:
                 for inst, pin in loads.get(current, []):

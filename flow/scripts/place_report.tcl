@@ -64,6 +64,10 @@ if { $corner_property != "NULL" } {
     "over east banks" [list $inner_x [$core yMin] [$core xMax] [$box2 yMax]]]
 }
 
+# the route is judged on legal places: global placement leaves a few repair buffers over blockages,
+# such as the notch, and their pins would draw wires there
+detailed_placement
+
 # the clock and scan enable wait for their trees, so nets of more than 500 pins are left out
 source $::env(FASTROUTE_TCL)
 set congestion $::env(PLACE_CONGESTION)

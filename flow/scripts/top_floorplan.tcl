@@ -31,7 +31,8 @@ set die_width [expr { ceil($die_width / 0.054) * 0.054 }]
 set rows [expr { int(ceil(($die_width / $aspect - 2 * $margin) / $row_height)) }]
 set die_height [expr { 2 * $margin + $rows * $row_height }]
 set inner_y [expr { $die_height / 2 }]
-set north_band [expr { $die_height - $margin - $bank_height - $inner_y }]
+set north_y [expr { $margin + floor(($die_height - 2 * $margin - $bank_height) / $row_height) * $row_height }]
+set north_band [expr { $north_y - $inner_y }]
 set east_band [expr { $inner_y - $margin - $bank_height }]
 if { $north_band < $band - 1.0 || $east_band < $band - 1.0 } {
   utl::error FLW 961 [format "bands of %.1f and %.1f um under the %s um asked" $north_band $east_band $band]
@@ -44,6 +45,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 # kept in the database for the macro, pin and grid steps
 odb::dbStringProperty_create $block inner_corner [format "%.3f %.3f" $inner_x $inner_y]
 odb::dbStringProperty_create $block bank_columns [format "%.3f %.3f %.3f %.3f" $west $east_of_west $south_west $south_east]
+odb::dbStringProperty_create $block bank_rows [format "%.3f %.3f" $margin $north_y]
 
 puts [format "top floorplan: bank %.3f x %.3f um, box %.3f x %.3f um, L %.0f um2" \
   $bank_width $bank_height $die_width $die_height \

@@ -1,11 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_bottom [expr { double([$core yMin]) / $dbu }]
-set core_top [expr { double([$core yMax]) / $dbu }]
-set row_height 0.27
 lassign [[odb::dbStringProperty_find $block inner_corner] getValue] inner_x inner_y
 lassign [[odb::dbStringProperty_find $block bank_columns] getValue] west east_of_west south_west south_east
+lassign [[odb::dbStringProperty_find $block bank_rows] getValue] south_y north_y
 
 proc macros_of { master_name } {
   set found {}
@@ -34,15 +31,14 @@ set banks [macros_of vmu_bank]
 if { $banks != {u_bank0 u_bank1 u_bank2 u_bank3} } {
   utl::error FLW 970 "top macros: banks found are $banks"
 }
-lassign [macro_size u_bank0] bank_width bank_height
-set north_y [expr { $core_bottom + floor(($core_top - $bank_height - $core_bottom) / $row_height) * $row_height }]
 place_fixed u_bank0 $west $north_y R0
 place_fixed u_bank1 $east_of_west $north_y R0
-place_fixed u_bank2 $south_west $core_bottom R180
-place_fixed u_bank3 $south_east $core_bottom R180
+place_fixed u_bank2 $south_west $south_y R180
+place_fixed u_bank3 $south_east $south_y R180
 
-# load and store data queues in the corner quadrant, just off the inner corner so that the mouth
-# of the east band stays open. Each row holds two pairs whose pins face a channel of their own.
+# load and store data queues in the corner quadrant by the inner corner, with their tops level with
+# the east banks' pin edge: the east band's nets then enter the quadrant over free rows. Each row
+# holds two pairs whose pins face a channel of their own.
 set channel 16.2
 set offset 20.0
 proc place_pairs { macros right top } {
@@ -64,5 +60,6 @@ if { [llength $load_queue] != 4 || [llength $store_queue] != 4 } {
   utl::error FLW 971 "top macros: [llength $load_queue] load and [llength $store_queue] store queue macros"
 }
 set right [expr { $inner_x - $offset }]
-set bottom [place_pairs $load_queue $right [expr { $inner_y - $offset }]]
+set band_floor [expr { double([[[$block findInst u_bank2] getBBox] yMax]) / $dbu }]
+set bottom [place_pairs $load_queue $right [expr { $band_floor - $::env(MACRO_ROWS_HALO_Y) }]]
 place_pairs $store_queue $right [expr { $bottom - $channel }]

@@ -24,22 +24,25 @@ set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr { 
 set south [port_names {axi_*}]
 set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" [expr { $die_left + $corner }] [expr { $inner_x - $corner }]]
 
-# lane ports on the notch's inner edges, from the inner corner outwards: loads leave across the
-# north strip's east end (M4), stores come in across the east band's north end (M5)
-set pitch 0.096
+# lane ports on the notch's west edge, across the north strip: loads on M4 and stores on M6. Store
+# pins on the notch's south edge sent 258 nets through the mouth of the east band to the store
+# queue, where they took part in most of the band's overflow.
+lassign [[odb::dbStringProperty_find $block bank_rows] getValue] south_y north_y
 set length 0.084
-set y [expr { $inner_y + 1.0 + 0.012 }]
-set y [expr { 0.012 + ceil(($y - 0.012) / 0.048) * 0.048 }]
-foreach name [port_names {lane_ld_*}] {
-  place_pin -pin_name $name -layer M4 -location [list [expr { $inner_x - $length / 2 }] $y] -pin_size [list $length 0.024]
-  set y [expr { $y + $pitch }]
+proc place_lane_pins { names layer pitch offset first last } {
+  upvar length length inner_x inner_x
+  set step [expr { floor(($last - $first) / [llength $names] / $pitch) * $pitch }]
+  set y [expr { $offset + ceil(($first - $offset) / $pitch) * $pitch }]
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list [expr { $inner_x - $length / 2 }] $y] \
+      -pin_size [list $length [expr { $pitch / 2 }]]
+    set y [expr { $y + $step }]
+  }
 }
-set x [expr { $inner_x + 1.0 }]
-set x [expr { 0.012 + ceil(($x - 0.012) / 0.048) * 0.048 }]
-foreach name [port_names {lane_st_*}] {
-  place_pin -pin_name $name -layer M5 -location [list $x [expr { $inner_y - $length / 2 }]] -pin_size [list 0.024 $length]
-  set x [expr { $x + $pitch }]
-}
+set first [expr { $inner_y + 1.0 }]
+set last [expr { $north_y - 1.0 }]
+place_lane_pins [port_names {lane_ld_*}] M4 0.048 0.012 $first $last
+place_lane_pins [port_names {lane_st_*}] M6 0.064 0.016 $first $last
 
 set missing {}
 foreach port [get_ports *] {
