@@ -9,6 +9,9 @@ export GRADE_DIR := $(ROOT)/build/grade
 TOOLS_GRADE := $(GRADE_DIR)
 TOOLS_THREADS := $(THREADS)
 
+# the top's synthesis times paths into the bank by the bank's own view, once its flow has written one
+SYNTH_BANK_LIB ?= $(wildcard $(ROOT)/build/flow/vmu_bank/abstract/vmu_bank_SS.lib)
+
 .DEFAULT_GOAL := all
 .PHONY: all rtl-lint grade synth-bank synth-top eqcheck-bank signoff-early signoff ci \
   $(addprefix signoff-,$(LEVELS)) $(addprefix signoff-early-,$(LEVELS))
