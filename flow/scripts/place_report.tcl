@@ -17,27 +17,29 @@ puts $report [format "setup worst slack %.1f ps" [expr { $worst * 1e12 }]]
 puts $report ""
 puts $report "worst endpoints: slack (ps), logic levels, start, end"
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
-  set pins [[$path_end path] pins]
-  set cells {}
-  foreach pin $pins {
-    if { ![get_property $pin is_port] } {
-      lappend cells [get_full_name [get_property $pin instance]]
-    }
-  }
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
   set ends {}
-  foreach pin [list [lindex $pins 0] [lindex $pins end]] {
+  foreach pin [list $start $end] {
     if { ![get_property $pin is_port] } {
       lappend ends [get_full_name [get_property $pin instance]]
     }
   }
-  set levels 0
-  foreach cell [lsort -unique $cells] {
-    if { $cell ni $ends } {
-      incr levels
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set cell [get_full_name [get_property $pin instance]]
+    if { $cell ni $ends && $cell ni $cells } {
+      lappend cells $cell
+    }
+    if { [get_full_name $pin] == [get_full_name $start] } {
+      break
     }
   }
-  puts $report [format "%8.1f %3d  %s -> %s" [expr { [$path_end slack] * 1e12 }] $levels \
-    [get_full_name [lindex $pins end]] [get_full_name [lindex $pins 0]]]
+  puts $report [format "%8.1f %3d  %s -> %s" [expr { [$path_end slack] * 1e12 }] [llength $cells] \
+    [get_full_name $start] [get_full_name $end]]
 }
 close $report
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $::env(PLACE_REPORT)
