@@ -35,6 +35,7 @@ module vmu_access_unit
   // load data queue slots
   output logic slot_reserve,
   output logic [SLOT_W-1:0] slot_index,
+  output logic [SLOT_W:0] slot_used,
   input  logic [3:0] slot_free,
 
   // store data queue
@@ -283,6 +284,7 @@ module vmu_access_unit
 
   assign slot_reserve = a0_issue && !a0_store;
   assign slot_index = lq_tail;
+  assign slot_used = used;
   assign line_event = a0_issue && !a0_store && a0_newline;
   assign wq_reserve = a0_issue && a0_store;
   assign acc_claim = a0_issue && a0_assemble;

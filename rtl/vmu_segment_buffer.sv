@@ -20,6 +20,7 @@ module vmu_segment_buffer
   // load data queue
   output logic [SLOT_W-1:0] look_slot,
   input  logic look_ready,
+  input  logic [SLOT_W:0] slot_used,
   input  logic look_error,
   output logic rd_valid,
   output logic [SLOT_W-1:0] rd_slot,
@@ -186,7 +187,11 @@ module vmu_segment_buffer
     end
   end
 
-  assign issue = e_valid && look_ready && can_issue;
+  // a command arrives before its slots are reserved, and a slot keeps its filled bit from its last use
+  logic look_reserved;
+
+  assign look_reserved = (SLOT_W+1)'(look_slot - head) < slot_used;
+  assign issue = e_valid && look_ready && look_reserved && can_issue;
   assign e_done = issue && e_last;
   assign s_take = s_valid && (!e_valid || e_done);
   assign rd_valid = issue;
