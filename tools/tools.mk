@@ -60,3 +60,32 @@ $(TOOLS_ROOT)/build/eqcheck/%/pass: $(TOOLS_ROOT)/build/synth/%/synth.v
 	  grep -E "Verdict" run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved, see $(@D)/run.log"; exit 1; fi
 	touch $@
+
+# the placed netlist against the RTL: scan is held off, and the scan outputs, which the RTL ties low, are
+# taken off both sides
+EQUIV_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+EQUIV_NO_SCAN_OUT = s{^(module\s+\w+\s*\()(.*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*scan_out\b//; $$ports =~ s/\bscan_out\s*,\s*//; "$$head$$ports$$tail"}mse; s/^(\s*)output (\[\d+:0\] )?scan_out;/$$1wire $$2scan_out;/m
+EQUIV_LEFS_vmu_bank = $(EQUIV_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(EQUIV_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach m,$(EQUIV_MACROS_vmu_bank),$(EQUIV_PLATFORM)/lef/$(m).lef)
+
+$(TOOLS_ROOT)/build/eqcheck/%_placed/pass: $(TOOLS_ROOT)/build/flow/%/placed.def $(TOOLS_ROOT)/build/eqcheck/%/pass
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	{ for lef in $(EQUIV_LEFS_$*); do echo "read_lef $$lef"; done; \
+	  echo "read_def $<"; \
+	  echo "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(@D)/placed_full.v"; } > $(@D)/def_to_verilog.tcl
+	openroad -no_init -exit $(@D)/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 || { tail -20 $(@D)/def_to_verilog.log; exit 1; }
+	perl -0pe '$(EQUIV_NO_SCAN_OUT)' $(@D)/placed_full.v > $(@D)/in/placed.v
+	rm $(@D)/placed_full.v
+	cp -r $(TOOLS_ROOT)/build/synth/$*/stages $(@D)/in/stages
+	cd $(TOOLS_ROOT) && $(SYNTH_EXE) ref --top $* $(if $(filter vmu_top,$*),--blackbox vmu_bank) --remove-port scan_out \
+	  $(addprefix --lib ,$(EQUIV_SS_LIBS) $(foreach m,$(EQUIV_MACROS_$*),$(TOOLS_GRADE)/lib/$(m)_SS.lib)) \
+	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.found rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(SYNTH_RTL)) \
+	  > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	sed -e 's#in/synth.v#in/placed.v#' $(TOOLS_ROOT)/build/eqcheck/$*/job.yaml > $(@D)/job.yaml
+	echo "constants: {scan_en: 0}" >> $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Verdict" run.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved, see $(@D)/run.log"; exit 1; fi
+	touch $@
