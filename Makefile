@@ -13,7 +13,7 @@ TOOLS_THREADS := $(THREADS)
 SYNTH_BANK_LIB ?= $(wildcard $(ROOT)/build/flow/vmu_bank/abstract/vmu_bank_SS.lib)
 
 .DEFAULT_GOAL := all
-.PHONY: all rtl-lint grade synth-bank synth-top eqcheck-bank signoff-early signoff ci \
+.PHONY: all rtl-lint grade synth-bank synth-top eqcheck-bank eqcheck-bank-placed signoff-early signoff ci \
   $(addprefix signoff-,$(LEVELS)) $(addprefix signoff-early-,$(LEVELS))
 
 include tools/tools.mk
@@ -44,6 +44,7 @@ grade: $(GRADE_DIR)/done
 synth-bank: $(ROOT)/build/synth/vmu_bank/synth.v
 synth-top: $(ROOT)/build/synth/vmu_top/synth.v
 eqcheck-bank: $(ROOT)/build/eqcheck/vmu_bank/pass
+eqcheck-bank-placed: $(ROOT)/build/eqcheck/vmu_bank_placed/pass
 
 # sign-off before routing: the bank on its placed layout, the top on its netlist
 EARLY_vmu_bank ?= $(ROOT)/build/flow/vmu_bank/placed.def
@@ -68,8 +69,9 @@ signoff:
 	$(MAKE) signoff-vmu_top
 
 # continuous integration
+# the bank is placed, its placed netlist proved equal to the RTL, and both levels' constraints judged early
 ci: grade
 	signoff run signoff/vmu_bank.toml --only lock,design,bench --out build/signoff/vmu_bank.ci
 	signoff run signoff/vmu_top.toml --only lock,design,bench --out build/signoff/vmu_top.ci
-	$(MAKE) eqcheck-bank
+	$(MAKE) eqcheck-bank-placed
 	$(MAKE) signoff-early
