@@ -50,7 +50,10 @@ Each entry costs about 170 cells. No value in the accepted range of 8 to 24
 comes near 25,000 cells, so 24 comes nearest. It is also above the 16 entries
 that cover a round trip of 128 cycles without overhead, so it leaves room for
 the entry's own overhead (allocation to AR, landing, and the drain of merged
-loads), which the workload run must still show.
+loads), which the workload run must still show. The package was then set to
+24, and the synthesis of commit 8ebe655 gave the 24-entry row exactly
+(synth-bank-2 in the table of runs), with 2.9% SLVT cells and the same reset
+paths as the worst ones.
 
 Failing paths
 -------------
