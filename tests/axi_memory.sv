@@ -45,7 +45,9 @@ module axi_memory (
   int round_trip = 128;
   int jitter = 0;
   bit reorder = 0;
+  bit newest_first = 0;
   bit interleave = 0;
+  bit write_at_response = 0;
   int write_latency = 12;
   int ar_ready_percent = 100;
   int aw_ready_percent = 100;
@@ -84,6 +86,9 @@ module axi_memory (
     longint due;
     logic [1:0] resp;
     bit stale;
+    address_t address;
+    block_t data;
+    strobe_t strobe;
   } response_t;
 
   read_t reads[$];
@@ -213,6 +218,9 @@ module axi_memory (
     if (eligible.size() == 0) begin
       return -1;
     end
+    if (newest_first) begin
+      return eligible[eligible.size() - 1];
+    end
     if (reorder) begin
       return eligible[random_below(eligible.size())];
     end
@@ -336,13 +344,19 @@ module axi_memory (
       response.due = cycle + longint'(write_latency);
       response.stale = target.stale;
       response.resp = write_errors.lookup(target.address);
+      response.address = target.address;
+      response.data = axi_wdata;
+      response.strobe = '0;
       if (target.stale) begin
         if (axi_wstrb != '0) begin
           fail($sformatf("W of an address accepted before core reset has strobes %08h", axi_wstrb));
         end
       end else begin
         board.check_write(target.address, axi_wstrb, axi_wdata);
-        if (response.resp == RESP_OKAY) begin
+        // a memory that answers late may also serve later reads from before the write
+        if (response.resp == RESP_OKAY && write_at_response) begin
+          response.strobe = axi_wstrb;
+        end else if (response.resp == RESP_OKAY) begin
           memory.write(target.address, axi_wdata, axi_wstrb);
         end
       end
@@ -383,6 +397,9 @@ module axi_memory (
       response_t response;
       response = responses.pop_front();
       write_lines[response.line]--;
+      if (response.strobe != '0) begin
+        memory.write(response.address, response.data, response.strobe);
+      end
       if (!response.stale) begin
         if (response.resp == RESP_SLVERR) error_events[2] = 1;
         if (response.resp == RESP_DECERR) error_events[3] = 1;

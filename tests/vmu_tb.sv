@@ -546,16 +546,22 @@ module vmu_tb;
     end
   endtask
 
-  // a block of the line issued in every cycle from well before to well after its refill lands
-  task automatic landing_race(address_t line, bit strided);
-    u_memory.round_trip = 48;
+  // single-block loads, with a full store in their middle, issued in every cycle from well
+  // before to well after the line's last R beat
+  task automatic landing_race(address_t line, int latency, bit strided);
+    u_memory.round_trip = latency;
     load_block(line);
     wait_for_read(line);
-    wait_cycles(48 - 24);
+    wait_cycles(latency - 24);
     if (strided) begin
-      load(MODE_STRIDED, 3, 0, 48, line + 32, 0);
+      load(MODE_STRIDED, 3, 0, 24, line + 32, 0);
+      store(MODE_UNIT, 3, 0, 8, line);
+      load(MODE_STRIDED, 3, 0, 24, line, 32);
     end else begin
       for (int i = 0; i < 48; i++) begin
+        if (i == 24) begin
+          store(MODE_UNIT, 3, 0, 4, line + 32);
+        end
         load_block(line + address_t'(32 * (i % 2)));
       end
     end
@@ -567,47 +573,62 @@ module vmu_tb;
     address_t region = fresh_region(65536);
     address_t line;
 
+    start_case("landing_race");
+    for (int step = 0; step < 5; step++) begin
+      landing_race(region + address_t'(64 * step), 48 + step, 0);
+      landing_race(region + 4096 + address_t'(64 * step), 48 + step, step % 2 == 1);
+    end
+
     start_case("store_after_pending_load");
     u_memory.round_trip = 200;
     u_memory.write_latency = 2;
     u_memory.reorder = 1;
     for (int i = 0; i < 4; i++) begin
-      line = region + address_t'(64 * i);
+      line = region + 8192 + address_t'(64 * i);
       load_block(line);
       if (i % 2 == 0) begin
         store(MODE_UNIT, 3, 0, 4, line);
       end else begin
-        store(MODE_UNIT, 1, 0, 5, line + 32 + 6);
+        store(MODE_UNIT, 1, 0, 5, line + 6);
       end
       load(MODE_UNIT, 3, 0, 8, line);
     end
-    drain("store_after_pending_load");
-    u_memory.clear_counts();
-
-    start_case("store_to_other_block_of_pending_line");
-    line = region + 1024;
+    line = region + 9216;
     load_block(line);
     store(MODE_UNIT, 3, 0, 4, line + 32);
     load(MODE_UNIT, 3, 0, 8, line);
-    drain("store_to_other_block_of_pending_line");
+    drain("store_after_pending_load");
+    u_memory.reorder = 0;
 
-    start_case("load_after_store_with_write_outstanding");
-    u_memory.round_trip = 40;
+    start_case("fetch_after_store");
+    u_memory.round_trip = 20;
     u_memory.write_latency = 300;
+    u_memory.write_at_response = 1;
     for (int i = 0; i < 4; i++) begin
-      line = region + 2048 + address_t'(64 * i);
+      line = region + 10240 + address_t'(64 * i);
       if (i % 2 == 0) begin
-        store(MODE_UNIT, 3, 0, 4, line);
+        store(MODE_UNIT, 3, 0, 4, line + 32 * address_t'(i / 2));
       end else begin
         store(MODE_STRIDED, 2, 0, 3, line + 4, 12);
       end
       load(MODE_UNIT, 3, 0, 8, line);
     end
-    drain("load_after_store_with_write_outstanding");
+    drain("fetch_after_store");
+    u_memory.write_at_response = 0;
     u_memory.write_latency = 12;
 
+    start_case("partial_store_hit");
+    u_memory.round_trip = 40;
+    line = region + 11264;
+    load(MODE_UNIT, 3, 0, 8, line);
+    drain("partial_store_hit warm-up");
+    store(MODE_UNIT, 0, 0, 5, line + 32);
+    load(MODE_UNIT, 3, 0, 8, line);
+    drain("partial_store_hit");
+    check_reads(line, 2, "partial_store_hit");
+
     start_case("store_after_store");
-    line = region + 3072;
+    line = region + 12288;
     load(MODE_UNIT, 3, 0, 8, line);
     store(MODE_UNIT, 3, 0, 8, line);
     store(MODE_UNIT, 0, 0, 40, line + 4);
@@ -618,12 +639,48 @@ module vmu_tb;
     load(MODE_UNIT, 3, 0, 8, line);
     drain("store_after_store");
 
-    start_case("landing_race");
-    u_memory.reorder = 0;
-    for (int b = 0; b < 4; b++) begin
-      landing_race(region + 8192 + address_t'(64 * b), b % 2 == 1);
-      landing_race(region + 12288 + address_t'(64 * b), b % 2 == 0);
+    start_case("refill_error_store");
+    line = region + 13312;
+    read_errors.add(line, line + 64, RESP_SLVERR, 1);
+    load_block(line);
+    load_block(line + 32);
+    store(MODE_UNIT, 3, 0, 8, line);
+    drain("refill_error_store");
+    read_errors.clear();
+    load(MODE_UNIT, 3, 0, 8, line);
+    drain("refill_error_store reload");
+    check_reads(line, 2, "refill_error_store");
+    check_error_register("refill_error_store");
+    clear_error_bits(4'hF);
+
+    start_case("evict_before_drain");
+    u_memory.round_trip = 60;
+    line = region + 14336;
+    lanes_stalled = 1;
+    load_block(line);
+    load_block(line + 32);
+    load_block(line + 16384);
+    store(MODE_UNIT, 1, 0, 3, line + 8);
+    wait_cycles(300);
+    lanes_stalled = 0;
+    drain("evict_before_drain");
+
+    start_case("replays_with_lanes_stalled");
+    line = region + 15360;
+    lanes_stalled = 1;
+    load(MODE_UNIT, 3, 0, 64, region + 20480);
+    load_block(line);
+    for (int i = 0; i < 5; i++) begin
+      load_block(line + address_t'(32 * (i % 2)));
     end
+    for (int i = 1; i <= 4; i++) begin
+      load_block(line + address_t'(16384 * i));
+      load(MODE_UNIT, 3, 0, 8, region + 20480 + address_t'(64 * i));
+    end
+    wait_cycles(600);
+    lanes_stalled = 0;
+    drain("replays_with_lanes_stalled");
+    check_reads(line, 1, "replays_with_lanes_stalled");
 
     start_case("returns_out_of_order");
     u_memory.round_trip = 30;
@@ -631,9 +688,9 @@ module vmu_tb;
     u_memory.reorder = 1;
     u_memory.interleave = 1;
     lane_ready_percent = 70;
-    load(MODE_UNIT, 3, 0, 256, region + 16384);
-    load(MODE_STRIDED, 2, 0, 24, region + 24576, 192);
-    load(MODE_SEGMENT, 1, 3, 30, region + 28672);
+    load(MODE_UNIT, 3, 0, 256, region + 24576);
+    load(MODE_STRIDED, 2, 0, 24, region + 32768, 192);
+    load(MODE_SEGMENT, 1, 3, 30, region + 36864);
     drain("returns_out_of_order");
     lane_ready_percent = 100;
     u_memory.jitter = 0;
@@ -643,7 +700,7 @@ module vmu_tb;
     u_memory.round_trip = 150;
     u_memory.write_latency = 1;
     for (int i = 0; i < 40; i++) begin
-      address_t base = region + 32768 + address_t'(64 * random_below(8)) + address_t'(random_below(64));
+      address_t base = region + 40960 + address_t'(64 * random_below(8)) + address_t'(random_below(64));
       case (random_below(4))
         0: store(MODE_UNIT, int'(random_below(4)), 0, 1 + int'(random_below(12)), base);
         1: store(MODE_STRIDED, 3, 0, 1 + int'(random_below(4)), base, 64);
@@ -654,40 +711,46 @@ module vmu_tb;
     u_memory.reorder = 0;
     u_memory.write_latency = 12;
 
-    start_case("replays_with_lanes_stalled");
-    u_memory.round_trip = 60;
-    line = region + 40960;
-    lanes_stalled = 1;
-    load(MODE_UNIT, 3, 0, 64, region + 16384);
+    start_case("prefetch_set_full");
+    u_memory.round_trip = 80;
+    set_run_ahead(1, 128, 2);
+    line = region + 49152 + 256;
+    u_memory.extra_latency[line] = 500;
     load_block(line);
-    for (int i = 0; i < 5; i++) begin
-      load_block(line + address_t'(32 * (i % 2)));
-    end
     for (int i = 1; i <= 4; i++) begin
       load_block(line + address_t'(16384 * i));
-      load(MODE_UNIT, 3, 0, 8, region + 16384 + address_t'(64 * i));
     end
-    wait_cycles(600);
-    lanes_stalled = 0;
-    drain("replays_with_lanes_stalled");
-    check_reads(line, 1, "replays_with_lanes_stalled");
-
-    start_case("stride_16k_after_demand_miss");
-    u_memory.round_trip = 80;
-    set_run_ahead(1, 64, 2);
-    line = region + 49152 + 256;
-    load(MODE_UNIT, 3, 0, 256, region + 16384);
-    drain("stride_16k_after_demand_miss warm-up");
+    drain("prefetch_set_full");
+    line = region + 49152 + 512;
+    load(MODE_UNIT, 3, 0, 256, region + 20480);
+    drain("prefetch_set_full warm-up");
     u_memory.extra_latency[line] = 500;
     lanes_stalled = 1;
     load_block(line);
-    load(MODE_UNIT, 3, 0, 252, region + 16384);
+    load(MODE_UNIT, 3, 0, 252, region + 20480);
     load(MODE_STRIDED, 3, 0, 12, line + 16384, 16384);
     load(MODE_STRIDED, 3, 0, 12, line + 32, 16384);
     wait_cycles(400);
     lanes_stalled = 0;
-    drain("stride_16k_after_demand_miss");
-    set_run_ahead(0, 64, 2);
+    drain("prefetch_set_full after a stall");
+
+    start_case("probe_pending_line");
+    u_memory.clear_counts();
+    for (int distance = 1; distance <= 4; distance *= 2) begin
+      address_t lines = fresh_region(65536);
+      set_run_ahead(1, distance, 2);
+      u_memory.round_trip = 100;
+      for (int i = 0; i < 24; i++) begin
+        load_block(lines + address_t'(64 * i));
+        if (i > 0) begin
+          load_block(lines + address_t'(64 * (i - 1)) + 32);
+        end
+      end
+      drain("probe_pending_line");
+      for (int i = 0; i < 24; i++) begin
+        check_reads(lines + address_t'(64 * i), 1, "probe_pending_line");
+      end
+    end
 
     start_case("run_ahead_distance");
     u_memory.round_trip = 40;
@@ -751,11 +814,28 @@ module vmu_tb;
     check_reads(line, 1, "forty_loads_one_pending_line");
     check_reads(line + 16384, 1, "forty_loads_one_pending_line");
 
-    start_case("five_pending_lines_in_one_set");
-    u_memory.round_trip = 120;
+    start_case("victim_reserved");
+    u_memory.round_trip = 60;
     line = fresh_region(131072) + 128;
+    u_memory.r_hold = 1;
+    u_memory.newest_first = 1;
+    for (int i = 0; i < 5; i++) begin
+      load_block(line + address_t'(16384 * i));
+    end
+    for (int waited = 0; waited < 200 && u_memory.reads.size() < 4; waited++) @(posedge clk);
+    wait_cycles(70);
+    u_memory.r_hold = 0;
+    drain("victim_reserved");
+    u_memory.newest_first = 0;
+    for (int i = 0; i < 5; i++) begin
+      check_reads(line + address_t'(16384 * i), 1, "victim_reserved");
+    end
+
+    start_case("reserved_set_wait");
+    u_memory.round_trip = 120;
+    line = fresh_region(131072) + 192;
     load_block(line + 7 * 16384);
-    drain("five_pending_lines_in_one_set warm-up");
+    drain("reserved_set_wait warm-up");
     for (int i = 0; i < 6; i++) begin
       load_block(line + address_t'(16384 * i));
       load_block(line + 7 * 16384 + 32);
@@ -763,13 +843,13 @@ module vmu_tb;
     for (int i = 0; i < 6; i++) begin
       load_block(line + address_t'(16384 * i) + 32);
     end
-    drain("five_pending_lines_in_one_set");
+    drain("reserved_set_wait");
     u_memory.reorder = 1;
     u_memory.jitter = 50;
     for (int i = 0; i < 8; i++) begin
       load(MODE_UNIT, 3, 0, 8, line + 65536 + address_t'(16384 * i));
     end
-    drain("five_pending_lines_in_one_set reordered");
+    drain("reserved_set_wait reordered");
     u_memory.reorder = 0;
     u_memory.jitter = 0;
 
@@ -882,7 +962,9 @@ module vmu_tb;
     check_error_register("stale responses after core reset");
     u_apb.check(REG_CTRL, 32'h1, "CTRL after core reset");
     u_apb.check(REG_RA_DISTANCE, 32'd16, "RA_DISTANCE after core reset");
-    wait_config_landed("core reset");
+    u_apb.check(REG_RA_RESERVE, 32'd2, "RA_RESERVE after core reset");
+    u_apb.check(REG_ID, ID_VALUE, "ID after core reset");
+    check_idle_status("after core reset");
 
     start_case("core_reset_every_later_load");
     u_memory.round_trip = 60;
