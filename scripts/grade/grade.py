@@ -48,11 +48,15 @@ def open_text(path):
 
 
 def write_text(path, text):
-    if str(path).endswith(".gz"):
-        with gzip.open(path, "wt", compresslevel=3) as out:
+    """Replace the file at once, so that a flow step reading it never sees half of it."""
+    path = Path(path)
+    partial = path.with_name(path.name + ".partial")
+    if path.name.endswith(".gz"):
+        with gzip.open(partial, "wt", compresslevel=3) as out:
             out.write(text)
     else:
-        path.write_text(text)
+        partial.write_text(text)
+    os.replace(partial, path)
 
 
 def time_unit_ps(text):
@@ -203,7 +207,7 @@ def macro_view(kit, name, corner, ratio, conditions, target):
     text = re.sub(r"(\n\s*temperature\s*:\s*)[-\d.]+", rf"\g<1>{conditions['temperature']:g}", text, count=1)
     note = (f"/* Estimate: {name} at {corner}, scaled from the platform's typical-only view by {ratio:.4g},\n"
             f"   the median clock-to-output ratio of the platform's own flops. Transition limits tightened. */\n")
-    target.write_text(note + text)
+    write_text(target, note + text)
     return count
 
 
@@ -219,16 +223,16 @@ def derate_file(level, corner):
     cells = " ".join(f"*/{name}" for name in LEVELS[level]["macros"])
     lines = [
         "# on-chip variation",
-        f"set_timing_derate -early -cell_delay {1 - OCV:.4g}",
-        f"set_timing_derate -early -net_delay {1 - OCV:.4g}",
-        f"set_timing_derate -late -data -cell_delay {late_cell:.4g}",
-        f"set_timing_derate -late -data -net_delay {1 + OCV:.4g}",
-        f"set_timing_derate -late -clock -cell_delay {max(late_cell, late_clock):.4g}",
-        f"set_timing_derate -late -clock -net_delay {late_clock:.4g}",
+        f"set_timing_derate -early -cell_delay {1 - OCV:.6g}",
+        f"set_timing_derate -early -net_delay {1 - OCV:.6g}",
+        f"set_timing_derate -late -data -cell_delay {late_cell:.6g}",
+        f"set_timing_derate -late -data -net_delay {1 + OCV:.6g}",
+        f"set_timing_derate -late -clock -cell_delay {max(late_cell, late_clock):.6g}",
+        f"set_timing_derate -late -clock -net_delay {late_clock:.6g}",
         "",
         "# memories with a typical view only",
-        f"set_timing_derate -early -cell_delay {macro_early:.4g} [get_lib_cells {{{cells}}}]",
-        f"set_timing_derate -late -cell_delay {macro_late:.4g} [get_lib_cells {{{cells}}}]",
+        f"set_timing_derate -early -cell_delay {macro_early:.6g} [get_lib_cells {{{cells}}}]",
+        f"set_timing_derate -late -cell_delay {macro_late:.6g} [get_lib_cells {{{cells}}}]",
         "",
     ]
     return "\n".join(lines)
@@ -305,11 +309,11 @@ def main():
     for level in LEVELS:
         (out / level).mkdir(exist_ok=True)
         for corner in CORNERS:
-            (out / level / f"derate_{corner}.tcl").write_text(derate_file(level, corner))
-        (out / level / "parasitics.tcl").write_text(parasitics_file(level, platform))
-        (out / level / "grade.mk").write_text(make_fragment(level, out))
+            write_text(out / level / f"derate_{corner}.tcl", derate_file(level, corner))
+        write_text(out / level / "parasitics.tcl", parasitics_file(level, platform))
+        write_text(out / level / "grade.mk", make_fragment(level, out))
 
-    (out / "ratios.rpt").write_text("\n".join(report) + "\n")
+    write_text(out / "ratios.rpt", "\n".join(report) + "\n")
     print("\n".join(report))
 
 
