@@ -33,7 +33,6 @@ rtl-lint:
 
 # grade set-up
 $(GRADE_DIR)/done: scripts/grade/grade.py scripts/grade/check_liberty.py
-	rm -rf $(GRADE_DIR)
 	$(PYTHON) scripts/grade/grade.py --platform $(PLATFORM_DIR) --out $(GRADE_DIR) --jobs $(THREADS)
 	$(PYTHON) scripts/grade/check_liberty.py --platform $(PLATFORM_DIR) --lib $(GRADE_DIR)/lib --jobs $(THREADS)
 	touch $@
