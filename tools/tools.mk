@@ -31,7 +31,7 @@ EQUIV_SS_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOOLS_GRADE)/lib/asap7sc7
 EQUIV_MACROS_vmu_bank = fakeram_256x128 fakeram7_64x28 fakeregfile_32x46
 EQUIV_MACROS_vmu_top = fakeregfile_128x64 fakeregfile_64x64
 
-$(TOOLS_ROOT)/build/eqcheck/%/pass: $(TOOLS_ROOT)/build/synth/%/synth.v
+$(TOOLS_ROOT)/build/equiv/%/pass: $(TOOLS_ROOT)/build/synth/%/synth.v
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	cp $< $(@D)/in/synth.v
@@ -69,7 +69,7 @@ EQUIV_LEFS_vmu_bank = $(EQUIV_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(EQUIV_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach m,$(EQUIV_MACROS_vmu_bank),$(EQUIV_PLATFORM)/lef/$(m).lef)
 
-$(TOOLS_ROOT)/build/eqcheck/%_placed/pass: $(TOOLS_ROOT)/build/flow/%/placed.def $(TOOLS_ROOT)/build/eqcheck/%/pass
+$(TOOLS_ROOT)/build/equiv/%_placed/pass: $(TOOLS_ROOT)/build/flow/%/placed.def $(TOOLS_ROOT)/build/equiv/%/pass
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	{ for lef in $(EQUIV_LEFS_$*); do echo "read_lef $$lef"; done; \
@@ -83,7 +83,7 @@ $(TOOLS_ROOT)/build/eqcheck/%_placed/pass: $(TOOLS_ROOT)/build/flow/%/placed.def
 	  $(addprefix --lib ,$(EQUIV_SS_LIBS) $(foreach m,$(EQUIV_MACROS_$*),$(TOOLS_GRADE)/lib/$(m)_SS.lib)) \
 	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.found rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(SYNTH_RTL)) \
 	  > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
-	sed -e 's#in/synth.v#in/placed.v#' $(TOOLS_ROOT)/build/eqcheck/$*/job.yaml > $(@D)/job.yaml
+	sed -e 's#in/synth.v#in/placed.v#' $(TOOLS_ROOT)/build/equiv/$*/job.yaml > $(@D)/job.yaml
 	echo "constants: {scan_en: 0}" >> $(@D)/job.yaml
 	cd "$$(realpath $(@D))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E "Verdict" run.log; \
