@@ -13,7 +13,7 @@ TOOLS_THREADS := $(THREADS)
 SYNTH_BANK_LIB ?= $(wildcard $(ROOT)/build/flow/vmu_bank/abstract/vmu_bank_SS.lib)
 
 .DEFAULT_GOAL := all
-.PHONY: all rtl-lint grade synth-bank synth-top eqcheck-bank eqcheck-bank-placed signoff-early signoff ci \
+.PHONY: all rtl-lint grade synth-bank synth-top equiv-bank equiv-bank-placed signoff-early signoff ci \
   $(addprefix signoff-,$(LEVELS)) $(addprefix signoff-early-,$(LEVELS))
 
 include tools/tools.mk
@@ -42,8 +42,8 @@ grade: $(GRADE_DIR)/done
 # synthesis and equivalence
 synth-bank: $(ROOT)/build/synth/vmu_bank/synth.v
 synth-top: $(ROOT)/build/synth/vmu_top/synth.v
-eqcheck-bank: $(ROOT)/build/eqcheck/vmu_bank/pass
-eqcheck-bank-placed: $(ROOT)/build/eqcheck/vmu_bank_placed/pass
+equiv-bank: $(ROOT)/build/equiv/vmu_bank/pass
+equiv-bank-placed: $(ROOT)/build/equiv/vmu_bank_placed/pass
 
 # sign-off before routing: the bank on its placed layout, the top on its netlist
 EARLY_vmu_bank ?= $(ROOT)/build/flow/vmu_bank/placed.def
@@ -72,5 +72,5 @@ signoff:
 ci: grade
 	signoff run signoff/vmu_bank.toml --only lock,design,bench --out build/signoff/vmu_bank.ci
 	signoff run signoff/vmu_top.toml --only lock,design,bench --out build/signoff/vmu_top.ci
-	$(MAKE) eqcheck-bank-placed
+	$(MAKE) equiv-bank-placed
 	$(MAKE) signoff-early

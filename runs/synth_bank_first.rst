@@ -77,7 +77,7 @@ latency, which the four-cycle minimum reset covers.
 Equivalence
 -----------
 
-``make eqcheck-bank`` proved this netlist equal to the RTL, with the nine
+``make equiv-bank`` proved this netlist equal to the RTL, with the nine
 memories compared at their pins. The same job on a copy of the netlist with
 one AND2 gate changed to an OR2 ended NOT-EQUIVALENT (exit 1), so the target
 is seen to fail on a wrong netlist.
