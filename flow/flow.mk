@@ -57,6 +57,9 @@ $(call flow_results,$(1))/3_3_place_gp.odb: $(call flow_results,$(1))/3_2_place_
     $(FLOW_SCRIPT_DIR)/place_checks.tcl
 	$$(call flow_make,$(1)) do-3_3_place_gp
 
+$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/3_3_place_gp.odb
+	$$(call flow_make,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
 $(FLOW_BUILD)/$(1)/placed.def: $(call flow_results,$(1))/3_3_place_gp.odb
 	$$(call flow_make,$(1)) all_defs
 	cp $(call flow_results,$(1))/3_3_place_gp.odb.def $$@
@@ -74,8 +77,9 @@ FLOW_ARGS_vmu_bank = SYNTH_NETLIST_FILES=$(FLOW_NETLIST_vmu_bank) SDC_FILE=$(FLO
 
 $(eval $(call flow_level,vmu_bank))
 
-# the top places the bank by an abstract written from the bank's placement until a routed one exists
-FLOW_ABSTRACT_STAGE ?= 3_3_place_gp
+# the top places the bank by an abstract written from the bank's legal, repaired placement until a
+# routed one exists
+FLOW_ABSTRACT_STAGE ?= 3_place
 $(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef: $(call flow_results,vmu_bank)/$(FLOW_ABSTRACT_STAGE).odb
 	$(call flow_make,vmu_bank) ABSTRACT_SOURCE=$(FLOW_ABSTRACT_STAGE) do-generate_abstract
 	mkdir -p $(dir $@)

@@ -76,7 +76,8 @@ class Def:
             if "PLACEMENT" in item:
                 rect = list(map(int, re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item).groups()))
                 partial = re.search(r"PARTIAL (\S+)", item)
-                self.blockages.append((rect, float(partial.group(1)) if partial else 100.0))
+                share = 0.0 if "SOFT" in item else float(partial.group(1)) if partial else 100.0
+                self.blockages.append((rect, share))
         self.nets = {}
         for item in parts["NETS"].split(";"):
             name = re.search(r"-\s+(\S+)", item)
@@ -242,7 +243,7 @@ def check_bank(check, placed, floorplan, settings, sizes):
     memories = data + others
     keepouts(check, placed, sizes, float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]), memories)
     partial = [b for b, share in placed.blockages if share < 100.0]
-    check.expect(len(partial) >= len(memories), "keep-out: pin edges of the memories lack their partial blockages")
+    check.expect(len(partial) >= len(memories), "keep-out: pin edges of the memories lack their soft blockages")
 
     check_layers(check, placed, settings, "M6", "M6")
     scan_chains(check, placed, int(settings["SCAN_CHAINS"]))

@@ -70,8 +70,8 @@ foreach tag $tags {
 }
 place_fixed [lindex $replay 0] [expr { $x2 + $data_width - $replay_width }] [expr { $data_y - $replay_height }] MY
 
-# a partial blockage along each pin edge keeps room for the hold buffers that every memory input
-# will need at each corner
+# a soft blockage along each pin edge keeps global placement off it, so that the hold buffers that
+# every memory input will need at each corner find room there later
 set depth 4.0
 foreach name [concat $data $tags $replay] {
   set inst [$block findInst $name]
@@ -80,9 +80,9 @@ foreach name [concat $data $tags $replay] {
   set top [expr { double([$box yMax]) / $dbu }]
   if { [$inst getOrient] == "MY" } {
     set edge [expr { double([$box xMax]) / $dbu }]
-    create_blockage -region [list $edge $bottom [expr { $edge + $depth }] $top] -max_density 50
+    create_blockage -region [list $edge $bottom [expr { $edge + $depth }] $top] -soft
   } else {
     set edge [expr { double([$box xMin]) / $dbu }]
-    create_blockage -region [list [expr { $edge - $depth }] $bottom $edge $top] -max_density 50
+    create_blockage -region [list [expr { $edge - $depth }] $bottom $edge $top] -soft
   }
 }

@@ -148,12 +148,17 @@ set chain 0
 foreach root $roots {
   foreach group [split_by_location [dict get $domains $root] [dict get $shares $root]] {
     set order [serpentine $group]
-    for { set tries 0 } { [crosses_domains [lindex $order end 0] $root] } { incr tries } {
-      if { $tries >= 8 || [llength $order] < 2 } {
-        utl::error FLW 932 "scan chain $chain ends on a synchronizer"
+    set last ""
+    for { set index [expr { [llength $order] - 1 }] } { $index >= 0 && $index >= [llength $order] - 64 } { incr index -1 } {
+      if { ![crosses_domains [lindex $order $index 0] $root] } {
+        set last $index
+        break
       }
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
     }
+    if { $last == "" } {
+      utl::error FLW 932 "scan chain $chain has no end that is clear of clock crossings"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if { $previous == "NULL" } {

@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# exceptions that named the old flops, such as those to all registers, are read again for the new ones
+read_sdc $::env(FLOW_SDC)
+
 puts "scan swap: $swapped flops now scan flops"
 if { $others != {} } {
   puts "scan swap: [llength $others] clocked cells stay out of the chains:"

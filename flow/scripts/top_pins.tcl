@@ -16,13 +16,36 @@ proc port_names { patterns } {
   return [lsort -dictionary -unique $names]
 }
 
-# command, APB, clocks, resets and test on the corner quadrant's west edge
-set west [port_names {cmd_* apb_* clk pclk rst_n preset_n scan_* test_mode}]
-set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr { $die_bottom + $corner }] [expr { $inner_y - $corner }]]
+# the raw resets force the handshake outputs low through a gate or two, so they and those handshakes
+# meet at the southwest corner, resets and command and APB handshakes on the west edge, AXI
+# handshakes on the south edge
+set reset_west [port_names {rst_n preset_n cmd_valid cmd_ready apb_psel apb_penable apb_pready}]
+set reset_south [port_names {axi_*valid axi_*ready}]
+set reach 12.0
+set_io_pin_constraint -pin_names $reset_west -region [format "left:%.3f-%.3f" [expr { $die_bottom + $corner }] \
+  [expr { $die_bottom + $reach }]]
+set_io_pin_constraint -pin_names $reset_south -region [format "bottom:%.3f-%.3f" [expr { $die_left + $corner }] \
+  [expr { $die_left + $reach }]]
 
-# AXI4 on the corner quadrant's south edge
-set south [port_names {axi_*}]
-set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" [expr { $die_left + $corner }] [expr { $inner_x - $corner }]]
+# the rest of command, APB, clocks and test on the corner quadrant's west edge
+set west {}
+foreach name [port_names {cmd_* apb_* clk pclk scan_* test_mode}] {
+  if { $name ni $reset_west } {
+    lappend west $name
+  }
+}
+set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr { $die_bottom + $reach }] \
+  [expr { $inner_y - $corner }]]
+
+# the rest of AXI4 on the corner quadrant's south edge
+set south {}
+foreach name [port_names {axi_*}] {
+  if { $name ni $reset_south } {
+    lappend south $name
+  }
+}
+set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" [expr { $die_left + $reach }] \
+  [expr { $inner_x - $corner }]]
 
 # lane ports on the notch's west edge, across the north strip: loads on M4 and stores on M6. Store
 # pins on the notch's south edge sent 258 nets through the mouth of the east band to the store
@@ -47,7 +70,7 @@ place_lane_pins [port_names {lane_st_*}] M6 0.064 0.016 $first $last
 set missing {}
 foreach port [get_ports *] {
   set name [get_name $port]
-  if { $name ni $west && $name ni $south && ![string match lane_* $name] } {
+  if { $name ni [concat $west $south $reset_west $reset_south] && ![string match lane_* $name] } {
     lappend missing $name
   }
 }
