@@ -26,8 +26,10 @@ proc draw_images { stem } {
   save_image -width 1600 $stem.density.png
   gui::set_display_controls "Heat Maps/Placement Density" visible false
 
-  if { [info exists ::env(IMAGE_CONGESTION)] && [file exists $::env(IMAGE_CONGESTION)] } {
-    gui::load_drc $::env(IMAGE_CONGESTION)
+  # the router's overflowed gcells as markers over the cells
+  if { [file exists $::env(IMAGE_CONGESTION)] } {
+    set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(IMAGE_CONGESTION)]
+    gui::select_marker_category $markers
     save_image -width 1600 $stem.congestion.png
   }
 }
