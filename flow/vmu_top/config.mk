@@ -25,6 +25,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 
 # routing layers: M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2
