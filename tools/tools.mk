@@ -89,3 +89,12 @@ $(TOOLS_ROOT)/build/equiv/%_placed/pass: $(TOOLS_ROOT)/build/flow/%/placed.def $
 	  grep -E "Verdict" run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved, see $(@D)/run.log"; exit 1; fi
 	touch $@
+
+# simulation: poppy compiles and runs in one call, in four states. The arguments are the file list, the
+# top module and the run folder, which gets sim.log and the exit status. A fourth argument marks a
+# netlist, which runs without specify paths and timing checks
+SIM_EXE ?= poppy
+SIM_TIMEOUT_S ?= 1800
+SIM_SEED ?= 1
+sim_run = cd $(3) && { timeout $(SIM_TIMEOUT_S) $(SIM_EXE) sim $(if $(4),-nospecify) --timescale 1ns/1ps \
+  --threads $(TOOLS_THREADS) --seed $(SIM_SEED) -f $(1) --top $(2) > sim.log 2>&1; echo $$? > status; }
