@@ -15,10 +15,60 @@ CHECKS_PYTHON ?= python3
 CHECKS_MODELS = $(sort $(wildcard $(CHECKS_ROOT)/rtl/macros/*.sv)) $(CHECKS_ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv
 CHECKS_RTL = $(CHECKS_ROOT)/rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(sort $(wildcard $(CHECKS_ROOT)/rtl/*.sv)))
 
-.PHONY: checks checks-bad check-slvt-vmu_bank check-slvt-vmu_top check-slvt-bad
+.PHONY: checks checks-bad check-scan-vmu_bank check-scan-vmu_top check-scan-bad \
+  check-slvt-vmu_bank check-slvt-vmu_top check-slvt-bad
 
-checks: check-slvt-vmu_bank check-slvt-vmu_top
-checks-bad: check-slvt-bad
+checks: check-slvt-vmu_bank check-slvt-vmu_top check-scan-vmu_bank check-scan-vmu_top
+checks-bad: check-slvt-bad check-scan-bad
+
+# scan shift through every chain of a placed level, on the netlist of its placed DEF
+CHECKS_LEF = $(CHECKS_PLATFORM)/lef
+CHECKS_CELL_LEFS = $(CHECKS_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECKS_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECKS_LEFS_vmu_bank = $(CHECKS_CELL_LEFS) \
+  $(addprefix $(CHECKS_LEF)/,fakeram_256x128.lef fakeram7_64x28.lef fakeregfile_32x46.lef)
+CHECKS_LEFS_vmu_top = $(CHECKS_CELL_LEFS) $(addprefix $(CHECKS_LEF)/,fakeregfile_128x64.lef fakeregfile_64x64.lef) \
+  $(CHECKS_FLOW)/vmu_bank/abstract/vmu_bank.lef
+checks_stitch_log = $(CHECKS_FLOW)/$(1)/logs/asap7/$(1)/base/3_1_place_gp_skip_io.log
+
+$(CHECKS_BUILD)/scan_%/placed.v: $(CHECKS_FLOW)/%/placed.def
+	mkdir -p $(@D)
+	CHECK_LEFS="$(CHECKS_LEFS_$*)" CHECK_DEF=$< CHECK_NETLIST=$@ \
+	  openroad -no_init -exit $(CHECKS_SCRIPTS)/netlist_from_def.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; rm -f $@; echo "CHECK scan_shift_$* FAIL no netlist from $<"; exit 1; }
+
+# the top's chains 4 to 11 run through the banks, so the bank's netlist and report come along
+CHECKS_SCAN_NETLISTS_vmu_bank = $(CHECKS_BUILD)/scan_vmu_bank/placed.v
+CHECKS_SCAN_NETLISTS_vmu_top = $(CHECKS_BUILD)/scan_vmu_top/placed.v $(CHECKS_BUILD)/scan_vmu_bank/placed.v
+CHECKS_SCAN_BLOCKS_vmu_top = --block-report vmu_bank=$(call checks_stitch_log,vmu_bank)
+
+define checks_scan
+check-scan-$(1): $(CHECKS_SCAN_NETLISTS_$(1))
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/scan_shift.py prepare --name scan_shift_$(1) --level $(1) \
+	  --netlist $(CHECKS_SCAN_NETLISTS_$(1)) --report $(call checks_stitch_log,$(1)) $(CHECKS_SCAN_BLOCKS_$(1)) \
+	  --cell-models $(CHECKS_PLATFORM)/verilog/stdcell --models $(CHECKS_MODELS) --out $(CHECKS_BUILD)/scan_$(1)
+	$$(call sim_run,files.f,scan_shift_tb,$(CHECKS_BUILD)/scan_$(1),netlist)
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/scan_shift.py judge --name scan_shift_$(1) --out $(CHECKS_BUILD)/scan_$(1)
+endef
+$(eval $(call checks_scan,vmu_bank))
+$(eval $(call checks_scan,vmu_top))
+
+# a small netlist with one good chain and three broken ones, and a stray flop, must fail
+check-scan-bad:
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/scan_shift.py prepare --name scan_shift_bad --level scan_bad \
+	  --netlist $(CHECKS_CASES)/scan_bad.v --report $(CHECKS_CASES)/scan_bad_stitch.log \
+	  --cell-models $(CHECKS_PLATFORM)/verilog/stdcell --models $(CHECKS_MODELS) --out $(CHECKS_BUILD)/scan_bad
+	$(call sim_run,files.f,scan_shift_tb,$(CHECKS_BUILD)/scan_bad,netlist)
+	! $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/scan_shift.py judge --name scan_shift_bad --out $(CHECKS_BUILD)/scan_bad \
+	  > $(CHECKS_BUILD)/scan_bad/check.log
+	cat $(CHECKS_BUILD)/scan_bad/check.log
+	grep -q "^CHECK scan_shift_bad FAIL 1 of 4" $(CHECKS_BUILD)/scan_bad/check.log
+	grep -q "chain 0: .* after exactly 3 shifts" $(CHECKS_BUILD)/scan_bad/check.log
+	grep -q "FAIL chain 1: .* seen after 2 shifts" $(CHECKS_BUILD)/scan_bad/check.log
+	grep -q "FAIL chain 2: .* seen inverted after 4 shifts" $(CHECKS_BUILD)/scan_bad/check.log
+	grep -q "FAIL chain 3: .* seen never" $(CHECKS_BUILD)/scan_bad/check.log
+	grep -q "FAIL 1 scan flops of scan_bad are on no reported chain" $(CHECKS_BUILD)/scan_bad/check.log
+	@echo "the scan shift check failed the bad netlist on each broken chain and the stray flop, as it should"
 
 # share of SLVT cells per level, on the synthesized netlist until a final one is given
 CHECKS_SLVT_NETLIST_vmu_bank ?= $(CHECKS_ROOT)/build/synth/vmu_bank/synth.v
