@@ -15,11 +15,11 @@ CHECKS_PYTHON ?= python3
 CHECKS_MODELS = $(sort $(wildcard $(CHECKS_ROOT)/rtl/macros/*.sv)) $(CHECKS_ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv
 CHECKS_RTL = $(CHECKS_ROOT)/rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(sort $(wildcard $(CHECKS_ROOT)/rtl/*.sv)))
 
-.PHONY: checks checks-bad check-scan-vmu_bank check-scan-vmu_top check-scan-bad \
+.PHONY: checks checks-bad check-scan-vmu_bank check-scan-vmu_top check-scan-bad check-reset-x check-reset-x-bad \
   check-slvt-vmu_bank check-slvt-vmu_top check-slvt-bad
 
-checks: check-slvt-vmu_bank check-slvt-vmu_top check-scan-vmu_bank check-scan-vmu_top
-checks-bad: check-slvt-bad check-scan-bad
+checks: check-slvt-vmu_bank check-slvt-vmu_top check-reset-x check-scan-vmu_bank check-scan-vmu_top
+checks-bad: check-slvt-bad check-reset-x-bad check-scan-bad
 
 # scan shift through every chain of a placed level, on the netlist of its placed DEF
 CHECKS_LEF = $(CHECKS_PLATFORM)/lef
@@ -69,6 +69,33 @@ check-scan-bad:
 	grep -q "FAIL chain 3: .* seen never" $(CHECKS_BUILD)/scan_bad/check.log
 	grep -q "FAIL 1 scan flops of scan_bad are on no reported chain" $(CHECKS_BUILD)/scan_bad/check.log
 	@echo "the scan shift check failed the bad netlist on each broken chain and the stray flop, as it should"
+
+# four-state reset run of the top RTL: no control output may be unknown once both resets have been released
+checks_reset_files = printf '%s\n' $(1) $(CHECKS_ROOT)/tests/reset_x_tb.sv > $(2)/files.f
+
+check-reset-x:
+	rm -rf $(CHECKS_BUILD)/reset_x
+	mkdir -p $(CHECKS_BUILD)/reset_x
+	$(call checks_reset_files,$(CHECKS_RTL) $(CHECKS_MODELS),$(CHECKS_BUILD)/reset_x)
+	$(call sim_run,files.f,reset_x_tb,$(CHECKS_BUILD)/reset_x)
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/reset_x.py --log $(CHECKS_BUILD)/reset_x/sim.log \
+	  --status $(CHECKS_BUILD)/reset_x/status
+
+# the same run on a copy of the RTL whose command queue leaves its room count out of reset
+check-reset-x-bad:
+	rm -rf $(CHECKS_BUILD)/reset_x_bad
+	mkdir -p $(CHECKS_BUILD)/reset_x_bad/src
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/reset_x_bad/src/
+	patch -s -p1 -d $(CHECKS_BUILD)/reset_x_bad/src < $(CHECKS_CASES)/reset_x_bad.patch
+	$(call checks_reset_files,$(subst $(CHECKS_ROOT)/rtl/,$(CHECKS_BUILD)/reset_x_bad/src/rtl/,$(CHECKS_RTL)) \
+	  $(CHECKS_MODELS),$(CHECKS_BUILD)/reset_x_bad)
+	$(call sim_run,files.f,reset_x_tb,$(CHECKS_BUILD)/reset_x_bad)
+	! $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/reset_x.py --name reset_x_bad --log $(CHECKS_BUILD)/reset_x_bad/sim.log \
+	  --status $(CHECKS_BUILD)/reset_x_bad/status > $(CHECKS_BUILD)/reset_x_bad/check.log
+	cat $(CHECKS_BUILD)/reset_x_bad/check.log
+	grep -q "^CHECK reset_x_bad FAIL" $(CHECKS_BUILD)/reset_x_bad/check.log
+	grep -q "RESET_X output cmd_ready unknown" $(CHECKS_BUILD)/reset_x_bad/check.log
+	@echo "the reset check found cmd_ready unknown in the patched RTL, as it should"
 
 # share of SLVT cells per level, on the synthesized netlist until a final one is given
 CHECKS_SLVT_NETLIST_vmu_bank ?= $(CHECKS_ROOT)/build/synth/vmu_bank/synth.v
