@@ -21,7 +21,7 @@ CHECKS_RTL = $(CHECKS_ROOT)/rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(sort $(wi
 checks: check-slvt-vmu_bank check-slvt-vmu_top check-reset-x check-scan-vmu_bank check-scan-vmu_top
 checks-bad: check-slvt-bad check-reset-x-bad check-scan-bad
 
-# scan shift through every chain of a placed level, on the netlist of its placed DEF
+# scan shift through every chain of a level, on the netlist of its placed DEF until a routed one is given
 CHECKS_LEF = $(CHECKS_PLATFORM)/lef
 CHECKS_CELL_LEFS = $(CHECKS_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(CHECKS_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -29,20 +29,22 @@ CHECKS_LEFS_vmu_bank = $(CHECKS_CELL_LEFS) \
   $(addprefix $(CHECKS_LEF)/,fakeram_256x128.lef fakeram7_64x28.lef fakeregfile_32x46.lef)
 CHECKS_LEFS_vmu_top = $(CHECKS_CELL_LEFS) $(addprefix $(CHECKS_LEF)/,fakeregfile_128x64.lef fakeregfile_64x64.lef) \
   $(CHECKS_FLOW)/vmu_bank/abstract/vmu_bank.lef
+CHECKS_SCAN_DEF_vmu_bank ?= $(CHECKS_FLOW)/vmu_bank/placed.def
+CHECKS_SCAN_DEF_vmu_top ?= $(CHECKS_FLOW)/vmu_top/placed.def
 checks_stitch_log = $(CHECKS_FLOW)/$(1)/logs/asap7/$(1)/base/3_1_place_gp_skip_io.log
 
-$(CHECKS_BUILD)/scan_%/placed.v: $(CHECKS_FLOW)/%/placed.def
-	mkdir -p $(@D)
-	CHECK_LEFS="$(CHECKS_LEFS_$*)" CHECK_DEF=$< CHECK_NETLIST=$@ \
-	  openroad -no_init -exit $(CHECKS_SCRIPTS)/netlist_from_def.tcl > $(@D)/netlist.log 2>&1 \
-	  || { tail -20 $(@D)/netlist.log; rm -f $@; echo "CHECK scan_shift_$* FAIL no netlist from $<"; exit 1; }
-
 # the top's chains 4 to 11 run through the banks, so the bank's netlist and report come along
-CHECKS_SCAN_NETLISTS_vmu_bank = $(CHECKS_BUILD)/scan_vmu_bank/placed.v
-CHECKS_SCAN_NETLISTS_vmu_top = $(CHECKS_BUILD)/scan_vmu_top/placed.v $(CHECKS_BUILD)/scan_vmu_bank/placed.v
+CHECKS_SCAN_NETLISTS_vmu_bank = $(CHECKS_BUILD)/scan_vmu_bank/netlist.v
+CHECKS_SCAN_NETLISTS_vmu_top = $(CHECKS_BUILD)/scan_vmu_top/netlist.v $(CHECKS_BUILD)/scan_vmu_bank/netlist.v
 CHECKS_SCAN_BLOCKS_vmu_top = --block-report vmu_bank=$(call checks_stitch_log,vmu_bank)
 
 define checks_scan
+$(CHECKS_BUILD)/scan_$(1)/netlist.v: $(CHECKS_SCAN_DEF_$(1))
+	mkdir -p $$(@D)
+	CHECK_LEFS="$(CHECKS_LEFS_$(1))" CHECK_DEF=$$< CHECK_NETLIST=$$@ \
+	  openroad -no_init -exit $(CHECKS_SCRIPTS)/netlist_from_def.tcl > $$(@D)/netlist.log 2>&1 \
+	  || { tail -20 $$(@D)/netlist.log; rm -f $$@; echo "CHECK scan_shift_$(1) FAIL no netlist from $$<"; exit 1; }
+
 check-scan-$(1): $(CHECKS_SCAN_NETLISTS_$(1))
 	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/scan_shift.py prepare --name scan_shift_$(1) --level $(1) \
 	  --netlist $(CHECKS_SCAN_NETLISTS_$(1)) --report $(call checks_stitch_log,$(1)) $(CHECKS_SCAN_BLOCKS_$(1)) \
