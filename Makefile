@@ -20,6 +20,7 @@ include tools/tools.mk
 -include protocol/protocol.mk
 -include tests/tests.mk
 -include flow/flow.mk
+-include scripts/checks/checks.mk
 
 all: synth-bank synth-top
 
@@ -72,5 +73,8 @@ signoff:
 ci: grade
 	signoff run signoff/vmu_bank.toml --only lock,design,bench --out build/signoff/vmu_bank.ci
 	signoff run signoff/vmu_top.toml --only lock,design,bench --out build/signoff/vmu_top.ci
+	$(PYTHON) -m pytest -q tests
+	$(MAKE) flow-ci
 	$(MAKE) equiv-bank-placed
 	$(MAKE) signoff-early
+	$(MAKE) checks-bad check-slvt-vmu_bank check-slvt-vmu_top check-reset-x
