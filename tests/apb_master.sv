@@ -17,6 +17,7 @@ module apb_master (
 
   // wait states allowed in one access; the first access after preset_n rises may take two
   int wait_limit = 0;
+  int next_wait_limit = -1;
   bit abort = 0;
   int last_wait_states = 0;
 
@@ -28,46 +29,70 @@ module apb_master (
     apb_pwdata = '0;
   end
 
-  // inputs change on the falling edge, so the unit samples them half a period later
+  // one process runs every transfer, so a call costs only its request
+  bit request_pending = 0;
+  bit request_write = 0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic [31:0] response_data = '0;
+  logic response_error = 0;
+
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                           output logic [31:0] read_data, output logic slave_error);
-    int waits = 0;
-    @(negedge pclk);
-    apb_psel = 1;
-    apb_penable = 0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = data;
-    @(negedge pclk);
-    apb_penable = 1;
-    read_data = '0;
-    slave_error = 0;
-    forever begin
-      @(posedge pclk);
-      if (abort) begin
-        break;
-      end
-      if (apb_pready) begin
-        read_data = apb_prdata;
-        slave_error = apb_pslverr;
-        break;
-      end
-      waits++;
-      if (waits > 64) begin
-        fail($sformatf("APB %s of %03h: pready never rose", write ? "write" : "read", address));
-        break;
-      end
-    end
-    if (waits > wait_limit && !abort) begin
-      fail($sformatf("APB %s of %03h took %0d wait states, at most %0d allowed", write ? "write" : "read",
-                     address, waits, wait_limit));
-    end
-    last_wait_states = waits;
-    @(negedge pclk);
-    apb_psel = 0;
-    apb_penable = 0;
-    apb_pwrite = 0;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_pending = 1;
+    wait (!request_pending);
+    read_data = response_data;
+    slave_error = response_error;
   endtask
+
+  // inputs change on the falling edge, so the unit samples them half a period later
+  initial begin
+    forever begin
+      int waits;
+      wait (request_pending);
+      waits = 0;
+      @(negedge pclk);
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = request_write;
+      apb_paddr = request_address;
+      apb_pwdata = request_data;
+      @(negedge pclk);
+      apb_penable = 1;
+      response_data = '0;
+      response_error = 0;
+      forever begin
+        @(posedge pclk);
+        if (abort) begin
+          break;
+        end
+        if (apb_pready) begin
+          response_data = apb_prdata;
+          response_error = apb_pslverr;
+          break;
+        end
+        waits++;
+        if (waits > 64) begin
+          fail($sformatf("APB access (write %0d) of %03h: pready never rose", request_write, request_address));
+          break;
+        end
+      end
+      if (waits > (next_wait_limit >= 0 ? next_wait_limit : wait_limit) && !abort) begin
+        fail($sformatf("APB access (write %0d) of %03h took %0d wait states, at most %0d allowed", request_write,
+                       request_address, waits, next_wait_limit >= 0 ? next_wait_limit : wait_limit));
+      end
+      next_wait_limit = -1;
+      last_wait_states = waits;
+      @(negedge pclk);
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+      request_pending = 0;
+    end
+  end
 
   task automatic write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
     logic [31:0] unused;

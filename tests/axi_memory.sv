@@ -55,6 +55,7 @@ module axi_memory (
   bit w_hold = 0;
   bit r_hold = 0;
   int extra_latency[address_t];
+  bit trace = 0;
 
   // statistics read by the tests
   longint cycle = 0;
@@ -120,6 +121,7 @@ module axi_memory (
     axi_bid = '0;
     axi_bresp = '0;
     current = -1;
+    trace = $test$plusargs("trace_axi");
     ar_waiting = 0;
     ar_held_addr = '0;
     ar_held_id = '0;
@@ -266,6 +268,7 @@ module axi_memory (
       read.stale = 0;
       read.first_resp = RESP_OKAY;
       reads.push_back(read);
+      if (trace) $display("AXI %0t AR %010h id %02h", $realtime, read.line, read.id);
       id_busy[axi_arid] = 1;
       ar_total++;
       ar_log.push_back(read.line);
@@ -289,6 +292,8 @@ module axi_memory (
         if (resp == RESP_SLVERR) error_events[0] = 1;
         if (resp == RESP_DECERR) error_events[1] = 1;
       end
+      if (trace) $display("AXI %0t R %010h id %02h beat %0d%s", $realtime, reads[current].line, reads[current].id,
+                          reads[current].beat, reads[current].stale ? " stale" : "");
       if (reads[current].beat == 1) begin
         id_busy[reads[current].id] = 0;
         landed[reads[current].line] = cycle;
@@ -340,6 +345,7 @@ module axi_memory (
       if (axi_wlast !== 1'b1) begin
         fail("W without wlast");
       end
+      if (trace) $display("AXI %0t W %010h strobes %08h", $realtime, target.address, axi_wstrb);
       response.line = line_of(target.address);
       response.due = cycle + longint'(write_latency);
       response.stale = target.stale;
@@ -382,6 +388,7 @@ module axi_memory (
       end
       target.address = address_t'(axi_awaddr);
       target.stale = 0;
+      if (trace) $display("AXI %0t AW %010h", $realtime, target.address);
       write_addresses.push_back(target);
       aw_total++;
       if (write_lines.exists(line_of(target.address))) begin
@@ -396,6 +403,7 @@ module axi_memory (
     if (axi_bvalid && axi_bready) begin
       response_t response;
       response = responses.pop_front();
+      if (trace) $display("AXI %0t B %010h%s", $realtime, response.address, response.stale ? " stale" : "");
       write_lines[response.line]--;
       if (response.strobe != '0) begin
         memory.write(response.address, response.data, response.strobe);

@@ -45,10 +45,12 @@ def main():
         seconds = time.monotonic() - start
         total += seconds
         lines = log.read_text(errors="replace").splitlines()
-        passed = status == 0 and lines and lines[-1].strip() == "BENCH PASS"
+        # the simulator's own closing report starts with '- ' and follows the bench's last line
+        own = [line for line in lines if not line.startswith("- ")]
+        passed = status == 0 and own and own[-1].strip() == "BENCH PASS"
         first = next((line for line in lines if line.startswith(("FAIL", "BENCH FAIL", "%Error"))), "")
         if not passed and not first:
-            first = f"exit {status}, last line: {lines[-1] if lines else '(none)'}"
+            first = f"exit {status}, last line: {own[-1] if own else '(none)'}"
         print(f"{name:<22} {'PASS' if passed else 'FAIL'} {seconds:7.2f} s  {'' if passed else first}")
         for line in lines:
             if line.startswith("FIGURE"):

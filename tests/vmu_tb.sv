@@ -112,11 +112,9 @@ module vmu_tb;
   int unsigned seed = 1;
   bit checks_armed = 0;
 
-  command_t command_queue[$];
   int command_gap_percent = 0;
   bit command_hold = 0;
 
-  block_t store_queue[$];
   int store_gap_percent = 0;
   bit store_hold = 0;
 
@@ -131,7 +129,6 @@ module vmu_tb;
   logic lane_held_error = 0;
 
   int rst_high_cycles = 0;
-  address_t next_region = 64'h01_0000_0000;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -145,15 +142,15 @@ module vmu_tb;
 
   always @(posedge clk) begin
     if (cmd_valid && cmd_ready) begin
-      if (command_queue.size() == 0) begin
+      if (stim.command_queue.size() == 0) begin
         fail("command transfer with no command in the bench");
       end else begin
-        board.accept(command_queue.pop_front());
+        board.accept(stim.command_queue.pop_front());
       end
     end
-    if (command_queue.size() != 0 && ((cmd_valid && !cmd_ready) || (!command_hold && !chance(command_gap_percent)))) begin
+    if (stim.command_queue.size() != 0 && ((cmd_valid && !cmd_ready) || (!command_hold && !chance(command_gap_percent)))) begin
       cmd_valid <= 1;
-      cmd_data <= command_queue[0];
+      cmd_data <= stim.command_queue[0];
     end else begin
       cmd_valid <= 0;
     end
@@ -163,11 +160,11 @@ module vmu_tb;
 
   always @(posedge clk) begin
     if (lane_st_valid && lane_st_ready) begin
-      void'(store_queue.pop_front());
+      void'(stim.store_queue.pop_front());
     end
-    if (store_queue.size() != 0 && ((lane_st_valid && !lane_st_ready) || (!store_hold && !chance(store_gap_percent)))) begin
+    if (stim.store_queue.size() != 0 && ((lane_st_valid && !lane_st_ready) || (!store_hold && !chance(store_gap_percent)))) begin
       lane_st_valid <= 1;
-      lane_st_data <= store_queue[0];
+      lane_st_data <= stim.store_queue[0];
     end else begin
       lane_st_valid <= 0;
     end
@@ -230,28 +227,19 @@ module vmu_tb;
   // stimulus helpers
 
   function automatic address_t fresh_region(int bytes = 65536);
-    address_t region = next_region;
-    next_region += address_t'((bytes + 65535) / 65536 * 65536 + 65536);
-    return region;
+    return stim.fresh_region(bytes);
   endfunction
 
   function automatic void submit(command_t command);
-    if (command.op == OP_STORE) begin
-      for (int k = 0; k < lane_blocks(command); k++) begin
-        block_t data = random_block();
-        board.store_data.push_back(data);
-        store_queue.push_back(data);
-      end
-    end
-    command_queue.push_back(command);
+    stim.submit(command);
   endfunction
 
   function automatic void load(int mode, int ew, int nf, int length, address_t base, int stride = 0);
-    submit(make_command(OP_LOAD, mode, ew, nf, length, base, stride));
+    stim.load(mode, ew, nf, length, base, stride);
   endfunction
 
   function automatic void store(int mode, int ew, int nf, int length, address_t base, int stride = 0);
-    submit(make_command(OP_STORE, mode, ew, nf, length, base, stride));
+    stim.store(mode, ew, nf, length, base, stride);
   endfunction
 
   function automatic void load_block(address_t address);
@@ -263,25 +251,43 @@ module vmu_tb;
   endtask
 
   function automatic bit bench_busy();
-    return command_queue.size() != 0 || store_queue.size() != 0 || board.expected_lane.size() != 0 ||
+    return stim.command_queue.size() != 0 || stim.store_queue.size() != 0 || board.expected_lane.size() != 0 ||
            board.expected_writes.size() != 0 || u_memory.busy() || cmd_valid || lane_st_valid;
   endfunction
 
+  // one process runs every drain, so a call costs only its request
+  bit drain_pending = 0;
+  string drain_where = "";
+  int drain_limit = 0;
+
   task automatic drain(string where, int limit = 30000);
-    longint start = cycle;
-    while (bench_busy()) begin
-      @(posedge clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("%s: not drained after %0d cycles (%0d commands, %0d store blocks, %0d lane blocks, %0d writes left; memory: %s)",
-                       where, limit, command_queue.size(), store_queue.size(), board.expected_lane.size(),
-                       board.expected_writes.size(), u_memory.state()));
-        finish_run();
-      end
-    end
+    drain_where = where;
+    drain_limit = limit;
+    drain_pending = 1;
+    wait (!drain_pending);
   endtask
+
+  initial begin
+    forever begin
+      longint start;
+      wait (drain_pending);
+      start = cycle;
+      while (bench_busy()) begin
+        @(posedge clk);
+        if (cycle - start > drain_limit) begin
+          fail($sformatf("%s: not drained after %0d cycles (%0d commands, %0d store blocks, %0d lane blocks, %0d writes left; memory: %s)",
+                         drain_where, drain_limit, stim.command_queue.size(), stim.store_queue.size(),
+                         board.expected_lane.size(), board.expected_writes.size(), u_memory.state()));
+          finish_run();
+        end
+      end
+      drain_pending = 0;
+    end
+  end
 
   task automatic start_case(string name);
     $display("CASE %s at %0.3f ns", name, $realtime);
+    bench_log::current_case = name;
   endtask
 
   // register helpers
@@ -341,6 +347,7 @@ module vmu_tb;
     repeat (3) @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1;
+    u_apb.next_wait_limit = 2;
     wait_config_landed("power-up");
   endtask
 
@@ -355,10 +362,10 @@ module vmu_tb;
     end
     $display("checked %0d commands, %0d lane load blocks, %0d AXI writes, %0d AXI reads in %0d cycles",
              board.commands_accepted, board.lane_blocks_checked, board.writes_checked, u_memory.ar_total, cycle);
-    if (failures == 0) begin
+    if (bench_log::failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d failures, first: %s", failures, first_failure);
+      $display("BENCH FAIL %0d failures, first: %s", bench_log::failures, bench_log::first_failure);
       $error("bench failed");
     end
     $finish;
@@ -761,7 +768,7 @@ module vmu_tb;
 
     start_case("run_ahead_reserve");
     for (int i = 0; i < 3; i++) begin
-      int reserve = i == 0 ? 2 : (i == 1 ? 6 : 16);
+      int reserve = i == 0 ? 2 : (i == 1 ? 6 : PENDING_LINES);
       address_t lines = fresh_region(65536);
       set_run_ahead(1, 64, reserve);
       u_memory.round_trip = 300;
@@ -878,6 +885,7 @@ module vmu_tb;
   // core reset run
 
   task automatic assert_core_reset(bit keep_command);
+    $display("rst_n asserted at %0.3f ns", $realtime);
     rst_n = 0;
     u_memory.core_reset();
     #0.01;
@@ -885,9 +893,9 @@ module vmu_tb;
     board.expected_lane.delete();
     board.expected_writes.delete();
     board.store_data.delete();
-    store_queue.delete();
+    stim.store_queue.delete();
     if (!keep_command) begin
-      command_queue.delete();
+      stim.command_queue.delete();
     end
     board.image.copy_from(memory);
   endtask
@@ -897,6 +905,7 @@ module vmu_tb;
     repeat (6) @(posedge clk);
     #(period_ns * 0.45);
     rst_n = 1;
+    $display("rst_n released at %0.3f ns", $realtime);
     while (!(cmd_ready && lane_st_ready)) begin
       @(posedge clk);
       #0.01;
@@ -951,7 +960,7 @@ module vmu_tb;
     accepted = board.commands_accepted;
     @(posedge clk);
     #0.01;
-    if (board.commands_accepted != accepted + 1 && command_queue.size() != 0) begin
+    if (board.commands_accepted != accepted + 1 && stim.command_queue.size() != 0) begin
       fail("command held valid from the reset release was not taken in the first cycle of cmd_ready");
     end
     u_memory.w_hold = 0;
@@ -1019,6 +1028,7 @@ module vmu_tb;
   endtask
 
   task automatic assert_apb_reset();
+    $display("preset_n asserted at %0.3f ns", $realtime);
     preset_n = 0;
     u_memory.error_events = '0;
     #0.01;
@@ -1029,12 +1039,13 @@ module vmu_tb;
     repeat (5) @(posedge pclk);
     #3.0;
     preset_n = 1;
+    u_apb.next_wait_limit = 2;
   endtask
 
   task automatic background_traffic(address_t region, int commands);
     for (int i = 0; i < commands; i++) begin
       address_t base = region + address_t'(random_below(16384));
-      while (command_queue.size() > 4) @(posedge clk);
+      while (stim.command_queue.size() > 4) @(posedge clk);
       case (random_below(5))
         0: store(MODE_UNIT, 3, 0, 1 + int'(random_below(32)), base);
         1: load(MODE_STRIDED, int'(random_below(4)), 0, 1 + int'(random_below(24)), base, int'(random_below(512)) - 256);
@@ -1082,12 +1093,8 @@ module vmu_tb;
         #2.0;
         assert_apb_reset();
         release_apb_reset();
-        u_apb.wait_limit = 2;
         u_apb.check(REG_CTRL, 32'h0, "CTRL in the first access after preset_n");
-        if (u_apb.last_wait_states == 0) begin
-          $display("first APB access after preset_n took no wait states");
-        end
-        u_apb.wait_limit = 0;
+        $display("first APB access after preset_n took %0d wait states", u_apb.last_wait_states);
         check_defaults("after preset_n alone");
         wait_config_landed("APB reset");
       end
@@ -1348,7 +1355,7 @@ module vmu_tb;
           address_t base = region + address_t'(16384 * random_below(5)) + address_t'(random_below(6144));
           int length = random_below(10) == 0 ? 0 : 1 + int'(random_below(64));
           int stride = int'(random_below(400)) - 200;
-          while (command_queue.size() > 6) @(posedge clk);
+          while (stim.command_queue.size() > 6) @(posedge clk);
           submit(make_command(random_below(3) == 0 ? OP_STORE : OP_LOAD, int'(random_below(4)),
                               int'(random_below(4)), int'(random_below(8)), length, base, stride));
           if (random_below(8) == 0) begin

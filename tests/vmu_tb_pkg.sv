@@ -29,55 +29,80 @@ package vmu_tb_pkg;
   localparam logic [1:0] RESP_DECERR = 2'd3;
 
   localparam address_t ADDRESS_MASK = 64'hFF_FFFF_FFFF;
-  localparam int PENDING_LINES = 16;
+  localparam int PENDING_LINES = vmu_pkg::PENDING_LINES;
 
-  // failure record
+  // failure record and random numbers live in classes, so that every call is one call
+  // rather than a copy of the body at each call site
 
-  int failures = 0;
-  string first_failure = "";
+  class bench_log;
+    static int failures = 0;
+    static string first_failure = "";
+    static string current_case = "power-up";
+
+    static function void fail(string message);
+      if (failures == 0) begin
+        first_failure = $sformatf("t=%0.3f ns, case %s: %s", $realtime, current_case, message);
+      end
+      failures++;
+      if (failures <= 40) begin
+        $display("FAIL t=%0.3f ns, case %s: %s", $realtime, current_case, message);
+      end
+    endfunction
+  endclass
+
+  // own generator, so that every simulator gives the same sequence
+  class random_source;
+    static longint unsigned state = 64'h2545F4914F6CDD1D;
+
+    static function void seed(int unsigned value);
+      state = 64'h2545F4914F6CDD1D ^ (longint'(value) * 64'h9E3779B97F4A7C15);
+      if (state == 0) begin
+        state = 1;
+      end
+    endfunction
+
+    static function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[47:16];
+    endfunction
+
+    static function int unsigned below(int unsigned limit);
+      return (limit == 0) ? 0 : next() % limit;
+    endfunction
+
+    static function logic [255:0] block();
+      logic [255:0] value;
+      for (int i = 0; i < 8; i++) begin
+        value[32*i +: 32] = next();
+      end
+      return value;
+    endfunction
+  endclass
 
   function automatic void fail(string message);
-    if (failures == 0) begin
-      first_failure = $sformatf("t=%0.3f ns: %s", $realtime, message);
-    end
-    failures++;
-    if (failures <= 40) begin
-      $display("FAIL t=%0.3f ns: %s", $realtime, message);
-    end
+    bench_log::fail(message);
   endfunction
 
-  // random numbers, own generator so that every simulator gives the same sequence
-
-  longint unsigned random_state = 64'h2545F4914F6CDD1D;
-
   function automatic void seed_random(int unsigned seed);
-    random_state = 64'h2545F4914F6CDD1D ^ (longint'(seed) * 64'h9E3779B97F4A7C15);
-    if (random_state == 0) begin
-      random_state = 1;
-    end
+    random_source::seed(seed);
   endfunction
 
   function automatic int unsigned random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[47:16];
+    return random_source::next();
   endfunction
 
   function automatic int unsigned random_below(int unsigned limit);
-    return (limit == 0) ? 0 : random32() % limit;
+    return random_source::below(limit);
   endfunction
 
   function automatic bit chance(int unsigned percent);
-    return random_below(100) < percent;
+    return random_source::below(100) < percent;
   endfunction
 
   function automatic block_t random_block();
-    block_t value;
-    for (int i = 0; i < 8; i++) begin
-      value[32*i +: 32] = random32();
-    end
-    return value;
+    return random_source::block();
   endfunction
 
   // initial memory contents, the same function as the reference model's
@@ -441,11 +466,48 @@ package vmu_tb_pkg;
   error_map write_errors;
   scoreboard board;
 
+  // commands and store data waiting for the port drivers
+
+  class stimulus;
+    command_t command_queue[$];
+    block_t store_queue[$];
+    address_t next_region = 64'h01_0000_0000;
+
+    function void submit(command_t command);
+      if (command.op == OP_STORE) begin
+        for (int k = 0; k < lane_blocks(command); k++) begin
+          block_t data = random_block();
+          board.store_data.push_back(data);
+          store_queue.push_back(data);
+        end
+      end
+      command_queue.push_back(command);
+    endfunction
+
+    function void load(int mode, int ew, int nf, int length, address_t base, int stride = 0);
+      submit(make_command(OP_LOAD, mode, ew, nf, length, base, stride));
+    endfunction
+
+    function void store(int mode, int ew, int nf, int length, address_t base, int stride = 0);
+      submit(make_command(OP_STORE, mode, ew, nf, length, base, stride));
+    endfunction
+
+    // a region of memory that no earlier case touched, so its lines are cold
+    function address_t fresh_region(int bytes = 65536);
+      address_t region = next_region;
+      next_region += address_t'((bytes + 65535) / 65536 * 65536 + 65536);
+      return region;
+    endfunction
+  endclass
+
+  stimulus stim;
+
   function automatic void bench_setup();
     memory = new();
     read_errors = new();
     write_errors = new();
     board = new(read_errors, write_errors);
+    stim = new();
   endfunction
 
 endpackage
