@@ -1014,6 +1014,22 @@ module vmu_tb;
       drain("core_reset_in_stream");
     end
     u_memory.reorder = 0;
+
+    // test_mode takes the reset straight from the pin, and the unit then runs as usual
+    start_case("core_reset_in_test_mode");
+    u_memory.round_trip = 60;
+    load(MODE_UNIT, 3, 0, 256, region + 32768);
+    wait_cycles(100);
+    test_mode = 1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_core_reset(0);
+    release_core_reset();
+    load(MODE_UNIT, 3, 0, 256, region + 32768);
+    store(MODE_UNIT, 2, 0, 30, region + 33000);
+    load(MODE_SEGMENT, 2, 1, 20, region + 32768);
+    drain("core_reset_in_test_mode");
+    test_mode = 0;
     set_run_ahead(0, 64, 2);
   endtask
 
@@ -1337,13 +1353,14 @@ module vmu_tb;
   task automatic test_random();
     address_t region = fresh_region(262144);
     read_errors.add(region + 4096, region + 4160, RESP_SLVERR);
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 6; phase++) begin
       start_case($sformatf("random_phase_%0d", phase));
       u_memory.round_trip = 20 + int'(random_below(140));
       u_memory.jitter = int'(random_below(60));
       u_memory.reorder = random_below(2) == 1;
       u_memory.interleave = random_below(2) == 1;
       u_memory.write_latency = 1 + int'(random_below(80));
+      u_memory.write_at_response = random_below(2) == 1;
       u_memory.ar_ready_percent = 50 + int'(random_below(51));
       u_memory.aw_ready_percent = 50 + int'(random_below(51));
       u_memory.w_ready_percent = 50 + int'(random_below(51));
@@ -1351,7 +1368,7 @@ module vmu_tb;
       command_gap_percent = int'(random_below(40));
       store_gap_percent = int'(random_below(40));
       fork
-        for (int i = 0; i < 60; i++) begin
+        for (int i = 0; i < 80; i++) begin
           address_t base = region + address_t'(16384 * random_below(5)) + address_t'(random_below(6144));
           int length = random_below(10) == 0 ? 0 : 1 + int'(random_below(64));
           int stride = int'(random_below(400)) - 200;
@@ -1375,6 +1392,7 @@ module vmu_tb;
     command_gap_percent = 0;
     store_gap_percent = 0;
     lane_ready_percent = 100;
+    u_memory.write_at_response = 0;
     check_error_register("random");
   endtask
 

@@ -29,7 +29,8 @@ package vmu_tb_pkg;
   localparam logic [1:0] RESP_DECERR = 2'd3;
 
   localparam address_t ADDRESS_MASK = 64'hFF_FFFF_FFFF;
-  localparam int PENDING_LINES = vmu_pkg::PENDING_LINES;
+  // pending-line entries per bank of this release; the netlist runs have no package to read it from
+  localparam int PENDING_LINES = 24;
 
   // failure record and random numbers live in classes, so that every call is one call
   // rather than a copy of the body at each call site
