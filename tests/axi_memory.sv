@@ -224,7 +224,7 @@ module axi_memory (
       return eligible[eligible.size() - 1];
     end
     if (reorder) begin
-      return eligible[random_below(eligible.size())];
+      return eligible[memory_random.below(eligible.size())];
     end
     return eligible[0];
   endfunction
@@ -260,7 +260,7 @@ module axi_memory (
       end
       read.id = axi_arid;
       read.line = line_of(line);
-      read.due = cycle + longint'(round_trip) - 1 + longint'(random_below(jitter + 1));
+      read.due = cycle + longint'(round_trip) - 1 + longint'(memory_random.below(jitter + 1));
       if (extra_latency.exists(read.line)) begin
         read.due += longint'(extra_latency[read.line]);
       end
@@ -282,7 +282,7 @@ module axi_memory (
         bank_peak[read.line[7:6]] = bank_outstanding[read.line[7:6]];
       end
     end
-    axi_arready <= chance(ar_ready_percent);
+    axi_arready <= memory_random.chance(ar_ready_percent);
 
     // read data
     if (axi_rvalid && axi_rready) begin
@@ -322,7 +322,7 @@ module axi_memory (
         axi_rresp <= resp;
         // data is taken when the beat leaves, so a write that arrives meanwhile is seen
         axi_rdata <= (resp == RESP_OKAY) ? memory.read(reads[current].line + 32 * reads[current].beat)
-                                         : random_block();
+                                         : memory_random.block();
       end else begin
         axi_rvalid <= 0;
       end
@@ -368,7 +368,7 @@ module axi_memory (
       end
       responses.push_back(response);
     end
-    axi_wready <= !w_hold && chance(w_ready_percent);
+    axi_wready <= !w_hold && memory_random.chance(w_ready_percent);
 
     // write address
     if (core_rst_n && aw_waiting && !(axi_awvalid && axi_awaddr == aw_held_addr)) begin
@@ -397,7 +397,7 @@ module axi_memory (
         write_lines[line_of(target.address)] = 1;
       end
     end
-    axi_awready <= chance(aw_ready_percent);
+    axi_awready <= memory_random.chance(aw_ready_percent);
 
     // write response, in order on the one ID
     if (axi_bvalid && axi_bready) begin

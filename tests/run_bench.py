@@ -16,7 +16,7 @@ def run_name(plusargs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--binary", required=True)
+    parser.add_argument("--command", required=True, help="simulator command line, before the plusargs")
     parser.add_argument("--design", default="designs/vmu_top.json")
     parser.add_argument("--logs", required=True)
     parser.add_argument("--period", default="1.25")
@@ -38,7 +38,7 @@ def main():
     for plusargs in runs:
         name = run_name(plusargs)
         log = logs / f"{name.replace('=', '_').replace(',', '_')}.log"
-        command = [arguments.binary] + shlex.split(plusargs) + [f"+period_ns={arguments.period}"]
+        command = shlex.split(arguments.command) + shlex.split(plusargs) + [f"+period_ns={arguments.period}"]
         start = time.monotonic()
         with open(log, "w") as output:
             status = subprocess.call(command, stdout=output, stderr=subprocess.STDOUT)

@@ -20,7 +20,10 @@ bench-build: $(BENCH_DIR)/obj/vmu_tb
 
 # every run of the design description, one after the other so that each time is its own
 bench: $(BENCH_DIR)/obj/vmu_tb
-	python3 tests/run_bench.py --binary $(BENCH_DIR)/obj/vmu_tb --logs $(BENCH_DIR) --period $(BENCH_PERIOD_NS)
+	python3 tests/run_bench.py --command $(BENCH_DIR)/obj/vmu_tb --logs $(BENCH_DIR) --period $(BENCH_PERIOD_NS)
+
+# the same runs in the four-state simulator, from tools/
+-include tools/bench_sim.mk
 
 model-test:
 	python3 -m pytest -q tests/test_model.py tests/test_cases.py

@@ -148,7 +148,7 @@ module vmu_tb;
         board.accept(stim.command_queue.pop_front());
       end
     end
-    if (stim.command_queue.size() != 0 && ((cmd_valid && !cmd_ready) || (!command_hold && !chance(command_gap_percent)))) begin
+    if (stim.command_queue.size() != 0 && ((cmd_valid && !cmd_ready) || (!command_hold && !command_random.chance(command_gap_percent)))) begin
       cmd_valid <= 1;
       cmd_data <= stim.command_queue[0];
     end else begin
@@ -162,7 +162,7 @@ module vmu_tb;
     if (lane_st_valid && lane_st_ready) begin
       void'(stim.store_queue.pop_front());
     end
-    if (stim.store_queue.size() != 0 && ((lane_st_valid && !lane_st_ready) || (!store_hold && !chance(store_gap_percent)))) begin
+    if (stim.store_queue.size() != 0 && ((lane_st_valid && !lane_st_ready) || (!store_hold && !store_random.chance(store_gap_percent)))) begin
       lane_st_valid <= 1;
       lane_st_data <= stim.store_queue[0];
     end else begin
@@ -188,7 +188,7 @@ module vmu_tb;
       end
       blocks_taken++;
     end
-    lane_ld_ready <= !lanes_stalled && chance(lane_ready_percent);
+    lane_ld_ready <= !lanes_stalled && lane_random.chance(lane_ready_percent);
   end
 
   // reset rules at the ports
@@ -247,7 +247,7 @@ module vmu_tb;
   endfunction
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   function automatic bit bench_busy();
@@ -273,7 +273,7 @@ module vmu_tb;
       wait (drain_pending);
       start = cycle;
       while (bench_busy()) begin
-        @(posedge clk);
+        @(negedge clk);
         if (cycle - start > drain_limit) begin
           fail($sformatf("%s: not drained after %0d cycles (%0d commands, %0d store blocks, %0d lane blocks, %0d writes left; memory: %s)",
                          drain_where, drain_limit, stim.command_queue.size(), stim.store_queue.size(),
@@ -537,7 +537,7 @@ module vmu_tb;
   task automatic wait_for_read(address_t line, int limit = 2000);
     int waited = 0;
     while (!u_memory.ar_count.exists(line)) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("no read of line %010h after %0d cycles", line, limit));
@@ -829,7 +829,7 @@ module vmu_tb;
     for (int i = 0; i < 5; i++) begin
       load_block(line + address_t'(16384 * i));
     end
-    for (int waited = 0; waited < 200 && u_memory.reads.size() < 4; waited++) @(posedge clk);
+    for (int waited = 0; waited < 200 && u_memory.reads.size() < 4; waited++) @(negedge clk);
     wait_cycles(70);
     u_memory.r_hold = 0;
     drain("victim_reserved");
@@ -937,10 +937,10 @@ module vmu_tb;
     u_memory.write_latency = 400;
     aw_before = u_memory.aw_total;
     store(MODE_UNIT, 3, 0, 4, written);
-    while (u_memory.aw_total == aw_before || u_memory.write_addresses.size() != 0) @(posedge clk);
+    while (u_memory.aw_total == aw_before || u_memory.write_addresses.size() != 0) @(negedge clk);
     u_memory.w_hold = 1;
     store(MODE_UNIT, 3, 0, 4, orphan);
-    while (u_memory.aw_total < aw_before + 2) @(posedge clk);
+    while (u_memory.aw_total < aw_before + 2) @(negedge clk);
     load(MODE_UNIT, 3, 0, 64, region + 20480);
     load_block(failing);
     load(MODE_UNIT, 3, 0, 32, region);
@@ -967,7 +967,7 @@ module vmu_tb;
     drain("core_reset first command");
 
     // stale responses set no error bit
-    while (u_memory.stale_busy()) @(posedge clk);
+    while (u_memory.stale_busy()) @(negedge clk);
     check_error_register("stale responses after core reset");
     u_apb.check(REG_CTRL, 32'h1, "CTRL after core reset");
     u_apb.check(REG_RA_DISTANCE, 32'd16, "RA_DISTANCE after core reset");
@@ -1061,7 +1061,7 @@ module vmu_tb;
   task automatic background_traffic(address_t region, int commands);
     for (int i = 0; i < commands; i++) begin
       address_t base = region + address_t'(random_below(16384));
-      while (stim.command_queue.size() > 4) @(posedge clk);
+      while (stim.command_queue.size() > 4) @(negedge clk);
       case (random_below(5))
         0: store(MODE_UNIT, 3, 0, 1 + int'(random_below(32)), base);
         1: load(MODE_STRIDED, int'(random_below(4)), 0, 1 + int'(random_below(24)), base, int'(random_below(512)) - 256);
@@ -1285,7 +1285,7 @@ module vmu_tb;
           u_apb.check(REG_RA_RESERVE, 32'(reserves[i]), "RA_RESERVE in traffic");
           u_apb.check(REG_CTRL, {31'h0, i % 3 != 2}, "CTRL in traffic");
           u_apb.check(REG_ID, ID_VALUE, "ID in traffic");
-          wait_pclk(10 + int'(random_below(30)));
+          wait_pclk(10 + int'(side_random.below(30)));
         end
       end
     join
@@ -1372,7 +1372,7 @@ module vmu_tb;
           address_t base = region + address_t'(16384 * random_below(5)) + address_t'(random_below(6144));
           int length = random_below(10) == 0 ? 0 : 1 + int'(random_below(64));
           int stride = int'(random_below(400)) - 200;
-          while (stim.command_queue.size() > 6) @(posedge clk);
+          while (stim.command_queue.size() > 6) @(negedge clk);
           submit(make_command(random_below(3) == 0 ? OP_STORE : OP_LOAD, int'(random_below(4)),
                               int'(random_below(4)), int'(random_below(8)), length, base, stride));
           if (random_below(8) == 0) begin
@@ -1382,9 +1382,9 @@ module vmu_tb;
           end
         end
         begin
-          u_apb.write(REG_RA_DISTANCE, random_below(64));
-          u_apb.write(REG_RA_RESERVE, random_below(6));
-          u_apb.write(REG_CTRL, random_below(2));
+          u_apb.write(REG_RA_DISTANCE, side_random.below(64));
+          u_apb.write(REG_RA_RESERVE, side_random.below(6));
+          u_apb.write(REG_CTRL, side_random.below(2));
         end
       join
       drain($sformatf("random_phase_%0d", phase), 60000);

@@ -51,29 +51,35 @@ package vmu_tb_pkg;
     endfunction
   endclass
 
-  // own generator, so that every simulator gives the same sequence
+  // own generators, one for each process that draws, so that every simulator gives the same
+  // sequences whatever order it runs processes in within one time step
   class random_source;
-    static longint unsigned state = 64'h2545F4914F6CDD1D;
+    longint unsigned state;
 
-    static function void seed(int unsigned value);
-      state = 64'h2545F4914F6CDD1D ^ (longint'(value) * 64'h9E3779B97F4A7C15);
+    function new(int unsigned seed, int unsigned stream);
+      state = 64'h2545F4914F6CDD1D ^ (longint'(seed) * 64'h9E3779B97F4A7C15) ^
+              (longint'(stream) * 64'hBF58476D1CE4E5B9);
       if (state == 0) begin
         state = 1;
       end
     endfunction
 
-    static function int unsigned next();
+    function int unsigned next();
       state ^= state << 13;
       state ^= state >> 7;
       state ^= state << 17;
       return state[47:16];
     endfunction
 
-    static function int unsigned below(int unsigned limit);
+    function int unsigned below(int unsigned limit);
       return (limit == 0) ? 0 : next() % limit;
     endfunction
 
-    static function logic [255:0] block();
+    function bit chance(int unsigned percent);
+      return below(100) < percent;
+    endfunction
+
+    function logic [255:0] block();
       logic [255:0] value;
       for (int i = 0; i < 8; i++) begin
         value[32*i +: 32] = next();
@@ -82,28 +88,36 @@ package vmu_tb_pkg;
     endfunction
   endclass
 
+  random_source stimulus_random = new(1, 0);
+  random_source side_random = new(1, 1);
+  random_source command_random = new(1, 2);
+  random_source store_random = new(1, 3);
+  random_source lane_random = new(1, 4);
+  random_source memory_random = new(1, 5);
+
   function automatic void fail(string message);
     bench_log::fail(message);
   endfunction
 
   function automatic void seed_random(int unsigned seed);
-    random_source::seed(seed);
+    stimulus_random = new(seed, 0);
+    side_random = new(seed, 1);
+    command_random = new(seed, 2);
+    store_random = new(seed, 3);
+    lane_random = new(seed, 4);
+    memory_random = new(seed, 5);
   endfunction
 
   function automatic int unsigned random32();
-    return random_source::next();
+    return stimulus_random.next();
   endfunction
 
   function automatic int unsigned random_below(int unsigned limit);
-    return random_source::below(limit);
-  endfunction
-
-  function automatic bit chance(int unsigned percent);
-    return random_source::below(100) < percent;
+    return stimulus_random.below(limit);
   endfunction
 
   function automatic block_t random_block();
-    return random_source::block();
+    return stimulus_random.block();
   endfunction
 
   // initial memory contents, the same function as the reference model's
