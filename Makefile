@@ -26,7 +26,7 @@ all: synth-bank synth-top
 
 # rtl lint
 RTL := rtl/vmu_pkg.sv $(filter-out rtl/vmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL_MODELS := $(sort $(wildcard rtl/macros/*.sv)) tests/models/ICGx1_ASAP7_75t_R.sv
+RTL_MODELS := $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard tests/models/*.sv))
 
 rtl-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module vmu_bank $(RTL) $(RTL_MODELS)

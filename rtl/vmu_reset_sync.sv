@@ -7,6 +7,7 @@ module vmu_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic bypass;
 
   always_ff @(posedge clk or negedge rst_pin_n) begin
     if (!rst_pin_n) begin
@@ -18,7 +19,19 @@ module vmu_reset_sync (
     end
   end
 
-  // test_mode takes the reset straight from the pin so that shift sees no synchronizer
-  assign rst_sync_n = test_mode ? rst_pin_n : stage2;
+  // test-mode bypass from kit cells, so that test_mode = 0 makes the and gate's output
+  // constant and case analysis removes the pin's direct path; an inferred mux is merged
+  // into one complex gate whose pin arcs case analysis cannot block
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A(rst_pin_n),
+    .B(test_mode),
+    .Y(bypass)
+  );
+
+  OR2x2_ASAP7_75t_R u_release (
+    .A(stage2),
+    .B(bypass),
+    .Y(rst_sync_n)
+  );
 
 endmodule

@@ -5,7 +5,7 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 1.25
 
 BENCH_RTL = rtl/vmu_pkg.sv $(filter-out rtl/vmu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-  $(sort $(wildcard rtl/macros/*.sv)) tests/models/ICGx1_ASAP7_75t_R.sv
+  $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard tests/models/*.sv))
 BENCH_TB = tests/vmu_tb_pkg.sv tests/axi_memory.sv tests/apb_master.sv tests/vmu_tb.sv
 
 .PHONY: bench bench-build model-test

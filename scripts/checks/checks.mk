@@ -12,7 +12,7 @@ CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_PYTHON ?= python3
 
 # the project's memory models, and its clock gate model last so that it stands in for the kit's
-CHECKS_MODELS = $(sort $(wildcard $(CHECKS_ROOT)/rtl/macros/*.sv)) $(CHECKS_ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv
+CHECKS_MODELS = $(sort $(wildcard $(CHECKS_ROOT)/rtl/macros/*.sv)) $(sort $(wildcard $(CHECKS_ROOT)/tests/models/*.sv))
 CHECKS_RTL = $(CHECKS_ROOT)/rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(sort $(wildcard $(CHECKS_ROOT)/rtl/*.sv)))
 
 .PHONY: checks checks-bad check-scan-vmu_bank check-scan-vmu_top check-scan-bad check-reset-x check-reset-x-bad \
