@@ -1327,6 +1327,8 @@ module vmu_tb;
     stop = block_time[offset + last];
     mbps = real'((last - first) * 32) / (stop - start) * 1000.0;
     $display("FIGURE %s %0d", figure, longint'(mbps));
+    $display("FIGURE %s_from_ns %0d", figure, longint'(start));
+    $display("FIGURE %s_to_ns %0d", figure, longint'(stop));
   endtask
 
   task automatic test_workload();
