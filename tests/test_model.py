@@ -141,3 +141,17 @@ def test_store_rejects_wrong_block_count():
     model = VmuModel()
     with pytest.raises(ValueError):
         model.store(Command(OP_STORE, MODE_UNIT, ew=3, length=8, base=0), [bytes(32)])
+
+
+def test_case_file_runs():
+    import io
+    from vmu_model import run_case
+    out = io.StringIO()
+    run_case(os.path.join(os.path.dirname(__file__), "cases", "mixed.txt"), out)
+    lines = out.getvalue().splitlines()
+    assert [line.split()[0] for line in lines] == ["cmd", "ld", "cmd", "wr", "cmd", "ld", "cmd", "ld", "ld"]
+    assert lines[0] == "cmd 00000000000000000000010000030000"
+    address, strobe, stored = lines[3].split()[1:]
+    assert (address, strobe) == ("0000000100", "000000ff")
+    assert lines[5].split()[1][-16:] == stored[-16:]
+    assert lines[5].split()[2:] == ["1", "0"]
