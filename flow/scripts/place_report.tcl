@@ -56,7 +56,15 @@ if { $corner_property != "NULL" } {
   set box1 [[$block findInst u_bank1] getBBox]
   set box2 [[$block findInst u_bank2] getBBox]
   set box3 [[$block findInst u_bank3] getBBox]
+  set mouth_east 0
+  foreach iterm [[$block findInst u_bank2] getITerms] {
+    if { [string match ret_* [[$iterm getMTerm] getName]] } {
+      set mouth_east [expr { max($mouth_east, [[$iterm getBBox] xMax]) }]
+    }
+  }
   set regions [list \
+    "east band mouth" [list [expr { $inner_x - round(10.0 * $dbu) }] [$box2 yMax] \
+      [expr { $mouth_east + round(2.0 * $dbu) }] $inner_y] \
     "corner quadrant" [list [$core xMin] [$core yMin] $inner_x $inner_y] \
     "north strip" [list [$core xMin] $inner_y $inner_x [$box0 yMin]] \
     "east band" [list $inner_x [$box2 yMax] [$core xMax] $inner_y] \
@@ -121,6 +129,58 @@ foreach {name box} $regions {
     [expr { double($right - $left) / $dbu }] [expr { double($top - $bottom) / $dbu }] \
     [dict get $overflow $name] [dict get $cells $name]]
 }
+
+# each region's use of each layer, from the router's gcell grid: the share of the capacity that it
+# used and the tracks over capacity
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set layer_names {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7 } {
+    lappend layer_names [$layer getName]
+  }
+}
+foreach layer_name $layer_names {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  foreach {name box} $regions {
+    dict set capacity $name $layer_name 0.0
+    dict set usage $name $layer_name 0.0
+    dict set excess $name $layer_name 0.0
+  }
+  for { set j 0 } { $j < [llength $grid_y] } { incr j } {
+    set y [lindex $grid_y $j]
+    for { set i 0 } { $i < [llength $grid_x] } { incr i } {
+      set x [lindex $grid_x $i]
+      foreach {name box} $regions {
+        lassign $box left bottom right top
+        if { $x >= $left && $x < $right && $y >= $bottom && $y < $top } {
+          set cap [$grid getCapacity $layer $i $j]
+          set use [$grid getUsage $layer $i $j]
+          dict set capacity $name $layer_name [expr { [dict get $capacity $name $layer_name] + $cap }]
+          dict set usage $name $layer_name [expr { [dict get $usage $name $layer_name] + $use }]
+          if { $use > $cap } {
+            dict set excess $name $layer_name [expr { [dict get $excess $name $layer_name] + $use - $cap }]
+          }
+          break
+        }
+      }
+    }
+  }
+}
+puts $report ""
+puts $report "use of each layer by region (per cent of capacity, blockages included; tracks over capacity)"
+puts $report [format "  %-20s %s" "" [join [lmap name $layer_names { format "%13s" $name }] ""]]
+foreach {name box} $regions {
+  set cells {}
+  foreach layer_name $layer_names {
+    set cap [dict get $capacity $name $layer_name]
+    lappend cells [format "%6.1f%% %5.0f" [expr { $cap > 0 ? 100.0 * [dict get $usage $name $layer_name] / $cap : 0.0 }] \
+      [dict get $excess $name $layer_name]]
+  }
+  puts $report [format "  %-20s %s" $name [join $cells ""]]
+}
+
 foreach line [split $route_log "\n"] {
   if { [regexp {^(M[0-9]|Total) .* / } $line] } {
     puts $report "  $line"
