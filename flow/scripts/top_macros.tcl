@@ -63,3 +63,18 @@ set right [expr { $inner_x - $offset }]
 set band_floor [expr { double([[[$block findInst u_bank2] getBBox] yMax]) / $dbu }]
 set bottom [place_pairs $load_queue $right [expr { $band_floor - $::env(MACRO_ROWS_HALO_Y) }]]
 place_pairs $store_queue $right [expr { $bottom - $channel }]
+
+# the east band's mouth holds no cells at global placement: every net of the east arm turns into the
+# corner quadrant there, and the cells that the placer drew to it took the M2 to M4 tracks that
+# those nets need. The soft blockage runs from 10 um inside the corner quadrant to the east end of
+# u_bank2's return pins, past which the band carries a fifth fewer nets
+set mouth_east 0
+foreach iterm [[$block findInst u_bank2] getITerms] {
+  if { [string match ret_* [[$iterm getMTerm] getName]] } {
+    set mouth_east [expr { max($mouth_east, [[$iterm getBBox] xMax]) }]
+  }
+}
+set mouth [odb::dbBlockage_create $block [expr { round(($inner_x - 10.0) * $dbu) }] \
+  [[[$block findInst u_bank2] getBBox] yMax] [expr { $mouth_east + round(2.0 * $dbu) }] \
+  [expr { round($inner_y * $dbu) }]]
+$mouth setSoft

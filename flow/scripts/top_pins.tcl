@@ -16,14 +16,17 @@ proc port_names { patterns } {
   return [lsort -dictionary -unique $names]
 }
 
-# the raw resets force the handshake outputs low through a gate or two, so they and those handshakes
-# meet at the southwest corner, resets and command and APB handshakes on the west edge, AXI
-# handshakes on the south edge
+# the raw resets force the handshake outputs low through a gate or two. The lane handshakes sit at
+# the notch's inner corner and the AXI handshakes at the southwest corner, so the resets and the
+# command and APB handshakes go on the west edge between them, 60 to 80 um up: at the southwest
+# corner the reset reached lane_ld_valid over about 480 um and missed by 42 ps
 set reset_west [port_names {rst_n preset_n cmd_valid cmd_ready apb_psel apb_penable apb_pready}]
 set reset_south [port_names {axi_*valid axi_*ready}]
 set reach 12.0
-set_io_pin_constraint -pin_names $reset_west -region [format "left:%.3f-%.3f" [expr { $die_bottom + $corner }] \
-  [expr { $die_bottom + $reach }]]
+set reset_low 60.0
+set reset_high 80.0
+set_io_pin_constraint -pin_names $reset_west -region [format "left:%.3f-%.3f" [expr { $die_bottom + $reset_low }] \
+  [expr { $die_bottom + $reset_high }]]
 set_io_pin_constraint -pin_names $reset_south -region [format "bottom:%.3f-%.3f" [expr { $die_left + $corner }] \
   [expr { $die_left + $reach }]]
 
@@ -62,10 +65,16 @@ proc place_lane_pins { names layer pitch offset first last } {
     set y [expr { $y + $step }]
   }
 }
+
+# the handshakes come first, nearest the inner corner and the reset pin
+proc handshakes_first { names } {
+  set handshakes [lsearch -all -inline -regexp $names {_(valid|ready)$}]
+  return [concat $handshakes [lsearch -all -inline -not -regexp $names {_(valid|ready)$}]]
+}
 set first [expr { $inner_y + 1.0 }]
 set last [expr { $north_y - 1.0 }]
-place_lane_pins [port_names {lane_ld_*}] M4 0.048 0.012 $first $last
-place_lane_pins [port_names {lane_st_*}] M6 0.064 0.016 $first $last
+place_lane_pins [handshakes_first [port_names {lane_ld_*}]] M4 0.048 0.012 $first $last
+place_lane_pins [handshakes_first [port_names {lane_st_*}]] M6 0.064 0.016 $first $last
 
 set missing {}
 foreach port [get_ports *] {
