@@ -202,13 +202,20 @@ models were written, and both models hold them.
    valid flop is cleared at allocation and set at landing, so a tag read on
    either side of the write is harmless.
 #. A store that finds its line pending, and a demand miss that finds every
-   way reserved, are sent back to the head of the bank input together with the
-   request behind them, and the input issues nothing else until they proceed.
-   The store goes through the tag read again on every try. A request held in
-   the lookup stage instead would compare a tag read before the allocation's
-   tag write, and after the line landed it could miss it.
+   way reserved, wait, and the bank input issues nothing else until they
+   proceed. Each try must compare a tag read made after the last tag write. A
+   request that compared the tag read before the allocation's tag write could
+   miss the line after it has landed. The models send the waiting request back
+   to the head of the bank input, so that it passes the tag read again on every
+   try. The bank keeps it in the lookup stage instead and reads its set's tags
+   again in every cycle in which no tag is written. Both forms give every try a
+   fresh tag read, so the models cover the bank's form. The bank holds a demand
+   miss the same way when it finds no free entry, no free fetch register or no
+   replay word.
 #. A load leaves the bank input only with a return credit in hand, so the
-   lookup stage never stalls for a return credit.
+   lookup stage never stalls for a return credit. The bank takes the credit as
+   the load enters the tag read and gives it back in the lookup cycle unless
+   the load hits.
 #. The entry is released in the cycle after its last merged load has drained,
    and never in a cycle in which the lookup stage merges a load into it.
    Because the valid flop is set at landing, only a line whose refill failed
@@ -228,15 +235,28 @@ models were written, and both models hold them.
    waiting store then misses and only writes through, and a later load fetches
    the line again.
 #. Among eligible ways, a demand miss takes the lowest invalid way, then the
-   least recently used valid way that is not yet read, then the least recently
-   used not-yet-read way. A probe takes only the first two kinds. The models
-   take any eligible way, so every order is covered.
+   way that the set's tree pseudo-LRU bits point to among the valid ways that
+   have been read, then the one they point to among the not-yet-read ways. A
+   probe takes only the first two kinds. The models take any eligible way, so
+   every order is covered.
 #. A write counts as outstanding from the cycle in which the bank completes
-   the store (``st_credit``) until its B response. The AXI master holds a
-   fetch whose line matches any counted write, including one not yet accepted
-   on AW.
+   the store (``st_credit``) until its B response. A fetch whose line matches
+   a counted write waits. Until the AXI master takes the store, the top's
+   write-through queue holds the bank's fetch, and from then until the B
+   response the master's list of outstanding writes holds it.
 #. The data array serves, in order of priority, a hit read or store write,
    one replay read, and one refill beat write per cycle.
+#. A line lands in the cycle after its second beat is written into the data
+   array, in either order of the beats. Its valid flop is set at the end of
+   that cycle unless either beat carried an error, and its merged loads become
+   ready to drain. A load that merges in the landing cycle is ready at once.
+#. Each bank has two refill beat registers, each freed by a credit when its
+   beat is written, because the R channel delivers a line's two beats back to
+   back. The older beat is written first, one beat per cycle.
+
+The models leave out the timing of the last two rules. In both models a beat is
+written into its way at some later step, and the line lands with its second
+beat.
 
 Testbench cases
 ---------------
