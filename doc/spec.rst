@@ -41,7 +41,7 @@ access unit formats each memory block (data in memory position and strobes),
 sends it to its bank with the data on a bus shared by all banks, and places it in
 the write-through queue. The bank updates or invalidates a cached copy. Once the
 bank has finished the store, the write-through queue hands it to the AXI master
-in issue order as one AXI write.
+in issue order, which writes it as one AXI write.
 
 The refill-ahead unit reads the command queue ahead of the access unit, walks the
 load commands line by line and sends line probes to the banks. A probe that misses
@@ -61,7 +61,10 @@ bank instances                  ``u_bank0`` to ``u_bank3``, bank index equal to 
 clocks                          ``clk`` (core, 1.25 ns) and ``pclk`` (APB, 10 ns, asynchronous)
 resets                          ``rst_n`` (core) and ``preset_n`` (APB)
 modes                           ``func``, and ``shift`` (scan shift, every clock at 10 ns)
-sizing parameter                ``PENDING_LINES`` in package ``vmu_pkg``, 16, range 8 to 24
+sizing parameter                ``PENDING_LINES`` in package ``vmu_pkg``, range 8 to 24, set as
+                                derived under Sizing and throughput
+queue and credit sizes          ``REQ_CREDITS``, ``ST_CREDITS``, ``RET_CREDITS`` and
+                                ``REFILL_CREDITS`` in package ``vmu_pkg`` (see Credits)
 ==============================  ================================================================
 
 The banks are instantiated without parameter overrides, because the sign-off
@@ -90,8 +93,9 @@ Units
 =========  ======================  ==========================================================
 Level      Unit                    Function
 =========  ======================  ==========================================================
-top        command queue           holds accepted commands, read in order by the access unit
-                                   and, ahead of it, by the refill-ahead unit
+top        command queue           decodes commands over two register stages and holds up
+                                   to 8, read in order by the access unit and, ahead of it,
+                                   by the refill-ahead unit
 top        access unit             splits each command into memory accesses, reserves load
                                    data queue slots, takes store blocks from the store data
                                    queue and formats them, and issues at most one access per
@@ -101,15 +105,20 @@ top        refill-ahead unit       walks the queued loads by line and sends prob
 top        request crossbar        steers accesses and probes to the banks, the access unit
                                    first, with store data and refill data on buses shared by
                                    all banks
-top        return arbiter          merges the four return streams, hits and replays, onto the
-                                   single 256-bit load data queue write port
+top        far links               one register each way on the paths to and from
+                                   ``u_bank0`` and ``u_bank3``
+top        return arbiter          four return FIFOs of ``RET_CREDITS`` entries, merged
+                                   round-robin onto the single 256-bit load data queue write
+                                   port
 top        load data queue         four 128x64 1R1W macros, 128 slots of 256 bits, written by
                                    slot and read in slot order
-top        segment buffer          flops on the read side of the load data queue that pack
-                                   strided elements and corner-turn segment fields
-top        store data queue        four 64x64 1R1W macros, 64 blocks of 256 bits
-top        write-through queue     formatted store blocks from issue until their W transfer,
-                                   in issue order
+top        segment buffer          the read side of the load data queue, which packs strided
+                                   elements and corner-turns segment fields into the lane
+                                   block register
+top        store data queue        four 64x64 1R1W macros, 64 blocks of 256 bits, with the
+                                   assembly register of segment stores
+top        write-through queue     8 formatted store blocks, from issue until the AXI master
+                                   takes them, in issue order
 top        AXI master              arbitrates the banks' line fetches, issues the write-through
                                    stores and routes R beats to banks by ID
 top        APB registers           CTRL, RA_DISTANCE, RA_RESERVE, STATUS, ERROR and ID, with
@@ -117,7 +126,7 @@ top        APB registers           CTRL, RA_DISTANCE, RA_RESERVE, STATUS, ERROR 
 bank       input buffer            ``REQ_CREDITS`` requests, bypassed when empty
 bank       lookup stage            reads the four tag macros, compares, looks up and allocates
                                    pending-line entries, and chooses victims
-bank       pending-line table      ``PENDING_LINES`` entries in flops
+bank       pending-line table      ``PENDING_LINES`` entries in flops, and the fetch register
 bank       replay queue            one 32x46 1R1W macro of merged loads
 bank       data array              four 256x128 macros
 bank       refill and store write  ``REFILL_CREDITS`` beat registers and ``ST_CREDITS`` store
@@ -126,15 +135,16 @@ bank       refill and store write  ``REFILL_CREDITS`` beat registers and ``ST_CR
 bank       return register         the bank's return stream, sent only with a return credit
 =========  ======================  ==========================================================
 
-The command queue holds 8 commands, enough for the refill-ahead unit to work two
-or more commands ahead of the access unit with the command lengths of the
-workload.
+The command queue's 8 commands, which include the two in its decode stages, let
+the refill-ahead unit work two or more commands ahead of the access unit with the
+command lengths of the workload.
 
 Bank ports
 ^^^^^^^^^^
 
-Every output of the bank comes from a flop. The top adds one register on every
-path to and from the far banks.
+Every output of the bank comes from a flop. The top's far links add one register
+on every path to and from the far banks, except the fetch handshake, whose valid
+and ready meet at the bank pins in one cycle.
 
 ===================  ====  =====  ==============================================================
 Port                 Dir   Width  Function
@@ -152,7 +162,8 @@ Port                 Dir   Width  Function
 ``req_strb``         in    32     store strobes
 ``req_wdata``        in    256    store data in the cycle of a store request (shared bus)
 ``req_credit``       out   1      pulse, a request left the input buffer
-``st_credit``        out   1      pulse, a store data register is free and its store is done
+``st_credit``        out   1      pulse, a store is done in the bank and its store data
+                                  register is free; stores finish in their issue order
 ``probe_done``       out   1      pulse, a probe finished its lookup
 ``probe_retry``      out   1      with ``probe_done``, the probe found no entry or no way
 ``free_entries``     out   5      registered count of free pending-line entries
@@ -162,13 +173,14 @@ Port                 Dir   Width  Function
 ``ret_error``        out   1      the block's line had a failed refill (data zero)
 ``ret_credit``       in    1      pulse, one return FIFO entry at the top freed
 ``fetch_valid``      out   1      a line fetch, held until ``fetch_ready``
-``fetch_ready``      in    1      from a flop in the AXI master
+``fetch_ready``      in    1      the AXI master's fetch buffer is free, and no finished store
+                                  to the fetch's line waits in the write-through queue
 ``fetch_line``       out   34     line address [39:6]
 ``fetch_entry``      out   5      pending-line index, the low bits of the AXI ID
 ``refill_valid``     in    1      a refill beat for this bank
-``refill_credit``    out   1      pulse, a beat register is free
+``refill_credit``    out   1      pulse, a beat register has been written into the array
 ``refill_entry``     in    5      shared bus
-``refill_beat``      in    1      0 for block 0, 1 for block 1 (the last); shared bus
+``refill_beat``      in    1      0 for block 0, 1 for block 1; shared bus
 ``refill_data``      in    256    shared bus
 ``refill_error``     in    1      the beat's RRESP was an error; shared bus
 ===================  ====  =====  ==============================================================
@@ -176,28 +188,38 @@ Port                 Dir   Width  Function
 Pipeline and fixed latencies
 ----------------------------
 
+Cycle 0 is the cycle in which an access stands in the access unit's issue
+register. The access unit decides the issue three cycles earlier and passes the
+access through two registers, so that a store's formatted data, read from the
+store data queue, reaches the issue register in the same cycle.
+
 =====  ===========================================  =====================================
 Cycle  Near bank (``u_bank1``, ``u_bank2``)         Far bank (``u_bank0``, ``u_bank3``)
 =====  ===========================================  =====================================
-0      access in the access unit's issue register   same
-1      crossbar and wire, tag macros sample the     retiming register in the top
-       address
-2      tag compare, pending-line lookup and         tag macros sample the address
-       allocation, data macros sample the row
-3      data read, bank return register              tag compare, lookup and allocation
-4      wire to the top, return FIFO register        data read, bank return register
-5      return arbiter, load data queue write        retiming register in the top
-6                                                   return FIFO register
-7                                                   return arbiter, load data queue write
+0      issue register, crossbar and wire to the     issue register, far link register
+       bank, tag macros sample the address          samples the access
+1      tag compare, pending-line lookup and         wire to the bank, tag macros sample
+       allocation, data macros sample the row       the address
+2      data read, bank return register samples      tag compare, lookup and allocation
+3      wire to the top, return FIFO samples         data read, bank return register
+                                                    samples
+4      return arbiter, load data queue write        far link register samples the return
+5                                                   return FIFO samples
+6                                                   return arbiter, load data queue write
 =====  ===========================================  =====================================
 
-A hit therefore reaches the load data queue write port 5 cycles after issue in a
-near bank and 7 in a far bank, without contention. The bank's input buffer is
-bypassed when it is empty, so it adds no cycle. A new miss is looked up and
-allocated in a single cycle, and the entry is visible to a request to the same
-line in the next cycle, which merges into it. The far banks sit about two
-partition widths from the inner corner, which is why their paths are registered
-once more in the top (see Floorplan).
+A hit therefore reaches the load data queue write port in cycle 4 in a near bank
+and in cycle 6 in a far bank, without contention, within the 7 cycles allowed. The
+bank's input buffer is bypassed when it is empty, so the tag macros take the
+address from the bank pins and the buffer adds no cycle. A new miss is looked up
+and allocated in a single cycle, and the entry is visible to a request to the
+same line in the next cycle, which merges into it.
+
+The allocation's tag is written in the cycle after the allocation, and no
+request enters the tag read in that cycle, so the second request after an
+allocating one is delayed by one cycle. The far banks sit about
+two partition widths from the inner corner, which is why their paths are
+registered once more in the top (see Floorplan).
 
 The data macros feed the bank return register directly. The tag macros feed the
 compare, the pending-line lookup and the allocation decision in the same cycle,
@@ -211,64 +233,79 @@ Pending-line table
 ^^^^^^^^^^^^^^^^^^
 
 Each of the ``PENDING_LINES`` entries holds its line address, its reserved victim
-way, whether a probe allocated it, the number of beats landed and an error flag.
-The entry index is the low five bits of the AXI ID. An entry passes through these
-states: allocated, fetch sent, first beat written, landed. It is released when the
-line has landed and the last load merged into it has been replayed, and only then
-are its way's reserved bit and its ID free again. Until the release every lookup
-of the line finds the entry, so every merged load is replayed, and the landed line
-cannot be evicted before its merged loads have read it.
+way, whether a probe allocated it, whether a demand load allocated it or merged
+into it, whether a beat has been written, whether the line has landed, an error
+flag and the number of its words in the replay queue. The entry index is the low
+five bits of the AXI ID. A new entry takes the lowest free index. The reserved
+ways of a set are derived from the live entries of that set.
+
+An allocation loads the bank's fetch register with the line and the entry index.
+The register drives ``fetch_valid`` until ``fetch_ready`` takes it, and a new
+allocation needs it free. In the next cycle the register also supplies the tag
+that is written into the victim way's tag macro.
 
 The lookup stage allocates a new entry for a load miss only when a free entry, an
-eligible victim way, a free fetch output and a replay word are all available.
+eligible victim way, a free fetch register and a replay word are all available.
 Otherwise the load stays in the lookup stage and the bank's input stalls, which
-stops its request credits. The wait ends when a refill releases an entry, and no
-access is lost, because every request in the bank is covered by a credit. A
-probe never stalls the bank: without a free entry or an eligible way it completes
-with ``probe_retry``, and it waits only for the fetch output.
+stops its request credits. The wait ends when a refill releases an entry, a
+replay frees a word or the AXI master takes the fetch register, and no access is
+lost, because every request in the bank is
+covered by a credit. While a request waits in the lookup stage it reads its set's
+tags again in every cycle in which no tag is written, so it never compares a tag
+read from before the last tag write. A probe never waits for an entry or a way.
+Without a free entry or an eligible way it completes with ``probe_retry``, and it
+waits only for the fetch register.
 
-An allocation writes the new tag into the victim way's tag macro at the end of
-the lookup cycle, so the next request enters the lookup one cycle later and waits
-in the input buffer meanwhile. The lookups after it find the new entry in the
-pending-line table, which is checked together with the tags. The line
-becomes valid when the refill writes its last beat without an error. A refill
-with an error on either beat leaves the line invalid, sets the entry's error flag
-and replays its merged loads with ``ret_error`` and zero data.
+The table counts a written refill beat in the cycle after its array write. The
+line lands in the cycle in which its second beat is counted, in either order of
+the beats. At the end of that cycle the way's valid flop is set, unless either
+beat carried an error, and the entry's merged loads become ready to drain. A
+refill with an error on either beat leaves the line invalid, sets the entry's
+error flag and replays its merged loads with ``ret_error`` and zero data.
+
+An entry is released in the cycle after its last replay word has left, and never
+in a cycle in which the lookup merges a load into it. Until the release every
+lookup of the line finds the entry, so every merged load is replayed, and the
+landed line cannot be evicted before its merged loads have read it. Only then are
+its way's reserved bit and its ID free again. An entry that a probe allocated and
+no load merged into is released in the cycle after it lands.
 
 Replay queue
 ^^^^^^^^^^^^
 
 The replay queue is one 32x46 1R1W macro per bank. A word holds the load data
 queue slot and the block within the line of one load that missed or merged. The
-pending-line index of each word is also kept in flops, so that the drain finds the
-next word of a landed line in one cycle. Merged loads of one line drain in any
-order, because each carries its own slot. The remaining bits of the word are
-written as zero.
+owning entry of each word and a ready flag, set when its line lands, are kept in
+flops, so that the drain finds the lowest ready word in one cycle. Merged loads of
+one line therefore drain in any order, which is allowed because each carries its
+own slot. The remaining bits of the word are written as zero. A word is free once
+it has been read.
 
 A replay reads the data array at the entry's way and returns the block like a
-hit. The data array serves a lookup first, then a refill beat, then a replay.
-Replays cannot starve, because the access unit stops issuing once the 128 load
-data queue slots are taken, and the oldest slot is the one the lanes wait for.
-Thirty-two words cover two merged loads (the two blocks of a line) for each of 16
-entries, so a unit-stride stream of demand misses never runs out of replay words.
+hit. A replay needs two return credits in hand, so that the last credit is left to
+a load entering the lookup. Replays cannot starve, because the access unit stops
+issuing once the 128 load data queue slots are taken, and the oldest slot is the
+one the lanes wait for. The 32 words equal the slots that a bank receives when a
+unit-stride stream spreads the 128 slots evenly over the four banks.
 
 Victim choice and line state
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each set keeps four valid bits, four not-yet-read bits and three bits of
-tree pseudo-LRU state in flops. The reserved bits come from the pending-line
-table. Victim choice skips reserved ways. A probe also skips not-yet-read ways,
-and a demand miss uses a not-yet-read way only when no other unreserved way is
-left. Among the eligible ways an invalid way is taken first, else the pseudo-LRU
-way. With every way reserved, a demand miss waits in the lookup stage and a probe
-completes with ``probe_retry``.
+Each set keeps four valid bits, four not-yet-read bits and three bits of tree
+pseudo-LRU state in flops. The reserved bits come from the pending-line table.
+Victim choice skips reserved ways. A probe also skips not-yet-read ways, and a
+demand miss takes a not-yet-read way only when no other unreserved way is left.
+Among the eligible ways the lowest invalid way is taken first, else the way that
+the pseudo-LRU bits point to. With every way reserved, a demand miss waits in the
+lookup stage and a probe completes with ``probe_retry``.
 
 ================================  ==================================================
 Event                             Line state
 ================================  ==================================================
 allocation                        victim loses valid and not-yet-read, is reserved,
                                   and becomes most recently used
-refill landed without error       valid, and not-yet-read if a probe allocated it
+refill landed without error       valid, and not-yet-read if a probe allocated it and
+                                  no demand load merged into it
 load hit                          not-yet-read cleared, most recently used
 probe hit                         not-yet-read set
 store hit, 32 strobes             data written, state unchanged
@@ -276,22 +313,33 @@ store hit, fewer strobes          valid and not-yet-read cleared
 release                           reserved cleared
 ================================  ==================================================
 
+Data array and refill beats
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each macro pair takes one access per cycle. A hit read or a full store write of
+the lookup stage comes first, then one replay read, then one refill beat write. A
+replay read is taken only in a cycle without a hit read, because both use the
+return register. A replay of a failed line reads no macro.
+
+A line's two R beats arrive back to back, so each bank has ``REFILL_CREDITS`` (2)
+beat registers, and the AXI master sends a beat to a bank only with a refill
+credit. A beat register is written into the array when its pair is free, one beat
+per cycle, the older first, and each write returns one credit (``refill_credit``).
+A beat that waits for its pair holds its credit. Once both registers of a bank
+are full, the AXI master keeps the next beat for that bank in its own register,
+with ``axi_rready`` low.
+
 Stores
 ^^^^^^
 
-A store that finds its line pending waits in the lookup stage until the entry is
-released, and the bank's input stalls behind it, so later requests to the bank
-keep command order. It then proceeds as a hit or a miss. A hit with all 32
-strobes is written into the data array through a store data register, a hit with
-fewer strobes invalidates the line, and a miss changes nothing. The bank then
-pulses ``st_credit``, which frees the store data register and marks the store
-done.
-
-The write-through queue holds each issued store block until its W transfer and
-hands stores to the AXI master in issue order, each only after its bank has
-marked it done. Its 8 entries equal the four banks' store credits and cover the
-round trip from issue to the W transfer, about 9 cycles, at close to one store
-per cycle.
+Every store takes a store data register in order, and a store with all 32
+strobes loads its data into it. A store that finds its line pending waits in the
+lookup stage until the entry is released, and the bank's input stalls behind it,
+so later requests to the bank keep command order. It then proceeds as a hit or a
+miss. A hit with all 32 strobes is written into the data array from its store
+data register, a hit with fewer strobes invalidates the line, and a miss changes
+nothing. The bank then pulses ``st_credit``, which frees the store data register
+and marks the store done.
 
 Credits
 -------
@@ -302,27 +350,35 @@ and nothing waits on a combinational ready across the partition boundary.
 ==================  =====  ==================  =========================================
 Credit              Count  Held by             Returned when
 ==================  =====  ==================  =========================================
-request             8      access unit and     a request leaves the bank's input buffer
-                           refill-ahead unit,  (``req_credit``)
-                           per bank
-store               2      access unit,        the store is done in the bank
-                           per bank            (``st_credit``)
+request             8      access unit, per    a request leaves the bank's input buffer
+                           bank, shared with   (``req_credit``)
+                           the refill-ahead
+                           unit
+store               2      access unit, per    the store is done in the bank
+                           bank                (``st_credit``)
 return              8      bank                the return arbiter moves an entry of the
                                                bank's return FIFO into the load data
                                                queue (``ret_credit``)
-refill              2      AXI master,         a beat register has been written into the
-                           per bank            data array (``refill_credit``)
+refill              2      AXI master, per     a beat register has been written into the
+                           bank                data array (``refill_credit``)
 ==================  =====  ==================  =========================================
 
-The counts follow from the loop delays. A request credit goes round in about 5
-cycles for a near bank (issue, crossbar, lookup, credit flop, credit register)
-and 7 for a far bank, so 8 credits let a bank take one request per cycle without
-a gap. The return loop is as long, and 8 credits let one bank return a block
-every cycle. A bank receives a line's two beats back to back, so it has two beat
-registers. The store loop is longer, but a unit-stride store stream sends a bank
-two blocks every eight cycles, which two store data registers cover. The far
-banks' credits pass the same extra registers as their data, so no side assumes a
-fixed latency.
+The counts follow from the loop delays. A request credit goes round in 5 cycles
+for a near bank (the issue decision, two access unit registers, the tag read, the
+credit flop) and 7 for a far bank, so 8 credits let a bank take one request per
+cycle without a gap. A load takes its return credit as it enters the tag read,
+and gives it back in the lookup cycle unless it hits, so the lookup never waits
+for a credit. The return loop takes 6 cycles for a near bank (the tag read, the
+lookup, the data read, the return register, the return FIFO and the credit flop)
+and 8 for a far one, so 8 credits let one bank return a block every cycle. The store loop is longer, but a unit-stride
+store stream sends a bank two blocks every eight cycles, which two store data
+registers cover. A refill credit goes round in 3 cycles for a near bank and 5 for
+a far one, and the two credits cover a line's two beats. The far banks' credits
+pass the same extra registers as their data, so no side assumes a fixed latency.
+
+Entries and replay words are not credited. A bank that runs out of either stalls
+its input, as described under Pending-line table, and the access unit sees the
+stall as a bank that keeps its request credits.
 
 Refill-ahead unit
 -----------------
@@ -331,55 +387,109 @@ The refill-ahead unit reads the command queue from the access unit's current
 command onward, skips stores, and walks each load command with its own address
 generator at line granularity, one probe per cycle at most. The distance rule,
 the reserve rule and their settings are given in the ports and registers
-document (section "Refill-ahead"). A probe to bank b is sent only with a request
-credit and only while the bank's ``free_entries``, less the probes to that bank
-still in flight, exceeds RA_RESERVE. A probe that completes with ``probe_retry``
-is sent again for the same line. Once the access unit has reached that line the
-walk moves on. The unit starts after a reset only when the configuration image
-has landed.
+document (section "Refill-ahead"). The unit counts its lead over the access unit
+in lines, from the line events that the access unit reports when it issues a load
+on a new line.
+
+A probe to bank b is sent only while the bank's ``free_entries``, less the probes
+to that bank still in flight, exceeds RA_RESERVE, and while fewer than four probes
+are in flight to that bank. It also needs a request credit of that bank, and it is
+never sent to the bank of the access unit's next access. A probe that completes with
+``probe_retry`` is kept, one per bank, and sent again after 15 cycles. It is
+dropped once the access unit has reached its line. The unit starts after a reset
+only when the configuration image has landed.
 
 The access unit has priority at the crossbar, so probes use only the cycles and
-credits that the access unit leaves.
+credits that the access unit leaves. The probes pass the same two registers as
+the accesses, and the crossbar may send an access and a probe to two different
+banks in one cycle.
 
 Segment buffer
 --------------
 
-The load data queue holds one memory block per slot. For unit-stride loads a slot
-is a lane block. For strided loads each element has its own slot, and the read
-side gathers E slots into one lane block, taking each element from its offset in
-its slot. For segment loads the read side collects the F slots of a group, which
-are F consecutive memory blocks, and sends field f of the E segments as lane
-block f. The read side learns each command's layout from its own copy of the load
-commands in flight, so no per-slot information passes through the banks.
+The load data queue holds one memory block per slot. The read side keeps its own
+queue of 8 load commands in flight and walks the current command, reading one
+slot per cycle, and only a slot that the access unit has reserved and the return
+arbiter has filled. For unit-stride loads a slot is a lane block, passed whole
+with the tail bytes past the command's end set to zero. For strided loads each
+element has its own slot, and the read side takes each element from its offset
+in its slot and writes it into the lane block register at its byte lanes, E
+elements to a lane block. For segment loads the group's F slots hold F consecutive
+memory blocks, and the read side reads field f of each of the group's segments in
+turn from its slot and writes it into lane block f. The group's slots are freed
+together when its last element has been read. A lane block is sent with
+``lane_ld_error`` and zero data when any of its source slots came from a failed
+refill.
 
-The buffer therefore holds up to eight blocks (F at most 8), 2,048 bits of flops.
-Segment stores are corner-turned the other way by an equal buffer in the access
-unit, which collects a group's F lane blocks before it issues the group's memory
-blocks.
+Each read passes the queue's output register, an element register and the lane
+block register, which is written a byte lane at a time. A slot is free once it has
+been read, so the three registers hold up to three blocks beyond the 128 slots.
+Because a segment load is corner-turned one element per cycle, its lane blocks
+leave at most once every E cycles, as those of a strided load do. This falls short
+of the one block per cycle that the ports and registers document gives for
+segment loads (section "Throughput").
 
-AXI master
-----------
+Segment stores are corner-turned the other way in the access unit. For each
+memory block of a group it reads the block's elements one per cycle from the
+store data queue, where field f of the group's segments stands in lane block f,
+and deposits them in an assembly register beside the queue's read port. The
+assembled block is then issued as one store, and the group's store data queue
+blocks are released after its last element.
 
-The AXI master takes line fetches from a one-entry fetch buffer per bank, chosen
-round-robin, and issues them on AR with ID ``{bank, entry}``. It takes stores from
-the write-through queue in order and issues each as AW and then W. R beats are
-routed to the bank named by ``axi_rid[6:5]``, and a beat is accepted only when
-that bank has a refill credit.
+Write-through queue and AXI master
+----------------------------------
 
-A fetch is held while its line matches a store that a bank has finished and
-whose B response has not arrived, whether it still waits in the write-through
-queue or is outstanding on AXI. Starting the check at the bank's ``st_credit``
-rather than at the AW transfer closes the gap in which a later load to the line
-could miss and fetch while the store waits behind older stores. At most 16 writes
-are outstanding.
+The write-through queue holds 8 store blocks (``4 * ST_CREDITS``), each with its
+address, strobes and data. An entry is reserved at the access unit's issue
+decision and filled from the issue register. A bank's ``st_credit`` marks that
+bank's oldest open entry done, straight from the bank pins also for the far banks.
+The queue hands its head to the AXI master once it is done, so writes leave in
+issue order.
 
-The record of outstanding transactions consists of one busy bit and one stale
-bit per read ID (64 IDs), the count and line addresses of outstanding writes, and
-one flag for an address accepted without its data. It is reset only while both
-resets are asserted (``record_rst_n``), so after a core reset alone the master can
-drop stale responses, keep stale IDs out of use and finish an orphaned write with
-a zero-strobe W. The port-level rules are given in the ports and registers
-document (section "Resets").
+The AXI master takes line fetches into a one-entry fetch buffer per bank and
+grants them round-robin into a two-entry read address queue, whose head drives AR
+with ID ``{bank, entry}``. A fetch reaches AR two cycles after its handshake, and
+AR can issue every cycle. A fetch waits in its buffer while its ID is still
+outstanding from before a core reset, or while its line matches a write on the
+master's write list.
+
+R beats pass one register on the way to the banks and are routed by
+``axi_rid[6:5]``. A beat is sent only with a refill credit of its bank, and
+``axi_rready`` is low while the register holds a beat that cannot leave.
+``axi_rlast`` gives the beat's block within the line and ends the read, which
+frees its ID. ``axi_rresp[1]`` is passed on as the beat's ``refill_error``, and
+the bank combines the two beats of a line.
+
+The master takes one store at a time from the write-through queue. It presents
+the address on AW, presents the data on W in the cycle after the AW transfer, and
+takes the next store after the W transfer, so writes leave at most one every
+three cycles. The write list holds the line addresses of up to 8 writes, from the
+master taking the store until its B response, and B responses retire them in
+order. At most 8 writes are therefore outstanding.
+
+A write counts as outstanding, for the fetches of its line, from the bank's
+``st_credit`` until its B response. From ``st_credit`` until the master takes the
+store, the write-through queue holds the bank's fetch of a matching line by
+keeping ``fetch_ready`` low at the bank. From then on the master's write list
+holds it in the fetch buffer. The queue sees a finished store in the cycle after
+``st_credit``, which is no later than the first cycle in which a fetch allocated
+after the store can be presented, so no gap opens between the store and the
+fetch.
+
+The record of outstanding transactions consists of a busy bit and a stale bit for
+each of the 128 values of the 7-bit read ID, the write list with a stale bit per
+write, the count of writes accepted on AW, and two flags for a write whose
+address is not yet accepted and a write whose data are owed. It is reset only
+while both resets are asserted (``record_rst_n``). A core reset alone marks every
+busy ID and listed write stale, withdraws an address not yet accepted, drops a
+beat held in the R register, and clears the strobes of a write whose data are
+owed. After the reset the master drops stale beats and B responses, keeps stale
+IDs out of use, finishes the owed write with its strobes low, and raises no error
+event for any of them. Error events are pulses to the APB registers, one per beat
+sent to a bank with RRESP SLVERR or DECERR and one per live B response with
+BRESP SLVERR or DECERR. The master reports idle only when no transaction is
+outstanding, stale ones included. The port-level rules are given in the ports and
+registers document (section "Resets").
 
 Clocks and clock-domain crossing
 --------------------------------
@@ -401,6 +511,10 @@ arrives. No data bit crosses through a synchronizer of its own.
 When either reset ends, the ``clk`` side requests the whole image, and the
 refill-ahead unit stays stopped until it has landed. The source register is not
 cleared by ``preset_n`` while a transfer is open, so no torn value is captured.
+Error events collected in the ``clk`` domain and not yet sent are dropped when
+either reset is asserted. The status handshake restarts only when both domains
+are in reset, so a reset of one domain never changes a source under a pending
+capture.
 
 Resets
 ------
@@ -413,6 +527,14 @@ so no handshake completes on the edge at which the reset is seen. Every clock ga
 wrapper receives an enable that includes the reset, so gated flops are reset too.
 The minimum pulse of 4 cycles of the domain's own clock covers the two-flop
 synchronizer and one reset edge for every flop behind it, with one cycle to spare.
+
+In test mode the synchronizer's output follows the reset pin. The bypass is built
+from two kit cells, an AND of the pin with ``test_mode`` and an OR of that with the
+synchronizer's second flop, rather than from an inferred multiplexer. With
+``test_mode`` held at 0 the AND's output is constant, so case analysis removes the
+pin's direct path to every flop behind the synchronizer. An inferred multiplexer
+is merged by synthesis into one complex gate whose pin arcs case analysis cannot
+block.
 
 The core reset alone leaves the AXI master's record intact, and the APB reset
 alone returns the registers to their defaults, after which the core runs with the
@@ -442,10 +564,11 @@ Floorplan
 ---------
 
 The top is an L: a 3:2 box of W by H whose northeast quarter is the notch for the
-vector lane array, which consumes the load data. The inner corner lies at
-(W/2, H/2). Each arm holds two banks, and the top's logic fills the southwest
-corner quadrant, a strip of height t between the corner quadrant and the
-north-arm banks, and a band of height t along the notch's south edge.
+vector lane array, which consumes the load data and supplies the store data. The
+inner corner lies at (W/2, H/2). Each arm holds two banks, and the top's logic
+fills the southwest corner quadrant, a strip of height t between the corner
+quadrant and the north-arm banks, and a band of height t along the notch's south
+edge.
 
 ============================  ===============================================  ============
 Region                        Contents                                         Orientation
@@ -457,23 +580,28 @@ east arm, east                ``u_bank3`` (far), at the south edge             R
 corner quadrant               command queue, access and refill-ahead units,
                               AXI master along the south edge, APB and
                               command logic along the west edge, load and
-                              store data queue macros at the inner corner
+                              store data queue macros by the inner corner
 north strip                   return arbiter and load data queue write port
                               at the inner corner, segment buffer, lane load
-                              port logic
+                              and store port logic
 east band                     the east-arm banks' request, return, refill and
-                              store nets, lane store port logic
+                              store nets
 ============================  ===============================================  ============
 
-Every bank has its pins on one edge, grouped toward the end that faces the inner
-corner. The R0 banks have them on the south edge and the R180 banks on the north
-edge, so all four lead toward the load data queue write port.
+Every bank has its pins on its south edge, grouped toward the east end, which
+faces the inner corner in both R0 and R180. From that end the groups are the
+return port, the credits and status, the fetch and refill control, the request,
+the clock, reset and scan pins, the store data and the refill data. The R180 banks
+therefore have their pins on their north edge, and all four lead toward the load
+data queue write port.
 
 Bank outline
 ^^^^^^^^^^^^
 
 The bank's core follows from 54% starting utilization, counted as the area of
 every instance of the scan-inserted netlist, macros included, over the core area.
+The floorplan script counts each plain flop of the netlist at the area of its scan
+twin.
 
 =========================  ======  ==================  ===========
 Instances                  Count   Size (um)           Area (um2)
@@ -481,52 +609,76 @@ Instances                  Count   Size (um)           Area (um2)
 data macros, 256x128       4       16.72 x 84.0        5,617.9
 tag macros, 64x28          4       14.63 x 6.0         351.1
 replay macro, 32x46        1       6.08 x 16.8         102.1
-standard cells             25,000  about 0.13 each     3,250
-total                                                  9,321
+standard cells             14,742  0.17 on average     2,515.5
+total                      14,751                      8,586.6
 =========================  ======  ==================  ===========
 
-The core is 9,321 / 0.54 = 17,260 um2. The data macros stand as two back-to-back
-pairs whose pins face a shared channel, and the tag and replay macros sit beside
-the lookup logic near the pin edge. The cell count and the bank's pin count are
-the plan's estimates, and the first synthesis of the scan-inserted netlist
-replaces them.
+The core is 8,586.6 / 0.54 = 15,901 um2. With the arm fit below, the script sizes
+it to 126.522 by 125.820 um (15,919 um2, 53.9%) on the site and row grid. The die
+adds a 1.08 um margin on every side and is widened by 0.03 um on the east so that
+its width is an odd number of half M5 pitches, which keeps the pins of the R180
+copies on the top's M5 tracks. The die is 128.712 by 127.980 um.
+
+The data macros stand in one row along the north side of the core. The two macros
+of each half of the data word (one of each block) face a channel of their own,
+which carries that half's read multiplexer and write data, and the two halves
+stand back to back. The four tag macros hang in a column under the easternmost
+data macro, and the replay macro, mirrored, under the third, so that their pins
+face each other across the lookup logic near the pin edge.
 
 East band
 ^^^^^^^^^
 
 Every net of ``u_bank2`` and ``u_bank3`` reaches the corner quadrant through the
 east band, because the banks block M1 to M6 below them and M7 runs vertically.
-From the bank ports, each bank has about 395 nets of its own (request 77, credits
-and status 9, return 266, fetch 41, refill control 2) and the two share about 520
-broadcast nets (store data 256, refill data 256 and refill control 7), so the band
-carries about 2 x 395 + 520 = 1,310 nets. ASAP7 routes M4 at a 48 nm pitch and M6
-at 64 nm, which gives 20.8 + 15.6 = 36.4 horizontal tracks per um, of which about
-27 per um are usable after straps, pins and detours. The band must therefore be
-1,310 / 27 = 49 um high, and t is 50 um. The north strip takes the same height,
-because both arms are H/2 high.
+The bank has 922 signal pins. Each bank has 356 nets of its own: the request
+valid, operation and address (38), the credits and status (9), the return port
+with its credit (266), the fetch port (41), and the refill valid and credit (2).
+Both east banks take 558 shared nets: the slot and strobes of the issue register
+(39), the store data (256) and the refill beat (263). With 8 clock, reset, scan
+and test pins per bank, the band carries 2 x 356 + 558 + 2 x 8 = 1,286 nets.
+
+ASAP7 routes M4 at a 48 nm pitch and M6 at 64 nm, which gives 20.8 + 15.6 = 36.4
+horizontal tracks per um, of which about 27 per um are usable after straps, pins
+and detours. The band must therefore be 1,286 / 27 = 47.6 um high, and t stays
+at 50 um (``BAND_HEIGHT``). The north strip takes the same height, because both
+arms are H/2 high. M2 adds horizontal tracks that this count leaves as margin. In
+the placed top, 1,563 nets cross the band's west end, the ports' nets and those
+between the top's own cells on either side of it, and they take 615 of 1,309
+tracks on M2, 589 of 1,052 on M4 and 359 of 789 on M6.
 
 L box
 ^^^^^
 
-Each arm is W/2 wide and H/2 high, and holds two banks of P by Q with a channel of
-10 um between them, above or below a strip or band of height t. The arm fit is
-therefore 2P + 10 = W/2 and Q + t = H/2, and the 3:2 box gives W/2 = 1.5 H/2, so
-2P + 10 = 1.5 (Q + t). With P Q = 17,260 and t = 50, P = 0.75 Q + 32.5 and
-0.75 Q\ :sup:`2` + 32.5 Q - 17,260 = 0, so Q = 131.7 um and P = 131.3 um. The box
-is then W = 2 (2 x 131.3 + 10) = 545 um by H = 2 (131.7 + 50) = 363 um, and the L
-covers three quarters of it, about 148,600 um2. The top's own instances, 18,000
-cells at about 0.13 um2 and eight queue macros of 2,060 um2, take about 4,400 um2
-of the roughly 77,000 um2 left to the top, so the top's size is set by the banks
-and the band, not by its own logic. These figures are replaced by those from the
-first synthesis and the bank's real pin count.
+Each arm is W/2 wide and H/2 high, and holds two bank dies of P by Q with a
+channel c between them, above or below a strip or band of height t. The arm fit
+is therefore 2P + c = W/2 and Q + t = H/2, and the 3:2 box gives
+W/2 = 1.5 H/2, so 2P + c = 1.5 (Q + t). In core dimensions, with the 1.08 um
+margins and c = 10 um, this gives P = 0.75 Q + 32.2. With P Q = 15,901 um2 the
+core comes out at Q = 125.7 um and P = 126.5 um, which snap to the figures above.
+
+The banks' origins sit on a 0.432 um step, the common multiple of the site width
+and the M5 pitch, so each arm's channel is 10.392 um, within the limit of 12 um.
+The inner corner lies at x = 269.112 um, so W = 538.272 um, and H is W / 1.5
+rounded up to whole rows, 359.100 um. The north strip is 50.22 um high and the
+east band 50.49 um. The L covers three quarters of the box, 144,966 um2. The
+four bank dies take 65,890 um2 of it. At placement the top's own cells and its
+eight queue macros (2,060 um2) take about 12,000 um2, so the top's size is set by
+the banks and the band, not by its own logic.
 
 The far banks' pin groups lie one bank width and the channel, about 140 um,
 farther from the inner corner than the near banks', which is why their request,
-refill and return paths take one more register in the top. The channel between
-the two banks of an arm is 10 um, within the limit of 12 um.
-The load data queue macros (8.36 by 33.6 um) and store data queue macros (8.36 by
-28 um) are taller than would fit beside the band's routing, so they are placed in
-the corner quadrant at the inner corner.
+refill and return paths take one more register in the top. The load data queue
+macros (8.36 by 33.6 um) and store data queue macros (8.36 by 28 um) are taller
+than would fit beside the band's routing, so they are placed in the corner
+quadrant, 20 um west of the inner corner. The load data queue macros stand in a
+row whose top is level with the east banks' pin edge, 2 um below it, and the store
+data queue macros in a row 16.2 um under them. In each row two pairs face
+channels of their own. The east band's nets thus enter the corner quadrant over
+free rows. The mouth of the band, from 10 um inside the corner quadrant to the
+east end of ``u_bank2``'s return pins, carries a soft placement blockage, because
+every net of the east arm turns into the corner quadrant there and cells placed
+there take the M2 to M4 tracks that those nets need.
 
 Pin sides
 ^^^^^^^^^
@@ -534,13 +686,19 @@ Pin sides
 ===========================  ===================================================
 Ports                        Edge
 ===========================  ===================================================
-lane load port               notch's west edge, within the north strip's 50 um
-lane store port              notch's south edge, within the east band, near the
-                             inner corner
-AXI4                         south edge of the corner quadrant
-command, APB, clocks,        west edge of the corner quadrant
-resets and scan
+lane load port               notch's west edge, across the north strip, on M4,
+                             handshakes nearest the inner corner
+lane store port              notch's west edge, across the north strip, on M6,
+                             beside the lane load port
+AXI4                         south edge of the corner quadrant, with the
+                             handshakes within 12 um of the southwest corner
+command, APB, clocks,        west edge of the corner quadrant, with the resets
+resets and scan              and the command and APB handshakes 60 to 80 um up
 ===========================  ===================================================
+
+Each reset pin forces the valid and ready outputs of its domain low through a
+gate or two, so the resets sit on the west edge between the AXI handshakes at the
+southwest corner and the lane handshakes at the inner corner.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 power.
@@ -583,21 +741,24 @@ aging, hold                 late clock-path delays at FF multiplied by a further
 uncertainty                 40 ps setup, 10 ps hold
 transition                  150 ps data, 75 ps clock, at SS
 SRAM views                  typical only, scaled to the corners by the kit's own
-                            TT-to-corner ratio of its flops
+                            TT-to-corner ratio of its flops, with an early derate of
+                            0.9 in place of 0.95
 ==========================  ===========================================================
 
 A build-time grade script derives these set-ups from the installed kit, tightens
 the Liberty transition limits and confines the clock trunks. It only tightens, so
 the kit's decks apply unchanged.
 
-The kit's flops are about 1.45 times slower at SS than at TT. Scaling the SRAMs'
-typical views by the same ratio turns the 218 ps clock-to-output of the 256x128
-macro into about 316 ps at SS, which is more than the sign-off's minimum margin of
-10% (240 ps). Every SRAM timing figure is therefore an estimate. A cycle leaves
-1,250 - 40 = 1,210 ps after uncertainty, or 1,210 / 1.1235 = 1,077 ps of nominal
-delay, which is about 20 to 25 gate levels between flops. All the kit's SRAM views give
-218 ps at TT, so 1,077 - 316 = 761 ps of nominal delay remain after an SRAM
-output, and SRAM outputs are registered before heavy logic.
+The grade script takes the median clock-to-output ratio of the kit's flops for
+each threshold flavour and scales the SRAM views by the slowest at SS (1.49, RVT)
+and the fastest at FF (0.71, RVT). This turns the 218 ps clock-to-output of the
+256x128 macro's typical view into an estimated 325 ps at SS, which is more than
+the sign-off's minimum margin of 10% (240 ps). Every SRAM timing figure, and every
+slack on a path that starts or ends at an SRAM, is therefore an estimate. A cycle
+leaves 1,250 - 40 = 1,210 ps after uncertainty, or 1,210 / 1.1235 = 1,077 ps of
+nominal delay, which is about 20 to 25 gate levels between flops. After an SRAM
+output about 1,077 - 325 = 752 ps of nominal delay remain, so SRAM outputs are
+registered before heavy logic.
 
 SLVT cells are at most 25% of the cells of each level, and LVT cells are not
 restricted.
@@ -638,45 +799,87 @@ AR transfer, the last beat to the landing, and the drain of merged loads), so th
 design needs ``4 * PENDING_LINES >= (R + o) / 2``, plus the entries that the
 reserve keeps from the refill-ahead unit when it alone fetches.
 
-With 16 entries and no overhead this covers exactly R = 128. The overhead is
-estimated at about 8 cycles, which asks for 136 / 8 = 17 entries per bank, and 19
-with the reserve of 2 held back from the refill-ahead unit. With 16 entries the
-bound is 64 lines x 64 bytes per 136 cycles, 30.1 bytes per cycle or about
-24,100 MB/s. Without the refill-ahead unit, the 128 load data queue slots would
-have to cover R + o plus the hit path, about 145 cycles, and the stream would
-reach about 88% of the goal. This is the reason for refill/access decoupling
-("Cache Refill/Access Decoupling for Vector Machines", section "Required Queuing
-Resources").
+Sixteen entries with no overhead cover exactly R = 128. The overhead is estimated
+at about 8 cycles, which asks for 136 / 8 = 17 entries per bank, and 19 with the
+reserve of 2 held back from the refill-ahead unit. Without the refill-ahead unit,
+the 128 load data queue slots would have to cover R + o plus the hit path, about
+145 cycles, and the stream would reach about 88% of the goal. This is the reason
+for refill/access decoupling ("Cache Refill/Access Decoupling for Vector
+Machines", section "Required Queuing Resources").
 
-The first synthesis counts cells at 16 entries. ``PENDING_LINES`` is then set
-within 8 to 24 to come nearest 25,000 cells per bank, but never below the value
-that sustains one block per cycle at R = 128, which the workload run proves. The
-ID field has room for 32 entries, so no port changes within the range. The
-workload run programs a run-ahead distance of 128 lines, which is more than the
-(R + o) / 2 = 68 lines in flight and, at 32 lines per bank, far below the 256
-lines a bank holds, so the refill-ahead unit never needs to evict a line it has
-yet to deliver.
+The first synthesis counted the bank at each end of the range and at the middle.
+
+=============  =======  ===========
+PENDING_LINES  Cells    Flip-flops
+=============  =======  ===========
+8              12,037   3,130
+16             13,171   3,498
+24             14,781   3,866
+=============  =======  ===========
+
+Each entry costs about 170 cells, so no value in the range reaches the
+estimated 25,000 cells per bank, and 24 comes nearest. ``PENDING_LINES`` is
+therefore 24. With the reserve of 2, the refill-ahead unit may hold 4 x 22 = 88
+lines, which covers R + o up to 176 cycles. The ID field has room for 32 entries,
+so no port changes within the range. The workload run measures the sustained
+rate at R = 128, and its result is kept with the run records. It programs a
+run-ahead distance of 128 lines, which is more than the (R + o) / 2 = 68 lines in
+flight and, at 32 lines per bank, far below the 256 lines a bank holds, so the
+refill-ahead unit never needs to evict a line it has yet to deliver.
 
 Figures from the first synthesis
 --------------------------------
 
-=============================  ==================  ==================================
-Figure                         Plan's estimate     Replaced by
-=============================  ==================  ==================================
-cells per bank                 25,000              first synthesis, scan inserted
-cells at the top               18,000              first synthesis, scan inserted
-bank core                      17,260 um2          synthesized instance area / 0.54
-bank outline                   131 x 132 um        the arm fit with the real core
-box                            545 x 363 um        the arm fit with the real core
-east band nets                 1,310               the bank's real pin count
-overhead o                     8 cycles            the workload run
-PENDING_LINES                  16                  the workload run and the cell count
-=============================  ==================  ==================================
+===============================  ==================  ==================================
+Figure                           Plan's estimate     First synthesis and floorplan
+===============================  ==================  ==================================
+PENDING_LINES                    16                  24
+cells per bank                   25,000              14,781
+cells at the top, banks          18,000              46,812
+excluded
+bank core                        17,260 um2          126.522 x 125.820 um, 15,919 um2
+bank die                         131 x 132 um        128.712 x 127.980 um
+box                              545 x 363 um        538.272 x 359.100 um
+L area                           148,600 um2         144,966 um2
+east band nets                   1,310               1,286 from the ports
+overhead o                       8 cycles            not yet measured
+===============================  ==================  ==================================
+
+The top's count is 2.6 times the estimate. Of its 19,242 flip-flops, 8,494 are in
+the four return FIFOs, whose entries each hold a 256-bit block with its slot and
+error bit. The top is no partition with a fixed outline, and the L leaves it about
+77,000 um2 beside the banks and queue macros, so the count does not break the
+floorplan.
 
 Protocol decisions
 ------------------
 
 The pending-line, replay and refill protocol is model-checked at the message level
-and, cycle by cycle, at the level of the bank pipeline. The decisions taken while
-writing the models, what each model leaves out and the counterexamples that became
-testbench cases are given in the document "Bank protocol models".
+and, cycle by cycle, at the level of the bank pipeline. The models, what each
+leaves out, the counterexamples that became testbench cases, and the reasons for
+each rule are given in the document "Bank protocol models". The bank follows these
+rules:
+
+#. The tag of an allocation is written in the next cycle, and no request enters
+   the tag read in that cycle.
+#. A request that cannot proceed (a store to a pending line, or a load without an
+   entry, an eligible way, the fetch register or a replay word) waits in the
+   lookup stage, stalls the bank's input, and reads its set's tags again in every
+   cycle in which no tag is written.
+#. A load takes its return credit as it enters the tag read, and gives it back
+   unless it hits.
+#. Each macro pair serves a hit read or store write, then a replay read, then a
+   refill beat write.
+#. A line lands in the cycle after its second beat is written, and its valid flop
+   is set at the end of that cycle unless either beat failed.
+#. The not-yet-read bit is set at landing only when a probe allocated the entry
+   and no demand load merged into it, and set by a probe that hits.
+#. Each bank has two refill beat registers, because the R channel delivers a
+   line's two beats back to back.
+#. A demand miss takes the lowest invalid eligible way, then the pseudo-LRU way
+   among valid ways that have been read, then the pseudo-LRU way among
+   not-yet-read ways. A probe takes only the first two kinds.
+#. An entry is released in the cycle after its last replay has left, never in a
+   cycle that merges a load into it.
+#. A write counts as outstanding for the fetches of its line from the bank's
+   ``st_credit`` until its B response.
