@@ -29,7 +29,7 @@ endian, so the byte at address ``A`` of a block travels on byte lane
 Addresses are 40-bit byte addresses and wrap modulo 2\ :sup:`40`. A block is 32
 bytes aligned to 32, and a line is 64 bytes aligned to 64, so a line holds two
 blocks. ``PENDING_LINES`` is the number of misses that each bank can track and is
-16 in this release (package ``vmu_pkg``).
+24 in this release (package ``vmu_pkg``).
 
 Clocks and resets
 -----------------
@@ -181,10 +181,14 @@ Blocks leave in command order and, within a command, in lane block order,
 whatever the order in which the banks produce them. ``lane_ld_error`` is high on
 a block when any byte of it would come from a line whose refill ended with an
 error response, and the block's data are then all zero. The lanes may hold
-``lane_ld_ready`` low for any time. Loads continue to issue until the 128 slots
-of the load data queue are taken, and issue then waits until the lanes take
-blocks. A slot holds one memory block read, so a unit-stride or segment lane
-block takes one slot and a strided lane block takes one slot per element.
+``lane_ld_ready`` low for any time. A slot of the 128-slot load data queue holds
+one memory block read, so a unit-stride or segment lane block takes one slot and
+a strided lane block takes one slot per element. Loads continue to issue while
+fewer than 128 reads wait in the queue. The read side takes reads out of the
+queue ahead of the lanes into three registers, which hold two memory block reads
+and the lane block that waits for the lanes. While the lanes stall, a unit-stride
+load therefore has at most 131 blocks issued beyond the last block that the lanes
+took.
 
 Lane store port
 ---------------
@@ -223,7 +227,7 @@ Port               Dir   Width  Function
 ``axi_rdata``      in    256
 ``axi_rid``        in    7
 ``axi_rresp``      in    2
-``axi_rlast``      in    1      expected on the second beat, not checked
+``axi_rlast``      in    1      low on the first beat, high on the second
 ``axi_awvalid``    out   1      write address channel
 ``axi_awready``    in    1
 ``axi_awaddr``     out   40     block address, bits [4:0] zero
@@ -259,8 +263,10 @@ fetched again only after it has left the cache. Reads may be issued in any order
 across lines and banks.
 
 The memory may return the beats of different IDs in any order and interleaved,
-as AXI4 allows. The two beats of one ID arrive in order. ``axi_rready`` may be
-low for any number of cycles.
+as AXI4 allows. The two beats of one ID arrive in order, with ``axi_rlast`` low
+on the first and high on the second. The unit takes ``axi_rlast`` as the beat's
+block within the line and as the end of the read, which frees the ID.
+``axi_rready`` may be low for any number of cycles.
 
 Writes
 ^^^^^^
@@ -269,9 +275,13 @@ Every write carries one block: ``axi_awaddr`` is the block address, and
 ``axi_wstrb`` marks the bytes of the store in that block. All writes use ID 0,
 so the memory completes them in order and returns B responses in order.
 Writes leave in command order, and within a command in the order given under
-Memory accesses. The data of a write is presented only after its address has
-been accepted, so the memory never receives write data ahead of its address.
-``axi_bready`` is high except while ``rst_n`` is asserted.
+Memory accesses. The unit presents one write at a time. It presents the address
+on AW, presents the data on W in the cycle after the AW transfer, and presents
+the next write's address no earlier than two cycles after the W transfer. The
+memory therefore never receives write data ahead of its address, and it must
+accept an address without waiting for the data. Writes leave at most one every
+three cycles, and at most 8 writes are outstanding. ``axi_bready`` is high
+except while ``rst_n`` is asserted.
 
 A read and a write of the same line are never outstanding together. A read is
 outstanding from its address transfer until its second beat, and a write from
@@ -301,6 +311,8 @@ write error        ERROR bit 2 (SLVERR) or bit 3 (DECERR) is set. Nothing else
                    updated keeps the new data.
 error after a      Responses that belong to transactions issued before a core reset
 core reset         are dropped and set no ERROR bit.
+error around a     An error response whose event has not reached the APB domain
+reset              when either reset is asserted is lost and sets no ERROR bit.
 =================  ===================================================================
 
 Because a failed line is never kept, a memory that fails every read of an
@@ -367,11 +379,12 @@ last reset of either domain, at most 16 ``pclk`` cycles after the later of the t
 resets ends. It reads 0 from an APB reset until then. After a core reset alone it
 reads 0 from the moment the core's request for the image reaches the APB domain,
 which is at most 16 ``pclk`` cycles after ``rst_n`` rises, until the image has
-landed. ``STATUS.idle`` is 1 when the core holds no command, no store
-data and no block in flight, and has no AXI transaction outstanding. STATUS and
-the ERROR events cross to the APB domain through the same kind of handshake, so
-STATUS shows the core's state of at most 16 ``pclk`` cycles before, and an error
-response sets its ERROR bit at most 16 ``pclk`` cycles after its transfer.
+landed. ``STATUS.idle`` is 1 when the core holds no command, no store data and
+no block in flight, and has no AXI transaction outstanding, including
+transactions issued before a core reset. STATUS and the ERROR events cross to
+the APB domain through the same kind of handshake, so STATUS shows the core's
+state of at most 16 ``pclk`` cycles before, and an error response sets its ERROR
+bit at most 16 ``pclk`` cycles after its transfer.
 
 Refill-ahead
 ^^^^^^^^^^^^
@@ -380,10 +393,10 @@ The refill-ahead unit walks the queued load commands ahead of the access unit
 and fetches the lines they will touch. It numbers the lines of the load stream in
 command order, counting a line once for each run of consecutive accesses to it.
 It fetches line n only while n is less than ``a + RA_DISTANCE``, where a is the
-number of the line of the access unit's next load access, and only while
-``ra_enable`` is 1 and the core holds a landed image. It skips the lines that the
-access unit has already reached, so an RA_DISTANCE of 0 holds it. Stores are not
-walked and never fetch.
+number of lines that the access unit has reached (issued a load block of), and
+only while ``ra_enable`` is 1 and the core holds a landed image. It skips the
+lines that the access unit has already reached, so an RA_DISTANCE of 0 holds it.
+Stores are not walked and never fetch.
 
 In each bank the refill-ahead unit leaves ``RA_RESERVE`` pending-line entries
 free for misses of the access unit, counting its own fetches in flight to that
@@ -391,12 +404,15 @@ bank. With RA_RESERVE at or above ``PENDING_LINES`` it never fetches. A fetched
 line that no load has read yet is never chosen as a victim by another
 refill-ahead fetch, so the unit does not evict lines it has yet to deliver.
 
-Two consequences can be checked at the ports. While the lanes hold
-``lane_ld_ready`` low during a unit-stride load stream, the unit fetches no line
-more than ``64 + RA_DISTANCE`` lines beyond the last block the lanes took, because
-at most 128 load blocks (64 lines) wait for the lanes. In a bank whose entries are
-all taken by refill-ahead fetches, at most ``PENDING_LINES - RA_RESERVE`` reads
-with that bank's ``axi_arid[6:5]`` are outstanding.
+Two consequences can be checked at the ports. In a unit-stride load stream from
+a line-aligned base, number the blocks and lines of the stream from 0, and let
+the lanes have taken k blocks and then hold ``lane_ld_ready`` low. The access
+unit then issues no block beyond block k + 130 (see Lane load port) and reaches
+no line beyond line (k + 130) div 2, so no line beyond line
+(k + 130) div 2 + RA_DISTANCE is fetched, with RA_DISTANCE taken as 0 while
+``ra_enable`` is 0. In a bank whose entries are all taken by refill-ahead
+fetches, at most ``PENDING_LINES - RA_RESERVE`` reads with that bank's
+``axi_arid[6:5]`` are outstanding.
 
 Cache policy
 ------------
@@ -449,8 +465,9 @@ more loads on one line than can be queued     loads issue as room frees, and the
 behind its fetch                              fetched once
 store to a line that is being fetched         the store's write leaves only after the read's second
                                               beat, and loads before it return the fetched data
-load fetch of a line with a write             the read is issued only after the B response of every
-outstanding                                   write to that line
+load fetch of a line that an earlier store    the read is issued only after the B response of that
+writes                                        store's write, also while the write still waits to
+                                              be issued
 refill-ahead fetch and a load miss on one     a refill-ahead fetch never evicts a line that a load
 set                                           has not read, and waits while no way is free of such
                                               lines. A load miss may evict such a line, and waits
@@ -561,8 +578,10 @@ The lane load port delivers one block per cycle, which is 32 bytes at 800 MHz or
 and, with the refill-ahead unit enabled, for a stream from memory whose round
 trip is up to 128 cycles. A strided load issues one element per cycle, so its
 lane blocks come at most once every E cycles. A command with no block costs no
-issue cycle. Stores issue at up to one block or element per cycle, and their
-sustained rate is not specified.
+issue cycle. Stores issue at up to one block or element per cycle while the
+write-through queue has room for them (8 stores). Because writes leave at most
+one every three cycles (see Writes), a sustained store stream runs at one memory
+block every three cycles, or about 8,530 MB/s in full blocks.
 
 The workload run measures this figure. It streams unit-stride loads of 64-bit
 elements, 8,192 blocks (256 KB) over four commands of 2,048 blocks, so no line
