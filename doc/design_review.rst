@@ -5,12 +5,16 @@ The plan was reviewed before design work against the requirements alone. The
 review worked concrete cases through the plan step by step, recomputed its
 budgets and kept only the faults that it could show with a failing case. The
 findings fall into ordinary operation (O), limits, errors and mode changes (L),
-and budgets (B). Every fix below is part of the Weka-VMU specification, and each
-finding has a test or run that covers it.
+and budgets (B). Every change made to the architecture later (C) was reviewed
+the same way, by working a concrete case through the changed design. Every fix
+below is part of the Weka-VMU specification, and each finding has a test or run
+that covers it.
 
-Bench runs are selected with ``+test=NAME``. ``make model`` runs the message model
-and the pipeline model of the bank protocol. The table names the covering test of
-each finding, and the results of those tests are kept with the run records.
+Bench runs are selected with ``+test=NAME``, and the case names in parentheses
+are the testbench cases within the run. ``make model`` runs the message model and
+the pipeline model of the bank protocol, and ``make model-faults`` shows each fix
+of the models to be needed. The flow and check targets are those of the
+Makefile. The results of these tests are kept with the run records.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +34,9 @@ each finding, and the results of those tests are kept with the run records.
      - The tag is written into the reserved way at allocation. Valid, reserved
        and not-yet-read state are flops read at lookup, and the entry is released
        only after its merged loads have drained.
-     - ``make model`` (pipeline model); ``+test=ordering``, a block of one line in
-       every cycle from two before to two after its landing, one read per line
+     - ``make model`` (pipeline model); ``+test=ordering``
+       (``landing_race``), a block of one line in every cycle from two before
+       to two after its landing, one read per line
    * - O2
      - Load A misses on L and its read leaves, then store S to L writes through.
        The memory serves the write first, and A is replayed with S's data.
@@ -39,20 +44,21 @@ each finding, and the results of those tests are kept with the run records.
      - A store to a pending line waits until the refill has landed and the loads
        merged before it have drained, then proceeds as a hit. No write to a line
        leaves while its fetch is outstanding.
-     - ``make model`` (message model); ``+test=ordering``, with a memory that
-       serves writes ahead of older reads
+     - ``make model`` (message model); ``+test=ordering``
+       (``store_after_pending_load``, ``writes_ahead_of_older_reads``), with a
+       memory that serves writes ahead of older reads
    * - O3
-     - Rows at a 1 KB pitch all map to bank 0. After 16 misses every entry is
-       taken, issue goes on, and the next miss has nowhere to go, so its slot is
-       never written. More than 32 loads merged on one line overflow the replay
-       queue the same way.
+     - Rows at a 1 KB pitch all map to bank 0. After every entry is taken, issue
+       goes on, and the next miss has nowhere to go, so its slot is never
+       written. More than 32 loads merged on one line overflow the replay queue
+       the same way.
      - serious
      - Requests enter a bank only with a request credit. A load that finds no
        free entry or replay word waits in the lookup stage and stops the bank's
-       credits. The refill-ahead unit counts its probes in flight against the
-       reserve.
-     - ``+test=capacity``, every block in one bank from a cold cache, and 40
-       loads of one pending line, checking data and completion
+       credits (C3). The refill-ahead unit counts its probes in flight against
+       the reserve.
+     - ``+test=capacity`` (``every_block_in_one_bank``,
+       ``forty_loads_one_pending_line``), checking data and completion
    * - O4
      - Rows at a 4 KB pitch put four pending lines in set 0. From a cold cache two
        of them take the same invalid way, the later refill overwrites the earlier
@@ -60,16 +66,18 @@ each finding, and the results of those tests are kept with the run records.
      - serious
      - The victim way is reserved at allocation, and victim choice skips reserved
        ways.
-     - ``make model`` (pipeline model); ``+test=capacity``, five or more pending
-       lines in one set
+     - ``make model`` (both models); ``+test=capacity``
+       (``victim_reserved``, ``reserved_set_wait``), five pending lines in one
+       set
    * - O5
      - In a steady stream, one phase in eight puts both beats of a refill on the
        macro pair that a hit is reading, and RREADY drops for a cycle.
      - minor
-     - Each bank has two refill beat registers behind refill credits, and a
-       refill write yields to hit reads and store writes.
-     - ``+test=workload`` at a round trip of 128 cycles and at round trips that
-       shift the phase
+     - Each bank has refill beat registers behind refill credits (C2), and a
+       refill write yields to hit reads, store writes and replay reads.
+     - ``+test=workload`` (``sustained_unit_stride_stream``,
+       ``stream_at_shifted_round_trips``), at a round trip of 128 cycles and at
+       round trips that shift the phase
    * - L1
      - ``rst_n`` falls between edges with ``cmd_valid`` high and ``cmd_ready`` held
        in a flop. At the next edge the control core sees a completed handshake
@@ -79,8 +87,9 @@ each finding, and the results of those tests are kept with the run records.
      - Valid and ready outputs are forced low by the raw reset pin. The clock
        gate enable includes reset. The minimum reset pulse is 4 cycles of the
        domain's clock.
-     - ``+test=core_reset`` and ``+test=apb_reset``, each reset asserted between
-       edges with a handshake pending; the four-state reset simulation
+     - ``+test=core_reset`` and ``+test=apb_reset``, every reset asserted
+       between edges and the forced outputs checked; ``make check-reset-x``,
+       the four-state reset simulation
    * - L2
      - A read of line P is outstanding when ``rst_n`` pulses. After the reset line
        Q reuses P's ID, and P's beats are installed as Q. A stale B response and
@@ -89,8 +98,9 @@ each finding, and the results of those tests are kept with the run records.
      - The AXI master's record of outstanding transactions is cleared only while
        both resets are asserted. Stale responses are dropped, outstanding IDs are
        not reused, and an orphaned address gets a W with zero strobes.
-     - ``+test=core_reset``, reset with reads and a write outstanding while the
-       memory keeps running, then every later load checked
+     - ``+test=core_reset`` (``core_reset_with_reads_and_writes_outstanding``,
+       ``core_reset_every_later_load``, ``core_reset_in_stream``), with the
+       memory running through the reset
    * - L3
      - After ``preset_n`` alone the registers read back their defaults while the
        core keeps the old distance, and after ``rst_n`` alone the opposite. A
@@ -99,9 +109,10 @@ each finding, and the results of those tests are kept with the run records.
      - After either reset the core requests the whole register image, and the
        refill-ahead unit waits for it. The source register is held while a
        transfer is open.
-     - ``+test=apb_reset`` and ``+test=core_reset``, each domain reset alone in
-       mid-traffic with every register read back, and a reset during a register
-       write; ``+test=apb_traffic``
+     - ``+test=apb_reset`` (``apb_reset_mid_traffic``,
+       ``apb_reset_during_register_write``,
+       ``apb_reset_during_image_transfer``); ``+test=core_reset``;
+       ``+test=apb_traffic`` (``apb_writes_in_traffic``)
    * - L4
      - A demand line X and four prefetched lines share one set. The prefetches
        land first, X may not evict them, its slot is never written and no command
@@ -109,48 +120,165 @@ each finding, and the results of those tests are kept with the run records.
      - serious
      - Victims are reserved at allocation. A probe with no eligible way is not
        allocated and retries, and a demand miss may take a not-yet-read way.
-     - ``make model`` (message model, deadlock); ``+test=ordering``, a 16 KB
-       stride after a pending demand miss
+     - ``make model`` (message model, deadlock); ``+test=ordering``
+       (``prefetch_set_full``), a 16 KB stride after a pending demand miss
    * - L5
      - X lands with two merged loads queued behind a busy return arbiter. Y's
        refill to the same set evicts X, and X's replays deliver Y's bytes.
      - serious
      - The entry, its way and its ID are released only after the last replay has
        drained.
-     - ``make model`` (pipeline model); ``+test=ordering``, lanes stalled while
-       replays are pending
+     - ``make model`` (both models); ``+test=ordering``
+       (``evict_before_drain``, ``replays_with_lanes_stalled``)
    * - B1
      - Output delays counted from an ideal edge at the ``clk`` port would leave
        the AXI outputs about 120 ps short.
      - none
      - No fault. The port budgets count from the mean clock arrival at the port
        registers, which must sit within the kit's port-skew window of their mean.
-     - the sign-off's timing checks at the top
+     - ``make signoff``, the sign-off's port budgets and port-register skew at
+       the top
    * - B2
      - At a band height of 30 um the east band offers about 820 usable
        horizontal tracks for about 1,300 nets from the east-arm banks, and the
        queue macros do not fit in it.
      - serious
-     - The band is 50 um high, the bank and box are refitted (131 by 132 um and
-       545 by 363 um), and the queue macros are placed in the corner quadrant.
-     - global-route overflow of the first top placement, per region
+     - The band is 50 um high, and the queue macros are placed in the corner
+       quadrant. With the bank's 922 pins the band carries 1,286 nets, which
+       need 47.6 um at 27 usable tracks per um. The floorplan scripts size the
+       bank die (128.7 by 128.0 um) and the box (538.3 by 359.1 um) from the
+       synthesized bank.
+     - ``make flow-vmu_top-report``, global-route overflow of the placed top by
+       region (none in the east band); ``make check-floorplan-vmu_top``, band
+       heights
    * - B3
      - A split of 300 ps in the bank and 250 ps at the top becomes about 615 ps
        with 5% OCV and 7% aging, over the 590 ps limit.
      - serious
      - The nominal budget is 525 ps, 270 ps in the bank and 240 ps at the top.
-     - the insertion and skew script, on flat timing at SS with derates
+     - ``make signoff``, timing of both levels at SS with the derates. The
+       insertion delay across both levels is not yet measured by a script of
+       the project.
    * - B4
      - A 10% margin on the SRAMs' typical views gives 240 ps of clock-to-output
-       at SS, where the kit's own flops slow by about 1.45, which gives 316 ps.
+       at SS, where the kit's own flops slow by about 1.49, which gives 325 ps.
      - minor
      - The SRAM views are scaled by the kit's own ratio, and their figures are
        marked as estimates.
-     - the constraints, and the sign-off's timing and sdc checks
+     - ``make grade``, whose ratio report gives the scale factors; the
+       sign-off's timing and sdc checks
    * - B5
      - A band along the notch's west edge does not fit beside the north-arm
        banks.
      - minor
      - The north strip lies between the corner quadrant and the north-arm banks,
        and lane ports on the notch's west edge stay within its 50 um.
-     - the floorplan and pin-side check in CI
+     - ``make check-floorplan-vmu_top``, pin sides of the placed top;
+       ``make flow-ci`` for the bank's pin side
+   * - C1
+     - ``PENDING_LINES`` at the planned 16. A unit-stride stream at a round trip
+       of 128 cycles holds each entry for about 136 cycles with the overhead.
+       With the reserve of 2 the refill-ahead unit has 4 x 14 = 56 lines in
+       flight, 56 x 64 bytes per 136 cycles, about 21,100 MB/s against 25,600.
+     - serious
+     - ``PENDING_LINES`` is 24, nearest the estimated 25,000 cells per bank
+       (14,781 cells), which gives the refill-ahead unit 88 lines.
+     - ``+test=workload`` (``sustained_unit_stride_stream``)
+   * - C2
+     - One refill beat register per bank. Beat 0 of a line is sent to the bank
+       and beat 1 follows in the next cycle. Beat 1 waits in the AXI master's R
+       register for the credit, which returns three cycles after beat 0 was
+       sent (five for a far bank), with RREADY low. Each line then holds the R
+       channel for four cycles or more, and a refill stream runs at half rate or
+       less.
+     - serious
+     - Two beat registers per bank (``REFILL_CREDITS`` = 2), written one per
+       cycle, the older first. A line's two beats go back to back, and in a
+       unit-stride stream the next line goes to another bank, so the R channel
+       does not stall.
+     - ``+test=workload`` (``sustained_unit_stride_stream``,
+       ``stream_at_shifted_round_trips``)
+   * - C3
+     - The bank stalls in place of entry and replay credits in the access unit.
+       Forty loads of one pending line meet 32 replay words. The 33rd waits in
+       the lookup stage, the bank's input fills, its request credits stop, and
+       the access unit, which issues in order, stops. The line lands, its words
+       drain at one per cycle with the return credits that the waiting load
+       leaves (it holds one of 8), the waiting load then merges or hits, and
+       the bank resumes.
+       A 25th miss in one bank waits the same way for a landing and release.
+     - none
+     - No fault. The wait depends only on the refill and the return path, never
+       on the lanes or on a later request, so it cannot deadlock, and no block
+       is lost. Credits in the access unit would need to know at issue whether a
+       load hits, merges or allocates, which only the bank's lookup knows.
+     - ``+test=capacity`` (``every_block_in_one_bank``,
+       ``forty_loads_one_pending_line``, ``load_queue_full``)
+   * - C4
+     - Store S to line L, which is not cached, finishes in its bank
+       (``st_credit``) but waits in the write-through queue behind an older
+       store whose bank is still busy. A load of L misses, and with the fetch
+       held only from the AW transfer its read leaves first. The memory serves
+       the read before the write, and the load returns old data.
+     - serious
+     - A write counts as outstanding from ``st_credit`` until its B response.
+       The write-through queue holds the bank's fetch while a finished store to
+       its line waits there, and the AXI master's write list holds it from then
+       until B. S is done in lookup cycle k and seen by the queue in cycle k + 2,
+       when a fetch allocated after S is first presented.
+     - ``make model`` (message model, ``FIX_WF``); ``+test=ordering``
+       (``fetch_after_store``, ``writes_ahead_of_older_reads``);
+       ``+test=random``, half of its phases with a memory that applies a write
+       only with its B response
+   * - C5
+     - A request that cannot proceed waits in the lookup stage in place of
+       returning to the input head. Store S to L reads its tags in the cycle
+       of L's allocation, before the tag write, finds the entry pending and
+       waits. L lands and the entry is released. Compared with the old tag read,
+       S would miss the valid line, write through without updating it, and leave
+       stale data for later hits.
+     - none
+     - No fault. The waiting request reads its set's tags again in every cycle
+       without a tag write, so S's compare after the release uses a read made
+       after the tag write, hits L and updates or invalidates it. This gives
+       every try the fresh tag read that the models' return to the input head
+       gives.
+     - ``make model`` (pipeline model, ``FIX_O1``); ``+test=ordering``
+       (``landing_race``, with a full store at five latencies around the
+       landing; ``store_after_pending_load``)
+   * - C6
+     - The lane store pins on the notch's south edge, in the east band. On the
+       first top netlist (45,484 cells) global route after placement overflowed
+       5,349 gcell edges, almost all at the mouth of the east band, and
+       ``lane_st_data`` nets took part in 2,492 of them: 258 store nets crossed
+       the mouth to the store data queue across the east arm's nets.
+     - serious
+     - The store lane pins are on the notch's west edge on M6, beside the load
+       lane pins on M4, within the north strip's 50 um. The queue macros have
+       their tops level with the east banks' pin edge, so the band's nets enter
+       the corner quadrant over free rows. Overflow fell to 223 edges, 159 in
+       the east band.
+     - ``make flow-vmu_top-report``, global-route overflow by region;
+       ``make check-floorplan-vmu_top``, pin sides
+   * - C7
+     - Cells drawn into the mouth of the east band. The placer put cells where
+       every net of the east arm turns into the corner quadrant, and they took
+       the M2 to M4 tracks that those nets need: 271 overflowed gcell edges, the
+       mouth 244 tracks over capacity.
+     - serious
+     - A soft placement blockage covers the mouth, from 10 um inside the corner
+       quadrant to the east end of ``u_bank2``'s return pins. Overflow fell to
+       47 edges, the mouth's to 13 tracks, and the east band has none.
+     - ``make flow-vmu_top-report``, global-route overflow by region and the
+       mouth on its own
+   * - C8
+     - The reset pins at the southwest corner. ``rst_n`` forces
+       ``lane_ld_valid`` low through a gate at the inner corner, about 480 um
+       away, and that path missed its budget by 42.5 ps.
+     - serious
+     - The resets and the command and APB handshakes are placed on the west
+       edge 60 to 80 um up, between the AXI handshakes at the southwest corner
+       and the lane handshakes at the inner corner. The path now meets its
+       budget.
+     - ``make flow-vmu_top-report``, the worst paths of the placed top;
+       ``make check-floorplan-vmu_top``, pin sides
