@@ -13,10 +13,11 @@ Outline
 
 The macro is an L: a 3:2 box whose northeast quarter is left open as a notch for
 the vector lane array, which consumes the load data and supplies the store data.
-The planned box is about 545 by 363 um, so the notch is about 272 by 182 um with
-its inner corner at the box's centre. These are estimates from the plan, and the
-LEF of each release gives the real outline. The lane array should fill the notch
-so that its ports meet the lane pins near the inner corner.
+The floorplan scripts derive the box from the bank's synthesized size. The box is
+538.272 by 359.100 um, so the notch is 269.160 by 179.550 um with its inner
+corner at the box's centre, and the L covers 144,966 um2. The LEF of each release
+gives the outline as built. The lane array should fill the notch so that its
+ports meet the lane pins near the inner corner.
 
 Pins
 ----
@@ -24,11 +25,15 @@ Pins
 =================================  ====================================================
 Ports                              Edge
 =================================  ====================================================
-``lane_ld_*``                      notch's west edge, within 50 um of the inner corner
-``lane_st_*``                      notch's south edge, near the inner corner
-``axi_*``                          south edge, below the southwest quadrant
-``cmd_*``, ``apb_*``, clocks,      west edge
-resets, scan
+``lane_ld_*``                      notch's west edge, within 50 um of the inner
+                                   corner, on M4, handshakes nearest the corner
+``lane_st_*``                      notch's west edge, within 50 um of the inner
+                                   corner, on M6, beside the load pins
+``axi_*``                          south edge, below the southwest quadrant, with
+                                   the handshakes within 12 um of the southwest
+                                   corner
+``cmd_*``, ``apb_*``, clocks,      west edge, with the resets and the command and
+resets, scan                       APB handshakes 60 to 80 um from the south edge
 =================================  ====================================================
 
 Signals are routed on M1 to M7 inside the macro, and M8 and M9 carry its power
@@ -74,11 +79,14 @@ AXI4 port
 ---------
 
 The port has a 40-bit address, 256-bit data and 7-bit IDs. Each of the four banks
-can have one read outstanding per pending-line entry, 64 reads with the planned
-16 entries, each a two-beat line. Writes are single beats with ID 0. The port has
-no lock, cache, protection, QoS, region or user signals, so the interconnect ties
-them to its defaults for normal, non-secure data accesses, and it widens the IDs
-to tell the eight cores apart.
+can have one read outstanding per pending-line entry, 96 reads with 24 entries,
+each a two-beat line, and the interconnect must deliver ``axi_rlast`` on the
+second beat only. Writes are single beats with ID 0, at most 8 outstanding. The
+macro presents one write at a time and presents its data only after the address
+has been accepted, so the interconnect port must accept a write address without
+waiting for its data. The port has no lock, cache, protection, QoS, region or
+user signals, so the interconnect ties them to its defaults for normal,
+non-secure data accesses, and it widens the IDs to tell the eight cores apart.
 
 Scan
 ----
