@@ -144,7 +144,8 @@ Bank ports
 
 Every output of the bank comes from a flop. The top's far links add one register
 on every path to and from the far banks, except the fetch handshake, whose valid
-and ready meet at the bank pins in one cycle.
+and ready meet at the bank pins in one cycle, and the copy of ``st_credit`` that
+the write-through queue takes.
 
 ===================  ====  =====  ==============================================================
 Port                 Dir   Width  Function
