@@ -6,6 +6,7 @@ endif
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 4
+FLOW_CORES_vmu_bank ?= 8
 FLOW_SCRIPT_DIR := $(FLOW_ROOT)/flow/scripts
 
 # the platform sets DONT_USE_CELLS outright, so additions go on the command line
@@ -14,10 +15,38 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(or $(FLOW_CORES_$(1)),$(FLOW_CORES)) OPENROAD_EXE=$(OPENROAD_EXE) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS_$(1))
 
-# one rule a stage through global placement, so that a changed script reruns its stage onwards
+# content stamps: a stage reruns when the checksum of one of its inputs or settings changes, and never
+# for a file's date alone. Each level's settings are split by stage, with the checksum of each file
+# that they name.
+.PHONY: FLOW_FORCE
+FLOW_FORCE:
+
+flow_stamps = $(FLOW_BUILD)/$(1)/stamps
+FLOW_STAGES = synth floorplan place cts grt route final generate_abstract
+
+define flow_settings
+$(addprefix $(call flow_stamps,$(1))/settings.,$(FLOW_STAGES)) &: FLOW_FORCE | $(FLOW_NETLIST_$(1)) $(FLOW_DEPS_$(1))
+	@$$(call flow_make,$(1)) vars > /dev/null
+	@python3 $(FLOW_SCRIPT_DIR)/stage_settings.py \
+	  --vars $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/vars.sh --variables $(FLOW_HOME)/scripts/variables.yaml \
+	  --flow-home $(FLOW_HOME) --outputs $(FLOW_BUILD)/$(1) --out $(call flow_stamps,$(1))
+endef
+
+# one rule a stage: level, result, settings stage, inputs, the flow's targets. Each stage saves its
+# database and its DEF.
+define flow_stage
+$(call flow_stamps,$(1))/$(2).md5: $(4) $(call flow_stamps,$(1))/settings.$(3) FLOW_FORCE
+	@md5sum $$(filter-out FLOW_FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call flow_results,$(1))/$(2).odb: $(call flow_stamps,$(1))/$(2).md5
+	$$(call flow_make,$(1)) $(5)
+	$$(call flow_make,$(1)) $(2).odb.def
+endef
+
 define flow_level
 $(call flow_results,$(1))/1_2_yosys.v: $(FLOW_NETLIST_$(1))
 	mkdir -p $$(dir $$@)
@@ -27,52 +56,36 @@ $(call flow_results,$(1))/1_2_yosys.sdc: $(FLOW_SDC_$(1))
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(call flow_results,$(1))/1_synth.odb: $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc \
-    $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_DEPS_$(1))
-	$$(call flow_make,$(1)) do-1_synth
-
-$(call flow_results,$(1))/2_1_floorplan.odb: $(call flow_results,$(1))/1_synth.odb $(FLOW_FLOORPLAN_$(1)) \
-    $(FLOW_SCRIPT_DIR)/scan_swap.tcl
-	$$(call flow_make,$(1)) do-2_1_floorplan do-2_floorplan.sdc
-
-$(call flow_results,$(1))/2_2_floorplan_macro.odb: $(call flow_results,$(1))/2_1_floorplan.odb $(FLOW_MACROS_$(1))
-	$$(call flow_make,$(1)) do-2_2_floorplan_macro
-
-$(call flow_results,$(1))/2_3_floorplan_tapcell.odb: $(call flow_results,$(1))/2_2_floorplan_macro.odb \
-    $(FLOW_SCRIPT_DIR)/tapcell.tcl
-	$$(call flow_make,$(1)) do-2_3_floorplan_tapcell
-
-$(call flow_results,$(1))/2_floorplan.odb: $(call flow_results,$(1))/2_3_floorplan_tapcell.odb $(FLOW_PDN_$(1)) \
-    $(FLOW_SCRIPT_DIR)/check_grid.tcl
-	$$(call flow_make,$(1)) do-2_4_floorplan_pdn do-2_floorplan
-
-$(call flow_results,$(1))/3_1_place_gp_skip_io.odb: $(call flow_results,$(1))/2_floorplan.odb \
-    $(FLOW_SCRIPT_DIR)/scan_stitch.tcl
-	$$(call flow_make,$(1)) do-3_1_place_gp_skip_io
-
-$(call flow_results,$(1))/3_2_place_iop.odb: $(call flow_results,$(1))/3_1_place_gp_skip_io.odb
-	$$(call flow_make,$(1)) do-3_2_place_iop
-
-$(call flow_results,$(1))/3_3_place_gp.odb: $(call flow_results,$(1))/3_2_place_iop.odb \
-    $(FLOW_SCRIPT_DIR)/place_checks.tcl
-	$$(call flow_make,$(1)) do-3_3_place_gp
-
-$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/3_3_place_gp.odb
-	$$(call flow_make,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(call flow_settings,$(1))
+$(call flow_stage,$(1),1_synth,synth,$(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc \
+  $(FLOW_DEPS_$(1)),do-1_synth)
+$(call flow_stage,$(1),2_1_floorplan,floorplan,$(call flow_results,$(1))/1_synth.odb,do-2_1_floorplan do-2_floorplan.sdc)
+$(call flow_stage,$(1),2_2_floorplan_macro,floorplan,$(call flow_results,$(1))/2_1_floorplan.odb,do-2_2_floorplan_macro)
+$(call flow_stage,$(1),2_3_floorplan_tapcell,floorplan,$(call flow_results,$(1))/2_2_floorplan_macro.odb,do-2_3_floorplan_tapcell)
+$(call flow_stage,$(1),2_floorplan,floorplan,$(call flow_results,$(1))/2_3_floorplan_tapcell.odb,do-2_4_floorplan_pdn do-2_floorplan)
+$(call flow_stage,$(1),3_1_place_gp_skip_io,place,$(call flow_results,$(1))/2_floorplan.odb,do-3_1_place_gp_skip_io)
+$(call flow_stage,$(1),3_2_place_iop,place,$(call flow_results,$(1))/3_1_place_gp_skip_io.odb,do-3_2_place_iop)
+$(call flow_stage,$(1),3_3_place_gp,place,$(call flow_results,$(1))/3_2_place_iop.odb,do-3_3_place_gp)
+$(call flow_stage,$(1),3_place,place,$(call flow_results,$(1))/3_3_place_gp.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+$(call flow_stage,$(1),4_cts,cts,$(call flow_results,$(1))/3_place.odb,do-4_1_cts do-4_cts)
+$(call flow_stage,$(1),5_1_grt,grt,$(call flow_results,$(1))/4_cts.odb,do-5_1_grt)
+$(call flow_stage,$(1),5_2_route,route,$(call flow_results,$(1))/5_1_grt.odb,do-5_2_route)
+$(call flow_stage,$(1),5_route,route,$(call flow_results,$(1))/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc)
+$(call flow_stage,$(1),6_final,final,$(call flow_results,$(1))/5_route.odb,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 $(FLOW_BUILD)/$(1)/placed.def: $(call flow_results,$(1))/3_3_place_gp.odb
-	$$(call flow_make,$(1)) all_defs
 	cp $(call flow_results,$(1))/3_3_place_gp.odb.def $$@
 
-.PHONY: flow-$(1)-place
+.PHONY: flow-$(1)-place flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-final
 flow-$(1)-place: $(FLOW_BUILD)/$(1)/placed.def
+flow-$(1)-cts: $(call flow_results,$(1))/4_cts.odb
+flow-$(1)-grt: $(call flow_results,$(1))/5_1_grt.odb
+flow-$(1)-route: $(call flow_results,$(1))/5_route.odb
+flow-$(1)-final: $(call flow_results,$(1))/6_final.odb
 endef
 
 FLOW_NETLIST_vmu_bank ?= $(FLOW_ROOT)/build/synth/vmu_bank/synth.v
 FLOW_SDC_vmu_bank ?= $(FLOW_ROOT)/constraints/vmu_bank.sdc
-FLOW_FLOORPLAN_vmu_bank = $(FLOW_SCRIPT_DIR)/bank_floorplan.tcl $(FLOW_SCRIPT_DIR)/bank_pins.tcl
-FLOW_MACROS_vmu_bank = $(FLOW_SCRIPT_DIR)/bank_macros.tcl
-FLOW_PDN_vmu_bank = $(FLOW_SCRIPT_DIR)/bank_pdn.tcl
 FLOW_ARGS_vmu_bank = SYNTH_NETLIST_FILES=$(FLOW_NETLIST_vmu_bank) SDC_FILE=$(FLOW_SDC_vmu_bank)
 
 $(eval $(call flow_level,vmu_bank))
@@ -89,9 +102,6 @@ $(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef: $(call flow_results,vmu_bank)/$(FL
 FLOW_NETLIST_vmu_top ?= $(FLOW_ROOT)/build/synth/vmu_top/synth.v
 FLOW_SDC_vmu_top ?= $(FLOW_ROOT)/constraints/vmu_top.sdc
 FLOW_DEPS_vmu_top = $(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef
-FLOW_FLOORPLAN_vmu_top = $(FLOW_SCRIPT_DIR)/top_floorplan.tcl $(FLOW_SCRIPT_DIR)/top_notch.tcl $(FLOW_SCRIPT_DIR)/top_pins.tcl
-FLOW_MACROS_vmu_top = $(FLOW_SCRIPT_DIR)/top_macros.tcl
-FLOW_PDN_vmu_top = $(FLOW_SCRIPT_DIR)/top_pdn.tcl
 FLOW_ARGS_vmu_top = SYNTH_NETLIST_FILES=$(FLOW_NETLIST_vmu_top) SDC_FILE=$(FLOW_SDC_vmu_top) \
   BANK_ABSTRACT=$(FLOW_BUILD)/vmu_bank/abstract
 
