@@ -165,7 +165,7 @@ def scan_chains(check, placed, chains, first_chain=0):
                         found.append(inst)
                     elif inst == "PIN":
                         ports.append(pin)
-                    elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
+                    elif pin == "A" and re.match(r"(BUF|INV|HB|AND2)", masters.get(inst, "")):
                         following.append(net_of.get((inst, "Y")))
             frontier = [n for n in following if n]
         return found, ports

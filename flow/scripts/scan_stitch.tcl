@@ -145,6 +145,7 @@ proc crosses_domains { name own_root } {
 }
 
 set chain 0
+set chain_ends {}
 foreach root $roots {
   foreach group [split_by_location [dict get $domains $root] [dict get $shares $root]] {
     set order [serpentine $group]
@@ -175,7 +176,9 @@ foreach root $roots {
       }
     }
 
-    # each SDFH inverts, so an odd chain ends in an inverter and scan_out repeats scan_in
+    # each SDFH inverts, so an odd chain ends in an inverter and scan_out repeats scan_in. An AND2 with
+    # scan_en drives the port, so that in functional mode, where scan_en is held at 0, the port is a
+    # constant and no register path leaves through it.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$port getNet]
     $port disconnect
@@ -190,26 +193,39 @@ foreach root $roots {
       }
     }
     set vt [lindex [split [[[$block findInst [lindex $order end 0]] getMaster] getName] _] end]
-    set cell [expr { [llength $order] % 2 ? "INVx2_ASAP7_75t_$vt" : "BUFx2_ASAP7_75t_$vt" }]
-    set driver [odb::dbInst_create $block [$db findMaster $cell] "scan_out_driver_$chain"]
-    $driver setLocation {*}[location [$block findInst [lindex $order end 0]]]
-    $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect $previous
+    set end_location [location [$block findInst [lindex $order end 0]]]
+    set end_cells {}
+    if { [llength $order] % 2 } {
+      set inverter [odb::dbInst_create $block [$db findMaster "INVx2_ASAP7_75t_$vt"] "scan_out_invert_$chain"]
+      $inverter setLocation {*}$end_location
+      $inverter setPlacementStatus PLACED
+      [$inverter findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_out_inverted_$chain"]
+      [$inverter findITerm Y] connect $previous
+      lappend chain_ends $inverter
+      lappend end_cells [[$inverter getMaster] getName]
+    }
+    set gate [odb::dbInst_create $block [$db findMaster "AND2x2_ASAP7_75t_$vt"] "scan_out_gate_$chain"]
+    $gate setLocation {*}$end_location
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
     set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
-    [$driver findITerm Y] connect $out_net
+    [$gate findITerm Y] connect $out_net
     $port connect $out_net
-    $driver setDoNotTouch 1
+    lappend chain_ends $gate
+    lappend end_cells [[$gate getMaster] getName]
 
-    puts "scan chain $chain: clock $root, [llength $order] flops, ends in $cell"
+    puts "scan chain $chain: clock $root, [llength $order] flops, ends in [join $end_cells { then }]"
     incr chain
   }
 }
 
 # scan_en is held constant by the functional constraints, so the repairs leave its thousands of loads
-# on one net; it gets a tree here, by location, kept from later buffer removal
-set fanout 24
+# on one net; it gets a tree here, by location, kept from later buffer removal. The leaves drive 24
+# pins each, and the levels above drive 6 buffers each with a stronger cell up to a single root,
+# because 24 leaf buffers on one BUFx4 broke the slew limit by up to 95 ps.
 set vt [lindex [split [[[$block findInst [lindex $order end 0]] getMaster] getName] _] end]
-set buffer_master [$db findMaster "BUFx4_ASAP7_75t_$vt"]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set tree {}
 for { set level 0 } { 1 } { incr level } {
@@ -219,7 +235,14 @@ for { set level 0 } { 1 } { incr level } {
       lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
     }
   }
-  if { [llength $loads] <= $fanout } {
+  if { $level == 0 } {
+    set fanout 24
+    set buffer_master [$db findMaster "BUFx4_ASAP7_75t_$vt"]
+  } else {
+    set fanout 6
+    set buffer_master [$db findMaster "BUFx12f_ASAP7_75t_$vt"]
+  }
+  if { [llength $loads] <= 1 } {
     break
   }
   set groups [split_by_location $loads [expr { ([llength $loads] + $fanout - 1) / $fanout }]]
@@ -246,7 +269,7 @@ for { set level 0 } { 1 } { incr level } {
   }
   puts "scan_en tree: level $level, [llength $groups] buffers"
 }
-foreach object $tree {
+foreach object [concat $tree $chain_ends] {
   $object setDoNotTouch 1
 }
 global_connect
