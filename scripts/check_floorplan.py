@@ -223,7 +223,8 @@ def check_bank(check, placed, floorplan, settings, sizes):
                  "pin side: the bank's pins are not grouped toward the east end")
 
     # data pairs face a channel of their own and stand back to back
-    data = sorted((n for n, c in placed.components.items() if c[0] == "fakeram_256x128"), key=natural)
+    data = sorted((n for n, c in placed.components.items() if c[0] == "fakeram_256x128"),
+                  key=lambda n: placed.components[n][2])
     if check.expect(len(data) == 4, f"macros: {len(data)} data macros"):
         boxes = [placed.box(n, sizes) for n in data]
         orients = [placed.components[n][4] for n in data]
@@ -320,10 +321,6 @@ def check_layers(check, placed, settings, signal_top, supply_layer):
             check.expect(pin["layer"] == supply_layer, f"layers: supply pin {name} on {pin['layer']}")
         elif pin["layer"] in order:
             check.expect(order.index(pin["layer"]) <= order.index(signal_top), f"layers: pin {name} on {pin['layer']}")
-
-
-def natural(name):
-    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def main():
