@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 4
 FLOW_CORES_vmu_bank ?= 8
+FLOW_CORES_vmu_top ?= 6
 FLOW_SCRIPT_DIR := $(FLOW_ROOT)/flow/scripts
 
 # the platform sets DONT_USE_CELLS outright, so additions go on the command line
@@ -73,15 +74,20 @@ $(call flow_stage,$(1),5_2_route,route,$(call flow_results,$(1))/5_1_grt.odb,do-
 $(call flow_stage,$(1),5_route,route,$(call flow_results,$(1))/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call flow_stage,$(1),6_final,final,$(call flow_results,$(1))/5_route.odb,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
+# the layout stream, with the GDS of the blocks that the level places
+$(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.odb $(FLOW_GDS_DEPS_$(1))
+	$$(call flow_make,$(1)) do-gds
+
 $(FLOW_BUILD)/$(1)/placed.def: $(call flow_results,$(1))/3_3_place_gp.odb
 	cp $(call flow_results,$(1))/3_3_place_gp.odb.def $$@
 
-.PHONY: flow-$(1)-place flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-final
+.PHONY: flow-$(1)-place flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-final flow-$(1)-gds
 flow-$(1)-place: $(FLOW_BUILD)/$(1)/placed.def
 flow-$(1)-cts: $(call flow_results,$(1))/4_cts.odb
 flow-$(1)-grt: $(call flow_results,$(1))/5_1_grt.odb
 flow-$(1)-route: $(call flow_results,$(1))/5_route.odb
 flow-$(1)-final: $(call flow_results,$(1))/6_final.odb
+flow-$(1)-gds: $(call flow_results,$(1))/6_final.gds
 endef
 
 FLOW_NETLIST_vmu_bank ?= $(FLOW_ROOT)/build/synth/vmu_bank/synth.v
@@ -101,9 +107,13 @@ $(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef: $(call flow_results,vmu_bank)/$(FL
 
 FLOW_NETLIST_vmu_top ?= $(FLOW_ROOT)/build/synth/vmu_top/synth.v
 FLOW_SDC_vmu_top ?= $(FLOW_ROOT)/constraints/vmu_top.sdc
-FLOW_DEPS_vmu_top = $(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef
+# the top takes the views of the bank's routed layout once they exist, else the placement's abstract
+FLOW_BANK_VIEWS = $(FLOW_BUILD)/vmu_bank/views
+FLOW_BANK_LEF = $(if $(wildcard $(FLOW_BANK_VIEWS)/vmu_bank.lef),$(FLOW_BANK_VIEWS),$(FLOW_BUILD)/vmu_bank/abstract)/vmu_bank.lef
+FLOW_DEPS_vmu_top = $(FLOW_BANK_LEF) $(wildcard $(FLOW_BANK_VIEWS)/vmu_bank_*.lib)
 FLOW_ARGS_vmu_top = SYNTH_NETLIST_FILES=$(FLOW_NETLIST_vmu_top) SDC_FILE=$(FLOW_SDC_vmu_top) \
-  BANK_ABSTRACT=$(FLOW_BUILD)/vmu_bank/abstract
+  BANK_VIEWS=$(patsubst %/,%,$(dir $(FLOW_BANK_LEF)))
+FLOW_GDS_DEPS_vmu_top = $(call flow_results,vmu_bank)/6_final.gds
 
 $(eval $(call flow_level,vmu_top))
 
@@ -133,7 +143,7 @@ FLOW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 FLOW_CELL_LEFS = $(foreach vt,R L SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FLOW_CHECK_LEFS_vmu_bank = $(FLOW_CELL_LEFS) $(addprefix $(FLOW_LEF_DIR)/,fakeram_256x128.lef fakeram7_64x28.lef fakeregfile_32x46.lef)
 FLOW_CHECK_LEFS_vmu_top = $(FLOW_CELL_LEFS) $(addprefix $(FLOW_LEF_DIR)/,fakeregfile_128x64.lef fakeregfile_64x64.lef) \
-  $(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef
+  $(FLOW_BANK_LEF)
 FLOW_CASES = $(FLOW_ROOT)/scripts/check_floorplan_cases
 
 .PHONY: check-floorplan-vmu_bank check-floorplan-vmu_top check-floorplan-bad
