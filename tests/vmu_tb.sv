@@ -391,9 +391,10 @@ module vmu_tb;
       end
     end
     $display("%s: distance %0d enabled %0d, highest line fetched %0d", where, distance, enabled, highest);
-    if (highest > 63 + (enabled ? distance : 0)) begin
+    // the interface bound with no block taken: line (0 + 130) div 2 + RA_DISTANCE
+    if (highest > 65 + (enabled ? distance : 0)) begin
       fail($sformatf("%s: line %0d fetched with the lanes stalled at block 0, limit %0d", where, highest,
-                     63 + (enabled ? distance : 0)));
+                     65 + (enabled ? distance : 0)));
     end
     if (enabled && distance >= 2 && highest < 64) begin
       fail($sformatf("%s: refill-ahead enabled with distance %0d but nothing fetched past the load queue (line %0d)",
