@@ -36,7 +36,7 @@ module vmu_access_unit
   output logic slot_reserve,
   output logic [SLOT_W-1:0] slot_index,
   output logic [SLOT_W:0] slot_used,
-  input  logic [3:0] slot_free,
+  input  logic [5:0] slot_free,
 
   // store data queue
   input  logic [SDQ_W:0] sdq_written,
@@ -279,8 +279,9 @@ module vmu_access_unit
   assign a0_read = a0_issue && a0_store && !a0_assemble;
   assign q_pop = a0_go && a0_pop;
 
-  // the access unit wins a bank; a probe takes another bank's spare credit
-  assign probe_grant = probe_valid && credit[probe_bank] != 4'd0 && !(a0_valid && a0_block && a0_bank == probe_bank);
+  // the access unit wins a bank only when it issues; a stalled candidate must not hold the refill-ahead unit
+  // behind it, or the two lock together a few lines apart and the round trip is never hidden
+  assign probe_grant = probe_valid && credit[probe_bank] != 4'd0 && !(a0_issue && a0_bank == probe_bank);
 
   assign slot_reserve = a0_issue && !a0_store;
   assign slot_index = lq_tail;

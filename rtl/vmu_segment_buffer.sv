@@ -25,7 +25,7 @@ module vmu_segment_buffer
   output logic rd_valid,
   output logic [SLOT_W-1:0] rd_slot,
   input  logic [255:0] rd_data,
-  output logic [3:0] slot_free,
+  output logic [5:0] slot_free,
 
   // lane load port
   output logic ld_valid,
@@ -188,22 +188,28 @@ module vmu_segment_buffer
   end
 
   // a command arrives before its slots are reserved, and a slot keeps its filled bit from its last use
+  logic [SLOT_W-1:0] look_distance;
   logic look_reserved;
 
-  assign look_reserved = (SLOT_W+1)'(look_slot - head) < slot_used;
+  assign look_distance = look_slot - free_head;
+  assign look_reserved = {1'b0, look_distance} < slot_used;
   assign issue = e_valid && look_ready && look_reserved && can_issue;
   assign e_done = issue && e_last;
   assign s_take = s_valid && (!e_valid || e_done);
   assign rd_valid = issue;
   assign rd_slot = look_slot;
 
+  // slots read by this access, released once the lanes take the block that holds them
+  logic [3:0] issue_free;
+  logic [SLOT_W-1:0] free_head;
+
   always_comb begin
-    slot_free = 4'd0;
+    issue_free = 4'd0;
     if (issue) begin
       if (!e_segment) begin
-        slot_free = 4'd1;
+        issue_free = 4'd1;
       end else if (e_group_end) begin
-        slot_free = e_blocks;
+        issue_free = e_blocks;
       end
     end
   end
@@ -212,13 +218,15 @@ module vmu_segment_buffer
     if (!rst_n) begin
       e_valid <= 1'b0;
       head <= '0;
+      free_head <= '0;
     end else begin
       if (s_take) begin
         e_valid <= 1'b1;
       end else if (e_done) begin
         e_valid <= 1'b0;
       end
-      head <= head + SLOT_W'(slot_free);
+      head <= head + SLOT_W'(issue_free);
+      free_head <= free_head + SLOT_W'(slot_free);
     end
   end
 
@@ -286,6 +294,7 @@ module vmu_segment_buffer
   logic t1_last;
   logic [4:0] t1_tail;
   logic t1_error;
+  logic [3:0] t1_free;
 
   logic t2_block;
   logic [4:0] t2_offset;
@@ -296,6 +305,7 @@ module vmu_segment_buffer
   logic t2_last;
   logic [4:0] t2_tail;
   logic t2_error;
+  logic [3:0] t2_free;
   logic [255:0] t2_data;
 
   assign o_take = o_valid && ld_ready;
@@ -338,6 +348,7 @@ module vmu_segment_buffer
       t1_last <= e_last;
       t1_tail <= e_last ? e_tail : 5'd0;
       t1_error <= look_error;
+      t1_free <= issue_free;
     end
   end
 
@@ -360,6 +371,7 @@ module vmu_segment_buffer
     t2_last <= t1_last;
     t2_tail <= t1_tail;
     t2_error <= t1_error;
+    t2_free <= t1_free;
     t2_data <= rd_data;
   end
 
@@ -417,6 +429,28 @@ module vmu_segment_buffer
     end
 
     assign o_data[8*p +: 8] = stored;
+  end
+
+  // slot counts of the block being built and of the block waiting for the lanes
+  logic [5:0] build_free;
+  logic [5:0] ready_free;
+  logic [5:0] block_free;
+
+  assign block_free = (t2_first ? 6'd0 : build_free) + 6'(t2_free);
+  assign slot_free = o_take ? ready_free : 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      build_free <= '0;
+      ready_free <= '0;
+    end else if (s2_go) begin
+      if (t2_end) begin
+        build_free <= '0;
+        ready_free <= block_free;
+      end else begin
+        build_free <= block_free;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -163,7 +163,7 @@ module vmu_top
   logic slot_reserve;
   logic [SLOT_W-1:0] slot_index;
   logic [SLOT_W:0] slot_used;
-  logic [3:0] slot_free;
+  logic [5:0] slot_free;
   logic [SDQ_W:0] sdq_written;
   logic [SDQ_W:0] sdq_released;
   logic sdq_read;
@@ -316,6 +316,9 @@ module vmu_top
   // AXI master
   logic [3:0] fetch_valid;
   logic [3:0] fetch_ready;
+  logic [3:0] fetch_hold;
+  logic [3:0] master_fetch_valid;
+  logic [3:0] master_fetch_ready;
   logic [4*34-1:0] fetch_line;
   logic [4*ENTRY_W-1:0] fetch_entry;
   logic [3:0] refill_valid;
@@ -344,8 +347,8 @@ module vmu_top
     .clk(clk),
     .rst_n(rst_sync_n),
     .record_rst_n(record_rst_n),
-    .fetch_valid(fetch_valid),
-    .fetch_ready(fetch_ready),
+    .fetch_valid(master_fetch_valid),
+    .fetch_ready(master_fetch_ready),
     .fetch_line(fetch_line),
     .fetch_entry(fetch_entry),
     .refill_valid(refill_valid),
@@ -394,6 +397,10 @@ module vmu_top
     .axi_bid(axi_bid),
     .axi_bresp(axi_bresp)
   );
+
+  // a fetch waits while a finished store to its line waits for the AXI master
+  assign master_fetch_valid = fetch_valid & ~fetch_hold;
+  assign fetch_ready = master_fetch_ready & ~fetch_hold;
 
   // no handshake completes on the edge at which the reset is seen
   assign axi_arvalid = master_arvalid & rst_n;
@@ -824,7 +831,9 @@ module vmu_top
     .push_addr(iss_addr),
     .push_strb(iss_strb),
     .push_data(store_data),
-    .st_credit(top_st_credit),
+    .st_credit(bank_st_credit),
+    .fetch_line(fetch_line),
+    .fetch_hold(fetch_hold),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_addr(wr_addr),

@@ -13,8 +13,12 @@ module vmu_write_queue
   input  logic [31:0] push_strb,
   input  logic [255:0] push_data,
 
-  // the store is done in its bank, far banks already retimed
+  // the store is done in its bank, straight from the bank pins because a far bank's fetch is not retimed
   input  logic [3:0] st_credit,
+
+  // line fetches of the banks, held while a finished store to their line waits here
+  input  logic [4*34-1:0] fetch_line,
+  output logic [3:0] fetch_hold,
 
   // to the AXI master, in issue order
   output logic wr_valid,
@@ -35,8 +39,9 @@ module vmu_write_queue
   logic [PTR_W:0] count;
   logic [PTR_W:0] reserved;
   logic [WIDTH-1:0] entry [DEPTH];
-  logic [PTR_W:0] done [4];
-  logic [1:0] head_bank;
+  logic [DEPTH-1:0] live;
+  logic [DEPTH-1:0] done;
+  logic [DEPTH-1:0] finish;
   logic pop;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -55,11 +60,11 @@ module vmu_write_queue
     end
 
     assign entry[i] = value;
+    assign live[i] = PTR_W'(PTR_W'(i) - read_ptr) < count[PTR_W-1:0] || count[PTR_W];
   end
 
   assign {wr_addr, wr_strb, wr_data} = entry[read_ptr];
-  assign head_bank = wr_addr[2:1];
-  assign wr_valid = count != '0 && done[head_bank] != '0;
+  assign wr_valid = count != '0 && done[read_ptr];
   assign pop = wr_valid && wr_ready;
   assign ready = reserved != (PTR_W+1)'(DEPTH);
 
@@ -77,15 +82,46 @@ module vmu_write_queue
     end
   end
 
-  // stores done per bank; writes leave in issue order, each after its own bank's credit
-  for (genvar b = 0; b < 4; b++) begin : g_done
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        done[b] <= '0;
-      end else begin
-        done[b] <= done[b] + (PTR_W+1)'(st_credit[b]) - (PTR_W+1)'(pop && head_bank == 2'(b));
+  // a bank finishes its stores in issue order: each credit marks that bank's oldest open entry
+  always_comb begin
+    finish = '0;
+    for (int b = 0; b < 4; b++) begin
+      logic found;
+      found = 1'b0;
+      for (int k = 0; k < DEPTH; k++) begin
+        logic [PTR_W-1:0] i;
+        i = read_ptr + PTR_W'(k);
+        if (st_credit[b] && !found && live[i] && !done[i] && entry[i][WIDTH-34 +: 2] == 2'(b)) begin
+          finish[i] = 1'b1;
+          found = 1'b1;
+        end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && write_ptr == PTR_W'(i)) begin
+          done[i] <= 1'b0;
+        end else if (finish[i]) begin
+          done[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // the AXI master keeps a fetch back only from the write's transfer on, so this covers the wait before it
+  for (genvar b = 0; b < 4; b++) begin : g_hold
+    logic [DEPTH-1:0] match;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_match
+      assign match[i] = live[i] && done[i] && entry[i][WIDTH-1 -: 34] == fetch_line[34*b +: 34];
+    end
+
+    assign fetch_hold[b] = match != '0;
   end
 
   assign idle = reserved == '0;
