@@ -210,11 +210,21 @@ foreach root $roots {
     $gate setPlacementStatus PLACED
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
-    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
-    [$gate findITerm Y] connect $out_net
-    $port connect $out_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated
     lappend chain_ends $gate
     lappend end_cells [[$gate getMaster] getName]
+
+    # a buffer of its own drives the port, as every port that switches has one
+    set buffer [odb::dbInst_create $block [$db findMaster "BUFx2_ASAP7_75t_$vt"] "scan_out_buffer_$chain"]
+    $buffer setLocation {*}$end_location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm Y] connect $out_net
+    $port connect $out_net
+    lappend chain_ends $buffer
+    lappend end_cells [[$buffer getMaster] getName]
 
     puts "scan chain $chain: clock $root, [llength $order] flops, ends in [join $end_cells { then }]"
     incr chain
