@@ -13,7 +13,13 @@ export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram_256x128.lef \
 include $(GRADE_DIR)/vmu_bank/grade.mk
 export LIB_DIR = $(GRADE_LIB_DIR)
 export ADDITIONAL_LIBS = $(GRADE_MACRO_LIBS_SS)
-export LAYER_PARASITICS_FILE = $(GRADE_PARASITICS)
+export GRADE_PARASITICS GRADE_CLOCK_TRUNK_MIN GRADE_MACRO_LIBS_SS GRADE_MACRO_LIBS_TT GRADE_MACRO_LIBS_FF
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/clock_parasitics.tcl
+
+# corners: setup at SS, hold at FF, each with the memories' scaled views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(GRADE_MACRO_LIBS_SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(GRADE_MACRO_LIBS_FF)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/bank_floorplan.tcl
@@ -24,14 +30,37 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/bank_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
 
-# routing layers: the bank leaves M7 and above to the top
+# routing layers: the bank leaves M7 and above to the top, and the clock trunks keep to M5 and M6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = $(GRADE_CLOCK_TRUNK_MIN)
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/bank_fastroute.tcl
 
 # placement
 export SCAN_CHAINS = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 export PLACE_DENSITY = 0.60
+
+# clock tree: LVT buffers on a tree of bounded skew, memories hung on it afterwards, and timing
+# repaired once the port budgets follow the tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_detach_memories.tcl
+export CTS_MEMORY_DRIVER = BUFx12f_ASAP7_75t_L
+export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+
+# repair margins in ps: hold keeps room for the top, where flat timing reads hold inside the bank
+# 4 to 6 ps worse, and for the flow's single set of derates at the fast corner
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# final report: each corner with its own read of the extracted parasitics
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl
+
+# the replay queue is a register file with no layout
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,22 @@
+# memories leave the clock before the tree is built and are hung on the register tree after it:
+# the tree builder would give them a tree of their own, clocked apart from their registers
+set block [ord::get_db_block]
+set ::detached_clock_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]]
+    if { ![sta::is_clock $pin] } {
+      continue
+    }
+    lappend ::detached_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $::detached_clock_pins] memory clock pins detached"

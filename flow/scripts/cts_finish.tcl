@@ -1,0 +1,169 @@
+# memories onto the register tree of the clock that they were taken from. Each gets two buffers of
+# its own: one beside a buffer of the tree near the memory, fed from the same net, and one at the
+# memory's clock pin, with the long wire between them. Their clock pins have 25 fF and sit up to
+# 100 um from the logic: hung on a register leaf net they slowed its edges past the slew limit, and
+# a buffer at the pin fed straight from a trunk net slowed the trunk past it.
+
+# the nets and buffers from the root to a leaf buffer, each net with the buffer of the path that it
+# feeds
+proc clock_path_to_leaf { root leaf } {
+  set path {}
+  set buffer $leaf
+  while { 1 } {
+    set net [[$buffer findITerm A] getNet]
+    set path [linsert $path 0 [list $net $buffer]]
+    if { [$net getName] == [$root getName] } {
+      break
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set buffer [$iterm getInst]
+      }
+    }
+    if { $buffer == "" || ![string match BUF* [[$buffer getMaster] getName]] } {
+      break
+    }
+  }
+  return $path
+}
+
+# buffers of the tree that drive register clock pins, not clock gates
+proc clock_leaf_buffers { root } {
+  set leaves {}
+  set queue [list $root]
+  while { $queue != {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output == "NULL" } {
+        continue
+      }
+      lappend queue $output
+      foreach load [$output getITerms] {
+        if { [$load isInputSignal] && [[$load getMTerm] getName] == "CLK"
+             && ![string match ICG* [[[$load getInst] getMaster] getName]] } {
+          lappend leaves $inst
+          break
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# rising-edge clock arrival at a pin, midway between early and late, at the setup corner
+proc clock_arrival { pin_name } {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    utl::error FLW 961 "no clock arrival at $pin_name"
+  }
+  return [expr { ($early + $late) / 2 }]
+}
+
+proc make_buffer { name master location } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set taps {}
+set index 0
+foreach entry $::detached_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set memory [$block findInst $inst_name]
+  set iterm [$memory findITerm $pin_name]
+  set root [$block findNet $root_name]
+  lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+  set best ""
+  foreach leaf [clock_leaf_buffers $root] {
+    lassign [$leaf getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 960 "no leaf of the $root_name tree for $inst_name/$pin_name"
+  }
+
+  # the pin buffer stands just outside the macro's edge at the pin
+  set box [$memory getBBox]
+  set master [[ord::get_db] findMaster $::env(CTS_MEMORY_BUFFER)]
+  set x [expr { abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? $pin_x - [$master getWidth] - $dbu : $pin_x + $dbu }]
+  set y [expr { min($pin_y, [[$block getCoreArea] yMax] - [$master getHeight]) }]
+  set at_pin [make_buffer "clock_memory_pin_$index" $::env(CTS_MEMORY_BUFFER) [list $x $y]]
+  set pin_net [odb::dbNet_create $block "clock_memory_pin_$index"]
+  $pin_net setSigType CLOCK
+  [$at_pin findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+
+  # the driver of the long wire starts beside the leaf buffer, on that buffer's own net
+  set path [clock_path_to_leaf $root $best]
+  set driver [make_buffer "clock_memory_driver_$index" $::env(CTS_MEMORY_DRIVER) [$best getLocation]]
+  set wire [odb::dbNet_create $block "clock_memory_wire_$index"]
+  $wire setSigType CLOCK
+  [$driver findITerm A] connect [lindex $path end 0]
+  [$driver findITerm Y] connect $wire
+  [$at_pin findITerm A] connect $wire
+  lappend taps [list $driver $path "$inst_name/$pin_name"]
+  incr index
+}
+global_connect
+
+# port budgets follow the tree once it is built, so the constraints are read again before repair
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# the two buffers make a memory about a stage later than the registers of its leaf, so each driver
+# is also tried one net further up the tree, beside the buffer that that net feeds, and left where
+# the memory comes nearer the registers' mean clock arrival
+set mean [mean_clock_arrival clk slow]
+foreach tap $taps {
+  lassign $tap driver path pin
+  set input [$driver findITerm A]
+  set best ""
+  foreach step [lrange $path end-1 end] {
+    lassign $step net beside
+    $input disconnect
+    $input connect $net
+    $driver setLocation {*}[$beside getLocation]
+    estimate_parasitics -placement
+    set gap [expr { abs([clock_arrival $pin] - $mean) }]
+    if { $best == "" || $gap < $best_gap } {
+      set best $step
+      set best_gap $gap
+    }
+  }
+  lassign $best net beside
+  $input disconnect
+  $input connect $net
+  $driver setLocation {*}[$beside getLocation]
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+foreach tap $taps {
+  lassign $tap driver path pin
+  puts [format "clock tree: %s at %.1f ps, from %s, against a register mean of %.1f ps" $pin \
+    [clock_arrival $pin] [[[$driver findITerm A] getNet] getName] $mean]
+}
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_clock_skew
+report_wns
+report_tns
+report_worst_slack -min
