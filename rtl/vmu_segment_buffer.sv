@@ -162,6 +162,7 @@ module vmu_segment_buffer
   logic [7:0] e_fbase;
   logic [6:0] e_span;
   logic [SLOT_W-1:0] head;
+  logic [SLOT_W-1:0] free_head;
 
   logic [5:0] e_width;
   logic e_last;
@@ -201,7 +202,6 @@ module vmu_segment_buffer
 
   // slots read by this access, released once the lanes take the block that holds them
   logic [3:0] issue_free;
-  logic [SLOT_W-1:0] free_head;
 
   always_comb begin
     issue_free = 4'd0;
@@ -454,7 +454,10 @@ module vmu_segment_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (s2_go) begin
+    if (!rst_n) begin
+      o_error <= 1'b0;
+      ld_last <= 1'b0;
+    end else if (s2_go) begin
       o_error <= (t2_error || (!t2_first && !t2_block && o_error));
       if (t2_end) begin
         ld_last <= t2_last;
