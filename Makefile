@@ -46,18 +46,21 @@ synth-top: $(ROOT)/build/synth/vmu_top/synth.v
 equiv-bank: $(ROOT)/build/equiv/vmu_bank/pass
 equiv-bank-placed: $(ROOT)/build/equiv/vmu_bank_placed/pass
 
-# sign-off before routing: the bank on its placed layout, the top on its netlist
+# sign-off before routing: the bank on its placed layout, the top on its netlist with the views of
+# the placed bank
 EARLY_vmu_bank ?= $(ROOT)/build/flow/vmu_bank/placed.def
 EARLY_vmu_top ?= $(ROOT)/build/synth/vmu_top/synth.v
+EARLY_NEEDS_vmu_top = flow-vmu_bank-views-placed
+EARLY_ARGS_vmu_top = -D bank_views=build/flow/vmu_bank/abstract
 
 $(addprefix signoff-early-,$(LEVELS)): signoff-early-%: $(GRADE_DIR)/done
-	$(MAKE) $(EARLY_$*)
-	signoff run signoff/$*.toml --early $(EARLY_$*)
+	$(MAKE) $(EARLY_$*) $(EARLY_NEEDS_$*)
+	signoff run signoff/$*.toml --early $(EARLY_$*) $(EARLY_ARGS_$*)
 
 signoff-early: $(addprefix signoff-early-,$(LEVELS))
 
 # whole sign-off, bank first: each level's files come from the flow's rules
-SIGNOFF_FILES_vmu_bank ?= $(ROOT)/build/synth/vmu_bank/synth.v
+SIGNOFF_FILES_vmu_bank ?= flow-vmu_bank-views
 SIGNOFF_FILES_vmu_top ?= $(ROOT)/build/synth/vmu_top/synth.v
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(GRADE_DIR)/done

@@ -96,14 +96,43 @@ FLOW_ARGS_vmu_bank = SYNTH_NETLIST_FILES=$(FLOW_NETLIST_vmu_bank) SDC_FILE=$(FLO
 
 $(eval $(call flow_level,vmu_bank))
 
-# the top places the bank by an abstract written from the bank's legal, repaired placement until a
-# routed one exists
-FLOW_ABSTRACT_STAGE ?= 3_place
-$(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef: $(call flow_results,vmu_bank)/$(FLOW_ABSTRACT_STAGE).odb
-	$(call flow_make,vmu_bank) ABSTRACT_SOURCE=$(FLOW_ABSTRACT_STAGE) do-generate_abstract
-	mkdir -p $(dir $@)
-	cp $(call flow_results,vmu_bank)/vmu_bank.lef $@
-	cp $(call flow_results,vmu_bank)/vmu_bank_typ.lib $(dir $@)vmu_bank_SS.lib
+# views of the bank for the top, each corner in a session of its own: from the legal, repaired
+# placement into abstract/, which CI builds and the top's early runs read, and from the routed layout
+# into views/, with its GDS, for sign-off
+FLOW_VIEW_CORNERS = SS TT FF
+flow_view = $(call flow_make,vmu_bank) VIEW_STAGE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(3) \
+  RUN_LOG_NAME_STEM=views_$(1)_$(2) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/block_views.tcl > /dev/null
+
+define flow_views
+$(call flow_stamps,vmu_bank)/views_$(1).md5: $(call flow_results,vmu_bank)/$(1).odb $(FLOW_SCRIPT_DIR)/block_views.tcl \
+    $(FLOW_SDC_vmu_bank) $(call flow_stamps,vmu_bank)/settings.generate_abstract FLOW_FORCE
+	@md5sum $$(filter-out FLOW_FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_BUILD)/vmu_bank/$(2)/vmu_bank.lef: $(call flow_stamps,vmu_bank)/views_$(1).md5
+	rm -rf $$(@D)
+	$(foreach corner,$(FLOW_VIEW_CORNERS),$$(call flow_view,$(1),$(corner),$$(@D)) &&) true
+endef
+$(eval $(call flow_views,3_place,abstract))
+$(eval $(call flow_views,6_final,views))
+
+$(FLOW_BUILD)/vmu_bank/views/vmu_bank.gds: $(call flow_results,vmu_bank)/6_final.gds $(FLOW_BUILD)/vmu_bank/views/vmu_bank.lef
+	cp $< $@
+
+# clock wire by layer of a routed level, trunks against the grade set-up's trunk layers
+FLOW_TRUNK_LAYERS_vmu_bank = M5 M6
+FLOW_TRUNK_LAYERS_vmu_top = M6 M7
+define flow_clock_wire
+$(FLOW_BUILD)/$(1)/clock_wire.rpt: $(call flow_results,$(1))/6_final.odb $(FLOW_SCRIPT_DIR)/clock_wire_layers.py
+	python3 $(FLOW_SCRIPT_DIR)/clock_wire_layers.py $(call flow_results,$(1))/6_final.def \
+	  --trunk-layers $(FLOW_TRUNK_LAYERS_$(1)) --report $$@
+endef
+$(foreach level,vmu_bank vmu_top,$(eval $(call flow_clock_wire,$(level))))
+
+.PHONY: flow-vmu_bank-views-placed flow-vmu_bank-views
+flow-vmu_bank-views-placed: $(FLOW_BUILD)/vmu_bank/abstract/vmu_bank.lef
+flow-vmu_bank-views: $(FLOW_BUILD)/vmu_bank/views/vmu_bank.lef $(FLOW_BUILD)/vmu_bank/views/vmu_bank.gds \
+  $(FLOW_BUILD)/vmu_bank/clock_wire.rpt
 
 FLOW_NETLIST_vmu_top ?= $(FLOW_ROOT)/build/synth/vmu_top/synth.v
 FLOW_SDC_vmu_top ?= $(FLOW_ROOT)/constraints/vmu_top.sdc

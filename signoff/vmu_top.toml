@@ -1,6 +1,10 @@
 include = "signoff/vmu_top.limits.toml"
 design = "designs/vmu_top.json"
 
+# the bank's views: those of its routed layout, or those of its placement where CI has placed it only
+[vars]
+bank_views = "build/flow/vmu_bank/views"
+
 [files]
 synth = "build/synth/vmu_top/synth.v"
 def = "build/flow/vmu_top/results/asap7/vmu_top/base/6_final.def"
@@ -62,9 +66,9 @@ lib = ["build/grade/lib/asap7sc7p5t_*_FF_nldm_*"]
 # the bank, hardened once and placed four times
 [[macro]]
 name = "vmu_bank"
-lef = "build/flow/vmu_bank/abstract/vmu_bank.lef"
-gds = "build/flow/vmu_bank/results/asap7/vmu_bank/base/6_final.gds"
-lib = { slow = "build/flow/vmu_bank/abstract/vmu_bank_SS.lib", typical = "build/flow/vmu_bank/abstract/vmu_bank_TT.lib", fast = "build/flow/vmu_bank/abstract/vmu_bank_FF.lib" }
+lef = "$bank_views/vmu_bank.lef"
+gds = "build/flow/vmu_bank/views/vmu_bank.gds"
+lib = { slow = "$bank_views/vmu_bank_SS.lib", typical = "$bank_views/vmu_bank_TT.lib", fast = "$bank_views/vmu_bank_FF.lib" }
 
 # memories: the platform's LEF, the project's models, and the grade set-up's
 # views scaled from the typical-only figures (estimates)
