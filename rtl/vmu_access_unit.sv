@@ -3,9 +3,9 @@ module vmu_access_unit
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // command queue
-  input  logic [2:0] q_head,
   input  logic [3:0] q_count,
   output logic q_pop,
   output logic [2:0] q_index,
@@ -19,6 +19,7 @@ module vmu_access_unit
   input  logic [31:0] q_stride,
   input  logic [16:0] q_blocks,
   input  logic [4:0] q_tail,
+  input  logic q_has_blocks,
 
   // load commands to the read side
   output logic ld_cmd_valid,
@@ -68,14 +69,15 @@ module vmu_access_unit
   input  logic [33:0] probe_line,
   output logic probe_grant,
   output logic line_event,
+  output logic ra_pop,
 
   // issue register
-  output logic iss_valid,
+  output logic [3:0] iss_select,
   output logic iss_store,
   output logic [34:0] iss_addr,
   output logic [SLOT_W-1:0] iss_slot,
   output logic [31:0] iss_strb,
-  output logic probe_iss_valid,
+  output logic [3:0] probe_iss_select,
   output logic [33:0] probe_iss_line,
 
   output logic idle
@@ -99,7 +101,6 @@ module vmu_access_unit
 
   logic a0_valid;
   logic a0_go;
-  logic a0_accept;
   logic emit;
   logic load_cmd;
   logic q_avail;
@@ -107,44 +108,43 @@ module vmu_access_unit
   logic g_last;
   logic [5:0] g_width;
 
-  assign q_index = q_head + taken[2:0];
   assign q_avail = taken < q_count;
-  assign q_load_blocks = !q_op && q_blocks != 17'd0;
+  assign q_load_blocks = !q_op && q_has_blocks;
   assign g_last = g_left <= 17'd1;
   assign g_width = 6'd1 << g_ew;
-  assign a0_accept = !a0_valid | a0_go;
 
   // segment store assembly
   logic s_ready;
-  logic [15:0] s_left;
+  logic [15:0] s_rest;
+  logic [5:0] s_group;
+  logic s_prepare;
   logic [2:0] s_field;
   logic [4:0] s_seg;
   logic [4:0] s_spos;
   logic [4:0] s_dpos;
   logic [SDQ_W:0] au_sp;
   logic [5:0] s_elements;
-  logic [5:0] s_group;
   logic s_group_end;
   logic s_block_end;
-  logic [SDQ_W:0] sdq_present;
+  logic lane_block_ready;
+  logic group_ready;
   logic asm_read;
   logic acc_free;
+  logic acc_busy;
   logic a0_reads;
   logic a0_block;
   logic a0_store;
   logic a0_assemble;
 
   assign s_elements = 6'd32 >> g_ew;
-  assign s_group = s_left <= 16'(s_elements) ? s_left[5:0] : s_elements;
   assign s_group_end = s_seg == 5'(s_group - 6'd1) && s_field == g_nf;
   assign s_block_end = s_dpos == 5'(6'd32 - g_width) || s_group_end;
-  assign sdq_present = sdq_written - au_sp;
-  assign acc_free = !(a0_valid && a0_assemble) || a0_go;
+  assign acc_free = !acc_busy;
   assign a0_reads = a0_valid && a0_block && a0_store && !a0_assemble;
-  assign asm_read = g_valid && g_assemble && g_left != 17'd0 && !s_ready && acc_free && !a0_reads
-                    && sdq_present >= 7'({1'b0, g_nf} + 4'd1);
+  assign asm_read = g_valid && g_assemble && g_left != 17'd0 && !s_ready && !s_prepare && acc_free && !a0_reads
+                    && group_ready;
 
-  assign emit = g_valid && a0_accept && !(g_assemble && g_left != 17'd0 && !s_ready);
+  assign emit = g_valid && !spare_valid && !(g_assemble && g_left != 17'd0 && !s_ready);
   assign load_cmd = q_avail && (!g_valid || (emit && g_last)) && (!q_load_blocks || ld_cmd_ready);
 
   assign ld_cmd_valid = load_cmd && q_load_blocks;
@@ -175,21 +175,34 @@ module vmu_access_unit
     end
   end
 
-  // generator fields carry no reset: g_valid qualifies them
+  // generator fields carry no reset, g_valid qualifies them; those of the command itself change only at a load
+  logic command_clk;
+
+  vmu_clock_gate u_gate_command (
+    .clk(clk),
+    .enable(load_cmd | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    g_op <= q_op;
+    g_strided <= q_strided;
+    g_assemble <= q_op && q_segment;
+    g_ew <= q_ew;
+    g_nf <= q_nf;
+    g_stride <= q_stride;
+    g_tail <= q_tail;
+  end
+
   always_ff @(posedge clk) begin
     if (load_cmd) begin
-      g_op <= q_op;
-      g_strided <= q_strided;
-      g_assemble <= q_op && q_segment;
-      g_ew <= q_ew;
-      g_nf <= q_nf;
       g_addr <= q_addr;
-      g_stride <= q_stride;
       g_left <= q_blocks;
-      g_tail <= q_tail;
       g_pos <= '0;
       g_first <= 1'b1;
-      s_left <= q_length;
+      s_rest <= q_length;
+      s_prepare <= 1'b1;
       s_field <= '0;
       s_seg <= '0;
       s_spos <= '0;
@@ -202,10 +215,16 @@ module vmu_access_unit
         g_first <= 1'b0;
         g_prev_line <= g_addr[39:6];
       end
+      if (s_prepare) begin
+        s_group <= s_rest > 16'(s_elements) ? s_elements : s_rest[5:0];
+        s_rest <= s_rest > 16'(s_elements) ? s_rest - 16'(s_elements) : 16'd0;
+        s_prepare <= 1'b0;
+      end
       if (asm_read) begin
         s_dpos <= s_dpos + g_width[4:0];
         if (s_group_end) begin
-          s_left <= s_left - 16'(s_group);
+          s_group <= s_rest > 16'(s_elements) ? s_elements : s_rest[5:0];
+          s_rest <= s_rest > 16'(s_elements) ? s_rest - 16'(s_elements) : 16'd0;
           s_field <= '0;
           s_seg <= '0;
           s_spos <= '0;
@@ -220,7 +239,9 @@ module vmu_access_unit
     end
   end
 
-  // candidate register
+  // two candidate registers, so that the issue decision never reaches back into the generator
+  localparam int CAND_W = 60;
+
   logic a0_pop;
   logic [34:0] a0_addr;
   logic [4:0] a0_low;
@@ -230,29 +251,53 @@ module vmu_access_unit
   logic a0_element;
   logic a0_last_use;
   logic a0_newline;
+  logic spare_valid;
+  logic [CAND_W-1:0] candidate;
+  logic [CAND_W-1:0] a0_value;
+  logic [CAND_W-1:0] spare_value;
+
+  assign candidate = {g_left != 17'd0, g_last, g_op, g_assemble, g_addr[39:5], g_strided ? g_addr[4:0] : 5'd0,
+                      g_strided ? g_width : (g_left == 17'd1 && g_tail != 5'd0) ? {1'b0, g_tail} : 6'd32,
+                      g_pos, g_ew, g_strided, !g_strided || g_pos == 5'(6'd32 - g_width) || g_left == 17'd1,
+                      g_first || g_addr[39:6] != g_prev_line};
+  assign {a0_block, a0_pop, a0_store, a0_assemble, a0_addr, a0_low, a0_count, a0_src, a0_ew, a0_element,
+          a0_last_use, a0_newline} = a0_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a0_valid <= 1'b0;
-    end else if (a0_accept) begin
-      a0_valid <= emit;
+      spare_valid <= 1'b0;
+    end else begin
+      if (a0_go) begin
+        a0_valid <= spare_valid || emit;
+        spare_valid <= 1'b0;
+      end else if (a0_valid) begin
+        spare_valid <= spare_valid || emit;
+      end else begin
+        a0_valid <= emit;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      a0_block <= g_left != 17'd0;
-      a0_pop <= g_last;
-      a0_store <= g_op;
-      a0_assemble <= g_assemble;
-      a0_addr <= g_addr[39:5];
-      a0_low <= g_strided ? g_addr[4:0] : 5'd0;
-      a0_count <= g_strided ? g_width : (g_left == 17'd1 && g_tail != 5'd0) ? {1'b0, g_tail} : 6'd32;
-      a0_src <= g_pos;
-      a0_ew <= g_ew;
-      a0_element <= g_strided;
-      a0_last_use <= !g_strided || g_pos == 5'(6'd32 - g_width) || g_left == 17'd1;
-      a0_newline <= g_first || g_addr[39:6] != g_prev_line;
+    if (a0_go) begin
+      a0_value <= spare_valid ? spare_value : candidate;
+    end else if (!a0_valid) begin
+      a0_value <= candidate;
+    end
+    if (a0_valid && !a0_go && !spare_valid) begin
+      spare_value <= candidate;
+    end
+  end
+
+  // a segment store's assembly register is taken when its block issues
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_busy <= 1'b0;
+    end else if (emit && g_assemble && g_left != 17'd0) begin
+      acc_busy <= 1'b1;
+    end else if (a0_go && a0_assemble && a0_block) begin
+      acc_busy <= 1'b0;
     end
   end
 
@@ -273,7 +318,7 @@ module vmu_access_unit
   assign probe_bank = probe_line[1:0];
   assign credit_ok = credit[a0_bank] != 4'd0;
   assign load_ok = !used[7];
-  assign store_ok = st_count[a0_bank] != 2'd0 && wq_ready && (a0_assemble ? acc_full : sdq_written != au_sp);
+  assign store_ok = st_count[a0_bank] != 2'd0 && wq_ready && (a0_assemble ? acc_full : lane_block_ready);
   assign a0_go = a0_valid && (!a0_block || (credit_ok && (a0_store ? store_ok : load_ok)));
   assign a0_issue = a0_go && a0_block;
   assign a0_read = a0_issue && a0_store && !a0_assemble;
@@ -286,7 +331,17 @@ module vmu_access_unit
   assign slot_reserve = a0_issue && !a0_store;
   assign slot_index = lq_tail;
   assign slot_used = used;
-  assign line_event = a0_issue && !a0_store && a0_newline;
+
+  // the refill-ahead unit hears of new lines and pops a cycle later, which only makes it more careful
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_event <= 1'b0;
+      ra_pop <= 1'b0;
+    end else begin
+      line_event <= a0_issue && !a0_store && a0_newline;
+      ra_pop <= q_pop;
+    end
+  end
   assign wq_reserve = a0_issue && a0_store;
   assign acc_claim = a0_issue && a0_assemble;
 
@@ -320,21 +375,48 @@ module vmu_access_unit
     end
   end
 
+  // the next command's index is kept, not added from the head, to keep the queue's mux off an adder
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_index <= '0;
+    end else begin
+      q_index <= q_index + 3'(load_cmd);
+    end
+  end
+
+  // store data presence is registered against the store data queue's pointer of the cycle before, so a lane
+  // block is seen a cycle after its write and the issue decision starts from flops only
+  logic [SDQ_W:0] au_sp_next;
+  logic [SDQ_W:0] present_next;
+  logic [3:0] fields_next;
+
+  always_comb begin
+    au_sp_next = au_sp;
+    if (a0_read && a0_last_use) begin
+      au_sp_next = au_sp + 7'd1;
+    end else if (asm_read && s_group_end) begin
+      au_sp_next = au_sp + 7'({1'b0, g_nf} + 4'd1);
+    end
+  end
+
+  assign present_next = sdq_written - au_sp_next;
+  assign fields_next = load_cmd ? {1'b0, q_nf} + 4'd1 : {1'b0, g_nf} + 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= '0;
       used <= '0;
       lq_tail <= '0;
       au_sp <= '0;
+      lane_block_ready <= 1'b0;
+      group_ready <= 1'b0;
     end else begin
       taken <= taken + 4'(load_cmd) - 4'(q_pop);
       used <= used + 8'(slot_reserve) - 8'(slot_free);
       lq_tail <= lq_tail + SLOT_W'(slot_reserve);
-      if (a0_read && a0_last_use) begin
-        au_sp <= au_sp + 7'd1;
-      end else if (asm_read && s_group_end) begin
-        au_sp <= au_sp + 7'({1'b0, g_nf} + 4'd1);
-      end
+      au_sp <= au_sp_next;
+      lane_block_ready <= present_next != '0;
+      group_ready <= present_next >= 7'(fields_next);
     end
   end
 
@@ -356,6 +438,7 @@ module vmu_access_unit
   logic [5:0] a2_count;
   logic p1_valid;
   logic p2_valid;
+  logic probe_iss_valid;
   logic [33:0] p1_line;
   logic [33:0] p2_line;
   logic [31:0] a2_mask;
@@ -368,6 +451,8 @@ module vmu_access_unit
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
       probe_iss_valid <= 1'b0;
+      iss_select <= '0;
+      probe_iss_select <= '0;
     end else begin
       a1_valid <= a0_issue;
       a2_valid <= a1_valid;
@@ -375,6 +460,8 @@ module vmu_access_unit
       p1_valid <= probe_grant;
       p2_valid <= p1_valid;
       probe_iss_valid <= p2_valid;
+      iss_select <= a2_valid ? 4'd1 << a2_addr[2:1] : 4'd0;
+      probe_iss_select <= p2_valid ? 4'd1 << p2_line[1:0] : 4'd0;
     end
   end
 
@@ -402,7 +489,6 @@ module vmu_access_unit
     probe_iss_line <= p2_line;
   end
 
-  assign iss_valid = a3_valid;
   assign acc_take = a2_valid && a2_store && a2_assemble;
   assign wq_push = a3_valid && iss_store;
 

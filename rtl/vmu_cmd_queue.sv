@@ -12,7 +12,6 @@ module vmu_cmd_queue
   input  logic [127:0] cmd_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  output logic [2:0] head,
   output logic [3:0] count,
   input  logic pop,
   output logic empty,
@@ -29,6 +28,7 @@ module vmu_cmd_queue
   output logic [31:0] au_stride,
   output logic [16:0] au_blocks,
   output logic [4:0] au_tail,
+  output logic au_has_blocks,
 
   // refill-ahead port
   input  logic [2:0] ra_index,
@@ -36,7 +36,8 @@ module vmu_cmd_queue
   output logic ra_strided,
   output logic [39:0] ra_addr,
   output logic [31:0] ra_stride,
-  output logic [16:0] ra_blocks
+  output logic [16:0] ra_blocks,
+  output logic ra_has_blocks
 );
 
   localparam int DEPTH = 8;
@@ -65,9 +66,10 @@ module vmu_cmd_queue
   // decode stage 1: raw fields
   logic s1_valid;
   logic s1_op;
-  logic [1:0] s1_mode;
+  logic s1_strided;
+  logic s1_segment;
   logic [1:0] s1_ew;
-  logic [2:0] s1_nf;
+  logic [2:0] s1_fields_minus_one;
   logic [15:0] s1_length;
   logic [39:0] s1_base;
   logic [31:0] s1_stride;
@@ -82,27 +84,27 @@ module vmu_cmd_queue
 
   always_ff @(posedge s1_clk) begin
     s1_op <= cmd_data[0];
-    s1_mode <= cmd_data[2:1];
+    s1_strided <= cmd_data[2:1] == 2'd1;
+    s1_segment <= cmd_data[2:1] == 2'd2 && cmd_data[7:5] != 3'd0;
+    s1_fields_minus_one <= cmd_data[2:1] == 2'd2 ? cmd_data[7:5] : 3'd0;
     s1_ew <= cmd_data[4:3];
-    s1_nf <= cmd_data[7:5];
     s1_length <= cmd_data[31:16];
     s1_base <= cmd_data[71:32];
     s1_stride <= cmd_data[103:72];
   end
 
   // decode stage 2: mode, fields product, alignment
-  logic s1_strided;
-  logic s1_segment;
-  logic [2:0] s1_fields_minus_one;
-  logic [18:0] s1_product;
   logic [39:0] s1_align_mask;
   logic [39:0] s1_addr;
   logic [31:0] s1_stride_aligned;
 
-  assign s1_strided = s1_mode == 2'd1;
-  assign s1_segment = s1_mode == 2'd2 && s1_nf != 3'd0;
-  assign s1_fields_minus_one = s1_segment ? s1_nf : 3'd0;
-  assign s1_product = 19'(s1_length) * (19'(s1_fields_minus_one) + 19'd1);
+  // length times the fields, as two partial sums here and their sum in the next stage
+  logic [18:0] s1_part_low;
+  logic [18:0] s1_part_high;
+
+  assign s1_part_low = 19'(s1_length) + (s1_fields_minus_one[0] ? 19'(s1_length) : 19'd0);
+  assign s1_part_high = (s1_fields_minus_one[1] ? 19'(s1_length) << 1 : 19'd0)
+                        + (s1_fields_minus_one[2] ? 19'(s1_length) << 2 : 19'd0);
   assign s1_align_mask = s1_strided ? ~((40'd1 << s1_ew) - 40'd1) : ~40'd31;
   assign s1_addr = s1_base & s1_align_mask;
   assign s1_stride_aligned = s1_stride & s1_align_mask[31:0];
@@ -116,7 +118,8 @@ module vmu_cmd_queue
   logic [15:0] s2_length;
   logic [39:0] s2_addr;
   logic [31:0] s2_stride;
-  logic [18:0] s2_product;
+  logic [18:0] s2_part_low;
+  logic [18:0] s2_part_high;
   logic s2_clk;
 
   vmu_clock_gate u_gate_s2 (
@@ -135,36 +138,70 @@ module vmu_cmd_queue
     s2_length <= s1_length;
     s2_addr <= s1_addr;
     s2_stride <= s1_stride_aligned;
-    s2_product <= s1_product;
+    s2_part_low <= s1_part_low;
+    s2_part_high <= s1_part_high;
+  end
+
+  // decode stage 3: bytes of the memory range
+  logic s3_valid;
+  logic s3_op;
+  logic s3_strided;
+  logic s3_segment;
+  logic [1:0] s3_ew;
+  logic [2:0] s3_nf;
+  logic [15:0] s3_length;
+  logic [39:0] s3_addr;
+  logic [31:0] s3_stride;
+  logic [21:0] s3_bytes;
+  logic s3_clk;
+
+  vmu_clock_gate u_gate_s3 (
+    .clk(clk),
+    .enable(s2_valid | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_op <= s2_op;
+    s3_strided <= s2_strided;
+    s3_segment <= s2_segment;
+    s3_ew <= s2_ew;
+    s3_nf <= s2_nf;
+    s3_length <= s2_length;
+    s3_addr <= s2_addr;
+    s3_stride <= s2_stride;
+    s3_bytes <= 22'(s2_part_low + s2_part_high) << s2_ew;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
     end else begin
       s1_valid <= accept;
       s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
     end
   end
 
-  // decode stage 3: bytes, blocks and tail, written into the entry
-  logic [21:0] s2_bytes;
-  logic [16:0] s2_blocks;
-  logic [4:0] s2_tail;
+  // blocks and tail, written into the entry
+  logic [16:0] s3_blocks;
+  logic [4:0] s3_tail;
 
-  assign s2_bytes = 22'(s2_product) << s2_ew;
-  assign s2_blocks = s2_strided ? 17'(s2_length) : s2_bytes[21:5] + 17'(|s2_bytes[4:0]);
-  assign s2_tail = s2_strided ? 5'd0 : s2_bytes[4:0];
+  assign s3_blocks = s3_strided ? 17'(s3_length) : s3_bytes[21:5] + 17'(|s3_bytes[4:0]);
+  assign s3_tail = s3_strided ? 5'd0 : s3_bytes[4:0];
 
   // entries
-  localparam int ENTRY_BITS = 118;
+  localparam int ENTRY_BITS = 119;
 
   logic [2:0] tail_index;
-  logic [ENTRY_BITS-1:0] s2_entry;
+  logic [ENTRY_BITS-1:0] s3_entry;
   logic [ENTRY_BITS-1:0] entry [DEPTH];
 
-  assign s2_entry = {s2_op, s2_strided, s2_segment, s2_ew, s2_nf, s2_length, s2_addr, s2_stride, s2_blocks, s2_tail};
+  assign s3_entry = {s3_op, s3_strided, s3_segment, s3_ew, s3_nf, s3_length, s3_addr, s3_stride, s3_blocks, s3_tail,
+                    s3_length != 16'd0};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
@@ -172,13 +209,13 @@ module vmu_cmd_queue
 
     vmu_clock_gate u_gate (
       .clk(clk),
-      .enable((s2_valid && tail_index == 3'(i)) | !rst_n),
+      .enable((s3_valid && tail_index == 3'(i)) | !rst_n),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= s2_entry;
+      value <= s3_entry;
     end
 
     assign entry[i] = value;
@@ -186,13 +223,11 @@ module vmu_cmd_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
       tail_index <= '0;
       count <= '0;
     end else begin
-      head <= head + 3'(pop);
-      tail_index <= tail_index + 3'(s2_valid);
-      count <= count + 4'(s2_valid) - 4'(pop);
+      tail_index <= tail_index + 3'(s3_valid);
+      count <= count + 4'(s3_valid) - 4'(pop);
     end
   end
 
@@ -204,7 +239,7 @@ module vmu_cmd_queue
 
   assign au_entry = entry[au_index];
   assign ra_entry = entry[ra_index];
-  assign {au_op, au_strided, au_segment, au_ew, au_nf, au_length, au_addr, au_stride, au_blocks, au_tail} = au_entry;
+  assign {au_op, au_strided, au_segment, au_ew, au_nf, au_length, au_addr, au_stride, au_blocks, au_tail, au_has_blocks} = au_entry;
 
   // the refill-ahead unit has no use for the layout fields
   /* verilator lint_off UNUSEDSIGNAL */
@@ -215,6 +250,6 @@ module vmu_cmd_queue
   logic [4:0] ra_tail;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign {ra_op, ra_strided, ra_segment, ra_ew, ra_nf, ra_length, ra_addr, ra_stride, ra_blocks, ra_tail} = ra_entry;
+  assign {ra_op, ra_strided, ra_segment, ra_ew, ra_nf, ra_length, ra_addr, ra_stride, ra_blocks, ra_tail, ra_has_blocks} = ra_entry;
 
 endmodule

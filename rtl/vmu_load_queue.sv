@@ -18,9 +18,8 @@ module vmu_load_queue
   input  logic rd_valid,
   input  logic [SLOT_W-1:0] rd_slot,
   output logic [255:0] rd_data,
-  input  logic [SLOT_W-1:0] look_slot,
-  output logic look_ready,
-  output logic look_error
+  output logic [LQ_SLOTS-1:0] slot_filled,
+  output logic [LQ_SLOTS-1:0] slot_failed
 );
 
   logic [LQ_SLOTS-1:0] filled;
@@ -38,13 +37,31 @@ module vmu_load_queue
     );
   end
 
+  // the filled bit follows the write by a cycle, which keeps the 128 slot decoders out of the arbiter's cycle
+  logic marked_valid;
+  logic [SLOT_W-1:0] marked_slot;
+  logic marked_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marked_valid <= 1'b0;
+    end else begin
+      marked_valid <= wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    marked_slot <= wr_slot;
+    marked_error <= wr_error;
+  end
+
   // a slot is reserved long after its last read, and written long after its reservation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= '0;
     end else begin
       for (int i = 0; i < LQ_SLOTS; i++) begin
-        if (wr_valid && wr_slot == SLOT_W'(i)) begin
+        if (marked_valid && marked_slot == SLOT_W'(i)) begin
           filled[i] <= 1'b1;
         end else if (reserve && reserve_slot == SLOT_W'(i)) begin
           filled[i] <= 1'b0;
@@ -55,13 +72,13 @@ module vmu_load_queue
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LQ_SLOTS; i++) begin
-      if (wr_valid && wr_slot == SLOT_W'(i)) begin
-        failed[i] <= wr_error;
+      if (marked_valid && marked_slot == SLOT_W'(i)) begin
+        failed[i] <= marked_error;
       end
     end
   end
 
-  assign look_ready = filled[look_slot];
-  assign look_error = failed[look_slot];
+  assign slot_filled = filled;
+  assign slot_failed = failed;
 
 endmodule

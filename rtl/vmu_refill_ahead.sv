@@ -10,7 +10,6 @@ module vmu_refill_ahead
   input  logic [4:0] cfg_ra_reserve,
 
   // command queue, from the access unit's current command onward
-  input  logic [2:0] q_head,
   input  logic [3:0] q_count,
   input  logic q_pop,
   output logic [2:0] q_index,
@@ -19,6 +18,7 @@ module vmu_refill_ahead
   input  logic [39:0] q_addr,
   input  logic [31:0] q_stride,
   input  logic [16:0] q_blocks,
+  input  logic q_has_blocks,
 
   // the access unit reached a new line of a load
   input  logic line_event,
@@ -65,9 +65,27 @@ module vmu_refill_ahead
   logic new_granted;
   logic abandon;
 
-  assign q_index = q_head + r_offset[2:0];
-  assign r_avail = !r_busy && r_offset < q_count;
-  assign r_start = r_avail && !q_op && q_blocks != 17'd0;
+  // the walker reads its entry through a register, taken only once the entry was in the queue and the index
+  // had stopped moving
+  logic v_ok;
+  logic v_op;
+  logic v_strided;
+  logic [39:0] v_addr;
+  logic [31:0] v_stride;
+  logic [16:0] v_blocks;
+  logic v_has_blocks;
+
+  always_ff @(posedge clk) begin
+    v_op <= q_op;
+    v_strided <= q_strided;
+    v_addr <= q_addr;
+    v_stride <= q_stride;
+    v_blocks <= q_blocks;
+    v_has_blocks <= q_has_blocks;
+  end
+
+  assign r_avail = !r_busy && v_ok;
+  assign r_start = r_avail && !v_op && v_has_blocks;
   assign r_skip = r_avail && !r_start;
   assign r_event = r_first || r_addr[39:6] != r_prev_line;
   assign behind = lead < 18'sd0;
@@ -79,8 +97,24 @@ module vmu_refill_ahead
   assign r_finish = r_step && r_left == 17'd1;
 
   logic [3:0] r_offset_up;
+  logic signed [17:0] lead_up;
+  logic signed [17:0] lead_stay;
+
+  assign lead_up = lead + 18'sd1 - 18'(line_event);
+  assign lead_stay = lead - 18'(line_event);
 
   assign r_offset_up = r_offset + 4'(r_skip || r_finish);
+
+  // the walker's entry index moves with the walker, and with the head when the access unit pops under it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_index <= '0;
+      v_ok <= 1'b0;
+    end else begin
+      q_index <= q_index + 3'(r_skip || r_finish || abandon);
+      v_ok <= !(r_skip || r_finish || abandon) && r_offset < q_count;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,8 +134,10 @@ module vmu_refill_ahead
       end
       if (abandon) begin
         lead <= '0;
+      end else if (r_step && r_event) begin
+        lead <= lead_up;
       end else begin
-        lead <= lead + 18'(r_step && r_event) - 18'(line_event);
+        lead <= lead_stay;
       end
     end
   end
@@ -109,14 +145,14 @@ module vmu_refill_ahead
   // lines of a block command: (blocks + first block's position + 1) / 2
   logic [16:0] q_lines;
 
-  assign q_lines = 17'((18'(q_blocks) + 18'(q_addr[5]) + 18'd1) >> 1);
+  assign q_lines = 17'((18'(v_blocks) + 18'(v_addr[5]) + 18'd1) >> 1);
 
   always_ff @(posedge clk) begin
     if (r_start) begin
-      r_strided <= q_strided;
-      r_addr <= q_addr;
-      r_stride <= q_stride;
-      r_left <= q_strided ? q_blocks : q_lines;
+      r_strided <= v_strided;
+      r_addr <= v_addr;
+      r_stride <= v_stride;
+      r_left <= v_strided ? v_blocks : q_lines;
       r_first <= 1'b1;
     end else if (r_step) begin
       r_addr <= r_addr + (r_strided ? {{8{r_stride[31]}}, r_stride} : 40'd64);
@@ -135,20 +171,55 @@ module vmu_refill_ahead
   logic [31:0] rs_line [4];
   logic [7:0] rs_age [4];
   logic [3:0] hold [4];
-  logic [3:0] reserve_ok;
   logic [3:0] resend_ok;
   logic [3:0] push_ok;
   logic [1:0] resend_bank;
   logic resend_any;
   logic [1:0] new_bank;
 
+  // two probe registers toward the access unit, so that its grant never reaches back into the walk
+  logic pq0_valid;
+  logic pq1_valid;
+  logic [41:0] pq0;
+  logic [41:0] pq1;
+  logic [41:0] chosen;
+  logic queue_room;
+  logic queue_push;
+  logic [2:0] queued [4];
+
+  // a granted probe joins its bank's flight list a cycle after the grant, counted meanwhile as granted
+  logic granted;
+  logic [41:0] granted_probe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= 1'b0;
+    end else begin
+      granted <= probe_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_grant) begin
+      granted_probe <= pq0;
+    end
+  end
+
   assign new_bank = r_addr[7:6];
+  assign queue_room = !pq1_valid;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_ok
-    assign reserve_ok[b] = {1'b0, free_entries[5*b +: 5]} > {1'b0, cfg_ra_reserve} + 6'(f_count[b]);
-    assign resend_ok[b] = run && rs_valid[b] && hold[b] == 4'd0 && rs_age[b] != 8'd0 && reserve_ok[b]
-                          && f_count[b] != 3'(TABLE);
-    assign push_ok[b] = run && !rs_valid[b] && reserve_ok[b] && f_count[b] != 3'(TABLE);
+    logic [2:0] busy;
+
+    assign queued[b] = 3'(pq0_valid && pq0[1:0] == 2'(b)) + 3'(pq1_valid && pq1[1:0] == 2'(b))
+                       + 3'(granted && granted_probe[1:0] == 2'(b));
+    assign busy = f_count[b] + queued[b];
+
+    // the reserve counts this unit's probes from the walk until their lookup is done
+    assign resend_ok[b] = run && queue_room && rs_valid[b] && hold[b] == 4'd0 && rs_age[b] != 8'd0
+                          && busy < 3'(TABLE) && {1'b0, free_entries[5*b +: 5]} > {1'b0, cfg_ra_reserve} + 6'(busy);
+    assign push_ok[b] = run && queue_room && !rs_valid[b] && busy < 3'(TABLE)
+                        && {1'b0, free_entries[5*b +: 5]} > {1'b0, cfg_ra_reserve} + 6'(busy);
   end
 
   always_comb begin
@@ -163,9 +234,39 @@ module vmu_refill_ahead
   end
 
   assign new_probe = r_busy && r_event && !behind && room && push_ok[new_bank];
-  assign probe_valid = resend_any || new_probe;
-  assign probe_line = resend_any ? {rs_line[resend_bank], resend_bank} : r_addr[39:6];
-  assign new_granted = probe_grant && !resend_any;
+  assign new_granted = new_probe && !resend_any;
+  assign queue_push = resend_any || new_granted;
+  assign chosen = resend_any ? {rs_age[resend_bank], rs_line[resend_bank], resend_bank} : {lead[7:0], r_addr[39:6]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pq0_valid <= 1'b0;
+      pq1_valid <= 1'b0;
+    end else begin
+      if (probe_grant) begin
+        pq0_valid <= pq1_valid || queue_push;
+        pq1_valid <= 1'b0;
+      end else if (pq0_valid) begin
+        pq1_valid <= pq1_valid || queue_push;
+      end else begin
+        pq0_valid <= queue_push;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_grant) begin
+      pq0 <= pq1_valid ? pq1 : chosen;
+    end else if (!pq0_valid) begin
+      pq0 <= chosen;
+    end
+    if (pq0_valid && !probe_grant && !pq1_valid) begin
+      pq1 <= chosen;
+    end
+  end
+
+  assign probe_valid = pq0_valid;
+  assign probe_line = pq0[33:0];
 
   for (genvar b = 0; b < 4; b++) begin : g_table
     logic push;
@@ -175,14 +276,14 @@ module vmu_refill_ahead
     logic [7:0] head_age;
     logic retry;
 
-    assign push = new_granted && new_bank == 2'(b);
-    assign resend = probe_grant && resend_any && resend_bank == 2'(b);
+    assign push = granted && granted_probe[1:0] == 2'(b);
+    assign resend = resend_any && resend_bank == 2'(b);
     assign done = probe_done[b];
     assign tail = f_head[b] + f_count[b][1:0];
     assign head_age = f_age[b][f_head[b]] - 8'(line_event && f_age[b][f_head[b]] != 8'd0);
 
     // a retried probe waits only while the access unit has not reached its line
-    assign retry = done && probe_retry[b] && head_age != 8'd0 && (!rs_valid[b] || resend);
+    assign retry = done && probe_retry[b] && !rs_valid[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -192,10 +293,10 @@ module vmu_refill_ahead
         hold[b] <= '0;
       end else begin
         f_head[b] <= f_head[b] + 2'(done);
-        f_count[b] <= f_count[b] + 3'(push || resend) - 3'(done);
+        f_count[b] <= f_count[b] + 3'(push) - 3'(done);
         if (retry) begin
           rs_valid[b] <= 1'b1;
-        end else if (resend || !run || (line_event && rs_age[b] <= 8'd1)) begin
+        end else if (resend || !run || (line_event && rs_age[b] <= 8'd1) || rs_age[b] == 8'd0) begin
           rs_valid[b] <= 1'b0;
         end
         if (retry) begin
@@ -218,11 +319,8 @@ module vmu_refill_ahead
     for (genvar i = 0; i < TABLE; i++) begin : g_entry
       always_ff @(posedge clk) begin
         if (push && tail == 2'(i)) begin
-          f_line[b][i] <= r_addr[39:8];
-          f_age[b][i] <= lead[7:0];
-        end else if (resend && tail == 2'(i)) begin
-          f_line[b][i] <= rs_line[b];
-          f_age[b][i] <= rs_age[b] - 8'(line_event);
+          f_line[b][i] <= granted_probe[33:2];
+          f_age[b][i] <= granted_probe[41:34] - 8'(line_event && granted_probe[41:34] != 8'd0);
         end else if (line_event && f_age[b][i] != 8'd0) begin
           f_age[b][i] <= f_age[b][i] - 8'd1;
         end
@@ -231,7 +329,7 @@ module vmu_refill_ahead
   end
 
   always_comb begin
-    idle = !r_busy && rs_valid == 4'd0;
+    idle = !r_busy && rs_valid == 4'd0 && !pq0_valid && !granted;
     for (int b = 0; b < 4; b++) begin
       if (f_count[b] != 3'd0) begin
         idle = 1'b0;

@@ -2,12 +2,12 @@ module vmu_request_xbar
   import vmu_pkg::*;
 (
   // access unit issue register
-  input  logic iss_valid,
+  input  logic [3:0] iss_select,
   input  logic iss_store,
   input  logic [34:0] iss_addr,
 
   // refill-ahead probe issue register
-  input  logic probe_valid,
+  input  logic [3:0] probe_select,
   input  logic [33:0] probe_line,
 
   output logic [3:0] req_valid,
@@ -20,8 +20,8 @@ module vmu_request_xbar
     logic take_probe;
 
     // the access unit first; the issue stage never sends both to one bank
-    assign take_access = iss_valid && iss_addr[2:1] == 2'(b);
-    assign take_probe = probe_valid && probe_line[1:0] == 2'(b) && !take_access;
+    assign take_access = iss_select[b];
+    assign take_probe = probe_select[b] && !take_access;
 
     assign req_valid[b] = take_access || take_probe;
     assign req_op[2*b +: 2] = take_access ? (iss_store ? OP_STORE : OP_LOAD) : OP_PROBE;

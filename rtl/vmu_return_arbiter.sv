@@ -34,6 +34,7 @@ module vmu_return_arbiter
     logic [PTR_W-1:0] write_ptr;
     logic [PTR_W-1:0] read_ptr;
     logic [PTR_W:0] count;
+    logic [PTR_W:0] count_next;
     logic [WIDTH-1:0] entry [DEPTH];
     logic [WIDTH-1:0] incoming;
 
@@ -57,19 +58,21 @@ module vmu_return_arbiter
       assign entry[i] = value;
     end
 
+    assign count_next = count + (PTR_W+1)'(ret_valid[b]) - (PTR_W+1)'(grant[b]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_ptr <= '0;
         read_ptr <= '0;
         count <= '0;
+        nonempty[b] <= 1'b0;
       end else begin
         write_ptr <= write_ptr + PTR_W'(ret_valid[b]);
         read_ptr <= read_ptr + PTR_W'(grant[b]);
-        count <= count + (PTR_W+1)'(ret_valid[b]) - (PTR_W+1)'(grant[b]);
+        count <= count_next;
+        nonempty[b] <= count_next != '0;
       end
     end
-
-    assign nonempty[b] = count != '0;
     assign head_value[b] = entry[read_ptr];
   end
 

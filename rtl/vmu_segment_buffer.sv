@@ -18,10 +18,9 @@ module vmu_segment_buffer
   input  logic [4:0] cmd_stride,
 
   // load data queue
-  output logic [SLOT_W-1:0] look_slot,
-  input  logic look_ready,
+  input  logic [LQ_SLOTS-1:0] slot_filled,
+  input  logic [LQ_SLOTS-1:0] slot_failed,
   input  logic [SLOT_W:0] slot_used,
-  input  logic look_error,
   output logic rd_valid,
   output logic [SLOT_W-1:0] rd_slot,
   input  logic [255:0] rd_data,
@@ -53,11 +52,17 @@ module vmu_segment_buffer
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_cmd
     logic [CMD_W-1:0] value;
+    logic entry_clk;
 
-    always_ff @(posedge clk) begin
-      if (cmd_valid && c_write == PTR_W'(i)) begin
-        value <= {cmd_strided, cmd_segment, cmd_ew, cmd_nf, cmd_count, cmd_tail, cmd_offset, cmd_stride};
-      end
+    vmu_clock_gate u_gate (
+      .clk(clk),
+      .enable((cmd_valid && c_write == PTR_W'(i)) | !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {cmd_strided, cmd_segment, cmd_ew, cmd_nf, cmd_count, cmd_tail, cmd_offset, cmd_stride};
     end
 
     assign c_entry[i] = value;
@@ -77,7 +82,30 @@ module vmu_segment_buffer
 
   assign c_head = c_entry[c_read];
 
-  // staging register: group counts of a segment command are worked out ahead of the walk
+  // two staging registers: the queue's head as it is, then the group counts of a segment command
+  logic w_valid;
+  logic [CMD_W-1:0] w_value;
+  logic w_take;
+  logic s_valid;
+  logic s_take;
+
+  assign w_take = w_valid && (!s_valid || s_take);
+  assign c_pop = c_count != '0 && (!w_valid || w_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+    end else if (!w_valid || w_take) begin
+      w_valid <= c_count != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_pop) begin
+      w_value <= c_head;
+    end
+  end
+
   logic h_strided;
   logic h_segment;
   logic [1:0] h_ew;
@@ -87,7 +115,7 @@ module vmu_segment_buffer
   logic [4:0] h_offset;
   logic [4:0] h_stride;
 
-  assign {h_strided, h_segment, h_ew, h_nf, h_count, h_tail, h_offset, h_stride} = c_head;
+  assign {h_strided, h_segment, h_ew, h_nf, h_count, h_tail, h_offset, h_stride} = w_value;
 
   logic [5:0] h_elements;
   logic [16:0] h_groups;
@@ -103,7 +131,6 @@ module vmu_segment_buffer
   assign h_last_bytes = 9'(h_last_segments << h_ew) * (9'(h_nf) + 9'd1);
   assign h_last_blocks = 4'((h_last_bytes + 9'd31) >> 5);
 
-  logic s_valid;
   logic s_strided;
   logic s_segment;
   logic [1:0] s_ew;
@@ -114,20 +141,17 @@ module vmu_segment_buffer
   logic [4:0] s_stride;
   logic [5:0] s_last_segments;
   logic [3:0] s_last_blocks;
-  logic s_take;
-
-  assign c_pop = c_count != '0 && (!s_valid || s_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_valid <= 1'b0;
     end else if (!s_valid || s_take) begin
-      s_valid <= c_count != '0;
+      s_valid <= w_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (c_pop) begin
+    if (w_take) begin
       s_strided <= h_strided;
       s_segment <= h_segment;
       s_ew <= h_ew;
@@ -168,51 +192,131 @@ module vmu_segment_buffer
   logic e_last;
   logic e_block_end;
   logic e_group_end;
-  logic issue;
-  logic can_issue;
+  logic [SLOT_W-1:0] e_slot;
+  logic [3:0] e_free;
+  logic push;
   logic e_done;
 
   assign e_width = 6'd1 << e_ew;
-  assign e_group_end = e_seg == 5'(e_segments - 6'd1) && e_field == e_nf;
+  // end conditions of the walk are kept in flops, worked out with the counters they describe
+  logic e_seg_last;
+  logic e_field_last;
+  logic e_count_one;
+
+  assign e_group_end = e_seg_last && e_field_last;
 
   always_comb begin
-    look_slot = head;
+    e_slot = head;
     e_block_end = 1'b1;
-    e_last = e_count == 17'd1;
+    e_last = e_count_one;
+    e_free = 4'd1;
     if (e_segment) begin
-      look_slot = head + SLOT_W'(e_gaddr[7:5]);
-      e_block_end = e_seg == 5'(e_segments - 6'd1);
-      e_last = e_group_end && e_count == 17'd1;
+      e_slot = head + SLOT_W'(e_gaddr[7:5]);
+      e_block_end = e_seg_last;
+      e_last = e_group_end && e_count_one;
+      e_free = e_group_end ? e_blocks : 4'd0;
     end else if (e_strided) begin
-      e_block_end = e_pos == 5'(6'd32 - e_width) || e_count == 17'd1;
+      e_block_end = e_pos == 5'(6'd32 - e_width) || e_count_one;
     end
   end
 
-  // a command arrives before its slots are reserved, and a slot keeps its filled bit from its last use
-  logic [SLOT_W-1:0] look_distance;
-  logic look_reserved;
+  // the walk hands slot reads to a three-entry queue; each entry's slot state is looked up and registered
+  // while it waits, so the issue starts from flops
+  localparam int REQ_W = SLOT_W + 1 + 5 + 5 + 2 + 1 + 1 + 1 + 5 + 4;
+  localparam int REQS = 3;
 
-  assign look_distance = look_slot - free_head;
-  assign look_reserved = {1'b0, look_distance} < slot_used;
-  assign issue = e_valid && look_ready && look_reserved && can_issue;
-  assign e_done = issue && e_last;
+  logic [REQ_W-1:0] request;
+  logic [REQ_W-1:0] rq_entry [REQS];
+  logic [REQS-1:0] rq_valid;
+  logic [REQS-1:0] rq_filled;
+  logic [REQS-1:0] rq_failed;
+  logic [1:0] rq_write;
+  logic [1:0] rq_read;
+  logic [1:0] rq_count;
+  logic [REQ_W-1:0] rq_head;
+  logic issue;
+  logic can_issue;
+
+  assign request = {e_slot, !e_strided && !e_segment, e_segment ? e_gaddr[4:0] : e_offset,
+                    e_segment ? 5'(e_seg << e_ew) : e_pos, e_ew, e_segment ? e_seg == 5'd0 : e_pos == 5'd0,
+                    e_block_end, e_last, e_last ? e_tail : 5'd0, e_free};
+  assign push = e_valid && rq_count != 2'(REQS);
+  assign e_done = push && e_last;
   assign s_take = s_valid && (!e_valid || e_done);
-  assign rd_valid = issue;
-  assign rd_slot = look_slot;
 
-  // slots read by this access, released once the lanes take the block that holds them
-  logic [3:0] issue_free;
+  for (genvar i = 0; i < REQS; i++) begin : g_request
+    logic [REQ_W-1:0] value;
+    logic [SLOT_W-1:0] slot;
+    logic [SLOT_W-1:0] distance;
+    logic load;
+    logic leave;
 
-  always_comb begin
-    issue_free = 4'd0;
-    if (issue) begin
-      if (!e_segment) begin
-        issue_free = 4'd1;
-      end else if (e_group_end) begin
-        issue_free = e_blocks;
+    assign load = push && rq_write == 2'(i);
+    assign leave = issue && rq_read == 2'(i);
+    assign slot = value[REQ_W-1 -: SLOT_W];
+    assign distance = slot - free_head;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        value <= request;
       end
     end
+
+    // a slot keeps its filled bit from its last use until it is reserved again, so the bit counts only once
+    // the slot is reserved; from then on it only ever becomes filled until it is read
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rq_valid[i] <= 1'b0;
+        rq_filled[i] <= 1'b0;
+      end else if (load) begin
+        rq_valid[i] <= 1'b1;
+        rq_filled[i] <= 1'b0;
+      end else if (leave) begin
+        rq_valid[i] <= 1'b0;
+      end else if (rq_valid[i] && !rq_filled[i]) begin
+        rq_filled[i] <= slot_filled[slot] && {1'b0, distance} < slot_used;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rq_valid[i] && !rq_filled[i]) begin
+        rq_failed[i] <= slot_failed[slot];
+      end
+    end
+
+    assign rq_entry[i] = value;
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_write <= '0;
+      rq_read <= '0;
+      rq_count <= '0;
+    end else begin
+      rq_write <= push ? (rq_write == 2'(REQS - 1) ? 2'd0 : rq_write + 2'd1) : rq_write;
+      rq_read <= issue ? (rq_read == 2'(REQS - 1) ? 2'd0 : rq_read + 2'd1) : rq_read;
+      rq_count <= rq_count + 2'(push) - 2'(issue);
+    end
+  end
+
+  assign rq_head = rq_entry[rq_read];
+
+  logic [SLOT_W-1:0] r_slot;
+  logic r_block;
+  logic [4:0] r_offset;
+  logic [4:0] r_dest;
+  logic [1:0] r_ew;
+  logic r_first;
+  logic r_end;
+  logic r_last;
+  logic [4:0] r_tail;
+  logic [3:0] r_free;
+
+  assign {r_slot, r_block, r_offset, r_dest, r_ew, r_first, r_end, r_last, r_tail, r_free} = rq_head;
+
+  assign issue = rq_valid[rq_read] && rq_filled[rq_read] && can_issue;
+  assign rd_valid = issue;
+  assign rd_slot = r_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,36 +329,57 @@ module vmu_segment_buffer
       end else if (e_done) begin
         e_valid <= 1'b0;
       end
-      head <= head + SLOT_W'(issue_free);
+      if (push) begin
+        head <= head + SLOT_W'(e_free);
+      end
       free_head <= free_head + SLOT_W'(slot_free);
     end
   end
 
+  // fields of the command itself change only at the handover
+  logic command_clk;
+
+  vmu_clock_gate u_gate_command (
+    .clk(clk),
+    .enable(s_take | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    e_strided <= s_strided;
+    e_segment <= s_segment;
+    e_ew <= s_ew;
+    e_nf <= s_nf;
+    e_tail <= s_tail;
+    e_stride <= s_stride;
+    e_last_segments <= s_last_segments;
+    e_last_blocks <= s_last_blocks;
+    e_span <= 7'(4'(s_nf) + 4'd1) << s_ew;
+  end
+
   always_ff @(posedge clk) begin
     if (s_take) begin
-      e_strided <= s_strided;
-      e_segment <= s_segment;
-      e_ew <= s_ew;
-      e_nf <= s_nf;
       e_count <= s_count;
-      e_tail <= s_tail;
       e_offset <= s_offset;
-      e_stride <= s_stride;
       e_pos <= '0;
-      e_last_segments <= s_last_segments;
-      e_last_blocks <= s_last_blocks;
       e_segments <= s_count == 17'd1 ? s_last_segments : 6'd32 >> s_ew;
+      e_seg_last <= (s_count == 17'd1 ? s_last_segments : 6'd32 >> s_ew) == 6'd1;
+      e_field_last <= s_nf == 3'd0;
+      e_count_one <= s_count == 17'd1;
       e_blocks <= s_count == 17'd1 ? s_last_blocks : 4'(s_nf) + 4'd1;
       e_field <= '0;
       e_seg <= '0;
       e_gaddr <= '0;
       e_fbase <= '0;
-      e_span <= 7'(4'(s_nf) + 4'd1) << s_ew;
-    end else if (issue) begin
+    end else if (push) begin
       if (e_segment) begin
         if (e_group_end) begin
           e_count <= e_count - 17'd1;
+          e_count_one <= e_count == 17'd2;
           e_segments <= e_count == 17'd2 ? e_last_segments : 6'd32 >> e_ew;
+          e_seg_last <= (e_count == 17'd2 ? e_last_segments : 6'd32 >> e_ew) == 6'd1;
+          e_field_last <= e_nf == 3'd0;
           e_blocks <= e_count == 17'd2 ? e_last_blocks : 4'(e_nf) + 4'd1;
           e_field <= '0;
           e_seg <= '0;
@@ -262,15 +387,19 @@ module vmu_segment_buffer
           e_fbase <= '0;
         end else if (e_block_end) begin
           e_field <= e_field + 3'd1;
+          e_field_last <= e_field + 3'd1 == e_nf;
           e_seg <= '0;
+          e_seg_last <= e_segments == 6'd1;
           e_gaddr <= e_fbase + 8'(e_width);
           e_fbase <= e_fbase + 8'(e_width);
         end else begin
           e_seg <= e_seg + 5'd1;
+          e_seg_last <= 6'(e_seg) + 6'd2 == e_segments;
           e_gaddr <= e_gaddr + 8'(e_span);
         end
       end else begin
         e_count <= e_count - 17'd1;
+        e_count_one <= e_count == 17'd2;
         e_offset <= e_offset + e_stride;
         e_pos <= e_pos + e_width[4:0];
       end
@@ -337,18 +466,19 @@ module vmu_segment_buffer
     end
   end
 
+  // the tags follow every cycle in which the stage can take a read, which keeps the slot lookup off their enable
   always_ff @(posedge clk) begin
-    if (issue) begin
-      t1_block <= !e_strided && !e_segment;
-      t1_offset <= e_segment ? e_gaddr[4:0] : e_offset;
-      t1_dest <= e_segment ? 5'(e_seg << e_ew) : e_pos;
-      t1_ew <= e_ew;
-      t1_first <= e_segment ? e_seg == 5'd0 : e_pos == 5'd0;
-      t1_end <= e_block_end;
-      t1_last <= e_last;
-      t1_tail <= e_last ? e_tail : 5'd0;
-      t1_error <= look_error;
-      t1_free <= issue_free;
+    if (can_issue) begin
+      t1_block <= r_block;
+      t1_offset <= r_offset;
+      t1_dest <= r_dest;
+      t1_ew <= r_ew;
+      t1_first <= r_first;
+      t1_end <= r_end;
+      t1_last <= r_last;
+      t1_tail <= r_tail;
+      t1_error <= rq_failed[rq_read];
+      t1_free <= r_free;
     end
   end
 
@@ -437,7 +567,14 @@ module vmu_segment_buffer
   logic [5:0] block_free;
 
   assign block_free = (t2_first ? 6'd0 : build_free) + 6'(t2_free);
-  assign slot_free = o_take ? ready_free : 6'd0;
+  // the release is registered, so the lane ready input ends at this flop rather than at the slot count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_free <= '0;
+    end else begin
+      slot_free <= o_take ? ready_free : 6'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -469,6 +606,6 @@ module vmu_segment_buffer
   assign ld_data = o_error ? 256'd0 : o_data;
   assign ld_error = o_error;
 
-  assign idle = c_count == '0 && !s_valid && !e_valid && !v1 && !v2 && !o_valid;
+  assign idle = c_count == '0 && !w_valid && !s_valid && !e_valid && rq_count == '0 && !v1 && !v2 && !o_valid;
 
 endmodule

@@ -97,7 +97,6 @@ module vmu_top
 
   // command queue
   logic queue_ready;
-  logic [2:0] queue_head;
   logic [3:0] queue_count;
   logic queue_pop;
   logic queue_empty;
@@ -112,12 +111,14 @@ module vmu_top
   logic [31:0] au_stride;
   logic [16:0] au_blocks;
   logic [4:0] au_tail;
+  logic au_has_blocks;
   logic [2:0] ra_index;
   logic ra_op;
   logic ra_strided;
   logic [39:0] ra_addr;
   logic [31:0] ra_stride;
   logic [16:0] ra_blocks;
+  logic ra_has_blocks;
 
   vmu_cmd_queue u_cmd_queue (
     .clk(clk),
@@ -126,7 +127,6 @@ module vmu_top
     .cmd_valid(cmd_valid),
     .cmd_ready(queue_ready),
     .cmd_data(cmd_data),
-    .head(queue_head),
     .count(queue_count),
     .pop(queue_pop),
     .empty(queue_empty),
@@ -141,12 +141,14 @@ module vmu_top
     .au_stride(au_stride),
     .au_blocks(au_blocks),
     .au_tail(au_tail),
+    .au_has_blocks(au_has_blocks),
     .ra_index(ra_index),
     .ra_op(ra_op),
     .ra_strided(ra_strided),
     .ra_addr(ra_addr),
     .ra_stride(ra_stride),
-    .ra_blocks(ra_blocks)
+    .ra_blocks(ra_blocks),
+    .ra_has_blocks(ra_has_blocks)
   );
 
   // access unit
@@ -187,19 +189,20 @@ module vmu_top
   logic [33:0] probe_line;
   logic probe_grant;
   logic line_event;
-  logic iss_valid;
+  logic ra_pop;
+  logic [3:0] iss_select;
   logic iss_store;
   logic [34:0] iss_addr;
   logic [SLOT_W-1:0] iss_slot;
   logic [31:0] iss_strb;
-  logic probe_iss_valid;
+  logic [3:0] probe_iss_select;
   logic [33:0] probe_iss_line;
   logic access_idle;
 
   vmu_access_unit u_access (
     .clk(clk),
     .rst_n(rst_sync_n),
-    .q_head(queue_head),
+    .scan_en(scan_en),
     .q_count(queue_count),
     .q_pop(queue_pop),
     .q_index(au_index),
@@ -213,6 +216,7 @@ module vmu_top
     .q_stride(au_stride),
     .q_blocks(au_blocks),
     .q_tail(au_tail),
+    .q_has_blocks(au_has_blocks),
     .ld_cmd_valid(ld_cmd_valid),
     .ld_cmd_ready(ld_cmd_ready),
     .ld_cmd_strided(ld_cmd_strided),
@@ -250,12 +254,13 @@ module vmu_top
     .probe_line(probe_line),
     .probe_grant(probe_grant),
     .line_event(line_event),
-    .iss_valid(iss_valid),
+    .ra_pop(ra_pop),
+    .iss_select(iss_select),
     .iss_store(iss_store),
     .iss_addr(iss_addr),
     .iss_slot(iss_slot),
     .iss_strb(iss_strb),
-    .probe_iss_valid(probe_iss_valid),
+    .probe_iss_select(probe_iss_select),
     .probe_iss_line(probe_iss_line),
     .idle(access_idle)
   );
@@ -277,15 +282,15 @@ module vmu_top
     .cfg_ra_enable(cfg_ra_enable),
     .cfg_ra_distance(cfg_ra_distance),
     .cfg_ra_reserve(cfg_ra_reserve),
-    .q_head(queue_head),
     .q_count(queue_count),
-    .q_pop(queue_pop),
+    .q_pop(ra_pop),
     .q_index(ra_index),
     .q_op(ra_op),
     .q_strided(ra_strided),
     .q_addr(ra_addr),
     .q_stride(ra_stride),
     .q_blocks(ra_blocks),
+    .q_has_blocks(ra_has_blocks),
     .line_event(line_event),
     .probe_done(top_probe_done),
     .probe_retry(top_probe_retry),
@@ -303,10 +308,10 @@ module vmu_top
   logic [255:0] store_data;
 
   vmu_request_xbar u_xbar (
-    .iss_valid(iss_valid),
+    .iss_select(iss_select),
     .iss_store(iss_store),
     .iss_addr(iss_addr),
-    .probe_valid(probe_iss_valid),
+    .probe_select(probe_iss_select),
     .probe_line(probe_iss_line),
     .req_valid(xbar_req_valid),
     .req_op(xbar_req_op),
@@ -715,9 +720,8 @@ module vmu_top
   logic lq_read;
   logic [SLOT_W-1:0] lq_read_slot;
   logic [255:0] lq_read_data;
-  logic [SLOT_W-1:0] lq_look_slot;
-  logic lq_look_ready;
-  logic lq_look_error;
+  logic [LQ_SLOTS-1:0] lq_filled;
+  logic [LQ_SLOTS-1:0] lq_failed;
 
   vmu_return_arbiter u_return (
     .clk(clk),
@@ -747,9 +751,8 @@ module vmu_top
     .rd_valid(lq_read),
     .rd_slot(lq_read_slot),
     .rd_data(lq_read_data),
-    .look_slot(lq_look_slot),
-    .look_ready(lq_look_ready),
-    .look_error(lq_look_error)
+    .slot_filled(lq_filled),
+    .slot_failed(lq_failed)
   );
 
   // segment buffer and the lane load port
@@ -770,10 +773,9 @@ module vmu_top
     .cmd_tail(ld_cmd_tail),
     .cmd_offset(ld_cmd_offset),
     .cmd_stride(ld_cmd_stride),
-    .look_slot(lq_look_slot),
-    .look_ready(lq_look_ready),
+    .slot_filled(lq_filled),
+    .slot_failed(lq_failed),
     .slot_used(slot_used),
-    .look_error(lq_look_error),
     .rd_valid(lq_read),
     .rd_slot(lq_read_slot),
     .rd_data(lq_read_data),

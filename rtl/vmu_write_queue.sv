@@ -36,35 +36,66 @@ module vmu_write_queue
 
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
-  logic [PTR_W:0] count;
   logic [PTR_W:0] reserved;
   logic [WIDTH-1:0] entry [DEPTH];
   logic [DEPTH-1:0] live;
   logic [DEPTH-1:0] done;
-  logic [DEPTH-1:0] finish;
+  logic [1:0] entry_bank [DEPTH];
+  logic [PTR_W:0] entry_seq [DEPTH];
+  logic [PTR_W:0] issued_seq [4];
+  logic [PTR_W:0] finished_seq [4];
+  logic [1:0] push_bank;
   logic pop;
+
+  assign push_bank = push_addr[2:1];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
     logic [WIDTH-1:0] value;
+    logic [1:0] bank;
+    logic [PTR_W:0] order;
+    logic load;
+
+    assign load = push && write_ptr == PTR_W'(i);
 
     vmu_clock_gate u_gate (
       .clk(clk),
-      .enable((push && write_ptr == PTR_W'(i)) | !rst_n),
+      .enable(load | !rst_n),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       value <= {push_addr, push_strb, push_data};
+      bank <= push_bank;
+      order <= issued_seq[push_bank];
     end
 
     assign entry[i] = value;
-    assign live[i] = PTR_W'(PTR_W'(i) - read_ptr) < count[PTR_W-1:0] || count[PTR_W];
+    assign entry_bank[i] = bank;
+    assign entry_seq[i] = order;
+
+    // a bank finishes its stores in issue order, so its next credit belongs to its next order number
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        live[i] <= 1'b0;
+        done[i] <= 1'b0;
+      end else if (load) begin
+        live[i] <= 1'b1;
+        done[i] <= 1'b0;
+      end else begin
+        if (pop && read_ptr == PTR_W'(i)) begin
+          live[i] <= 1'b0;
+        end
+        if (live[i] && !done[i] && st_credit[entry_bank[i]] && entry_seq[i] == finished_seq[entry_bank[i]]) begin
+          done[i] <= 1'b1;
+        end
+      end
+    end
   end
 
   assign {wr_addr, wr_strb, wr_data} = entry[read_ptr];
-  assign wr_valid = count != '0 && done[read_ptr];
+  assign wr_valid = live[read_ptr] && done[read_ptr];
   assign pop = wr_valid && wr_ready;
   assign ready = reserved != (PTR_W+1)'(DEPTH);
 
@@ -72,43 +103,22 @@ module vmu_write_queue
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      count <= '0;
       reserved <= '0;
     end else begin
       write_ptr <= write_ptr + PTR_W'(push);
       read_ptr <= read_ptr + PTR_W'(pop);
-      count <= count + (PTR_W+1)'(push) - (PTR_W+1)'(pop);
       reserved <= reserved + (PTR_W+1)'(reserve) - (PTR_W+1)'(pop);
     end
   end
 
-  // a bank finishes its stores in issue order: each credit marks that bank's oldest open entry
-  always_comb begin
-    finish = '0;
-    for (int b = 0; b < 4; b++) begin
-      logic found;
-      found = 1'b0;
-      for (int k = 0; k < DEPTH; k++) begin
-        logic [PTR_W-1:0] i;
-        i = read_ptr + PTR_W'(k);
-        if (st_credit[b] && !found && live[i] && !done[i] && entry[i][WIDTH-34 +: 2] == 2'(b)) begin
-          finish[i] = 1'b1;
-          found = 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done <= '0;
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push && write_ptr == PTR_W'(i)) begin
-          done[i] <= 1'b0;
-        end else if (finish[i]) begin
-          done[i] <= 1'b1;
-        end
+  for (genvar b = 0; b < 4; b++) begin : g_sequence
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issued_seq[b] <= '0;
+        finished_seq[b] <= '0;
+      end else begin
+        issued_seq[b] <= issued_seq[b] + (PTR_W+1)'(push && push_bank == 2'(b));
+        finished_seq[b] <= finished_seq[b] + (PTR_W+1)'(st_credit[b]);
       end
     end
   end
