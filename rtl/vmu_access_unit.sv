@@ -346,15 +346,16 @@ module vmu_access_unit
   assign acc_claim = a0_issue && a0_assemble;
 
   // store data queue read port, the candidate ahead of assembly
+  // the read's fields follow the registered candidate, so only the read enable waits for the decision
   assign sdq_read = a0_read || asm_read;
-  assign sdq_slot = a0_read ? au_sp[SDQ_W-1:0] : au_sp[SDQ_W-1:0] + SDQ_W'(s_field);
-  assign sdq_element = a0_read ? a0_element : 1'b1;
-  assign sdq_deposit = !a0_read;
+  assign sdq_slot = a0_reads ? au_sp[SDQ_W-1:0] : au_sp[SDQ_W-1:0] + SDQ_W'(s_field);
+  assign sdq_element = a0_reads ? a0_element : 1'b1;
+  assign sdq_deposit = !a0_reads;
   assign sdq_first = s_dpos == 5'd0;
   assign sdq_last = s_block_end;
-  assign sdq_src = a0_read ? a0_src : s_spos;
+  assign sdq_src = a0_reads ? a0_src : s_spos;
   assign sdq_dst = s_dpos;
-  assign sdq_ew = a0_read ? a0_ew : g_ew;
+  assign sdq_ew = a0_reads ? a0_ew : g_ew;
   assign sdq_released = au_sp;
 
   for (genvar b = 0; b < 4; b++) begin : g_credit
@@ -387,7 +388,6 @@ module vmu_access_unit
   // store data presence is registered against the store data queue's pointer of the cycle before, so a lane
   // block is seen a cycle after its write and the issue decision starts from flops only
   logic [SDQ_W:0] au_sp_next;
-  logic [SDQ_W:0] present_next;
   logic [3:0] fields_next;
 
   always_comb begin
@@ -399,8 +399,27 @@ module vmu_access_unit
     end
   end
 
-  assign present_next = sdq_written - au_sp_next;
+  // the three possible counts are compared ahead of the issue decision, which only picks one
+  logic [SDQ_W:0] present_keep;
+  logic [SDQ_W:0] present_one;
+  logic [SDQ_W:0] present_group;
+  logic lane_keep;
+  logic lane_one;
+  logic lane_group;
+  logic group_keep;
+  logic group_one;
+  logic group_group;
+
   assign fields_next = load_cmd ? {1'b0, q_nf} + 4'd1 : {1'b0, g_nf} + 4'd1;
+  assign present_keep = sdq_written - au_sp;
+  assign present_one = present_keep - 7'd1;
+  assign present_group = present_keep - 7'({1'b0, g_nf} + 4'd1);
+  assign lane_keep = present_keep != '0;
+  assign lane_one = present_one != '0;
+  assign lane_group = present_group != '0;
+  assign group_keep = present_keep >= 7'(fields_next);
+  assign group_one = present_one >= 7'(fields_next);
+  assign group_group = present_group >= 7'(fields_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -415,8 +434,16 @@ module vmu_access_unit
       used <= used + 8'(slot_reserve) - 8'(slot_free);
       lq_tail <= lq_tail + SLOT_W'(slot_reserve);
       au_sp <= au_sp_next;
-      lane_block_ready <= present_next != '0;
-      group_ready <= present_next >= 7'(fields_next);
+      if (a0_read && a0_last_use) begin
+        lane_block_ready <= lane_one;
+        group_ready <= group_one;
+      end else if (asm_read && s_group_end) begin
+        lane_block_ready <= lane_group;
+        group_ready <= group_group;
+      end else begin
+        lane_block_ready <= lane_keep;
+        group_ready <= group_keep;
+      end
     end
   end
 

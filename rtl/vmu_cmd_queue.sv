@@ -98,13 +98,42 @@ module vmu_cmd_queue
   logic [39:0] s1_addr;
   logic [31:0] s1_stride_aligned;
 
-  // length times the fields, as two partial sums here and their sum in the next stage
-  logic [18:0] s1_part_low;
-  logic [18:0] s1_part_high;
+  // bytes = length x fields x width, as two shifted copies of the length here (fields of 3, 5, 6 and 7 are
+  // 2 + 1, 4 + 1, 4 + 2 and 8 - 1) and their sum in the next stage
+  logic [21:0] s1_length_bytes;
+  logic [21:0] s1_part_first;
+  logic [21:0] s1_part_second;
+  logic s1_part_subtract;
 
-  assign s1_part_low = 19'(s1_length) + (s1_fields_minus_one[0] ? 19'(s1_length) : 19'd0);
-  assign s1_part_high = (s1_fields_minus_one[1] ? 19'(s1_length) << 1 : 19'd0)
-                        + (s1_fields_minus_one[2] ? 19'(s1_length) << 2 : 19'd0);
+  assign s1_length_bytes = 22'(s1_length) << s1_ew;
+
+  always_comb begin
+    s1_part_second = '0;
+    s1_part_subtract = 1'b0;
+    case (s1_fields_minus_one)
+      3'd0: s1_part_first = s1_length_bytes;
+      3'd1: s1_part_first = s1_length_bytes << 1;
+      3'd2: begin
+        s1_part_first = s1_length_bytes << 1;
+        s1_part_second = s1_length_bytes;
+      end
+      3'd3: s1_part_first = s1_length_bytes << 2;
+      3'd4: begin
+        s1_part_first = s1_length_bytes << 2;
+        s1_part_second = s1_length_bytes;
+      end
+      3'd5: begin
+        s1_part_first = s1_length_bytes << 2;
+        s1_part_second = s1_length_bytes << 1;
+      end
+      3'd6: begin
+        s1_part_first = s1_length_bytes << 3;
+        s1_part_second = ~s1_length_bytes;
+        s1_part_subtract = 1'b1;
+      end
+      default: s1_part_first = s1_length_bytes << 3;
+    endcase
+  end
   assign s1_align_mask = s1_strided ? ~((40'd1 << s1_ew) - 40'd1) : ~40'd31;
   assign s1_addr = s1_base & s1_align_mask;
   assign s1_stride_aligned = s1_stride & s1_align_mask[31:0];
@@ -118,8 +147,9 @@ module vmu_cmd_queue
   logic [15:0] s2_length;
   logic [39:0] s2_addr;
   logic [31:0] s2_stride;
-  logic [18:0] s2_part_low;
-  logic [18:0] s2_part_high;
+  logic [21:0] s2_part_first;
+  logic [21:0] s2_part_second;
+  logic s2_part_subtract;
   logic s2_clk;
 
   vmu_clock_gate u_gate_s2 (
@@ -138,11 +168,22 @@ module vmu_cmd_queue
     s2_length <= s1_length;
     s2_addr <= s1_addr;
     s2_stride <= s1_stride_aligned;
-    s2_part_low <= s1_part_low;
-    s2_part_high <= s1_part_high;
+    s2_part_first <= s1_part_first;
+    s2_part_second <= s1_part_second;
+    s2_part_subtract <= s1_part_subtract;
   end
 
-  // decode stage 3: bytes of the memory range
+  // decode stage 3: bytes of the memory range, added in two halves whose upper half is ready for either carry
+  logic [11:0] s2_sum_low;
+  logic [10:0] s2_sum_high_zero;
+  logic [10:0] s2_sum_high_one;
+  logic [10:0] s2_sum_high;
+
+  assign s2_sum_low = {1'b0, s2_part_first[10:0]} + {1'b0, s2_part_second[10:0]} + 12'(s2_part_subtract);
+  assign s2_sum_high_zero = s2_part_first[21:11] + s2_part_second[21:11];
+  assign s2_sum_high_one = s2_part_first[21:11] + s2_part_second[21:11] + 11'd1;
+  assign s2_sum_high = s2_sum_low[11] ? s2_sum_high_one : s2_sum_high_zero;
+
   logic s3_valid;
   logic s3_op;
   logic s3_strided;
@@ -171,7 +212,7 @@ module vmu_cmd_queue
     s3_length <= s2_length;
     s3_addr <= s2_addr;
     s3_stride <= s2_stride;
-    s3_bytes <= 22'(s2_part_low + s2_part_high) << s2_ew;
+    s3_bytes <= {s2_sum_high, s2_sum_low[10:0]};
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module vmu_refill_ahead
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic cfg_valid,
   input  logic cfg_ra_enable,
@@ -185,7 +186,6 @@ module vmu_refill_ahead
   logic [41:0] chosen;
   logic queue_room;
   logic queue_push;
-  logic [2:0] queued [4];
 
   // a granted probe joins its bank's flight list a cycle after the grant, counted meanwhile as granted
   logic granted;
@@ -200,9 +200,7 @@ module vmu_refill_ahead
   end
 
   always_ff @(posedge clk) begin
-    if (probe_grant) begin
-      granted_probe <= pq0;
-    end
+    granted_probe <= pq0;
   end
 
   assign new_bank = r_addr[7:6];
@@ -211,9 +209,14 @@ module vmu_refill_ahead
   for (genvar b = 0; b < 4; b++) begin : g_bank_ok
     logic [2:0] busy;
 
-    assign queued[b] = 3'(pq0_valid && pq0[1:0] == 2'(b)) + 3'(pq1_valid && pq1[1:0] == 2'(b))
-                       + 3'(granted && granted_probe[1:0] == 2'(b));
-    assign busy = f_count[b] + queued[b];
+    // probes of this bank from the walk until their lookup is done, queued, granted or in flight
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy <= '0;
+      end else begin
+        busy <= busy + 3'(queue_push && chosen[1:0] == 2'(b)) - 3'(probe_done[b]);
+      end
+    end
 
     // the reserve counts this unit's probes from the walk until their lookup is done
     assign resend_ok[b] = run && queue_room && rs_valid[b] && hold[b] == 4'd0 && rs_age[b] != 8'd0
@@ -254,13 +257,22 @@ module vmu_refill_ahead
     end
   end
 
+  // the head probe is clocked only when it moves, so the grant drives one gate enable
+  logic pq0_clk;
+
+  vmu_clock_gate u_gate_pq0 (
+    .clk(clk),
+    .enable(probe_grant | !pq0_valid | !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(pq0_clk)
+  );
+
+  always_ff @(posedge pq0_clk) begin
+    pq0 <= pq1_valid ? pq1 : chosen;
+  end
+
   always_ff @(posedge clk) begin
-    if (probe_grant) begin
-      pq0 <= pq1_valid ? pq1 : chosen;
-    end else if (!pq0_valid) begin
-      pq0 <= chosen;
-    end
-    if (pq0_valid && !probe_grant && !pq1_valid) begin
+    if (!pq1_valid) begin
       pq1 <= chosen;
     end
   end

@@ -25,7 +25,6 @@ module vmu_return_arbiter
   localparam int PTR_W = $clog2(DEPTH);
   localparam int WIDTH = 1 + SLOT_W + 256;
 
-  logic [3:0] nonempty;
   logic [3:0] grant;
   logic [WIDTH-1:0] head_value [4];
 
@@ -59,51 +58,59 @@ module vmu_return_arbiter
     end
 
     assign count_next = count + (PTR_W+1)'(ret_valid[b]) - (PTR_W+1)'(grant[b]);
+    assign nonempty_next[b] = count_next != '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_ptr <= '0;
         read_ptr <= '0;
         count <= '0;
-        nonempty[b] <= 1'b0;
       end else begin
         write_ptr <= write_ptr + PTR_W'(ret_valid[b]);
         read_ptr <= read_ptr + PTR_W'(grant[b]);
         count <= count_next;
-        nonempty[b] <= count_next != '0;
       end
     end
+
     assign head_value[b] = entry[read_ptr];
   end
 
-  // round robin over the banks
-  logic [1:0] next_first;
+  // round robin over the banks, decided a cycle ahead from the next non-empty flags
+  logic [3:0] nonempty_next;
+  logic [1:0] first_q;
+  logic [1:0] first_next;
   logic [1:0] winner;
+  logic [1:0] winner_next;
+  logic pending;
+
+  assign first_next = wr_valid ? winner + 2'd1 : first_q;
 
   always_comb begin
-    winner = next_first;
+    winner_next = first_next;
     for (int k = 3; k >= 0; k--) begin
-      if (nonempty[2'(next_first + 2'(k))]) begin
-        winner = next_first + 2'(k);
+      if (nonempty_next[2'(first_next + 2'(k))]) begin
+        winner_next = first_next + 2'(k);
       end
     end
   end
-
-  assign wr_valid = nonempty != 4'd0;
-  assign grant = wr_valid ? 4'(1) << winner : 4'd0;
-  assign {wr_error, wr_slot, wr_data} = head_value[winner];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_first <= '0;
+      first_q <= '0;
+      winner <= '0;
+      pending <= 1'b0;
       ret_credit <= '0;
     end else begin
-      if (wr_valid) begin
-        next_first <= winner + 2'd1;
-      end
+      first_q <= first_next;
+      winner <= winner_next;
+      pending <= nonempty_next != 4'd0;
       ret_credit <= grant;
     end
   end
+
+  assign wr_valid = pending;
+  assign grant = wr_valid ? 4'(1) << winner : 4'd0;
+  assign {wr_error, wr_slot, wr_data} = head_value[winner];
 
   assign idle = !wr_valid;
 

@@ -50,6 +50,13 @@ module vmu_segment_buffer
 
   assign cmd_ready = c_count != (PTR_W+1)'(DEPTH);
 
+  // the access unit's command load arrives late, so both counts are ready before it
+  logic [PTR_W:0] count_up;
+  logic [PTR_W:0] count_stay;
+
+  assign count_stay = c_count - (PTR_W+1)'(c_pop);
+  assign count_up = count_stay + (PTR_W+1)'(1);
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_cmd
     logic [CMD_W-1:0] value;
     logic entry_clk;
@@ -76,7 +83,7 @@ module vmu_segment_buffer
     end else begin
       c_write <= c_write + PTR_W'(cmd_valid);
       c_read <= c_read + PTR_W'(c_pop);
-      c_count <= c_count + (PTR_W+1)'(cmd_valid) - (PTR_W+1)'(c_pop);
+      c_count <= cmd_valid ? count_up : count_stay;
     end
   end
 
@@ -125,8 +132,8 @@ module vmu_segment_buffer
   logic [3:0] h_last_blocks;
 
   assign h_elements = 6'd32 >> h_ew;
-  assign h_groups = 17'((18'(h_count) + 18'(h_elements) - 18'd1) >> (3'd5 - 3'(h_ew)));
   assign h_rest = h_count[4:0] & 5'(h_elements - 6'd1);
+  assign h_groups = h_count >> (3'd5 - 3'(h_ew));
   assign h_last_segments = h_rest == 5'd0 ? h_elements : 6'(h_rest);
   assign h_last_bytes = 9'(h_last_segments << h_ew) * (9'(h_nf) + 9'd1);
   assign h_last_blocks = 4'((h_last_bytes + 9'd31) >> 5);
@@ -136,6 +143,7 @@ module vmu_segment_buffer
   logic [1:0] s_ew;
   logic [2:0] s_nf;
   logic [16:0] s_count;
+  logic s_round;
   logic [4:0] s_tail;
   logic [4:0] s_offset;
   logic [4:0] s_stride;
@@ -157,6 +165,7 @@ module vmu_segment_buffer
       s_ew <= h_ew;
       s_nf <= h_nf;
       s_count <= h_segment ? h_groups : h_count;
+      s_round <= h_segment && h_rest != 5'd0;
       s_tail <= h_tail;
       s_offset <= h_offset;
       s_stride <= h_stride;
@@ -287,6 +296,15 @@ module vmu_segment_buffer
     assign rq_entry[i] = value;
   end
 
+  // the lane ready input reaches issue late, so the queue's next count and read index are ready before it
+  logic [1:0] rq_count_kept;
+  logic [1:0] rq_count_taken;
+  logic [1:0] rq_read_next;
+
+  assign rq_count_kept = rq_count + 2'(push);
+  assign rq_count_taken = rq_count_kept - 2'd1;
+  assign rq_read_next = rq_read == 2'(REQS - 1) ? 2'd0 : rq_read + 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_write <= '0;
@@ -294,8 +312,8 @@ module vmu_segment_buffer
       rq_count <= '0;
     end else begin
       rq_write <= push ? (rq_write == 2'(REQS - 1) ? 2'd0 : rq_write + 2'd1) : rq_write;
-      rq_read <= issue ? (rq_read == 2'(REQS - 1) ? 2'd0 : rq_read + 2'd1) : rq_read;
-      rq_count <= rq_count + 2'(push) - 2'(issue);
+      rq_read <= issue ? rq_read_next : rq_read;
+      rq_count <= issue ? rq_count_taken : rq_count_kept;
     end
   end
 
@@ -358,16 +376,23 @@ module vmu_segment_buffer
     e_span <= 7'(4'(s_nf) + 4'd1) << s_ew;
   end
 
+  // a segment command's count of groups is completed at the handover, one more for a partial last group
+  logic [16:0] s_groups;
+  logic s_single;
+
+  assign s_groups = s_count + 17'(s_round);
+  assign s_single = s_groups == 17'd1;
+
   always_ff @(posedge clk) begin
     if (s_take) begin
-      e_count <= s_count;
+      e_count <= s_groups;
       e_offset <= s_offset;
       e_pos <= '0;
-      e_segments <= s_count == 17'd1 ? s_last_segments : 6'd32 >> s_ew;
-      e_seg_last <= (s_count == 17'd1 ? s_last_segments : 6'd32 >> s_ew) == 6'd1;
+      e_segments <= s_single ? s_last_segments : 6'd32 >> s_ew;
+      e_seg_last <= (s_single ? s_last_segments : 6'd32 >> s_ew) == 6'd1;
       e_field_last <= s_nf == 3'd0;
-      e_count_one <= s_count == 17'd1;
-      e_blocks <= s_count == 17'd1 ? s_last_blocks : 4'(s_nf) + 4'd1;
+      e_count_one <= s_single;
+      e_blocks <= s_single ? s_last_blocks : 4'(s_nf) + 4'd1;
       e_field <= '0;
       e_seg <= '0;
       e_gaddr <= '0;

@@ -278,6 +278,7 @@ module vmu_top
   vmu_refill_ahead u_refill_ahead (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_ra_enable(cfg_ra_enable),
     .cfg_ra_distance(cfg_ra_distance),
