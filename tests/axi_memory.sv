@@ -62,6 +62,7 @@ module axi_memory (
   int ar_total = 0;
   int aw_total = 0;
   int ar_count[address_t];
+  logic [6:0] ar_id[address_t];
   address_t ar_log[$];
   longint landed[address_t];
   int bank_outstanding[4];
@@ -180,6 +181,7 @@ module axi_memory (
 
   function automatic void clear_counts();
     ar_count.delete();
+    ar_id.delete();
     ar_log.delete();
     landed.delete();
   endfunction
@@ -272,6 +274,7 @@ module axi_memory (
       id_busy[axi_arid] = 1;
       ar_total++;
       ar_log.push_back(read.line);
+      ar_id[read.line] = axi_arid;
       if (ar_count.exists(read.line)) begin
         ar_count[read.line]++;
       end else begin

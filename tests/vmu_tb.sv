@@ -117,6 +117,8 @@ module vmu_tb;
 
   int store_gap_percent = 0;
   bit store_hold = 0;
+  // store blocks the lanes may still send, or -1 for no limit
+  int store_allowance = -1;
 
   bit lanes_stalled = 0;
   int lane_ready_percent = 100;
@@ -161,8 +163,12 @@ module vmu_tb;
   always @(posedge clk) begin
     if (lane_st_valid && lane_st_ready) begin
       void'(stim.store_queue.pop_front());
+      if (store_allowance > 0) begin
+        store_allowance--;
+      end
     end
-    if (stim.store_queue.size() != 0 && ((lane_st_valid && !lane_st_ready) || (!store_hold && !store_random.chance(store_gap_percent)))) begin
+    if (stim.store_queue.size() != 0 && ((lane_st_valid && !lane_st_ready) ||
+                                         (!store_hold && store_allowance != 0 && !store_random.chance(store_gap_percent)))) begin
       lane_st_valid <= 1;
       lane_st_data <= stim.store_queue[0];
     end else begin
@@ -577,6 +583,41 @@ module vmu_tb;
     check_reads(line, 1, "landing_race");
   endtask
 
+  // Line 24 of the walk finds its set full of unread prefetched lines and is retried. Held store data
+  // stop the access unit before the walk and again once it has read those four lines, and the retried
+  // line and the four lines behind it must be fetched before it moves on.
+  task automatic probe_retry_resend();
+    set_run_ahead(1, 40, 2);
+    u_memory.round_trip = 60;
+    for (int bank = 0; bank < 4; bank++) begin
+      address_t base = fresh_region(131072);
+      address_t store_line = base + 64 * address_t'((bank + 2) % 4);
+      address_t set_line = base + 256 * 5 + 64 * address_t'(bank);
+      address_t retried = set_line + 4 * 16384;
+      address_t behind = base + 256 * 35 + 64 * address_t'(bank);
+      u_memory.clear_counts();
+      store_allowance = 0;
+      store(MODE_UNIT, 3, 0, 4, store_line + 256 * 40);
+      load(MODE_STRIDED, 3, 0, 16, base + 256 * 6 + 64 * address_t'(bank), 256);
+      load(MODE_STRIDED, 3, 0, 4, set_line, 16384);
+      store(MODE_UNIT, 3, 0, 4, store_line + 256 * 41);
+      load(MODE_STRIDED, 3, 0, 4, base + 256 * 25 + 64 * address_t'(bank), 256);
+      load_block(retried);
+      load(MODE_STRIDED, 3, 0, 4, behind, 256);
+      wait_cycles(250);
+      check_reads(retried, 0, $sformatf("probe_retry_resend bank %0d, set full of unread lines", bank));
+      store_allowance = 1;
+      wait_cycles(300);
+      check_reads(retried, 1, $sformatf("probe_retry_resend bank %0d, retried line", bank));
+      for (int i = 0; i < 4; i++) begin
+        check_reads(behind + 256 * address_t'(i), 1, $sformatf("probe_retry_resend bank %0d, line behind it", bank));
+      end
+      store_allowance = -1;
+      drain("probe_retry_resend");
+    end
+    set_run_ahead(0, 64, 2);
+  endtask
+
   task automatic test_ordering();
     address_t region = fresh_region(65536);
     address_t line;
@@ -719,6 +760,9 @@ module vmu_tb;
     u_memory.reorder = 0;
     u_memory.write_latency = 12;
 
+    start_case("probe_retry_resend");
+    probe_retry_resend();
+
     start_case("prefetch_set_full");
     u_memory.round_trip = 80;
     set_run_ahead(1, 128, 2);
@@ -796,9 +840,93 @@ module vmu_tb;
 
   // capacity run
 
+  // Every set of every bank starts empty, so lines 0 to 3 take ways 0 to 3. Round w loads the lines of
+  // the other three ways, the one in way w's half first, which leaves way w both least recently used and
+  // pointed at by the tree bits, so line 4 + w must evict line w. A wrong victim is read a second time.
+  task automatic victim_order();
+    address_t base = fresh_region(131072);
+    u_memory.round_trip = 40;
+    u_memory.clear_counts();
+    for (int line = 0; line < 4; line++) begin
+      load(MODE_STRIDED, 3, 0, 256, base + 16384 * address_t'(line), 64);
+    end
+    drain("victim_order fill");
+    for (int way = 0; way <= 4; way++) begin
+      int others[$];
+      if (way < 4) begin
+        others = '{way ^ 1, (way ^ 2) & 2, ((way ^ 2) & 2) + 1};
+      end else begin
+        others = '{0, 1, 2, 3};
+      end
+      foreach (others[i]) begin
+        int line = others[i] < way ? 4 + others[i] : others[i];
+        load(MODE_STRIDED, 3, 0, 256, base + 16384 * address_t'(line), 64);
+      end
+      if (way < 4) begin
+        load(MODE_STRIDED, 3, 0, 256, base + 16384 * address_t'(4 + way), 64);
+      end
+      drain($sformatf("victim_order way %0d", way));
+    end
+    for (int line = 0; line < 8; line++) begin
+      for (int i = 0; i < 256; i++) begin
+        check_reads(base + 16384 * address_t'(line) + 64 * address_t'(i), 1,
+                    $sformatf("victim_order bank %0d set %0d", i % 4, i / 4));
+      end
+    end
+  endtask
+
+  // All entries of every bank in use at once. Line k of each bank is its k-th miss into an empty table,
+  // so it takes entry k. Each round gives two entries merged loads and a full store that must wait for
+  // the release, and two others a failed refill, in rows where no other bank fails.
+  task automatic every_pending_entry();
+    u_memory.round_trip = 200;
+    for (int round = 0; round < PENDING_LINES / 2; round++) begin
+      address_t base = fresh_region(65536);
+      int merged[2] = '{PENDING_LINES - 2 - 2 * round, PENDING_LINES - 1 - 2 * round};
+      u_memory.clear_counts();
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int i = 0; i < 2; i++) begin
+          int entry = (PENDING_LINES + 2 - 2 * round - i + 6 * bank) % PENDING_LINES;
+          address_t line = base + 256 * address_t'(entry) + 64 * address_t'(bank);
+          read_errors.add(line, line + 64, RESP_SLVERR);
+        end
+      end
+      load(MODE_STRIDED, 3, 0, 4 * PENDING_LINES, base, 64);
+      foreach (merged[i]) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          load(MODE_STRIDED, 3, 0, 4, base + 256 * address_t'(merged[i]) + 64 * address_t'(bank), 0);
+        end
+      end
+      foreach (merged[i]) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          store(MODE_UNIT, 3, 0, 4, base + 256 * address_t'(merged[i]) + 64 * address_t'(bank));
+        end
+      end
+      store(MODE_STRIDED, 3, 0, 4 * PENDING_LINES, base + 8, 64);
+      drain($sformatf("every_pending_entry round %0d", round));
+      read_errors.clear();
+      for (int i = 0; i < 4 * PENDING_LINES; i++) begin
+        address_t line = base + 64 * address_t'(i);
+        logic [6:0] id = {2'(i % 4), 5'(i / 4)};
+        if (!u_memory.ar_id.exists(line) || u_memory.ar_id[line] != id) begin
+          fail($sformatf("every_pending_entry round %0d: line %010h read with id %02h, expected entry %0d of bank %0d (id %02h)",
+                         round, line, u_memory.ar_id.exists(line) ? u_memory.ar_id[line] : 7'h7F, i / 4, i % 4, id));
+        end
+      end
+    end
+    check_error_register("every_pending_entry");
+    clear_error_bits(4'hF);
+  endtask
+
   task automatic test_capacity();
     address_t region = fresh_region(65536);
     address_t line;
+
+    start_case("victim_order");
+    victim_order();
+
+    start_case("every_pending_entry");
+    every_pending_entry();
 
     start_case("every_block_in_one_bank");
     u_memory.round_trip = 100;
