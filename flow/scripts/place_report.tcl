@@ -75,7 +75,13 @@ if { $corner_property != "NULL" } {
 }
 
 # the route is judged on legal places: global placement leaves a few repair buffers over blockages,
-# such as the notch, and their pins would draw wires there
+# such as the notch, and their pins would draw wires there. Density limits steer global placement
+# only, and legalization would treat them as closed, so they go first, as in the flow.
+foreach blockage [$block getBlockages] {
+  if { [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 detailed_placement
 
 # the clock and scan enable wait for their trees, so nets of more than 500 pins are left out
