@@ -20,9 +20,29 @@ proc macro_size { name } {
   return [list [expr { double([$master getWidth]) / $dbu }] [expr { double([$master getHeight]) / $dbu }]]
 }
 
+# the queue memories' pins are on M4 at whole track pitches from their origin, so a memory goes
+# down to the nearest height that puts them on the tracks; off them, the router finds no access to
+# any of its pins
 proc place_fixed { name x y orient } {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set offset ""
+  foreach mterm [[[$block findInst $name] getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { $offset == "" && [$mterm getSigType] == "SIGNAL" && [[$box getTechLayer] getName] == "M4" } {
+          set offset [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+    }
+  }
+  set y [expr { round($y * $dbu) }]
+  if { $offset != "" } {
+    lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridPatternY 0] origin count step
+    set y [expr { $y - (($y + $offset - $origin) % $step + $step) % $step }]
+  }
+  place_macro -macro_name $name -location [list $x [expr { double($y) / $dbu }]] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
 }
 
 # banks: the north arm at the north edge in R0, the east arm at the south edge in R180, so that
@@ -78,3 +98,18 @@ set mouth [odb::dbBlockage_create $block [expr { round(($inner_x - 10.0) * $dbu)
   [[[$block findInst u_bank2] getBBox] yMax] [expr { $mouth_east + round(2.0 * $dbu) }] \
   [expr { round($inner_y * $dbu) }]]
 $mouth setSoft
+
+# around the mouth the band's nets fan out into the corner's cells; at the placer's full density
+# the overflow moved to the mouth's corners and to the load queue's northeast corner, so cells
+# there are held to half of it
+set fan_out [odb::dbBlockage_create $block [expr { round(($inner_x - 35.0) * $dbu) }] \
+  [expr { [[[$block findInst u_bank2] getBBox] yMax] - round(15.0 * $dbu) }] [expr { round($inner_x * $dbu) }] \
+  [expr { round(($inner_y + 10.0) * $dbu) }]]
+$fan_out setMaxDensity 30
+
+# past the mouth the band is a wiring channel for the 1,044 nets that remain: cells there are held to
+# the same half density, so that the return buffers of the east banks stay in the corner quadrant,
+# and only the far link, the repeaters and the logic at the bank pins use the band
+set channel_cells [odb::dbBlockage_create $block [expr { $mouth_east + round(2.0 * $dbu) }] \
+  [[[$block findInst u_bank2] getBBox] yMax] [[$block getCoreArea] xMax] [expr { round($inner_y * $dbu) }]]
+$channel_cells setMaxDensity 30

@@ -30,9 +30,16 @@ set_io_pin_constraint -pin_names $reset_west -region [format "left:%.3f-%.3f" [e
 set_io_pin_constraint -pin_names $reset_south -region [format "bottom:%.3f-%.3f" [expr { $die_left + $corner }] \
   [expr { $die_left + $reach }]]
 
+# clk at the top of the corner quadrant's west edge: the registers and the bank pins of its tree
+# centre near the inner corner, and from the edge's low end the trunk's first stages ran 140 um
+# south of them, which put the bank pins over their share of the insertion delay
+set clock_west [port_names clk]
+set_io_pin_constraint -pin_names $clock_west -region [format "left:%.3f-%.3f" [expr { $inner_y - 10.0 }] \
+  [expr { $inner_y - $corner }]]
+
 # the rest of command, APB, clocks and test on the corner quadrant's west edge
 set west {}
-foreach name [port_names {cmd_* apb_* clk pclk scan_* test_mode}] {
+foreach name [port_names {cmd_* apb_* pclk scan_* test_mode}] {
   if { $name ni $reset_west } {
     lappend west $name
   }
@@ -79,7 +86,7 @@ place_lane_pins [handshakes_first [port_names {lane_st_*}]] M6 0.064 0.016 $firs
 set missing {}
 foreach port [get_ports *] {
   set name [get_name $port]
-  if { $name ni [concat $west $south $reset_west $reset_south] && ![string match lane_* $name] } {
+  if { $name ni [concat $west $south $reset_west $reset_south $clock_west] && ![string match lane_* $name] } {
     lappend missing $name
   }
 }

@@ -5,17 +5,26 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/vmu_top/synth.v
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/vmu_top.sdc
 export FLOW_SDC = $(SDC_FILE)
 
-# the bank enters as its abstract; the queues are the kit's register files
-export BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/vmu_bank/abstract
-export ADDITIONAL_LEFS = $(BANK_ABSTRACT)/vmu_bank.lef \
+# the bank enters by the views of its routed layout once its flow has written them, until then by
+# those of its placement; the queues are the kit's register files
+BANK_ROUTED_VIEWS = $(PROJECT_ROOT)/build/flow/vmu_bank/views
+export BANK_VIEWS ?= $(if $(wildcard $(BANK_ROUTED_VIEWS)/vmu_bank.lef),$(BANK_ROUTED_VIEWS),$(PROJECT_ROOT)/build/flow/vmu_bank/abstract)
+BANK_LIB_SS = $(BANK_VIEWS)/vmu_bank_SS.lib
+BANK_LIB_FF = $(BANK_VIEWS)/vmu_bank_FF.lib
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/vmu_bank.lef \
                          $(MACRO_LEF_DIR)/fakeregfile_128x64.lef \
                          $(MACRO_LEF_DIR)/fakeregfile_64x64.lef
 
-# graded libraries: tightened cells and scaled memories at SS, trunk layers for clock wires
+# graded libraries: tightened cells and scaled memories, trunk layers for clock wires
 include $(GRADE_DIR)/vmu_top/grade.mk
 export LIB_DIR = $(GRADE_LIB_DIR)
-export ADDITIONAL_LIBS = $(GRADE_MACRO_LIBS_SS) $(BANK_ABSTRACT)/vmu_bank_SS.lib
+export ADDITIONAL_LIBS = $(GRADE_MACRO_LIBS_SS) $(BANK_LIB_SS)
 export LAYER_PARASITICS_FILE = $(GRADE_PARASITICS)
+
+# corners: setup at SS, hold at FF, each with the memories' and the bank's views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(GRADE_MACRO_LIBS_SS) $(BANK_LIB_SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(GRADE_MACRO_LIBS_FF) $(BANK_LIB_FF)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
@@ -25,11 +34,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 
-# routing layers: M8 and M9 carry only power
+# routing layers: M8 and M9 carry only power, and clock wires keep to the trunk layers M6 and M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = $(GRADE_CLOCK_TRUNK_MIN)
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -38,3 +47,27 @@ export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release_density.tcl
+
+# clock tree: LVT buffers on a tree of bounded skew that balances the top's registers against the
+# latency inside the banks, the queue memories hung on it afterwards, and timing repaired once the
+# port budgets follow the tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_detach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export CTS_MEMORY_DRIVER = BUFx12f_ASAP7_75t_L
+export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
+
+# repair margins in ps
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# the queues are register files with no layout; the banks' layout comes from their own flow
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(BANK_ROUTED_VIEWS)/vmu_bank.gds
+
+# final report: M8 and M9 get their resistance, and each corner its own read of the extracted parasitics
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl
