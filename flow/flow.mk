@@ -142,7 +142,7 @@ FLOW_BANK_LEF = $(if $(wildcard $(FLOW_BANK_VIEWS)/vmu_bank.lef),$(FLOW_BANK_VIE
 FLOW_DEPS_vmu_top = $(FLOW_BANK_LEF) $(wildcard $(FLOW_BANK_VIEWS)/vmu_bank_*.lib)
 FLOW_ARGS_vmu_top = SYNTH_NETLIST_FILES=$(FLOW_NETLIST_vmu_top) SDC_FILE=$(FLOW_SDC_vmu_top) \
   BANK_VIEWS=$(patsubst %/,%,$(dir $(FLOW_BANK_LEF)))
-FLOW_GDS_DEPS_vmu_top = $(call flow_results,vmu_bank)/6_final.gds
+FLOW_GDS_DEPS_vmu_top = $(FLOW_BANK_VIEWS)/vmu_bank.gds
 
 $(eval $(call flow_level,vmu_top))
 
