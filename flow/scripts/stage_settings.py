@@ -4,9 +4,10 @@
 A variable that the flow's variable list places in other stages only is left out of a stage's file,
 as the flow itself erases it there. Variables that the list does not know, such as those of the
 project's own hooks, count for every stage. Each file that a value names is entered with its
-checksum, so an edited script, constraint or library reruns the stages that read it, and a file
-that was only touched reruns nothing. Files under the level's own build folder are the flow's
-outputs and are left out. A stage's file is rewritten only when its text changes.
+checksum, and so is each script that such a Tcl script sources, so an edited script, constraint or
+library reruns the stages that read it, and a file that was only touched reruns nothing. Files
+under the level's own build folder are the flow's outputs and are left out. A stage's file is
+rewritten only when its text changes.
 """
 
 import argparse
@@ -34,9 +35,15 @@ def read_settings(path, flow_home):
     return settings
 
 
-def checksums(value, outputs, cache):
+SOURCED = re.compile(r"^\s*source\s+(\S+)", re.M)
+ENV = re.compile(r"\$(?:::)?env\((\w+)\)")
+
+
+def checksums(value, outputs, cache, settings):
     found = []
-    for word in value.split():
+    words = value.split()
+    while words:
+        word = words.pop(0)
         path = Path(word)
         if not path.is_absolute() or not path.is_file():
             continue
@@ -44,7 +51,12 @@ def checksums(value, outputs, cache):
         if outputs in resolved.parents:
             continue
         if word not in cache:
-            cache[word] = hashlib.md5(resolved.read_bytes()).hexdigest()
+            text = resolved.read_bytes()
+            cache[word] = hashlib.md5(text).hexdigest()
+            # the scripts that a Tcl script sources count as its own text
+            if word.endswith(".tcl"):
+                for sourced in SOURCED.findall(text.decode(errors="replace")):
+                    words.append(ENV.sub(lambda name: settings.get(name[1], ""), sourced))
         found.append(f"  {cache[word]}  {word}")
     return found
 
@@ -72,7 +84,7 @@ def main():
                 continue
             lines.append(f"{name}={value}")
             if name not in UNHASHED:
-                lines += checksums(value, outputs, cache)
+                lines += checksums(value, outputs, cache, settings)
         text = "\n".join(lines) + "\n"
         target = out / f"settings.{stage}"
         if not target.exists() or target.read_text() != text:
