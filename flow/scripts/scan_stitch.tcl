@@ -1,4 +1,5 @@
 # scan chains stitched by location after the first global placement
+source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,27 +36,6 @@ proc clock_root { iterm } {
 proc location { inst } {
   lassign [$inst getLocation] x y
   return [list $x $y]
-}
-
-# equal-count halves along the longer side, as many times as there are chains
-proc split_by_location { flops count } {
-  if { $count == 1 } {
-    return [list $flops]
-  }
-  set xs {}
-  set ys {}
-  foreach entry $flops {
-    lappend xs [lindex $entry 1]
-    lappend ys [lindex $entry 2]
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
-  set sorted [lsort -integer -index $axis $flops]
-  set first [expr { $count / 2 }]
-  set cut [expr { [llength $sorted] * $first / $count }]
-  return [concat [split_by_location [lrange $sorted 0 [expr { $cut - 1 }]] $first] \
-            [split_by_location [lrange $sorted $cut end] [expr { $count - $first }]]]
 }
 
 # bands across the longer side, walked back and forth
@@ -231,55 +211,9 @@ foreach root $roots {
   }
 }
 
-# scan_en is held constant by the functional constraints, so the repairs leave its thousands of loads
-# on one net; it gets a tree here, by location, kept from later buffer removal. The leaves drive 24
-# pins each, and the levels above drive 6 buffers each with a stronger cell up to a single root,
-# because 24 leaf buffers on one BUFx4 broke the slew limit by up to 95 ps.
+# scan_en gets its buffer tree, kept from later buffer removal like the chains' end cells
 set vt [lindex [split [[[$block findInst [lindex $order end 0]] getMaster] getName] _] end]
-set scan_enable [[$block findBTerm scan_en] getNet]
-set tree {}
-for { set level 0 } { 1 } { incr level } {
-  set loads {}
-  foreach iterm [$scan_enable getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
-    }
-  }
-  if { $level == 0 } {
-    set fanout 24
-    set buffer_master [$db findMaster "BUFx4_ASAP7_75t_$vt"]
-  } else {
-    set fanout 6
-    set buffer_master [$db findMaster "BUFx12f_ASAP7_75t_$vt"]
-  }
-  if { [llength $loads] <= 1 } {
-    break
-  }
-  set groups [split_by_location $loads [expr { ([llength $loads] + $fanout - 1) / $fanout }]]
-  set index 0
-  foreach group $groups {
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
-    set x 0
-    set y 0
-    foreach entry $group {
-      lassign $entry iterm load_x load_y
-      $iterm disconnect
-      $iterm connect $net
-      incr x $load_x
-      incr y $load_y
-    }
-    $buffer setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $scan_enable
-    [$buffer findITerm Y] connect $net
-    lappend tree $buffer $net
-    incr index
-  }
-  puts "scan_en tree: level $level, [llength $groups] buffers"
-}
-foreach object [concat $tree $chain_ends] {
+foreach object [concat [build_scan_enable_tree $vt] $chain_ends] {
   $object setDoNotTouch 1
 }
 global_connect

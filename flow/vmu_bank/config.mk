@@ -48,7 +48,7 @@ export PLACE_DENSITY = 0.60
 # repaired once the port budgets follow the tree
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_detach_memories.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CTS_MEMORY_DRIVER = BUFx12f_ASAP7_75t_L
 export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
