@@ -104,7 +104,7 @@ foreach entry $::detached_clock_pins {
   set x [expr { abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? $pin_x - [$master getWidth] - $dbu : $pin_x + $dbu }]
   set y [expr { min($pin_y, [[$block getCoreArea] yMax] - [$master getHeight]) }]
   set at_pin [make_buffer "clock_memory_pin_$index" $::env(CTS_MEMORY_BUFFER) [list $x $y]]
-  set pin_net [odb::dbNet_create $block "clock_memory_pin_$index"]
+  set pin_net [odb::dbNet_create $block "clock_memory_$index"]
   $pin_net setSigType CLOCK
   [$at_pin findITerm Y] connect $pin_net
   $iterm connect $pin_net
@@ -158,6 +158,20 @@ foreach tap $taps {
   lassign $tap driver path pin
   puts [format "clock tree: %s at %.1f ps, from %s, against a register mean of %.1f ps" $pin \
     [clock_arrival $pin] [[[$driver findITerm A] getNet] getName] $mean]
+}
+
+# every signal port keeps the buffer that placement gave it, which the repairs may otherwise take out
+# as a buffer that does not pay, since each port that switches needs a cell of its own
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$bterm getSigType] != "SIGNAL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
 }
 
 repair_timing_helper
