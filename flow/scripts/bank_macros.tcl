@@ -85,11 +85,12 @@ place_fixed [lindex $data 1] $x2 $data_y MY
 place_fixed [lindex $data 3] $x3 $data_y R0
 
 # tags in a column under the east data macro and the replay queue under the west end of the macro
-# west of the east channel, each against the macro above, their pins facing each other across the
-# lookup logic. The replay queue keeps clear of the east end of that macro, where the write data of
-# the east channel's half passes under the middle macros: there it sent that data over itself on
-# M6, which overflowed. The tags stand ten M4 tracks apart, because stacked flush, the wire into the
-# top pin of each broke M4 spacing to the obstruction of the tag above.
+# west of the east channel, their pins facing each other across the lookup logic. The replay queue
+# keeps clear of the east end of that macro, where the write data of the east channel's half passes
+# under the middle macros: there it sent that data over itself on M6, which overflowed. It also
+# stands 4.32 um below the macro, so that the wires between the channels pass above it on every
+# layer. The tags stand ten M4 tracks apart, because stacked flush, the wire into the top pin of
+# each broke M4 spacing to the obstruction of the tag above.
 set tag_gap 0.48
 set tag_x [expr { $x3 + $data_width - $tag_width }]
 set tag_y [expr { $data_y - 4 * $tag_height - 3 * $tag_gap }]
@@ -100,7 +101,8 @@ foreach tag $tags {
   place_fixed $tag $tag_x $tag_y R0
   set tag_y [expr { $tag_y + $tag_height + $tag_gap }]
 }
-place_fixed [lindex $replay 0] $x2 [expr { $data_y - $replay_height }] MY
+set replay_gap 4.32
+place_fixed [lindex $replay 0] $x2 [expr { $data_y - $replay_height - $replay_gap }] MY
 
 # a soft blockage along each pin edge keeps global placement off it, so that the hold buffers that
 # every memory input will need at each corner find room there later
