@@ -98,3 +98,9 @@ SIM_TIMEOUT_S ?= 1800
 SIM_SEED ?= 1
 sim_run = cd $(3) && { timeout $(SIM_TIMEOUT_S) $(SIM_EXE) sim $(if $(4),-nospecify) --timescale 1ns/1ps \
   --threads $(TOOLS_THREADS) --seed $(SIM_SEED) -f $(1) --top $(2) > sim.log 2>&1; echo $$? > status; }
+
+# static timing: laypnr reads OpenROAD's Tcl and times the flat hierarchy in a fraction of sta's time. The
+# arguments are the script and its log
+TIMER_EXE ?= laypnr
+TIMER_TIMEOUT_S ?= 1800
+timer_run = timeout $(TIMER_TIMEOUT_S) $(TIMER_EXE) -no_init -threads $(TOOLS_THREADS) -exit $(1) > $(2) 2>&1
