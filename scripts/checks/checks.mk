@@ -18,8 +18,10 @@ CHECKS_RTL = $(CHECKS_ROOT)/rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(sort $(wi
 .PHONY: checks checks-bad check-scan-vmu_bank check-scan-vmu_top check-scan-bad check-reset-x check-reset-x-bad \
   check-slvt-vmu_bank check-slvt-vmu_top check-slvt-bad
 
-checks: check-slvt-vmu_bank check-slvt-vmu_top check-reset-x check-scan-vmu_bank check-scan-vmu_top
-checks-bad: check-slvt-bad check-reset-x-bad check-scan-bad
+checks: check-slvt-vmu_bank check-slvt-vmu_top check-reset-x check-scan-vmu_bank check-scan-vmu_top \
+  check-clock-layers-vmu_bank check-clock-layers-vmu_top
+checks-bad: check-slvt-bad check-reset-x-bad check-scan-bad \
+  check-clock-layers-bad
 
 # scan shift through every chain of a level, on the netlist of its placed DEF until a routed one is given
 CHECKS_LEF = $(CHECKS_PLATFORM)/lef
@@ -117,3 +119,39 @@ check-slvt-bad:
 	grep -q "^CHECK slvt_bad FAIL 37.5% SLVT (3 of 8 cells" $(CHECKS_BUILD)/slvt_bad.log
 	grep -q "tap, fill and decap cells: 2" $(CHECKS_BUILD)/slvt_bad.log
 	@echo "the SLVT check failed the bad netlist, as it should"
+
+# routed results of each level
+checks_results = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/base
+CHECKS_BANK_RESULTS = $(call checks_results,vmu_bank)
+CHECKS_TOP_RESULTS = $(call checks_results,vmu_top)
+
+# clock wire by layer above the leaf buffers, from each level's routed DEF: the hand-off's report
+CHECKS_TRUNK_LAYERS_vmu_bank = M5 M6
+CHECKS_TRUNK_LAYERS_vmu_top = M6 M7
+CHECKS_CLOCK_PORTS_vmu_bank = clk
+CHECKS_CLOCK_PORTS_vmu_top = clk pclk
+CHECKS_ROUTED_DEF_vmu_bank ?= $(CHECKS_BANK_RESULTS)/6_final.def
+CHECKS_ROUTED_DEF_vmu_top ?= $(CHECKS_TOP_RESULTS)/6_final.def
+
+define checks_clock_layers
+.PHONY: check-clock-layers-$(1)
+check-clock-layers-$(1):
+	mkdir -p $(CHECKS_BUILD)/$(1)
+	test -f $(CHECKS_ROUTED_DEF_$(1)) || { echo "CHECK clock_layers_$(1) FAIL no $(CHECKS_ROUTED_DEF_$(1))"; exit 1; }
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/clock_layers.py --name clock_layers_$(1) --def $(CHECKS_ROUTED_DEF_$(1)) \
+	  --clock-ports $(CHECKS_CLOCK_PORTS_$(1)) --trunk-layers $(CHECKS_TRUNK_LAYERS_$(1)) --block-clock vmu_bank:clk \
+	  --limit 90 --report $(CHECKS_BUILD)/$(1)/clock_layers.rpt
+endef
+$(foreach level,vmu_bank vmu_top,$(eval $(call checks_clock_layers,$(level))))
+
+# a small tree whose upper net runs mostly on M2 and M3 and whose clock also reaches a NAND gate
+.PHONY: check-clock-layers-bad
+check-clock-layers-bad:
+	mkdir -p $(CHECKS_BUILD)/clock_layers_bad
+	! $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/clock_layers.py --name clock_layers_bad --def $(CHECKS_CASES)/clock_layers_bad.def \
+	  --clock-ports clk --trunk-layers M5 M6 --limit 90 --report $(CHECKS_BUILD)/clock_layers_bad/clock_layers.rpt \
+	  > $(CHECKS_BUILD)/clock_layers_bad/check.log
+	cat $(CHECKS_BUILD)/clock_layers_bad/check.log
+	grep -q "^CHECK clock_layers_bad FAIL 31.0% of 58 um" $(CHECKS_BUILD)/clock_layers_bad/check.log
+	grep -q "^FAIL 1 clock loads .* gate (NAND2xp5_ASAP7_75t_R) pin A" $(CHECKS_BUILD)/clock_layers_bad/check.log
+	@echo "the clock layer check failed the low trunk and the clock into a gate, as it should"
