@@ -19,9 +19,9 @@ CHECKS_RTL = $(CHECKS_ROOT)/rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(sort $(wi
   check-slvt-vmu_bank check-slvt-vmu_top check-slvt-bad
 
 checks: check-slvt-vmu_bank check-slvt-vmu_top check-reset-x check-scan-vmu_bank check-scan-vmu_top \
-  check-clock-layers-vmu_bank check-clock-layers-vmu_top
+  check-clock-layers-vmu_bank check-clock-layers-vmu_top check-floorplan-targets
 checks-bad: check-slvt-bad check-reset-x-bad check-scan-bad \
-  check-clock-layers-bad
+  check-clock-layers-bad check-floorplan-targets-bad
 
 # scan shift through every chain of a level, on the netlist of its placed DEF until a routed one is given
 CHECKS_LEF = $(CHECKS_PLATFORM)/lef
@@ -155,3 +155,28 @@ check-clock-layers-bad:
 	grep -q "^CHECK clock_layers_bad FAIL 31.0% of 58 um" $(CHECKS_BUILD)/clock_layers_bad/check.log
 	grep -q "^FAIL 1 clock loads .* gate (NAND2xp5_ASAP7_75t_R) pin A" $(CHECKS_BUILD)/clock_layers_bad/check.log
 	@echo "the clock layer check failed the low trunk and the clock into a gate, as it should"
+
+# the bank's starting utilization and the top's arm channels, as the floorplan check measures them
+CHECKS_FLOORPLAN_LEFS = $(CHECKS_CELL_LEFS) $(addprefix $(CHECKS_LEF)/,fakeram_256x128.lef fakeram7_64x28.lef \
+  fakeregfile_32x46.lef fakeregfile_128x64.lef fakeregfile_64x64.lef) $(CHECKS_FLOW)/vmu_bank/views/vmu_bank.lef
+CHECKS_FLOORPLAN_DEF_vmu_bank ?= $(CHECKS_BANK_RESULTS)/2_1_floorplan.odb.def
+CHECKS_FLOORPLAN_DEF_vmu_top ?= $(CHECKS_TOP_RESULTS)/6_final.def
+CHECKS_FLOORPLAN_CONFIG = $(CHECKS_ROOT)/flow/common.mk $(CHECKS_ROOT)/flow/vmu_top/config.mk
+checks_floorplan_targets = $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/floorplan_targets.py --lef $(CHECKS_FLOORPLAN_LEFS) \
+  --config $(CHECKS_FLOORPLAN_CONFIG)
+
+.PHONY: check-floorplan-targets check-floorplan-targets-bad
+check-floorplan-targets:
+	$(checks_floorplan_targets) --name floorplan_targets --utilization 54 --channel-limit 12 \
+	  --floorplan $(CHECKS_FLOORPLAN_DEF_vmu_bank) --top $(CHECKS_FLOORPLAN_DEF_vmu_top)
+
+# the floorplan check's own bad bank, and the top against a channel limit of 10 um
+check-floorplan-targets-bad:
+	mkdir -p $(CHECKS_BUILD)
+	! $(checks_floorplan_targets) --name floorplan_targets_bad --utilization 54 --channel-limit 10 \
+	  --floorplan $(CHECKS_ROOT)/scripts/check_floorplan_cases/bank_bad_floorplan.def \
+	  --top $(CHECKS_FLOORPLAN_DEF_vmu_top) > $(CHECKS_BUILD)/floorplan_targets_bad.log
+	cat $(CHECKS_BUILD)/floorplan_targets_bad.log
+	grep -q "^CHECK floorplan_targets_bad_utilization FAIL starting utilization 32.79%" $(CHECKS_BUILD)/floorplan_targets_bad.log
+	grep -q "^CHECK floorplan_targets_bad_channels FAIL" $(CHECKS_BUILD)/floorplan_targets_bad.log
+	@echo "the floorplan targets failed the bad bank's utilization and the top's channels against 10 um, as they should"
