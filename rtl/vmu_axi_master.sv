@@ -358,7 +358,8 @@ module vmu_axi_master
     end
   end
 
-  // write slot: the address goes first, the data after the address is accepted
+  // write slot: address and data are presented together, each held until its own transfer, because a
+  // slave may wait for WVALID before it raises AWREADY
 
   logic write_aw_open;
   logic write_w_open;
@@ -374,10 +375,11 @@ module vmu_axi_master
   assign aw_fire = axi_awvalid && axi_awready && rst_n;
   assign w_fire = axi_wvalid && axi_wready && rst_n;
 
-  // a core reset withdraws an address not yet accepted; data owed to an accepted address stay owed
-  assign write_withdraw = !rst_n && write_aw_open;
+  // a core reset withdraws a write only while neither half has been accepted. Once one half has gone the
+  // other stays owed, the address from write_addr, which no reset clears, or the data with strobes cleared
+  assign write_withdraw = !rst_n && write_aw_open && write_w_open;
   assign write_aw_open_next = wr_take || (write_aw_open && !aw_fire && !write_withdraw);
-  assign write_w_open_next = aw_fire || (write_w_open && !w_fire);
+  assign write_w_open_next = wr_take || (write_w_open && !w_fire && !write_withdraw);
 
   always_ff @(posedge clk) begin
     if (!record_rst_n) begin
