@@ -9,6 +9,8 @@ module vmu_axi_master
   output logic [3:0] fetch_ready,
   input  logic [4*34-1:0] fetch_line,
   input  logic [4*ENTRY_W-1:0] fetch_entry,
+  output logic [4*34-1:0] fetch_buffer_line,
+  input  logic [3:0] fetch_buffer_hold,
 
   output logic [3:0] refill_valid,
   output logic [ENTRY_W-1:0] refill_entry,
@@ -108,6 +110,10 @@ module vmu_axi_master
     end
   end
 
+  for (genvar b = 0; b < BANKS; b++) begin : g_buffer_line
+    assign fetch_buffer_line[LINE_W*b +: LINE_W] = fetch_held_line[b];
+  end
+
   // fetch eligibility
 
   logic [READ_IDS-1:0] read_busy;
@@ -117,7 +123,9 @@ module vmu_axi_master
   logic [BANKS-1:0] fetch_id_busy;
   logic [BANKS-1:0] fetch_eligible;
 
-  // a line fetch waits while any write to the line is outstanding, because AXI does not order them
+  // a line fetch waits while a write to the line is outstanding, because AXI does not order them; the write
+  // list covers a store from its hand-over to its B response, and the write-through queue's hold covers it
+  // from its finish in the bank to the hand-over
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       fetch_write_hit[b] = 1'b0;
@@ -130,7 +138,7 @@ module vmu_axi_master
     end
   end
 
-  assign fetch_eligible = fetch_held & ~fetch_write_hit & ~fetch_id_busy;
+  assign fetch_eligible = fetch_held & ~fetch_write_hit & ~fetch_buffer_hold & ~fetch_id_busy;
 
   // round-robin grant into the read address queue
 

@@ -322,10 +322,9 @@ module vmu_top
   // AXI master
   logic [3:0] fetch_valid;
   logic [3:0] fetch_ready;
-  logic [3:0] fetch_hold;
-  logic [3:0] master_fetch_valid;
-  logic [3:0] master_fetch_ready;
   logic [4*34-1:0] fetch_line;
+  logic [4*34-1:0] fetch_buffer_line;
+  logic [3:0] fetch_buffer_hold;
   logic [4*ENTRY_W-1:0] fetch_entry;
   logic [3:0] refill_valid;
   logic [ENTRY_W-1:0] refill_entry;
@@ -353,10 +352,12 @@ module vmu_top
     .clk(clk),
     .rst_n(rst_sync_n),
     .record_rst_n(record_rst_n),
-    .fetch_valid(master_fetch_valid),
-    .fetch_ready(master_fetch_ready),
+    .fetch_valid(fetch_valid),
+    .fetch_ready(fetch_ready),
     .fetch_line(fetch_line),
     .fetch_entry(fetch_entry),
+    .fetch_buffer_line(fetch_buffer_line),
+    .fetch_buffer_hold(fetch_buffer_hold),
     .refill_valid(refill_valid),
     .refill_entry(refill_entry),
     .refill_beat(refill_beat),
@@ -403,10 +404,6 @@ module vmu_top
     .axi_bid(axi_bid),
     .axi_bresp(axi_bresp)
   );
-
-  // a fetch waits while a finished store to its line waits for the AXI master
-  assign master_fetch_valid = fetch_valid & ~fetch_hold;
-  assign fetch_ready = master_fetch_ready & ~fetch_hold;
 
   // no handshake completes on the edge at which the reset is seen
   assign axi_arvalid = master_arvalid & rst_n;
@@ -835,8 +832,8 @@ module vmu_top
     .push_strb(iss_strb),
     .push_data(store_data),
     .st_credit(bank_st_credit),
-    .fetch_line(fetch_line),
-    .fetch_hold(fetch_hold),
+    .buffer_line(fetch_buffer_line),
+    .buffer_hold(fetch_buffer_hold),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_addr(wr_addr),

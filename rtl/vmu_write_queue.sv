@@ -16,9 +16,9 @@ module vmu_write_queue
   // the store is done in its bank, straight from the bank pins because a far bank's fetch is not retimed
   input  logic [3:0] st_credit,
 
-  // line fetches of the banks, held while a finished store to their line waits here
-  input  logic [4*34-1:0] fetch_line,
-  output logic [3:0] fetch_hold,
+  // lines in the AXI master's fetch buffers, held while a finished store to their line waits here
+  input  logic [4*34-1:0] buffer_line,
+  output logic [3:0] buffer_hold,
 
   // to the AXI master, in issue order
   output logic wr_valid,
@@ -123,15 +123,19 @@ module vmu_write_queue
     end
   end
 
-  // the AXI master keeps a fetch back only from the write's transfer on, so this covers the wait before it
+  // the hold acts on the AR decision for a buffered fetch rather than on the bank's fetch handshake, so no
+  // path runs from a bank's outputs back into its inputs. A store whose st_credit leaves its bank in cycle s
+  // is done here from s + 1. A fetch of its line allocated after it in the bank is presented in s + 1 at the
+  // earliest, buffered from s + 2, and first considered for AR then. The match ends in the cycle in which
+  // the master's write list takes the store over.
   for (genvar b = 0; b < 4; b++) begin : g_hold
     logic [DEPTH-1:0] match;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_match
-      assign match[i] = live[i] && done[i] && entry[i][WIDTH-1 -: 34] == fetch_line[34*b +: 34];
+      assign match[i] = live[i] && done[i] && entry[i][WIDTH-1 -: 34] == buffer_line[34*b +: 34];
     end
 
-    assign fetch_hold[b] = match != '0;
+    assign buffer_hold[b] = match != '0;
   end
 
   assign idle = reserved == '0;
