@@ -19,9 +19,9 @@ CHECKS_RTL = $(CHECKS_ROOT)/rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(sort $(wi
   check-slvt-vmu_bank check-slvt-vmu_top check-slvt-bad
 
 checks: check-slvt-vmu_bank check-slvt-vmu_top check-reset-x check-scan-vmu_bank check-scan-vmu_top \
-  check-clock-layers-vmu_bank check-clock-layers-vmu_top check-floorplan-targets
+  check-clock-layers-vmu_bank check-clock-layers-vmu_top check-floorplan-targets check-flat-timing check-clock-insertion
 checks-bad: check-slvt-bad check-reset-x-bad check-scan-bad \
-  check-clock-layers-bad check-floorplan-targets-bad
+  check-clock-layers-bad check-floorplan-targets-bad check-flat-timing-bad check-clock-insertion-bad
 
 # scan shift through every chain of a level, on the netlist of its placed DEF until a routed one is given
 CHECKS_LEF = $(CHECKS_PLATFORM)/lef
@@ -180,3 +180,87 @@ check-floorplan-targets-bad:
 	grep -q "^CHECK floorplan_targets_bad_utilization FAIL starting utilization 32.79%" $(CHECKS_BUILD)/floorplan_targets_bad.log
 	grep -q "^CHECK floorplan_targets_bad_channels FAIL" $(CHECKS_BUILD)/floorplan_targets_bad.log
 	@echo "the floorplan targets failed the bad bank's utilization and the top's channels against 10 um, as they should"
+
+# flat timing of the top: its routed netlist with the bank's routed netlist and parasitics in each bank
+# instance, one session a corner and mode, clocks propagated. A level's session has the lone bank too.
+CHECKS_GRADE ?= $(CHECKS_ROOT)/build/grade
+CHECKS_BANKS = u_bank0 u_bank1 u_bank2 u_bank3
+CHECKS_FLAT_MODES ?= func shift
+
+CHECKS_FLAT_INPUTS_vmu_top = $(CHECKS_BANK_RESULTS)/6_final.v $(CHECKS_TOP_RESULTS)/6_final.v \
+  $(CHECKS_BANK_RESULTS)/6_final.spef $(CHECKS_TOP_RESULTS)/6_final.spef $(CHECKS_GRADE)/done
+CHECKS_FLAT_ENV_vmu_top = FLAT_TOP=vmu_top FLAT_BANKS="$(CHECKS_BANKS)" \
+  FLAT_NETLISTS="$(CHECKS_BANK_RESULTS)/6_final.v $(CHECKS_TOP_RESULTS)/6_final.v" \
+  FLAT_BANK_SPEF=$(CHECKS_BANK_RESULTS)/6_final.spef FLAT_TOP_SPEF=$(CHECKS_TOP_RESULTS)/6_final.spef \
+  FLAT_SDC=$(CHECKS_ROOT)/constraints/vmu_top.sdc
+CHECKS_FLAT_INPUTS_vmu_bank = $(CHECKS_BANK_RESULTS)/6_final.v $(CHECKS_BANK_RESULTS)/6_final.spef $(CHECKS_GRADE)/done
+CHECKS_FLAT_ENV_vmu_bank = FLAT_TOP=vmu_bank FLAT_BANKS= FLAT_NETLISTS=$(CHECKS_BANK_RESULTS)/6_final.v \
+  FLAT_BANK_SPEF= FLAT_TOP_SPEF=$(CHECKS_BANK_RESULTS)/6_final.spef FLAT_SDC=$(CHECKS_ROOT)/constraints/vmu_bank.sdc
+
+# level, corner, mode, folder, check name, more environment
+checks_flat_session = rm -rf $(4) && mkdir -p $(4) && \
+  for file in $(CHECKS_FLAT_INPUTS_$(1)); do \
+    test -f $$file || { echo "CHECK $(5) FAIL no $$file"; exit 1; }; \
+  done && \
+  $(CHECKS_FLAT_ENV_$(1)) FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_OUT=$(4) GRADE_DIR=$(CHECKS_GRADE) $(6) \
+  $(call timer_run,$(CHECKS_SCRIPTS)/flat_timing.tcl,$(4)/session.log) \
+  || { tail -20 $(4)/session.log; rm -f $(4)/summary.rpt; echo "CHECK $(5) FAIL timing session $(2) $(3) stopped"; exit 1; }
+
+define checks_flat
+$(CHECKS_BUILD)/flat_$(1)/$(2)_$(3)/summary.rpt: $(wildcard $(filter-out %/done,$(CHECKS_FLAT_INPUTS_$(1)))) \
+    $(CHECKS_SCRIPTS)/flat_timing.tcl \
+    $(CHECKS_ROOT)/constraints/$(1).sdc
+	$$(call checks_flat_session,$(1),$(2),$(3),$$(@D),flat_timing,$(if $(filter SS_func,$(2)_$(3)),FLAT_INSERTION=1))
+endef
+$(foreach level,vmu_bank vmu_top,$(foreach corner,SS FF,$(foreach mode,func shift,\
+  $(eval $(call checks_flat,$(level),$(corner),$(mode))))))
+
+checks_flat_runs = $(foreach corner,SS FF,$(foreach mode,$(CHECKS_FLAT_MODES),$(CHECKS_BUILD)/flat_$(1)/$(corner)_$(mode)))
+
+.PHONY: check-flat-timing check-flat-timing-vmu_bank check-flat-timing-bad
+check-flat-timing: $(addsuffix /summary.rpt,$(call checks_flat_runs,vmu_top))
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/flat_timing.py timing --name flat_timing --banks 4 \
+	  --run $(call checks_flat_runs,vmu_top)
+
+check-flat-timing-vmu_bank: $(addsuffix /summary.rpt,$(call checks_flat_runs,vmu_bank))
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/flat_timing.py timing --name flat_timing_vmu_bank --run $(call checks_flat_runs,vmu_bank)
+
+# the bank alone with parasitics for only its first 2,000 nets must fail as unannotated, and its full
+# session must fail a setup limit of 1 ns
+CHECKS_FLAT_BAD = $(CHECKS_BUILD)/flat_bad
+check-flat-timing-bad: $(CHECKS_BUILD)/flat_vmu_bank/SS_func/summary.rpt
+	rm -rf $(CHECKS_FLAT_BAD)
+	mkdir -p $(CHECKS_FLAT_BAD)
+	awk '/^\*D_NET/ && ++nets > 2000 { exit } { print }' $(CHECKS_BANK_RESULTS)/6_final.spef > $(CHECKS_FLAT_BAD)/cut.spef
+	$(call checks_flat_session,vmu_bank,SS,func,$(CHECKS_FLAT_BAD)/SS_func,flat_timing_bad,FLAT_TOP_SPEF=$(CHECKS_FLAT_BAD)/cut.spef)
+	! $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/flat_timing.py timing --name flat_timing_bad --run $(CHECKS_FLAT_BAD)/SS_func \
+	  > $(CHECKS_FLAT_BAD)/check.log
+	! $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/flat_timing.py timing --name flat_timing_bad_limit --setup-limit 1000 \
+	  --run $(CHECKS_BUILD)/flat_vmu_bank/SS_func >> $(CHECKS_FLAT_BAD)/check.log
+	cat $(CHECKS_FLAT_BAD)/check.log
+	grep -q "^FAIL func SS: [0-9]* loaded drivers without parasitics" $(CHECKS_FLAT_BAD)/check.log
+	grep -q "^CHECK flat_timing_bad_func_SS FAIL" $(CHECKS_FLAT_BAD)/check.log
+	grep -q "^CHECK flat_timing_bad_limit_func_SS FAIL" $(CHECKS_FLAT_BAD)/check.log
+	@echo "the flat timing check failed the cut parasitics and the raised setup limit, as it should"
+
+# insertion and skew at every register and memory clock pin of clk, from the flat SS session
+.PHONY: check-clock-insertion check-clock-insertion-vmu_bank check-clock-insertion-bad
+check-clock-insertion: $(CHECKS_BUILD)/flat_vmu_top/SS_func/summary.rpt
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/flat_timing.py insertion --name clock_insertion --level vmu_top --banks 4 \
+	  --run $(<D) --insertion-limit 590 --skew-limit 100 --port-budget 240 --internal-budget 270
+
+# the bank alone, held to its nominal share of the insertion
+check-clock-insertion-vmu_bank: $(CHECKS_BUILD)/flat_vmu_bank/SS_func/summary.rpt
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/flat_timing.py insertion --name clock_insertion_vmu_bank --level vmu_bank \
+	  --run $(<D) --skew-limit 100 --port-budget 240 --internal-budget 270 --judge-internal
+
+# the bank alone with ideal clocks must fail, since every insertion then reads zero
+check-clock-insertion-bad:
+	$(call checks_flat_session,vmu_bank,SS,func,$(CHECKS_BUILD)/insertion_bad,clock_insertion_bad,FLAT_INSERTION=1 FLAT_IDEAL_CLOCKS=1)
+	! $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/flat_timing.py insertion --name clock_insertion_bad --level vmu_bank \
+	  --run $(CHECKS_BUILD)/insertion_bad --skew-limit 100 --port-budget 240 --internal-budget 270 --judge-internal \
+	  > $(CHECKS_BUILD)/insertion_bad/check.log
+	cat $(CHECKS_BUILD)/insertion_bad/check.log
+	grep -q "^FAIL clocks not propagated: clk" $(CHECKS_BUILD)/insertion_bad/check.log
+	grep -q "^CHECK clock_insertion_bad FAIL" $(CHECKS_BUILD)/insertion_bad/check.log
+	@echo "the insertion check failed the session with ideal clocks, as it should"
