@@ -441,6 +441,15 @@ module vmu_top
   logic [3:0] top_ret_error;
   logic [3:0] top_ret_credit;
   logic [3:0][1:0] bank_scan_out;
+  logic [3:0] bank_rst_n;
+
+  // each bank takes its reset from a register of its own placed beside it, because the synchronizer's output
+  // cannot reach the far banks' reset pins within the bank's setup time. The banks enter and leave reset a
+  // cycle after the top, which is in reset while a bank still runs and drives a bank only reset values while
+  // it is still held. In test mode the register follows the pin through the synchronizer's bypass.
+  always_ff @(posedge clk) begin
+    bank_rst_n <= {4{rst_sync_n}};
+  end
 
   for (genvar b = 1; b <= 2; b++) begin : g_near
     assign bank_req_valid[b] = xbar_req_valid[b];
@@ -569,7 +578,7 @@ module vmu_top
 
   vmu_bank u_bank0 (
     .clk(clk),
-    .rst_n(rst_sync_n),
+    .rst_n(bank_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[5:4]),
@@ -604,7 +613,7 @@ module vmu_top
 
   vmu_bank u_bank1 (
     .clk(clk),
-    .rst_n(rst_sync_n),
+    .rst_n(bank_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7:6]),
@@ -639,7 +648,7 @@ module vmu_top
 
   vmu_bank u_bank2 (
     .clk(clk),
-    .rst_n(rst_sync_n),
+    .rst_n(bank_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[9:8]),
@@ -674,7 +683,7 @@ module vmu_top
 
   vmu_bank u_bank3 (
     .clk(clk),
-    .rst_n(rst_sync_n),
+    .rst_n(bank_rst_n[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[11:10]),
