@@ -442,6 +442,7 @@ module vmu_top
   logic [3:0] top_ret_credit;
   logic [3:0][1:0] bank_scan_out;
   logic [3:0] bank_rst_n;
+  logic [4*BANK_SCAN-1:0] bank_scan_in;
 
   // each bank takes its reset from a register of its own placed beside it, because the synchronizer's output
   // cannot reach the far banks' reset pins within the bank's setup time. The banks enter and leave reset a
@@ -450,6 +451,10 @@ module vmu_top
   always_ff @(posedge clk) begin
     bank_rst_n <= {4{rst_sync_n}};
   end
+
+  // the banks' chains pass the top's scan ports only while scan_en is high, so that in functional mode, with
+  // scan_en held at 0, no path runs across the die between a scan port and a bank
+  assign bank_scan_in = scan_in[SCAN_PORTS-1:TOP_SCAN] & {4*BANK_SCAN{scan_en}};
 
   for (genvar b = 1; b <= 2; b++) begin : g_near
     assign bank_req_valid[b] = xbar_req_valid[b];
@@ -581,7 +586,7 @@ module vmu_top
     .rst_n(bank_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[5:4]),
+    .scan_in(bank_scan_in[1:0]),
     .scan_out(bank_scan_out[0]),
     .req_valid(bank_req_valid[0]),
     .req_op(bank_req_op[0]),
@@ -616,7 +621,7 @@ module vmu_top
     .rst_n(bank_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[7:6]),
+    .scan_in(bank_scan_in[3:2]),
     .scan_out(bank_scan_out[1]),
     .req_valid(bank_req_valid[1]),
     .req_op(bank_req_op[1]),
@@ -651,7 +656,7 @@ module vmu_top
     .rst_n(bank_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[9:8]),
+    .scan_in(bank_scan_in[5:4]),
     .scan_out(bank_scan_out[2]),
     .req_valid(bank_req_valid[2]),
     .req_op(bank_req_op[2]),
@@ -686,7 +691,7 @@ module vmu_top
     .rst_n(bank_rst_n[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[11:10]),
+    .scan_in(bank_scan_in[7:6]),
     .scan_out(bank_scan_out[3]),
     .req_valid(bank_req_valid[3]),
     .req_op(bank_req_op[3]),
@@ -716,7 +721,7 @@ module vmu_top
     .refill_error(bank_refill_error[3])
   );
 
-  assign scan_out = {bank_scan_out[3], bank_scan_out[2], bank_scan_out[1], bank_scan_out[0], 4'd0};
+  assign scan_out = {bank_scan_out & {4*BANK_SCAN{scan_en}}, 4'd0};
 
   // return arbiter and the load data queue
   logic lq_write;
