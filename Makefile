@@ -74,8 +74,8 @@ signoff:
 # continuous integration
 # the bank is placed, its placed netlist proved equal to the RTL, and both levels' constraints judged early
 ci: grade
-	signoff run signoff/vmu_bank.toml --only lock,design,bench --out build/signoff/vmu_bank.ci
-	signoff run signoff/vmu_top.toml --only lock,design,bench --out build/signoff/vmu_top.ci
+	signoff run signoff/vmu_bank.toml --only lock,design,bench,mutants -j 8 --out build/signoff/vmu_bank.ci
+	signoff run signoff/vmu_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/vmu_top.ci
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) flow-ci
 	$(MAKE) equiv-bank-placed
