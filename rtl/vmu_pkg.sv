@@ -11,7 +11,7 @@ package vmu_pkg;
   parameter int SDQ_W = 6;
   parameter int REQ_CREDITS = 8;
   parameter int ST_CREDITS = 2;
-  parameter int RET_CREDITS = 8;
+  parameter int RET_CREDITS = 4;
   parameter int REFILL_CREDITS = 2;
 
   // scan
