@@ -158,6 +158,18 @@ flow-vmu_bank-images: $(FLOW_BUILD)/vmu_bank/placed.def
 flow-vmu_top-images: $(FLOW_BUILD)/vmu_top/placed.def
 	$(call flow_images,vmu_top)
 
+# the picture of the routed bank in the run records, drawn from its final DEF
+$(FLOW_ROOT)/runs/images/vmu_bank.png: $(call flow_results,vmu_bank)/6_final.odb $(FLOW_SCRIPT_DIR)/save_images.tcl
+	cd $(FLOW_BUILD)/vmu_bank && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(call flow_results,vmu_bank)/6_final.def \
+	  IMAGE_STEM=$(FLOW_BUILD)/vmu_bank/final IMAGE_WIDTH=640 IMAGE_CONGESTION=none \
+	  $(call flow_make,vmu_bank) OPENROAD_EXE=$(FLOW_VIEWER) RUN_LOG_NAME_STEM=picture run \
+	  RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/save_images.tcl > /dev/null
+	mkdir -p $(@D)
+	cp $(FLOW_BUILD)/vmu_bank/final.layout.png $@
+
+.PHONY: flow-vmu_bank-picture
+flow-vmu_bank-picture: $(FLOW_ROOT)/runs/images/vmu_bank.png
+
 flow_report = PLACE_REPORT=$(FLOW_BUILD)/$(1)/place_report.txt PLACE_CONGESTION=$(FLOW_BUILD)/$(1)/congestion.rpt \
   PLACE_GUIDES=$(FLOW_BUILD)/$(1)/place.guide $(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/place_report.tcl
 

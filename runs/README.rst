@@ -6,7 +6,9 @@ grade set-up's derates. Memory timing rests on the scaled typical-only views,
 so every slack that a memory path sets is an estimate. Synthesis slack is the
 synthesis estimate with wires, a clock tree and port buffers. The top's area
 includes its four banks. A dash marks a figure that the stage does not produce
-or that the run did not keep.
+or that the run did not keep. Where nothing fails, the WNS column gives the
+worst setup slack with its sign. Hold is the worst hold slack at FF in ps, and
+overflow counts the gcell edges over capacity at the end of global routing.
 
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 Run                    Level     Stage         WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Cells   Area um2   Record
@@ -16,4 +18,16 @@ synth-bank-2           vmu_bank  synthesis     -95       -2.8      \-        \- 
 synth-top-1            vmu_top   synthesis     -210      -64.6     \-        \-        \-     46,812  44,096     ``synth_top_first.rst``
 place-top-1            vmu_top   placement     -123      -0.52     \-        271       \-     \-      79,656     ``place_top_band.rst``
 place-top-2            vmu_top   placement     -49       -0.05     \-        47        \-     \-      \-         ``place_top_band.rst``
+cts-bank-1             vmu_bank  clock tree    +15       0.00      -99       \-        \-     \-      \-         ``bank_clock_tree.rst``
+grt-bank-1             vmu_bank  global route  +23       0.00      +10       13        \-     24,976  9,370      ``bank_route.rst``
+grt-bank-2             vmu_bank  global route  +33       0.00      +10       18        \-     24,706  \-         ``bank_route.rst``
+route-bank-1           vmu_bank  final         +53       0.00      +6        2         3      \-      \-         ``bank_route.rst``
+route-bank-2           vmu_bank  final         +42       0.00      +10       2         0      24,741  9,377      ``bank_clock_tree.rst``
+route-bank-3           vmu_bank  sign-off      +74       0.00      +10       1         0      \-      \-         ``bank_signoff.rst``
+route-bank-4           vmu_bank  sign-off      +54       0.00      +8        0         0      25,643  9,433      ``bank_signoff.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
+
+The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its
+final DEF by ``make flow-vmu_bank-picture``. ``signoff.csv`` holds the main
+figures of the last whole sign-off run of each level, written by that run
+with ``--record``.

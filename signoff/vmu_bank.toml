@@ -71,6 +71,13 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# test_mode enters the bank as one of the scan ports that every level has, but the bank holds no
+# reset synchronizer or other logic that test mode bypasses, so nothing reads it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a scan port of every level, with no reset synchronizer in the bank for it to bypass"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

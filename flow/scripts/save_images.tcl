@@ -6,6 +6,7 @@ read_def $::env(IMAGE_DEF)
 
 # display controls work only inside the viewer, so the drawing runs there
 proc draw_images { stem } {
+  set width [expr { [info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600 }]
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
@@ -20,17 +21,17 @@ proc draw_images { stem } {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
-  save_image -width 1600 $stem.layout.png
+  save_image -width $width $stem.layout.png
 
   gui::set_display_controls "Heat Maps/Placement Density" visible true
-  save_image -width 1600 $stem.density.png
+  save_image -width $width $stem.density.png
   gui::set_display_controls "Heat Maps/Placement Density" visible false
 
   # the router's overflowed gcells as markers over the cells
   if { [file exists $::env(IMAGE_CONGESTION)] } {
     set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(IMAGE_CONGESTION)]
     gui::select_marker_category $markers
-    save_image -width 1600 $stem.congestion.png
+    save_image -width $width $stem.congestion.png
   }
 }
 

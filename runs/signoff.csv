@@ -1,0 +1,26 @@
+name,figure,value
+vmu_bank,bench_cycles,8354
+vmu_bank,bench_sustained_load_mbps,25600
+vmu_bank,bench_sustained_load_mbps_from_ns,3218
+vmu_bank,bench_sustained_load_mbps_rt129,25600
+vmu_bank,bench_sustained_load_mbps_rt129_from_ns,11422
+vmu_bank,bench_sustained_load_mbps_rt129_to_ns,12381
+vmu_bank,bench_sustained_load_mbps_rt130,25600
+vmu_bank,bench_sustained_load_mbps_rt130_from_ns,12907
+vmu_bank,bench_sustained_load_mbps_rt130_to_ns,13866
+vmu_bank,bench_sustained_load_mbps_rt131,25600
+vmu_bank,bench_sustained_load_mbps_rt131_from_ns,14393
+vmu_bank,bench_sustained_load_mbps_rt131_to_ns,15352
+vmu_bank,bench_sustained_load_mbps_to_ns,8338
+vmu_bank,cell_area_um2,3293.78
+vmu_bank,core_area_um2,15919
+vmu_bank,die_area_um2,16472.6
+vmu_bank,excepted_endpoints,0
+vmu_bank,exceptions,4
+vmu_bank,hold_slack_ns,0.008461
+vmu_bank,period_ns,1.25
+vmu_bank,power_mw,48.5509
+vmu_bank,setup_slack_ns,0.054477
+vmu_bank,synth_cells,14742
+vmu_bank,timed_endpoints,17590
+vmu_bank,wire_length_um,199519
