@@ -53,6 +53,9 @@ module axi_memory (
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
   bit w_hold = 0;
+  bit aw_hold = 0;
+  int early_w = 0;
+  int early_w_reset = 0;
   bit r_hold = 0;
   int extra_latency[address_t];
   bit trace = 0;
@@ -84,6 +87,12 @@ module axi_memory (
   } write_address_t;
 
   typedef struct {
+    block_t data;
+    strobe_t strobe;
+    bit stale;
+  } write_data_t;
+
+  typedef struct {
     address_t line;
     longint due;
     logic [1:0] resp;
@@ -95,6 +104,7 @@ module axi_memory (
 
   read_t reads[$];
   write_address_t write_addresses[$];
+  write_data_t write_datas[$];
   response_t responses[$];
   int write_lines[address_t];
   bit id_busy[128];
@@ -165,6 +175,9 @@ module axi_memory (
     foreach (write_addresses[i]) begin
       write_addresses[i].stale = 1;
     end
+    foreach (write_datas[i]) begin
+      write_datas[i].stale = 1;
+    end
     foreach (responses[i]) begin
       responses[i].stale = 1;
     end
@@ -187,7 +200,7 @@ module axi_memory (
   endfunction
 
   function automatic bit busy();
-    return reads.size() != 0 || write_addresses.size() != 0 || responses.size() != 0;
+    return reads.size() != 0 || write_addresses.size() != 0 || write_datas.size() != 0 || responses.size() != 0;
   endfunction
 
   function automatic bit stale_busy();
@@ -197,7 +210,7 @@ module axi_memory (
     foreach (responses[i]) begin
       if (responses[i].stale) return 1;
     end
-    return write_addresses.size() != 0 && write_addresses[0].stale;
+    return (write_addresses.size() != 0 && write_addresses[0].stale) || (write_datas.size() != 0 && write_datas[0].stale);
   endfunction
 
   function automatic string state();
@@ -229,6 +242,39 @@ module axi_memory (
       return eligible[memory_random.below(eligible.size())];
     end
     return eligible[0];
+  endfunction
+
+  // a write whose address and data have both been accepted, in either order
+  function automatic void pair_write(write_address_t target, write_data_t beat);
+    response_t response;
+    if (trace) $display("AXI %0t W %010h strobes %08h", $realtime, target.address, beat.strobe);
+    response.line = line_of(target.address);
+    response.due = cycle + longint'(write_latency);
+    response.stale = target.stale || beat.stale;
+    response.resp = write_errors.lookup(target.address);
+    response.address = target.address;
+    response.data = beat.data;
+    response.strobe = '0;
+    if (target.stale) begin
+      if (beat.strobe != '0) begin
+        fail($sformatf("W of an address accepted before core reset has strobes %08h", beat.strobe));
+      end
+    end else if (beat.stale) begin
+      // data accepted before a core reset, address after: the store is written in full
+      early_w_reset++;
+      if (response.resp == RESP_OKAY) begin
+        memory.write(target.address, beat.data, beat.strobe);
+        board.image.write(target.address, beat.data, beat.strobe);
+      end
+    end else begin
+      board.check_write(target.address, beat.strobe, beat.data);
+      if (response.resp == RESP_OKAY && write_at_response) begin
+        response.strobe = beat.strobe;
+      end else if (response.resp == RESP_OKAY) begin
+        memory.write(target.address, beat.data, beat.strobe);
+      end
+    end
+    responses.push_back(response);
   endfunction
 
   always @(posedge clk) begin
@@ -338,38 +384,20 @@ module axi_memory (
     w_waiting = core_rst_n && axi_wvalid && !axi_wready;
     w_held_data = axi_wdata;
     w_held_strb = axi_wstrb;
-    if (axi_wvalid && write_addresses.size() == 0) begin
-      fail("W presented before its address was accepted");
-    end
-    if (axi_wvalid && axi_wready && write_addresses.size() != 0) begin
-      write_address_t target;
-      response_t response;
-      target = write_addresses.pop_front();
+    if (axi_wvalid && axi_wready) begin
+      write_data_t beat;
       if (axi_wlast !== 1'b1) begin
         fail("W without wlast");
       end
-      if (trace) $display("AXI %0t W %010h strobes %08h", $realtime, target.address, axi_wstrb);
-      response.line = line_of(target.address);
-      response.due = cycle + longint'(write_latency);
-      response.stale = target.stale;
-      response.resp = write_errors.lookup(target.address);
-      response.address = target.address;
-      response.data = axi_wdata;
-      response.strobe = '0;
-      if (target.stale) begin
-        if (axi_wstrb != '0) begin
-          fail($sformatf("W of an address accepted before core reset has strobes %08h", axi_wstrb));
-        end
+      beat.data = axi_wdata;
+      beat.strobe = axi_wstrb;
+      beat.stale = 0;
+      if (write_addresses.size() != 0) begin
+        pair_write(write_addresses.pop_front(), beat);
       end else begin
-        board.check_write(target.address, axi_wstrb, axi_wdata);
-        // a memory that answers late may also serve later reads from before the write
-        if (response.resp == RESP_OKAY && write_at_response) begin
-          response.strobe = axi_wstrb;
-        end else if (response.resp == RESP_OKAY) begin
-          memory.write(target.address, axi_wdata, axi_wstrb);
-        end
+        early_w++;
+        write_datas.push_back(beat);
       end
-      responses.push_back(response);
     end
     axi_wready <= !w_hold && memory_random.chance(w_ready_percent);
 
@@ -392,7 +420,11 @@ module axi_memory (
       target.address = address_t'(axi_awaddr);
       target.stale = 0;
       if (trace) $display("AXI %0t AW %010h", $realtime, target.address);
-      write_addresses.push_back(target);
+      if (write_datas.size() != 0) begin
+        pair_write(target, write_datas.pop_front());
+      end else begin
+        write_addresses.push_back(target);
+      end
       aw_total++;
       if (write_lines.exists(line_of(target.address))) begin
         write_lines[line_of(target.address)]++;
@@ -400,7 +432,7 @@ module axi_memory (
         write_lines[line_of(target.address)] = 1;
       end
     end
-    axi_awready <= memory_random.chance(aw_ready_percent);
+    axi_awready <= !aw_hold && memory_random.chance(aw_ready_percent);
 
     // write response, in order on the one ID
     if (axi_bvalid && axi_bready) begin
