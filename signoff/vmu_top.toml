@@ -112,12 +112,6 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "preset_n"]
-modes = ["func"]
-reason = "each raw reset forces its domain's valid and ready outputs low, and the registers that count handshakes read those same gated outputs, so they agree with the interconnect on every transfer; all of them but the AXI master's outstanding record are held by the synchronized reset meanwhile"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.image_request", "u_apb.image_ack", "u_apb.image_want", "u_apb.status_request", "u_apb.status_ack",
         "u_preset_sync.stage2"]
