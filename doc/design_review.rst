@@ -92,15 +92,18 @@ Makefile. The results of these tests are kept with the run records.
        the four-state reset simulation
    * - L2
      - A read of line P is outstanding when ``rst_n`` pulses. After the reset line
-       Q reuses P's ID, and P's beats are installed as Q. A stale B response and
-       an address accepted without its data fail the same way.
+       Q reuses P's ID, and P's beats are installed as Q. A stale B response, an
+       address accepted without its data and data accepted without their
+       address fail the same way.
      - serious
      - The AXI master's record of outstanding transactions is cleared only while
        both resets are asserted. Stale responses are dropped, outstanding IDs are
-       not reused, and an orphaned address gets a W with zero strobes.
+       not reused, an orphaned address gets a W with zero strobes, and orphaned
+       data get their own address after the reset, ahead of any new write.
      - ``+test=core_reset`` (``core_reset_with_reads_and_writes_outstanding``,
        ``core_reset_every_later_load``, ``core_reset_in_stream``), with the
-       memory running through the reset
+       memory running through the reset. No case yet holds AW across a reset
+       after its W has been accepted.
    * - L3
      - After ``preset_n`` alone the registers read back their defaults while the
        core keeps the old distance, and after ``rst_n`` alone the opposite. A
@@ -203,9 +206,8 @@ Makefile. The results of these tests are kept with the run records.
        Forty loads of one pending line meet 32 replay words. The 33rd waits in
        the lookup stage, the bank's input fills, its request credits stop, and
        the access unit, which issues in order, stops. The line lands, its words
-       drain at one per cycle with the return credits that the waiting load
-       leaves (it holds one of 8), the waiting load then merges or hits, and
-       the bank resumes.
+       drain with the return credits that the waiting load leaves (it holds one
+       of 4), the waiting load then merges or hits, and the bank resumes.
        A 25th miss in one bank waits the same way for a landing and release.
      - none
      - No fault. The wait depends only on the refill and the return path, never
@@ -222,10 +224,12 @@ Makefile. The results of these tests are kept with the run records.
        the read before the write, and the load returns old data.
      - serious
      - A write counts as outstanding from ``st_credit`` until its B response.
-       The write-through queue holds the bank's fetch while a finished store to
-       its line waits there, and the AXI master's write list holds it from then
-       until B. S is done in lookup cycle k and seen by the queue in cycle k + 2,
-       when a fetch allocated after S is first presented.
+       Both holds act on the fetch in the AXI master's buffer, at the AR
+       decision. The write-through queue holds it while a finished store to its
+       line waits there, and the master's write list from then until B. If S's
+       ``st_credit`` leaves the bank in cycle s, the queue has S done from
+       s + 1, and a fetch allocated after S is buffered, and first considered
+       for AR, from s + 2.
      - ``make model`` (message model, ``FIX_WF``); ``+test=ordering``
        (``fetch_after_store``, ``writes_ahead_of_older_reads``);
        ``+test=random``, half of its phases with a memory that applies a write
@@ -282,3 +286,18 @@ Makefile. The results of these tests are kept with the run records.
        budget.
      - ``make flow-vmu_top-report``, the worst paths of the placed top;
        ``make check-floorplan-vmu_top``, pin sides
+   * - C9
+     - The AXI master raised WVALID only after the AW transfer. A slave that
+       waits for WVALID before it raises AWREADY, as AXI4 allows, never
+       accepts the address, and the unit deadlocks with its first store.
+     - serious
+     - AW and W are raised together from the taken store, and each is held
+       until its own transfer. A core reset withdraws a write only while
+       neither half has been accepted. Data owed to an accepted address leave
+       with zero strobes, and an address owed to accepted data is presented
+       after the reset from the master's address register, ahead of any new
+       write. Writes now leave at most one every two cycles instead of three.
+     - ``+test=basic`` (``stalls_and_gaps``, AWREADY and WREADY each high in
+       about half the cycles, independently) and ``+test=core_reset``, with a
+       memory model that accepts W ahead of AW and pairs them in order, also
+       across a core reset. No case yet holds AWREADY low until WVALID.

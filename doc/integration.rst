@@ -69,9 +69,12 @@ APB reset alone             at least 4 ``pclk`` cycles; allowed at any time
 
 A core reset alone is safe while the interconnect, shared with the other cores,
 keeps running. The macro finishes its own outstanding AXI transactions after the
-reset. Note that an AR or AW that was presented but not yet accepted when
-``rst_n`` is asserted is withdrawn, so the interconnect port must accept a valid
-that falls without a handshake at a core reset. A reset of both domains together
+reset. Note that every AXI valid falls while ``rst_n`` is asserted, also without a
+handshake, so the interconnect port must accept a valid that falls at a core
+reset. An AR, and a write of which neither the address nor the data was
+accepted, are withdrawn. A write of which one half was accepted is completed
+after the reset, ahead of any new write. The owed W carries all strobes low, and
+the owed AW carries the write's own address. A reset of both domains together
 clears the macro's record of outstanding transactions, so it must come with a
 reset of the interconnect port or while that port has nothing outstanding.
 
@@ -82,11 +85,11 @@ The port has a 40-bit address, 256-bit data and 7-bit IDs. Each of the four bank
 can have one read outstanding per pending-line entry, 96 reads with 24 entries,
 each a two-beat line, and the interconnect must deliver ``axi_rlast`` on the
 second beat only. Writes are single beats with ID 0, at most 8 outstanding. The
-macro presents one write at a time and presents its data only after the address
-has been accepted, so the interconnect port must accept a write address without
-waiting for its data. The port has no lock, cache, protection, QoS, region or
-user signals, so the interconnect ties them to its defaults for normal,
-non-secure data accesses, and it widens the IDs to tell the eight cores apart.
+macro presents one write at a time, with its address and data together, and the
+interconnect may accept the two in either order. The port has no lock, cache,
+protection, QoS, region or user signals, so the interconnect ties them to its
+defaults for normal, non-secure data accesses, and it widens the IDs to tell the
+eight cores apart.
 
 Scan
 ----
@@ -95,8 +98,8 @@ Scan
 top level. Bits 0 to 3 carry the top level's own chains and bits 4 to 11 the
 banks' chains, two per bank. In shift both ``scan_en`` and ``test_mode`` are high,
 so the resets come straight from their pins and every clock gate is open. In
-functional operation both are held low. Chain lengths are given with the
-netlist of each release.
+functional operation both are held low, ``scan_out`` then reads 0 and ``scan_in``
+is ignored. Chain lengths are given with the netlist of each release.
 
 Power
 -----

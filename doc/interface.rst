@@ -63,9 +63,10 @@ Port           Dir   Width  Function
 ``scan_out``   out   12     scan chain outputs
 =============  ====  =====  ==========================================================
 
-Both ``scan_en`` and ``test_mode`` are held low in functional operation. In
-shift, ``clk`` and ``pclk`` both run at 100 MHz. The chains are assigned to scan
-port bits as follows.
+Both ``scan_en`` and ``test_mode`` are held low in functional operation, in
+which ``scan_out`` reads 0 and ``scan_in`` is ignored. In shift, ``clk`` and
+``pclk`` both run at 100 MHz. The chains are assigned to scan port bits as
+follows.
 
 ==============  ================================
 Bits            Chains
@@ -275,13 +276,12 @@ Every write carries one block: ``axi_awaddr`` is the block address, and
 ``axi_wstrb`` marks the bytes of the store in that block. All writes use ID 0,
 so the memory completes them in order and returns B responses in order.
 Writes leave in command order, and within a command in the order given under
-Memory accesses. The unit presents one write at a time. It presents the address
-on AW, presents the data on W in the cycle after the AW transfer, and presents
-the next write's address no earlier than two cycles after the W transfer. The
-memory therefore never receives write data ahead of its address, and it must
-accept an address without waiting for the data. Writes leave at most one every
-three cycles, and at most 8 writes are outstanding. ``axi_bready`` is high
-except while ``rst_n`` is asserted.
+Memory accesses. The unit presents one write at a time. It raises
+``axi_awvalid`` and ``axi_wvalid`` together and holds each until its own
+transfer, so the memory may accept the address and the data in either order or
+in the same cycle. Both valids then stay low for at least one cycle before the
+next write, so writes leave at most one every two cycles. At most 8 writes are
+outstanding. ``axi_bready`` is high except while ``rst_n`` is asserted.
 
 A read and a write of the same line are never outstanding together. A read is
 outstanding from its address transfer until its second beat, and a write from
@@ -511,8 +511,9 @@ Core reset alone
 ``rst_n`` clears every core-domain state except the record of outstanding AXI
 transactions. Commands, queued store data, pending loads and the cache contents
 are discarded, and no lane block of a command accepted before the reset appears
-afterwards. An AR or AW that was presented but not yet accepted is withdrawn. The
-APB registers keep their values.
+afterwards. An AR that was presented but not yet accepted is withdrawn, and so is
+a write of which neither the address nor the data has been accepted. The APB
+registers keep their values.
 
 The AXI interconnect is shared with other cores and is not reset, so the unit
 finishes its own transactions as follows after ``rst_n`` rises.
@@ -522,7 +523,9 @@ finishes its own transactions as follows after ``rst_n`` rises.
 * B responses of writes issued before the reset are accepted and dropped, and
   the lines of those writes are not fetched until the responses arrive.
 * A write whose address was accepted without its data gets one W beat with all
-  strobes low, ahead of the data of any new write.
+  strobes low, ahead of any new write.
+* A write whose data were accepted without its address gets its own address on
+  AW, ahead of any new write, so the store is written in full.
 * None of these responses sets an ERROR bit.
 
 Every store accepted before the reset has therefore either been written in full
@@ -580,8 +583,9 @@ trip is up to 128 cycles. A strided load issues one element per cycle, so its
 lane blocks come at most once every E cycles. A command with no block costs no
 issue cycle. Stores issue at up to one block or element per cycle while the
 write-through queue has room for them (8 stores). Because writes leave at most
-one every three cycles (see Writes), a sustained store stream runs at one memory
-block every three cycles, or about 8,530 MB/s in full blocks.
+one every two cycles (see Writes), a sustained store stream runs at one memory
+block every two cycles, or 12,800 MB/s in full blocks, provided that B responses
+return fast enough to keep fewer than 8 writes outstanding.
 
 The workload run measures this figure. It streams unit-stride loads of 64-bit
 elements, 8,192 blocks (256 KB) over four commands of 2,048 blocks, so no line

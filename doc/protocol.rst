@@ -241,9 +241,10 @@ models were written, and both models hold them.
    every order is covered.
 #. A write counts as outstanding from the cycle in which the bank completes
    the store (``st_credit``) until its B response. A fetch whose line matches
-   a counted write waits. Until the AXI master takes the store, the top's
-   write-through queue holds the bank's fetch, and from then until the B
-   response the master's list of outstanding writes holds it.
+   a counted write waits in the AXI master's fetch buffer, where AR is
+   decided. Until the master takes the store, the top's write-through queue
+   holds the buffer, and from then until the B response the master's list of
+   outstanding writes holds it.
 #. The data array serves, in order of priority, a hit read or store write,
    one replay read, and one refill beat write per cycle.
 #. A line lands in the cycle after its second beat is written into the data

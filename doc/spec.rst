@@ -150,12 +150,14 @@ the write-through queue takes.
 ===================  ====  =====  ==============================================================
 Port                 Dir   Width  Function
 ===================  ====  =====  ==============================================================
-``clk``, ``rst_n``   in    1      ``rst_n`` is the top's synchronized core reset, used
+``clk``, ``rst_n``   in    1      ``rst_n`` is the top's synchronized core reset, delayed
+                                  by one register beside the bank (see Resets), used
                                   synchronously
 ``scan_en``          in    1
 ``test_mode``        in    1
 ``scan_in``          in    2      chain inputs
-``scan_out``         out   2      chain outputs, stitched after placement
+``scan_out``         out   2      chain outputs, stitched after placement, each ANDed
+                                  with ``scan_en`` at its end
 ``req_valid``        in    1      one request, only with a request credit
 ``req_op``           in    2      0 load, 1 store, 2 probe
 ``req_addr``         in    35     block address [39:5]; bits [7:6] are the bank and ignored
@@ -174,8 +176,8 @@ Port                 Dir   Width  Function
 ``ret_error``        out   1      the block's line had a failed refill (data zero)
 ``ret_credit``       in    1      pulse, one return FIFO entry at the top freed
 ``fetch_valid``      out   1      a line fetch, held until ``fetch_ready``
-``fetch_ready``      in    1      the AXI master's fetch buffer is free, and no finished store
-                                  to the fetch's line waits in the write-through queue
+``fetch_ready``      in    1      the AXI master's fetch buffer for the bank is free, a flop
+                                  of the master
 ``fetch_line``       out   34     line address [39:6]
 ``fetch_entry``      out   5      pending-line index, the low bits of the AXI ID
 ``refill_valid``     in    1      a refill beat for this bank
@@ -357,7 +359,7 @@ request             8      access unit, per    a request leaves the bank's input
                            unit
 store               2      access unit, per    the store is done in the bank
                            bank                (``st_credit``)
-return              8      bank                the return arbiter moves an entry of the
+return              4      bank                the return arbiter moves an entry of the
                                                bank's return FIFO into the load data
                                                queue (``ret_credit``)
 refill              2      AXI master, per     a beat register has been written into the
@@ -371,11 +373,16 @@ cycle without a gap. A load takes its return credit as it enters the tag read,
 and gives it back in the lookup cycle unless it hits, so the lookup never waits
 for a credit. The return loop takes 6 cycles for a near bank (the tag read, the
 lookup, the data read, the return register, the return FIFO and the credit flop)
-and 8 for a far one, so 8 credits let one bank return a block every cycle. The store loop is longer, but a unit-stride
-store stream sends a bank two blocks every eight cycles, which two store data
-registers cover. A refill credit goes round in 3 cycles for a near bank and 5 for
-a far one, and the two credits cover a line's two beats. The far banks' credits
-pass the same extra registers as their data, so no side assumes a fixed latency.
+and 8 for a far one, so 4 credits let a near bank return two blocks every three
+cycles and a far bank one block every two cycles. A unit-stride stream sends each
+bank two blocks every eight cycles, and with 4 credits the workload run sustains
+25,600 MB/s at round trips of 128 to 131 cycles. The count must be a power of two,
+because the return FIFOs' pointers wrap at their width. The store loop is longer,
+but a unit-stride store stream sends a bank two blocks every eight cycles, which
+two store data registers cover. A refill credit goes round in 3 cycles for a near
+bank and 5 for a far one, and the two credits cover a line's two beats. The far
+banks' credits pass the same extra registers as their data, so no side assumes a
+fixed latency.
 
 Entries and replay words are not credited. A bank that runs out of either stalls
 its input, as described under Pending-line table, and the access unit sees the
@@ -451,8 +458,9 @@ The AXI master takes line fetches into a one-entry fetch buffer per bank and
 grants them round-robin into a two-entry read address queue, whose head drives AR
 with ID ``{bank, entry}``. A fetch reaches AR two cycles after its handshake, and
 AR can issue every cycle. A fetch waits in its buffer while its ID is still
-outstanding from before a core reset, or while its line matches a write on the
-master's write list.
+outstanding from before a core reset, or while its line matches a write that
+counts as outstanding (see below). ``fetch_ready`` is the master's own flop, high
+while the bank's buffer is free.
 
 R beats pass one register on the way to the banks and are routed by
 ``axi_rid[6:5]``. A beat is sent only with a refill credit of its bank, and
@@ -461,34 +469,42 @@ R beats pass one register on the way to the banks and are routed by
 frees its ID. ``axi_rresp[1]`` is passed on as the beat's ``refill_error``, and
 the bank combines the two beats of a line.
 
-The master takes one store at a time from the write-through queue. It presents
-the address on AW, presents the data on W in the cycle after the AW transfer, and
-takes the next store after the W transfer, so writes leave at most one every
-three cycles. The write list holds the line addresses of up to 8 writes, from the
+The master takes one store at a time from the write-through queue. In the next
+cycle it raises AW and W together and holds each until its own transfer, because
+a slave may wait for WVALID before it raises AWREADY. It takes the next store in
+the cycle after the later of the two transfers, so writes leave at most one every
+two cycles. The write list holds the line addresses of up to 8 writes, from the
 master taking the store until its B response, and B responses retire them in
 order. At most 8 writes are therefore outstanding.
 
 A write counts as outstanding, for the fetches of its line, from the bank's
-``st_credit`` until its B response. From ``st_credit`` until the master takes the
-store, the write-through queue holds the bank's fetch of a matching line by
-keeping ``fetch_ready`` low at the bank. From then on the master's write list
-holds it in the fetch buffer. The queue sees a finished store in the cycle after
-``st_credit``, which is no later than the first cycle in which a fetch allocated
-after the store can be presented, so no gap opens between the store and the
-fetch.
+``st_credit`` until its B response. The hold acts at the master's AR decision.
+The master exports the lines of its four fetch buffers, and the write-through
+queue compares them with its finished stores that it has not yet handed to the
+master and holds every buffer that matches. From the hand-over on, the master's
+write list holds the buffer until the B response. No window opens between the
+two holds or before them. A store whose ``st_credit`` leaves its bank in cycle s
+is done in the queue from s + 1. A fetch of its line allocated after it is
+presented at the bank pins in s + 1 at the earliest, is buffered from s + 2 and is
+first considered for AR then, a cycle after the queue's hold is in place. The
+queue lets the store go in the cycle in which the write list takes it over.
+Because the hold acts on the AR decision rather than on the fetch handshake, no
+path runs from a bank's outputs through the top back into the bank's inputs.
 
 The record of outstanding transactions consists of a busy bit and a stale bit for
 each of the 128 values of the 7-bit read ID, the write list with a stale bit per
-write, the count of writes accepted on AW, and two flags for a write whose
-address is not yet accepted and a write whose data are owed. It is reset only
-while both resets are asserted (``record_rst_n``). A core reset alone marks every
-busy ID and listed write stale, withdraws an address not yet accepted, drops a
-beat held in the R register, and clears the strobes of a write whose data are
-owed. After the reset the master drops stale beats and B responses, keeps stale
-IDs out of use, finishes the owed write with its strobes low, and raises no error
-event for any of them. Error events are pulses to the APB registers, one per beat
-sent to a bank with RRESP SLVERR or DECERR and one per live B response with
-BRESP SLVERR or DECERR. The master reports idle only when no transaction is
+write, the count of writes accepted on AW, two flags for the address and the
+data of the current write that are still owed, and the current write's address
+register, which has no reset. It is reset only while both resets are asserted
+(``record_rst_n``). A core reset alone marks every busy ID and listed write stale,
+withdraws the current write if neither its address nor its data has been
+accepted, drops a beat held in the R register, and clears the strobes of data
+still owed. After the reset the master drops stale beats and B responses, keeps
+stale IDs out of use, presents owed data on W with their strobes low, or the owed
+address on AW from the address register, before it takes a new store, and raises
+no error event for any of them. Error events are pulses to the APB registers, one
+per beat sent to a bank with RRESP SLVERR or DECERR and one per live B response
+with BRESP SLVERR or DECERR. The master reports idle only when no transaction is
 outstanding, stale ones included. The port-level rules are given in the ports and
 registers document (section "Resets").
 
@@ -529,8 +545,20 @@ wrapper receives an enable that includes the reset, so gated flops are reset too
 The minimum pulse of 4 cycles of the domain's own clock covers the two-flop
 synchronizer and one reset edge for every flop behind it, with one cycle to spare.
 
-In test mode the synchronizer's output follows the reset pin. The bypass is built
-from two kit cells, an AND of the pin with ``test_mode`` and an OR of that with the
+Each bank takes ``rst_n`` from a register of the top that loads the synchronized
+core reset, has no reset of its own and is placed beside the bank. The
+synchronizer's output cannot reach the far banks' reset pins within the bank
+view's setup time of 561 ps. The banks therefore enter and leave reset one cycle
+after the rest of the core domain, with a pulse of the same length. On entry the
+top is already in reset during the cycle that the banks still run, so whatever a
+bank sends in that cycle is discarded. On release the top runs one cycle while the
+banks are still held, and every valid and credit output of the top to a bank is a
+register that still holds its reset value in that cycle, so a bank misses no
+transfer.
+
+In test mode the synchronizer's output follows the reset pin, and the banks'
+reset registers follow it one cycle later. The bypass is built from two kit
+cells, an AND of the pin with ``test_mode`` and an OR of that with the
 synchronizer's second flop, rather than from an inferred multiplexer. With
 ``test_mode`` held at 0 the AND's output is constant, so case analysis removes the
 pin's direct path to every flop behind the synchronizer. An inferred multiplexer
@@ -557,9 +585,18 @@ and the top brings all 12 out on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chain
 are stitched by location after the first global placement. In shift,
 ``test_mode`` bypasses the reset synchronizers, so every reset comes straight from
 its pin, and ``scan_en`` opens every clock gate through the gate's scan enable
-pin. SRAMs, clock gates and synchronizers sit behind wrapper modules
+pin. The banks' resets are synchronous and sit behind the scan multiplexers of
+their flops, so the value of the banks' reset registers does not matter in
+shift. SRAMs, clock gates and synchronizers sit behind wrapper modules
 (``vmu_data_ram``, ``vmu_tag_ram``, ``vmu_replay_ram``, ``vmu_ldq_ram``,
 ``vmu_sdq_ram``, ``vmu_clock_gate``, ``vmu_sync`` and ``vmu_reset_sync``).
+
+In func mode the scan ports carry constants. The stitching ends every chain of
+either level in an AND with ``scan_en`` ahead of its scan output. The top also
+ANDs ``scan_in[11:4]`` with ``scan_en`` before the banks' ``scan_in`` pins, and
+the banks' ``scan_out`` pins with ``scan_en`` before ``scan_out[11:4]``. With
+``scan_en`` held at 0, every ``scan_out`` bit is 0 and no path runs across the die
+between a scan port and a bank.
 
 Floorplan
 ---------
@@ -846,11 +883,12 @@ east band nets                   1,310               1,286 from the ports
 overhead o                       8 cycles            not yet measured
 ===============================  ==================  ==================================
 
-The top's count is 2.6 times the estimate. Of its 19,242 flip-flops, 8,494 are in
-the four return FIFOs, whose entries each hold a 256-bit block with its slot and
-error bit. The top is no partition with a fixed outline, and the L leaves it about
-77,000 um2 beside the banks and queue macros, so the count does not break the
-floorplan.
+The top's count is 2.6 times the estimate. Of its 19,242 flip-flops, 8,494 were in
+the four return FIFOs of 8 entries, whose entries each hold a 256-bit block with
+its slot and error bit. With ``RET_CREDITS`` reduced to 4 (see Credits), synthesis
+gives the top about 42,100 cells and 15,800 flip-flops. The top is no partition
+with a fixed outline, and the L leaves it about 77,000 um2 beside the banks and
+queue macros, so the count does not break the floorplan.
 
 Protocol decisions
 ------------------
