@@ -218,9 +218,17 @@ $(foreach level,vmu_bank vmu_top,$(foreach corner,SS FF,$(foreach mode,func shif
 checks_flat_runs = $(foreach corner,SS FF,$(foreach mode,$(CHECKS_FLAT_MODES),$(CHECKS_BUILD)/flat_$(1)/$(corner)_$(mode)))
 
 .PHONY: check-flat-timing check-flat-timing-vmu_bank check-flat-timing-bad
+# the top's wires must end on the pins of the bank whose netlist and parasitics fill its instances
+CHECKS_BANK_LEF ?= $(CHECKS_FLOW)/vmu_bank/views/vmu_bank.lef
+checks_bank_pins = $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/bank_pins.py --name $(1) --def $(CHECKS_TOP_RESULTS)/6_final.def \
+  --lef $(CHECKS_BANK_LEF)
+
 check-flat-timing: $(addsuffix /summary.rpt,$(call checks_flat_runs,vmu_top))
+	status=0; \
+	$(call checks_bank_pins,flat_timing_pins) || status=1; \
 	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/flat_timing.py timing --name flat_timing --banks 4 \
-	  --run $(call checks_flat_runs,vmu_top)
+	  --run $(call checks_flat_runs,vmu_top) || status=1; \
+	exit $$status
 
 check-flat-timing-vmu_bank: $(addsuffix /summary.rpt,$(call checks_flat_runs,vmu_bank))
 	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/flat_timing.py timing --name flat_timing_vmu_bank --run $(call checks_flat_runs,vmu_bank)
@@ -246,8 +254,11 @@ check-flat-timing-bad: $(CHECKS_BUILD)/flat_vmu_bank/SS_func/summary.rpt
 # insertion and skew at every register and memory clock pin of clk, from the flat SS session
 .PHONY: check-clock-insertion check-clock-insertion-vmu_bank check-clock-insertion-bad
 check-clock-insertion: $(CHECKS_BUILD)/flat_vmu_top/SS_func/summary.rpt
+	status=0; \
+	$(call checks_bank_pins,clock_insertion_pins) || status=1; \
 	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/flat_timing.py insertion --name clock_insertion --level vmu_top --banks 4 \
-	  --run $(<D) --insertion-limit 590 --skew-limit 100 --port-budget 240 --internal-budget 270
+	  --run $(<D) --insertion-limit 590 --skew-limit 100 --port-budget 240 --internal-budget 270 || status=1; \
+	exit $$status
 
 # the bank alone, held to its nominal share of the insertion
 check-clock-insertion-vmu_bank: $(CHECKS_BUILD)/flat_vmu_bank/SS_func/summary.rpt
