@@ -621,6 +621,7 @@ module vmu_tb;
   task automatic test_ordering();
     address_t region = fresh_region(65536);
     address_t line;
+    int reserves[8] = '{0, 2, 6, 10, 14, 18, 22, PENDING_LINES};
 
     start_case("landing_race");
     for (int step = 0; step < 5; step++) begin
@@ -811,28 +812,38 @@ module vmu_tb;
     set_run_ahead(1, 0, 2);
     check_run_ahead_bound(0, 1, "run_ahead_distance_zero");
 
+    // With the access unit held, each bank's walk fills every entry that the reserve leaves, the last
+    // four with lines of one set, and the next line of that set then finds only unread lines there. The
+    // reserves put the last free entries in each group of four.
     start_case("run_ahead_reserve");
-    for (int i = 0; i < 3; i++) begin
-      int reserve = i == 0 ? 2 : (i == 1 ? 6 : PENDING_LINES);
-      address_t lines = fresh_region(65536);
-      set_run_ahead(1, 64, reserve);
-      u_memory.round_trip = 300;
-      store_hold = 1;
-      store(MODE_UNIT, 3, 0, 4, region + 60000);
-      wait_cycles(20);
-      u_memory.clear_peaks();
-      load(MODE_STRIDED, 3, 0, 40, lines, 256);
-      wait_cycles(250);
-      $display("run_ahead_reserve: reserve %0d, peak reads in bank 0 %0d", reserve, u_memory.bank_peak[0]);
-      if (u_memory.bank_peak[0] > PENDING_LINES - reserve) begin
-        fail($sformatf("run_ahead_reserve: %0d reads of bank 0 outstanding with the access unit stopped, reserve %0d",
-                       u_memory.bank_peak[0], reserve));
+    foreach (reserves[i]) begin
+      set_run_ahead(1, 64, reserves[i]);
+      u_memory.round_trip = 80;
+      for (int bank = 0; bank < 4; bank++) begin
+        address_t lines = fresh_region(131072) + 64 * address_t'(bank);
+        address_t retried = lines + 256 * 40 + 4 * 16384;
+        int expected = reserves[i] < PENDING_LINES ? PENDING_LINES - reserves[i] : 0;
+        u_memory.clear_counts();
+        store_hold = 1;
+        store(MODE_UNIT, 3, 0, 4, lines - 64 * address_t'(bank) + 64 * address_t'((bank + 1) % 4) + 256 * 60);
+        wait_cycles(20);
+        u_memory.clear_peaks();
+        if (expected > 4) begin
+          load(MODE_STRIDED, 3, 0, expected - 4, lines, 256);
+        end
+        load(MODE_STRIDED, 3, 0, 4, lines + 256 * 40, 16384);
+        load_block(retried);
+        wait_cycles(250);
+        $display("run_ahead_reserve: reserve %0d, peak reads in bank %0d %0d", reserves[i], bank, u_memory.bank_peak[bank]);
+        if (u_memory.bank_peak[bank] != expected) begin
+          fail($sformatf("run_ahead_reserve: %0d reads of bank %0d outstanding with the access unit stopped, reserve %0d, expected %0d",
+                         u_memory.bank_peak[bank], bank, reserves[i], expected));
+        end
+        check_reads(retried, 0, $sformatf("run_ahead_reserve bank %0d, reserve %0d, set full of unread lines", bank, reserves[i]));
+        store_hold = 0;
+        drain("run_ahead_reserve");
+        if (reserves[i] >= PENDING_LINES) break;
       end
-      if (reserve < PENDING_LINES && u_memory.bank_peak[0] == 0) begin
-        fail($sformatf("run_ahead_reserve: refill-ahead fetched nothing with reserve %0d", reserve));
-      end
-      store_hold = 0;
-      drain("run_ahead_reserve");
     end
     set_run_ahead(0, 64, 2);
     u_memory.round_trip = 128;
@@ -847,10 +858,26 @@ module vmu_tb;
     address_t base = fresh_region(131072);
     u_memory.round_trip = 40;
     u_memory.clear_counts();
-    for (int line = 0; line < 4; line++) begin
-      load(MODE_STRIDED, 3, 0, 256, base + 16384 * address_t'(line), 64);
+    // sets of even and odd bit count are filled apart, so that a set that takes another's fills shows
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int line = 0; line < 4; line++) begin
+        for (int set = 0; set < 64; set++) begin
+          if ($countones(set) % 2 == parity) begin
+            load(MODE_STRIDED, 3, 0, 4, base + 16384 * address_t'(line) + 256 * address_t'(set), 64);
+          end
+        end
+      end
+      drain("victim_order fill");
+      if (parity == 0) begin
+        for (int line = 0; line < 4; line++) begin
+          for (int set = 0; set < 64; set++) begin
+            if ($countones(set) % 2 == 0) begin
+              load(MODE_STRIDED, 3, 0, 4, base + 16384 * address_t'(line) + 256 * address_t'(set), 64);
+            end
+          end
+        end
+      end
     end
-    drain("victim_order fill");
     for (int way = 0; way <= 4; way++) begin
       int others[$];
       if (way < 4) begin
@@ -918,6 +945,31 @@ module vmu_tb;
     clear_error_bits(4'hF);
   endtask
 
+  // Four lines of one set take its four ways in each bank, and loading them again must hit. Their tags
+  // are all ones or all zeros but for two bits that tell them apart, so every tag bit of every way is
+  // stored and compared as a one and as a zero.
+  task automatic tag_bits();
+    u_memory.round_trip = 40;
+    for (int round = 0; round < 4; round++) begin
+      address_t ones = round % 2 == 0 ? address_t'(26'h3FF_FFFF) : 0;
+      int low = round < 2 ? 0 : 2;
+      u_memory.clear_counts();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 4; k++) begin
+          address_t tag = (ones & ~(address_t'(3) << low)) | (address_t'(k) << low);
+          load(MODE_STRIDED, 3, 0, 4, (tag << 14) + 256 * 9, 64);
+        end
+        drain("tag_bits");
+      end
+      for (int k = 0; k < 4; k++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          address_t tag = (ones & ~(address_t'(3) << low)) | (address_t'(k) << low);
+          check_reads((tag << 14) + 256 * 9 + 64 * address_t'(bank), 1, $sformatf("tag_bits bank %0d", bank));
+        end
+      end
+    end
+  endtask
+
   task automatic test_capacity();
     address_t region = fresh_region(65536);
     address_t line;
@@ -927,6 +979,9 @@ module vmu_tb;
 
     start_case("every_pending_entry");
     every_pending_entry();
+
+    start_case("tag_bits");
+    tag_bits();
 
     start_case("every_block_in_one_bank");
     u_memory.round_trip = 100;
