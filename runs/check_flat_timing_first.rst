@@ -78,9 +78,12 @@ Bad input
 only its first 2,000 nets, and then with its full parasitics against a setup
 limit of 1 ns. Both failed. With the cut parasitics the setup slack reads
 better than with the full ones, which is why a missing annotation fails the
-check rather than being left to the slack::
+check rather than being left to the slack. The first version of the script
+counted 22,236 drivers there, because it also excused the drivers of nets that
+reach only a port. Only a driver whose net holds no other pin and no port is
+now excused::
 
-  FAIL func SS: 22236 loaded drivers without parasitics, first ['clk', 'fetch_ready', 'refill_beat']
+  FAIL func SS: 23338 loaded drivers without parasitics, first ['clk', 'fetch_ready', 'refill_beat']
   CHECK flat_timing_bad_func_SS FAIL setup WNS 120.4 ps, TNS 0.000 ns
   FAIL func SS: setup worst slack 56.4 ps under 1000 ps
   CHECK flat_timing_bad_limit_func_SS FAIL setup WNS 56.4 ps, TNS 0.000 ns

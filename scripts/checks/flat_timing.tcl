@@ -41,7 +41,8 @@ foreach line [split $annotation \n] {
   if {$name eq "" || [string match "Found *" $name]} continue
   set pin [get_pins -quiet $name]
   set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-  if {$pin ne "" && ($net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+  if {$pin ne "" && ($net eq "" || ([llength [get_pins -quiet -of_objects $net]] == 1
+      && ![llength [get_ports -quiet -of_objects $net]]))} {
     incr unloaded
   } else {
     lappend missing $name
