@@ -14,7 +14,7 @@ proc corner_slacks { corner side } {
     set total [expr { $total + $slack }]
     incr failing
   }
-  set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
   return [list [expr { [$path slack] * 1e12 }] [expr { $total * 1e9 }] $failing]
 }
 
