@@ -76,7 +76,7 @@ $(call flow_stage,$(1),6_final,final,$(call flow_results,$(1))/5_route.odb,do-6_
 
 # the layout stream, with the GDS of the blocks that the level places
 $(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.odb $(FLOW_GDS_DEPS_$(1))
-	$$(call flow_make,$(1)) do-gds
+	$$(call flow_make,$(1)) $(if $(FLOW_GDS_DEPS_$(1)),ADDITIONAL_GDS='$(FLOW_GDS_DEPS_$(1))') do-gds
 
 $(FLOW_BUILD)/$(1)/placed.def: $(call flow_results,$(1))/3_3_place_gp.odb
 	cp $(call flow_results,$(1))/3_3_place_gp.odb.def $$@
@@ -158,17 +158,20 @@ flow-vmu_bank-images: $(FLOW_BUILD)/vmu_bank/placed.def
 flow-vmu_top-images: $(FLOW_BUILD)/vmu_top/placed.def
 	$(call flow_images,vmu_top)
 
-# the picture of the routed bank in the run records, drawn from its final DEF
-$(FLOW_ROOT)/runs/images/vmu_bank.png: $(call flow_results,vmu_bank)/6_final.odb $(FLOW_SCRIPT_DIR)/save_images.tcl
-	cd $(FLOW_BUILD)/vmu_bank && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(call flow_results,vmu_bank)/6_final.def \
-	  IMAGE_STEM=$(FLOW_BUILD)/vmu_bank/final IMAGE_WIDTH=640 IMAGE_CONGESTION=none \
-	  $(call flow_make,vmu_bank) OPENROAD_EXE=$(FLOW_VIEWER) RUN_LOG_NAME_STEM=picture run \
+# the picture of a routed level in the run records, drawn from its final DEF
+define flow_picture
+$(FLOW_ROOT)/runs/images/$(1).png: $(call flow_results,$(1))/6_final.odb $(FLOW_SCRIPT_DIR)/save_images.tcl
+	cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(call flow_results,$(1))/6_final.def \
+	  IMAGE_STEM=$(FLOW_BUILD)/$(1)/final IMAGE_WIDTH=640 IMAGE_CONGESTION=none \
+	  $(call flow_make,$(1)) OPENROAD_EXE=$(FLOW_VIEWER) RUN_LOG_NAME_STEM=picture run \
 	  RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/save_images.tcl > /dev/null
-	mkdir -p $(@D)
-	cp $(FLOW_BUILD)/vmu_bank/final.layout.png $@
+	mkdir -p $$(@D)
+	cp $(FLOW_BUILD)/$(1)/final.layout.png $$@
 
-.PHONY: flow-vmu_bank-picture
-flow-vmu_bank-picture: $(FLOW_ROOT)/runs/images/vmu_bank.png
+.PHONY: flow-$(1)-picture
+flow-$(1)-picture: $(FLOW_ROOT)/runs/images/$(1).png
+endef
+$(foreach level,vmu_bank vmu_top,$(eval $(call flow_picture,$(level))))
 
 flow_report = PLACE_REPORT=$(FLOW_BUILD)/$(1)/place_report.txt PLACE_CONGESTION=$(FLOW_BUILD)/$(1)/congestion.rpt \
   PLACE_GUIDES=$(FLOW_BUILD)/$(1)/place.guide $(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/place_report.tcl

@@ -1,3 +1,12 @@
+source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
+
+# the scan enable tree is built again from the legal placement, as in the bank
+set vt [lindex [split [[[[ord::get_db_block] findInst scan_en_buffer_0_0] getMaster] getName] _] end]
+foreach object [build_scan_enable_tree $vt] {
+  $object setDoNotTouch 1
+}
+global_connect
+
 # the queue memories leave the clock before the tree is built and are hung on the register tree after
 # it. The banks stay on the tree as sinks: their models give the latency inside them, which the tree
 # balances the top's own registers against.

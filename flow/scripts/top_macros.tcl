@@ -22,26 +22,38 @@ proc macro_size { name } {
 
 # the queue memories' pins are on M4 at whole track pitches from their origin, so a memory goes
 # down to the nearest height that puts them on the tracks; off them, the router finds no access to
-# any of its pins
+# any of its pins. It also moves left until its pin column lies midway between two M5 tracks: with
+# a track over the pins, the router dropped vias onto them, 24 nm from the memory's own M4 supply
+# stripes, and left 571 spacing faults; between tracks it enters them along M4.
 proc place_fixed { name x y orient } {
   set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
-  set offset ""
-  foreach mterm [[[$block findInst $name] getMaster] getMTerms] {
+  set master [[$block findInst $name] getMaster]
+  set pin ""
+  foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        if { $offset == "" && [$mterm getSigType] == "SIGNAL" && [[$box getTechLayer] getName] == "M4" } {
-          set offset [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        if { $pin == "" && [$mterm getSigType] == "SIGNAL" && [[$box getTechLayer] getName] == "M4" } {
+          set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
   }
+  set x [expr { round($x * $dbu) }]
   set y [expr { round($y * $dbu) }]
-  if { $offset != "" } {
-    lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridPatternY 0] origin count step
-    set y [expr { $y - (($y + $offset - $origin) % $step + $step) % $step }]
+  if { $pin != "" } {
+    lassign $pin pin_left pin_bottom pin_right pin_top
+    lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] origin count step
+    set y [expr { $y - (($y + ($pin_bottom + $pin_top) / 2 - $origin) % $step + $step) % $step }]
+    if { $orient == "MY" } {
+      set pin_left [expr { [$master getWidth] - $pin_right }]
+    }
+    lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] origin count step
+    set x [expr { $x - (($x + $pin_left - $origin - $step / 4) % $step + $step) % $step }]
   }
-  place_macro -macro_name $name -location [list $x [expr { double($y) / $dbu }]] -orientation $orient -exact
+  place_macro -macro_name $name -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -58,18 +70,20 @@ place_fixed u_bank3 $south_east $south_y R180
 
 # load and store data queues in the corner quadrant by the inner corner, with their tops level with
 # the east banks' pin edge: the east band's nets then enter the quadrant over free rows. Each row
-# holds two pairs whose pins face a channel of their own.
+# holds two pairs whose pins face a channel of their own. The pairs stand 0.48 um apart back to back:
+# abutted, the shifts onto the tracks left 8 nm between them, under the M1 to M3 spacing.
 set channel 16.2
+set seam 0.48
 set offset 20.0
 proc place_pairs { macros right top } {
-  upvar channel channel
+  upvar channel channel seam seam
   lassign [macro_size [lindex $macros 0]] width height
-  set x [expr { $right - 4 * $width - 2 * $channel }]
+  set x [expr { $right - 4 * $width - 2 * $channel - $seam }]
   set y [expr { $top - $height }]
   foreach {first second} $macros {
     place_fixed $first $x $y MY
     place_fixed $second [expr { $x + $width + $channel }] $y R0
-    set x [expr { $x + 2 * $width + $channel }]
+    set x [expr { $x + 2 * $width + $channel + $seam }]
   }
   return $y
 }

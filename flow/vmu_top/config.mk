@@ -54,7 +54,7 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release_density.tcl
 # port budgets follow the tree
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_detach.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export CTS_MEMORY_DRIVER = BUFx12f_ASAP7_75t_L
@@ -64,9 +64,9 @@ export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
-# the queues are register files with no layout; the banks' layout comes from their own flow
+# the queues are register files with no layout; the banks' layout comes from their own flow, and the
+# stream step alone is given it, so that a new bank layout does not rerun the top's stages
 export GDS_ALLOW_EMPTY = fake.*
-export ADDITIONAL_GDS = $(BANK_ROUTED_VIEWS)/vmu_bank.gds
 
 # final report: M8 and M9 get their resistance, and each corner its own read of the extracted parasitics
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
