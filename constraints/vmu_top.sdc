@@ -64,16 +64,23 @@ set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
 # resets and scan
 set core_reset [get_ports rst_n]
 set apb_reset [get_ports preset_n]
-set scan_in [get_ports scan_in*]
-set scan_out [get_ports scan_out*]
+# chain 3 holds the APB domain's flops, so its ports are timed against pclk
+set scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
+  scan_in[9] scan_in[10] scan_in[11]}]
+set scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set scan_apb_in [get_ports {scan_in[3]}]
+set scan_apb_out [get_ports {scan_out[3]}]
 
 # drivers and loads
 set core_in [concat $command_in $lane_in $axi_in $scan_in]
 set core_out [concat $command_out $lane_out $axi_out $scan_out]
+set apb_side_in [concat $apb_in $scan_apb_in]
+set apb_side_out [concat $apb_out $scan_apb_out]
 if {![info exists ::env(SDC_IDEAL_DRIVERS)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat [get_ports {clk pclk}] $core_in $apb_in $core_reset $apb_reset]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat [get_ports {clk pclk}] $core_in $apb_side_in $core_reset $apb_reset]
 }
-set_load 10 [concat $core_out $apb_out]
+set_load 10 [concat $core_out $apb_side_out]
 
 # port budgets, against the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
@@ -82,8 +89,8 @@ set apb_outside [at_mean_arrival pclk]
 if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -max [expr {$clk_period / 2}] $core_in
   set_output_delay {*}$core_outside -max [expr {$clk_period / 2}] $core_out
-  set_input_delay {*}$apb_outside -max [expr {$pclk_period / 2}] $apb_in
-  set_output_delay {*}$apb_outside -max [expr {$pclk_period / 2}] $apb_out
+  set_input_delay {*}$apb_outside -max [expr {$pclk_period / 2}] $apb_side_in
+  set_output_delay {*}$apb_outside -max [expr {$pclk_period / 2}] $apb_side_out
 } else {
   set_input_delay {*}$core_outside -max 560 $command_in
   set_output_delay {*}$core_outside -max 560 $command_out
@@ -95,11 +102,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$apb_outside -max 5000 $apb_out
   set_input_delay {*}$core_outside -max [expr {$clk_period / 2}] $scan_in
   set_output_delay {*}$core_outside -max [expr {$clk_period / 2}] $scan_out
+  set_input_delay {*}$apb_outside -max [expr {$pclk_period / 2}] $scan_apb_in
+  set_output_delay {*}$apb_outside -max [expr {$pclk_period / 2}] $scan_apb_out
 }
 set_input_delay {*}$core_outside -min 0 $core_in
 set_output_delay {*}$core_outside -min 0 $core_out
-set_input_delay {*}$apb_outside -min 0 $apb_in
-set_output_delay {*}$apb_outside -min 0 $apb_out
+set_input_delay {*}$apb_outside -min 0 $apb_side_in
+set_output_delay {*}$apb_outside -min 0 $apb_side_out
 
 # resets and crossings between clk and pclk
 if {$mode ne "shift"} {
@@ -113,11 +122,12 @@ if {$mode ne "shift"} {
   # registers are bounded to one core period rather than timed against a clock edge
   set_max_delay -ignore_clock_latency 1250 -from [concat $core_reset $apb_reset] -to [all_registers]
   set_false_path -hold -from [concat $core_reset $apb_reset] -to [all_registers]
-
-  # configuration and status cross by request-acknowledge handshakes through two-flop synchronizers,
-  # so each path is bounded to one core period, and hold against an unrelated clock means nothing
-  set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks pclk]
-  set_max_delay -ignore_clock_latency 1250 -from [get_clocks pclk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 }
+
+# configuration and status cross by request-acknowledge handshakes through two-flop synchronizers,
+# so each path is bounded to one core period, and hold against an unrelated clock means nothing; in
+# shift the two clocks stay unrelated and these paths carry no data, because every flop takes its scan input
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
