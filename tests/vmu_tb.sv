@@ -1214,6 +1214,22 @@ module vmu_tb;
     load(MODE_SEGMENT, 2, 1, 20, region + 32768);
     drain("core_reset_in_test_mode");
     test_mode = 0;
+
+    // One full store to a cached block of each bank after each of two resets. Whatever count of
+    // stores an unreset store register pointer kept, one of the two rounds starts it wrong.
+    start_case("core_reset_store_registers");
+    for (int round = 0; round < 2; round++) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      assert_core_reset(0);
+      release_core_reset();
+      for (int bank = 0; bank < 4; bank++) begin
+        load_block(region + 49152 + 64 * address_t'(bank));
+        store(MODE_UNIT, 3, 0, 4, region + 49152 + 64 * address_t'(bank));
+        load_block(region + 49152 + 64 * address_t'(bank));
+      end
+      drain("core_reset_store_registers");
+    end
     set_run_ahead(0, 64, 2);
   endtask
 
