@@ -129,14 +129,20 @@ estimate_parasitics -placement
 
 # the two buffers make a memory about a stage later than the registers of its leaf, so each driver
 # is also tried one net further up the tree, beside the buffer that that net feeds, and left where
-# the memory comes nearer the registers' mean clock arrival
+# the memory comes nearer the registers' mean clock arrival. A net up the tree takes three drivers
+# at most: with all ten on one, its clock gates saw 76 ps edges at SS.
 set mean [mean_clock_arrival clk slow]
+set drivers_on [dict create]
 foreach tap $taps {
   lassign $tap driver path pin
   set input [$driver findITerm A]
   set best ""
   foreach step [lrange $path end-1 end] {
     lassign $step net beside
+    if { $step != [lindex $path end] && [dict exists $drivers_on [$net getName]]
+         && [dict get $drivers_on [$net getName]] >= 3 } {
+      continue
+    }
     $input disconnect
     $input connect $net
     $driver setLocation {*}[$beside getLocation]
@@ -151,6 +157,7 @@ foreach tap $taps {
   $input disconnect
   $input connect $net
   $driver setLocation {*}[$beside getLocation]
+  dict incr drivers_on [$net getName]
 }
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
@@ -160,19 +167,40 @@ foreach tap $taps {
     [clock_arrival $pin] [[[$driver findITerm A] getNet] getName] $mean]
 }
 
-# every signal port keeps the buffer that placement gave it, which the repairs may otherwise take out
-# as a buffer that does not pay, since each port that switches needs a cell of its own
+# every signal port gets a buffer of its own where the repairs so far have left it none, and keeps
+# it through the repairs to come, since the sign-off wants one at each port that switches; placement
+# had rebuilt the logic behind req_wdata[113] right at its pin
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net == "NULL" || [$bterm getSigType] != "SIGNAL" } {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      [$iterm getInst] setDoNotTouch 1
-    }
+  set cells [$net getITerms]
+  if { [llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]] } {
+    [[lindex $cells 0] getInst] setDoNotTouch 1
+    continue
   }
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+  $buffer setLocation {*}[lrange [$bterm getFirstPinLocation] 1 2]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "port_net_$name"]
+  foreach iterm $cells {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if { [$bterm getIoType] == "INPUT" } {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setDoNotTouch 1
+  puts "ports: [$bterm getName] gets a buffer of its own"
 }
+global_connect
 
 repair_timing_helper
 detailed_placement

@@ -37,6 +37,7 @@ export MIN_CLK_ROUTING_LAYER = $(GRADE_CLOCK_TRUNK_MIN)
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/bank_fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_finish.tcl
 
 # placement
 export SCAN_CHAINS = 2
@@ -49,7 +50,7 @@ export PLACE_DENSITY = 0.60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export CTS_MEMORY_DRIVER = BUFx12f_ASAP7_75t_L
+export CTS_MEMORY_DRIVER = BUFx6f_ASAP7_75t_L
 export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
