@@ -138,6 +138,27 @@ module vmu_tb;
       fail($sformatf("watchdog: run still busy after %0d cycles", cycle));
       finish_run();
     end
+    // the log shows the first 40 failures only, so a run ends there
+    if (bench_log::failures >= 40) begin
+      finish_run();
+    end
+  end
+
+  // no case waits anywhere near this long with work outstanding and no transfer at any port
+  longint stall_cycles = 10000;
+  longint last_transfer = 0;
+
+  always @(posedge clk) begin
+    if ((cmd_valid && cmd_ready) || (lane_ld_valid && lane_ld_ready) || (lane_st_valid && lane_st_ready) ||
+        (axi_arvalid && axi_arready) || (axi_rvalid && axi_rready) || (axi_awvalid && axi_awready) ||
+        (axi_wvalid && axi_wready) || (axi_bvalid && axi_bready) || !bench_busy()) begin
+      last_transfer <= cycle;
+    end else if (cycle - last_transfer > stall_cycles) begin
+      fail($sformatf("watchdog: no transfer at any port for %0d cycles with work outstanding (%0d commands, %0d lane blocks, %0d writes left; memory: %s)",
+                     stall_cycles, stim.command_queue.size(), board.expected_lane.size(), board.expected_writes.size(),
+                     u_memory.state()));
+      finish_run();
+    end
   end
 
   // command driver
