@@ -4,11 +4,13 @@ design = "designs/vmu_top.json"
 # the bank's views: those of its routed layout, or those of its placement where CI has placed it only
 [vars]
 bank_views = "build/flow/vmu_bank/views"
+top_synth = "build/flow/vmu_top/synth"
+top_layout = "build/flow/vmu_top/results/asap7/vmu_top/base"
 
 [files]
-synth = "build/synth/vmu_top/synth.v"
-def = "build/flow/vmu_top/results/asap7/vmu_top/base/6_final.def"
-gds = "build/flow/vmu_top/results/asap7/vmu_top/base/6_final.gds"
+synth = "$top_synth/synth.v"
+def = "$top_layout/6_final.def"
+gds = "$top_layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -67,7 +69,7 @@ lib = ["build/grade/lib/asap7sc7p5t_*_FF_nldm_*"]
 [[macro]]
 name = "vmu_bank"
 lef = "$bank_views/vmu_bank.lef"
-gds = "build/flow/vmu_bank/views/vmu_bank.gds"
+gds = "$bank_views/vmu_bank.gds"
 lib = { slow = "$bank_views/vmu_bank_SS.lib", typical = "$bank_views/vmu_bank_TT.lib", fast = "$bank_views/vmu_bank_FF.lib" }
 
 # memories: the platform's LEF, the project's models, and the grade set-up's
