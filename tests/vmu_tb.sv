@@ -1237,19 +1237,24 @@ module vmu_tb;
     test_mode = 0;
 
     // One full store to a cached block of each bank after each of two resets. Whatever count of
-    // stores an unreset store register pointer kept, one of the two rounds starts it wrong.
+    // stores an unreset store register pointer kept, one of the two rounds starts it wrong. The reset
+    // discards the cache, so the second round fetches the lines of the first again.
     start_case("core_reset_store_registers");
     for (int round = 0; round < 2; round++) begin
       @(posedge clk);
       #(period_ns * 0.3);
       assert_core_reset(0);
       release_core_reset();
+      u_memory.clear_counts();
       for (int bank = 0; bank < 4; bank++) begin
         load_block(region + 49152 + 64 * address_t'(bank));
         store(MODE_UNIT, 3, 0, 4, region + 49152 + 64 * address_t'(bank));
         load_block(region + 49152 + 64 * address_t'(bank));
       end
       drain("core_reset_store_registers");
+      for (int bank = 0; bank < 4; bank++) begin
+        check_reads(region + 49152 + 64 * address_t'(bank), 1, "core_reset_store_registers");
+      end
     end
     set_run_ahead(0, 64, 2);
   endtask
