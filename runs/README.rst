@@ -25,6 +25,7 @@ route-bank-1           vmu_bank  final         +53       0.00      +6        2  
 route-bank-2           vmu_bank  final         +42       0.00      +10       2         0      24,741  9,377      ``bank_clock_tree.rst``
 route-bank-3           vmu_bank  sign-off      +74       0.00      +10       1         0      \-      \-         ``bank_signoff.rst``
 route-bank-4           vmu_bank  sign-off      +54       0.00      +8        0         0      25,643  9,433      ``bank_signoff.rst``
+route-bank-5           vmu_bank  sign-off      +45       0.00      +9        0         0      25,671  9,452      ``bank_signoff.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its

@@ -34,15 +34,18 @@ up to 146 ps at the memory buffers and 129 ps at level-3 tree buffers, against
 the 75 ps limit on clock nets. Each memory now has a driver beside a register
 leaf buffer, on that buffer's own net or one level up, whichever brings the
 memory nearer the mean, and a buffer at its pin, with the long wire between
-them. No clock input pin then sees an edge over 70 ps.
+them. With all ten drivers on one net, after the bank was built again with
+four return credits, that net's two clock gates saw 76 ps edges at SS and
+60 ps at TT, where the limit on clock pins is 60 ps, so a net now takes three
+drivers at most, on BUFx6f.
 
 ==================================  ==============  ==================  ==================
 Figure (SS unless noted)            cts-bank-1      buffer at pin       driver and buffer
 ==================================  ==============  ==================  ==================
-memory clock arrival against mean   up to +120 ps   -30 to +21 ps       -14 to +22 ps
-slowest clock edge                  219 ps          146 ps (routed)     70 ps (routed)
+memory clock arrival against mean   up to +120 ps   -30 to +21 ps       +8 to +39 ps
+slowest clock edge                  219 ps          146 ps (routed)     50 ps (routed)
 hold WNS at FF after repair         -99 ps          +10 ps              +10 ps
-hold buffers at the tree            4,220           3,184               3,575
+hold buffers at the tree            4,220           3,184               3,351
 ==================================  ==============  ==================  ==================
 
 Hold
@@ -67,16 +70,17 @@ again from the legal placement before the clock tree, its leaves on BUFx6f
 Clock tree figures of the last run
 ----------------------------------
 
-From the final report, with the extracted parasitics read for each corner::
+From the final report of route-bank-5, with the extracted parasitics read for
+each corner::
 
-    slow: setup WNS 48.7 ps, TNS 0.000 ns (0 ends); hold WNS 20.7 ps, TNS 0.000 ns (0 ends)
-    fast: setup WNS 279.0 ps, TNS 0.000 ns (0 ends); hold WNS 7.6 ps, TNS 0.000 ns (0 ends)
-    clock slew at most 70.1 ps on any clock input pin
+    slow: setup WNS 41.8 ps, TNS 0.000 ns (0 ends); hold WNS 31.3 ps, TNS 0.000 ns (0 ends)
+    fast: setup WNS 278.3 ps, TNS 0.000 ns (0 ends); hold WNS 8.8 ps, TNS 0.000 ns (0 ends)
+    clock slew at most 50.4 ps on any clock input pin
 
-The tree builder reports 186 to 207 ps of latency at the registers, 20 ps of
-skew and 53 ps edges at their pins, without derates. With the derates the
-latency at SS is at most 254 ps, so the latency without them stays inside the
-270 ps that the bank may spend. The trunks keep 96% of their wire on M5 and M6
+The tree builder reports 200 to 218 ps of latency at the registers, 18 ps of
+skew and 52 ps edges at their pins, without derates, inside the 270 ps that
+the bank may spend. With the derates the latency at SS reaches 273 ps at the
+tag memories' pins. The trunks keep 96% of their wire on M5 and M6
 (``make flow-vmu_bank-views`` writes the clock wire by layer to
 ``build/flow/vmu_bank/clock_wire.rpt``).
 

@@ -52,6 +52,20 @@ pass above it on every layer, and M6 keeps 90% of its tracks, since no cell
 needs access to them over the memories. Global routing then ended with no
 edge over capacity, also after the timing repairs.
 
+Repairs at global routing
+-------------------------
+
+Global routing repairs setup and hold on its own estimates, and the
+incremental routes of the cells that these repairs add left one or two gcell
+edges a track over capacity in most runs, in the densest logic under the
+middle macros, although the first routes had none::
+
+    [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+
+A full route of the repaired placement cleared them each time it was tried,
+so the stage now ends with one. The detailed router closed with no marker in
+every run since, with or without that last route.
+
 Detailed routing
 ----------------
 
@@ -73,15 +87,17 @@ grt-bank-1    global route  70, then 13   +22.7     +10.5     \-     24,976
 grt-bank-2    global route  14, then 18   +32.6     +10.3     \-     24,706
 route-bank-1  final         2 (free)      +53.4     +5.8      3      \-
 route-bank-4  final         0             +48.7     +7.6      0      25,643
+route-bank-5  final         0             +41.8     +8.8      0      25,671
 ============  ============  ============  ========  ========  =====  ======
 
 Overflow is in gcell edges over capacity after the congestion iterations and
 after the repairs; "free" marks edges over the adjusted capacity that still
 had free tracks. Slack is the flow's, at SS for setup and FF for hold, from
 global routing estimates at global route and from extraction at the final
-report. The final layout holds 25,643 cells on 9,433 um2, 59.3% of the core,
-of which 4,377 are hold buffers (3,575 after the tree and 802 at global
-routing), and 33,184 fill cells.
+report. route-bank-5 places the bank built again with four return credits. Its
+layout holds 25,671 cells on 9,452 um2, 59.4% of the core, of which 4,136 are
+hold buffers (3,351 after the tree and 785 at global routing), and 32,908 fill
+cells.
 
 Not checked
 -----------

@@ -22,7 +22,7 @@ directly. A buffer of its own now drives each scan output behind the gate.
 Names and parasitics
 --------------------
 
-The first whole run (signoff-bank-1) stopped in eight checks at the netlist::
+The first whole run, on route-bank-3, stopped in eight checks at the netlist::
 
     ERROR rtl          0 of 1 items passed, 9 s
             error run: yosys exited with 1: .../layout/final.v:69009: ERROR: Cannot add cell
@@ -46,8 +46,8 @@ port's buffer is now kept through the repairs.
 Whole run
 ---------
 
-The whole run of route-bank-4 (signoff-bank-2, recorded in
-``runs/signoff.csv``) took 29 minutes::
+The whole run of route-bank-4 (recorded in ``runs/signoff.csv``) took 29
+minutes::
 
     PASS  slack        36 of 36 items passed, 532 s
     PASS  clocks       10 of 10 items passed, 1324 s
@@ -61,24 +61,39 @@ The whole run of route-bank-4 (signoff-bank-2, recorded in
 The bank has no reset synchronizer, so nothing in it reads ``test_mode``, which
 enters as one of the scan ports of every level. The configuration now lists it
 as an unread input with that reason, and ``--only structure`` then passed. The
-mutant run fails on the testbench's basic run of the whole design, before any
-mutant, and is left to the testbench.
+mutant run failed on the testbench's basic run of the whole design, before any
+mutant, which the testbench has since mended.
+
+The bank was then built again with four return credits (route-bank-5). Its
+quick runs found the clock gates of one tree net at 60 ps at TT and one input
+port without a buffer, which the clock tree's last steps now mend (see the
+record of the clock tree). The whole run on route-bank-5 passed::
+
+    PASS  slack        36 of 36 items passed, 742 s
+    PASS  drc          3 of 3 items passed, 1728 s
+    PASS  clocks       10 of 10 items passed, 1732 s
+    PASS  mutants      2 of 2 items passed, 1950 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS vmu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 ===================  ==============  ==============  ==============
-Figure               route-bank-3    route-bank-4    limit
+Figure               route-bank-4    route-bank-5    limit
 ===================  ==============  ==============  ==============
-setup slack          +73.7 ps        +54.5 ps        0
-hold slack           +9.7 ps         +8.5 ps         0
+setup slack          +54.5 ps        +45.2 ps        0
+hold slack           +8.5 ps         +9.4 ps         0
+clock latency        \-              206 ps          \-
+clock skew           \-              18 ps           \-
+clock slew           \-              36 ps (TT)      60 ps (TT)
+IR drop              \-              0.78%           1.0%
+power                48.6 mW         48.5 mW         (figure)
 router markers       0               0               0
-DRC, LVS             not run         pass            pass
-power                not run         48.6 mW         (figure)
-cell area            \-              3,294 um2       \-
+cell area            3,294 um2       3,313 um2       \-
 ===================  ==============  ==============  ==============
 
 Not checked
 -----------
 
 Flat timing with the top, where hold inside the bank reads 4 to 6 ps worse,
-was not run: the bank keeps 8.5 ps. The top's early sign-off was run with the
+was not run: the bank keeps 9.4 ps. The top's early sign-off was run with the
 placement's views of the bank and passed its constraint checks. No run of the
 top has read the routed views yet.
