@@ -1,0 +1,112 @@
+Mutant check of the top
+=======================
+
+``signoff run signoff/vmu_top.toml --only mutants -j 4`` draws 30 mutants over
+all of the top's RTL and 20 more in control logic, and runs the nine runs of the
+top-level testbench on each. The bars are 26 of 30 and 14 of 20 caught.
+
+Results
+-------
+
+=========================================  ===========  ============  ===============================
+Run                                        All          Control       Survivors
+=========================================  ===========  ============  ===============================
+before these cases (RTL of 00:47)          25 of 30     14 of 20      11, listed below
+first three cases (0769c03, RTL 2f9159a)   29 of 30     20 of 20      write-through queue gate enable
+all cases (344977e)                        30 of 30     20 of 20      none
+store registers case (69d6a99)             30 of 30     20 of 20      none, 12 of them by a hang
+stall watchdog (b2a8f47)                   30 of 30     20 of 20      none, no hang
+=========================================  ===========  ============  ===============================
+
+From 344977e on, the write-through queue's clock gate mutant was set aside by
+rule and drawn again, and two control mutants on the reset of ``valid_q`` in
+``u_bank3`` were proved equivalent from a start of zeros and replaced. The RTL
+did not change between 344977e and b2a8f47. At 69d6a99 the check ran the APB
+traffic run first, and 12 mutants that stop the unit were counted as hangs
+there: that run waits on a full command queue, so it went on until the
+simulator's 11 s limit. The testbench now ends a run after 10,000 cycles in
+which work is outstanding and no port transfers, and at its 40th failure, and
+the same mutants then fail in about a second. The last report's lines::
+
+  PASS  mutants      2 of 2 items passed, 583 s
+          note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+The draw follows each expression's text, so the RTL changes of 94316b2 moved
+some draws (the refill-ahead age bit and the pending word count bit 5 of the
+first draw are not drawn in the later ones). Both were checked against the
+first draw's mutated netlist or a copy of the RTL with the fault put in, as
+noted below.
+
+Survivors of the first draw
+---------------------------
+
+=====  ==============================================  ============================================
+No.    Mutant                                          Outcome
+=====  ==============================================  ============================================
+0      ``u_bank2`` entry 18 ``push_here`` stuck at 0   caught by ``every_pending_entry``: the full
+                                                       store overtakes the entry's merged loads
+4      ``u_bank3`` ``way_lru[1]`` stuck at 0           caught by ``victim_order``
+12     refill-ahead ``f_age`` bit 4 of bank 3,         caught by ``probe_retry_resend`` on a copy
+       table slot 0                                    of the RTL of 94316b2 with the fault put in,
+                                                       not on the first draw's older netlist; not
+                                                       drawn again
+13     write-through queue entry 6 gate enable,        not observable: the entry's flops are read
+       reset term                                      only by a take, which needs the entry live
+                                                       and done, so after a load has clocked them;
+                                                       set aside by rule in the final draw
+29     ``u_bank1`` pending words of entry 13, bit 5    caught by ``victim_order`` on the first
+       stuck at 1                                      draw's netlist (the entry is never released
+                                                       and keeps its way reserved); not drawn again
+94     refill-ahead resend of bank 0                   caught by ``probe_retry_resend``: the lines
+                                                       behind the retried line are not fetched
+98     ``u_bank3`` entry 21 word count increment       caught by ``every_pending_entry``
+99     ``u_bank1`` entry 20 ``pop_here``               caught by ``victim_order`` and by the hang
+                                                       of ``every_pending_entry``'s stores
+104    ``u_bank3`` set 3 LRU bit 1 update              caught by ``victim_order``
+107    ``u_bank2`` failed flag read of entry 17        caught by ``every_pending_entry``
+108    ``u_bank2`` ``probe_retry`` inverted            caught by ``probe_retry_resend``
+=====  ==============================================  ============================================
+
+Cases added
+-----------
+
+``victim_order`` (capacity run) fills every set of every bank, the sets of even
+and odd bit count apart, and in four rounds makes each way in turn both the least
+recently used and the way that the tree pseudo-LRU bits point at, so that a new
+line must evict exactly that way's line. Every line must be read once.
+
+``every_pending_entry`` (capacity run) misses on 24 lines of each bank at once
+into an empty pending-line table, so the AXI ID must name entry k for line k.
+In twelve rounds every entry gets four merged loads followed by a full store
+that must wait for the release, and a failed refill in a row where no other bank
+fails, because a failed line of another bank in the same lane block hid the
+first version's error. A partial store to every line waits for each release.
+
+``tag_bits`` (capacity run) loads four lines into one set of each bank with tags
+of all ones and all zeros but two bits, and loading them again must hit.
+
+``probe_retry_resend`` (ordering run) holds the access unit with withheld store
+data while line 24 of the walk finds its set full of unread prefetched lines.
+The line must not be fetched until the access unit has read that set, and it and
+the four lines behind it must be fetched before the access unit moves on.
+
+``run_ahead_reserve`` (ordering run) now walks each bank alone at reserves 0 to
+22, in steps that put the last free entry in each group of four, and requires
+exactly 24 less the reserve reads outstanding, and no fetch of the next line of
+the set that holds the last four unread prefetched lines.
+
+``core_reset_store_registers`` (core reset run) loads, stores in full and loads
+again one block of each bank after each of two resets, and the second round must
+fetch the lines again, because the reset discards the cache.
+
+The pseudo-LRU bits and the pending word counts cannot show a core reset that
+they missed. After a reset, a victim choice among valid ways reads only the bits
+that the fills of those ways have written, and an entry's word count is loaded
+at its allocation.
+
+Each new check was seen to fail on a bad input: on the mutants above, and on
+copies of the RTL with a reversed free-entry choice (the ID check), with the
+not-yet-read bit ignored by probes (the check of the unread set), with one more
+entry kept back in bank 1 (the exact reserve) and with valid bits kept through a
+core reset (the fetch after the reset). The nine runs take about 6 s together,
+against 4.6 s before.
