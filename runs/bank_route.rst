@@ -99,6 +99,14 @@ layout holds 25,671 cells on 9,452 um2, 59.4% of the core, of which 4,136 are
 hold buffers (3,351 after the tree and 785 at global routing), and 32,908 fill
 cells.
 
+Stream
+------
+
+The GDS merges the cells' layouts into the routed DEF, with the memories as
+empty cells, since the kit has no layout for them. The flow writes the pin
+shapes on the pin datatype (251), which the sign-off reads, so no copy of them
+to another datatype was needed: DRC and LVS passed on the stream as written.
+
 Not checked
 -----------
 
