@@ -604,7 +604,7 @@ module vmu_tb;
     check_reads(line, 1, "landing_race");
   endtask
 
-  // Line 24 of the walk finds its set full of unread prefetched lines and is retried. Held store data
+  // line 24 of the walk finds its set full of unread prefetched lines and is retried. Held store data
   // stop the access unit before the walk and again once it has read those four lines, and the retried
   // line and the four lines behind it must be fetched before it moves on.
   task automatic probe_retry_resend();
@@ -833,7 +833,7 @@ module vmu_tb;
     set_run_ahead(1, 0, 2);
     check_run_ahead_bound(0, 1, "run_ahead_distance_zero");
 
-    // With the access unit held, each bank's walk fills every entry that the reserve leaves, the last
+    // with the access unit held, each bank's walk fills every entry that the reserve leaves, the last
     // four with lines of one set, and the next line of that set then finds only unread lines there. The
     // reserves put the last free entries in each group of four.
     start_case("run_ahead_reserve");
@@ -872,7 +872,7 @@ module vmu_tb;
 
   // capacity run
 
-  // Every set of every bank starts empty, so lines 0 to 3 take ways 0 to 3. Round w loads the lines of
+  // every set of every bank starts empty, so lines 0 to 3 take ways 0 to 3. Round w loads the lines of
   // the other three ways, the one in way w's half first, which leaves way w both least recently used and
   // pointed at by the tree bits, so line 4 + w must evict line w. A wrong victim is read a second time.
   task automatic victim_order();
@@ -923,7 +923,7 @@ module vmu_tb;
     end
   endtask
 
-  // All entries of every bank in use at once. Line k of each bank is its k-th miss into an empty table,
+  // all entries of every bank in use at once. Line k of each bank is its k-th miss into an empty table,
   // so it takes entry k. Each round gives two entries merged loads and a full store that must wait for
   // the release, and two others a failed refill, in rows where no other bank fails.
   task automatic every_pending_entry();
@@ -966,7 +966,7 @@ module vmu_tb;
     clear_error_bits(4'hF);
   endtask
 
-  // Four lines of one set take its four ways in each bank, and loading them again must hit. Their tags
+  // four lines of one set take its four ways in each bank, and loading them again must hit. Their tags
   // are all ones or all zeros but for two bits that tell them apart, so every tag bit of every way is
   // stored and compared as a one and as a zero.
   task automatic tag_bits();
@@ -1236,7 +1236,7 @@ module vmu_tb;
     drain("core_reset_in_test_mode");
     test_mode = 0;
 
-    // One full store to a cached block of each bank after each of two resets. Whatever count of
+    // one full store to a cached block of each bank after each of two resets. Whatever count of
     // stores an unreset store register pointer kept, one of the two rounds starts it wrong. The reset
     // discards the cache, so the second round fetches the lines of the first again.
     start_case("core_reset_store_registers");
