@@ -1624,6 +1624,64 @@ module vmu_tb;
     check_error_register("random");
   endtask
 
+  // write data ahead of its address, as AXI4 allows, also across a core reset
+  task automatic test_w_first();
+    address_t region = fresh_region(65536);
+    axi_write_t owed;
+    address_t line;
+    int early;
+
+    start_case("w_first_stall");
+    set_run_ahead(1, 16, 2);
+    u_memory.round_trip = 40;
+    u_memory.aw_hold = 1;
+    store(MODE_UNIT, 3, 0, 16, region);
+    wait_cycles(80);
+    if (u_memory.early_w == 0) begin
+      fail("no W accepted ahead of its address");
+    end
+    u_memory.aw_hold = 0;
+    drain("w_first_stall");
+    load(MODE_UNIT, 3, 0, 16, region);
+    drain("w_first_stall load");
+
+    start_case("w_first_core_reset");
+    early = u_memory.early_w;
+    load(MODE_UNIT, 3, 0, 64, region + 8192);
+    u_memory.aw_hold = 1;
+    store(MODE_UNIT, 3, 0, 16, region + 4096);
+    while (u_memory.early_w == early) @(negedge clk);
+    wait_cycles(3);
+    owed = board.expected_writes[0];
+    line = owed.address & ~address_t'(63);
+    $display("owed write %010h strobes %08h", owed.address, owed.strobe);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_core_reset(0);
+    // the store whose data went before the reset is still written in full
+    board.image.write(owed.address, owed.data, owed.strobe);
+    release_core_reset();
+    load(MODE_UNIT, 3, 0, 8, line);
+    load(MODE_UNIT, 3, 0, 32, region + 12288);
+    wait_cycles(60);
+    if (u_memory.ar_count.exists(line)) begin
+      fail($sformatf("line %010h fetched while the write whose data went before the reset waits for AW", line));
+    end
+    u_memory.aw_hold = 0;
+    drain("w_first_core_reset");
+    while (u_memory.stale_busy()) @(negedge clk);
+    if (u_memory.early_w_reset != 1) begin
+      fail($sformatf("%0d writes paired across the reset, expected 1", u_memory.early_w_reset));
+    end
+    if (memory.read(owed.address) != board.image.read(owed.address)) begin
+      fail("write owed across the reset not in memory");
+    end
+    check_error_register("w_first");
+    load(MODE_UNIT, 3, 0, 64, region + 4096);
+    drain("w_first after");
+    check_idle_status("w_first");
+  endtask
+
   // entry
 
   initial begin
@@ -1637,7 +1695,10 @@ module vmu_tb;
       "basic": test_basic();
       "ordering": test_ordering();
       "capacity": test_capacity();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_w_first();
+      end
       "apb_reset": test_apb_reset();
       "axi_errors": test_axi_errors();
       "apb_traffic": test_apb_traffic();
