@@ -102,8 +102,8 @@ Makefile. The results of these tests are kept with the run records.
        data get their own address after the reset, ahead of any new write.
      - ``+test=core_reset`` (``core_reset_with_reads_and_writes_outstanding``,
        ``core_reset_every_later_load``, ``core_reset_in_stream``), with the
-       memory running through the reset. No case yet holds AW across a reset
-       after its W has been accepted.
+       memory running through the reset, and ``w_first_core_reset``, which
+       resets the core while an address is owed to accepted data.
    * - L3
      - After ``preset_n`` alone the registers read back their defaults while the
        core keeps the old distance, and after ``rst_n`` alone the opposite. A
@@ -300,4 +300,5 @@ Makefile. The results of these tests are kept with the run records.
      - ``+test=basic`` (``stalls_and_gaps``, AWREADY and WREADY each high in
        about half the cycles, independently) and ``+test=core_reset``, with a
        memory model that accepts W ahead of AW and pairs them in order, also
-       across a core reset. No case yet holds AWREADY low until WVALID.
+       across a core reset. ``w_first_stall`` in ``+test=core_reset`` holds
+       AWREADY low until WVALID has been accepted.
