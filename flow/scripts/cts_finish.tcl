@@ -176,6 +176,32 @@ foreach bterm [$block getBTerms] {
   if { $net == "NULL" || [$bterm getSigType] != "SIGNAL" } {
     continue
   }
+
+  # an output that shares a tied net with other ports, such as the AXI length and size fields, gets
+  # a tie cell and a net of its own at its pin, and so a buffer below: one buffer had driven 40 such
+  # ports along the edge, at 2.8 ns slew that the timer does not see on a constant net. The last port
+  # moves too, since the shared net bears another port's name.
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+      set tie $iterm
+    }
+  }
+  if { $tie != "" && ([llength [$net getBTerms]] > 1 || [$net getName] != [$bterm getName]) } {
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set own [odb::dbInst_create $block [[$tie getInst] getMaster] "port_tie_$name"]
+    $own setLocation {*}[lrange [$bterm getFirstPinLocation] 1 2]
+    $own setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "port_tied_$name"]
+    $bterm disconnect
+    $bterm connect $net
+    [$own findITerm [[$tie getMTerm] getName]] connect $net
+    if { [llength [[$tie getNet] getBTerms]] == 0 && [llength [[$tie getNet] getITerms]] == 1 } {
+      set old_net [$tie getNet]
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $old_net
+    }
+  }
   set cells [$net getITerms]
   if { [llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]] } {
     [[lindex $cells 0] getInst] setDoNotTouch 1
