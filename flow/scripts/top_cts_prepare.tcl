@@ -31,3 +31,44 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: [llength $::detached_clock_pins] memory clock pins detached"
+
+# the tree balances the top's registers against each bank's clock pin plus the latency inside it
+# that its model gives. Routed, the trunks to the bank pins came out faster than the tree's estimate
+# and the top's leaves, which the router lays on M2 to M4, slower, so that the top's registers stood
+# 53 ps (nominal) after the banks' flops. The tree is therefore built against a copy of the bank's
+# models whose inside latency is that much lower, and the banks take their own models back after it.
+proc bank_tree_model { source target library correction } {
+  set stream [open $source]
+  set text [read $stream]
+  close $stream
+  regsub {library \([^)]*\)} $text "library ($library)" text
+  set out ""
+  while { [regexp -indices {timing_type : (min|max)_clock_tree_path;} $text match] } {
+    append out [string range $text 0 [lindex $match 1]]
+    set text [string range $text [expr { [lindex $match 1] + 1 }] end]
+    foreach edge {rise fall} {
+      regexp -indices {values\("([^"]*)"\)} $text whole inner
+      set values [lmap value [split [string range $text {*}$inner] ,] { format %.2f [expr { $value - $correction }] }]
+      append out [string range $text 0 [expr { [lindex $inner 0] - 1 }]] [join $values ,]
+      set text [string range $text [expr { [lindex $inner 1] + 1 }] end]
+    }
+  }
+  append out $text
+  set stream [open $target w]
+  puts -nonewline $stream $out
+  close $stream
+}
+
+foreach {corner view} [list slow $::env(BANK_LIB_SS) fast $::env(BANK_LIB_FF)] {
+  set model $::env(OBJECTS_DIR)/vmu_bank_tree_$corner.lib
+  bank_tree_model $view $model vmu_bank_tree_$corner $::env(CTS_BANK_LATENCY_CORRECTION)
+  read_liberty -corner $corner $model
+}
+set ::bank_models {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == "vmu_bank" } {
+    set cell [get_cells [$inst getName]]
+    lappend ::bank_models [$inst getName] [get_full_name [get_property $cell liberty_cell]]
+    replace_cell $cell [get_lib_cells vmu_bank_tree_slow/vmu_bank]
+  }
+}

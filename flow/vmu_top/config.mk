@@ -56,9 +56,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_finish.tcl
 export CTS_MEMORY_DRIVER = BUFx12f_ASAP7_75t_L
 export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
+export CTS_BANK_LATENCY_CORRECTION = 53
+export BANK_LIB_SS BANK_LIB_FF
+
+# global routing: the scan nets are repaired with the rest
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_scan_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_scan_restore.tcl
 
 # repair margins in ps
 export SETUP_SLACK_MARGIN = 10
