@@ -32,3 +32,23 @@ The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its
 final DEF by ``make flow-vmu_bank-picture``. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of each level, written by that run
 with ``--record``.
+
+Sign-off and check runs
+-----------------------
+
+Figures from whole sign-off runs and from the project's own checks. The commit
+is the one that the run's inputs were built from.
+
+==================  ========  ==========================================  ====================================================  =======  ==================================
+Run                 Level     What was run                                Result                                                Commit   Record
+==================  ========  ==========================================  ====================================================  =======  ==================================
+synth-top-2         vmu_top   synthesis with 4 return credits             41,219 cells, 15,759 flops, 1.2% SLVT                 eb934e1  ``top_signoff.rst``
+signoff-bank-1      vmu_bank  whole sign-off of route-bank-5              SIGNOFF PASS, 28 passed, 6 not applicable             69d6a99  ``bank_signoff.rst``
+signoff-top-1       vmu_top   whole sign-off of the top routed at 02:36   stopped after slack: slack, equiv, crossings pass;    5ab2bba  ``top_signoff.rst``
+                                                                          electrical and structure fail
+check-slvt-2        both      SLVT share of the final netlists            bank 1.2%, top 1.9%                                   c1ff4b4  ``check_slvt_first.rst``
+check-reset-x-2     vmu_top   four-state reset run of the RTL             0 unknown of 29,664 samples                           c1ff4b4  ``check_reset_x_first.rst``
+check-insertion-2   both      flat insertion and skew at SS               bank alone 272.6 ps, 51.0 ps; flat 485.4 ps, 86.5 ps  c1ff4b4  ``top_signoff.rst``
+check-flat-2        vmu_top   flat timing, func and shift, SS and FF      setup +29.4 ps, hold +9.4 ps, all bank pins met       c1ff4b4  ``top_signoff.rst``
+check-layers-2      both      clock wire above the leaf buffers           bank 95.7% on M5-M6, top 89.8% on M6-M7               c1ff4b4  ``top_signoff.rst``
+==================  ========  ==========================================  ====================================================  =======  ==================================

@@ -1,0 +1,56 @@
+Top sign-off
+============
+
+The top was signed off twice on kept copies of its routed layout, each with the
+bank views of route-bank-5 (the layout of ``signoff-bank-1``). The copies are
+needed because the flow rewrites its results folder on every run.
+
+First run
+---------
+
+``signoff-top-1`` ran on the top routed at 02:36 and was stopped once slack had
+passed, because a newer layout already mended what it had found. Slack passed
+in both modes at every corner, and so did equivalence, crossings, placement,
+grid, parasitics, coverage and LVS. Two checks failed:
+
+::
+
+   FAIL  structure    4 of 6 items passed
+         fail constant_output: 45 constant outputs not listed ... axi_araddr[0] ...
+         fail unread_input: 65 unread inputs not listed ... apb_paddr[0] ...
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 152 pins over; worst axi_awlen[6] 2.814 ns (at most 0.15)
+
+The constant outputs are the AXI fields that the interface fixes (line-aligned
+read addresses, two-beat INCR reads, single-beat writes with ID 0), and the
+unread inputs are the bits that it ignores (byte address bits of APB, data bits
+above the registers' width, the command's reserved fields, and BID). Each group
+is now listed under ``[[allow]]`` with the interface rule behind it. The slew
+came from one buffer that drove 40 tied AXI ports. A tied net is constant, so
+the flow's repair never saw its slew. Each output port on a tied net now gets
+a tie cell and a buffer of its own.
+
+Flat timing, insertion and clock layers
+---------------------------------------
+
+The project's own checks ran on the top routed at 03:23 with the bank of
+route-bank-5 in all four instances (every one of the 3,688 bank pins met by the
+top's wires).
+
+=======================================  ===========  ==========
+Figure                                   Result       Limit
+=======================================  ===========  ==========
+setup, func, SS                          +29.4 ps     0
+setup, shift, SS                         +968.0 ps    0
+hold, func and shift, FF                 +9.4 ps      0
+insertion, port to every clock pin, SS   485.4 ps     590 ps
+skew, SS                                 86.5 ps      100 ps
+clock wire on M6-M7 above the leaves     89.8%        90%
+=======================================  ===========  ==========
+
+The tree was first balanced against bank views whose internal latency was
+53 ps shorter than the routed bank's. Balancing it against the routed bank took
+the flat skew from 130.9 to 86.5 ps and the insertion from 588.6 to 485.4 ps.
+The clock wire share misses its limit by 0.2 points. The wire that lies off
+M6-M7 is spread over the nets between the buffers behind the clock gates, most
+of it on M4 and M5, and is not yet mended.
