@@ -1,0 +1,32 @@
+RTL changes after the first layouts
+===================================
+
+Each change below was called for by a report, a review finding or a failing
+test. The commit named with each holds the change.
+
+==========  ==================================================  ==========================================================
+Commit      Change                                              Reason
+==========  ==================================================  ==========================================================
+af152d2     ``PENDING_LINES`` set to 24                         first synthesis: 13,171 cells per bank at 16, 14,781 at 24,
+                                                                so 24 comes nearest the planned 25,000
+757c160     probes blocked only in a cycle in which the         workload run: 22,915 MB/s against the goal of 25,600; a
+            access unit issues to the same bank                 stalled candidate held the refill-ahead unit 3 lines ahead
+757c160     write-through queue marks stores finished at the    bench: an AR and an AW of one line outstanding together in
+            bank's ``st_credit``                                ``basic``, ``ordering`` and ``random``
+723cc8f     lane load port's last and error flags reset         four-state reset check: ``lane_ld_last`` and
+                                                                ``lane_ld_error`` unknown after reset
+94316b2,    control paths of the top pipelined; late            top synthesis: 236 ps short, paths of 27 to 35 logic
+c52f814     decisions taken off wide enables and adders         levels (refill-ahead lead, segment buffer, return FIFOs)
+6b4ff8f     reset synchronizer's test-mode bypass built         top placement: ``rst_n`` reached the bank pins through one
+            from kit cells                                      complex gate that case analysis cannot block (-123 ps)
+1bbc183     AXI write address and data presented together       AXI4 forbids a master to wait for AWREADY before WVALID;
+                                                                the old master deadlocked with such a slave
+513041d     fetch hold moved to the AXI master's AR decision    the hold had made each bank's ``fetch_ready`` a compare
+                                                                across two partition widths within one cycle
+c18c1fb     each bank's reset from a register beside it         top placement: 561 ps setup on the bank's ``rst_n`` pin,
+                                                                far banks missed by up to 123 ps
+6058399     banks' scan ports gated with ``scan_en``            top placement: scan paths across the die timed in
+                                                                functional mode (-45 ps)
+6f9bec5     4 return credits per bank instead of 8              top size: the return FIFOs held 8,494 of 19,991 flops; the
+                                                                workload stays at 25,600 MB/s with 4
+==========  ==================================================  ==========================================================
