@@ -26,6 +26,9 @@ route-bank-2           vmu_bank  final         +42       0.00      +10       2  
 route-bank-3           vmu_bank  sign-off      +74       0.00      +10       1         0      \-      \-         ``bank_signoff.rst``
 route-bank-4           vmu_bank  sign-off      +54       0.00      +8        0         0      25,643  9,433      ``bank_signoff.rst``
 route-bank-5           vmu_bank  sign-off      +45       0.00      +9        0         0      25,671  9,452      ``bank_signoff.rst``
+route-top-1            vmu_top   final         +55       0.00      +7        0         0      81,720  80,216     ``top_route.rst``
+route-top-2            vmu_top   final         +17       0.00      +11       0         0      87,397  80,680     ``top_route.rst``
+route-top-3            vmu_top   final         +32       0.00      +8        0         0      83,485  80,348     ``top_route.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its
