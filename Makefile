@@ -61,7 +61,7 @@ signoff-early: $(addprefix signoff-early-,$(LEVELS))
 
 # whole sign-off, bank first: each level's files come from the flow's rules
 SIGNOFF_FILES_vmu_bank ?= flow-vmu_bank-views
-SIGNOFF_FILES_vmu_top ?= $(ROOT)/build/synth/vmu_top/synth.v
+SIGNOFF_FILES_vmu_top ?= flow-vmu_top-gds
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(GRADE_DIR)/done
 	$(MAKE) $(SIGNOFF_FILES_$*)
@@ -70,6 +70,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: $(GRADE_DIR)/done
 signoff:
 	$(MAKE) signoff-vmu_bank
 	$(MAKE) signoff-vmu_top
+	$(MAKE) -k checks
 
 # continuous integration
 # the bank is placed, its placed netlist proved equal to the RTL, and both levels' constraints judged early

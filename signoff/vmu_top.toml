@@ -4,7 +4,7 @@ design = "designs/vmu_top.json"
 # the bank's views: those of its routed layout, or those of its placement where CI has placed it only
 [vars]
 bank_views = "build/flow/vmu_bank/views"
-top_synth = "build/flow/vmu_top/synth"
+top_synth = "build/synth/vmu_top"
 top_layout = "build/flow/vmu_top/results/asap7/vmu_top/base"
 
 [files]
