@@ -1257,6 +1257,8 @@ module vmu_tb;
       end
     end
     set_run_ahead(0, 64, 2);
+
+    test_w_first();
   endtask
 
   // APB reset run
@@ -1695,10 +1697,7 @@ module vmu_tb;
       "basic": test_basic();
       "ordering": test_ordering();
       "capacity": test_capacity();
-      "core_reset": begin
-        test_core_reset();
-        test_w_first();
-      end
+      "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "axi_errors": test_axi_errors();
       "apb_traffic": test_apb_traffic();
