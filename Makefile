@@ -81,4 +81,4 @@ ci: grade
 	$(MAKE) flow-ci
 	$(MAKE) equiv-bank-placed
 	$(MAKE) signoff-early
-	$(MAKE) checks-bad check-slvt-vmu_bank check-slvt-vmu_top check-reset-x
+	$(MAKE) check-slvt-bad check-reset-x-bad check-scan-bad check-clock-layers-bad check-slvt-vmu_bank check-slvt-vmu_top check-reset-x
