@@ -30,6 +30,28 @@ came from one buffer that drove 40 tied AXI ports. A tied net is constant, so
 the flow's repair never saw its slew. Each output port on a tied net now gets
 a tie cell and a buffer of its own.
 
+Second run
+----------
+
+``signoff-top-2`` ran on route-top-3, the top routed at 03:23, in which each
+tied output port has its own tie cell and buffer. Structure, slack, clocks,
+equivalence, the RTL comparison, crossings, gate-level simulation, coverage,
+LVS, routing, power and the rest passed. Two checks failed:
+
+::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst load_slew38322/A 0.1574 ns (at most 0.15)
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 1.3894 % (at most 1), 9.73 mV at u_bank3 (472.608, 66.116)
+         fail drop/VSS: 1.5627 % (at most 1), 10.9 mV at u_bank1 (204.741, 292.329)
+
+The two slew misses are buffers that the repair inserted, each 7 ps over, and
+want an ECO on the routed database that resizes their drivers. The drop peaks
+over the banks, whose current reaches their M6 straps through the top's M7 vias
+from the M8-M9 mesh, so the mesh over the banks needs more straps or wider
+ones. The DRC and mutant checks had not reported when this record was written; the mutant check of the top passed on its own in the CI rehearsal (30 of 30 and 20 of 20 drawn).
+
 Flat timing, insertion and clock layers
 ---------------------------------------
 

@@ -24,18 +24,18 @@ estimate.
 
 | Target | Limit | `vmu_bank` | `vmu_top` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-bank-1`) | not signed off: electrical fails on 2 pins (`signoff-top-2`) |
+| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-bank-1`) | not signed off (`signoff-top-2`): electrical fails on 2 pins and static drop on both rails; 23 checks pass; DRC, mutants, levels, goals and record had not reported when this table was written |
 | Setup slack, SS with OCV, aging and 40 ps uncertainty | at least 0 | +45.2 ps (`signoff-bank-1`) | +29.4 ps flat across both levels (`check-flat-2`); slack check passes (`signoff-top-2`) |
 | Hold slack, FF with OCV, aging and 10 ps uncertainty | at least 0 | +9.4 ps (`signoff-bank-1`) | +9.4 ps flat (`check-flat-2`) |
 | Sustained load throughput, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s, also at 129 to 131 cycles (`signoff-bank-1`, the top's bench) | same run |
 | Clock insertion, port to every clock pin, flat at SS | at most 590 ps | 272.6 ps alone (`check-insertion-2`) | 485.4 ps flat (`check-insertion-2`) |
 | Clock skew, flat at SS | at most 100 ps | 51.0 ps alone (`check-insertion-2`) | 86.5 ps flat (`check-insertion-2`) |
-| Clock slew at the registers, TT | at most 60 ps (sign-off's ASAP7 bar) | 36.4 ps (`signoff-bank-1`) | at most 58.3 ps at SS, flow's final report (route-top-3) |
+| Clock slew at the registers, TT | at most 60 ps (sign-off's ASAP7 bar) | 36.4 ps (`signoff-bank-1`) | clocks check passes (`signoff-top-2`) |
 | Clock wire above the leaf buffers on the trunk layers | at least 90% (M5-M6 bank, M6-M7 top) | 95.7% (`check-layers-2`) | **89.8%, missed** (`check-layers-2`) |
 | SLVT share of cells | at most 25% | 1.2% of the final netlist (`check-slvt-2`) | 1.9% (`check-slvt-2`) |
 | Starting utilization | 54% | 53.95% (`check-floorplan-1`) | |
 | Channel between the banks of an arm | at most 12 um | | 10.39 um (`check-floorplan-1`) |
-| Static IR drop per rail | 1.0% per level | 0.78% (`signoff-bank-1`) | not yet measured |
+| Static IR drop per rail | 1.0% per level | 0.78% (`signoff-bank-1`) | **1.39% VDD, 1.56% VSS, missed** (`signoff-top-2`) |
 | Size (logic cells at synthesis) | 25,000 and 18,000 planned | 14,609 (`signoff-bank-1`) | about 42,100 (`synth-top-2`) |
 | Scan shift through every chain | every chain | 2 of 2 (`check-scan-1`, placed) | 12 of 12 (`check-scan-1`, placed) |
 | No control output unknown after reset | none | | 0 unknown (`check-reset-x-2`) |
@@ -67,6 +67,9 @@ each run's record):
   bank maps to about 14,600 against 25,000.
 - 89.8% of the top's clock wire above the leaf buffers lies on M6-M7, against
   the 90% target.
+- The top's static drop is 1.39% on VDD and 1.56% on VSS against its 1.0%
+  share, worst over the banks, and two nets at the top are 7 ps over the
+  150 ps slew limit at SS.
 - The locked size limits (50,000 cells per bank, 36,000 at the top) are twice
   the specification's estimates, so the sign-off's size check is looser than
   the specification.
