@@ -1,14 +1,9 @@
 module vmu_apb_regs (
   input  logic pclk,
   input  logic preset_sync_n,
-  input  logic preset_pin_n,
 
   input  logic clk,
   input  logic rst_sync_n,
-  // the core side drives no port, so it has no use for the raw reset pin
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic rst_pin_n,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic test_mode,
 
   input  logic apb_psel,
@@ -94,7 +89,8 @@ module vmu_apb_regs (
     end
   end
 
-  assign apb_pready = ready && preset_pin_n;
+  // ready clears only at the next edge, so the synchronized reset also forces it low at once
+  assign apb_pready = ready && preset_sync_n;
 
   // control registers
 

@@ -117,6 +117,7 @@ module vmu_axi_master
   // fetch eligibility
 
   logic [READ_IDS-1:0] read_busy;
+  logic ar_head_stale;
   logic [WRITES-1:0] write_held;
   logic [LINE_W-1:0] write_line [WRITES];
   logic [BANKS-1:0] fetch_write_hit;
@@ -134,7 +135,8 @@ module vmu_axi_master
           fetch_write_hit[b] = 1'b1;
         end
       end
-      fetch_id_busy[b] = read_busy[{2'(b), fetch_held_entry[b]}];
+      fetch_id_busy[b] = read_busy[{2'(b), fetch_held_entry[b]}]
+                         || (ar_head_stale && axi_arid == {2'(b), fetch_held_entry[b]});
     end
   end
 
@@ -169,7 +171,8 @@ module vmu_axi_master
     end
   end
 
-  // read address queue, two entries, the head drives AR
+  // read address queue, two entries, the head drives AR. The head is never withdrawn: a core reset
+  // neither clears nor reloads it, and it waits for its own handshake, also after the reset has ended
 
   logic [LINE_W-1:0] ar_head_line;
   logic [ID_W-1:0] ar_head_id;
@@ -182,22 +185,39 @@ module vmu_axi_master
   logic ar_head_from_grant;
   logic ar_tail_from_grant;
 
-  assign ar_fire = axi_arvalid && axi_arready && rst_n;
+  assign ar_fire = axi_arvalid && axi_arready;
   assign ar_room = !ar_tail_valid;
-  assign ar_head_free = !axi_arvalid || ar_fire;
+  assign ar_head_free = rst_n && (!axi_arvalid || ar_fire);
   assign ar_head_from_tail = ar_head_free && ar_tail_valid;
   assign ar_head_from_grant = ar_head_free && !ar_tail_valid && grant_any;
   assign ar_tail_from_grant = !ar_head_free && grant_any;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!record_rst_n) begin
       axi_arvalid <= 1'b0;
+    end else if (ar_head_free) begin
+      axi_arvalid <= ar_tail_valid || grant_any;
+    end else if (ar_fire) begin
+      axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ar_tail_valid <= 1'b0;
     end else begin
-      if (ar_head_free) begin
-        axi_arvalid <= ar_tail_valid || grant_any;
-      end
       ar_tail_valid <= ar_tail_from_grant || (ar_tail_valid && !ar_head_free);
+    end
+  end
+
+  // a head that a core reset finds waiting is stale: its ID may already be allocated again by its bank
+  always_ff @(posedge clk) begin
+    if (!record_rst_n) begin
+      ar_head_stale <= 1'b0;
+    end else if (!rst_n) begin
+      ar_head_stale <= axi_arvalid && !ar_fire;
+    end else if (ar_fire) begin
+      ar_head_stale <= 1'b0;
     end
   end
 
@@ -253,7 +273,7 @@ module vmu_axi_master
   assign refill_data = beat_data;
   assign refill_error = beat_resp[1];
 
-  // outstanding reads: a bit per ID, and a stale bit for reads issued before a core reset
+  // outstanding reads: a bit per ID, and a stale bit for reads issued before or during a core reset
 
   logic [READ_IDS-1:0] read_stale;
   logic [READ_IDS-1:0] read_stale_next;
@@ -272,10 +292,13 @@ module vmu_axi_master
     end
   end
 
-  assign read_stale_next = (read_stale | (rst_n ? '0 : read_busy)) & ~read_done;
+  // the issue term covers an AR accepted at a reset edge, which read_busy does not show yet
+  assign read_stale_next = (read_stale | (rst_n ? '0 : read_busy | read_issue)
+                            | (ar_head_stale ? read_issue : '0)) & ~read_done;
 
-  // any_stale lags the stale bits by a cycle, which only slows the fast path when they clear; they are set in
-  // the first cycle of a core reset, which lasts at least four, so it is up to date when the reset ends
+  // any_stale lags the stale bits by a cycle, which only slows the fast path when they clear. It is also
+  // held high through a core reset and while a stale head waits, so that it already covers a stale
+  // read in the cycle after its AR handshake, the first in which a beat of it can arrive
 
   always_ff @(posedge clk) begin
     if (!record_rst_n) begin
@@ -286,7 +309,7 @@ module vmu_axi_master
     end else begin
       read_busy <= (read_busy | read_issue) & ~read_done;
       read_stale <= read_stale_next;
-      any_stale <= |read_stale;
+      any_stale <= (|read_stale) || ar_head_stale || !rst_n;
       beat_held <= beat_held_next;
     end
   end
@@ -367,45 +390,29 @@ module vmu_axi_master
   end
 
   // write slot: address and data are presented together, each held until its own transfer, because a
-  // slave may wait for WVALID before it raises AWREADY
+  // slave may wait for WVALID before it raises AWREADY. A core reset leaves the slot alone, so a write
+  // once presented always completes with its own address, data and strobes
 
-  logic write_aw_open;
-  logic write_w_open;
-  logic write_aw_open_next;
-  logic write_w_open_next;
+  logic aw_open_next;
+  logic w_open_next;
   logic [34:0] write_addr;
   logic wr_take;
   logic aw_fire;
   logic w_fire;
-  logic write_withdraw;
 
   assign wr_take = wr_valid && wr_ready && rst_n;
-  assign aw_fire = axi_awvalid && axi_awready && rst_n;
-  assign w_fire = axi_wvalid && axi_wready && rst_n;
-
-  // a core reset withdraws a write only while neither half has been accepted. Once one half has gone the
-  // other stays owed, the address from write_addr, which no reset clears, or the data with strobes cleared
-  assign write_withdraw = !rst_n && write_aw_open && write_w_open;
-  assign write_aw_open_next = wr_take || (write_aw_open && !aw_fire && !write_withdraw);
-  assign write_w_open_next = wr_take || (write_w_open && !w_fire && !write_withdraw);
+  assign aw_fire = axi_awvalid && axi_awready;
+  assign w_fire = axi_wvalid && axi_wready;
+  assign aw_open_next = wr_take || (axi_awvalid && !aw_fire);
+  assign w_open_next = wr_take || (axi_wvalid && !w_fire);
 
   always_ff @(posedge clk) begin
     if (!record_rst_n) begin
-      write_aw_open <= 1'b0;
-      write_w_open <= 1'b0;
-    end else begin
-      write_aw_open <= write_aw_open_next;
-      write_w_open <= write_w_open_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
     end else begin
-      axi_awvalid <= write_aw_open_next;
-      axi_wvalid <= write_w_open_next;
+      axi_awvalid <= aw_open_next;
+      axi_wvalid <= w_open_next;
     end
   end
 
@@ -413,14 +420,6 @@ module vmu_axi_master
     if (wr_take) begin
       write_addr <= wr_addr;
       axi_wdata <= wr_data;
-    end
-  end
-
-  // the strobes clear in a core reset, so data owed to an accepted address leave with no byte enabled
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_wstrb <= '0;
-    end else if (wr_take) begin
       axi_wstrb <= wr_strb;
     end
   end
@@ -465,10 +464,6 @@ module vmu_axi_master
         write_stale[write_tail] <= 1'b0;
         write_tail <= write_tail + 1'b1;
       end
-      if (write_withdraw) begin
-        write_held[write_tail - 1'b1] <= 1'b0;
-        write_tail <= write_tail - 1'b1;
-      end
       if (b_retire) begin
         write_held[write_head] <= 1'b0;
         write_head <= write_head + 1'b1;
@@ -494,7 +489,7 @@ module vmu_axi_master
       err_wr_slverr <= 1'b0;
       err_wr_decerr <= 1'b0;
     end else begin
-      wr_ready <= !write_aw_open_next && !write_w_open_next && write_issued_next < (WRITE_PTR_W+1)'(WRITES);
+      wr_ready <= !aw_open_next && !w_open_next && write_issued_next < (WRITE_PTR_W+1)'(WRITES);
       axi_bready <= 1'b1;
       err_wr_slverr <= b_live && b_resp == RESP_SLVERR;
       err_wr_decerr <= b_live && b_resp == RESP_DECERR;

@@ -9,14 +9,11 @@ module vmu_reset_sync (
   logic stage2;
   logic bypass;
 
-  always_ff @(posedge clk or negedge rst_pin_n) begin
-    if (!rst_pin_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // assertion is synchronized as well as release, so that every flop and clock-gate enable behind the
+  // synchronizer sees the reset change only on a clock edge
+  always_ff @(posedge clk) begin
+    stage1 <= rst_pin_n;
+    stage2 <= stage1;
   end
 
   // test-mode bypass from kit cells, so that test_mode = 0 makes the and gate's output

@@ -342,10 +342,7 @@ module vmu_top
   logic err_wr_slverr;
   logic err_wr_decerr;
   logic axi_idle;
-  logic master_arvalid;
   logic master_rready;
-  logic master_awvalid;
-  logic master_wvalid;
   logic master_bready;
 
   vmu_axi_master u_axi (
@@ -374,7 +371,7 @@ module vmu_top
     .err_wr_slverr(err_wr_slverr),
     .err_wr_decerr(err_wr_decerr),
     .idle(axi_idle),
-    .axi_arvalid(master_arvalid),
+    .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
     .axi_araddr(axi_araddr),
     .axi_arid(axi_arid),
@@ -387,14 +384,14 @@ module vmu_top
     .axi_rid(axi_rid),
     .axi_rresp(axi_rresp),
     .axi_rlast(axi_rlast),
-    .axi_awvalid(master_awvalid),
+    .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
     .axi_awid(axi_awid),
     .axi_awlen(axi_awlen),
     .axi_awsize(axi_awsize),
     .axi_awburst(axi_awburst),
-    .axi_wvalid(master_wvalid),
+    .axi_wvalid(axi_wvalid),
     .axi_wready(axi_wready),
     .axi_wdata(axi_wdata),
     .axi_wstrb(axi_wstrb),
@@ -405,12 +402,10 @@ module vmu_top
     .axi_bresp(axi_bresp)
   );
 
-  // no handshake completes on the edge at which the reset is seen
-  assign axi_arvalid = master_arvalid & rst_n;
-  assign axi_rready = master_rready & rst_n;
-  assign axi_awvalid = master_awvalid & rst_n;
-  assign axi_wvalid = master_wvalid & rst_n;
-  assign axi_bready = master_bready & rst_n;
+  // the readies follow the synchronized reset at once, because the master's own registers only clear at
+  // the next edge. AR, AW and W are left alone: an offered transfer is never withdrawn
+  assign axi_rready = master_rready & rst_sync_n;
+  assign axi_bready = master_bready & rst_sync_n;
 
   // banks: the near banks wired straight, the far banks through one register each way
   logic [3:0] bank_req_valid;
@@ -800,8 +795,8 @@ module vmu_top
     .idle(segment_idle)
   );
 
-  assign lane_ld_valid = segment_valid & rst_n;
-  assign cmd_ready = queue_ready & rst_n;
+  assign lane_ld_valid = segment_valid & rst_sync_n;
+  assign cmd_ready = queue_ready & rst_sync_n;
 
   // store data queue and the write-through queue
   logic store_ready;
@@ -833,7 +828,7 @@ module vmu_top
     .idle(store_idle)
   );
 
-  assign lane_st_ready = store_ready & rst_n;
+  assign lane_st_ready = store_ready & rst_sync_n;
 
   vmu_write_queue u_write_queue (
     .clk(clk),
@@ -882,10 +877,8 @@ module vmu_top
   vmu_apb_regs u_apb (
     .pclk(pclk),
     .preset_sync_n(preset_sync_n),
-    .preset_pin_n(preset_n),
     .clk(clk),
     .rst_sync_n(rst_sync_n),
-    .rst_pin_n(rst_n),
     .test_mode(test_mode),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
