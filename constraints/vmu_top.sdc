@@ -112,16 +112,20 @@ set_output_delay {*}$apb_outside -min 0 $apb_side_out
 
 # resets and crossings between clk and pclk
 if {$mode ne "shift"} {
-  # the resets' own budget covers only their paths to the valid and ready outputs that they force low
+  # each reset pin is an asynchronous input that reaches nothing but the first flop of its own
+  # domain's two-flop synchronizer, whose second flop resolves a capture at either edge. The input
+  # delay only gives the pin an arrival: the path is bounded to one core period instead of being
+  # timed against the clock, and has no hold check
+  set core_reset_first [get_cells {u_rst_sync.stage1*}]
+  set apb_reset_first [get_cells {u_preset_sync.stage1*}]
   set_input_delay {*}$core_outside -max 250 $core_reset
   set_input_delay {*}$core_outside -min 0 $core_reset
   set_input_delay {*}$apb_outside -max 250 $apb_reset
   set_input_delay {*}$apb_outside -min 0 $apb_reset
-
-  # both resets are asserted asynchronously and released through synchronizers, so their paths into
-  # registers are bounded to one core period rather than timed against a clock edge
-  set_max_delay -ignore_clock_latency 1250 -from [concat $core_reset $apb_reset] -to [all_registers]
-  set_false_path -hold -from [concat $core_reset $apb_reset] -to [all_registers]
+  set_max_delay -ignore_clock_latency 1250 -from $core_reset -to $core_reset_first
+  set_false_path -hold -from $core_reset -to $core_reset_first
+  set_max_delay -ignore_clock_latency 1250 -from $apb_reset -to $apb_reset_first
+  set_false_path -hold -from $apb_reset -to $apb_reset_first
 }
 
 # configuration and status cross by request-acknowledge handshakes through two-flop synchronizers,

@@ -20,10 +20,10 @@ sdc = ["constraints/vmu_top.sdc"]
 name = "shift"
 sdc = ["constraints/vmu_top.sdc"]
 
-# Ports that the specification leaves to the design. The resets' budget covers
-# only their paths to the valid and ready outputs that they force low; their paths
-# into registers are bounded by set_max_delay. Clock ports take the specification's
-# driver, and scan ports half the period.
+# Ports that the specification leaves to the design. The reset pins are
+# asynchronous and reach only the first flops of their synchronizers. Their budget
+# gives the pin an arrival, and set_max_delay bounds the path to one core period.
+# Clock ports take the specification's driver, and scan ports half the period.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
@@ -107,11 +107,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n", "preset_n"]
-to = ["u_rst_sync.*", "u_preset_sync.*"]
+to = ["u_rst_sync.stage1", "u_preset_sync.stage1"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
+reason = "both reset pins are asynchronous, and each is synchronized on assertion and release by two plain flops in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
