@@ -21,7 +21,8 @@ Every port is synchronous to ``clk`` except the APB ports, which are synchronous
 to ``pclk``, and the reset and scan control inputs. A valid/ready transfer takes
 place at a rising clock edge at which both valid and ready are high. A sender
 that raises valid keeps it and its data unchanged until the transfer, and the
-unit does the same on its outputs outside reset. Ready may depend on valid.
+unit does the same on its outputs, except that a core reset withdraws
+``lane_ld_valid`` (see Resets). Ready may depend on valid.
 Byte lane ``j`` of a 256-bit data bus is bits ``[8j+7:8j]``, and memory is little
 endian, so the byte at address ``A`` of a block travels on byte lane
 ``A mod 32``.
@@ -44,11 +45,11 @@ Port           Dir   Width  Function
 ``preset_n``   in    1      APB-domain reset, active low
 =============  ====  =====  ==========================================================
 
-Each reset is asserted asynchronously and released through a synchronizer in its
-own domain, so its release needs no timing relation to either clock. A reset
-pulse must last at least 4 cycles of its own domain's clock, and that clock must
-run while the reset is asserted. The reset rules, including each reset alone,
-are given under Resets below.
+Each reset pin is asynchronous to both clocks. Its assertion and its release are
+both synchronized in its own domain, so neither edge needs a timing relation to
+either clock. A reset pulse must last at least 4 cycles of its own domain's
+clock, and that clock must run while the reset is asserted. The reset rules,
+including each reset alone, are given under Resets below.
 
 Scan
 ----
@@ -57,7 +58,7 @@ Scan
 Port           Dir   Width  Function
 =============  ====  =====  ==========================================================
 ``scan_en``    in    1      shift enable, also opens every clock gate
-``test_mode``  in    1      takes every reset straight from its pin, bypassing the
+``test_mode``  in    1      releases every reset straight from its pin, past the
                             reset synchronizers
 ``scan_in``    in    12     scan chain inputs
 ``scan_out``   out   12     scan chain outputs
@@ -281,7 +282,7 @@ Memory accesses. The unit presents one write at a time. It raises
 transfer, so the memory may accept the address and the data in either order or
 in the same cycle. Both valids then stay low for at least one cycle before the
 next write, so writes leave at most one every two cycles. At most 8 writes are
-outstanding. ``axi_bready`` is high except while ``rst_n`` is asserted.
+outstanding. ``axi_bready`` is high except during a core reset (see Resets).
 
 A read and a write of the same line are never outstanding together. A read is
 outstanding from its address transfer until its second beat, and a write from
@@ -490,11 +491,26 @@ Resets
 ------
 
 Each domain has its own reset, and either may be asserted alone at any time. No
-port accepts a transfer while the logic behind it is in reset. Every valid and
-ready output (``cmd_ready``, ``lane_ld_valid``, ``lane_st_ready``,
-``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready``, ``axi_bready``
-and ``apb_pready``) is forced low directly by its domain's reset pin, so no
-transfer completes at a clock edge at which the reset is low.
+port accepts a transfer while the logic behind it is in reset. Each reset pin is
+captured by a two-flop synchronizer in its own domain. Let edge e be the first
+rising edge of the domain's clock at which the synchronizer captures the pin
+low. This is the first edge after the pin falls, or the next one when the fall
+lands in the first flop's setup and hold window. The outputs below go low after
+edge e + 1 and stay low at every edge from e + 2 until the reset has ended. A
+transfer can therefore still complete at edges e and e + 1, and the reset then
+removes its effect like that of any earlier transfer. The logic behind each port
+takes its reset values at edge e + 2. When the pin rises and is captured high at
+edge r, the outputs are released after edge r + 1, and the logic runs from edge
+r + 2.
+
+=======================================================  ==========================
+Output                                                   Forced low
+=======================================================  ==========================
+``cmd_ready``, ``lane_ld_valid``, ``lane_st_ready``,     by the core reset
+``axi_rready``, ``axi_bready``
+``apb_pready``                                           by the APB reset
+``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``         never
+=======================================================  ==========================
 
 The minimum reset pulse is 4 cycles of the domain's own clock (5 ns for
 ``rst_n`` and 40 ns for ``preset_n``), with the clock running. At power-up both
@@ -510,28 +526,32 @@ Core reset alone
 
 ``rst_n`` clears every core-domain state except the record of outstanding AXI
 transactions. Commands, queued store data, pending loads and the cache contents
-are discarded, and no lane block of a command accepted before the reset appears
-afterwards. An AR that was presented but not yet accepted is withdrawn, and so is
-a write of which neither the address nor the data has been accepted. The APB
-registers keep their values.
+are discarded, and no lane block of a command accepted at or before edge e + 1
+appears afterwards. The APB registers keep their values.
 
 The AXI interconnect is shared with other cores and is not reset, so the unit
-finishes its own transactions as follows after ``rst_n`` rises.
+never withdraws an AR, AW or W that it has presented. Its valid and payload stay
+unchanged through the reset, and after it, until its own transfer. No new AR, AW
+or W is raised from edge e + 2 until the reset has ended. ``axi_rready`` and
+``axi_bready`` are low over the same edges, so no R beat or B response is
+accepted during the reset. The unit finishes its own transactions as follows.
 
-* Beats of reads issued before the reset are accepted and dropped. Their IDs are
-  not used again until both beats have been accepted.
-* B responses of writes issued before the reset are accepted and dropped, and
-  the lines of those writes are not fetched until the responses arrive.
-* A write whose address was accepted without its data gets one W beat with all
-  strobes low, ahead of any new write.
-* A write whose data were accepted without its address gets its own address on
-  AW, ahead of any new write, so the store is written in full.
+* Every read whose AR was raised at or before edge e + 1 is stale, whether the
+  AR was accepted before the reset, during it or after it.
+  Its beats are accepted after ``rst_n`` rises and dropped, and its ID is not
+  used again until both beats have been accepted.
+* A write raised on AW and W at or before edge e + 1 completes with its own
+  address, data and strobes, whichever half is accepted first and whether
+  before, during or after the reset. It leaves ahead of any new write, so the
+  store is written in full.
+* B responses of those writes are accepted after the reset and dropped. The lines of those writes are not fetched until the responses arrive.
 * None of these responses sets an ERROR bit.
 
-Every store accepted before the reset has therefore either been written in full
-by its own AXI write or not at all. After the reset the core requests the image
-from the APB domain, and the refill-ahead unit stays stopped until it lands.
-Loads and stores run normally before that.
+A store whose write was not raised on AW and W by edge e + 1 is discarded and
+never written. Every store accepted before the reset is therefore
+either written in full by its own AXI write or not at all. After the reset the
+core requests the image from the APB domain, and the refill-ahead unit stays
+stopped until it lands. Loads and stores run normally before that.
 
 ``cmd_ready`` and ``lane_st_ready`` rise no later than 8 ``clk`` cycles after
 ``rst_n`` rises. A command held valid from the release on is accepted in the
@@ -548,7 +568,9 @@ with it from the moment it lands. Refill-ahead is then disabled, because
 ``ra_enable`` resets to 0. Traffic continues throughout, and only its speed
 changes.
 
-An APB access may start in the first ``pclk`` cycle after ``preset_n`` rises.
+An access that completes at edge e or e + 1 of ``pclk`` completes normally, and a
+register that it writes is then returned to its reset value. An APB access may
+start in the first ``pclk`` cycle after ``preset_n`` rises.
 ``apb_pready`` stays low until the reset synchronizer has released, which adds at
 most two wait states to such an access, and the access then completes normally.
 
