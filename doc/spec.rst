@@ -458,8 +458,8 @@ The AXI master takes line fetches into a one-entry fetch buffer per bank and
 grants them round-robin into a two-entry read address queue, whose head drives AR
 with ID ``{bank, entry}``. A fetch reaches AR two cycles after its handshake, and
 AR can issue every cycle. A fetch waits in its buffer while its ID is still
-outstanding from before a core reset, or while its line matches a write that
-counts as outstanding (see below). ``fetch_ready`` is the master's own flop, high
+outstanding from before a core reset or held by a stale AR head, or while its
+line matches a write that counts as outstanding (see below). ``fetch_ready`` is the master's own flop, high
 while the bank's buffer is free.
 
 R beats pass one register on the way to the banks and are routed by
@@ -493,20 +493,33 @@ path runs from a bank's outputs through the top back into the bank's inputs.
 
 The record of outstanding transactions consists of a busy bit and a stale bit for
 each of the 128 values of the 7-bit read ID, the write list with a stale bit per
-write, the count of writes accepted on AW, two flags for the address and the
-data of the current write that are still owed, and the current write's address
-register, which has no reset. It is reset only while both resets are asserted
-(``record_rst_n``). A core reset alone marks every busy ID and listed write stale,
-withdraws the current write if neither its address nor its data has been
-accepted, drops a beat held in the R register, and clears the strobes of data
-still owed. After the reset the master drops stale beats and B responses, keeps
-stale IDs out of use, presents owed data on W with their strobes low, or the owed
-address on AW from the address register, before it takes a new store, and raises
-no error event for any of them. Error events are pulses to the APB registers, one
-per beat sent to a bank with RRESP SLVERR or DECERR and one per live B response
-with BRESP SLVERR or DECERR. The master reports idle only when no transaction is
-outstanding, stale ones included. The port-level rules are given in the ports and
-registers document (section "Resets").
+write, the count of writes accepted on AW, the valid and stale flags of the AR
+queue's head, and the AW and W valids of the current write. It is reset only
+while both resets are asserted (``record_rst_n``). The payload registers of the
+AR head and of the current write (address, data and strobes) have no reset.
+
+A core reset alone never withdraws a transfer that the master presents. The AR
+head, AW and W keep their valids and payloads through the reset and after it
+until their own handshakes. While the reset is asserted the master loads no new
+AR head and takes no new store, and the fetch buffers, the AR queue's second
+entry and ``wr_ready`` are reset with the rest of the core. In every cycle of the
+reset the master marks stale each busy ID, the ID of an AR accepted in that
+cycle, and each listed write. An AR head still waiting when the reset ends
+keeps a stale flag, its ID is marked stale when it is accepted, and a fetch of
+the same ID waits in its buffer until then. A beat held in the R register is
+dropped. After the reset the master drops stale beats and B responses, keeps
+stale IDs out of use and raises no error event for any of them. An arriving
+beat skips the stale lookup only while no ID is stale, no stale head waits and
+the reset has ended. A write that the master holds at the reset therefore
+completes with its own address, data and strobes, and its line stays in the
+write list, which holds fetches of the line, until its B response. Stores not
+yet handed to the master are discarded with the write-through queue.
+
+Error events are pulses to the APB registers, one per beat sent to a bank with
+RRESP SLVERR or DECERR and one per live B response with BRESP SLVERR or DECERR.
+The master reports idle only when no transaction is outstanding, stale ones
+included. The port-level rules are given in the ports and registers document
+(section "Resets").
 
 Clocks and clock-domain crossing
 --------------------------------
@@ -536,14 +549,28 @@ capture.
 Resets
 ------
 
-Each domain has a reset synchronizer (``vmu_reset_sync``) with asynchronous
-assertion and synchronous release. Every flop outside the synchronizers uses a
-synchronous reset, because the kit's scan flops have no asynchronous reset. Every
-valid and ready output is forced low by an AND gate on the domain's raw reset pin,
-so no handshake completes on the edge at which the reset is seen. Every clock gate
-wrapper receives an enable that includes the reset, so gated flops are reset too.
-The minimum pulse of 4 cycles of the domain's own clock covers the two-flop
-synchronizer and one reset edge for every flop behind it, with one cycle to spare.
+Each domain has a reset synchronizer (``vmu_reset_sync``) of two plain flops,
+which synchronizes both the assertion and the release of its pin. In func mode
+the pin reaches nothing but the first flop, and every register, clock-gate
+enable and forced output of the domain takes the synchronized reset. A reset
+therefore changes only at an edge of its own clock, and every path from it is
+timed as an ordinary path. No flop has an asynchronous reset, because the kit's
+scan flops have none, so the synchronizer flops are scan flops like the others.
+
+Let edge e be the first edge at which the first flop captures the pin low. The
+synchronized reset falls after edge e + 1, and the registers take their reset
+values at edge e + 2. The valid and ready outputs of the domain (``cmd_ready``,
+``lane_ld_valid``, ``lane_st_ready``, ``axi_rready`` and ``axi_bready`` in the
+core domain, ``apb_pready`` in the APB domain) are ANDed with the synchronized
+reset, because the registers behind them clear only at edge e + 2. No transfer
+therefore completes on them at an edge at which the logic behind them is in
+reset. ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are not forced low
+(see Write-through queue and AXI master). Every clock gate wrapper receives an
+enable that includes the synchronized reset, so gated flops are reset too.
+Release takes the same two edges. The minimum pulse of 4 cycles of the domain's
+own clock keeps the synchronized reset low for at least 3 edges, even when both
+edges of the pin land in the first flop's setup window, so every flop behind it
+sees at least one reset edge.
 
 Each bank takes ``rst_n`` from a register of the top that loads the synchronized
 core reset, has no reset of its own and is placed beside the bank. The
@@ -556,14 +583,14 @@ banks are still held, and every valid and credit output of the top to a bank is 
 register that still holds its reset value in that cycle, so a bank misses no
 transfer.
 
-In test mode the synchronizer's output follows the reset pin, and the banks'
-reset registers follow it one cycle later. The bypass is built from two kit
-cells, an AND of the pin with ``test_mode`` and an OR of that with the
-synchronizer's second flop, rather than from an inferred multiplexer. With
-``test_mode`` held at 0 the AND's output is constant, so case analysis removes the
-pin's direct path to every flop behind the synchronizer. An inferred multiplexer
-is merged by synthesis into one complex gate whose pin arcs case analysis cannot
-block.
+In test mode the bypass releases the synchronizer's output straight from the pin,
+while assertion still passes the two flops, and the banks' reset registers follow
+one cycle later. The bypass is built from two kit cells, an AND of the pin with
+``test_mode`` and an OR of that with the synchronizer's second flop, rather than
+from an inferred multiplexer. With ``test_mode`` held at 0 the AND's output is
+constant, so case analysis removes the pin's direct path to every flop behind the
+synchronizer, and the pin reaches only the first flop. An inferred multiplexer is
+merged by synthesis into one complex gate whose pin arcs case analysis cannot block.
 
 The core reset alone leaves the AXI master's record intact, and the APB reset
 alone returns the registers to their defaults, after which the core runs with the
@@ -580,15 +607,15 @@ func     ``clk`` 1.25 ns, ``pclk`` 10 ns     operation; ``scan_en`` and ``test_m
 shift    every clock 10 ns                   scan shift; ``scan_en`` and ``test_mode`` high
 =======  ==================================  ===============================================
 
-Both levels have full scan. Each bank has 2 chains and the top has 4 of its own,
-and the top brings all 12 out on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chains
-are stitched by location after the first global placement. In shift,
-``test_mode`` bypasses the reset synchronizers, so every reset comes straight from
-its pin, and ``scan_en`` opens every clock gate through the gate's scan enable
-pin. The banks' resets are synchronous and sit behind the scan multiplexers of
-their flops, so the value of the banks' reset registers does not matter in
-shift. SRAMs, clock gates and synchronizers sit behind wrapper modules
-(``vmu_data_ram``, ``vmu_tag_ram``, ``vmu_replay_ram``, ``vmu_ldq_ram``,
+Both levels have full scan. Each bank has 2 chains and the top has 4 of its own, and
+the top brings all 12 out on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chains are
+stitched by location after the first global placement. In shift, both reset pins are
+held high and ``test_mode`` passes that level past the reset synchronizers, so no
+reset is asserted while their flops shift, and ``scan_en`` opens every clock gate
+through the gate's scan enable pin. The banks' resets are synchronous and sit behind
+the scan multiplexers of their flops, so the value of the banks' reset registers
+does not matter in shift. SRAMs, clock gates and synchronizers sit behind wrapper
+modules (``vmu_data_ram``, ``vmu_tag_ram``, ``vmu_replay_ram``, ``vmu_ldq_ram``,
 ``vmu_sdq_ram``, ``vmu_clock_gate``, ``vmu_sync`` and ``vmu_reset_sync``).
 
 In func mode the scan ports carry constants. The stitching ends every chain of
@@ -734,9 +761,8 @@ command, APB, clocks,        west edge of the corner quadrant, with the resets
 resets and scan              and the command and APB handshakes 60 to 80 um up
 ===========================  ===================================================
 
-Each reset pin forces the valid and ready outputs of its domain low through a
-gate or two, so the resets sit on the west edge between the AXI handshakes at the
-southwest corner and the lane handshakes at the inner corner.
+Each reset pin feeds only the first flop of its domain's reset synchronizer, so its
+place on the west edge carries no timing relation to the handshakes.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 power.
