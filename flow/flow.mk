@@ -146,6 +146,33 @@ FLOW_GDS_DEPS_vmu_top = $(FLOW_BANK_VIEWS)/vmu_bank.gds
 
 $(eval $(call flow_level,vmu_top))
 
+# ECO on the routed top: a variant of its own, written from the base variant's final layout, with its
+# final report and stream made by the flow's own steps. The margins make the repair reach pins that
+# the flow's extraction puts just under the limits, since the sign-off's extraction reads them higher.
+FLOW_ECO_FROM = base
+FLOW_ECO_VARIANT = eco
+FLOW_ECO_SLEW_MARGIN = 10
+FLOW_ECO_CAP_MARGIN = 10
+flow_eco_results = $(FLOW_BUILD)/vmu_top/results/asap7/vmu_top/$(FLOW_ECO_VARIANT)
+flow_eco_make = $(call flow_make,vmu_top) FLOW_VARIANT=$(FLOW_ECO_VARIANT) ECO_FROM=$(FLOW_ECO_FROM) \
+  ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(FLOW_ECO_CAP_MARGIN)
+
+$(call flow_stamps,vmu_top)/eco.md5: $(call flow_results,vmu_top)/6_final.odb $(FLOW_SCRIPT_DIR)/top_eco.tcl \
+    $(call flow_stamps,vmu_top)/settings.final FLOW_FORCE
+	@echo "$(FLOW_ECO_FROM) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_ECO_CAP_MARGIN)" | md5sum - $(filter-out FLOW_FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(flow_eco_results)/6_final.odb: $(call flow_stamps,vmu_top)/eco.md5
+	mkdir -p $(@D)
+	$(flow_eco_make) RUN_LOG_NAME_STEM=7_eco run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/top_eco.tcl
+	$(flow_eco_make) do-6_final.sdc do-6_report
+
+$(flow_eco_results)/6_final.gds: $(flow_eco_results)/6_final.odb $(FLOW_GDS_DEPS_vmu_top)
+	$(flow_eco_make) ADDITIONAL_GDS='$(FLOW_GDS_DEPS_vmu_top)' do-gds
+
+.PHONY: flow-vmu_top-eco
+flow-vmu_top-eco: $(flow_eco_results)/6_final.gds
+
 # pictures and reports of a placed level
 flow_images = cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/$(1)/placed.def \
   IMAGE_STEM=$(FLOW_BUILD)/$(1)/placed IMAGE_CONGESTION=$(FLOW_BUILD)/$(1)/congestion.rpt \

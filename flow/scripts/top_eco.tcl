@@ -1,0 +1,222 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_FROM)/6_final.odb ../$::env(ECO_FROM)/6_final.sdc
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+file delete $::env(REPORTS_DIR)/eco_drc.rpt
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+
+# parasitics by the flow's extraction rules, read for each corner on its own
+proc eco_extract { tag } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco_$tag.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$tag.spef
+  }
+}
+
+proc eco_violators { } {
+  eco_hold_case 0
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 2 }
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin value] } {
+      lappend pins $pin $value
+    }
+  }
+  eco_hold_case 1
+  return $pins
+}
+
+proc eco_slacks { } {
+  set slacks {}
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
+      lappend slacks [format "%s %s %.1f ps" $corner [dict get {max setup min hold} $side] [expr { [$path slack] * 1e12 }]]
+    }
+  }
+  return $slacks
+}
+
+# each signal net by its pins, their cells and places, to find the nets that an edit touched
+proc eco_net_pins { } {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+proc eco_cells { } {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+# constant ports, as the constraints hold them. They lose their case analysis for the electrical
+# figures and the repair, because the sign-off measures slew on their nets, where the timer here
+# sees none, and get it back for the slacks.
+set stream [open $::env(RESULTS_DIR)/../$::env(ECO_FROM)/6_final.sdc]
+set ::case_ports {}
+foreach line [split [read $stream] \n] {
+  if { [regexp {^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> value ports] } {
+    lappend ::case_ports $value [string trim $ports]
+  }
+}
+close $stream
+
+proc eco_hold_case { hold } {
+  foreach {value ports} $::case_ports {
+    if { $hold } {
+      set_case_analysis $value [get_ports $ports]
+    } else {
+      unset_case_analysis [get_ports $ports]
+    }
+  }
+}
+
+# only new and resized cells move: the rest is locked through legalisation
+proc eco_legalize { cells_before } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $cells_before $name] && [dict get $cells_before $name] == [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# wires of the nets whose pins changed or moved are destroyed, and those nets routed again
+proc eco_reroute { pins_before } {
+  set touched {}
+  dict for {name pins} [eco_net_pins] {
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins } {
+      set net [[ord::get_db_block] findNet $name]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend touched $name
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  return $touched
+}
+
+proc eco_drc_count { } {
+  set file $::env(REPORTS_DIR)/eco_drc.rpt
+  if { ![file exists $file] } {
+    return "none, not routed"
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+# figures before
+eco_extract before
+set violators_before [eco_violators]
+set slacks_before [eco_slacks]
+set hold_before [sta::worst_slack_cmd min]
+puts $report "source: $::env(ECO_FROM)/6_final.odb"
+puts $report "slew and capacitance over the limits before, by extraction:"
+foreach {pin value} $violators_before {
+  puts $report "  $pin $value"
+}
+
+# slew and capacitance at the slow corner
+remove_fillers
+global_route -start_incremental
+set cells_before [eco_cells]
+set pins_before [eco_net_pins]
+eco_hold_case 0
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+eco_hold_case 1
+
+set changed [expr { [eco_cells] != $cells_before }]
+set touched {}
+if { $changed } {
+  eco_legalize $cells_before
+  set touched [eco_reroute $pins_before]
+  eco_extract repaired
+
+  # hold at the fast corner, where the new cells broke it
+  if { [sta::worst_slack_cmd min] < min(0.0, $hold_before) } {
+    global_route -start_incremental
+    set cells_repaired [eco_cells]
+    set pins_repaired [eco_net_pins]
+    repair_timing -hold -hold_margin 0
+    eco_legalize $cells_repaired
+    lappend touched {*}[eco_reroute $pins_repaired]
+    eco_extract hold
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+  global_route -end_incremental
+  file copy -force $::env(RESULTS_DIR)/../$::env(ECO_FROM)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
+}
+foreach name {5_route.sdc 6_1_fill.sdc} {
+  file copy -force $::env(RESULTS_DIR)/../$::env(ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/$name
+}
+
+# what changed, and the figures after
+set cells_after [eco_cells]
+puts $report "cells added:"
+dict for {name master} $cells_after {
+  if { ![dict exists $cells_before $name] && ![string match FILLER* $master] && ![string match DECAP* $master] } {
+    puts $report "  $name $master"
+  }
+}
+puts $report "cells resized:"
+dict for {name master} $cells_before {
+  if { [dict exists $cells_after $name] && [dict get $cells_after $name] != $master } {
+    puts $report "  $name $master -> [dict get $cells_after $name]"
+  }
+}
+puts $report "nets routed again: [llength $touched]"
+foreach name [lsort -unique $touched] {
+  puts $report "  $name"
+}
+puts $report "slew of the pins over the limits before, after the change:"
+eco_hold_case 0
+foreach {pin value} $violators_before {
+  set now [get_pins -quiet $pin]
+  puts $report "  $pin $value -> [expr { $now == {} ? {removed} : [format %.2f [get_property $now slew_max]] }]"
+}
+eco_hold_case 1
+puts $report "slew and capacitance over the limits after:"
+foreach {pin value} [eco_violators] {
+  puts $report "  $pin $value"
+}
+foreach before $slacks_before after [eco_slacks] {
+  puts $report "slack before: $before, after: [lrange $after 2 end]"
+}
+puts $report "detailed route violations: [eco_drc_count]"
+close $report
+puts [exec cat $::env(REPORTS_DIR)/eco.rpt]
