@@ -442,7 +442,7 @@ module vmu_top
   // each bank takes its reset from a register of its own placed beside it, because the synchronizer's output
   // cannot reach the far banks' reset pins within the bank's setup time. The banks enter and leave reset a
   // cycle after the top, which is in reset while a bank still runs and drives a bank only reset values while
-  // it is still held. In test mode the register follows the pin through the synchronizer's bypass.
+  // it is still held. In test mode the bypass releases the synchronizer's output straight from the pin.
   always_ff @(posedge clk) begin
     bank_rst_n <= {4{rst_sync_n}};
   end
