@@ -52,8 +52,10 @@ both clocks run at 100 MHz.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through
-synchronizers inside the macro, so they need no timing relation to the clocks.
+Both resets are active low and pass through two-flop synchronizers inside the
+macro on assertion and on release, so they need no timing relation to the clocks.
+A reset takes effect two or three cycles of its domain's clock after the pin
+falls, so the clock must run while it is asserted.
 
 ==========================  ========================================================
 Step                        Requirement
@@ -68,15 +70,15 @@ APB reset alone             at least 4 ``pclk`` cycles; allowed at any time
 ==========================  ========================================================
 
 A core reset alone is safe while the interconnect, shared with the other cores,
-keeps running. The macro finishes its own outstanding AXI transactions after the
-reset. Note that every AXI valid falls while ``rst_n`` is asserted, also without a
-handshake, so the interconnect port must accept a valid that falls at a core
-reset. An AR, and a write of which neither the address nor the data was
-accepted, are withdrawn. A write of which one half was accepted is completed
-after the reset, ahead of any new write. The owed W carries all strobes low, and
-the owed AW carries the write's own address. A reset of both domains together
-clears the macro's record of outstanding transactions, so it must come with a
-reset of the interconnect port or while that port has nothing outstanding.
+keeps running. An AR, AW or W that the macro has presented stays valid with its
+payload until the interconnect accepts it, also while ``rst_n`` is asserted, so
+no transfer is withdrawn and a write always leaves with its own address, data and
+strobes. ``axi_rready`` and ``axi_bready`` are low while the core is in reset, and
+after the reset the macro accepts and drops the responses of every transaction
+issued before or during it. A reset of both domains together clears the macro's
+record of outstanding transactions and its AXI request registers, so it must
+come with a reset of the interconnect port or while that port has nothing
+outstanding.
 
 AXI4 port
 ---------
@@ -96,10 +98,11 @@ Scan
 
 ``scan_en``, ``test_mode``, ``scan_in[11:0]`` and ``scan_out[11:0]`` are at the
 top level. Bits 0 to 3 carry the top level's own chains and bits 4 to 11 the
-banks' chains, two per bank. In shift both ``scan_en`` and ``test_mode`` are high,
-so the resets come straight from their pins and every clock gate is open. In
-functional operation both are held low, ``scan_out`` then reads 0 and ``scan_in``
-is ignored. Chain lengths are given with the netlist of each release.
+banks' chains, two per bank. In shift both ``scan_en`` and ``test_mode`` are high
+and the reset pins are held high. ``test_mode`` then releases the resets straight
+from the pins, and every clock gate is open. In functional operation both are
+held low, ``scan_out`` then reads 0 and ``scan_in`` is ignored. Chain lengths are
+given with the netlist of each release.
 
 Power
 -----
