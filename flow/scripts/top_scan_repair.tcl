@@ -14,4 +14,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# the nets of the other constant ports (test_mode) get an electrical repair of their own on a first
+# global route, with the case analysis lifted for that repair alone, since the sign-off measures
+# their slew too. Lifted through timing repair as well, it would open the reset bypass paths.
+set stream [open $::env(RESULTS_DIR)/4_cts.sdc]
+set held {}
+foreach line [split [read $stream] \n] {
+  if { [regexp {^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> value ports] } {
+    lappend held $value [string trim $ports]
+  }
+}
+close $stream
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+foreach {value ports} $held {
+  unset_case_analysis [get_ports $ports]
+}
+repair_design_helper
+foreach {value ports} $held {
+  set_case_analysis $value [get_ports $ports]
+}
+detailed_placement
 unset_case_analysis [get_ports scan_en]

@@ -51,8 +51,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release_density.tcl
 
 # clock tree: LVT buffers on a tree of bounded skew that balances the top's registers against the
 # latency inside the banks, the queue memories hung on it afterwards, and timing repaired once the
-# port budgets follow the tree
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+# port budgets follow the tree. The trunks get no non-default rule: at double spacing the router
+# could not keep them beside the straps on M6 and M7 and took M4 and M5 between the buffers behind
+# the clock gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -69,6 +71,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_scan_restore.tcl
 # repair margins in ps
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# slew and capacitance margins in percent of the limits, because extraction of the routed layout
+# read a data net's slew 4% above the estimate of global routing
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # the queues are register files with no layout; the banks' layout comes from their own flow, and the
 # stream step alone is given it, so that a new bank layout does not rerun the top's stages
