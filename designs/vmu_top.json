@@ -76,7 +76,8 @@
       "+test=axi_errors",
       "+test=apb_traffic",
       "+test=workload",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=victim_race"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--period", default="1.25")
     parser.add_argument("--only", nargs="*", help="run only these plusargs entries")
+    parser.add_argument("--extra", default="", help="plusargs added to every run")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -38,7 +39,8 @@ def main():
     for plusargs in runs:
         name = run_name(plusargs)
         log = logs / f"{name.replace('=', '_').replace(',', '_')}.log"
-        command = shlex.split(arguments.command) + shlex.split(plusargs) + [f"+period_ns={arguments.period}"]
+        command = (shlex.split(arguments.command) + shlex.split(plusargs) + shlex.split(arguments.extra)
+                   + [f"+period_ns={arguments.period}"])
         start = time.monotonic()
         with open(log, "w") as output:
             status = subprocess.call(command, stdout=output, stderr=subprocess.STDOUT)

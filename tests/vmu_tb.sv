@@ -111,6 +111,7 @@ module vmu_tb;
   string test_name = "basic";
   int unsigned seed = 1;
   bit checks_armed = 0;
+  bit bank_checks = 0;
 
   int command_gap_percent = 0;
   bit command_hold = 0;
@@ -1684,6 +1685,152 @@ module vmu_tb;
     check_idle_status("w_first");
   endtask
 
+  // victim race run
+
+  // line a fills way 0 of a set of bank 0 and is made least recently used, then line x misses into the set
+  // and evicts it. The refill of x lands at the shortest round trip while the bank takes a lookup in
+  // almost every cycle, and loads of a follow at a swept distance behind x. They must miss and return a's
+  // own data, never x's, which a way made valid under a's old tag would give.
+  task automatic fill_set_for_race(address_t a);
+    load(MODE_STRIDED, 3, 0, 4, a, 16384);
+    drain("tag_write_race fill");
+    load(MODE_STRIDED, 3, 0, 3, a + 16384, 16384);
+    drain("tag_write_race touch");
+  endtask
+
+  task automatic tag_write_race(address_t region, int first_set, string kind);
+    int stalls = 0;
+    for (int step = 0; step < 12; step++) begin
+      address_t a = region + 256 * address_t'(first_set + step);
+      address_t x = a + 4 * 16384;
+      address_t others = region + 8 * 16384 + 256 * address_t'(first_set + step);
+      u_memory.round_trip = 1;
+      fill_set_for_race(a);
+      stalls -= bank_watch::tag_write_stalls[0];
+      u_memory.clear_counts();
+      if (kind == "probe") begin
+        // the access unit waits for store data, so that the refill-ahead unit probes x and then a
+        store_allowance = 0;
+        store(MODE_UNIT, 3, 0, 4, others + 64);
+        load_block(x);
+        store(MODE_STRIDED, 3, 0, 8, others + 16384, 256);
+        load(MODE_STRIDED, 3, 0, 24, a, 0);
+        wait_for_read(x, 200);
+        wait_cycles(step);
+        store_allowance = -1;
+      end else begin
+        load_block(x);
+        if (kind == "stores") begin
+          if (step != 0) store(MODE_STRIDED, 3, 0, step, others, 256);
+        end else if (step != 0) begin
+          load(MODE_STRIDED, 3, 0, step, a + 16384, 0);
+        end
+        load(MODE_STRIDED, 3, 0, 24, a, 0);
+      end
+      drain($sformatf("tag_write_race %s step %0d", kind, step));
+      stalls += bank_watch::tag_write_stalls[0];
+      check_reads(x, 1, $sformatf("tag_write_race %s step %0d, line x", kind, step));
+      check_reads(a, 1, $sformatf("tag_write_race %s step %0d, line a evicted and fetched again", kind, step));
+    end
+    if (bank_watch::bound != 0) begin
+      $display("tag_write_race %s: %0d requests of bank 0 waited for a tag write after x", kind, stalls);
+      // the refill-ahead unit keeps its probes off the bank of the access unit's next access, so the probe
+      // variant is not made to meet the tag write and is kept for its data alone
+      if (stalls == 0 && kind != "probe") begin
+        fail($sformatf("tag_write_race %s: no request of bank 0 met a tag write", kind));
+      end
+    end
+  endtask
+
+  task automatic nyr_state(int bank, int set, output logic [3:0] nyr, output logic [3:0] valid);
+    int answers = bank_watch::answers;
+    nyr = 'x;
+    valid = 'x;
+    if (bank_watch::bound == 0) begin
+      $display("bank state checks are not bound in this build: not-yet-read flops of bank %0d set %0d not read", bank, set);
+      return;
+    end
+    bank_watch::nyr_set = set;
+    bank_watch::nyr_bank = bank;
+    for (int waited = 0; bank_watch::answers == answers; waited++) begin
+      if (waited > 4) begin
+        fail($sformatf("bank state checks gave no answer for bank %0d", bank));
+        return;
+      end
+      @(negedge clk);
+    end
+    nyr = bank_watch::nyr_seen;
+    valid = bank_watch::valid_seen;
+  endtask
+
+  // a strided load puts eight lines into one set with the access unit held: probes take the four ways and
+  // the fifth finds none. Once every load has been read and the unit is idle, no way of the set may stay
+  // not-yet-read, and a later walk of the set must still get its probes allocated.
+  task automatic probe_without_way(int bank, int set);
+    address_t base = fresh_region(262144);
+    address_t line = base + 256 * address_t'(set) + 64 * address_t'(bank);
+    address_t holder = base + 64 * address_t'((bank + 1) % 4);
+    logic [3:0] nyr;
+    logic [3:0] valid;
+    string where = $sformatf("probe_without_way bank %0d set %0d", bank, set);
+    u_memory.round_trip = 60;
+    u_memory.clear_counts();
+    store_allowance = 0;
+    store(MODE_UNIT, 3, 0, 4, holder);
+    load(MODE_STRIDED, 3, 0, 8, line, 16384);
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      check_reads(line + 16384 * address_t'(i), i < 4 ? 1 : 0, {where, ", access unit held"});
+    end
+    nyr_state(bank, set, nyr, valid);
+    if (bank_watch::bound != 0 && nyr != 4'b1111) begin
+      fail($sformatf("%s: four probed lines unread, not-yet-read flops %04b", where, nyr));
+    end
+    store_allowance = -1;
+    drain(where, 4000);
+    for (int i = 0; i < 8; i++) begin
+      check_reads(line + 16384 * address_t'(i), 1, where);
+    end
+    wait_cycles(40);
+    check_idle_status(where);
+    nyr_state(bank, set, nyr, valid);
+    if (bank_watch::bound != 0 && nyr != 4'b0000) begin
+      fail($sformatf("%s: not-yet-read flops %04b (valid %04b) with every load read and the unit idle", where, nyr,
+                     valid));
+    end
+
+    // a later walk of the set, again ahead of a held access unit
+    u_memory.clear_counts();
+    store_allowance = 0;
+    store(MODE_UNIT, 3, 0, 4, holder + 256);
+    load(MODE_STRIDED, 3, 0, 4, line + 8 * 16384, 16384);
+    wait_cycles(300);
+    for (int i = 0; i < 4; i++) begin
+      check_reads(line + 16384 * address_t'(8 + i), 1, {where, ", later walk with the access unit held"});
+    end
+    store_allowance = -1;
+    drain(where, 4000);
+  endtask
+
+  task automatic test_victim_race();
+    address_t region = fresh_region(262144);
+
+    start_case("tag_write_race_stores");
+    tag_write_race(region, 0, "stores");
+    start_case("tag_write_race_hits");
+    tag_write_race(region, 12, "hits");
+    start_case("tag_write_race_probe");
+    set_run_ahead(1, 8, 2);
+    tag_write_race(region, 24, "probe");
+
+    start_case("probe_without_way");
+    set_run_ahead(1, 16, 2);
+    for (int bank = 0; bank < 4; bank++) begin
+      probe_without_way(bank, 40 + bank);
+    end
+    set_run_ahead(0, 64, 2);
+  endtask
+
   // entry
 
   initial begin
@@ -1691,8 +1838,12 @@ module vmu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
+    bank_checks = $test$plusargs("bank_checks");
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
     power_up();
+    if (bank_checks && bank_watch::bound != 4) begin
+      fail($sformatf("bank state checks asked for, but bound into %0d banks", bank_watch::bound));
+    end
     case (test_name)
       "basic": test_basic();
       "ordering": test_ordering();
@@ -1703,6 +1854,7 @@ module vmu_tb;
       "apb_traffic": test_apb_traffic();
       "workload": test_workload();
       "random": test_random();
+      "victim_race": test_victim_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run");

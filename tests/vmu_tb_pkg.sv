@@ -474,6 +474,18 @@ package vmu_tb_pkg;
     endfunction
   endclass
 
+  // requests to the bank state checks, which builds of the bench alone may bind into every bank
+  class bank_watch;
+    static int bound = 0;
+    static int nyr_bank = -1;
+    static int nyr_set = 0;
+    static logic [3:0] nyr_seen = '0;
+    static logic [3:0] valid_seen = '0;
+    static int answers = 0;
+    // requests that waited at the tag read for an allocation's tag write
+    static int tag_write_stalls[4] = '{0, 0, 0, 0};
+  endclass
+
   // shared between the testbench and the memory model
 
   memory_image memory;
