@@ -77,7 +77,9 @@
       "+test=apb_traffic",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=victim_race"
+      "+test=victim_race",
+      "+test=reset_axi_hold",
+      "+test=reset_write_order"
     ]
   },
   "spec": "doc/spec.rst",

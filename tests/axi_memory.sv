@@ -3,6 +3,7 @@
 module axi_memory (
   input  logic clk,
   input  logic core_rst_n,
+  input  logic interconnect_rst_n,
 
   input  logic axi_arvalid,
   output logic axi_arready,
@@ -54,6 +55,8 @@ module axi_memory (
   int w_ready_percent = 100;
   bit w_hold = 0;
   bit aw_hold = 0;
+  bit ar_hold = 0;
+  bit b_hold = 0;
   int early_w = 0;
   int early_w_reset = 0;
   bit r_hold = 0;
@@ -71,6 +74,10 @@ module axi_memory (
   int bank_outstanding[4];
   int bank_peak[4];
   logic [3:0] error_events = '0;
+  int stale_reads = 0;
+  int stale_writes = 0;
+  logic [6:0] stale_read_ids[$];
+  int withdrawn = 0;
 
   typedef struct {
     logic [6:0] id;
@@ -90,6 +97,7 @@ module axi_memory (
     block_t data;
     strobe_t strobe;
     bit stale;
+    longint taken;
   } write_data_t;
 
   typedef struct {
@@ -109,15 +117,21 @@ module axi_memory (
   int write_lines[address_t];
   bit id_busy[128];
 
+  // stores that the bench expected at the last core reset and had not seen; a write presented before the
+  // reset must still be one of them, in order, with its own address, data and strobes
+  axi_write_t reset_writes[$];
+
   int current;
   bit ar_waiting;
-  logic [39:0] ar_held_addr;
-  logic [6:0] ar_held_id;
+  logic [59:0] ar_held;
   bit aw_waiting;
-  logic [39:0] aw_held_addr;
+  logic [59:0] aw_held;
   bit w_waiting;
-  logic [255:0] w_held_data;
-  logic [31:0] w_held_strb;
+  logic [288:0] w_held;
+  // a transfer presented before or during a core reset belongs to the old core
+  bit ar_old;
+  bit aw_old;
+  bit w_old;
 
   initial begin
     axi_arready = 0;
@@ -134,13 +148,14 @@ module axi_memory (
     current = -1;
     trace = $test$plusargs("trace_axi");
     ar_waiting = 0;
-    ar_held_addr = '0;
-    ar_held_id = '0;
+    ar_held = '0;
     aw_waiting = 0;
-    aw_held_addr = '0;
+    aw_held = '0;
     w_waiting = 0;
-    w_held_data = '0;
-    w_held_strb = '0;
+    w_held = '0;
+    ar_old = 0;
+    aw_old = 0;
+    w_old = 0;
     for (int b = 0; b < 4; b++) begin
       bank_outstanding[b] = 0;
       bank_peak[b] = 0;
@@ -164,8 +179,24 @@ module axi_memory (
     return count;
   endfunction
 
-  // a core reset alone: everything outstanding now belongs to the old core
+  // a core reset alone: everything outstanding now belongs to the old core. Valids stay as they are, because the
+  // unit holds them through the reset. Call it before the bench forgets its expected writes, with the bench's
+  // image already copied from memory: writes that take effect at their B response go into the image here.
   function automatic void core_reset();
+    if (!stale_write_owed()) begin
+      reset_writes.delete();
+    end
+    foreach (board.expected_writes[i]) begin
+      reset_writes.push_back(board.expected_writes[i]);
+    end
+    foreach (responses[i]) begin
+      if (responses[i].strobe != '0) begin
+        board.image.write(responses[i].address, responses[i].data, responses[i].strobe);
+      end
+    end
+    ar_old = ar_old || axi_arvalid;
+    aw_old = aw_old || axi_awvalid;
+    w_old = w_old || axi_wvalid;
     foreach (reads[i]) begin
       if (!reads[i].stale) begin
         bank_outstanding[reads[i].line[7:6]]--;
@@ -181,9 +212,16 @@ module axi_memory (
     foreach (responses[i]) begin
       responses[i].stale = 1;
     end
-    ar_waiting = 0;
-    aw_waiting = 0;
-    w_waiting = 0;
+  endfunction
+
+  // an address or data of the old core not yet transferred
+  function automatic bit stale_write_owed();
+    return aw_old || w_old || (write_addresses.size() != 0 && write_addresses[0].stale) ||
+           (write_datas.size() != 0 && write_datas[0].stale);
+  endfunction
+
+  function automatic int old_transfers_owed();
+    return int'(ar_old) + int'(aw_old) + int'(w_old);
   endfunction
 
   function automatic void clear_peaks();
@@ -210,7 +248,7 @@ module axi_memory (
     foreach (responses[i]) begin
       if (responses[i].stale) return 1;
     end
-    return (write_addresses.size() != 0 && write_addresses[0].stale) || (write_datas.size() != 0 && write_datas[0].stale);
+    return stale_write_owed() || ar_old;
   endfunction
 
   function automatic string state();
@@ -244,8 +282,30 @@ module axi_memory (
     return eligible[0];
   endfunction
 
+  function automatic void check_reset_write(address_t address, write_data_t beat);
+    axi_write_t expected;
+    if (reset_writes.size() == 0) begin
+      fail($sformatf("write to %010h strobes %08h from before a core reset, with no store outstanding then",
+                     address, beat.strobe));
+      return;
+    end
+    expected = reset_writes.pop_front();
+    if (address != expected.address || beat.strobe !== expected.strobe) begin
+      fail($sformatf("write from before a core reset: expected the store of command %0d to %010h strobes %08h, seen %010h strobes %08h",
+                     expected.command_number, expected.address, expected.strobe, address, beat.strobe));
+      return;
+    end
+    for (int j = 0; j < 32; j++) begin
+      if (beat.strobe[j] && beat.data[8*j +: 8] !== expected.data[8*j +: 8]) begin
+        fail($sformatf("write from before a core reset to %010h: byte %0d expected %02h, seen %02h", address, j,
+                       expected.data[8*j +: 8], beat.data[8*j +: 8]));
+        return;
+      end
+    end
+  endfunction
+
   // a write whose address and data have both been accepted, in either order
-  function automatic void pair_write(write_address_t target, write_data_t beat);
+  function automatic void pair_write(write_address_t target, write_data_t beat, bit data_first);
     response_t response;
     if (trace) $display("AXI %0t W %010h strobes %08h", $realtime, target.address, beat.strobe);
     response.line = line_of(target.address);
@@ -255,16 +315,20 @@ module axi_memory (
     response.address = target.address;
     response.data = beat.data;
     response.strobe = '0;
-    if (target.stale) begin
-      if (beat.strobe != '0) begin
-        fail($sformatf("W of an address accepted before core reset has strobes %08h", beat.strobe));
+    if (response.stale) begin
+      // a write of the old core completes as its own store, in full
+      stale_writes++;
+      if (data_first && beat.stale) begin
+        early_w_reset++;
       end
-    end else if (beat.stale) begin
-      // data accepted before a core reset, address after: the store is written in full
-      early_w_reset++;
+      check_reset_write(target.address, beat);
       if (response.resp == RESP_OKAY) begin
-        memory.write(target.address, beat.data, beat.strobe);
         board.image.write(target.address, beat.data, beat.strobe);
+        if (write_at_response) begin
+          response.strobe = beat.strobe;
+        end else begin
+          memory.write(target.address, beat.data, beat.strobe);
+        end
       end
     end else begin
       board.check_write(target.address, beat.strobe, beat.data);
@@ -280,16 +344,27 @@ module axi_memory (
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    // read address
-    if (core_rst_n && ar_waiting && !(axi_arvalid && axi_araddr == ar_held_addr && axi_arid == ar_held_id)) begin
-      fail($sformatf("AR for %010h id %02h withdrawn or changed before its transfer", ar_held_addr, ar_held_id));
+    // a valid stays high with its payload until its transfer, through a core reset too; only the
+    // interconnect's own reset, with both of the unit's resets asserted, ends it
+    if (interconnect_rst_n && ar_waiting && !(axi_arvalid && {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst} == ar_held)) begin
+      fail($sformatf("AR for %010h id %02h withdrawn or changed before its transfer (rst_n %0d)", ar_held[59:20],
+                     ar_held[19:13], core_rst_n));
+      withdrawn++;
     end
-    ar_waiting = core_rst_n && axi_arvalid && !axi_arready;
-    ar_held_addr = axi_araddr;
-    ar_held_id = axi_arid;
+    ar_waiting = interconnect_rst_n && axi_arvalid && !axi_arready;
+    ar_held = {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst};
+    if (!core_rst_n && axi_arvalid) begin
+      ar_old = 1;
+    end
+    if (!axi_arvalid) begin
+      ar_old = 0;
+    end
     if (axi_arvalid && axi_arready) begin
       read_t read;
       address_t line;
+      bit stale;
+      stale = ar_old;
+      ar_old = 0;
       line = address_t'(axi_araddr);
       if (axi_arlen != 8'd1 || axi_arsize != 3'd5 || axi_arburst != 2'd1 || axi_araddr[5:0] != 6'd0) begin
         fail($sformatf("AR %010h with len %0d size %0d burst %0d", axi_araddr, axi_arlen, axi_arsize, axi_arburst));
@@ -300,7 +375,7 @@ module axi_memory (
       if (id_busy[axi_arid]) begin
         fail($sformatf("AR %010h reuses id %02h while its read is outstanding", axi_araddr, axi_arid));
       end
-      if (live_reads_of(line_of(line)) != 0) begin
+      if (!stale && live_reads_of(line_of(line)) != 0) begin
         fail($sformatf("second AR for line %010h while it is being fetched", line));
       end
       if (write_lines.exists(line_of(line)) && write_lines[line_of(line)] != 0) begin
@@ -313,10 +388,14 @@ module axi_memory (
         read.due += longint'(extra_latency[read.line]);
       end
       read.beat = 0;
-      read.stale = 0;
+      read.stale = stale;
       read.first_resp = RESP_OKAY;
       reads.push_back(read);
-      if (trace) $display("AXI %0t AR %010h id %02h", $realtime, read.line, read.id);
+      if (stale) begin
+        stale_reads++;
+        stale_read_ids.push_back(axi_arid);
+      end
+      if (trace) $display("AXI %0t AR %010h id %02h%s", $realtime, read.line, read.id, stale ? " stale" : "");
       id_busy[axi_arid] = 1;
       ar_total++;
       ar_log.push_back(read.line);
@@ -326,12 +405,14 @@ module axi_memory (
       end else begin
         ar_count[read.line] = 1;
       end
-      bank_outstanding[read.line[7:6]]++;
-      if (bank_outstanding[read.line[7:6]] > bank_peak[read.line[7:6]]) begin
-        bank_peak[read.line[7:6]] = bank_outstanding[read.line[7:6]];
+      if (!stale) begin
+        bank_outstanding[read.line[7:6]]++;
+        if (bank_outstanding[read.line[7:6]] > bank_peak[read.line[7:6]]) begin
+          bank_peak[read.line[7:6]] = bank_outstanding[read.line[7:6]];
+        end
       end
     end
-    axi_arready <= memory_random.chance(ar_ready_percent);
+    axi_arready <= !ar_hold && memory_random.chance(ar_ready_percent);
 
     // read data
     if (axi_rvalid && axi_rready) begin
@@ -369,21 +450,33 @@ module axi_memory (
         axi_rid <= reads[current].id;
         axi_rlast <= reads[current].beat == 1;
         axi_rresp <= resp;
-        // data is taken when the beat leaves, so a write that arrives meanwhile is seen
-        axi_rdata <= (resp == RESP_OKAY) ? memory.read(reads[current].line + 32 * reads[current].beat)
-                                         : memory_random.block();
+        // data is taken when the beat leaves, so a write that arrives meanwhile is seen. The old core's
+        // reads get inverted data, which shows wherever such a beat is not dropped
+        if (reads[current].stale) begin
+          axi_rdata <= ~memory.read(reads[current].line + 32 * reads[current].beat);
+        end else begin
+          axi_rdata <= (resp == RESP_OKAY) ? memory.read(reads[current].line + 32 * reads[current].beat)
+                                           : memory_random.block();
+        end
       end else begin
         axi_rvalid <= 0;
       end
     end
 
     // write data, checked against addresses accepted at earlier edges
-    if (core_rst_n && w_waiting && !(axi_wvalid && axi_wdata == w_held_data && axi_wstrb == w_held_strb)) begin
-      fail("W withdrawn or changed before its transfer");
+    if (interconnect_rst_n && w_waiting && !(axi_wvalid && {axi_wdata, axi_wstrb, axi_wlast} == w_held)) begin
+      fail($sformatf("W with strobes %08h withdrawn or changed before its transfer (rst_n %0d)", w_held[32:1],
+                     core_rst_n));
+      withdrawn++;
     end
-    w_waiting = core_rst_n && axi_wvalid && !axi_wready;
-    w_held_data = axi_wdata;
-    w_held_strb = axi_wstrb;
+    w_waiting = interconnect_rst_n && axi_wvalid && !axi_wready;
+    w_held = {axi_wdata, axi_wstrb, axi_wlast};
+    if (!core_rst_n && axi_wvalid) begin
+      w_old = 1;
+    end
+    if (!axi_wvalid) begin
+      w_old = 0;
+    end
     if (axi_wvalid && axi_wready) begin
       write_data_t beat;
       if (axi_wlast !== 1'b1) begin
@@ -391,9 +484,11 @@ module axi_memory (
       end
       beat.data = axi_wdata;
       beat.strobe = axi_wstrb;
-      beat.stale = 0;
+      beat.stale = w_old;
+      beat.taken = cycle;
+      w_old = 0;
       if (write_addresses.size() != 0) begin
-        pair_write(write_addresses.pop_front(), beat);
+        pair_write(write_addresses.pop_front(), beat, 0);
       end else begin
         early_w++;
         write_datas.push_back(beat);
@@ -402,11 +497,18 @@ module axi_memory (
     axi_wready <= !w_hold && memory_random.chance(w_ready_percent);
 
     // write address
-    if (core_rst_n && aw_waiting && !(axi_awvalid && axi_awaddr == aw_held_addr)) begin
-      fail($sformatf("AW for %010h withdrawn or changed before its transfer", aw_held_addr));
+    if (interconnect_rst_n && aw_waiting && !(axi_awvalid && {axi_awaddr, axi_awid, axi_awlen, axi_awsize, axi_awburst} == aw_held)) begin
+      fail($sformatf("AW for %010h withdrawn or changed before its transfer (rst_n %0d)", aw_held[59:20], core_rst_n));
+      withdrawn++;
     end
-    aw_waiting = core_rst_n && axi_awvalid && !axi_awready;
-    aw_held_addr = axi_awaddr;
+    aw_waiting = interconnect_rst_n && axi_awvalid && !axi_awready;
+    aw_held = {axi_awaddr, axi_awid, axi_awlen, axi_awsize, axi_awburst};
+    if (!core_rst_n && axi_awvalid) begin
+      aw_old = 1;
+    end
+    if (!axi_awvalid) begin
+      aw_old = 0;
+    end
     if (axi_awvalid && axi_awready) begin
       write_address_t target;
       if (axi_awlen != 8'd0 || axi_awsize != 3'd5 || axi_awburst != 2'd1 || axi_awid != 7'd0 ||
@@ -414,14 +516,16 @@ module axi_memory (
         fail($sformatf("AW %010h with id %0d len %0d size %0d burst %0d", axi_awaddr, axi_awid, axi_awlen,
                        axi_awsize, axi_awburst));
       end
-      if (live_reads_of(line_of(address_t'(axi_awaddr))) != 0) begin
+      if (!aw_old && live_reads_of(line_of(address_t'(axi_awaddr))) != 0) begin
         fail($sformatf("AW for %010h while a read of its line is outstanding", axi_awaddr));
       end
       target.address = address_t'(axi_awaddr);
-      target.stale = 0;
+      target.stale = aw_old;
+      aw_old = 0;
       if (trace) $display("AXI %0t AW %010h", $realtime, target.address);
       if (write_datas.size() != 0) begin
-        pair_write(target, write_datas.pop_front());
+        pair_write(target, write_datas[0], write_datas[0].taken != cycle);
+        void'(write_datas.pop_front());
       end else begin
         write_addresses.push_back(target);
       end
@@ -449,7 +553,7 @@ module axi_memory (
       end
     end
     if (!axi_bvalid || axi_bready) begin
-      if (responses.size() != 0 && cycle + 1 >= responses[0].due) begin
+      if (responses.size() != 0 && cycle + 1 >= responses[0].due && !b_hold) begin
         axi_bvalid <= 1;
         axi_bresp <= responses[0].resp;
       end else begin

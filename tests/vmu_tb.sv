@@ -90,7 +90,7 @@ module vmu_tb;
 
   vmu_top dut (.*);
 
-  axi_memory u_memory (.core_rst_n(rst_n), .*);
+  axi_memory u_memory (.core_rst_n(rst_n), .interconnect_rst_n(rst_n || preset_n), .*);
 
   apb_master u_apb (.*);
 
@@ -168,6 +168,9 @@ module vmu_tb;
     if (cmd_valid && cmd_ready) begin
       if (stim.command_queue.size() == 0) begin
         fail("command transfer with no command in the bench");
+      end else if (!rst_n) begin
+        // taken before the synchronized reset arrived, and then discarded by it
+        void'(stim.command_queue.pop_front());
       end else begin
         board.accept(stim.command_queue.pop_front());
       end
@@ -183,7 +186,7 @@ module vmu_tb;
   // lane store source
 
   always @(posedge clk) begin
-    if (lane_st_valid && lane_st_ready) begin
+    if (lane_st_valid && lane_st_ready && stim.store_queue.size() != 0) begin
       void'(stim.store_queue.pop_front());
       if (store_allowance > 0) begin
         store_allowance--;
@@ -209,7 +212,9 @@ module vmu_tb;
     lane_held_data = lane_ld_data;
     lane_held_last = lane_ld_last;
     lane_held_error = lane_ld_error;
-    if (lane_ld_valid && lane_ld_ready) begin
+    if (lane_ld_valid && lane_ld_ready && !rst_n) begin
+      $display("lane block of a discarded load taken at %0.3f ns, before the synchronized reset", $realtime);
+    end else if (lane_ld_valid && lane_ld_ready) begin
       board.check_lane(lane_ld_data, lane_ld_last, lane_ld_error);
       if (record_block_times) begin
         block_time[blocks_taken] = $realtime;
@@ -221,34 +226,69 @@ module vmu_tb;
 
   // reset rules at the ports
 
+  // The pin is sampled low at edge e and the synchronized reset is low from e + 1 to the second edge
+  // after the pin is sampled high again, so the ports behind it are closed from e + 2 until then.
+  // In test mode the pin bypasses the synchronizer and the ports open as soon as it rises.
+  function automatic bit in_reset_window(logic pin, int low_run, int high_run, int last_low_run, bit bypass);
+    return (!pin && low_run >= 3) || (pin && !bypass && high_run <= 2 && last_low_run >= 3);
+  endfunction
+
+  int rst_low_run = 0;
+  int rst_high_run = 0;
+  int rst_last_low_run = 0;
+
   always @(posedge clk) begin
     rst_high_cycles <= rst_n ? rst_high_cycles + 1 : 0;
-    if (checks_armed && !rst_n &&
-        (cmd_ready || lane_ld_valid || lane_st_ready || axi_arvalid || axi_awvalid || axi_wvalid || axi_rready ||
-         axi_bready)) begin
-      fail($sformatf("valid or ready output high at a clk edge while rst_n is asserted (cmd_ready %0d lane_ld_valid %0d lane_st_ready %0d arvalid %0d awvalid %0d wvalid %0d rready %0d bready %0d)",
-                     cmd_ready, lane_ld_valid, lane_st_ready, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready,
-                     axi_bready));
+    if (rst_n) begin
+      if (rst_low_run != 0) rst_last_low_run = rst_low_run;
+      rst_low_run = 0;
+      rst_high_run++;
+    end else begin
+      rst_high_run = 0;
+      rst_low_run++;
+    end
+    if (checks_armed && in_reset_window(rst_n, rst_low_run, rst_high_run, rst_last_low_run, test_mode) &&
+        (cmd_ready || lane_ld_valid || lane_st_ready || axi_rready || axi_bready)) begin
+      fail($sformatf("port open at a clk edge with the core in reset (cmd_ready %0d lane_ld_valid %0d lane_st_ready %0d rready %0d bready %0d)",
+                     cmd_ready, lane_ld_valid, lane_st_ready, axi_rready, axi_bready));
     end
     if (checks_armed && rst_n && rst_high_cycles >= 8 && !axi_bready) begin
       fail("axi_bready low outside reset");
     end
   end
 
+  int preset_low_run = 0;
+  int preset_high_run = 0;
+  int preset_last_low_run = 0;
+
   always @(posedge pclk) begin
-    if (checks_armed && !preset_n && apb_pready) begin
-      fail("apb_pready high at a pclk edge while preset_n is asserted");
+    if (preset_n) begin
+      if (preset_low_run != 0) preset_last_low_run = preset_low_run;
+      preset_low_run = 0;
+      preset_high_run++;
+    end else begin
+      preset_high_run = 0;
+      preset_low_run++;
+    end
+    if (checks_armed && in_reset_window(preset_n, preset_low_run, preset_high_run, preset_last_low_run, test_mode) &&
+        apb_pready) begin
+      fail("apb_pready high at a pclk edge with the APB domain in reset");
     end
   end
 
-  task automatic check_forced_low(string which);
-    if (which == "rst_n" &&
-        (cmd_ready || lane_ld_valid || lane_st_ready || axi_arvalid || axi_awvalid || axi_wvalid || axi_rready ||
-         axi_bready)) begin
-      fail("valid or ready output not forced low at once by rst_n");
-    end
-    if (which == "preset_n" && apb_pready) begin
-      fail("apb_pready not forced low at once by preset_n");
+  // only the synchronized reset reaches the outputs, so none of them moves between edges when a pin falls
+  logic [8:0] outputs_before_reset;
+
+  function automatic logic [8:0] handshake_outputs();
+    return {cmd_ready, lane_ld_valid, lane_st_ready, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready,
+            apb_pready};
+  endfunction
+
+  task automatic check_outputs_held(string which);
+    logic [8:0] after = handshake_outputs();
+    if (!test_mode && after != outputs_before_reset) begin
+      fail($sformatf("%s pin changed outputs between clock edges: cmd_ready lane_ld_valid lane_st_ready arvalid awvalid wvalid rready bready pready %09b to %09b",
+                     which, outputs_before_reset, after));
     end
   endtask
 
@@ -1092,10 +1132,10 @@ module vmu_tb;
 
   task automatic assert_core_reset(bit keep_command);
     $display("rst_n asserted at %0.3f ns", $realtime);
+    outputs_before_reset = handshake_outputs();
     rst_n = 0;
+    board.image.copy_from(memory);
     u_memory.core_reset();
-    #0.01;
-    check_forced_low("rst_n");
     board.expected_lane.delete();
     board.expected_writes.delete();
     board.store_data.delete();
@@ -1103,7 +1143,8 @@ module vmu_tb;
     if (!keep_command) begin
       stim.command_queue.delete();
     end
-    board.image.copy_from(memory);
+    #0.01;
+    check_outputs_held("rst_n");
   endtask
 
   task automatic release_core_reset();
@@ -1121,6 +1162,18 @@ module vmu_tb;
                        lane_st_ready));
         break;
       end
+    end
+  endtask
+
+  // a store that the unit took before the reset completes later with its own data, which the loads
+  // submitted next must see
+  task automatic wait_old_writes(string where, int limit = 400);
+    for (int waited = 0; u_memory.stale_write_owed(); waited++) begin
+      if (waited > limit) begin
+        fail($sformatf("%s: a write from before the core reset still owed after %0d cycles", where, limit));
+        break;
+      end
+      @(negedge clk);
     end
   endtask
 
@@ -1162,6 +1215,12 @@ module vmu_tb;
       if (cmd_valid && cmd_ready) break;
     end
     assert_core_reset(1);
+    // a transfer at the edges before the synchronized reset is discarded with the rest
+    repeat (2) @(posedge clk);
+    #0.01;
+    if (stim.command_queue.size() == 0) begin
+      load_block(after);
+    end
     release_core_reset();
     accepted = board.commands_accepted;
     @(posedge clk);
@@ -1215,6 +1274,7 @@ module vmu_tb;
       release_core_reset();
       lane_ready_percent = 100;
       store_gap_percent = 0;
+      wait_old_writes("core_reset_in_stream");
       load(MODE_UNIT, 3, 0, 1024, region + 32768);
       load(MODE_STRIDED, 3, 0, 32, region + 32768 + 8, 200);
       drain("core_reset_in_stream");
@@ -1274,10 +1334,11 @@ module vmu_tb;
 
   task automatic assert_apb_reset();
     $display("preset_n asserted at %0.3f ns", $realtime);
+    outputs_before_reset = handshake_outputs();
     preset_n = 0;
     u_memory.error_events = '0;
     #0.01;
-    check_forced_low("preset_n");
+    check_outputs_held("preset_n");
   endtask
 
   task automatic release_apb_reset();
@@ -1831,6 +1892,214 @@ module vmu_tb;
     set_run_ahead(0, 64, 2);
   endtask
 
+  // reset AXI hold run
+
+  // assert rst_n 50 ps before the next clk edge at which both halves of a handshake stand
+  task automatic reset_before_handshake(string channel, string where, int limit = 2000);
+    for (int waited = 0; waited < limit; waited++) begin
+      @(posedge clk);
+      #(period_ns - 0.05);
+      if ((channel == "AR" && axi_arvalid && axi_arready) || (channel == "W" && axi_wvalid && axi_wready)) begin
+        $display("%s: %s handshake due at the next edge, arid %02h", where, channel, axi_arid);
+        assert_core_reset(0);
+        return;
+      end
+    end
+    fail($sformatf("%s: no %s handshake within %0d cycles", where, channel, limit));
+  endtask
+
+  // reads and writes are counts since the case began, or -1 where the case does not fix them
+  task automatic check_old_transfers(string where, int reads_before, int reads, int writes_before, int writes);
+    while (u_memory.stale_busy()) @(negedge clk);
+    if (u_memory.old_transfers_owed() != 0) begin
+      fail($sformatf("%s: %0d AXI transfers from before the reset never completed", where, u_memory.old_transfers_owed()));
+    end
+    if (reads >= 0 && u_memory.stale_reads - reads_before != reads) begin
+      fail($sformatf("%s: %0d reads of the old core accepted, expected %0d", where, u_memory.stale_reads - reads_before,
+                     reads));
+    end
+    if (writes >= 0 && u_memory.stale_writes - writes_before != writes) begin
+      fail($sformatf("%s: %0d writes of the old core completed, expected %0d", where,
+                     u_memory.stale_writes - writes_before, writes));
+    end
+  endtask
+
+  // new stores to other addresses after a core reset, read back through the cache
+  task automatic stores_after_reset(address_t base, string where);
+    store(MODE_UNIT, 3, 0, 16, base);
+    store(MODE_STRIDED, 2, 0, 6, base + 1024, 96);
+    store(MODE_UNIT, 0, 0, 40, base + 2048 + 3);
+    drain(where);
+    load(MODE_UNIT, 3, 0, 16, base);
+    load(MODE_UNIT, 3, 0, 32, base + 1024);
+    load(MODE_UNIT, 3, 0, 8, base + 2048);
+    drain(where);
+  endtask
+
+  task automatic check_memory_block(address_t address, string where);
+    if (memory.read(address) != board.image.read(address)) begin
+      fail($sformatf("%s: memory block %010h holds %h, expected %h", where, address, memory.read(address),
+                     board.image.read(address)));
+    end
+  endtask
+
+  task automatic test_reset_axi_hold();
+    address_t region = fresh_region(131072);
+    address_t owed;
+    int stale_reads;
+    int stale_writes;
+    u_memory.round_trip = 40;
+
+    // write data taken, its address held back by AWREADY across the reset
+    start_case("reset_with_address_owed");
+    stale_writes = u_memory.stale_writes;
+    u_memory.aw_hold = 1;
+    store(MODE_UNIT, 3, 0, 8, region);
+    for (int waited = 0; waited < 200 && u_memory.early_w == 0; waited++) @(negedge clk);
+    if (u_memory.early_w == 0) fail("reset_with_address_owed: no W accepted ahead of its address");
+    owed = board.expected_writes.size() != 0 ? board.expected_writes[0].address : region;
+    wait_cycles(3);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_core_reset(0);
+    release_core_reset();
+    wait_cycles(10);
+    u_memory.aw_hold = 0;
+    stores_after_reset(region + 8192, "reset_with_address_owed");
+    check_old_transfers("reset_with_address_owed", 0, -1, stale_writes, 1);
+    check_memory_block(owed, "reset_with_address_owed");
+    load(MODE_UNIT, 3, 0, 8, region);
+    drain("reset_with_address_owed read back");
+
+    // neither half taken: the write is still presented and completes in full
+    start_case("reset_with_write_owed");
+    stale_writes = u_memory.stale_writes;
+    u_memory.aw_hold = 1;
+    u_memory.w_hold = 1;
+    store(MODE_UNIT, 3, 0, 8, region + 16384);
+    for (int waited = 0; waited < 200 && !(axi_awvalid && axi_wvalid); waited++) @(negedge clk);
+    owed = board.expected_writes.size() != 0 ? board.expected_writes[0].address : region;
+    wait_cycles(3);
+    @(posedge clk);
+    #(period_ns * 0.6);
+    assert_core_reset(0);
+    release_core_reset();
+    wait_cycles(6);
+    u_memory.w_hold = 0;
+    wait_cycles(6);
+    u_memory.aw_hold = 0;
+    stores_after_reset(region + 24576, "reset_with_write_owed");
+    check_old_transfers("reset_with_write_owed", 0, -1, stale_writes, 1);
+    check_memory_block(owed, "reset_with_write_owed");
+    load(MODE_UNIT, 3, 0, 8, region + 16384);
+    drain("reset_with_write_owed read back");
+
+    // an AR held back by ARREADY across the reset is still presented, and its beats dropped
+    start_case("reset_with_read_address_owed");
+    stale_reads = u_memory.stale_reads;
+    u_memory.ar_hold = 1;
+    u_memory.extra_latency[region + 32768] = 300;
+    load(MODE_UNIT, 3, 0, 8, region + 32768);
+    for (int waited = 0; waited < 200 && !axi_arvalid; waited++) @(negedge clk);
+    wait_cycles(4);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_core_reset(0);
+    release_core_reset();
+    wait_cycles(10);
+    u_memory.ar_hold = 0;
+    // misses of the same bank take its lowest entries again, whose IDs the old read may still hold
+    load(MODE_STRIDED, 3, 0, 8, region + 40960, 256);
+    load(MODE_UNIT, 3, 0, 8, region + 32768);
+    drain("reset_with_read_address_owed");
+    check_old_transfers("reset_with_read_address_owed", stale_reads, 1, 0, -1);
+
+    // rst_n falls 50 ps before an edge at which an AR transfer happens
+    start_case("reset_at_read_handshake");
+    stale_reads = u_memory.stale_reads;
+    u_memory.round_trip = 300;
+    load(MODE_STRIDED, 3, 0, 6, region + 49152, 64);
+    reset_before_handshake("AR", "reset_at_read_handshake");
+    release_core_reset();
+    u_memory.round_trip = 30;
+    for (int bank = 0; bank < 4; bank++) begin
+      load(MODE_STRIDED, 3, 0, 8, region + 57344 + 64 * address_t'(bank), 256);
+    end
+    drain("reset_at_read_handshake");
+    check_old_transfers("reset_at_read_handshake", 0, -1, 0, -1);
+    if (u_memory.stale_reads <= stale_reads) begin
+      fail("reset_at_read_handshake: the AR at the reset's first edge was not accepted as a read of the old core");
+    end
+
+    // rst_n falls 50 ps before an edge at which a W transfer happens
+    start_case("reset_at_write_handshake");
+    stale_writes = u_memory.stale_writes;
+    u_memory.round_trip = 40;
+    store(MODE_UNIT, 3, 0, 8, region + 65536);
+    reset_before_handshake("W", "reset_at_write_handshake");
+    release_core_reset();
+    stores_after_reset(region + 73728, "reset_at_write_handshake");
+    check_old_transfers("reset_at_write_handshake", 0, -1, 0, -1);
+    if (u_memory.stale_writes <= stale_writes) begin
+      fail("reset_at_write_handshake: the W at the reset's first edge did not complete as a write of the old core");
+    end
+    load(MODE_UNIT, 3, 0, 8, region + 65536);
+    drain("reset_at_write_handshake read back");
+    check_error_register("reset_axi_hold");
+    check_idle_status("reset_axi_hold");
+  endtask
+
+  // reset write order run
+
+  // a store's address and data are taken and its B response held back; a core reset alone follows, and
+  // the first load after it misses on the store's line. The memory applies a write only when it sends the
+  // B response, so a fetch that went ahead of the response would return the old data.
+  task automatic test_reset_write_order();
+    address_t region = fresh_region(65536);
+    u_memory.round_trip = 20;
+    u_memory.write_at_response = 1;
+    for (int round = 0; round < 4; round++) begin
+      address_t line = region + 4096 * address_t'(round) + 64 * address_t'(round);
+      string where = $sformatf("fetch_after_reset_waits_for_b round %0d", round);
+      start_case(where);
+      if (round % 2 == 1) begin
+        load(MODE_UNIT, 3, 0, 8, line);
+        drain({where, " warm-up"});
+      end
+      u_memory.clear_counts();
+      u_memory.b_hold = 1;
+      if (round < 2) begin
+        store(MODE_UNIT, 3, 0, 4, line + 32);
+      end else begin
+        store(MODE_STRIDED, 2, 0, 3, line + 4, 20);
+      end
+      for (int waited = 0; waited < 200 && (u_memory.responses.size() == 0 || board.expected_writes.size() != 0); waited++) begin
+        @(negedge clk);
+      end
+      if (u_memory.responses.size() == 0) fail({where, ": store never reached the memory"});
+      wait_cycles(2 + round);
+      @(posedge clk);
+      #(period_ns * 0.3);
+      assert_core_reset(0);
+      // presented from the third edge on, so that it waits for the release rather than being taken and discarded
+      repeat (2) @(posedge clk);
+      #0.01;
+      load(MODE_UNIT, 3, 0, 8, line);
+      release_core_reset();
+      wait_cycles(80);
+      check_reads(line, 0, {where, ", B response held"});
+      u_memory.b_hold = 0;
+      drain(where);
+      check_reads(line, 1, where);
+      load(MODE_UNIT, 3, 0, 8, line);
+      load_block(line + 32);
+      drain({where, " later loads"});
+    end
+    u_memory.write_at_response = 0;
+    check_error_register("reset_write_order");
+    check_idle_status("reset_write_order");
+  endtask
+
   // entry
 
   initial begin
@@ -1855,6 +2124,8 @@ module vmu_tb;
       "workload": test_workload();
       "random": test_random();
       "victim_race": test_victim_race();
+      "reset_axi_hold": test_reset_axi_hold();
+      "reset_write_order": test_reset_write_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run");
