@@ -8,7 +8,9 @@ findings fall into ordinary operation (O), limits, errors and mode changes (L),
 and budgets (B). Every change made to the architecture later (C) was reviewed
 the same way, by working a concrete case through the changed design. Every fix
 below is part of the Weka-VMU specification, and each finding has a test or run
-that covers it.
+that covers it. A second review of the plan, again from the requirements and the
+plan alone, gave C10 to C15. Where the specification had already closed a case,
+the table says so and names the run that shows it.
 
 Bench runs are selected with ``+test=NAME``, and the case names in parentheses
 are the testbench cases within the run. ``make model`` runs the message model and
@@ -84,7 +86,8 @@ Makefile. The results of these tests are kept with the run records.
        while the queue clears, so the command is lost, and AXI valids stay high
        into reset. A flop behind a closed clock gate is never reset.
      - serious
-     - Valid and ready outputs are forced low by the raw reset pin. The clock
+     - Valid and ready outputs are forced low by the domain's synchronized
+       reset (C14), and AXI AR, AW and W are never withdrawn (C12). The clock
        gate enable includes reset. The minimum reset pulse is 4 cycles of the
        domain's clock.
      - ``+test=core_reset`` and ``+test=apb_reset``, every reset asserted
@@ -97,9 +100,10 @@ Makefile. The results of these tests are kept with the run records.
        address fail the same way.
      - serious
      - The AXI master's record of outstanding transactions is cleared only while
-       both resets are asserted. Stale responses are dropped, outstanding IDs are
-       not reused, an orphaned address gets a W with zero strobes, and orphaned
-       data get their own address after the reset, ahead of any new write.
+       both resets are asserted. Stale responses are dropped and outstanding IDs
+       are not reused. An address or data owed across the reset are completed
+       from the AXI request registers, which the core reset does not clear
+       (C12).
      - ``+test=core_reset`` (``core_reset_with_reads_and_writes_outstanding``,
        ``core_reset_every_later_load``, ``core_reset_in_stream``), with the
        memory running through the reset, and ``w_first_core_reset``, which
@@ -282,8 +286,8 @@ Makefile. The results of these tests are kept with the run records.
      - serious
      - The resets and the command and APB handshakes are placed on the west
        edge 60 to 80 um up, between the AXI handshakes at the southwest corner
-       and the lane handshakes at the inner corner. The path now meets its
-       budget.
+       and the lane handshakes at the inner corner. The path met its budget,
+       and since C14 the pins reach only their synchronizers.
      - ``make flow-vmu_top-report``, the worst paths of the placed top;
        ``make check-floorplan-vmu_top``, pin sides
    * - C9
@@ -292,13 +296,97 @@ Makefile. The results of these tests are kept with the run records.
        accepts the address, and the unit deadlocks with its first store.
      - serious
      - AW and W are raised together from the taken store, and each is held
-       until its own transfer. A core reset withdraws a write only while
-       neither half has been accepted. Data owed to an accepted address leave
-       with zero strobes, and an address owed to accepted data is presented
-       after the reset from the master's address register, ahead of any new
-       write. Writes now leave at most one every two cycles instead of three.
+       until its own transfer, also through a core reset (C12). Writes now
+       leave at most one every two cycles instead of three.
      - ``+test=basic`` (``stalls_and_gaps``, AWREADY and WREADY each high in
        about half the cycles, independently) and ``+test=core_reset``, with a
        memory model that accepts W ahead of AW and pairs them in order, also
        across a core reset. ``w_first_stall`` in ``+test=core_reset`` holds
        AWREADY low until WVALID has been accepted.
+   * - C10
+     - Way 2 of a set holds line A. A probe for X misses, takes way 2 and queues
+       its tag write, while a strided store stream keeps the single tag port
+       busy with one lookup per cycle. X lands, way 2 becomes valid and the
+       entry is released, but the tag macro still holds A. A load of A in the
+       next cycle finds a valid way, a matching tag and no entry, and returns
+       X's data.
+     - serious
+     - Already handled by the specification. The tag write is made in the cycle
+       after the allocation and takes the tag port ahead of every lookup, so it
+       is done before the earliest landing, even at a round trip of one cycle.
+     - ``+test=victim_race`` (``tag_write_race_stores``,
+       ``tag_write_race_hits``, ``tag_write_race_probe``), with checks bound
+       into every bank in ``make bench`` that no way is set valid and no entry
+       released before its tag write
+   * - C11
+     - Lines A to E at a 16 KB stride fall into one set. Probes for A to D take
+       all four ways, not yet read, and the probe for E finds none. If it waits
+       in the lookup stage, the load of A behind it never clears A's bit and the
+       bank hangs. If it is retried late, it hits a line already read and leaves
+       a not-yet-read bit that no load clears, and four such bits block every
+       later probe to the set.
+     - serious
+     - Already handled by the specification. A probe that finds no way
+       completes its lookup and answers with a retry, so the lookup stage never
+       holds for a probe. The refill-ahead unit retries it and drops it once
+       the access unit has reached its line.
+     - ``+test=victim_race`` (``probe_without_way``), in every bank, checking
+       that no way is left not yet read once the loads are read and that a
+       later walk of the set is probed again; ``+test=ordering``
+       (``prefetch_set_full``)
+   * - C12
+     - A store presents AW and W. The interconnect accepts W first, and
+       ``rst_n`` alone forces AWVALID low, against AXI, which keeps VALID until
+       READY. After the reset the interconnect pairs the next AW with the old
+       W, and every later store writes its predecessor's data. A stalled AR is
+       withdrawn the same way.
+     - serious
+     - The AR, AW and W valid and payload registers are cleared only with the
+       record of outstanding transactions, by a reset of both domains, and are
+       not forced low at the port. An offered transfer completes during and
+       after a core reset, an AR accepted before the reset ends is marked
+       stale, and a write leaves with its own address, data and strobes.
+     - ``+test=reset_axi_hold`` (``reset_with_address_owed``,
+       ``reset_with_write_owed``, ``reset_with_read_address_owed``) and
+       ``+test=core_reset``, with a memory model that rejects a withdrawn valid
+       or a changed payload and checks each write against its own store
+   * - C13
+     - A store's AW and W are accepted and its B is outstanding when ``rst_n``
+       pulses. With only a write count kept, the first load after the reset
+       misses on the same line and its AR leaves. The memory serves the read
+       first, the cache takes the old data and keeps them until the line is
+       evicted.
+     - serious
+     - Already handled by the specification. The record keeps the write list
+       with each write's line address until its B response, and the core reset
+       does not clear it, so the fetch hold at the AR decision covers writes
+       from before the reset.
+     - ``+test=reset_write_order``, with a memory that applies a write only
+       when it sends B
+   * - C14
+     - ``rst_n`` falls 50 ps before an edge at which ARVALID and ARREADY are
+       high. The interconnect still sees the transfer, but the record's input
+       has already changed, and the record is not cleared by the reset, so ID 5
+       counts as free and its stale beats are later taken as a new line. Static
+       timing does not time the asynchronous assertion, and clock-gate enables
+       see the same edge.
+     - serious
+     - Both resets pass through their synchronizers on assertion as well as
+       on release. Only the synchronized reset reaches state, the forced
+       outputs and the clock-gate enables, as ordinary timed paths. The pins
+       reach only the synchronizers' first flops.
+     - ``+test=reset_axi_hold`` (``reset_at_read_handshake``,
+       ``reset_at_write_handshake``); every reset run checks that no output
+       moves when a reset pin falls; the sign-off's crossings check, with each
+       pin listed as a synchronized input
+   * - C15
+     - The top's drop budget runs from its M9 pins to the banks' M6 pins, but
+       power is given only for memories, and the top's limits list only its two
+       queue memories. Without the banks' current, about 85% of the macro
+       power is missing from the top's analysis and it passes by default.
+     - serious
+     - Already handled by the sign-off set-up. The top's analysis draws each
+       bank copy's own sign-off power at its pins (48.5 mW per bank in
+       ``signoff-bank-1``, 44.7 mW of it in memories), and the top's levels
+       check fails without a passing bank run on the same layout.
+     - ``make signoff``, the top's ir and levels checks
