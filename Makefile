@@ -61,16 +61,21 @@ signoff-early: $(addprefix signoff-early-,$(LEVELS))
 
 # whole sign-off, bank first: each level's files come from the flow's rules
 SIGNOFF_FILES_vmu_bank ?= flow-vmu_bank-views
-SIGNOFF_FILES_vmu_top ?= flow-vmu_top-gds
+SIGNOFF_FILES_vmu_top ?= flow-vmu_top-eco
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(GRADE_DIR)/done
 	$(MAKE) $(SIGNOFF_FILES_$*)
-	signoff run signoff/$*.toml -j $(THREADS)
+	signoff run signoff/$*.toml -j $(THREADS) --record
+
+# the own checks then judge the final netlists
+SIGNOFF_FINAL_vmu_bank = $(ROOT)/build/flow/vmu_bank/results/asap7/vmu_bank/base/6_final.v
+SIGNOFF_FINAL_vmu_top = $(ROOT)/build/flow/vmu_top/results/asap7/vmu_top/eco/6_final.v
 
 signoff:
 	$(MAKE) signoff-vmu_bank
 	$(MAKE) signoff-vmu_top
-	$(MAKE) -k checks
+	$(MAKE) -k checks CHECKS_SLVT_NETLIST_vmu_bank=$(SIGNOFF_FINAL_vmu_bank) \
+	  CHECKS_SLVT_NETLIST_vmu_top=$(SIGNOFF_FINAL_vmu_top)
 
 # continuous integration
 # the bank is placed, its placed netlist proved equal to the RTL, and both levels' constraints judged early

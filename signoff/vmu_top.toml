@@ -1,11 +1,12 @@
 include = "signoff/vmu_top.limits.toml"
 design = "designs/vmu_top.json"
 
-# the bank's views: those of its routed layout, or those of its placement where CI has placed it only
+# the bank's views: those of its routed layout, or those of its placement where CI has placed it only.
+# The top's layout is that of its ECO stage, which repairs the last slew misses on the routed database.
 [vars]
 bank_views = "build/flow/vmu_bank/views"
 top_synth = "build/synth/vmu_top"
-top_layout = "build/flow/vmu_top/results/asap7/vmu_top/base"
+top_layout = "build/flow/vmu_top/results/asap7/vmu_top/eco"
 
 [files]
 synth = "$top_synth/synth.v"

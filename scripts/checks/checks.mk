@@ -23,7 +23,7 @@ checks: check-slvt-vmu_bank check-slvt-vmu_top check-reset-x check-scan-vmu_bank
 checks-bad: check-slvt-bad check-reset-x-bad check-scan-bad \
   check-clock-layers-bad check-floorplan-targets-bad check-flat-timing-bad check-clock-insertion-bad
 
-# scan shift through every chain of a level, on the netlist of its placed DEF until a routed one is given
+# scan shift through every chain of a level, on the netlist of its routed DEF
 CHECKS_LEF = $(CHECKS_PLATFORM)/lef
 CHECKS_CELL_LEFS = $(CHECKS_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(CHECKS_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -31,8 +31,8 @@ CHECKS_LEFS_vmu_bank = $(CHECKS_CELL_LEFS) \
   $(addprefix $(CHECKS_LEF)/,fakeram_256x128.lef fakeram7_64x28.lef fakeregfile_32x46.lef)
 CHECKS_LEFS_vmu_top = $(CHECKS_CELL_LEFS) $(addprefix $(CHECKS_LEF)/,fakeregfile_128x64.lef fakeregfile_64x64.lef) \
   $(CHECKS_FLOW)/vmu_bank/abstract/vmu_bank.lef
-CHECKS_SCAN_DEF_vmu_bank ?= $(CHECKS_FLOW)/vmu_bank/placed.def
-CHECKS_SCAN_DEF_vmu_top ?= $(CHECKS_FLOW)/vmu_top/placed.def
+CHECKS_SCAN_DEF_vmu_bank ?= $(CHECKS_BANK_RESULTS)/6_final.def
+CHECKS_SCAN_DEF_vmu_top ?= $(CHECKS_TOP_RESULTS)/6_final.def
 checks_stitch_log = $(CHECKS_FLOW)/$(1)/logs/asap7/$(1)/base/3_1_place_gp_skip_io.log
 
 # the top's chains 4 to 11 run through the banks, so the bank's netlist and report come along
@@ -120,10 +120,10 @@ check-slvt-bad:
 	grep -q "tap, fill and decap cells: 2" $(CHECKS_BUILD)/slvt_bad.log
 	@echo "the SLVT check failed the bad netlist, as it should"
 
-# routed results of each level
-checks_results = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/base
-CHECKS_BANK_RESULTS = $(call checks_results,vmu_bank)
-CHECKS_TOP_RESULTS = $(call checks_results,vmu_top)
+# routed results of each level, the top's from its ECO stage
+checks_results = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/$(2)
+CHECKS_BANK_RESULTS = $(call checks_results,vmu_bank,base)
+CHECKS_TOP_RESULTS = $(call checks_results,vmu_top,eco)
 
 # clock wire by layer above the leaf buffers, from each level's routed DEF: the hand-off's report
 CHECKS_TRUNK_LAYERS_vmu_bank = M5 M6
