@@ -1456,12 +1456,14 @@ module vmu_tb;
     address_t mixed = region + 16384;
     address_t write_slverr = region + 20480;
     address_t write_decerr = region + 24576;
+    address_t every_slot = region + 32768;
 
     read_errors.add(slverr, slverr + 128, RESP_SLVERR);
     read_errors.add(decerr, decerr + 64, RESP_DECERR);
     read_errors.add(second_beat, second_beat + 64, RESP_SLVERR, 1);
     read_errors.add(mixed, mixed + 64, RESP_SLVERR, 1);
     read_errors.add(mixed, mixed + 64, RESP_DECERR);
+    read_errors.add(every_slot, every_slot + 4160, RESP_SLVERR);
     write_errors.add(write_slverr, write_slverr + 4096, RESP_SLVERR);
     write_errors.add(write_decerr, write_decerr + 4096, RESP_DECERR);
     u_memory.round_trip = 60;
@@ -1508,6 +1510,13 @@ module vmu_tb;
     load(MODE_SEGMENT, 3, 3, 3, decerr + 32);
     drain("read_error_in_strided_and_segment_loads");
     check_error_register("strided and segment");
+
+    // 130 failing blocks in a row take every one of the 128 load data queue slots
+    start_case("read_error_in_every_slot");
+    clear_error_bits(4'h3);
+    load(MODE_UNIT, 3, 0, 520, every_slot);
+    drain("read_error_in_every_slot");
+    check_error_register("every slot failed");
 
     start_case("write_slverr");
     store(MODE_UNIT, 3, 0, 8, write_slverr);
