@@ -16,6 +16,8 @@ first three cases (0769c03, RTL 2f9159a)   29 of 30     20 of 20      write-thro
 all cases (344977e)                        30 of 30     20 of 20      none
 store registers case (69d6a99)             30 of 30     20 of 20      none, 12 of them by a hang
 stall watchdog (b2a8f47)                   30 of 30     20 of 20      none, no hang
+reset and AXI changes (5f7ace1)            29 of 30     20 of 20      11, 98
+slot error case (df52edd)                  29 of 30     20 of 20      11
 =========================================  ===========  ============  ===============================
 
 From 344977e on, the write-through queue's clock gate mutant was set aside by
@@ -110,3 +112,36 @@ not-yet-read bit ignored by probes (the check of the unread set), with one more
 entry kept back in bank 1 (the exact reserve) and with valid bits kept through a
 core reset (the fetch after the reset). The nine runs take about 6 s together,
 against 4.6 s before.
+
+Draw after the reset and AXI changes
+------------------------------------
+
+The synchronized reset assertion and the AXI request registers that outlive a
+core reset (5249ee7) moved the draw. The run of 5f7ace1 left two survivors::
+
+  PASS  mutants      2 of 2 items passed, 690 s
+          note: survivor 11 (all): rtl/vmu_write_queue.sv:63: '!rst_n' stuck at 0, in the logic of u_write_queue.g_entry[6].u_gate.enable
+          note: survivor 98 (control): rtl/vmu_load_queue.sv:75: 'marked_slot == SLOT_W'(i)' stuck at 0, in the logic of u_load_queue.failed
+
+Mutant 98 never writes the failed flag of load data queue slot 103, so a block
+from a failed refill that is read through that slot leaves with
+``lane_ld_error`` low. The error cases were too short to reach that slot. The
+new case ``read_error_in_every_slot`` (axi_errors run) loads 130 blocks in a
+row from a range that fails every read, so every slot delivers a failed block,
+each with ``lane_ld_error`` high and zero data, and the ERROR register must show
+the SLVERR. On a copy of the RTL with the mutant put in, the run fails with::
+
+  FAIL t=2709.375 ns, case read_error_in_every_slot: lane load block 25 of command 17: expected last 0 error 1 data 0000…0000, seen last 0 error 0 data 0000…0000
+
+and it passes on the RTL. The check of df52edd caught mutant 98.
+
+Mutant 11 is the same reset term of the write-through queue's entry 6 gate that
+the first draw set aside (mutant 13 there), and it stays a survivor. Its three
+registers (``value``, ``bank``, ``order``) have no reset of their own, every
+reader needs ``live[6]``, the reset clears ``live[6]``, and only a load sets it
+again, which opens the gate and loads the registers on the same edge. What the
+registers hold between a reset and the next load therefore reaches no port. A
+copy of the RTL with the mutant put in passes all twelve runs. The sign-off's
+equivalence search gave no verdict on a design of this size, so the mutant is
+counted as a survivor rather than replaced.
+
