@@ -61,8 +61,10 @@ falls, so the clock must run while it is asserted.
 Step                        Requirement
 ==========================  ========================================================
 power-up                    assert ``rst_n`` and ``preset_n`` together for at least 4
-                            ``pclk`` cycles with both clocks running, while the AXI
-                            interconnect port is reset or idle
+                            ``pclk`` cycles with both clocks running, and hold the
+                            AXI interconnect port in reset until the first of them
+                            is released
+reset of both domains       as at power-up
 release                     in either order
 core reset alone            at least 4 ``clk`` cycles; allowed at any time, with the
                             interconnect running
@@ -77,8 +79,11 @@ strobes. ``axi_rready`` and ``axi_bready`` are low while the core is in reset, a
 after the reset the macro accepts and drops the responses of every transaction
 issued before or during it. A reset of both domains together clears the macro's
 record of outstanding transactions and its AXI request registers, so it must
-come with a reset of the interconnect port or while that port has nothing
-outstanding.
+come with a reset of the interconnect port. At power-up the macro's outputs are
+undefined until its synchronizers have captured the resets, two or three cycles
+of each clock, so the control core, the lanes and the APB master must be in
+reset too, and the interconnect port must not leave its reset before the macro's
+resets are released.
 
 AXI4 port
 ---------

@@ -513,13 +513,33 @@ Output                                                   Forced low
 =======================================================  ==========================
 
 The minimum reset pulse is 4 cycles of the domain's own clock (5 ns for
-``rst_n`` and 40 ns for ``preset_n``), with the clock running. At power-up both
-resets are asserted together for at least 4 ``pclk`` cycles, while the AXI
-interconnect is reset or has nothing outstanding, and they may then be released
-in any order. The unit keeps a record of its outstanding AXI transactions through
-a core reset alone. This record is cleared only while both resets are asserted
-together, so a reset of both domains must also reset the interconnect or find it
-idle.
+``rst_n`` and 40 ns for ``preset_n``), with the clock running. The unit keeps a
+record of its outstanding AXI transactions and its AR, AW and W registers through
+a core reset alone. They are cleared only while both resets are asserted
+together.
+
+Power-up and reset of both domains
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At power-up every flop of the unit starts at an unknown value, and its outputs
+are undefined until the synchronizers have captured the asserted pins, that is
+up to edge e + 1 of each clock. Both resets are asserted together for at least 4
+``pclk`` cycles, with both clocks running, and may then be released in any
+order. The partners of the unit are in reset meanwhile. The AXI interconnect
+port is held in its own reset, as AXI's reset rule has it, from no later than the
+assertion of the unit's resets until the first of them is released, so it
+accepts nothing and ignores the unit's valids. The control
+core and the vector lanes ignore ``cmd_ready``, ``lane_ld_valid`` and
+``lane_st_ready`` while ``rst_n`` is asserted at power-up, and the APB master
+starts no access while ``preset_n`` is asserted.
+
+A later reset of both domains together clears the record, so it must come with a
+reset of the interconnect port in the same way. Every output is defined from
+edge e + 2 of its clock, when the table above applies. The record and the AR, AW
+and W registers are cleared once the APB reset, synchronized in ``pclk``, has also
+passed the two-flop synchronizer into ``clk``, at most 3 ``pclk`` and 3 ``clk``
+cycles after the later of the two pins falls, which the 4 ``pclk`` cycles of a
+reset of both domains cover.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^

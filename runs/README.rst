@@ -29,6 +29,10 @@ route-bank-5           vmu_bank  sign-off      +45       0.00      +9        0  
 route-top-1            vmu_top   final         +55       0.00      +7        0         0      81,720  80,216     ``top_route.rst``
 route-top-2            vmu_top   final         +17       0.00      +11       0         0      87,397  80,680     ``top_route.rst``
 route-top-3            vmu_top   final         +32       0.00      +8        0         0      83,485  80,348     ``top_route.rst``
+synth-top-3            vmu_top   synthesis     +3        \-        \-        \-        \-     41,277  44,219     ``top_relayout.rst``
+route-top-4            vmu_top   final         +30       0.00      +12       0         0      \-      \-         ``top_relayout.rst``
+route-top-5            vmu_top   final         +29       0.00      +8        0         0      82,982  80,354     ``top_relayout.rst``
+eco-top-1              vmu_top   ECO           +29       0.00      +8        0         0      82,984  80,354     ``top_eco.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its

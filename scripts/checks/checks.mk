@@ -23,6 +23,11 @@ checks: check-slvt-vmu_bank check-slvt-vmu_top check-reset-x check-scan-vmu_bank
 checks-bad: check-slvt-bad check-reset-x-bad check-scan-bad \
   check-clock-layers-bad check-floorplan-targets-bad check-flat-timing-bad check-clock-insertion-bad
 
+# routed results of each level, the top's from its ECO stage
+checks_results = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/$(2)
+CHECKS_BANK_RESULTS = $(call checks_results,vmu_bank,base)
+CHECKS_TOP_RESULTS = $(call checks_results,vmu_top,eco)
+
 # scan shift through every chain of a level, on the netlist of its routed DEF
 CHECKS_LEF = $(CHECKS_PLATFORM)/lef
 CHECKS_CELL_LEFS = $(CHECKS_LEF)/asap7_tech_1x_201209.lef \
@@ -120,10 +125,6 @@ check-slvt-bad:
 	grep -q "tap, fill and decap cells: 2" $(CHECKS_BUILD)/slvt_bad.log
 	@echo "the SLVT check failed the bad netlist, as it should"
 
-# routed results of each level, the top's from its ECO stage
-checks_results = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/$(2)
-CHECKS_BANK_RESULTS = $(call checks_results,vmu_bank,base)
-CHECKS_TOP_RESULTS = $(call checks_results,vmu_top,eco)
 
 # clock wire by layer above the leaf buffers, from each level's routed DEF: the hand-off's report
 CHECKS_TRUNK_LAYERS_vmu_bank = M5 M6
