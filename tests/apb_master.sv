@@ -20,6 +20,8 @@ module apb_master (
   int next_wait_limit = -1;
   bit abort = 0;
   int last_wait_states = 0;
+  // in reset with the unit at power-up, when it starts no access
+  bit in_reset = 1;
 
   initial begin
     apb_psel = 0;
@@ -52,7 +54,7 @@ module apb_master (
   initial begin
     forever begin
       int waits;
-      wait (request_pending);
+      wait (request_pending && !in_reset);
       waits = 0;
       @(negedge pclk);
       apb_psel = 1;

@@ -3,7 +3,7 @@
 module axi_memory (
   input  logic clk,
   input  logic core_rst_n,
-  input  logic interconnect_rst_n,
+  input  logic aresetn,
 
   input  logic axi_arvalid,
   output logic axi_arready,
@@ -110,6 +110,19 @@ module axi_memory (
     strobe_t strobe;
   } response_t;
 
+  // the interconnect's reset holds its readies and valids low at once, not from the next edge
+  logic ar_ready;
+  logic aw_ready;
+  logic w_ready;
+  logic r_valid;
+  logic b_valid;
+
+  assign axi_arready = aresetn && ar_ready;
+  assign axi_awready = aresetn && aw_ready;
+  assign axi_wready = aresetn && w_ready;
+  assign axi_rvalid = aresetn && r_valid;
+  assign axi_bvalid = aresetn && b_valid;
+
   read_t reads[$];
   write_address_t write_addresses[$];
   write_data_t write_datas[$];
@@ -134,15 +147,15 @@ module axi_memory (
   bit w_old;
 
   initial begin
-    axi_arready = 0;
-    axi_rvalid = 0;
+    ar_ready = 0;
+    r_valid = 0;
     axi_rdata = '0;
     axi_rid = '0;
     axi_rresp = '0;
     axi_rlast = 0;
-    axi_awready = 0;
-    axi_wready = 0;
-    axi_bvalid = 0;
+    aw_ready = 0;
+    w_ready = 0;
+    b_valid = 0;
     axi_bid = '0;
     axi_bresp = '0;
     current = -1;
@@ -222,6 +235,30 @@ module axi_memory (
 
   function automatic int old_transfers_owed();
     return int'(ar_old) + int'(aw_old) + int'(w_old);
+  endfunction
+
+  // the interconnect's own reset, which comes only with both of the unit's resets: every transaction is
+  // dropped, and the checks of a running interconnect start afresh at its release
+  function automatic void interconnect_reset();
+    reads.delete();
+    write_addresses.delete();
+    write_datas.delete();
+    responses.delete();
+    write_lines.delete();
+    reset_writes.delete();
+    current = -1;
+    ar_waiting = 0;
+    aw_waiting = 0;
+    w_waiting = 0;
+    ar_old = 0;
+    aw_old = 0;
+    w_old = 0;
+    for (int b = 0; b < 4; b++) begin
+      bank_outstanding[b] = 0;
+    end
+    for (int i = 0; i < 128; i++) begin
+      id_busy[i] = 0;
+    end
   endfunction
 
   function automatic void clear_peaks();
@@ -344,220 +381,229 @@ module axi_memory (
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    // a valid stays high with its payload until its transfer, through a core reset too; only the
-    // interconnect's own reset, with both of the unit's resets asserted, ends it
-    if (interconnect_rst_n && ar_waiting && !(axi_arvalid && {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst} == ar_held)) begin
-      fail($sformatf("AR for %010h id %02h withdrawn or changed before its transfer (rst_n %0d)", ar_held[59:20],
-                     ar_held[19:13], core_rst_n));
-      withdrawn++;
-    end
-    ar_waiting = interconnect_rst_n && axi_arvalid && !axi_arready;
-    ar_held = {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst};
-    if (!core_rst_n && axi_arvalid) begin
-      ar_old = 1;
-    end
-    if (!axi_arvalid) begin
-      ar_old = 0;
-    end
-    if (axi_arvalid && axi_arready) begin
-      read_t read;
-      address_t line;
-      bit stale;
-      stale = ar_old;
-      ar_old = 0;
-      line = address_t'(axi_araddr);
-      if (axi_arlen != 8'd1 || axi_arsize != 3'd5 || axi_arburst != 2'd1 || axi_araddr[5:0] != 6'd0) begin
-        fail($sformatf("AR %010h with len %0d size %0d burst %0d", axi_araddr, axi_arlen, axi_arsize, axi_arburst));
+    // an interconnect in reset takes no transfer and checks nothing
+    if (!aresetn) begin
+      interconnect_reset();
+      ar_ready <= 0;
+      aw_ready <= 0;
+      w_ready <= 0;
+      r_valid <= 0;
+      b_valid <= 0;
+    end else begin
+      // a valid stays high with its payload until its transfer, through a core reset too
+      if (ar_waiting && !(axi_arvalid && {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst} == ar_held)) begin
+        fail($sformatf("AR for %010h id %02h withdrawn or changed before its transfer (rst_n %0d)", ar_held[59:20],
+                       ar_held[19:13], core_rst_n));
+        withdrawn++;
       end
-      if (axi_arid[6:5] != axi_araddr[7:6] || axi_arid[4:0] >= 5'(PENDING_LINES)) begin
-        fail($sformatf("AR %010h with id %02h outside its bank's entries", axi_araddr, axi_arid));
+      ar_waiting = axi_arvalid && !axi_arready;
+      ar_held = {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst};
+      if (!core_rst_n && axi_arvalid) begin
+        ar_old = 1;
       end
-      if (id_busy[axi_arid]) begin
-        fail($sformatf("AR %010h reuses id %02h while its read is outstanding", axi_araddr, axi_arid));
+      if (!axi_arvalid) begin
+        ar_old = 0;
       end
-      if (!stale && live_reads_of(line_of(line)) != 0) begin
-        fail($sformatf("second AR for line %010h while it is being fetched", line));
-      end
-      if (write_lines.exists(line_of(line)) && write_lines[line_of(line)] != 0) begin
-        fail($sformatf("AR for line %010h while a write to it is outstanding", line));
-      end
-      read.id = axi_arid;
-      read.line = line_of(line);
-      read.due = cycle + longint'(round_trip) - 1 + longint'(memory_random.below(jitter + 1));
-      if (extra_latency.exists(read.line)) begin
-        read.due += longint'(extra_latency[read.line]);
-      end
-      read.beat = 0;
-      read.stale = stale;
-      read.first_resp = RESP_OKAY;
-      reads.push_back(read);
-      if (stale) begin
-        stale_reads++;
-        stale_read_ids.push_back(axi_arid);
-      end
-      if (trace) $display("AXI %0t AR %010h id %02h%s", $realtime, read.line, read.id, stale ? " stale" : "");
-      id_busy[axi_arid] = 1;
-      ar_total++;
-      ar_log.push_back(read.line);
-      ar_id[read.line] = axi_arid;
-      if (ar_count.exists(read.line)) begin
-        ar_count[read.line]++;
-      end else begin
-        ar_count[read.line] = 1;
-      end
-      if (!stale) begin
-        bank_outstanding[read.line[7:6]]++;
-        if (bank_outstanding[read.line[7:6]] > bank_peak[read.line[7:6]]) begin
-          bank_peak[read.line[7:6]] = bank_outstanding[read.line[7:6]];
+      if (axi_arvalid && axi_arready) begin
+        read_t read;
+        address_t line;
+        bit stale;
+        stale = ar_old;
+        ar_old = 0;
+        line = address_t'(axi_araddr);
+        if (axi_arlen != 8'd1 || axi_arsize != 3'd5 || axi_arburst != 2'd1 || axi_araddr[5:0] != 6'd0) begin
+          fail($sformatf("AR %010h with len %0d size %0d burst %0d", axi_araddr, axi_arlen, axi_arsize, axi_arburst));
+        end
+        if (axi_arid[6:5] != axi_araddr[7:6] || axi_arid[4:0] >= 5'(PENDING_LINES)) begin
+          fail($sformatf("AR %010h with id %02h outside its bank's entries", axi_araddr, axi_arid));
+        end
+        if (id_busy[axi_arid]) begin
+          fail($sformatf("AR %010h reuses id %02h while its read is outstanding", axi_araddr, axi_arid));
+        end
+        if (!stale && live_reads_of(line_of(line)) != 0) begin
+          fail($sformatf("second AR for line %010h while it is being fetched", line));
+        end
+        if (write_lines.exists(line_of(line)) && write_lines[line_of(line)] != 0) begin
+          fail($sformatf("AR for line %010h while a write to it is outstanding", line));
+        end
+        read.id = axi_arid;
+        read.line = line_of(line);
+        read.due = cycle + longint'(round_trip) - 1 + longint'(memory_random.below(jitter + 1));
+        if (extra_latency.exists(read.line)) begin
+          read.due += longint'(extra_latency[read.line]);
+        end
+        read.beat = 0;
+        read.stale = stale;
+        read.first_resp = RESP_OKAY;
+        reads.push_back(read);
+        if (stale) begin
+          stale_reads++;
+          stale_read_ids.push_back(axi_arid);
+        end
+        if (trace) $display("AXI %0t AR %010h id %02h%s", $realtime, read.line, read.id, stale ? " stale" : "");
+        id_busy[axi_arid] = 1;
+        ar_total++;
+        ar_log.push_back(read.line);
+        ar_id[read.line] = axi_arid;
+        if (ar_count.exists(read.line)) begin
+          ar_count[read.line]++;
+        end else begin
+          ar_count[read.line] = 1;
+        end
+        if (!stale) begin
+          bank_outstanding[read.line[7:6]]++;
+          if (bank_outstanding[read.line[7:6]] > bank_peak[read.line[7:6]]) begin
+            bank_peak[read.line[7:6]] = bank_outstanding[read.line[7:6]];
+          end
         end
       end
-    end
-    axi_arready <= !ar_hold && memory_random.chance(ar_ready_percent);
+      ar_ready <= !ar_hold && memory_random.chance(ar_ready_percent);
 
-    // read data
-    if (axi_rvalid && axi_rready) begin
-      logic [1:0] resp;
-      resp = read_errors.lookup(reads[current].line, reads[current].beat);
-      if (!reads[current].stale) begin
-        if (resp == RESP_SLVERR) error_events[0] = 1;
-        if (resp == RESP_DECERR) error_events[1] = 1;
-      end
-      if (trace) $display("AXI %0t R %010h id %02h beat %0d%s", $realtime, reads[current].line, reads[current].id,
-                          reads[current].beat, reads[current].stale ? " stale" : "");
-      if (reads[current].beat == 1) begin
-        id_busy[reads[current].id] = 0;
-        landed[reads[current].line] = cycle;
-        if (!reads[current].stale) begin
-          bank_outstanding[reads[current].line[7:6]]--;
-        end
-        reads.delete(current);
-        current = -1;
-      end else begin
-        reads[current].beat = 1;
-        if (interleave) begin
-          current = -1;
-        end
-      end
-    end
-    if (!axi_rvalid || axi_rready) begin
-      if (current < 0 && !r_hold) begin
-        current = pick_read();
-      end
-      if (current >= 0 && cycle + 1 >= reads[current].due + longint'(reads[current].beat)) begin
+      // read data
+      if (axi_rvalid && axi_rready) begin
         logic [1:0] resp;
         resp = read_errors.lookup(reads[current].line, reads[current].beat);
-        axi_rvalid <= 1;
-        axi_rid <= reads[current].id;
-        axi_rlast <= reads[current].beat == 1;
-        axi_rresp <= resp;
-        // data is taken when the beat leaves, so a write that arrives meanwhile is seen. The old core's
-        // reads get inverted data, which shows wherever such a beat is not dropped
-        if (reads[current].stale) begin
-          axi_rdata <= ~memory.read(reads[current].line + 32 * reads[current].beat);
-        end else begin
-          axi_rdata <= (resp == RESP_OKAY) ? memory.read(reads[current].line + 32 * reads[current].beat)
-                                           : memory_random.block();
+        if (!reads[current].stale) begin
+          if (resp == RESP_SLVERR) error_events[0] = 1;
+          if (resp == RESP_DECERR) error_events[1] = 1;
         end
-      end else begin
-        axi_rvalid <= 0;
+        if (trace) $display("AXI %0t R %010h id %02h beat %0d%s", $realtime, reads[current].line, reads[current].id,
+                            reads[current].beat, reads[current].stale ? " stale" : "");
+        if (reads[current].beat == 1) begin
+          id_busy[reads[current].id] = 0;
+          landed[reads[current].line] = cycle;
+          if (!reads[current].stale) begin
+            bank_outstanding[reads[current].line[7:6]]--;
+          end
+          reads.delete(current);
+          current = -1;
+        end else begin
+          reads[current].beat = 1;
+          if (interleave) begin
+            current = -1;
+          end
+        end
       end
-    end
+      if (!axi_rvalid || axi_rready) begin
+        if (current < 0 && !r_hold) begin
+          current = pick_read();
+        end
+        if (current >= 0 && cycle + 1 >= reads[current].due + longint'(reads[current].beat)) begin
+          logic [1:0] resp;
+          resp = read_errors.lookup(reads[current].line, reads[current].beat);
+          r_valid <= 1;
+          axi_rid <= reads[current].id;
+          axi_rlast <= reads[current].beat == 1;
+          axi_rresp <= resp;
+          // data is taken when the beat leaves, so a write that arrives meanwhile is seen. The old core's
+          // reads get inverted data, which shows wherever such a beat is not dropped
+          if (reads[current].stale) begin
+            axi_rdata <= ~memory.read(reads[current].line + 32 * reads[current].beat);
+          end else begin
+            axi_rdata <= (resp == RESP_OKAY) ? memory.read(reads[current].line + 32 * reads[current].beat)
+                                             : memory_random.block();
+          end
+        end else begin
+          r_valid <= 0;
+        end
+      end
 
-    // write data, checked against addresses accepted at earlier edges
-    if (interconnect_rst_n && w_waiting && !(axi_wvalid && {axi_wdata, axi_wstrb, axi_wlast} == w_held)) begin
-      fail($sformatf("W with strobes %08h withdrawn or changed before its transfer (rst_n %0d)", w_held[32:1],
-                     core_rst_n));
-      withdrawn++;
-    end
-    w_waiting = interconnect_rst_n && axi_wvalid && !axi_wready;
-    w_held = {axi_wdata, axi_wstrb, axi_wlast};
-    if (!core_rst_n && axi_wvalid) begin
-      w_old = 1;
-    end
-    if (!axi_wvalid) begin
-      w_old = 0;
-    end
-    if (axi_wvalid && axi_wready) begin
-      write_data_t beat;
-      if (axi_wlast !== 1'b1) begin
-        fail("W without wlast");
+      // write data, checked against addresses accepted at earlier edges
+      if (w_waiting && !(axi_wvalid && {axi_wdata, axi_wstrb, axi_wlast} == w_held)) begin
+        fail($sformatf("W with strobes %08h withdrawn or changed before its transfer (rst_n %0d)", w_held[32:1],
+                       core_rst_n));
+        withdrawn++;
       end
-      beat.data = axi_wdata;
-      beat.strobe = axi_wstrb;
-      beat.stale = w_old;
-      beat.taken = cycle;
-      w_old = 0;
-      if (write_addresses.size() != 0) begin
-        pair_write(write_addresses.pop_front(), beat, 0);
-      end else begin
-        early_w++;
-        write_datas.push_back(beat);
+      w_waiting = axi_wvalid && !axi_wready;
+      w_held = {axi_wdata, axi_wstrb, axi_wlast};
+      if (!core_rst_n && axi_wvalid) begin
+        w_old = 1;
       end
-    end
-    axi_wready <= !w_hold && memory_random.chance(w_ready_percent);
+      if (!axi_wvalid) begin
+        w_old = 0;
+      end
+      if (axi_wvalid && axi_wready) begin
+        write_data_t beat;
+        if (axi_wlast !== 1'b1) begin
+          fail("W without wlast");
+        end
+        beat.data = axi_wdata;
+        beat.strobe = axi_wstrb;
+        beat.stale = w_old;
+        beat.taken = cycle;
+        w_old = 0;
+        if (write_addresses.size() != 0) begin
+          pair_write(write_addresses.pop_front(), beat, 0);
+        end else begin
+          early_w++;
+          write_datas.push_back(beat);
+        end
+      end
+      w_ready <= !w_hold && memory_random.chance(w_ready_percent);
 
-    // write address
-    if (interconnect_rst_n && aw_waiting && !(axi_awvalid && {axi_awaddr, axi_awid, axi_awlen, axi_awsize, axi_awburst} == aw_held)) begin
-      fail($sformatf("AW for %010h withdrawn or changed before its transfer (rst_n %0d)", aw_held[59:20], core_rst_n));
-      withdrawn++;
-    end
-    aw_waiting = interconnect_rst_n && axi_awvalid && !axi_awready;
-    aw_held = {axi_awaddr, axi_awid, axi_awlen, axi_awsize, axi_awburst};
-    if (!core_rst_n && axi_awvalid) begin
-      aw_old = 1;
-    end
-    if (!axi_awvalid) begin
-      aw_old = 0;
-    end
-    if (axi_awvalid && axi_awready) begin
-      write_address_t target;
-      if (axi_awlen != 8'd0 || axi_awsize != 3'd5 || axi_awburst != 2'd1 || axi_awid != 7'd0 ||
-          axi_awaddr[4:0] != 5'd0) begin
-        fail($sformatf("AW %010h with id %0d len %0d size %0d burst %0d", axi_awaddr, axi_awid, axi_awlen,
-                       axi_awsize, axi_awburst));
+      // write address
+      if (aw_waiting && !(axi_awvalid && {axi_awaddr, axi_awid, axi_awlen, axi_awsize, axi_awburst} == aw_held)) begin
+        fail($sformatf("AW for %010h withdrawn or changed before its transfer (rst_n %0d)", aw_held[59:20], core_rst_n));
+        withdrawn++;
       end
-      if (!aw_old && live_reads_of(line_of(address_t'(axi_awaddr))) != 0) begin
-        fail($sformatf("AW for %010h while a read of its line is outstanding", axi_awaddr));
+      aw_waiting = axi_awvalid && !axi_awready;
+      aw_held = {axi_awaddr, axi_awid, axi_awlen, axi_awsize, axi_awburst};
+      if (!core_rst_n && axi_awvalid) begin
+        aw_old = 1;
       end
-      target.address = address_t'(axi_awaddr);
-      target.stale = aw_old;
-      aw_old = 0;
-      if (trace) $display("AXI %0t AW %010h", $realtime, target.address);
-      if (write_datas.size() != 0) begin
-        pair_write(target, write_datas[0], write_datas[0].taken != cycle);
-        void'(write_datas.pop_front());
-      end else begin
-        write_addresses.push_back(target);
+      if (!axi_awvalid) begin
+        aw_old = 0;
       end
-      aw_total++;
-      if (write_lines.exists(line_of(target.address))) begin
-        write_lines[line_of(target.address)]++;
-      end else begin
-        write_lines[line_of(target.address)] = 1;
+      if (axi_awvalid && axi_awready) begin
+        write_address_t target;
+        if (axi_awlen != 8'd0 || axi_awsize != 3'd5 || axi_awburst != 2'd1 || axi_awid != 7'd0 ||
+            axi_awaddr[4:0] != 5'd0) begin
+          fail($sformatf("AW %010h with id %0d len %0d size %0d burst %0d", axi_awaddr, axi_awid, axi_awlen,
+                         axi_awsize, axi_awburst));
+        end
+        if (!aw_old && live_reads_of(line_of(address_t'(axi_awaddr))) != 0) begin
+          fail($sformatf("AW for %010h while a read of its line is outstanding", axi_awaddr));
+        end
+        target.address = address_t'(axi_awaddr);
+        target.stale = aw_old;
+        aw_old = 0;
+        if (trace) $display("AXI %0t AW %010h", $realtime, target.address);
+        if (write_datas.size() != 0) begin
+          pair_write(target, write_datas[0], write_datas[0].taken != cycle);
+          void'(write_datas.pop_front());
+        end else begin
+          write_addresses.push_back(target);
+        end
+        aw_total++;
+        if (write_lines.exists(line_of(target.address))) begin
+          write_lines[line_of(target.address)]++;
+        end else begin
+          write_lines[line_of(target.address)] = 1;
+        end
       end
-    end
-    axi_awready <= !aw_hold && memory_random.chance(aw_ready_percent);
+      aw_ready <= !aw_hold && memory_random.chance(aw_ready_percent);
 
-    // write response, in order on the one ID
-    if (axi_bvalid && axi_bready) begin
-      response_t response;
-      response = responses.pop_front();
-      if (trace) $display("AXI %0t B %010h%s", $realtime, response.address, response.stale ? " stale" : "");
-      write_lines[response.line]--;
-      if (response.strobe != '0) begin
-        memory.write(response.address, response.data, response.strobe);
+      // write response, in order on the one ID
+      if (axi_bvalid && axi_bready) begin
+        response_t response;
+        response = responses.pop_front();
+        if (trace) $display("AXI %0t B %010h%s", $realtime, response.address, response.stale ? " stale" : "");
+        write_lines[response.line]--;
+        if (response.strobe != '0) begin
+          memory.write(response.address, response.data, response.strobe);
+        end
+        if (!response.stale) begin
+          if (response.resp == RESP_SLVERR) error_events[2] = 1;
+          if (response.resp == RESP_DECERR) error_events[3] = 1;
+        end
       end
-      if (!response.stale) begin
-        if (response.resp == RESP_SLVERR) error_events[2] = 1;
-        if (response.resp == RESP_DECERR) error_events[3] = 1;
-      end
-    end
-    if (!axi_bvalid || axi_bready) begin
-      if (responses.size() != 0 && cycle + 1 >= responses[0].due && !b_hold) begin
-        axi_bvalid <= 1;
-        axi_bresp <= responses[0].resp;
-      end else begin
-        axi_bvalid <= 0;
+      if (!axi_bvalid || axi_bready) begin
+        if (responses.size() != 0 && cycle + 1 >= responses[0].due && !b_hold) begin
+          b_valid <= 1;
+          axi_bresp <= responses[0].resp;
+        end else begin
+          b_valid <= 0;
+        end
       end
     end
   end

@@ -11,6 +11,7 @@ module vmu_tb;
   logic pclk = 0;
   logic rst_n = 0;
   logic preset_n = 0;
+  logic aresetn = 0;
   logic scan_en = 0;
   logic test_mode = 0;
   logic [11:0] scan_in = '0;
@@ -90,7 +91,7 @@ module vmu_tb;
 
   vmu_top dut (.*);
 
-  axi_memory u_memory (.core_rst_n(rst_n), .interconnect_rst_n(rst_n || preset_n), .*);
+  axi_memory u_memory (.core_rst_n(rst_n), .*);
 
   apb_master u_apb (.*);
 
@@ -112,6 +113,8 @@ module vmu_tb;
   int unsigned seed = 1;
   bit checks_armed = 0;
   bit bank_checks = 0;
+  // the command source and the lanes are in reset with the unit at power-up
+  bit powering_up = 1;
 
   int command_gap_percent = 0;
   bit command_hold = 0;
@@ -175,7 +178,8 @@ module vmu_tb;
         board.accept(stim.command_queue.pop_front());
       end
     end
-    if (stim.command_queue.size() != 0 && ((cmd_valid && !cmd_ready) || (!command_hold && !command_random.chance(command_gap_percent)))) begin
+    if (!powering_up && stim.command_queue.size() != 0 &&
+        ((cmd_valid && !cmd_ready) || (!command_hold && !command_random.chance(command_gap_percent)))) begin
       cmd_valid <= 1;
       cmd_data <= stim.command_queue[0];
     end else begin
@@ -192,8 +196,8 @@ module vmu_tb;
         store_allowance--;
       end
     end
-    if (stim.store_queue.size() != 0 && ((lane_st_valid && !lane_st_ready) ||
-                                         (!store_hold && store_allowance != 0 && !store_random.chance(store_gap_percent)))) begin
+    if (!powering_up && stim.store_queue.size() != 0 && ((lane_st_valid && !lane_st_ready) ||
+                                                         (!store_hold && store_allowance != 0 && !store_random.chance(store_gap_percent)))) begin
       lane_st_valid <= 1;
       lane_st_data <= stim.store_queue[0];
     end else begin
@@ -221,7 +225,7 @@ module vmu_tb;
       end
       blocks_taken++;
     end
-    lane_ld_ready <= !lanes_stalled && lane_random.chance(lane_ready_percent);
+    lane_ld_ready <= !powering_up && !lanes_stalled && lane_random.chance(lane_ready_percent);
   end
 
   // reset rules at the ports
@@ -407,14 +411,24 @@ module vmu_tb;
   task automatic power_up();
     rst_n = 0;
     preset_n = 0;
+    aresetn = 0;
     repeat (2) @(posedge clk);
     checks_armed = 1;
+
+    // The interconnect leaves its reset as soon as both pins have been low for 4 clk cycles, the earliest
+    // that the reset rules allow, so it runs against the unit's outputs while the unit is still in reset.
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.6);
+    aresetn = 1;
+
     repeat (6) @(posedge pclk);
     #1.3;
     preset_n = 1;
     repeat (3) @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1;
+    powering_up = 0;
+    u_apb.in_reset = 0;
     u_apb.next_wait_limit = 2;
     wait_config_landed("power-up");
   endtask
