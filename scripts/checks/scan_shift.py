@@ -11,6 +11,7 @@ REPORT = re.compile(r"^scan chain (\d+): clock (\S+), (\d+) flops, ends in (\S+)
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL)\b")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d)")
 INVERTING = re.compile(r"^INV")
+AND_GATE = re.compile(r"^AND2x")
 
 # each chain gets alternating bits, a walking one, a walking zero and then zeros. The walkers stand
 # at a different place in every chain, so two crossed chains cannot pass
@@ -52,8 +53,24 @@ def width(module, port):
     return 1 if span is None else abs(span[0] - span[1]) + 1
 
 
+def buffered(loads, start):
+    # every net that a net reaches through buffers and inverters
+    reached = set()
+    nets = [start]
+    while nets:
+        net = nets.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for master, _, pin, _, pins in loads.get(net, []):
+            if pin == "A" and (PASS_THROUGH.match(master) or INVERTING.match(master)):
+                nets += pins.get("Y", [])
+    return reached
+
+
 def block_pin(modules, level, port_bit):
-    # from a scan input of the level, through buffers and inverters only, to one block's scan input
+    # from a scan input of the level, through buffers, inverters and ANDs with scan_en, which the
+    # level puts ahead of each block's scan input, to one block's scan input
     module = modules[level]
     alias = {}
     for target, source in module.assigns:
@@ -63,6 +80,7 @@ def block_pin(modules, level, port_bit):
         for pin, bits in pins.items():
             for index, bit in enumerate(bits):
                 loads.setdefault(alias.get(bit, bit), []).append((master, name, pin, len(bits) - 1 - index, pins))
+    enables = buffered(loads, "scan_en")
     found = []
     nets = [port_bit]
     seen = set()
@@ -74,6 +92,10 @@ def block_pin(modules, level, port_bit):
         for master, name, pin, bit, pins in loads.get(net, []):
             if pin == "A" and (PASS_THROUGH.match(master) or INVERTING.match(master)):
                 nets += pins.get("Y", [])
+            elif AND_GATE.match(master) and pin in ("A", "B"):
+                other = pins.get("B" if pin == "A" else "A", [])
+                if len(other) == 1 and alias.get(other[0], other[0]) in enables:
+                    nets += pins.get("Y", [])
             elif master in modules and pin == "scan_in":
                 found.append((master, name, bit))
     return found
