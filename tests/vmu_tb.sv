@@ -415,13 +415,15 @@ module vmu_tb;
     repeat (2) @(posedge clk);
     checks_armed = 1;
 
-    // The interconnect leaves its reset as soon as both pins have been low for 4 clk cycles, the earliest
-    // that the reset rules allow, so it runs against the unit's outputs while the unit is still in reset.
-    repeat (2) @(posedge clk);
-    #(period_ns * 0.6);
+    // The interconnect leaves its reset once both pins have been low for 4 pclk cycles, and so runs against
+    // the unit's outputs while the unit is still in reset. It cannot leave earlier, because the AXI valid
+    // registers are cleared only when the APB reset has crossed into the core domain, about 2 pclk and 3 clk
+    // cycles after the pins fall, and until then they hold their power-up values.
+    repeat (4) @(posedge pclk);
+    #5.0;
     aresetn = 1;
 
-    repeat (6) @(posedge pclk);
+    repeat (2) @(posedge pclk);
     #1.3;
     preset_n = 1;
     repeat (3) @(posedge clk);
