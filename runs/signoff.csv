@@ -12,15 +12,15 @@ vmu_bank,bench_sustained_load_mbps_rt131,25600
 vmu_bank,bench_sustained_load_mbps_rt131_from_ns,14393
 vmu_bank,bench_sustained_load_mbps_rt131_to_ns,15352
 vmu_bank,bench_sustained_load_mbps_to_ns,8338
-vmu_bank,cell_area_um2,3293.78
+vmu_bank,cell_area_um2,3313.06
 vmu_bank,core_area_um2,15919
 vmu_bank,die_area_um2,16472.6
 vmu_bank,excepted_endpoints,0
 vmu_bank,exceptions,4
-vmu_bank,hold_slack_ns,0.008461
+vmu_bank,hold_slack_ns,0.00938
 vmu_bank,period_ns,1.25
-vmu_bank,power_mw,48.5509
-vmu_bank,setup_slack_ns,0.054477
-vmu_bank,synth_cells,14742
-vmu_bank,timed_endpoints,17590
-vmu_bank,wire_length_um,199519
+vmu_bank,power_mw,48.5137
+vmu_bank,setup_slack_ns,0.045151
+vmu_bank,synth_cells,14613
+vmu_bank,timed_endpoints,17586
+vmu_bank,wire_length_um,201227
