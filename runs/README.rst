@@ -51,6 +51,7 @@ Run                 Level     What was run                                Result
 ==================  ========  ==========================================  ====================================================  =======  ==================================
 synth-top-2         vmu_top   synthesis with 4 return credits             41,219 cells, 15,759 flops, 1.2% SLVT                 eb934e1  ``top_signoff.rst``
 signoff-bank-1      vmu_bank  whole sign-off of route-bank-5              SIGNOFF PASS, 28 passed, 6 not applicable             69d6a99  ``bank_signoff.rst``
+signoff-bank-2      vmu_bank  whole sign-off of route-bank-5, new bench   SIGNOFF PASS, 27 passed, 7 not applicable             753eca3  ``bank_signoff.rst``
 signoff-top-1       vmu_top   whole sign-off of the top routed at 02:36   stopped after slack: slack, equiv, crossings pass;    5ab2bba  ``top_signoff.rst``
                                                                           electrical and structure fail
 signoff-top-2       vmu_top   whole sign-off of route-top-3               23 checks pass; electrical (2 pins at 157 ps) and     6305d75  ``top_signoff.rst``
@@ -62,4 +63,11 @@ check-reset-x-2     vmu_top   four-state reset run of the RTL             0 unkn
 check-insertion-2   both      flat insertion and skew at SS               bank alone 272.6 ps, 51.0 ps; flat 485.4 ps, 86.5 ps  c1ff4b4  ``top_signoff.rst``
 check-flat-2        vmu_top   flat timing, func and shift, SS and FF      setup +29.4 ps, hold +9.4 ps, all bank pins met       c1ff4b4  ``top_signoff.rst``
 check-layers-2      both      clock wire above the leaf buffers           bank 95.7% on M5-M6, top 89.8% on M6-M7               c1ff4b4  ``top_signoff.rst``
+check-flat-3        vmu_top   flat timing of eco-top-1 with route-bank-5  setup +27.3 ps, hold +10.2 ps, all bank pins met      b626c7f  ``top_relayout.rst``
+check-insertion-3   vmu_top   flat insertion and skew at SS               501.1 ps, 82.2 ps over 31,179 clock pins              b626c7f  ``top_relayout.rst``
+check-layers-3      both      clock wire above the leaf buffers           bank 95.7% on M5-M6, top 95.6% on M6-M7               b626c7f  ``top_relayout.rst``
+check-slvt-3        both      SLVT share of the final netlists            bank 1.2%, top 1.9%                                   b626c7f  ``top_relayout.rst``
+check-scan-3        both      scan shift through every chain, routed      bank 2 of 2 chains, top 12 of 12                      55170eb  ``top_relayout.rst``
+check-reset-x-3     vmu_top   four-state reset run of the RTL             0 unknown of 29,664 samples                           5f7ace1  ``top_relayout.rst``
+check-floorplan-2   both      starting utilization and arm channels       bank 53.95%, channels 10.39 um                        b626c7f  ``top_relayout.rst``
 ==================  ========  ==========================================  ====================================================  =======  ==================================

@@ -97,3 +97,31 @@ Flat timing with the top, where hold inside the bank reads 4 to 6 ps worse,
 was not run: the bank keeps 9.4 ps. The top's early sign-off was run with the
 placement's views of the bank and passed its constraint checks. No run of the
 top has read the routed views yet.
+
+Second whole run
+----------------
+
+The top's RTL and the testbench changed after ``signoff-bank-1``: both resets
+are synchronized on assertion, the AXI request registers outlive a core reset,
+and the bench holds the interconnect in reset at power-up. The bank's RTL and
+layout did not change. The first whole run on the new bench failed its
+gate-level runs in every run and seed, because the flops' random power-up
+values put an AR and a write on AXI before the synchronizers had taken the
+reset, and the bench's memory took them::
+
+    FAIL  gatesim      0 of 24 items passed
+          fail synth/test=basic: ... case power-up: write to 68d8ccd0e0 strobes f3a7c988 from before a core reset, with no store outstanding then
+
+The ports and registers document now has the interconnect port held in reset
+at power-up, as AXI's reset rule has it, and the bench does so for the first 4
+``pclk`` cycles. ``signoff-bank-2`` (753eca3, layout of route-bank-5) then
+passed::
+
+    PASS  gatesim      24 of 24 items passed, 1493 s
+    PASS  drc          3 of 3 items passed, 1503 s
+    PASS  mutants      2 of 2 items passed, 1658 s
+    SIGNOFF PASS vmu_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal those of ``signoff-bank-1``: setup +45.2 ps, hold +9.4 ps,
+0.78% drop, 48.5 mW, 36.4 ps clock slew, mutants 28 of 30 and 18 of 20 with the
+survivors 15, 25, 91 and 106 of ``mutants_bank.rst``.

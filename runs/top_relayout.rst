@@ -54,6 +54,17 @@ flat timing, FF func and shift            hold +10.2 ps
 clock insertion and skew, flat at SS      501.1 ps, 82.2 ps over 31,179 pins
 clock wire on the trunk layers            top 95.6%, bank 95.7%
 SLVT share of the final netlists          top 1.9%, bank 1.2%
+scan shift on the routed layouts          top 12 of 12 chains, bank 2 of 2
+four-state reset run (RTL)                0 unknown of 29,664 samples
+starting utilization, arm channels        bank 53.95%, channels 10.39 um
 ========================================  ====================================
+
+The first scan run on the routed top failed the eight bank chains: their
+patterns left the top after 1,932 and 1,933 shifts, as the bank's report gives,
+but the check did not trace the top's scan inputs through the AND with
+``scan_en`` that the top puts ahead of each bank's scan input since check-scan-1.
+It now follows an AND whose other input comes from ``scan_en`` through buffers,
+and a copy of the routed netlist with that input moved to another net loses the
+chain.
 
 The sign-off of this layout is recorded in ``top_signoff.rst``.
