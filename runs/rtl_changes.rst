@@ -29,4 +29,10 @@ c18c1fb     each bank's reset from a register beside it         top placement: 5
                                                                 functional mode (-45 ps)
 6f9bec5     4 return credits per bank instead of 8              top size: the return FIFOs held 8,494 of 19,991 flops; the
                                                                 workload stays at 25,600 MB/s with 4
+5249ee7     AXI AR, AW and W registers cleared only with the    review case C12: a core reset withdrew an offered AXI
+            record, never forced low at the port                transfer, and W taken before AW shifted every later
+                                                                write's data by one store (``reset_axi_hold`` failed)
+5249ee7     both resets synchronized on assertion too, and      review case C14: the raw pin raced the clock into the
+            only the synchronized reset used                    record, the forced outputs and the clock-gate enables
+                                                                (``reset_axi_hold``, reset 50 ps before an edge, failed)
 ==========  ==================================================  ==========================================================
