@@ -834,6 +834,24 @@ The bank's grid ends in M6 straps, which are its supply pins. The top's M8 and
 M9 mesh reaches them through M7 vias and feeds the top's own cells through a grid
 like the bank's. The top's supply pins are its M9 straps.
 
+=====================  ===============================  =================================
+Layer                  Top, over its own cells          Over the banks and queue memories
+=====================  ===============================  =================================
+M8, M9                 1.6 um straps, 6.4 um pitch      the same
+M7                     0.544 um straps, 8.64 um pitch   0.544 um straps, 2.16 um pitch
+                                                        over the banks, 4.32 um over the
+                                                        memories
+M6                     0.288 um straps, 4.32 um pitch   the banks' pins; 2.16 um pitch
+                                                        over the memories
+=====================  ===============================  =================================
+
+Each bank draws its whole current, 48.5 mW at TT by its own sign-off run, at its
+29 M6 pins. On a grid with the M7 straps and the mesh at the pitch of the top's
+own cells, most of it ran sideways along those pins to the two M7 straps nearest
+each bank's middle, and the top's share of the drop came to 1.4% and 1.6%. The
+M7 straps over the banks at a quarter of that pitch and the mesh at half of it
+bring it under the 1.0% share.
+
 Static IR drop is limited to 2% per rail. Because the drops of the two levels add,
 the limit is shared as 1.0% in the bank, measured from its M6 pins, and 1.0% at
 the top, measured from its M9 pins. At the TT corner's 0.7 V each share is 7 mV.
