@@ -51,7 +51,7 @@ Run                 Level     What was run                                Result
 ==================  ========  ==========================================  ====================================================  =======  ==================================
 synth-top-2         vmu_top   synthesis with 4 return credits             41,219 cells, 15,759 flops, 1.2% SLVT                 eb934e1  ``top_signoff.rst``
 signoff-bank-1      vmu_bank  whole sign-off of route-bank-5              SIGNOFF PASS, 28 passed, 6 not applicable             69d6a99  ``bank_signoff.rst``
-signoff-bank-2      vmu_bank  whole sign-off of route-bank-5, new bench   SIGNOFF PASS, 27 passed, 7 not applicable             753eca3  ``bank_signoff.rst``
+signoff-bank-2      vmu_bank  whole sign-off of route-bank-5, new bench   SIGNOFF PASS, 27 passed, 7 not applicable             ee68262  ``bank_signoff.rst``
 signoff-top-1       vmu_top   whole sign-off of the top routed at 02:36   stopped after slack: slack, equiv, crossings pass;    5ab2bba  ``top_signoff.rst``
                                                                           electrical and structure fail
 signoff-top-2       vmu_top   whole sign-off of route-top-3               23 checks pass; electrical (2 pins at 157 ps) and     6305d75  ``top_signoff.rst``

@@ -114,7 +114,7 @@ reset, and the bench's memory took them::
 
 The ports and registers document now has the interconnect port held in reset
 at power-up, as AXI's reset rule has it, and the bench does so for the first 4
-``pclk`` cycles. ``signoff-bank-2`` (753eca3, layout of route-bank-5) then
+``pclk`` cycles. ``signoff-bank-2`` (ee68262, layout of route-bank-5) then
 passed::
 
     PASS  gatesim      24 of 24 items passed, 1493 s

@@ -11,9 +11,7 @@ L-shaped top `vmu_top`.
 
 ![The routed top vmu_top with its four banks](runs/images/vmu_top.png)
 
-**Status: not signed off.** The bank partition `vmu_bank` gave SIGNOFF PASS
-(run `signoff-bank-1`); the top `vmu_top` has not, so the design as a whole is
-not signed off. Every open item is listed in `signoff/pending` with its figure.
+**Status: both levels give SIGNOFF PASS.** The bank partition `vmu_bank` passed in run `signoff-bank-2` and the top `vmu_top`, with its four banks, in run `signoff-top-3`, each on layouts built by this repository's flow from its committed files, and the project's own checks pass on the same layouts. These runs were made level by level; a single `make signoff` from a clean checkout had not completed when this table was written. The open items in `signoff/pending` are the locked size limits, which are looser than the specification, and the segment load rate.
 
 ## Targets and results
 
@@ -24,21 +22,22 @@ estimate.
 
 | Target | Limit | `vmu_bank` | `vmu_top` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-bank-1`) | not signed off (`signoff-top-2`): electrical fails on 2 pins and static drop on both rails; 23 checks pass; DRC, mutants, levels, goals and record had not reported when this table was written |
-| Setup slack, SS with OCV, aging and 40 ps uncertainty | at least 0 | +45.2 ps (`signoff-bank-1`) | +29.4 ps flat across both levels (`check-flat-2`); slack check passes (`signoff-top-2`) |
-| Hold slack, FF with OCV, aging and 10 ps uncertainty | at least 0 | +9.4 ps (`signoff-bank-1`) | +9.4 ps flat (`check-flat-2`) |
-| Sustained load throughput, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s, also at 129 to 131 cycles (`signoff-bank-1`, the top's bench) | same run |
-| Clock insertion, port to every clock pin, flat at SS | at most 590 ps | 272.6 ps alone (`check-insertion-2`) | 485.4 ps flat (`check-insertion-2`) |
-| Clock skew, flat at SS | at most 100 ps | 51.0 ps alone (`check-insertion-2`) | 86.5 ps flat (`check-insertion-2`) |
-| Clock slew at the registers, TT | at most 60 ps (sign-off's ASAP7 bar) | 36.4 ps (`signoff-bank-1`) | clocks check passes (`signoff-top-2`) |
-| Clock wire above the leaf buffers on the trunk layers | at least 90% (M5-M6 bank, M6-M7 top) | 95.7% (`check-layers-2`) | **89.8%, missed** (`check-layers-2`) |
-| SLVT share of cells | at most 25% | 1.2% of the final netlist (`check-slvt-2`) | 1.9% (`check-slvt-2`) |
-| Starting utilization | 54% | 53.95% (`check-floorplan-1`) | |
-| Channel between the banks of an arm | at most 12 um | | 10.39 um (`check-floorplan-1`) |
-| Static IR drop per rail | 1.0% per level | 0.78% (`signoff-bank-1`) | **1.39% VDD, 1.56% VSS, missed** (`signoff-top-2`) |
-| Size (logic cells at synthesis) | 25,000 and 18,000 planned | 14,609 (`signoff-bank-1`) | about 42,100 (`synth-top-2`) |
-| Scan shift through every chain | every chain | 2 of 2 (`check-scan-1`, placed) | 12 of 12 (`check-scan-1`, placed) |
-| No control output unknown after reset | none | | 0 unknown (`check-reset-x-2`) |
+| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-bank-2`) | PASS (`signoff-top-3`) |
+| Setup slack, SS with OCV, aging and 40 ps uncertainty | at least 0 | +45.2 ps (`signoff-bank-2`) | +43.3 ps with the bank's views (`signoff-top-3`); +27.3 ps flat across both levels (`check-flat-3`) |
+| Hold slack, FF with OCV, aging and 10 ps uncertainty | at least 0 | +9.4 ps (`signoff-bank-2`) | +8.9 ps with the bank's views (`signoff-top-3`); +10.2 ps flat (`check-flat-3`) |
+| Sustained load throughput, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s, also at 129 to 131 cycles (`signoff-bank-2`, the top's bench) | 25,600 MB/s (`signoff-top-3`) |
+| Clock insertion, port to every clock pin, flat at SS | at most 590 ps | 272.6 ps alone (`check-insertion-2`) | 501.1 ps flat (`check-insertion-3`) |
+| Clock skew, flat at SS | at most 100 ps | 51.0 ps alone (`check-insertion-2`) | 82.2 ps flat (`check-insertion-3`) |
+| Clock slew at the registers, TT | at most 60 ps (sign-off's ASAP7 bar) | 36.4 ps (`signoff-bank-2`) | 37.2 ps (`signoff-top-3`) |
+| Clock wire above the leaf buffers on the trunk layers | at least 90% (M5-M6 bank, M6-M7 top) | 95.7% (`check-layers-3`) | 95.6% (`check-layers-3`) |
+| SLVT share of cells | at most 25% | 1.2% of the final netlist (`check-slvt-3`) | 1.9% (`check-slvt-3`) |
+| Starting utilization | 54% | 53.95% (`check-floorplan-2`) | |
+| Channel between the banks of an arm | at most 12 um | | 10.39 um (`check-floorplan-2`) |
+| Static IR drop per rail | 1.0% per level | 0.78% (`signoff-bank-2`) | 0.73% VDD, 0.59% VSS (`signoff-top-3`) |
+| Size (logic cells at synthesis) | 25,000 and 18,000 planned | 14,609 (`signoff-bank-2`) | 41,277 (`synth-top-3`) |
+| Mutants caught (all, control) | sign-off's bars | 28 of 30, 18 of 20 (`signoff-bank-2`) | 29 of 30, 20 of 20 (`signoff-top-3`) |
+| Scan shift through every chain | every chain | 2 of 2 (`check-scan-3`, routed) | 12 of 12 (`check-scan-3`, routed) |
+| No control output unknown after reset | none | | 0 unknown (`check-reset-x-3`) |
 
 The die outline that the floorplan uses is a box of 538.272 x 359.100 um with
 its northeast quarter notched for the lane array, 144,966 um2 inside the L. The
@@ -49,11 +48,12 @@ each run's record):
 
 | Run | Commit |
 |---|---|
-| `signoff-bank-1` | 69d6a99 |
-| `signoff-top-2` | 6305d75 (layout), with the bank of `signoff-bank-1` |
-| `check-flat-2`, `check-insertion-2`, `check-layers-2`, `check-slvt-2`, `check-reset-x-2` | c1ff4b4 |
-| `check-floorplan-1`, `check-scan-1` | 004ef0c, cf90a4e |
-| `synth-top-2` | eb934e1 |
+| `signoff-bank-2` | ee68262, on the layout of route-bank-5 |
+| `signoff-top-3` | e84ce4c, on the layout of eco-top-1 (b626c7f), with the bank of `signoff-bank-2` |
+| `check-flat-3`, `check-insertion-3`, `check-layers-3`, `check-slvt-3`, `check-floorplan-2` | b626c7f |
+| `check-scan-3`, `check-reset-x-3` | 55170eb, 5f7ace1 |
+| `check-insertion-2` (the bank alone) | c1ff4b4 |
+| `synth-top-3` | 48a5067 |
 
 ## Known shortfalls
 
@@ -62,14 +62,15 @@ each run's record):
   element. Unit-stride and strided loads are not affected.
 - A full-block store stream runs at about 12,800 MB/s, since the AXI master
   issues one write every two cycles with at most 8 outstanding.
-- The top maps to about 41,200 cells against the plan's 18,000, most of it in
+- The top maps to about 41,300 cells against the plan's 18,000, most of it in
   flops of the queues, the far-bank links and the write-through queue; the
   bank maps to about 14,600 against 25,000.
-- 89.8% of the top's clock wire above the leaf buffers lies on M6-M7, against
-  the 90% target.
-- The top's static drop is 1.39% on VDD and 1.56% on VSS against its 1.0%
-  share, worst over the banks, and two nets at the top are 7 ps over the
-  150 ps slew limit at SS.
+- Mutants that no port can show survive: the reset term of one write-through
+  queue entry's clock gate at the top, and four in the bank
+  (`runs/mutants_top.rst`, `runs/mutants_bank.rst`).
+- At power-up the outputs are undefined for the two or three clock cycles
+  before the synchronizers have taken the resets, so the interconnect port, the
+  control core and the lanes must be in reset then (integration notes).
 - The locked size limits (50,000 cells per bank, 36,000 at the top) are twice
   the specification's estimates, so the sign-off's size check is looser than
   the specification.
@@ -83,10 +84,10 @@ equivalence). `.ci/run` installs what else it uses and calls `make ci`.
 
 | Target | What it does |
 |---|---|
-| `make ci` | lock, design and bench checks of both levels, model self-tests, the bank's flow through global placement with its floorplan check, equivalence of that netlist, `signoff run --early` on both levels, and the project's own quick checks |
+| `make ci` | lock, design, bench and mutant checks of both levels, model self-tests, the bank's flow through global placement with its floorplan check, equivalence of that netlist, `signoff run --early` on both levels, and the project's own quick checks |
 | `make model` | the bank protocol models (outside CI) |
 | `make bench` | every testbench run on the RTL |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the top's ECO stage, then the whole sign-off of each level and the project's own checks |
 
 Build results go to `build/`, which is not committed.
 
