@@ -76,3 +76,54 @@ the flat skew from 130.9 to 86.5 ps and the insertion from 588.6 to 485.4 ps.
 The clock wire share misses its limit by 0.2 points. The wire that lies off
 M6-M7 is spread over the nets between the buffers behind the clock gates, most
 of it on M4 and M5, and is not yet mended.
+
+Third run
+---------
+
+``signoff-top-3`` ran on eco-top-1 (the ECO stage on route-top-5, layout of
+b626c7f, RTL with the synchronized reset assertion and the AXI request
+registers that outlive a core reset) with the bank of ``signoff-bank-2``, from
+commit e84ce4c. Every check passed::
+
+    PASS  electrical   13 of 13 items passed, 773 s
+    PASS  slack        36 of 36 items passed, 786 s
+    PASS  mutants      2 of 2 items passed, 967 s
+    PASS  ir           2 of 2 items passed, 2045 s
+    PASS  routing      6 of 6 items passed, 3168 s
+    PASS  drc          3 of 3 items passed, 4332 s
+          note: the deck ran on 389 of the die's 1944 windows; --seed draws others
+          note: 549779 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS vmu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+===============================  ==============  ==============  ==========
+Figure                           signoff-top-2   signoff-top-3   limit
+===============================  ==============  ==============  ==========
+setup slack, SS                  pass            +43.3 ps        0
+hold slack, FF                   pass            +8.9 ps         0
+slew over 150 ps at SS           2 pins          none            none
+static drop VDD                  1.39%           0.73%           1.0%
+static drop VSS                  1.56%           0.59%           1.0%
+clock slew at the registers      pass            37.2 ps (TT)    60 ps
+DRC markers beyond stock rules   not run         0               0
+mutants caught                   30 of 30 (CI)   29 of 30,       bars 26
+                                                 20 of 20        and 14
+power at TT, with the banks      \-              264.0 mW        (figure)
+===============================  ==============  ==============  ==========
+
+The slew came from the ``test_mode`` tree, which the flow's timer saw no slew
+on, and the ECO stage mends such nets on the routed database (``top_eco.rst``).
+The drop fell with the M7 straps over the banks at a quarter of the core's
+pitch and the M8 and M9 mesh at half of it (``top_power_grid.rst``). The
+surviving mutant is the reset term of a write-through queue entry's clock
+gate, which no port can show (``mutants_top.rst``).
+
+The first DRC runs on the top, on route-top-3 and on eco-top-1, left markers of
+rules outside the stock list (``GCUT.AUX.1``, ``M4.W.5``, ``V1.M2.EN.2`` and a few
+more) in their windows' files. All of them lay in the 0.6 um margins that the
+check cuts around each window, where a cell is cut through, and none counted.
+
+The own checks on the same layouts are recorded in ``top_relayout.rst``. No
+single ``make signoff`` from a clean checkout had completed when this record was
+written.
