@@ -121,8 +121,9 @@ gate, which no port can show (``mutants_top.rst``).
 
 The first DRC runs on the top, on route-top-3 and on eco-top-1, left markers of
 rules outside the stock list (``GCUT.AUX.1``, ``M4.W.5``, ``V1.M2.EN.2`` and a few
-more) in their windows' files. All of them lay in the 0.6 um margins that the
-check cuts around each window, where a cell is cut through, and none counted.
+more) in their windows' files. By the windows' extents read from their cut
+V1 shapes, all of them lay in the 0.6 um margins around the windows, and the
+check counted none of them (0 violations).
 
 The own checks on the same layouts are recorded in ``top_relayout.rst``. No
 single ``make signoff`` from a clean checkout had completed when this record was
