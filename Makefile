@@ -7,10 +7,12 @@ LEVELS := vmu_bank vmu_top
 
 export GRADE_DIR := $(ROOT)/build/grade
 TOOLS_GRADE := $(GRADE_DIR)
-TOOLS_THREADS := $(THREADS)
+# synthesis and equivalence run at a fixed thread count, so that a netlist repeats exactly
+TOOLS_THREADS := 4
 
-# the top's synthesis times paths into the bank by the bank's own view, once its flow has written one
-SYNTH_BANK_LIB ?= $(wildcard $(ROOT)/build/flow/vmu_bank/abstract/vmu_bank_SS.lib)
+# the top's synthesis times paths into the bank by the view of the bank's placement, which is built
+# first, so that a clean checkout synthesizes the same netlist as a working one
+SYNTH_BANK_LIB ?= $(ROOT)/build/flow/vmu_bank/abstract/vmu_bank_SS.lib
 
 .DEFAULT_GOAL := all
 .PHONY: all rtl-lint grade synth-bank synth-top equiv-bank equiv-bank-placed signoff-early signoff ci \
@@ -43,6 +45,8 @@ grade: $(GRADE_DIR)/done
 # synthesis and equivalence
 synth-bank: $(ROOT)/build/synth/vmu_bank/synth.v
 synth-top: $(ROOT)/build/synth/vmu_top/synth.v
+$(ROOT)/build/synth/vmu_top/synth.v: $(SYNTH_BANK_LIB)
+$(ROOT)/build/flow/vmu_bank/abstract/vmu_bank_SS.lib: $(ROOT)/build/flow/vmu_bank/abstract/vmu_bank.lef
 equiv-bank: $(ROOT)/build/equiv/vmu_bank/pass
 equiv-bank-placed: $(ROOT)/build/equiv/vmu_bank_placed/pass
 
