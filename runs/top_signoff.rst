@@ -125,6 +125,18 @@ more) in their windows' files. By the windows' extents read from their cut
 V1 shapes, all of them lay in the 0.6 um margins around the windows, and the
 check counted none of them (0 violations).
 
-The own checks on the same layouts are recorded in ``top_relayout.rst``. No
-single ``make signoff`` from a clean checkout had completed when this record was
-written.
+The own checks on the same layouts are recorded in ``top_relayout.rst``.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A first ``make signoff`` in a fresh clone synthesized the top without the
+bank's timing view: the Makefile took the placed bank's Liberty only where the
+file already existed when make started, and in a clean build it did not. The
+top then laid out another netlist, and its sign-off failed clock slew at TT on
+one clock gate pin (61.7 ps against 60 ps). The view is now a declared input of
+the top's synthesis, and synthesis runs at a fixed thread count. In a fresh
+clone of 5873375 (rebuild-1), ``make flow-vmu_bank-views`` and then
+``make flow-vmu_top-eco`` gave the bank's views and the top's netlist and final
+DEF of the ECO stage byte for byte equal to those that ``signoff-bank-2`` and
+``signoff-top-3`` judged.

@@ -11,7 +11,7 @@ L-shaped top `vmu_top`.
 
 ![The routed top vmu_top with its four banks](runs/images/vmu_top.png)
 
-**Status: both levels give SIGNOFF PASS.** The bank partition `vmu_bank` passed in run `signoff-bank-2` and the top `vmu_top`, with its four banks, in run `signoff-top-3`, each on layouts built by this repository's flow from its committed files, and the project's own checks pass on the same layouts. These runs were made level by level; a single `make signoff` from a clean checkout had not completed when this table was written. The open items in `signoff/pending` are the locked size limits, which are looser than the specification, and the segment load rate.
+**Status: both levels give SIGNOFF PASS.** The bank partition `vmu_bank` passed in run `signoff-bank-2` and the top `vmu_top`, with its four banks, in run `signoff-top-3`, each on layouts built by this repository's flow from its committed files, and the project's own checks pass on the same layouts. These runs were made level by level. A fresh clone rebuilds both layouts byte for byte (`rebuild-1`); a single `make signoff` in it had not completed when this table was written. The open items in `signoff/pending` are the locked size limits, which are looser than the specification, and the segment load rate.
 
 ## Targets and results
 
