@@ -59,6 +59,7 @@ signoff-top-2       vmu_top   whole sign-off of route-top-3               23 che
 signoff-top-3       vmu_top   whole sign-off of eco-top-1                 SIGNOFF PASS, 29 passed, 5 not applicable             e84ce4c  ``top_signoff.rst``
 rebuild-1           both      clean clone: make flow-vmu_bank-views,      top netlist and final DEF of the ECO stage identical  5873375  ``top_signoff.rst``
                               then make flow-vmu_top-eco                  to eco-top-1, bank views identical
+signoff-clean-1     both      make signoff in a fresh clone               SIGNOFF PASS at both levels                           5873375  ``top_signoff.rst``
 check-scan-1        both      scan shift through every chain, placed      bank 2 of 2 chains, top 12 of 12                      cf90a4e  ``check_scan_first.rst``
 check-floorplan-1   both      starting utilization and arm channels       bank 53.95%, channels 10.39 um                        004ef0c  ``check_floorplan_targets_first.rst``
 check-slvt-2        both      SLVT share of the final netlists            bank 1.2%, top 1.9%                                   c1ff4b4  ``check_slvt_first.rst``

@@ -140,3 +140,14 @@ clone of 5873375 (rebuild-1), ``make flow-vmu_bank-views`` and then
 ``make flow-vmu_top-eco`` gave the bank's views and the top's netlist and final
 DEF of the ECO stage byte for byte equal to those that ``signoff-bank-2`` and
 ``signoff-top-3`` judged.
+
+The whole ``make signoff THREADS=14`` then ran in a fresh clone of 5873375
+(``signoff-clean-1``), from an empty build folder through synthesis, both
+flows, the top's ECO stage and the sign-off of each level::
+
+    SIGNOFF PASS vmu_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS vmu_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check has nothing to compare in a clone outside the project's own
+folder. The run of the project's own checks that ends ``make signoff`` had not
+finished when this record was written.

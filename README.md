@@ -11,7 +11,7 @@ L-shaped top `vmu_top`.
 
 ![The routed top vmu_top with its four banks](runs/images/vmu_top.png)
 
-**Status: both levels give SIGNOFF PASS.** The bank partition `vmu_bank` passed in run `signoff-bank-2` and the top `vmu_top`, with its four banks, in run `signoff-top-3`, each on layouts built by this repository's flow from its committed files, and the project's own checks pass on the same layouts. These runs were made level by level. A fresh clone rebuilds both layouts byte for byte (`rebuild-1`); a single `make signoff` in it had not completed when this table was written. The open items in `signoff/pending` are the locked size limits, which are looser than the specification, and the segment load rate.
+**Status: signed off at both levels.** In a fresh clone of 5873375, `make signoff` rebuilt both levels to GDS, the top's ECO stage included, and the sign-off gave SIGNOFF PASS for `vmu_bank` and for `vmu_top` with its four banks (`signoff-clean-1`). Its run of the project's own checks had not ended when this was written; the same checks pass on the identical layouts (`check-*-3`). The figures below come from the level-by-level runs `signoff-bank-2` and `signoff-top-3` on those layouts. The open items in `signoff/pending` are the locked size limits, which are looser than the specification, and the segment load rate.
 
 ## Targets and results
 
@@ -48,6 +48,7 @@ each run's record):
 
 | Run | Commit |
 |---|---|
+| `signoff-clean-1` | 5873375, `make signoff` in a fresh clone |
 | `signoff-bank-2` | ee68262, on the layout of route-bank-5 |
 | `signoff-top-3` | e84ce4c, on the layout of eco-top-1 (b626c7f), with the bank of `signoff-bank-2` |
 | `check-flat-3`, `check-insertion-3`, `check-layers-3`, `check-slvt-3`, `check-floorplan-2` | b626c7f |
