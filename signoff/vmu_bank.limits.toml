@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_64x28 = 1.0
 macro_mw.fakeregfile_32x46 = 2.0
+
+# outline at RTL freeze: 128.712 x 127.980 um die at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16473

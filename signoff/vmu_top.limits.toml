@@ -81,3 +81,18 @@ macro_mw.fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "bench_sustained_load_mbps"
 min = 25600
+
+# sustained store throughput: unit-stride full-block stores, 128-cycle write round trip
+[[goal]]
+figure = "bench_sustained_store_mbps"
+min = 25600
+
+# segment load throughput: the lowest over the supported formats, 128-cycle read round trip
+[[goal]]
+figure = "bench_segment_load_mbps"
+min = 25600
+
+# outline at RTL freeze: the 538.272 x 359.100 um box that holds the L
+[[goal]]
+figure = "die_area_um2"
+max = 193294
