@@ -22,6 +22,7 @@ include tools/tools.mk
 -include protocol/protocol.mk
 -include tests/tests.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/checks/checks.mk
 
 all: synth-bank synth-top
@@ -84,8 +85,8 @@ signoff:
 # continuous integration
 # the bank is placed, its placed netlist proved equal to the RTL, and both levels' constraints judged early
 ci: grade
-	signoff run signoff/vmu_bank.toml --only lock,design,bench,mutants -j 8 --out build/signoff/vmu_bank.ci
-	signoff run signoff/vmu_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/vmu_top.ci
+	signoff run signoff/vmu_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/vmu_bank.ci
+	signoff run signoff/vmu_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/vmu_top.ci
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) flow-ci
 	$(MAKE) equiv-bank-placed
