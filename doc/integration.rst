@@ -3,156 +3,480 @@ Integration notes
 
 Weka-VMU is delivered as one hard macro, ``vmu_top``, for each vector core of the
 SoC. It contains four instances of the hardened bank partition ``vmu_bank`` and
-the top level's own logic and queue macros, and the SoC sees only ``vmu_top``.
-Every port, register and reset outcome is defined in the Weka-VMU ports and
+the top level's logic and queue memories, and the SoC sees only ``vmu_top``.
+The ports, registers and reset outcomes are defined in the Weka-VMU ports and
 registers document, and the internal design in the Weka-VMU specification. These
-notes cover what the chip integration needs beyond them.
+notes give what chip integration needs beyond them. Both levels were signed off
+in a fresh clone of 5873375 (``signoff-clean-1``). Each figure below names the
+run that gave it, as listed in the run table ("Runs"), or the document and
+section that state it.
 
 Outline
 -------
 
 The macro is an L: a 3:2 box whose northeast quarter is left open as a notch for
 the vector lane array, which consumes the load data and supplies the store data.
-The floorplan scripts derive the box from the bank's synthesized size. The box is
-538.272 by 359.100 um, so the notch is 269.160 by 179.550 um with its inner
-corner at the box's centre, and the L covers 144,966 um2. The LEF of each release
-gives the outline as built. The lane array should fill the notch so that its
-ports meet the lane pins near the inner corner.
+The box is 538.272 by 359.100 um. The inner corner of the notch lies at
+(269.112, 179.550) um from the box's southwest corner, so the notch is 269.160 by
+179.550 um and the L covers 144,966 um2 (Weka-VMU specification, section
+"Floorplan"). The top's logic fills the southwest quadrant, a north strip of
+50.22 um between that quadrant and the north-arm banks, and an east band of
+50.49 um along the notch's south edge. The unit has no rows, cells or wires in the
+notch. Its routing obstructions begin 0.2 um inside the notch on every layer, so
+that the lane pins can sit on the notch's edge.
 
 Pins
 ----
 
-=================================  ====================================================
-Ports                              Edge
-=================================  ====================================================
-``lane_ld_*``                      notch's west edge, within 50 um of the inner
-                                   corner, on M4, handshakes nearest the corner
-``lane_st_*``                      notch's west edge, within 50 um of the inner
-                                   corner, on M6, beside the load pins
-``axi_*``                          south edge, below the southwest quadrant, with
-                                   the handshakes within 12 um of the southwest
-                                   corner
-``cmd_*``, ``apb_*``, clocks,      west edge, with the resets and the command and
-resets, scan                       APB handshakes 60 to 80 um from the south edge
-=================================  ====================================================
+The floorplan scripts give each group of ports its edge, region and layer, and
+the pin placer orders the pins inside a region. The positions below are measured
+in the final DEF of the top's ECO stage in a build of 2f7c9c4, whose top was laid
+out against the views of the bank's placement. They equal those of the same
+build's placement, since pins do not move after it, and the final DEF of each
+hand-off layout gives their exact places. Distances along the west and south
+edges are counted from the box's southwest corner.
 
-Signals are routed on M1 to M7 inside the macro, and M8 and M9 carry its power
-mesh, so no SoC routing over the macro is planned.
+======================  ==================  ======  ============================  ===============================
+Ports                   Edge                Layer   Position                      Order
+======================  ==================  ======  ============================  ===============================
+``lane_ld_*``, 260      notch's west edge   M4      1.0 to 38.3 um above the      ``lane_ld_ready`` and
+                        (x = 269.112 um)            inner corner                  ``lane_ld_valid`` nearest the
+                                                                                  corner, data bit 0 upward,
+                                                                                  ``lane_ld_error`` and
+                                                                                  ``lane_ld_last`` farthest
+``lane_st_*``, 258      notch's west edge   M6      1.0 to 33.9 um above the      ``lane_st_ready`` and
+                                                    inner corner                  ``lane_st_valid`` nearest the
+                                                                                  corner, data bit 0 upward
+AXI valids and          south edge          M5      11.05 to 11.92 um             pairs of W, R, B, AW and AR
+readies, 10                                                                       from the west
+other ``axi_*``, 684    south edge          M5      12.0 to 267.1 um              pin placer (R data at 210.2
+                                                                                  to 267.1 um, W data at 149.1
+                                                                                  to 247.3 um)
+``rst_n``,              west edge           M4      79.4 to 80.0 um               ``rst_n``, ``preset_n``,
+``preset_n``, command                                                             ``cmd_valid``, ``cmd_ready``,
+and APB handshakes                                                                ``apb_psel``, ``apb_pready``,
+                                                                                  ``apb_penable`` from the south
+``clk``                 west edge           M4      169.74 um                     within 10 um below the inner
+                                                                                  corner's height
+``cmd_data``, 128       west edge           M4      12.0 to 177.2 um              pin placer
+other ``apb_*``, 78     west edge           M4      122.1 to 175.8 um             pin placer
+``pclk``,               west edge           M4      140.46 um, 145.07 um and      pin placer
+``test_mode``,                                      45.2 to 177.5 um
+``scan_*``, 25
+======================  ==================  ======  ============================  ===============================
+
+No pin lies on the north or east edge or on the notch's south edge. The lane
+store pins were kept off the notch's south edge, because their nets would have
+run through the mouth of the east band, which the east-arm banks' nets already
+fill.
 
 Clocks
 ------
 
-``clk`` runs at 800 MHz and is the LPDDR5-6400 command clock, the same clock as the
-AXI4 port of the interconnect, so the macro has no crossing on AXI4. ``pclk`` runs
-at 100 MHz and is asynchronous to ``clk``. The port budgets are counted from the
-mean clock arrival at the macro's port registers, and the clock latency inside the
-macro, up to 590 ps at SS with derates, is in its timing models. In scan shift
-both clocks run at 100 MHz.
+==========  ==============================  =============  ==============================================
+Clock       Functional mode                 Shift mode     Source
+==========  ==============================  =============  ==============================================
+``clk``     800 MHz (1.25 ns)               100 MHz        the LPDDR5-6400 command clock, also the clock
+                                                           of the AXI4 interconnect port, so AXI4 crosses
+                                                           no clock domain
+``pclk``    100 MHz (10 ns), asynchronous   100 MHz        the SoC's APB clock
+            to ``clk``
+==========  ==============================  =============  ==============================================
 
-Resets
-------
+The constraints put each clock's source at its pin, with no source latency, and
+assume a ``BUFx2_ASAP7_75t_R`` driver on both clock pins, as on the timed
+inputs. Both clocks carry 40 ps of setup and 10 ps of hold uncertainty (Weka-VMU
+specification, section "Timing set-up"). The SoC's clock jitter, and its skew
+between the partner registers of a port, must fit within that uncertainty.
 
-Both resets are active low and pass through two-flop synchronizers inside the
-macro on assertion and on release, so they need no timing relation to the clocks.
-A reset takes effect two or three cycles of its domain's clock after the pin
-falls, so the clock must run while it is asserted.
+The unit's insertion delay from the ``clk`` pin to every clock pin of both
+levels is 501.1 ps flat at SS with the late derates, and its skew 82.2 ps
+(``check-insertion-3``), against the specification's 590 ps and 100 ps. The port
+budgets count from the mean clock arrival at the unit's port registers, not from
+the ``clk`` pin, so the SoC must clock the partner registers of each port at that
+mean arrival, balancing its tree against the unit's latency. The run records do
+not give the mean arrival itself. The constraints take it from the layout, since
+after the clock tree every port delay refers to the register whose arrival is
+nearest the mean, and the sign-off holds the port registers within the kit's
+port-skew window of it.
 
-==========================  ========================================================
-Step                        Requirement
-==========================  ========================================================
-power-up                    assert ``rst_n`` and ``preset_n`` together for at least 4
-                            ``pclk`` cycles with both clocks running, and hold the
-                            AXI interconnect port in reset until the first of them
-                            is released
-reset of both domains       as at power-up
-release                     in either order
-core reset alone            at least 4 ``clk`` cycles; allowed at any time, with the
-                            interconnect running
-APB reset alone             at least 4 ``pclk`` cycles; allowed at any time
-==========================  ========================================================
+``pclk`` has no phase or frequency relation to ``clk``. Configuration and status
+cross between the domains by request-acknowledge handshakes through two-flop
+synchronizers, each path bounded to 1.25 ns (Weka-VMU specification, section
+"Clocks and clock-domain crossing"). Each clock must run while the reset of its
+domain is asserted.
 
-A core reset alone is safe while the interconnect, shared with the other cores,
-keeps running. An AR, AW or W that the macro has presented stays valid with its
-payload until the interconnect accepts it, also while ``rst_n`` is asserted, so
-no transfer is withdrawn and a write always leaves with its own address, data and
-strobes. ``axi_rready`` and ``axi_bready`` are low while the core is in reset, and
-after the reset the macro accepts and drops the responses of every transaction
-issued before or during it. A reset of both domains together clears the macro's
-record of outstanding transactions and its AXI request registers, so it must
-come with a reset of the interconnect port. At power-up the macro's outputs are
-undefined until its synchronizers have captured the resets, two or three cycles
-of each clock, so the control core, the lanes and the APB master must be in
-reset too, and the interconnect port must not leave its reset before the macro's
-resets are released.
+Port timing
+-----------
+
+The budgets below are outside the unit and are counted from the mean clock
+arrival at its port registers. Each applies to inputs and to outputs alike, and
+the minimum outside delay is 0 ps. They assume a
+``BUFx2_ASAP7_75t_R`` driver on each input and a 10 fF load on each output
+(Weka-VMU ports and registers, section "Timing at the ports").
+
+===============================  ==========  ========================================================
+Ports                            Clock       Outside delay
+===============================  ==========  ========================================================
+``lane_*``                       ``clk``     440 ps
+``cmd_*``                        ``clk``     560 ps
+``axi_*``                        ``clk``     625 ps
+``apb_*``                        ``pclk``    5 ns
+``scan_in``, ``scan_out``,       ``clk``     half the period (625 ps), bit 3 against ``pclk`` (5 ns)
+functional mode
+``rst_n``, ``preset_n``          its domain  asynchronous, given an arrival of 0 to 250 ps, with the
+                                             path to the first synchronizer flop bounded to 1.25 ns
+                                             and no hold check
+every port, shift mode           its clock   5 ns, half the 10 ns period
+===============================  ==========  ========================================================
+
+``scan_en`` and ``test_mode`` are held constant in functional mode and are not
+timed there.
+
+Resets and power-up
+-------------------
+
+``rst_n`` resets the core domain and ``preset_n`` the APB domain. Both are active
+low and asynchronous to both clocks. Each passes a two-flop synchronizer in its
+own domain on assertion and on release, so the pins need no timing relation to
+the clocks. Let edge e be the first edge of the domain's clock at which the
+synchronizer captures the pin low, and edge r the first at which it captures it
+high again. The forced outputs go low after edge e + 1 and the logic takes its
+reset values at edge e + 2. After release the outputs are freed after edge r + 1
+and the logic runs from edge r + 2. A reset pulse must last at least 4 cycles of
+its domain's clock, 5 ns for ``rst_n`` and 40 ns for ``preset_n``, with that
+clock running (Weka-VMU ports and registers, section "Resets").
+
+================================  ==========================================  ======================================
+Outputs                           While the reset is asserted                 After release
+================================  ==========================================  ======================================
+``cmd_ready``, ``lane_st_ready``  low from edge e + 2 of ``clk``              high no later than 8 ``clk`` cycles
+                                                                              after ``rst_n`` rises
+``lane_ld_valid``                 low from edge e + 2, and a presented        blocks of new commands only
+                                  block is withdrawn
+``axi_rready``, ``axi_bready``    low from edge e + 2                         after a core reset alone, stale
+                                                                              beats and responses are accepted
+                                                                              and dropped
+``axi_arvalid``,                  never forced low. A core reset alone        a held transfer completes first
+``axi_awvalid``, ``axi_wvalid``   holds a presented transfer with its
+                                  payload until its handshake and raises
+                                  no new one. A reset of both domains
+                                  clears them.
+``apb_pready``                    low from edge e + 2 of ``pclk``             at most two wait states on an
+                                                                              access that starts at once
+``scan_out``                      0 in functional mode                        0 in functional mode
+================================  ==========================================  ======================================
+
+At power-up every flop starts at an unknown value, and the outputs are undefined
+until each synchronizer has captured its asserted pin, up to edge e + 1 of each
+clock. The SoC must therefore follow this sequence.
+
+#. Start both clocks with ``rst_n`` and ``preset_n`` asserted. Hold the AXI
+   interconnect port in its own reset from no later than the assertion of the
+   unit's resets, and keep the control core, the vector lanes and the APB master
+   in reset, so that nothing takes the undefined outputs as transfers.
+#. Keep both resets asserted together for at least 4 ``pclk`` cycles. The AXI
+   master's record of outstanding transactions and its AR, AW and W registers are
+   cleared at most 3 ``pclk`` and 3 ``clk`` cycles after the later pin falls,
+   which those 4 cycles cover.
+#. Release the two resets in either order. The interconnect port must not leave
+   its reset before the first of them is released.
+#. Poll STATUS until ``config_landed`` reads 1, at most 16 ``pclk`` cycles after
+   the later reset ends, then program the APB registers.
+
+A later reset of both domains together clears the record again, so it must come
+with a reset of the interconnect port in the same way.
+
+A core reset alone is allowed at any time, with transactions outstanding, while
+the interconnect, shared with the other cores, keeps running. The unit never
+withdraws an AR, AW or W that it has presented, and it raises no new one from
+edge e + 2 until the reset ends. After the reset it accepts and drops the beats
+and responses of the reads and writes raised up to edge e + 1, keeps their IDs
+out of use until they have returned, and sets no ERROR bit for them. A write
+raised by edge e + 1 completes with its own address, data and strobes, and a
+store not yet raised by then is discarded. Commands, queued store data and pending
+loads are discarded too, so the control core and the lanes must take each
+command accepted up to edge e + 1 as lost (Weka-VMU ports and registers, section
+"Core reset alone").
+
+An APB reset alone returns the registers to their reset values while traffic
+continues. Refill-ahead is then off until the APB registers are programmed again.
+
+Lane array at the notch
+-----------------------
+
+The lane array fills the notch and meets the lane pins on the notch's west edge
+(see Pins), all in the ``clk`` domain with the 440 ps budget. To take one block
+per cycle the lanes must hold ``lane_ld_ready`` high.
+
+Load port
+^^^^^^^^^
+
+The unit raises ``lane_ld_valid`` with a block and holds it and the
+data until ``lane_ld_ready`` takes it. A core reset is the only exception, as it
+withdraws the block. The lanes may hold ``lane_ld_ready`` low for any time.
+Blocks arrive in command order and, within a command, in lane block order.
+``lane_ld_last`` marks the last block of a load command, and a load of length 0
+sends no block. A block with ``lane_ld_error`` high carries zero data, because a
+refill of its line failed, and the ERROR register tells which response it was.
+
+Store port
+^^^^^^^^^^
+
+``lane_st_ready`` depends only on room in the 64-block store data
+queue, so a store's blocks may arrive before, with or after its command. The
+blocks are matched to store commands in command order, each command taking
+exactly its number of lane blocks. A store command issues only once its data
+are in the queue, and commands issue in order, so the lanes must deliver a
+store's data without waiting for the load data of any later command. The port
+rules are given in full in the Weka-VMU ports and registers document (sections
+"Lane load port" and "Lane store port").
 
 AXI4 port
 ---------
 
-The port has a 40-bit address, 256-bit data and 7-bit IDs. Each of the four banks
-can have one read outstanding per pending-line entry, 96 reads with 24 entries,
-each a two-beat line, and the interconnect must deliver ``axi_rlast`` on the
-second beat only. Writes are single beats with ID 0, at most 8 outstanding. The
-macro presents one write at a time, with its address and data together, and the
-interconnect may accept the two in either order. The port has no lock, cache,
-protection, QoS, region or user signals, so the interconnect ties them to its
-defaults for normal, non-secure data accesses, and it widens the IDs to tell the
-eight cores apart.
-
-Scan
-----
-
-``scan_en``, ``test_mode``, ``scan_in[11:0]`` and ``scan_out[11:0]`` are at the
-top level. Bits 0 to 3 carry the top level's own chains and bits 4 to 11 the
-banks' chains, two per bank. In shift both ``scan_en`` and ``test_mode`` are high
-and the reset pins are held high. ``test_mode`` then releases the resets straight
-from the pins, and every clock gate is open. In functional operation both are
-held low, ``scan_out`` then reads 0 and ``scan_in`` is ignored. Chain lengths are
-given with the netlist of each release.
-
-Power
------
-
-The macro's supply pins are its M9 straps, on VDD and VSS. The SoC grid connects
-to them from above. Inside, the top's M8 and M9 mesh reaches each bank's M6
-straps through M7 vias. The static drop inside the macro is limited to 2% per
-rail, measured from the M9 pins, shared as 1.0% in the banks and 1.0% at the top.
-The SoC grid's drop down to the M9 pins is outside that limit. The macros alone
-draw about 104 mW, and the workload run's power report gives the whole figure.
-
-Hand-off
---------
-
-========================  ============================================================
-View                      Contents
-========================  ============================================================
-GDS                       the merged layout of ``vmu_top`` with the four banks and
-                          every SRAM
-LEF                       the abstract of ``vmu_top``: outline, pins and obstructions
-Liberty                   timing models of ``vmu_top`` at SS (setup), FF (hold) and
-                          TT (power)
-netlist                   the routed, scan-inserted Verilog netlist of both levels
-SPEF                      parasitics of both levels, extracted for each corner
-SDC                       constraints of ``vmu_top`` for the functional and shift modes
-========================  ============================================================
-
-The Makefile builds every view from the signed-off databases. The SRAM timing in
-the Liberty models rests on the SRAMs' typical views, scaled to each corner, and is
-an estimate.
+The port has a 40-bit address, 256-bit data and 7-bit IDs (``{bank, entry}``).
+Reads are two-beat INCR bursts of one line. With 24 pending-line entries per bank
+at most 96 reads are outstanding (Weka-VMU ports and registers, section "Reads"),
+and the interconnect must return ``axi_rlast`` low on the first beat and high on
+the second. Writes are single
+beats with ID 0, so their B responses return in order, and ``axi_bid`` is not
+read. How many writes may be outstanding, and how AW and W are presented, are
+given in the Weka-VMU ports and registers document (section "Writes"). The port
+has no lock, cache, protection, QoS, region or user signals, so the interconnect
+drives its defaults for them, and it widens the IDs to tell the eight cores
+apart.
 
 APB programming
 ---------------
 
-The refill-ahead unit is off after reset, and the macro executes commands
+The refill-ahead unit is off after reset, and the unit executes commands
 correctly without any programming. To enable it:
 
 #. After any reset, poll STATUS until ``config_landed`` (bit 0) reads 1.
 #. Read ID and check 0x564D5531.
 #. Write RA_RESERVE, if a value other than 2 is wanted.
 #. Write RA_DISTANCE with at least (R + 8) / 2 lines for a memory round trip of
-   R ``clk`` cycles. The workload run uses 128 lines for R = 128.
+   R ``clk`` cycles, where 8 cycles is the unit's estimated overhead
+   (Weka-VMU specification, section "Sizing and throughput"). The workload run
+   uses 128 lines for R = 128.
 #. Write 1 to CTRL to set ``ra_enable``.
 
 The settings may be changed at any time, also during traffic. A change affects
 only how far the refill-ahead unit runs ahead, never the data. When a lane block
 arrives with ``lane_ld_error``, ERROR tells which response caused it. Write 1 to
 each bit that was read as set to clear it.
+
+Power
+-----
+
+The unit has one supply, VDD, with its ground VSS. Its supply pins are the M9
+straps of its M8 and M9 mesh, 1.6 um wide, with a strap of each net every 6.4 um
+and the two nets 3.2 um apart, over the whole L and nowhere over the notch. The
+SoC's grid connects to them from above. Inside, the mesh reaches each bank's M6
+supply pins through M7 straps and feeds the top's cells through a grid like
+the bank's (Weka-VMU specification, section "Power").
+
+=====================================  =============  ====================================
+Consumer                               Power at TT    Source
+=====================================  =============  ====================================
+``vmu_top`` with its four banks        264.0 mW       ``signoff-top-3``
+each ``vmu_bank``                      48.5 mW        ``signoff-bank-2``
+top's cells and queue memories         70.0 mW        difference of the two rows above
+memories, within the figures above     104 mW         the specification's assumed macro
+                                                      power
+=====================================  =============  ====================================
+
+The sign-off takes the power at TT from the workload run's activity on the final
+netlist. VSS returns the whole VDD current, about 377 mA at the TT corner's
+0.7 V, derived from the 264.0 mW. The sign-off runs record the total only, not its
+split into internal, switching and leakage power.
+
+Static drop is limited to 2% per rail from the SoC's supply to the cells, and
+the drops of the levels add. The specification gives the bank 1.0% below its M6
+pins and the top 1.0% below its M9 pins (Weka-VMU specification, section
+"Power"). The unit's measured drops are smaller, and the SoC's grid may take the
+rest of the 2% down to the M9 pins.
+
+======  ====================  ====================  ===========  ========================
+Rail    Bank, from its M6     Top, from its M9      Unit         Left to the SoC's grid
+        pins                  pins
+======  ====================  ====================  ===========  ========================
+VDD     0.78%                 0.73%                 1.51%        0.49% (3.4 mV at 0.7 V)
+VSS     0.78%                 0.59%                 1.37%        0.63% (4.4 mV at 0.7 V)
+======  ====================  ====================  ===========  ========================
+
+The bank's figure comes from ``signoff-bank-2``, whose record gives one drop for
+both rails, and the top's from ``signoff-top-3``. Adding the two worst points,
+which lie at different places, overstates the unit's drop, so the SoC's share is
+on the safe side. The share follows the layouts of those runs and is taken again
+from each signed-off run.
+
+Routing layers
+--------------
+
+==============  =============  ============  ================================================
+Level           Signals        Clock trunks  Power
+==============  =============  ============  ================================================
+``vmu_bank``    M2 to M6       M5, M6        M1 and M2 rails, M5 straps, M6 straps that are
+                                             its supply pins
+``vmu_top``     M2 to M7       M6, M7        M1 and M2 rails, M5, M6 and M7 straps, M8 and
+                                             M9 mesh with its supply pins on M9
+==============  =============  ============  ================================================
+
+M1 carries only cell pins and rails at both levels. A bank blocks M1 to M6 over
+its area, and the top crosses it on M7 and above. The unit takes all layers up
+to M9 over the whole L. M8 and M9 hold only its power mesh, but the gaps between
+the straps are not offered to SoC signals, because the unit's extraction, timing
+and DRC saw no other wire there. SoC signals may cross the L only above M9, and
+the notch is free on every layer.
+
+Scan
+----
+
+Both levels have full scan. ``vmu_top`` brings its 4 chains and the 2 chains
+of each bank out on ``scan_in[11:0]`` and ``scan_out[11:0]``.
+
+=========================  ==========================  ======  =========
+Scan port bits             Chain                       Clock   Flops
+=========================  ==========================  ======  =========
+0, 1 and 2                 the top's chains 0 to 2     clk     5,225 each
+3                          the top's chain 3           pclk    83
+4 + 2b                     chain 0 of bank b           clk     1,932
+5 + 2b                     chain 1 of bank b           clk     1,933
+=========================  ==========================  ======  =========
+
+The lengths come from the stitching reports of the placements in the build of
+2f7c9c4. The top's four chains hold its 15,758 flops, the count of
+``synth-top-3``, and the bank's lengths equal those that ``check-scan-3`` shifted
+on the routed layouts. Chains are stitched after placement, so each netlist
+gives its lengths.
+
+In shift, ``scan_en`` and ``test_mode`` are held high, both reset pins are held
+high, and ``clk`` and ``pclk`` both run at 100 MHz. ``test_mode`` releases the
+resets straight from the pins, past the synchronizers, and ``scan_en`` opens every
+clock gate. Each chain shifted its pattern through at exactly its length and not
+inverted on the routed layouts of both levels (``check-scan-3``). In functional
+operation ``scan_en`` and ``test_mode`` are held low, each ``scan_out`` bit
+reads 0, because each chain ends in an AND with ``scan_en``, and ``scan_in`` is
+ignored.
+
+Bank views
+----------
+
+The bank is hardened once, and the top places its views four times.
+
+=====================  ===============  ============================================  =============================================
+View                   Corners          Written from                                  Read at the top by
+=====================  ===============  ============================================  =============================================
+``vmu_bank.lef``       one              the routed layout, an abstract with its       the floorplan, placement and routing, and
+                                        occupied layers blocked whole                 the sign-off
+``vmu_bank_SS.lib``,   SS, TT and FF    the routed layout with its parasitics, one    the flow at SS (setup) and FF (hold), and the
+``_TT.lib``,                            session a corner with only that corner's      sign-off at all three corners (TT for power)
+``_FF.lib``                             libraries loaded
+``vmu_bank.gds``       none             the bank's final layout                       the stream-out, which merges it into the
+                                                                                      top's GDS
+=====================  ===============  ============================================  =============================================
+
+The timing models come from the bank's constraints without port drivers,
+since a model would otherwise count the driver into every arc. They include the
+clock latency inside the bank, so the top gives only the latency up to the
+bank's ``clk`` pin, and they leave ``scan_en`` free, so that they hold the scan
+arcs for the top's shift mode. The top's synthesis times paths into the bank by
+the SS model of the bank's placement. The memory arcs in the models rest on the
+kit's typical-only memory views scaled to the corner (by 1.49 at SS and 0.71 at
+FF, Weka-VMU specification, section "Timing set-up"), so they are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the bank's routed views first and then the top through
+its ECO stage, by the flow's rules, and collects the views of each level in
+``build/handoff/vmu_bank/`` and ``build/handoff/vmu_top/``.
+
+=================================  ===========================  =========================================
+View                               Levels                       Contents
+=================================  ===========================  =========================================
+GDS                                both                         the final layout, the top's from its ECO
+                                                                stage with the four banks merged in
+netlist                            both                         the final Verilog netlist, with scan
+SPEF                               both                         the sign-off's extraction of the final
+                                                                layout at SS, TT and FF
+SDC                                both                         the constraints of the ``func`` and
+                                                                ``shift`` modes at each corner, flattened
+                                                                as the sign-off reads them
+LEF and Liberty                    ``vmu_bank``                 the bank views above, Liberty at SS, TT
+                                                                and FF
+grade set-up                       both                         the tightened cell Liberty and scaled
+                                                                memory views of each corner, the derates
+                                                                of each corner, the layer parasitics and
+                                                                the clock trunk layers, as the build
+                                                                derives them from the installed kit
+clock wire by layer                both                         the clock wire of each layer, above the
+                                                                leaf buffers and at the leaves, with the
+                                                                trunk layers' share against 90%
+manifest                           one for both                 every view with its path, size, SHA-256
+                                                                and the commit it was built from
+=================================  ===========================  =========================================
+
+No abstract or timing model of ``vmu_top`` itself is among the views. The SoC
+takes the outline and pins from the top's final DEF or GDS, and times the ports
+from the netlist, the SPEF and the SDC.
+
+Known shortfalls
+----------------
+
+The lane ports are specified for one 256-bit block per cycle, 25,600 MB/s, for
+unit-stride and segment loads (Weka-VMU ports and registers, section
+"Throughput"), and the sign-off limits set the same goal for a sustained stream
+of full-block stores. The table gives the figure that stands today for each
+stream with its source, and is updated with each signed-off run.
+
+=============================  ============  ==========================================  ==================================
+Stream                         Goal          Figure today                                Source
+=============================  ============  ==========================================  ==================================
+unit-stride loads, read        25,600 MB/s   25,600 MB/s, measured by the workload       ``signoff-top-3``
+round trip of 128 cycles                     run
+segment loads, read round      25,600 MB/s   one lane block every E cycles, from         README, "Known shortfalls", and
+trip of 128 cycles                           800 MB/s for 8-bit to 6,400 MB/s for        the sign-off's open items,
+                                             64-bit elements, derived and not            derived from the corner turn
+                                             measured                                    at one element per cycle
+full-block store stream,       25,600 MB/s   about 12,800 MB/s while B responses keep    README, "Known shortfalls",
+write round trip of 128                      fewer than 8 writes outstanding, and        Weka-VMU ports and registers,
+cycles                                       about 1,600 MB/s at a write round trip of   "Throughput", and the sign-off's
+                                             128 cycles, derived and not measured        open items
+segment stores                 none set      one memory block every E cycles, since      Weka-VMU specification,
+                                             the assembly takes one element per cycle    "Segment buffer"
+=============================  ============  ==========================================  ==================================
+
+The other shortfalls are these.
+
+=================================  ==========================================  ===================================
+Shortfall                          Figure                                      Source
+=================================  ==========================================  ===================================
+size of the top                    41,277 cells against the planned 18,000     ``synth-top-3``
+size of the bank                   14,609 cells against the planned 25,000     ``signoff-bank-2``
+size limits of the sign-off        50,000 cells per bank and 36,000 at the     README, "Known shortfalls"
+                                   top, twice the specification's estimates
+mutants that no port can show      one at the top (29 of 30 and 20 of 20       ``signoff-top-3``,
+                                   caught), four in the bank (28 of 30 and     ``signoff-bank-2``
+                                   18 of 20)
+outputs at power-up                undefined up to edge e + 1 of each clock,   Weka-VMU ports and registers,
+                                   two or three cycles                         "Resets"
+memory timing                      each memory arc is an estimate, scaled      Weka-VMU specification, "Timing
+                                   from typical-only views                     set-up"
+memory layouts                     the kit's memories have no layout, so the   the flow settings of both levels
+                                   GDS holds them as empty cells
+clock-net transition at SS         three clock buffer inputs behind the top's  "Top slew ECO and clock trunk
+                                   clock gates at 75.7 to 81.4 ps by the       layers", "Unchecked"
+                                   flow's extraction, against 75 ps, which
+                                   the sign-off passed
+DRC coverage of the top            the deck ran on 389 of the die's 1,944      ``signoff-top-3``
+                                   windows
+scan capture                       not simulated, shift only                   "First scan shift of the placed
+                                                                               levels", "Not checked"
+mean clock arrival at the port     not recorded in the run records             Clocks above
+registers
+abstract and timing model of the   not built                                   Hand-off views above
+top
+=================================  ==========================================  ===================================
