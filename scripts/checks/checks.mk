@@ -19,9 +19,10 @@ CHECKS_RTL = $(CHECKS_ROOT)/rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(sort $(wi
   check-slvt-vmu_bank check-slvt-vmu_top check-slvt-bad
 
 checks: check-slvt-vmu_bank check-slvt-vmu_top check-reset-x check-scan-vmu_bank check-scan-vmu_top \
-  check-clock-layers-vmu_bank check-clock-layers-vmu_top check-floorplan-targets check-flat-timing check-clock-insertion
+  check-clock-layers-vmu_bank check-clock-layers-vmu_top check-floorplan-targets check-flat-timing check-clock-insertion \
+  check-clock-slew-vmu_bank check-clock-slew-vmu_top
 checks-bad: check-slvt-bad check-reset-x-bad check-scan-bad \
-  check-clock-layers-bad check-floorplan-targets-bad check-flat-timing-bad check-clock-insertion-bad
+  check-clock-layers-bad check-floorplan-targets-bad check-flat-timing-bad check-clock-insertion-bad check-clock-slew-bad
 
 # routed results of each level, the top's from its ECO stage
 checks_results = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/$(2)
@@ -276,3 +277,59 @@ check-clock-insertion-bad:
 	grep -q "^FAIL clocks not propagated: clk" $(CHECKS_BUILD)/insertion_bad/check.log
 	grep -q "^CHECK clock_insertion_bad FAIL" $(CHECKS_BUILD)/insertion_bad/check.log
 	@echo "the insertion check failed the session with ideal clocks, as it should"
+
+# transition at every pin of every clock net at SS, on the final netlist and parasitics that each level's
+# sign-off run extracted. The top reads the bank's slow view as the sign-off does, so the bank's inner
+# clock nets are judged at the bank level.
+CHECKS_SIGNOFF_vmu_bank ?= $(CHECKS_ROOT)/build/signoff/vmu_bank
+CHECKS_SIGNOFF_vmu_top ?= $(CHECKS_ROOT)/build/signoff/vmu_top
+CHECKS_BANK_VIEWS ?= $(CHECKS_FLOW)/vmu_bank/views
+CHECKS_SLEW_BLOCKS_vmu_bank =
+CHECKS_SLEW_BLOCKS_vmu_top = $(CHECKS_BANK_VIEWS)/vmu_bank_SS.lib
+CHECKS_CLOCK_SLEW_LIMIT = 75
+
+# level, folder, parasitics, limit
+checks_slew_session = rm -rf $(2) && mkdir -p $(2) && \
+  SLEW_LEVEL=$(1) SLEW_NETLIST=$(CHECKS_SIGNOFF_$(1))/layout/final.v SLEW_SPEF=$(3) \
+  SLEW_SDC=$(CHECKS_ROOT)/constraints/$(1).sdc SLEW_BLOCK_LIBS="$(CHECKS_SLEW_BLOCKS_$(1))" SLEW_LIMIT=$(4) \
+  SLEW_OUT=$(2) GRADE_DIR=$(CHECKS_GRADE) $(call timer_run,$(CHECKS_SCRIPTS)/clock_slew.tcl,$(2)/session.log) \
+  || { tail -5 $(2)/session.log; false; }
+# level, check name
+checks_slew_inputs = for file in $(CHECKS_SIGNOFF_$(1))/layout/final.v $(CHECKS_SIGNOFF_$(1))/parasitics/SS.spef \
+    $(CHECKS_SLEW_BLOCKS_$(1)) $(CHECKS_GRADE)/done; do \
+    test -f $$file || { echo "CHECK $(2) FAIL no $$file"; exit 1; }; \
+  done
+checks_slew_judge = $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/clock_slew.py --name $(1) --run $(2) --clocks $(CHECKS_CLOCK_PORTS_$(3))
+
+define checks_clock_slew
+.PHONY: check-clock-slew-$(1)
+check-clock-slew-$(1):
+	$$(call checks_slew_inputs,$(1),clock_slew_$(1))
+	status=0; \
+	$$(call checks_slew_session,$(1),$(CHECKS_BUILD)/clock_slew_$(1),$(CHECKS_SIGNOFF_$(1))/parasitics/SS.spef,$(CHECKS_CLOCK_SLEW_LIMIT)) \
+	  || status=1; \
+	$$(call checks_slew_judge,clock_slew_$(1),$(CHECKS_BUILD)/clock_slew_$(1),$(1)) || status=1; \
+	exit $$$$status
+endef
+$(foreach level,vmu_bank vmu_top,$(eval $(call checks_clock_slew,$(level))))
+
+# the bank's session against a limit of 20 ps must fail on its pins, and with parasitics for only its
+# first 2,000 nets it must fail on the clock nets left without them
+CHECKS_SLEW_BAD = $(CHECKS_BUILD)/clock_slew_bad
+.PHONY: check-clock-slew-bad
+check-clock-slew-bad:
+	$(call checks_slew_inputs,vmu_bank,clock_slew_bad)
+	rm -rf $(CHECKS_SLEW_BAD)
+	$(call checks_slew_session,vmu_bank,$(CHECKS_SLEW_BAD)/limit,$(CHECKS_SIGNOFF_vmu_bank)/parasitics/SS.spef,20)
+	! $(call checks_slew_judge,clock_slew_bad_limit,$(CHECKS_SLEW_BAD)/limit,vmu_bank) > $(CHECKS_SLEW_BAD)/check.log
+	awk '/^\*D_NET/ && ++nets > 2000 { exit } { print }' $(CHECKS_SIGNOFF_vmu_bank)/parasitics/SS.spef \
+	  > $(CHECKS_SLEW_BAD)/cut.spef
+	! ( $(call checks_slew_session,vmu_bank,$(CHECKS_SLEW_BAD)/cut,$(CHECKS_SLEW_BAD)/cut.spef,$(CHECKS_CLOCK_SLEW_LIMIT)) )
+	grep -q "^CLOCK_SLEW [0-9]* clock nets without parasitics" $(CHECKS_SLEW_BAD)/cut/session.log
+	! $(call checks_slew_judge,clock_slew_bad_cut,$(CHECKS_SLEW_BAD)/cut,vmu_bank) >> $(CHECKS_SLEW_BAD)/check.log
+	cat $(CHECKS_SLEW_BAD)/check.log
+	grep -q "^FAIL .* over 20 ps$$" $(CHECKS_SLEW_BAD)/check.log
+	grep -q "^CHECK clock_slew_bad_limit FAIL" $(CHECKS_SLEW_BAD)/check.log
+	grep -q "^FAIL [0-9]* clock nets without parasitics" $(CHECKS_SLEW_BAD)/check.log
+	grep -q "^CHECK clock_slew_bad_cut FAIL" $(CHECKS_SLEW_BAD)/check.log
+	@echo "the clock slew check failed the 20 ps limit and the cut parasitics, as it should"
