@@ -44,6 +44,7 @@
       "rtl/vmu_return_arbiter.sv",
       "rtl/vmu_load_queue.sv",
       "rtl/vmu_segment_buffer.sv",
+      "rtl/vmu_corner_turn.sv",
       "rtl/vmu_store_queue.sv",
       "rtl/vmu_write_queue.sv",
       "rtl/vmu_ldq_ram.sv",

@@ -184,13 +184,15 @@ whatever the order in which the banks produce them. ``lane_ld_error`` is high on
 a block when any byte of it would come from a line whose refill ended with an
 error response, and the block's data are then all zero. The lanes may hold
 ``lane_ld_ready`` low for any time. A slot of the 128-slot load data queue holds
-one memory block read, so a unit-stride or segment lane block takes one slot and
-a strided lane block takes one slot per element. Loads continue to issue while
-fewer than 128 reads wait in the queue. The read side takes reads out of the
-queue ahead of the lanes into three registers, which hold two memory block reads
-and the lane block that waits for the lanes. While the lanes stall, a unit-stride
-load therefore has at most 131 blocks issued beyond the last block that the lanes
-took.
+one memory block read, so a unit-stride lane block takes one slot, a segment
+group takes one slot for each memory block that it touches, and a strided lane
+block takes one slot per element. Loads continue to issue while fewer than 128
+slots are taken. Behind the queue the unit holds the lane block that waits for
+the lanes and up to two segment groups, whose slots are already free again.
+Let the lanes take k lane blocks of a load and then stall, and number the
+load's memory blocks from 0 in address order. No block beyond block k + 130 of a
+unit-stride load is then issued, and none beyond block k + 2F + 128 of a segment
+load.
 
 Lane store port
 ---------------
@@ -411,9 +413,10 @@ the lanes have taken k blocks and then hold ``lane_ld_ready`` low. The access
 unit then issues no block beyond block k + 130 (see Lane load port) and reaches
 no line beyond line (k + 130) div 2, so no line beyond line
 (k + 130) div 2 + RA_DISTANCE is fetched, with RA_DISTANCE taken as 0 while
-``ra_enable`` is 0. In a bank whose entries are all taken by refill-ahead
-fetches, at most ``PENDING_LINES - RA_RESERVE`` reads with that bank's
-``axi_arid[6:5]`` are outstanding.
+``ra_enable`` is 0. In a stream of segment loads of F fields the same holds
+with k + 2F + 128 in place of k + 130. In a bank whose entries are all taken by
+refill-ahead fetches, at most ``PENDING_LINES - RA_RESERVE`` reads with that
+bank's ``axi_arid[6:5]`` are outstanding.
 
 Cache policy
 ------------
@@ -628,6 +631,14 @@ write-through queue has room for them (8 stores). Because writes leave at most
 one every two cycles (see Writes), a sustained store stream runs at one memory
 block every two cycles, or 12,800 MB/s in full blocks, provided that B responses
 return fast enough to keep fewer than 8 writes outstanding.
+
+Segment loads keep this rate for every element width and field count, and from
+one command to the next. The first lane block of a segment group can leave only
+once all memory blocks of the group have been read. Where a group that touches B
+memory blocks follows a group of L lane blocks and B is larger than L, the port
+is therefore idle for B - L cycles before the new group, when the group's memory
+blocks are read at one per cycle. A unit-stride lane block counts as a group of
+one here.
 
 The workload run measures this figure. It streams unit-stride loads of 64-bit
 elements, 8,192 blocks (256 KB) over four commands of 2,048 blocks, so no line

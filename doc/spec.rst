@@ -28,7 +28,7 @@ address bits [7:6]. A bank looks the access up in its tags and its pending-line
 table. A load hit reads the data array and returns the block, with its slot, to
 the return arbiter, which writes it into the load data queue. The read side of
 the queue delivers blocks to the lanes in slot order, through the segment buffer,
-which packs strided elements and corner-turns segment fields.
+which packs strided elements and corner-turns segment loads.
 
 A load miss allocates a pending-line entry and a victim way, and the bank sends a
 line fetch to the AXI master, which issues the read. The two R beats are routed
@@ -113,8 +113,8 @@ top        return arbiter          four return FIFOs of ``RET_CREDITS`` entries,
 top        load data queue         four 128x64 1R1W macros, 128 slots of 256 bits, written by
                                    slot and read in slot order
 top        segment buffer          the read side of the load data queue, which packs strided
-                                   elements and corner-turns segment fields into the lane
-                                   block register
+                                   elements into the lane block register and corner-turns
+                                   segment loads in a buffer of two 2,048-bit flop banks
 top        store data queue        four 64x64 1R1W macros, 64 blocks of 256 bits, with the
                                    assembly register of segment stores
 top        write-through queue     8 formatted store blocks, from issue until the AXI master
@@ -418,31 +418,109 @@ Segment buffer
 The load data queue holds one memory block per slot. The read side keeps its own
 queue of 8 load commands in flight and walks the current command, reading one
 slot per cycle, and only a slot that the access unit has reserved and the return
-arbiter has filled. For unit-stride loads a slot is a lane block, passed whole
-with the tail bytes past the command's end set to zero. For strided loads each
-element has its own slot, and the read side takes each element from its offset
-in its slot and writes it into the lane block register at its byte lanes, E
-elements to a lane block. For segment loads the group's F slots hold F consecutive
-memory blocks, and the read side reads field f of each of the group's segments in
-turn from its slot and writes it into lane block f. The group's slots are freed
-together when its last element has been read. A lane block is sent with
-``lane_ld_error`` and zero data when any of its source slots came from a failed
-refill.
+arbiter has filled. Each read passes the queue's output register and a data
+register. A unit-stride block then goes whole into the lane block register, with
+the bytes past the command's end set to zero. A strided load reads one slot per
+element and writes each element into the lane block register at its byte lanes,
+E elements to a lane block. A segment load reads the touched memory blocks of
+each group in address order, one slot each, into the corner-turn buffer, which
+sends the group's F lane blocks to the lane block register. The lane block
+register drives the lane load port directly, and a block sent with
+``lane_ld_error`` holds zero data in it.
 
-Each read passes the queue's output register, an element register and the lane
-block register, which is written a byte lane at a time. A slot is free once it has
-been read, so the three registers hold up to three blocks beyond the 128 slots.
-Because a segment load is corner-turned one element per cycle, its lane blocks
-leave at most once every E cycles, as those of a strided load do. This falls short
-of the one block per cycle that the ports and registers document gives for
-segment loads (section "Throughput").
+Corner-turn buffer
+^^^^^^^^^^^^^^^^^^
+
+A group of E segments is an E by F matrix of elements, stored row by row in F
+memory blocks, and lane block f is its column f. The buffer has two banks of
+eight 256-bit rows in flops. Memory block m of a group is written into row m of
+the fill bank. When the group's last touched block has been written, the fill
+bank is copied into the drain bank in the cycle in which the drain bank's last
+lane block goes to the lane block register, or at once if the drain bank is
+empty, and the next group fills behind it.
+
+Row m is written rotated by floor(m / R) elements toward the higher byte lanes,
+where R = F / gcd(E, F) is the number of memory blocks after which a segment
+starts on a block boundary again. The rotation puts the E elements of each field
+in E different byte columns, so lane block f is read in one cycle:
+
+#. each byte column takes the row that holds its element of field f,
+#. the columns are rotated by f elements toward the lower byte lanes,
+#. each lane byte takes the rotated byte at a position that depends only on F
+   and w.
+
+The rows that the columns take for lane block 0 are a fixed table of the format.
+For the next lane block each column takes the row of the column one element
+below it, or the row after that where that element was the last of its row. The
+rows are registered for each lane block, so the read starts from flops.
+
+Lanes of the segments that a short last group lacks are sent as zero. Each fill
+row keeps the failed flag of its slot. A lane block is sent with
+``lane_ld_error`` and zero data when one of its elements lies in a row whose slot
+came from a failed refill. With 8-byte elements and more than four fields, a
+field skips rows, and only the rows that hold its elements count.
+
+==========================================================  =========
+Event                                                       Cycle
+==========================================================  =========
+last memory block of the group in the data register,        0
+written into its fill row at the end of the cycle
+fill bank copied into the drain bank                        1
+lane block f on the lane load port                          3 + f
+==========================================================  =========
+
+A unit-stride block in the data register in cycle 0 is on the port in cycle 1,
+so a group's first lane block leaves two cycles later than a unit-stride block
+read in the same cycle as the group's last memory block. The table assumes that
+the drain bank is free by cycle 1 and that the lanes take every block.
+
+The drain bank sends one lane block per cycle while the fill bank takes one
+memory block per cycle, so a stream of groups of one format leaves at one lane
+block per cycle. Where the format changes, the port waits only as long as the
+new group's first lane block waits for its memory blocks (ports and registers
+document, section "Throughput"). A unit-stride block that arrives while the
+buffer holds a group enters it as a group of one field of 1-byte elements, so
+that it waits there and not ahead of the next group. A strided element that
+follows a segment load waits in the data register until the buffer has sent
+every lane block before it.
+
+A slot whose block is written into the fill bank is free from then on. A slot
+whose block goes straight to the lane block register is free once the lanes
+have taken that lane block, and the slots of a strided lane block are freed
+together when the lanes take it. The access unit sees a freed slot one cycle
+later. While the lanes stall with lane block k of a segment load in the lane
+block register, the drain bank holds the rest of k's group, or the next group
+if k is the last of its group, and the fill bank holds the group after that,
+all with their slots free. The access unit can therefore run up to 2F + 1
+memory blocks further ahead of the lanes than the 128 slots allow, which gives
+the bound in the ports and registers document (section "Lane load port").
+
+The core reset clears the buffer's fill and drain state, so a group in the
+middle of its fill or its drain is discarded, and the buffer takes a new group
+in the first cycle after the reset. The rows have no reset, because no row is
+read before it is written. The buffer holds 4,096 bits in flops and synthesizes
+alone to about 12,000 cells. Its layout was chosen by its cell count (run record
+"Segment buffer layouts").
+
+Segment stores
+^^^^^^^^^^^^^^
 
 Segment stores are corner-turned the other way in the access unit. For each
 memory block of a group it reads the block's elements one per cycle from the
 store data queue, where field f of the group's segments stands in lane block f,
 and deposits them in an assembly register beside the queue's read port. The
 assembled block is then issued as one store, and the group's store data queue
-blocks are released after its last element.
+blocks are released after its last element. A memory block therefore takes E
+cycles and about two more, so a segment store stream writes about 740 MB/s with
+8-bit elements, 1,360 MB/s with 16-bit, 2,350 MB/s with 32-bit and 3,700 MB/s
+with 64-bit elements, with the lane store port and the B responses never
+holding it back.
+
+This is a known shortfall against the one block per cycle of the requirements.
+The corner-turn buffer cannot serve stores, because it stands behind the load
+data queue in the north strip, while the store data queue's read port lies in
+the corner quadrant. A store's lane blocks may also arrive before its command,
+so the turn cannot move to the store data queue's write side either.
 
 Write-through queue and AXI master
 ----------------------------------

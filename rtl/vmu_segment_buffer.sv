@@ -187,43 +187,33 @@ module vmu_segment_buffer
   logic [4:0] e_pos;
   logic [5:0] e_last_segments;
   logic [3:0] e_last_blocks;
+  logic [2:0] e_run_blocks;
   logic [5:0] e_segments;
   logic [3:0] e_blocks;
-  logic [2:0] e_field;
-  logic [4:0] e_seg;
-  logic [7:0] e_gaddr;
-  logic [7:0] e_fbase;
-  logic [6:0] e_span;
+  logic [2:0] e_row;
+  logic [2:0] e_run;
+  logic [4:0] e_rotate;
   logic [SLOT_W-1:0] head;
   logic [SLOT_W-1:0] free_head;
 
   logic [5:0] e_width;
   logic e_last;
   logic e_block_end;
-  logic e_group_end;
-  logic [SLOT_W-1:0] e_slot;
-  logic [3:0] e_free;
   logic push;
   logic e_done;
 
   assign e_width = 6'd1 << e_ew;
   // end conditions of the walk are kept in flops, worked out with the counters they describe
-  logic e_seg_last;
-  logic e_field_last;
+  logic e_row_last;
+  logic e_run_last;
   logic e_count_one;
 
-  assign e_group_end = e_seg_last && e_field_last;
-
   always_comb begin
-    e_slot = head;
     e_block_end = 1'b1;
     e_last = e_count_one;
-    e_free = 4'd1;
     if (e_segment) begin
-      e_slot = head + SLOT_W'(e_gaddr[7:5]);
-      e_block_end = e_seg_last;
-      e_last = e_group_end && e_count_one;
-      e_free = e_group_end ? e_blocks : 4'd0;
+      e_block_end = e_row_last;
+      e_last = e_row_last && e_count_one;
     end else if (e_strided) begin
       e_block_end = e_pos == 5'(6'd32 - e_width) || e_count_one;
     end
@@ -231,7 +221,7 @@ module vmu_segment_buffer
 
   // the walk hands slot reads to a three-entry queue; each entry's slot state is looked up and registered
   // while it waits, so the issue starts from flops
-  localparam int REQ_W = SLOT_W + 1 + 5 + 5 + 2 + 1 + 1 + 1 + 5 + 4;
+  localparam int REQ_W = SLOT_W + 1 + 1 + 5 + 5 + 2 + 3 + 3 + 1 + 1 + 1 + 1;
   localparam int REQS = 3;
 
   logic [REQ_W-1:0] request;
@@ -246,9 +236,19 @@ module vmu_segment_buffer
   logic issue;
   logic can_issue;
 
-  assign request = {e_slot, !e_strided && !e_segment, e_segment ? e_gaddr[4:0] : e_offset,
-                    e_segment ? 5'(e_seg << e_ew) : e_pos, e_ew, e_segment ? e_seg == 5'd0 : e_pos == 5'd0,
-                    e_block_end, e_last, e_last ? e_tail : 5'd0, e_free};
+  // Blocks that may enter the corner-turn buffer carry the fill rotation in the offset field and the group's
+  // segments less one in the destination field. A unit-stride block enters as a group of one field of bytes,
+  // so its segments are the bytes that it keeps.
+  always_comb begin
+    request = {head, 1'b1, 1'b0, 5'd0, e_last && e_tail != 5'd0 ? e_tail - 5'd1 : 5'd31, 2'd0, 3'd0, 3'd0, 1'b1,
+               e_block_end, e_last, 1'b1};
+    if (e_segment) begin
+      request = {head, 1'b0, 1'b1, e_rotate, 5'(e_segments - 6'd1), e_ew, e_nf, e_row, 1'b1, e_block_end, e_last,
+                 1'b0};
+    end else if (e_strided) begin
+      request = {head, 1'b0, 1'b0, e_offset, e_pos, e_ew, 3'd0, 3'd0, e_pos == 5'd0, e_block_end, e_last, 1'b1};
+    end
+  end
   assign push = e_valid && rq_count != 2'(REQS);
   assign e_done = push && e_last;
   assign s_take = s_valid && (!e_valid || e_done);
@@ -321,16 +321,18 @@ module vmu_segment_buffer
 
   logic [SLOT_W-1:0] r_slot;
   logic r_block;
+  logic r_segment;
   logic [4:0] r_offset;
   logic [4:0] r_dest;
   logic [1:0] r_ew;
+  logic [2:0] r_nf;
+  logic [2:0] r_row;
   logic r_first;
   logic r_end;
   logic r_last;
-  logic [4:0] r_tail;
-  logic [3:0] r_free;
+  logic r_free;
 
-  assign {r_slot, r_block, r_offset, r_dest, r_ew, r_first, r_end, r_last, r_tail, r_free} = rq_head;
+  assign {r_slot, r_block, r_segment, r_offset, r_dest, r_ew, r_nf, r_row, r_first, r_end, r_last, r_free} = rq_head;
 
   assign issue = rq_valid[rq_read] && rq_filled[rq_read] && can_issue;
   assign rd_valid = issue;
@@ -348,7 +350,7 @@ module vmu_segment_buffer
         e_valid <= 1'b0;
       end
       if (push) begin
-        head <= head + SLOT_W'(e_free);
+        head <= head + SLOT_W'(1);
       end
       free_head <= free_head + SLOT_W'(slot_free);
     end
@@ -364,6 +366,20 @@ module vmu_segment_buffer
     .gated_clk(command_clk)
   );
 
+  // a segment group's blocks come in runs whose rows share one fill rotation, a run being F over gcd(E, F)
+  // blocks
+  logic [2:0] s_run_blocks;
+
+  always_comb begin
+    case (s_nf)
+      3'd2, 3'd5: s_run_blocks = 3'd3;
+      3'd4: s_run_blocks = 3'd5;
+      3'd6: s_run_blocks = 3'd7;
+      3'd7: s_run_blocks = s_ew == 2'd3 ? 3'd2 : 3'd1;
+      default: s_run_blocks = 3'd1;
+    endcase
+  end
+
   always_ff @(posedge command_clk) begin
     e_strided <= s_strided;
     e_segment <= s_segment;
@@ -373,54 +389,58 @@ module vmu_segment_buffer
     e_stride <= s_stride;
     e_last_segments <= s_last_segments;
     e_last_blocks <= s_last_blocks;
-    e_span <= 7'(4'(s_nf) + 4'd1) << s_ew;
+    e_run_blocks <= s_run_blocks;
   end
 
   // a segment command's count of groups is completed at the handover, one more for a partial last group
   logic [16:0] s_groups;
   logic s_single;
+  logic [3:0] s_first_blocks;
+  logic [3:0] e_next_blocks;
+  logic e_next_last;
 
   assign s_groups = s_count + 17'(s_round);
   assign s_single = s_groups == 17'd1;
+  assign s_first_blocks = s_single ? s_last_blocks : 4'(s_nf) + 4'd1;
+  assign e_next_last = e_count == 17'd2;
+  assign e_next_blocks = e_next_last ? e_last_blocks : 4'(e_nf) + 4'd1;
 
   always_ff @(posedge clk) begin
     if (s_take) begin
       e_count <= s_groups;
       e_offset <= s_offset;
       e_pos <= '0;
-      e_segments <= s_single ? s_last_segments : 6'd32 >> s_ew;
-      e_seg_last <= (s_single ? s_last_segments : 6'd32 >> s_ew) == 6'd1;
-      e_field_last <= s_nf == 3'd0;
       e_count_one <= s_single;
-      e_blocks <= s_single ? s_last_blocks : 4'(s_nf) + 4'd1;
-      e_field <= '0;
-      e_seg <= '0;
-      e_gaddr <= '0;
-      e_fbase <= '0;
+      e_segments <= s_single ? s_last_segments : 6'd32 >> s_ew;
+      e_blocks <= s_first_blocks;
+      e_row <= '0;
+      e_row_last <= s_first_blocks == 4'd1;
+      e_run <= '0;
+      e_run_last <= s_run_blocks == 3'd1;
+      e_rotate <= '0;
     end else if (push) begin
       if (e_segment) begin
-        if (e_group_end) begin
+        if (e_row_last) begin
           e_count <= e_count - 17'd1;
-          e_count_one <= e_count == 17'd2;
-          e_segments <= e_count == 17'd2 ? e_last_segments : 6'd32 >> e_ew;
-          e_seg_last <= (e_count == 17'd2 ? e_last_segments : 6'd32 >> e_ew) == 6'd1;
-          e_field_last <= e_nf == 3'd0;
-          e_blocks <= e_count == 17'd2 ? e_last_blocks : 4'(e_nf) + 4'd1;
-          e_field <= '0;
-          e_seg <= '0;
-          e_gaddr <= '0;
-          e_fbase <= '0;
-        end else if (e_block_end) begin
-          e_field <= e_field + 3'd1;
-          e_field_last <= e_field + 3'd1 == e_nf;
-          e_seg <= '0;
-          e_seg_last <= e_segments == 6'd1;
-          e_gaddr <= e_fbase + 8'(e_width);
-          e_fbase <= e_fbase + 8'(e_width);
+          e_count_one <= e_next_last;
+          e_segments <= e_next_last ? e_last_segments : 6'd32 >> e_ew;
+          e_blocks <= e_next_blocks;
+          e_row <= '0;
+          e_row_last <= e_next_blocks == 4'd1;
+          e_run <= '0;
+          e_run_last <= e_run_blocks == 3'd1;
+          e_rotate <= '0;
         end else begin
-          e_seg <= e_seg + 5'd1;
-          e_seg_last <= 6'(e_seg) + 6'd2 == e_segments;
-          e_gaddr <= e_gaddr + 8'(e_span);
+          e_row <= e_row + 3'd1;
+          e_row_last <= 4'(e_row) + 4'd2 == e_blocks;
+          if (e_run_last) begin
+            e_run <= '0;
+            e_run_last <= e_run_blocks == 3'd1;
+            e_rotate <= e_rotate + e_width[4:0];
+          end else begin
+            e_run <= e_run + 3'd1;
+            e_run_last <= e_run + 3'd2 == e_run_blocks;
+          end
         end
       end else begin
         e_count <= e_count - 17'd1;
@@ -438,32 +458,53 @@ module vmu_segment_buffer
   logic o_take;
   logic s1_go;
   logic s2_go;
+  logic s2_lane;
 
   logic t1_block;
+  logic t1_segment;
   logic [4:0] t1_offset;
   logic [4:0] t1_dest;
   logic [1:0] t1_ew;
+  logic [2:0] t1_nf;
+  logic [2:0] t1_row;
   logic t1_first;
   logic t1_end;
   logic t1_last;
-  logic [4:0] t1_tail;
   logic t1_error;
-  logic [3:0] t1_free;
+  logic t1_free;
 
   logic t2_block;
+  logic t2_segment;
   logic [4:0] t2_offset;
   logic [4:0] t2_dest;
   logic [1:0] t2_ew;
+  logic [2:0] t2_nf;
+  logic [2:0] t2_row;
   logic t2_first;
   logic t2_end;
   logic t2_last;
-  logic [4:0] t2_tail;
   logic t2_error;
-  logic [3:0] t2_free;
+  logic t2_free;
   logic [255:0] t2_data;
 
+  // Segment blocks go to the corner-turn buffer, and so does a unit-stride block while the buffer holds lane
+  // blocks, so that it waits there rather than in the pipeline ahead of the next group. A strided element
+  // waits until the buffer has sent every lane block before it.
+  logic t2_turn;
+  logic turn_ready;
+  logic turn_valid;
+  logic turn_take;
+  logic turn_busy;
+  logic turn_idle;
+  logic [255:0] turn_data;
+  logic turn_error;
+  logic turn_last;
+
   assign o_take = o_valid && ld_ready;
-  assign s2_go = v2 && (!o_valid || o_take);
+  assign turn_take = turn_valid && (!o_valid || o_take);
+  assign t2_turn = t2_segment || (t2_block && turn_busy);
+  assign s2_go = v2 && (t2_turn ? turn_ready : !turn_busy && (!o_valid || o_take));
+  assign s2_lane = s2_go && !t2_turn;
   assign s1_go = v1 && (!v2 || s2_go);
   assign can_issue = !v1 || s1_go;
 
@@ -483,7 +524,7 @@ module vmu_segment_buffer
       end else if (s2_go) begin
         v2 <= 1'b0;
       end
-      if (s2_go && t2_end) begin
+      if (turn_take || (s2_lane && t2_end)) begin
         o_valid <= 1'b1;
       end else if (o_take) begin
         o_valid <= 1'b0;
@@ -495,13 +536,15 @@ module vmu_segment_buffer
   always_ff @(posedge clk) begin
     if (can_issue) begin
       t1_block <= r_block;
+      t1_segment <= r_segment;
       t1_offset <= r_offset;
       t1_dest <= r_dest;
       t1_ew <= r_ew;
+      t1_nf <= r_nf;
+      t1_row <= r_row;
       t1_first <= r_first;
       t1_end <= r_end;
       t1_last <= r_last;
-      t1_tail <= r_tail;
       t1_error <= rq_failed[rq_read];
       t1_free <= r_free;
     end
@@ -518,17 +561,43 @@ module vmu_segment_buffer
 
   always_ff @(posedge t2_clk) begin
     t2_block <= t1_block;
+    t2_segment <= t1_segment;
     t2_offset <= t1_offset;
     t2_dest <= t1_dest;
     t2_ew <= t1_ew;
+    t2_nf <= t1_nf;
+    t2_row <= t1_row;
     t2_first <= t1_first;
     t2_end <= t1_end;
     t2_last <= t1_last;
-    t2_tail <= t1_tail;
     t2_error <= t1_error;
     t2_free <= t1_free;
     t2_data <= rd_data;
   end
+
+  vmu_corner_turn u_turn (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .fill_valid(v2 && t2_turn),
+    .fill_ready(turn_ready),
+    .fill_data(t2_data),
+    .fill_row(t2_row),
+    .fill_rotate(t2_offset),
+    .fill_error(t2_error),
+    .fill_end(t2_end),
+    .fill_nf(t2_nf),
+    .fill_ew(t2_ew),
+    .fill_segments(t2_dest),
+    .fill_last(t2_last),
+    .turn_valid(turn_valid),
+    .turn_take(turn_take),
+    .turn_data(turn_data),
+    .turn_error(turn_error),
+    .turn_last(turn_last),
+    .busy(turn_busy),
+    .idle(turn_idle)
+  );
 
   // element extraction and replication across the block
   logic [63:0] quarter;
@@ -548,11 +617,15 @@ module vmu_segment_buffer
     endcase
   end
 
-  assign tail_keep = t2_tail == 5'd0 ? 32'hffff_ffff : 32'((33'd1 << t2_tail) - 33'd1);
+  assign tail_keep = 32'((33'd2 << t2_dest) - 33'd1);
 
-  // lane block register, written a byte lane at a time
+  // lane block register, written a byte lane at a time; a failed read clears the whole block, and the rest
+  // of its elements write zero, so the port takes its data straight from the register
   logic [255:0] o_data;
   logic o_error;
+  logic drop;
+
+  assign drop = t2_error || (!t2_first && !t2_block && o_error);
 
   for (genvar p = 0; p < 32; p++) begin : g_lane
     logic hit;
@@ -562,10 +635,14 @@ module vmu_segment_buffer
     logic [7:0] stored;
 
     assign hit = (5'(p) & ~5'((6'd1 << t2_ew) - 6'd1)) == t2_dest;
-    assign write = s2_go && (t2_block || t2_first || hit);
+    assign write = turn_take || (s2_lane && (t2_block || t2_first || hit || t2_error));
 
     always_comb begin
-      if (t2_block) begin
+      if (turn_take) begin
+        value = turn_data[8*p +: 8];
+      end else if (drop) begin
+        value = 8'd0;
+      end else if (t2_block) begin
         value = tail_keep[p] ? t2_data[8*p +: 8] : 8'd0;
       end else begin
         value = hit ? spread[8*p +: 8] : 8'd0;
@@ -579,14 +656,16 @@ module vmu_segment_buffer
       .gated_clk(lane_clk)
     );
 
+    // the register keeps the complement, so the port is driven straight from the flops' inverted outputs
     always_ff @(posedge lane_clk) begin
-      stored <= value;
+      stored <= ~value;
     end
 
-    assign o_data[8*p +: 8] = stored;
+    assign o_data[8*p +: 8] = ~stored;
   end
 
-  // slot counts of the block being built and of the block waiting for the lanes
+  // slots of the block being built and of the block waiting for the lanes; the slot of a block that enters
+  // the corner-turn buffer is free once the buffer has taken it
   logic [5:0] build_free;
   logic [5:0] ready_free;
   logic [5:0] block_free;
@@ -597,7 +676,7 @@ module vmu_segment_buffer
     if (!rst_n) begin
       slot_free <= '0;
     end else begin
-      slot_free <= o_take ? ready_free : 6'd0;
+      slot_free <= (o_take ? ready_free : 6'd0) + 6'(v2 && t2_turn && turn_ready);
     end
   end
 
@@ -605,7 +684,9 @@ module vmu_segment_buffer
     if (!rst_n) begin
       build_free <= '0;
       ready_free <= '0;
-    end else if (s2_go) begin
+    end else if (turn_take) begin
+      ready_free <= '0;
+    end else if (s2_lane) begin
       if (t2_end) begin
         build_free <= '0;
         ready_free <= block_free;
@@ -619,8 +700,11 @@ module vmu_segment_buffer
     if (!rst_n) begin
       o_error <= 1'b0;
       ld_last <= 1'b0;
-    end else if (s2_go) begin
-      o_error <= (t2_error || (!t2_first && !t2_block && o_error));
+    end else if (turn_take) begin
+      o_error <= turn_error;
+      ld_last <= turn_last;
+    end else if (s2_lane) begin
+      o_error <= drop;
       if (t2_end) begin
         ld_last <= t2_last;
       end
@@ -628,9 +712,10 @@ module vmu_segment_buffer
   end
 
   assign ld_valid = o_valid;
-  assign ld_data = o_error ? 256'd0 : o_data;
+  assign ld_data = o_data;
   assign ld_error = o_error;
 
-  assign idle = c_count == '0 && !w_valid && !s_valid && !e_valid && rq_count == '0 && !v1 && !v2 && !o_valid;
+  assign idle = c_count == '0 && !w_valid && !s_valid && !e_valid && rq_count == '0 && !v1 && !v2 && !o_valid
+                && turn_idle;
 
 endmodule

@@ -33,6 +33,7 @@ synth-top-3            vmu_top   synthesis     +3        \-        \-        \- 
 route-top-4            vmu_top   final         +30       0.00      +12       0         0      \-      \-         ``top_relayout.rst``
 route-top-5            vmu_top   final         +29       0.00      +8        0         0      82,982  80,354     ``top_relayout.rst``
 eco-top-1              vmu_top   ECO           +29       0.00      +8        0         0      82,984  80,354     ``top_eco.rst``
+synth-top-4            vmu_top   synthesis     +6        \-        \-        \-        \-     52,261  46,270     ``segment_buffer_layouts.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its

@@ -35,4 +35,10 @@ c18c1fb     each bank's reset from a register beside it         top placement: 5
 5249ee7     both resets synchronized on assertion too, and      review case C14: the raw pin raced the clock into the
             only the synchronized reset used                    record, the forced outputs and the clock-gate enables
                                                                 (``reset_axi_hold``, reset 50 ps before an edge, failed)
+\-          segment loads corner-turned a group at a time in    the requirements' corner turn in flops at one block per
+            a flop buffer of two 2,048-bit banks, one lane      cycle, where segment loads had left once every E cycles;
+            block per cycle; a group's slots free once the      layout chosen by its count against three others (review
+            buffer holds them                                   finding R2, ``segment_buffer_layouts.rst``)
+\-          lane block register keeps the complement of its     the lane port's 440 ps outside budget; about 670 cells
+            data and zeroes a failed block as it is written     fewer than a plain register with an inverter at each pin
 ==========  ==================================================  ==========================================================
