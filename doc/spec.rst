@@ -444,6 +444,15 @@ and deposits them in an assembly register beside the queue's read port. The
 assembled block is then issued as one store, and the group's store data queue
 blocks are released after its last element.
 
+The assembly reads ahead of the issue decision and finds a group's lane blocks
+at the store data queue's read pointer. A unit-stride or strided store moves
+that pointer only when its block issues and reads its own lane block. The
+access unit keeps its next two accesses in two candidate registers ahead of the
+issue decision, and the assembly reads no element while either of them holds a
+block of an earlier store that has not read its lane block. Such a block can
+wait there as long as the lanes stall, behind a load that has no load data
+queue slot.
+
 Write-through queue and AXI master
 ----------------------------------
 

@@ -135,14 +135,22 @@ module vmu_access_unit
   logic a0_block;
   logic a0_store;
   logic a0_assemble;
+  logic spare_reads;
+  logic spare_block;
+  logic spare_store;
+  logic spare_assemble;
 
   assign s_elements = 6'd32 >> g_ew;
   assign s_group_end = s_seg == 5'(s_group - 6'd1) && s_field == g_nf;
   assign s_block_end = s_dpos == 5'(6'd32 - g_width) || s_group_end;
   assign acc_free = !acc_busy;
   assign a0_reads = a0_valid && a0_block && a0_store && !a0_assemble;
+  assign spare_reads = spare_valid && spare_block && spare_store && !spare_assemble;
+
+  // the group's lane blocks start at the read pointer only once every earlier store has read its own, and the
+  // last of those may still wait in the spare register behind a stalled load
   assign asm_read = g_valid && g_assemble && g_left != 17'd0 && !s_ready && !s_prepare && acc_free && !a0_reads
-                    && group_ready;
+                    && !spare_reads && group_ready;
 
   assign emit = g_valid && !spare_valid && !(g_assemble && g_left != 17'd0 && !s_ready);
   assign load_cmd = q_avail && (!g_valid || (emit && g_last)) && (!q_load_blocks || ld_cmd_ready);
@@ -262,6 +270,9 @@ module vmu_access_unit
                       g_first || g_addr[39:6] != g_prev_line};
   assign {a0_block, a0_pop, a0_store, a0_assemble, a0_addr, a0_low, a0_count, a0_src, a0_ew, a0_element,
           a0_last_use, a0_newline} = a0_value;
+  assign spare_block = spare_value[CAND_W-1];
+  assign spare_store = spare_value[CAND_W-3];
+  assign spare_assemble = spare_value[CAND_W-4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -35,4 +35,9 @@ c18c1fb     each bank's reset from a register beside it         top placement: 5
 5249ee7     both resets synchronized on assertion too, and      review case C14: the raw pin raced the clock into the
             only the synchronized reset used                    record, the forced outputs and the clock-gate enables
                                                                 (``reset_axi_hold``, reset 50 ps before an edge, failed)
+pending     segment store assembly held while the spare         bench: ``random`` with seeds 5 and 20 wrote the first
+            candidate register holds an earlier store's         memory block of a segment store with wrong bytes. Its
+            block, which has not yet read its lane block        assembly read at the store data queue's read pointer while
+                                                                a unit-stride store's block, not yet read, waited behind
+                                                                a load that had no load data queue slot
 ==========  ==================================================  ==========================================================
