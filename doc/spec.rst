@@ -522,6 +522,15 @@ data queue in the north strip, while the store data queue's read port lies in
 the corner quadrant. A store's lane blocks may also arrive before its command,
 so the turn cannot move to the store data queue's write side either.
 
+The assembly reads ahead of the issue decision and finds a group's lane blocks
+at the store data queue's read pointer. A unit-stride or strided store moves
+that pointer only when its block issues and reads its own lane block. The
+access unit keeps its next two accesses in two candidate registers ahead of the
+issue decision, and the assembly reads no element while either of them holds a
+block of an earlier store that has not read its lane block. Such a block can
+wait there as long as the lanes stall, behind a load that has no load data
+queue slot.
+
 Write-through queue and AXI master
 ----------------------------------
 

@@ -35,10 +35,15 @@ c18c1fb     each bank's reset from a register beside it         top placement: 5
 5249ee7     both resets synchronized on assertion too, and      review case C14: the raw pin raced the clock into the
             only the synchronized reset used                    record, the forced outputs and the clock-gate enables
                                                                 (``reset_axi_hold``, reset 50 ps before an edge, failed)
-\-          segment loads corner-turned a group at a time in    the requirements' corner turn in flops at one block per
+6505370     segment loads corner-turned a group at a time in    the requirements' corner turn in flops at one block per
             a flop buffer of two 2,048-bit banks, one lane      cycle, where segment loads had left once every E cycles;
             block per cycle; a group's slots free once the      layout chosen by its count against three others (review
             buffer holds them                                   finding R2, ``segment_buffer_layouts.rst``)
-\-          lane block register keeps the complement of its     the lane port's 440 ps outside budget; about 670 cells
+6505370     lane block register keeps the complement of its     the lane port's 440 ps outside budget; about 670 cells
             data and zeroes a failed block as it is written     fewer than a plain register with an inverter at each pin
+pending     segment store assembly held while the spare         bench: ``random`` with seeds 5 and 20 wrote the first
+            candidate register holds an earlier store's         memory block of a segment store with wrong bytes. Its
+            block, which has not yet read its lane block        assembly read at the store data queue's read pointer while
+                                                                a unit-stride store's block, not yet read, waited behind
+                                                                a load that had no load data queue slot
 ==========  ==================================================  ==========================================================
