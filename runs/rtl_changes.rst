@@ -41,7 +41,7 @@ c18c1fb     each bank's reset from a register beside it         top placement: 5
             buffer holds them                                   finding R2, ``segment_buffer_layouts.rst``)
 6505370     lane block register keeps the complement of its     the lane port's 440 ps outside budget; about 670 cells
             data and zeroes a failed block as it is written     fewer than a plain register with an inverter at each pin
-pending     segment store assembly held while the spare         bench: ``random`` with seeds 5 and 20 wrote the first
+8837e6c     segment store assembly held while the spare         bench: ``random`` with seeds 5 and 20 wrote the first
             candidate register holds an earlier store's         memory block of a segment store with wrong bytes. Its
             block, which has not yet read its lane block        assembly read at the store data queue's read pointer while
                                                                 a unit-stride store's block, not yet read, waited behind
