@@ -781,6 +781,16 @@ difference in wire from the top's tree to the near and the far banks. The top's
 own registers are delayed to match the banks' internal latency. The transition
 limits are 150 ps on data nets and 75 ps on clock nets at SS.
 
+The layout flow builds the tree and repairs the routed top against 65 ps on clock
+nets at SS, nets behind clock gates included, and the constraints that the
+sign-off reads keep the 75 ps limit. The 10 ps cover the difference between the
+flow's extraction and the sign-off's, and the clock pins' 60 ps limit at TT,
+which a clock pin meets up to about 65 ps at SS. In the bank no clock gate drives
+more than 64 registers: a gate with more is copied, and its registers are shared
+among the copies by location, so that the tree behind each copy stays within a
+small area. The top's gates are not copied, because copies spread over the arms
+left gates far from the tree's buffers and cost the input ports setup slack.
+
 The port budgets count from the mean clock arrival at the port registers. Counted
 from an ideal edge at the ``clk`` port, an AXI output would have 1,250 - 625 =
 625 ps for insertion delay, clock-to-output and the wire to the pin, of which the
@@ -812,6 +822,25 @@ SRAM views                  typical only, scaled to the corners by the kit's own
 A build-time grade script derives these set-ups from the installed kit, tightens
 the Liberty transition limits and confines the clock trunks. It only tightens, so
 the kit's decks apply unchanged.
+
+The layout flow repairs setup at SS and hold at FF in one session. Each corner
+has a mode of its own, which holds the constraints with that corner's derates as
+the sign-off reads them. Beyond the 10 ps of hold uncertainty, the hold repair
+keeps a margin for what the sign-off reads below the flow's repair at global
+routing:
+
+- Detailed routing lowered the hold slack of the ends that the repair had left
+  near its margin by up to 1.9 ps in the bank and 7.6 ps at the top.
+- The sign-off's extraction read the worst hold of the same layout up to 0.8 ps
+  below the flow's in the bank and 1.5 ps at the top.
+- Hold inside a block can read 4 to 6 ps worse when the hierarchy is timed flat,
+  which only the bank must allow for.
+
+The hold margin (``HOLD_SLACK_MARGIN``) is therefore 1.9 + 0.8 + 6 = 8.7 ps,
+rounded up to 9 ps, in the bank and 7.6 + 1.5 = 9.1 ps, rounded up to 10 ps, at
+the top. With the slow corner's derates at FF and margins of 10 and 15 ps, the
+sign-off had left +9.4 ps in the bank, +8.9 ps at the top and +10.2 ps in flat
+timing.
 
 The grade script takes the median clock-to-output ratio of the kit's flops for
 each threshold flavour and scales the SRAM views by the slowest at SS (1.49, RVT)

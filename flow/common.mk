@@ -21,3 +21,8 @@ export MACRO_PLACE_HALO = 2 2
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree: the flow aims clock edges at 65 ps at SS, under the specification's 75 ps that the
+# constraints and the sign-off keep, because the sign-off's extraction can read an edge slower than
+# the flow's
+export CTS_CLOCK_SLEW = 65

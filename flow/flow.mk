@@ -153,13 +153,18 @@ FLOW_ECO_FROM = base
 FLOW_ECO_VARIANT = eco
 FLOW_ECO_SLEW_MARGIN = 10
 FLOW_ECO_CAP_MARGIN = 10
+# a clock net over the tree's target gets its driver one size up in this list, the tree's buffers and
+# one beyond them
+FLOW_ECO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 flow_eco_results = $(FLOW_BUILD)/vmu_top/results/asap7/vmu_top/$(FLOW_ECO_VARIANT)
 flow_eco_make = $(call flow_make,vmu_top) FLOW_VARIANT=$(FLOW_ECO_VARIANT) ECO_FROM=$(FLOW_ECO_FROM) \
-  ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(FLOW_ECO_CAP_MARGIN)
+  ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(FLOW_ECO_CAP_MARGIN) \
+  ECO_CLOCK_BUFFERS='$(FLOW_ECO_CLOCK_BUFFERS)'
 
 $(call flow_stamps,vmu_top)/eco.md5: $(call flow_results,vmu_top)/6_final.odb $(FLOW_SCRIPT_DIR)/top_eco.tcl \
-    $(call flow_stamps,vmu_top)/settings.final FLOW_FORCE
-	@echo "$(FLOW_ECO_FROM) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_ECO_CAP_MARGIN)" | md5sum - $(filter-out FLOW_FORCE,$^) > $@.new
+    $(FLOW_SCRIPT_DIR)/corner_modes.tcl $(FLOW_SCRIPT_DIR)/clock_nets.tcl $(call flow_stamps,vmu_top)/settings.final FLOW_FORCE
+	@echo "$(FLOW_ECO_FROM) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_ECO_CAP_MARGIN) $(FLOW_ECO_CLOCK_BUFFERS)" | \
+	  md5sum - $(filter-out FLOW_FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_eco_results)/6_final.odb: $(call flow_stamps,vmu_top)/eco.md5
@@ -172,6 +177,20 @@ $(flow_eco_results)/6_final.gds: $(flow_eco_results)/6_final.odb $(FLOW_GDS_DEPS
 
 .PHONY: flow-vmu_top-eco
 flow-vmu_top-eco: $(flow_eco_results)/6_final.gds
+
+# hold buffers of a level's final layout by the class of the paths that they delay: the bank's routed
+# layout, and the top's after its ECO stage
+define flow_hold_classes
+$(FLOW_BUILD)/$(1)/hold_classes.rpt: $(2)/6_final.odb $(FLOW_SCRIPT_DIR)/hold_classes.tcl $(FLOW_SCRIPT_DIR)/corner_modes.tcl
+	HOLD_STAGE=6_final HOLD_REPORT=$$@ $(3) RUN_LOG_NAME_STEM=hold_classes run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/hold_classes.tcl \
+	  > $(FLOW_BUILD)/$(1)/hold_classes.log
+	head -8 $$@
+
+.PHONY: flow-$(1)-hold-classes
+flow-$(1)-hold-classes: $(FLOW_BUILD)/$(1)/hold_classes.rpt
+endef
+$(eval $(call flow_hold_classes,vmu_bank,$(call flow_results,vmu_bank),$(call flow_make,vmu_bank)))
+$(eval $(call flow_hold_classes,vmu_top,$(flow_eco_results),$(flow_eco_make)))
 
 # pictures and reports of a placed level
 flow_images = cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/$(1)/placed.def \

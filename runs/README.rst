@@ -33,7 +33,17 @@ synth-top-3            vmu_top   synthesis     +3        \-        \-        \- 
 route-top-4            vmu_top   final         +30       0.00      +12       0         0      \-      \-         ``top_relayout.rst``
 route-top-5            vmu_top   final         +29       0.00      +8        0         0      82,982  80,354     ``top_relayout.rst``
 eco-top-1              vmu_top   ECO           +29       0.00      +8        0         0      82,984  80,354     ``top_eco.rst``
+route-bank-6           vmu_bank  final         +39       0.00      +7        0         0      23,684  9,302      ``hold_buffers.rst``
+route-top-6            vmu_top   final         +15       0.00      +3        0         \-     \-      \-         ``clock_nets_ss.rst``
+eco-top-2              vmu_top   ECO           +18       0.00      +9        0         0      \-      \-         ``clock_nets_ss.rst``
+route-top-7            vmu_top   final         -7        -0.01     +9        0         \-     \-      \-         ``clock_nets_ss.rst``
+route-top-8            vmu_top   final         +33       0.00      +8        0         0      75,359  \-         ``hold_buffers.rst``
+eco-top-3              vmu_top   ECO           +33       0.00      +8        0         0      75,360  79,700     ``clock_nets_ss.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
+
+From route-bank-6 and route-top-6 on, the flow times hold at FF with the FF
+derates, in a mode of its own, where the earlier runs applied the SS derates at
+both corners.
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its
 final DEF by ``make flow-vmu_bank-picture``. ``signoff.csv`` holds the main
@@ -74,4 +84,13 @@ check-slvt-3        both      SLVT share of the final netlists            bank 1
 check-scan-3        both      scan shift through every chain, routed      bank 2 of 2 chains, top 12 of 12                      55170eb  ``top_relayout.rst``
 check-reset-x-3     vmu_top   four-state reset run of the RTL             0 unknown of 29,664 samples                           5f7ace1  ``top_relayout.rst``
 check-floorplan-2   both      starting utilization and arm channels       bank 53.95%, channels 10.39 um                        b626c7f  ``top_relayout.rst``
+slack-bank-6        vmu_bank  sign-off slack and electrical of            both pass; setup +46.8 ps, hold +6.6 ps               \-       ``hold_buffers.rst``
+                              route-bank-6
+slack-top-6         vmu_top   sign-off slack and electrical of            slack passes (setup +3.6 ps, hold +7.1 ps);           \-       ``clock_nets_ss.rst``
+                              route-top-6                                 electrical fails a gate copy at 60.3 ps at TT
+slack-top-8         vmu_top   sign-off slack and electrical of            both pass; setup +34.6 ps, hold +6.5 ps               \-       ``hold_buffers.rst``
+                              eco-top-3 with route-bank-6
+check-flat-4        vmu_top   flat timing of eco-top-3 with route-bank-6  setup +27.0 ps, hold +7.1 ps, all bank pins met       \-       ``hold_buffers.rst``
+check-insertion-4   vmu_top   flat insertion and skew at SS               507.2 ps, 76.7 ps over 31,179 clock pins              \-       ``clock_nets_ss.rst``
+check-layers-4      both      clock wire above the leaf buffers           bank 94.9% on M5-M6, top 95.8% on M6-M7               \-       ``clock_nets_ss.rst``
 ==================  ========  ==========================================  ====================================================  =======  ==================================

@@ -122,9 +122,12 @@ foreach entry $::detached_clock_pins {
 }
 global_connect
 
-# port budgets follow the tree once it is built, so the constraints are read again before repair
+# port budgets follow the tree once it is built, so the constraints are read again before repair.
+# Each corner then takes a mode of its own, and the clock nets keep the tree's target.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_SCRIPTS)/corner_modes.tcl
+in_corner_modes { set_max_transition $::env(CTS_CLOCK_SLEW) -clock_path [all_clocks] }
 estimate_parasitics -placement
 
 # the two buffers make a memory about a stage later than the registers of its leaf, so each driver

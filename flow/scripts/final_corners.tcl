@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/corner_modes.tcl
+
 # the extracted parasitics are read for each corner on its own: read once for all corners, the fast
 # corner's hold came out 6 ps off the sign-off's
 foreach corner $::env(CORNERS) {
@@ -18,11 +20,24 @@ proc corner_slacks { corner side } {
   return [list [expr { [$path slack] * 1e12 }] [expr { $total * 1e9 }] $failing]
 }
 
-# slack and clock latency at each corner, and the slowest edge on any clock input pin
-set slew 0.0
-foreach pin [get_pins -hierarchical *] {
-  if { [get_property $pin is_clock] && [get_property $pin direction] == "input" } {
-    set slew [expr { max($slew, [get_property $pin slew_max]) }]
+source $::env(FLOW_SCRIPTS)/clock_nets.tcl
+
+# the slowest edge of each clock net against the flow's target and the specification's limit
+set limit 75.0
+set slowest {0.0 none}
+set over_target 0
+set over_limit 0
+set nets [clock_nets]
+foreach net $nets {
+  set load [slowest_load $net]
+  if { [lindex $load 0] > [lindex $slowest 0] } {
+    set slowest $load
+  }
+  if { [lindex $load 0] > $::env(CTS_CLOCK_SLEW) } {
+    incr over_target
+  }
+  if { [lindex $load 0] > $limit } {
+    incr over_limit
   }
 }
 set report [open $::env(REPORTS_DIR)/6_corners.rpt w]
@@ -34,7 +49,9 @@ foreach corner $::env(CORNERS) {
   with_output_to_variable latency { report_clock_latency -corner $corner -digits 1 }
   puts $report $latency
 }
-puts $report [format "clock slew at most %.1f ps on any clock input pin" $slew]
+puts $report [format "clock slew at most %.1f ps on any clock input pin (%s)" {*}$slowest]
+puts $report [format "clock nets over %s ps: %d, over %.0f ps: %d, of %d" $::env(CTS_CLOCK_SLEW) $over_target $limit \
+  $over_limit [llength $nets]]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/6_corners.rpt]
 

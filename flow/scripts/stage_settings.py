@@ -19,8 +19,9 @@ import yaml
 
 STAGES = ("synth", "floorplan", "place", "cts", "grt", "route", "final", "generate_abstract")
 
-# file lists of the results folder, which change as stages run, and names of the run itself
-VOLATILE = re.compile(r"^(RESULTS_\w+|RUN_LOG_NAME_STEM|TIME_\w+|NUM_CORES)$")
+# file lists of the results folder, which change as stages run, and names and thread counts of the
+# run itself; the levels' thread counts reach every stage as make's command-line variables
+VOLATILE = re.compile(r"^(RESULTS_\w+|RUN_LOG_NAME_STEM|TIME_\w+|NUM_CORES|FLOW_CORES_\w+)$")
 
 # the configuration itself counts by the values that it sets
 UNHASHED = ("DESIGN_CONFIG",)

@@ -1,5 +1,9 @@
 source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
 
+# the top's clock gates are not copied as the bank's are: the copies of the far-bank links stood up to
+# 82 um from the buffer that fed them, one of them at 60.3 ps at TT over the clock pins' 60 ps, and
+# the sign-off's setup slack fell from 34.6 to 3.6 ps on the AXI read data, behind more hold buffers
+
 # the scan enable tree is built again from the legal placement, as in the bank
 set vt [lindex [split [[[[ord::get_db_block] findInst scan_en_buffer_0_0] getMaster] getName] _] end]
 foreach object [build_scan_enable_tree $vt] {
@@ -72,3 +76,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     replace_cell $cell [get_lib_cells vmu_bank_tree_slow/vmu_bank]
   }
 }
+
+# the tree aims under the specification's limit on clock nets, as in the bank
+set_max_transition $::env(CTS_CLOCK_SLEW) -clock_path [all_clocks]

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../$::env(ECO_FROM)/6_final.odb ../$::env(ECO_FROM)/6_final.sdc
-set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/corner_modes.tcl
+in_corner_modes { set_propagated_clock [all_clocks] }
 source $::env(FASTROUTE_TCL)
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -82,9 +83,9 @@ close $stream
 proc eco_hold_case { hold } {
   foreach {value ports} $::case_ports {
     if { $hold } {
-      set_case_analysis $value [get_ports $ports]
+      in_corner_modes { set_case_analysis $value [get_ports $ports] }
     } else {
-      unset_case_analysis [get_ports $ports]
+      in_corner_modes { unset_case_analysis [get_ports $ports] }
     }
   }
 }
@@ -155,6 +156,53 @@ set pins_before [eco_net_pins]
 eco_hold_case 0
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 eco_hold_case 1
+
+# clock nets at SS over the tree's target, which repair_design passes by: the driver of each takes
+# the next size of the tree's buffers. A driver behind a clock gate keeps its size, because the
+# gate's output then took the slow edge: a root buffer of 68.9 ps, sized up, left 72.2 ps at its own
+# input.
+source $::env(FLOW_SCRIPTS)/clock_nets.tcl
+proc behind_clock_gate { inst } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      if { [$source isOutputSignal] } {
+        set cell [lindex [get_lib_cells -quiet [[[$source getInst] getMaster] getName]] 0]
+        if { $cell != {} && [get_property $cell is_clock_gate] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+foreach net [clock_nets] {
+  lassign [slowest_load $net] slew pin
+  if { $slew <= $::env(CTS_CLOCK_SLEW) } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" } {
+    continue
+  }
+  set size [lsearch -exact $::env(ECO_CLOCK_BUFFERS) [[$driver getMaster] getName]]
+  if { $size >= 0 && $size < [llength $::env(ECO_CLOCK_BUFFERS)] - 1 && ![behind_clock_gate $driver] } {
+    set master [lindex $::env(ECO_CLOCK_BUFFERS) [expr { $size + 1 }]]
+    puts $report [format "clock net %s: %.1f ps at %s, %s to %s" [$net getName] $slew $pin \
+      [$driver getName] $master]
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] [lindex [get_lib_cells */$master] 0]
+  } else {
+    puts $report [format "clock net %s: %.1f ps at %s, driver %s left as it is" [$net getName] $slew $pin \
+      [[$driver getMaster] getName]]
+  }
+}
 
 set changed [expr { [eco_cells] != $cells_before }]
 set touched {}

@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/corner_modes.tcl
+
 # scan_en is constant in both modes of the constraints, so the timer sees no slew on the scan enable
 # tree, the scan outputs and the banks' scan pins, and no repair reaches them; the sign-off measures
 # their slew all the same. The case analysis is lifted through the repairs of global routing, so that
@@ -27,15 +29,15 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
+in_corner_modes { set_propagated_clock [all_clocks] }
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 foreach {value ports} $held {
-  unset_case_analysis [get_ports $ports]
+  in_corner_modes { unset_case_analysis [get_ports $ports] }
 }
 repair_design_helper
 foreach {value ports} $held {
-  set_case_analysis $value [get_ports $ports]
+  in_corner_modes { set_case_analysis $value [get_ports $ports] }
 }
 detailed_placement
-unset_case_analysis [get_ports scan_en]
+in_corner_modes { unset_case_analysis [get_ports scan_en] }

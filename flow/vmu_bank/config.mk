@@ -13,10 +13,11 @@ export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram_256x128.lef \
 include $(GRADE_DIR)/vmu_bank/grade.mk
 export LIB_DIR = $(GRADE_LIB_DIR)
 export ADDITIONAL_LIBS = $(GRADE_MACRO_LIBS_SS)
-export GRADE_PARASITICS GRADE_CLOCK_TRUNK_MIN GRADE_MACRO_LIBS_SS GRADE_MACRO_LIBS_TT GRADE_MACRO_LIBS_FF
+export GRADE_PARASITICS GRADE_CLOCK_TRUNK_MIN GRADE_MACRO_LIBS_SS GRADE_MACRO_LIBS_TT GRADE_MACRO_LIBS_FF GRADE_DERATE_FF
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/clock_parasitics.tcl
 
-# corners: setup at SS, hold at FF, each with the memories' scaled views
+# corners: setup at SS, hold at FF, each with the memories' scaled views, and from the clock tree on
+# each with its own derates
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(GRADE_MACRO_LIBS_SS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(GRADE_MACRO_LIBS_FF)
@@ -37,6 +38,7 @@ export MIN_CLK_ROUTING_LAYER = $(GRADE_CLOCK_TRUNK_MIN)
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/bank_fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/corner_modes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_finish.tcl
 
 # placement
@@ -45,20 +47,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 export PLACE_DENSITY = 0.60
 
-# clock tree: LVT buffers on a tree of bounded skew, memories hung on it afterwards, and timing
-# repaired once the port budgets follow the tree
+# clock tree: LVT buffers on a tree of bounded skew, no clock gate over 64 registers, memories hung
+# on it afterwards, and timing repaired once the port budgets follow the tree
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export CTS_GATE_REGISTERS = 64
 export CTS_MEMORY_DRIVER = BUFx6f_ASAP7_75t_L
 export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 
-# repair margins in ps: hold keeps room for the top, where flat timing reads hold inside the bank
-# 4 to 6 ps worse, and for the flow's single set of derates at the fast corner
+# repair margins in ps, the hold margin as the specification derives it
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 9
 
 # final report: each corner with its own read of the extracted parasitics
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl

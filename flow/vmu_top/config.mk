@@ -18,10 +18,12 @@ export ADDITIONAL_LEFS = $(BANK_VIEWS)/vmu_bank.lef \
 # graded libraries: tightened cells and scaled memories, trunk layers for clock wires
 include $(GRADE_DIR)/vmu_top/grade.mk
 export LIB_DIR = $(GRADE_LIB_DIR)
+export GRADE_DERATE_FF
 export ADDITIONAL_LIBS = $(GRADE_MACRO_LIBS_SS) $(BANK_LIB_SS)
 export LAYER_PARASITICS_FILE = $(GRADE_PARASITICS)
 
-# corners: setup at SS, hold at FF, each with the memories' and the bank's views
+# corners: setup at SS, hold at FF, each with the memories' and the bank's views, and from the clock
+# tree on each with its own derates
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(GRADE_MACRO_LIBS_SS) $(BANK_LIB_SS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(GRADE_MACRO_LIBS_FF) $(BANK_LIB_FF)
@@ -68,9 +70,9 @@ export BANK_LIB_SS BANK_LIB_FF
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_scan_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_scan_restore.tcl
 
-# repair margins in ps
+# repair margins in ps, the hold margin as the specification derives it
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # slew and capacitance margins in percent of the limits, because extraction of the routed layout
 # read a data net's slew 4% above the estimate of global routing
