@@ -91,12 +91,15 @@ AXI4 port
 The port has a 40-bit address, 256-bit data and 7-bit IDs. Each of the four banks
 can have one read outstanding per pending-line entry, 96 reads with 24 entries,
 each a two-beat line, and the interconnect must deliver ``axi_rlast`` on the
-second beat only. Writes are single beats with ID 0, at most 8 outstanding. The
-macro presents one write at a time, with its address and data together, and the
-interconnect may accept the two in either order. The port has no lock, cache,
-protection, QoS, region or user signals, so the interconnect ties them to its
-defaults for normal, non-secure data accesses, and it widens the IDs to tell the
-eight cores apart.
+second beat only. Writes are single beats with ID 0, at most 255 outstanding.
+Address and data travel on their own channels, each able to transfer in every
+cycle, and the interconnect may accept them in either order. Either channel may
+run up to 9 writes ahead of the other, and neither channel waits for the other,
+so the interconnect may hold either ready low until it has the other half. A
+store stream keeps one write per cycle only if the interconnect accepts each
+address and each write's data in the cycle in which it is first presented. The port has no lock, cache, protection, QoS,
+region or user signals, so the interconnect ties them to its defaults for normal,
+non-secure data accesses, and it widens the IDs to tell the eight cores apart.
 
 Scan
 ----

@@ -277,12 +277,15 @@ Every write carries one block: ``axi_awaddr`` is the block address, and
 ``axi_wstrb`` marks the bytes of the store in that block. All writes use ID 0,
 so the memory completes them in order and returns B responses in order.
 Writes leave in command order, and within a command in the order given under
-Memory accesses. The unit presents one write at a time. It raises
-``axi_awvalid`` and ``axi_wvalid`` together and holds each until its own
-transfer, so the memory may accept the address and the data in either order or
-in the same cycle. Both valids then stay low for at least one cycle before the
-next write, so writes leave at most one every two cycles. At most 8 writes are
-outstanding. ``axi_bready`` is high except during a core reset (see Resets).
+Memory accesses, on both channels. AW and W are independent, each valid is held
+with its payload until its own transfer, and each channel can transfer in every
+cycle. The memory may accept the address and the data of a write in either order
+or in the same cycle, and either channel may run ahead of the other. W can be
+accepted for up to 9 writes whose AW has not been accepted, and AW for up to 9
+writes whose W has not been accepted. A channel that has reached its bound
+presents nothing more until the other channel catches up. At most 255 writes are
+outstanding, counted from the AW transfer to the B response. ``axi_bready`` is
+high except during a core reset (see Resets).
 
 A read and a write of the same line are never outstanding together. A read is
 outstanding from its address transfer until its second beat, and a write from
@@ -560,18 +563,24 @@ accepted during the reset. The unit finishes its own transactions as follows.
   AR was accepted before the reset, during it or after it.
   Its beats are accepted after ``rst_n`` rises and dropped, and its ID is not
   used again until both beats have been accepted.
-* A write raised on AW and W at or before edge e + 1 completes with its own
-  address, data and strobes, whichever half is accepted first and whether
-  before, during or after the reset. It leaves ahead of any new write, so the
-  store is written in full.
-* B responses of those writes are accepted after the reset and dropped. The lines of those writes are not fetched until the responses arrive.
+* A write raised on AW or on W at or before edge e + 1 completes with its own
+  address, data and strobes, whether its halves are accepted before, during or
+  after the reset. A half that was not raised by then is raised after the reset,
+  up to 9 addresses of writes whose data went first, or up to 9 data beats of
+  writes whose address went first.
+* After the reset these remaining halves come first on their channel, in the
+  order of the writes, and no half of a new write is raised on that channel
+  before them. The memory therefore pairs every address with its own data.
+* B responses of those writes are accepted after the reset and dropped. The
+  lines of those writes are not fetched until the responses arrive.
 * None of these responses sets an ERROR bit.
 
-A store whose write was not raised on AW and W by edge e + 1 is discarded and
-never written. Every store accepted before the reset is therefore
-either written in full by its own AXI write or not at all. After the reset the
-core requests the image from the APB domain, and the refill-ahead unit stays
-stopped until it lands. Loads and stores run normally before that.
+A store whose write was raised on neither channel by edge e + 1 is discarded and
+never written, and nothing of it appears on AW or W. Every store accepted before
+the reset is therefore either written in full by its own AXI write or not at all.
+After the reset the core requests the image from the APB domain, and the
+refill-ahead unit stays stopped until it lands. Loads and stores run normally
+before that.
 
 ``cmd_ready`` and ``lane_st_ready`` rise no later than 8 ``clk`` cycles after
 ``rst_n`` rises. A command held valid from the release on is accepted in the
@@ -623,13 +632,15 @@ The lane load port delivers one block per cycle, which is 32 bytes at 800 MHz or
 and, with the refill-ahead unit enabled, for a stream from memory whose round
 trip is up to 128 cycles. A strided load issues one element per cycle, so its
 lane blocks come at most once every E cycles. A command with no block costs no
-issue cycle. Stores issue at up to one block or element per cycle while the
-write-through queue has room for them (8 stores). Because writes leave at most
-one every two cycles (see Writes), a sustained store stream runs at one memory
-block every two cycles, or 12,800 MB/s in full blocks, provided that B responses
-return fast enough to keep fewer than 8 writes outstanding.
+issue cycle. Stores issue at up to one block or element per cycle. A unit-stride
+store stream of full blocks runs at one memory block per cycle, 25,600 MB/s at the
+lane store port, while the memory accepts each AW and W in the cycle in which it
+is first presented and returns B responses within 252 cycles of the AW transfer.
+With a longer write round trip of R cycles the stream gets 255 writes every R + 3
+cycles. A memory that raises AWREADY only in the cycle after it has accepted a W
+gets 10 writes every 11 cycles.
 
-The workload run measures this figure. It streams unit-stride loads of 64-bit
+The workload run measures the load figure. It streams unit-stride loads of 64-bit
 elements, 8,192 blocks (256 KB) over four commands of 2,048 blocks, so no line
 hits in the cache. It programs CTRL to 1 and RA_DISTANCE to 128 and leaves
 RA_RESERVE at its reset value, and the lanes hold ``lane_ld_ready`` high. Its

@@ -35,6 +35,8 @@ AXI reads              one per entry (the ID), served in any order against
                        each other and against writes, each with or without an
                        error response
 AXI writes             one ID, so served and answered in issue order
+fetch hold             exact, or in a second start state coarse, holding
+                       every fetch while any write is outstanding
 refill                 two beats per line; the value is taken when memory
                        serves the read
 data                   a line holds a small integer, the number of the latest
@@ -49,14 +51,22 @@ probe that finds its line pending does nothing, and a probe that misses
 allocates only when more entries than the reserve are free and a way is neither
 reserved nor not-yet-read. Otherwise the probe is dropped, to be sent again by
 the refill-ahead unit. A fetch leaves only when no write to its line is
-outstanding. Beat 0 is written into the reserved way, beat 1 lands the line,
-the merged loads drain from the replay queue in any order, and the entry is
-released after the last of them.
+outstanding. The hold in the design may also hold a fetch for writes to other
+lines, so the model starts once with the exact hold and once with its coarsest
+form, in which a fetch waits while any write is outstanding. Beat 0 is written
+into the reserved way, beat 1 lands the line, the merged loads drain from the
+replay queue in any order, and the entry is released after the last of them.
 
 The model leaves out the access unit's credits (a full table or replay queue
 stalls the input instead), the LRU state (the victim is any eligible way), the
 return arbiter and load data queue, the other banks and sets, and every
-handshake's timing.
+handshake's timing. With one bank it cannot show a hold across banks, which the
+design excludes by comparing the bank bits (see the specification, section
+"Write-through queue and AXI master"), and of the partial hashes between the
+exact and the coarsest hold it checks none. A model with every partition of the
+three lines into buckets ran past the 300 s limit (15.8 million states before its
+liveness proof), so it was cut down to these two forms. Resets, and the writes
+kept across a core reset, are not modelled.
 
 Pipeline model
 --------------
@@ -123,16 +133,18 @@ Results
 Both models pass with every fix on. The command was ``make model`` (rumur
 2025.02.02, verifier compiled with ``cc -O2 -mcx16``, 4 threads, deadlock
 detection ``stuck``). The times are the verifier's own and include the
-liveness proof. The whole target took 77 s with compilation.
+liveness proof. The whole target took 134 s with compilation.
 
 ========  ==========  ============  ======
 Model     States      Rules fired   Time
 ========  ==========  ============  ======
-message   1,607,931   6,079,064     38 s
-pipeline  559,402     4,681,690     32 s
+message   3,159,690   11,848,579    91 s
+pipeline  559,402     4,681,690     35 s
 ========  ==========  ============  ======
 
-``make model-faults`` took 64 s, and every variant ended in a counterexample.
+``make model-faults`` took 70 s, and every variant ended in a counterexample.
+The first error that a variant reports depends on the order in which the
+threads explore, and differs between runs.
 
 ========  ==================  =================================================
 Model     Fix turned off      First error reported
@@ -142,7 +154,7 @@ message   ``FIX_WF``          a valid way holds the latest store
 message   ``FIX_L4``          deadlock
 message   ``FIX_O4``          a live entry owns its reserved way
 message   ``FIX_L5``          replay reads a way that no longer holds its line
-pipeline  ``FIX_O1``          a valid way holds the latest store
+pipeline  ``FIX_O1``          second fetch of a line that is present
 pipeline  ``FIX_O4``          a live entry owns its reserved way
 pipeline  ``FIX_L5``          replay reads a way that no longer holds its line
 ========  ==================  =================================================
@@ -160,7 +172,8 @@ Counterexamples
 ``FIX_WF``, a fetch waits for a write to its line (message model)
    A store to line L, which is not cached, writes through. A load of L misses
    and its fetch leaves while the write is outstanding. Memory serves the read
-   first, and L lands without the store.
+   first, and L lands without the store. With the fix off the fetch ignores
+   writes in both forms of the hold.
 
 ``FIX_L4``, a demand miss may take a not-yet-read way (message model)
    Line L1 is loaded and read, and a probe hit then marks it not yet read. A
@@ -242,9 +255,11 @@ models were written, and both models hold them.
 #. A write counts as outstanding from the cycle in which the bank completes
    the store (``st_credit``) until its B response. A fetch whose line matches
    a counted write waits in the AXI master's fetch buffer, where AR is
-   decided. Until the master takes the store, the top's write-through queue
-   holds the buffer, and from then until the B response the master's list of
-   outstanding writes holds it.
+   decided. Until the master takes the write's address, the top's
+   write-through queue holds the buffer, and from then until the B response
+   the master's hold tables hold it. Both may also hold a fetch for a write to
+   another line, the queue only within the fetch's bank, and a fetch held so
+   waits at most until that write's B response.
 #. The data array serves, in order of priority, a hit read or store write,
    one replay read, and one refill beat write per cycle.
 #. A line lands in the cycle after its second beat is written into the data

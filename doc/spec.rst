@@ -40,8 +40,9 @@ A store takes its blocks from the store data queue, which the lanes fill. The
 access unit formats each memory block (data in memory position and strobes),
 sends it to its bank with the data on a bus shared by all banks, and places it in
 the write-through queue. The bank updates or invalidates a cached copy. Once the
-bank has finished the store, the write-through queue hands it to the AXI master
-in issue order, which writes it as one AXI write.
+bank has finished the store, the write-through queue offers its address to the
+AXI master, and its data with the address or later, in issue order, and the master
+writes it as one AXI write.
 
 The refill-ahead unit reads the command queue ahead of the access unit, walks the
 load commands line by line and sends line probes to the banks. A probe that misses
@@ -65,6 +66,8 @@ sizing parameter                ``PENDING_LINES`` in package ``vmu_pkg``, range 
                                 derived under Sizing and throughput
 queue and credit sizes          ``REQ_CREDITS``, ``ST_CREDITS``, ``RET_CREDITS`` and
                                 ``REFILL_CREDITS`` in package ``vmu_pkg`` (see Credits)
+write sizes                     ``WRITE_ENTRIES`` and ``WRITES_OUTSTANDING`` in package
+                                ``vmu_pkg`` (see Write-through queue and AXI master)
 ==============================  ================================================================
 
 The banks are instantiated without parameter overrides, because the sign-off
@@ -118,9 +121,10 @@ top        segment buffer          the read side of the load data queue, which p
 top        store data queue        four 64x64 1R1W macros, 64 blocks of 256 bits, with the
                                    assembly register of segment stores
 top        write-through queue     8 formatted store blocks, from issue until the AXI master
-                                   takes them, in issue order
+                                   has taken their data, in issue order
 top        AXI master              arbitrates the banks' line fetches, issues the write-through
-                                   stores and routes R beats to banks by ID
+                                   stores on AW and W, holds fetches behind outstanding writes
+                                   and routes R beats to banks by ID
 top        APB registers           CTRL, RA_DISTANCE, RA_RESERVE, STATUS, ERROR and ID, with
                                    the handshake into the ``clk`` domain
 bank       input buffer            ``REQ_CREDITS`` requests, bypassed when empty
@@ -377,9 +381,10 @@ and 8 for a far one, so 4 credits let a near bank return two blocks every three
 cycles and a far bank one block every two cycles. A unit-stride stream sends each
 bank two blocks every eight cycles, and with 4 credits the workload run sustains
 25,600 MB/s at round trips of 128 to 131 cycles. The count must be a power of two,
-because the return FIFOs' pointers wrap at their width. The store loop is longer,
-but a unit-stride store stream sends a bank two blocks every eight cycles, which
-two store data registers cover. A refill credit goes round in 3 cycles for a near
+because the return FIFOs' pointers wrap at their width. A store credit goes round
+in 6 cycles for a near bank and 8 for a far one, and a unit-stride store stream
+sends a bank two blocks every eight cycles, which two store data registers
+cover. A refill credit goes round in 3 cycles for a near
 bank and 5 for a far one, and the two credits cover a line's two beats. The far
 banks' credits pass the same extra registers as their data, so no side assumes a
 fixed latency.
@@ -447,20 +452,22 @@ blocks are released after its last element.
 Write-through queue and AXI master
 ----------------------------------
 
-The write-through queue holds 8 store blocks (``4 * ST_CREDITS``), each with its
+The write-through queue holds ``WRITE_ENTRIES`` (8) stores, each with its
 address, strobes and data. An entry is reserved at the access unit's issue
 decision and filled from the issue register. A bank's ``st_credit`` marks that
 bank's oldest open entry done, straight from the bank pins also for the far banks.
-The queue hands its head to the AXI master once it is done, so writes leave in
-issue order.
+The queue has two heads, one for the addresses and one for the data, both in
+issue order. Each head offers its entry to the AXI master once the store is done,
+independently of the other, and the entry is released when the master has taken
+both its address and its data.
 
 The AXI master takes line fetches into a one-entry fetch buffer per bank and
 grants them round-robin into a two-entry read address queue, whose head drives AR
-with ID ``{bank, entry}``. A fetch reaches AR two cycles after its handshake, and
-AR can issue every cycle. A fetch waits in its buffer while its ID is still
-outstanding from before a core reset or held by a stale AR head, or while its
-line matches a write that counts as outstanding (see below). ``fetch_ready`` is the master's own flop, high
-while the bank's buffer is free.
+with ID ``{bank, entry}``. A fetch reaches AR two cycles after its handshake, or
+three while stores are under way (see Write hold), and AR can issue every cycle. A
+fetch waits in its buffer while its ID is still outstanding from before a core
+reset or held by a stale AR head, or while the write hold below holds it.
+``fetch_ready`` is the master's own flop, high while the bank's buffer is free.
 
 R beats pass one register on the way to the banks and are routed by
 ``axi_rid[6:5]``. A beat is sent only with a refill credit of its bank, and
@@ -469,51 +476,152 @@ R beats pass one register on the way to the banks and are routed by
 frees its ID. ``axi_rresp[1]`` is passed on as the beat's ``refill_error``, and
 the bank combines the two beats of a line.
 
-The master takes one store at a time from the write-through queue. In the next
-cycle it raises AW and W together and holds each until its own transfer, because
-a slave may wait for WVALID before it raises AWREADY. It takes the next store in
-the cycle after the later of the two transfers, so writes leave at most one every
-two cycles. The write list holds the line addresses of up to 8 writes, from the
-master taking the store until its B response, and B responses retire them in
-order. At most 8 writes are therefore outstanding.
+Write channels
+^^^^^^^^^^^^^^
 
-A write counts as outstanding, for the fetches of its line, from the bank's
-``st_credit`` until its B response. The hold acts at the master's AR decision.
-The master exports the lines of its four fetch buffers, and the write-through
-queue compares them with its finished stores that it has not yet handed to the
-master and holds every buffer that matches. From the hand-over on, the master's
-write list holds the buffer until the B response. No window opens between the
-two holds or before them. A store whose ``st_credit`` leaves its bank in cycle s
-is done in the queue from s + 1. A fetch of its line allocated after it is
-presented at the bank pins in s + 1 at the earliest, is buffered from s + 2 and is
-first considered for AR then, a cycle after the queue's hold is in place. The
-queue lets the store go in the cycle in which the write list takes it over.
-Because the hold acts on the AR decision rather than on the fetch handshake, no
-path runs from a bank's outputs through the top back into the bank's inputs.
+AW and W have a register each. Each register takes its head of the queue in a
+cycle in which it is empty or transfers, and holds it until its own transfer, so
+both channels can transfer in every cycle. The address is taken while fewer than
+``WRITES_OUTSTANDING`` (255) writes are outstanding. Either channel can lead the
+other by up to 9 writes: the 8 entries that the leading channel has taken and the
+lagging one has not, and the write that waits in the lagging channel's register.
+With AWREADY low and WREADY high, W can therefore transfer 9 writes, one per
+cycle as their stores are done, and then stops, and the mirror case holds with
+WREADY low. All writes use ID 0, so B responses return in AW order.
 
-The record of outstanding transactions consists of a busy bit and a stale bit for
-each of the 128 values of the 7-bit read ID, the write list with a stale bit per
-write, the count of writes accepted on AW, the valid and stale flags of the AR
-queue's head, and the AW and W valids of the current write. It is reset only
-while both resets are asserted (``record_rst_n``). The payload registers of the
-AR head and of the current write (address, data and strobes) have no reset.
+The data of a write is offered only once its store is done, as its address is.
+Nothing is lost by this, because both halves become ready in the same cycle, and
+it keeps two rules simple. A store that finds its line pending waits in its bank
+until the refill has landed, so when it is done no fetch of its line by the bank
+is outstanding, and the write hold below keeps later fetches of the line off AR
+until the write's B response. This holds for either half, also for a write that
+is completed after a core reset. And a store that a core reset discards in its
+bank has sent nothing on either channel.
+
+The master numbers the addresses it takes, modulo 256, and counts the
+outstanding writes from the take of the address to the cycle after the B
+response. The count enters the room flag at once and its own register a cycle
+later, because the take comes late in the cycle from AWREADY. The derivation of
+the queue depth and of the outstanding count is given under Sizing and
+throughput.
+
+Write hold
+^^^^^^^^^^
+
+A write counts as outstanding, for the fetches of its line, from its bank's
+``st_credit`` until its B response, and no fetch of the line is issued on AR in
+that time. The hold acts at the master's AR decision, so no path runs from a
+bank's outputs through the top back into the bank's inputs. It has two parts.
+
+The write-through queue compares the lines of the master's four fetch buffers
+with its done entries whose address the master has not taken yet, and holds
+every buffer that matches. It compares line bits [9:0], which include the bank
+bits, so a match may be false but never reaches across banks.
+
+From the take of its address on, the write is held by two hold tables in the
+master, of 32 buckets each. The line table is indexed by line bits [4:0], which
+include the bank bits. The region table is indexed by the line's 2 KB region,
+line bits [33:5] folded by XOR in groups of five. Each bucket has a mark and the
+number of the last write that marked it. In the cycle after the take, the write
+marks its bucket in each table with its number. A counted B response clears every
+mark that carries its number. A fetch waits while both of its buckets are marked.
+
+The tables are looked up into a register, together with the queue's hold of the
+same cycle and a compare with the write that is about to mark the tables, and the
+AR decision reads only this register, so it starts from flops. A fetch in the
+first cycle after its handshake has no such register yet. It then goes ahead only
+if no done store waits in the queue for its address to be taken and every address
+that the master has taken has had its B response, and otherwise waits one cycle
+more.
+
+The hold does not miss an outstanding write to the fetch's line:
+
+#. A store whose ``st_credit`` leaves its bank in cycle s is done in the queue
+   from s + 1. A fetch of its line allocated after it is presented at the bank
+   pins in s + 1 at the earliest and is buffered from s + 2. In that first cycle
+   the done store holds it, and from s + 3 the register holds the queue's compare
+   of the cycle before. A fetch allocated before the store does not match,
+   because the store then waits in its bank until the fetch's refill lands.
+#. The master takes the address in cycle t. The register covers the write in
+   cycle t + 1 with the queue's compare of cycle t, and in cycle t + 2 with the
+   compare against the write about to mark the tables.
+#. The write marks both buckets of its line at the end of cycle t + 1, and the
+   register shows the marks from cycle t + 3. A later write that marks one of the
+   buckets replaces the number with its own, and its B response comes later,
+   because B returns in AW order. The mark therefore stays at least until the
+   write's B response.
+#. At most 255 writes are outstanding, fewer than the 256 numbers, so the numbers
+   of outstanding writes differ and a B response clears only the marks of writes
+   that it answers. After the counters wrap around, a number still stands for one
+   write only, and no mark outlives the B response of its last write.
+#. The marks, the numbers, the count of writes and the count of B responses
+   belong to the record and are kept through a core reset (see Record and core
+   reset), so B responses after the reset clear the marks of writes from before
+   it.
+
+The hold is conservative the other way. A fetch may wait for writes to other
+lines that mark both of its buckets, but only until those writes have their B
+responses, and this cannot deadlock. A write in the tables has its address taken
+and its store done, so its data follows on W with nothing to wait for but the
+interconnect. The queue's compare holds a fetch only for done stores of the
+fetch's bank. A bank finishes its stores in
+issue order, so every done store of a bank is older than the oldest store of that
+bank that is not done, which may wait in the bank for the refill of a pending
+line. Take the oldest store in the queue that is not done. Every older store is
+done, so their addresses are taken in turn, and the fetches of its bank, among
+them the one that it may wait for, are released.
+
+Record and core reset
+^^^^^^^^^^^^^^^^^^^^^
+
+The record of outstanding transactions consists of a busy bit and a stale bit
+for each of the 128 values of the 7-bit read ID, the valid and stale flags of
+the AR queue's head, the AW and W valids, the write numbering, the count of
+outstanding writes, the room flag, the registered B handshake, the count of B
+responses still owed to writes from before a core reset, the marks of the hold
+tables, and the write-through queue's pointers, reservation count and the
+waiting, done and data-taken flags of its entries. It is reset only while both
+resets are asserted (``record_rst_n``), and a core reset alone changes only the
+queue's part of it, to drop the entries of which nothing was taken. The payload
+registers of the AR head, of AW and W, of the queue's entries and of the
+buckets' numbers have no reset, and their clock gates leave out the core reset.
 
 A core reset alone never withdraws a transfer that the master presents. The AR
 head, AW and W keep their valids and payloads through the reset and after it
 until their own handshakes. While the reset is asserted the master loads no new
-AR head and takes no new store, and the fetch buffers, the AR queue's second
-entry and ``wr_ready`` are reset with the rest of the core. In every cycle of the
-reset the master marks stale each busy ID, the ID of an AR accepted in that
-cycle, and each listed write. An AR head still waiting when the reset ends
-keeps a stale flag, its ID is marked stale when it is accepted, and a fetch of
-the same ID waits in its buffer until then. A beat held in the R register is
-dropped. After the reset the master drops stale beats and B responses, keeps
-stale IDs out of use and raises no error event for any of them. An arriving
-beat skips the stale lookup only while no ID is stale, no stale head waits and
-the reset has ended. A write that the master holds at the reset therefore
-completes with its own address, data and strobes, and its line stays in the
-write list, which holds fetches of the line, until its B response. Stores not
-yet handed to the master are discarded with the write-through queue.
+AR head and takes neither addresses nor data, and the fetch buffers and the AR
+queue's second entry are reset with the rest of the core. In every cycle of the
+reset the master marks stale each busy ID and the ID of an AR accepted in that
+cycle. An AR head still waiting when the reset ends keeps a stale flag, its ID is
+marked stale when it is accepted, and a fetch of the same ID waits in its buffer
+until then. A beat held in the R register is dropped. After the reset the master
+drops stale beats, keeps stale IDs out of use and raises no error event for them.
+An arriving beat skips the stale lookup only while no ID is stale, no stale head
+waits and the reset has ended.
+
+On the write side, the reset keeps every write that the master has taken on
+either channel. The AW and W registers keep theirs. The queue keeps the entries
+between its two heads, up to 8, which one channel has taken and the other has
+not, each with the half still to be sent: the address of a write whose data has
+been taken, or the data and strobes of a write whose address has been taken. It
+drops every entry of which neither half has been taken, with its store, and sets
+its reservation count to the number of kept entries. After the reset the kept
+halves leave first, addresses on AW or data on W, in issue order, so each such
+write completes with its own address, data and strobes ahead of any new write.
+The master sets the count of B responses owed to the old core to the number of
+outstanding writes plus the kept writes whose address is still in the queue, up
+to 263, drops that many B responses after the reset without an error event, and
+keeps the hold tables.
+
+The lines of all kept writes stay held until their B responses. A kept entry
+whose data has been taken and whose address has not keeps its done and waiting
+flags, so the queue's compare holds its line through the reset and after it
+until the master takes its address, and the hold tables from then on. Its store
+was done before its data was taken, so its line has been held since its
+``st_credit``. A write whose address has been taken is in the hold tables, which
+the reset keeps. Each entry has a flag that is set when its data is taken, and a
+core reset clears the waiting flag of every entry without it, so that a dropped
+store holds no fetch.
 
 Error events are pulses to the APB registers, one per beat sent to a bank with
 RRESP SLVERR or DECERR and one per live B response with BRESP SLVERR or DECERR.
@@ -909,6 +1017,29 @@ run-ahead distance of 128 lines, which is more than the (R + o) / 2 = 68 lines i
 flight and, at 32 lines per bank, far below the 256 lines a bank holds, so the
 refill-ahead unit never needs to evict a line it has yet to deliver.
 
+A store stream of full blocks also moves one block per cycle, and three sizes
+carry it. The store credits go round in 6 cycles for a near bank and 8 for a far
+one (see Credits), and a unit-stride stream sends each bank two blocks every
+eight cycles, so ``ST_CREDITS`` = 2 covers the far banks with no cycle to spare.
+An entry of the write-through queue is reserved at the issue decision, in cycle
+-3. A far bank's store is looked up in cycle 2 and its ``st_credit`` reaches the
+queue in cycle 3, so the master takes the address and the data in cycle 4, and the
+entry can be reserved again in cycle 5. Each entry is thus held for 8 cycles, and
+the 8 entries sustain one store per cycle while each AW and W is accepted in the
+cycle in which it is first presented. Every cycle that either waits holds an entry
+one cycle longer. A memory that raises AWREADY only in the cycle after it has
+accepted a W makes the AW register take each address a cycle after its store is
+done, and the entries are then held a cycle longer. A stream measured 23,271 MB/s
+with such a memory, at write round trips of 12 and 128 cycles.
+
+With a write round trip of R cycles from the AW transfer to the B response, a
+write holds one of the ``WRITES_OUTSTANDING`` places for R + o cycles. The
+master's own overhead o is 3 cycles: the cycle in which it takes the address, the
+register of the B response, and the cycle in which the room flag takes the freed
+place. At R = 128 a stream needs 131 places, and the 255 places keep AW
+transferring every cycle up to R = 252. Beyond that a stream gets 255 writes every
+R + 3 cycles.
+
 Figures from the first synthesis
 --------------------------------
 
@@ -965,4 +1096,5 @@ rules:
 #. An entry is released in the cycle after its last replay has left, never in a
    cycle that merges a load into it.
 #. A write counts as outstanding for the fetches of its line from the bank's
-   ``st_credit`` until its B response.
+   ``st_credit`` until its B response. A fetch may also wait for writes to other
+   lines.

@@ -88,6 +88,7 @@ var
   reads : array [Entry] of ReadRecord;
   writes : array [WriteIndex] of WriteRecord;
   write_count : 0..STORES;
+  coarse_hold : boolean;
   memory : array [Line] of Value;
   golden : array [Line] of Value;
   loads : array [LoadId] of LoadRecord;
@@ -138,6 +139,13 @@ begin
     if i < write_count & writes[i].line = l then return true; end;
   end;
   return false;
+end;
+
+-- the fetch hold is exact, or in its coarsest form holds every fetch while any write is outstanding
+function WriteHold(l : Line) : boolean;
+begin
+  if coarse_hold then return write_count > 0; end;
+  return WriteOutstanding(l);
 end;
 
 function DemandEligible(w : Way) : boolean;
@@ -210,47 +218,51 @@ begin
   undefine loads[i].failed;
 end;
 
-startstate
-begin
-  for w : Way do
-    ways[w].valid := false;
-    ways[w].reserved := false;
-    ways[w].nyr := false;
-    undefine ways[w].tag;
-    undefine ways[w].data;
+-- both forms of the fetch hold are explored
+ruleset coarse : boolean do
+  startstate
+  begin
+    coarse_hold := coarse;
+    for w : Way do
+      ways[w].valid := false;
+      ways[w].reserved := false;
+      ways[w].nyr := false;
+      undefine ways[w].tag;
+      undefine ways[w].data;
+    end;
+    for e : Entry do
+      entries[e].state := E_FREE;
+      undefine entries[e].line;
+      undefine entries[e].way;
+      undefine entries[e].probe;
+      undefine entries[e].merged;
+      undefine entries[e].failed;
+      reads[e].state := R_IDLE;
+      undefine reads[e].line;
+      undefine reads[e].value;
+      undefine reads[e].failed;
+    end;
+    for i : WriteIndex do
+      undefine writes[i];
+    end;
+    write_count := 0;
+    for l : Line do
+      memory[l] := 0;
+      golden[l] := 0;
+    end;
+    for i : LoadId do
+      loads[i].state := L_NONE;
+      undefine loads[i].line;
+      undefine loads[i].expect;
+      undefine loads[i].entry;
+      undefine loads[i].way;
+      undefine loads[i].failed;
+    end;
+    ClearHead();
+    load_count := 0;
+    store_count := 0;
+    probe_count := 0;
   end;
-  for e : Entry do
-    entries[e].state := E_FREE;
-    undefine entries[e].line;
-    undefine entries[e].way;
-    undefine entries[e].probe;
-    undefine entries[e].merged;
-    undefine entries[e].failed;
-    reads[e].state := R_IDLE;
-    undefine reads[e].line;
-    undefine reads[e].value;
-    undefine reads[e].failed;
-  end;
-  for i : WriteIndex do
-    undefine writes[i];
-  end;
-  write_count := 0;
-  for l : Line do
-    memory[l] := 0;
-    golden[l] := 0;
-  end;
-  for i : LoadId do
-    loads[i].state := L_NONE;
-    undefine loads[i].line;
-    undefine loads[i].expect;
-    undefine loads[i].entry;
-    undefine loads[i].way;
-    undefine loads[i].failed;
-  end;
-  ClearHead();
-  load_count := 0;
-  store_count := 0;
-  probe_count := 0;
 end;
 
 -- command and probe issue into the bank input, in order
@@ -407,10 +419,10 @@ begin
   ClearHead();
 end;
 
--- line fetch; held while a write to the line is outstanding
+-- line fetch; held while a write to its line is outstanding, in the coarse form while any write is
 ruleset e : Entry do
   rule "fetch"
-    entries[e].state = E_ALLOC & !(FIX_WF & WriteOutstanding(entries[e].line))
+    entries[e].state = E_ALLOC & !(FIX_WF & WriteHold(entries[e].line))
   ==>
   begin
     if reads[e].state != R_IDLE then error "fetch with its ID still outstanding"; end;

@@ -4,6 +4,7 @@ module vmu_axi_master
   input  logic clk,
   input  logic rst_n,
   input  logic record_rst_n,
+  input  logic scan_en,
 
   input  logic [3:0] fetch_valid,
   output logic [3:0] fetch_ready,
@@ -11,6 +12,7 @@ module vmu_axi_master
   input  logic [4*ENTRY_W-1:0] fetch_entry,
   output logic [4*34-1:0] fetch_buffer_line,
   input  logic [3:0] fetch_buffer_hold,
+  input  logic done_waiting,
 
   output logic [3:0] refill_valid,
   output logic [ENTRY_W-1:0] refill_entry,
@@ -19,11 +21,15 @@ module vmu_axi_master
   output logic refill_error,
   input  logic [3:0] refill_credit,
 
-  input  logic wr_valid,
-  output logic wr_ready,
-  input  logic [34:0] wr_addr,
-  input  logic [31:0] wr_strb,
-  input  logic [255:0] wr_data,
+  // the write-through queue's two heads, taken one at a time each
+  input  logic aw_valid,
+  output logic aw_take,
+  input  logic [34:0] aw_addr,
+  input  logic w_valid,
+  output logic w_take,
+  input  logic [31:0] w_strb,
+  input  logic [255:0] w_data,
+  input  logic [$clog2(WRITE_ENTRIES):0] data_ahead,
 
   output logic err_rd_slverr,
   output logic err_rd_decerr,
@@ -74,10 +80,22 @@ module vmu_axi_master
   localparam int ID_W = 2 + ENTRY_W;
   localparam int READ_IDS = 1 << ID_W;
   localparam int CREDIT_W = $clog2(REFILL_CREDITS + 1);
-  localparam int WRITES = 8;
-  localparam int WRITE_PTR_W = $clog2(WRITES);
+  localparam int SEQ_W = $clog2(WRITES_OUTSTANDING + 1);
+  localparam int BUCKET_W = 5;
+  localparam int BUCKETS = 1 << BUCKET_W;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
   localparam logic [1:0] RESP_DECERR = 2'd3;
+
+  // a line's bucket in the line table is its low bits, the bank among them, and in the region table the
+  // bits of its 2 KB region folded by XOR
+  function automatic logic [BUCKET_W-1:0] region_bucket(input logic [LINE_W-1:0] line);
+    logic [BUCKET_W-1:0] folded;
+    folded = '0;
+    for (int i = BUCKET_W; i < LINE_W; i += BUCKET_W) begin
+      folded = folded ^ BUCKET_W'(line >> i);
+    end
+    return folded;
+  endfunction
 
   // fetch buffers, one per bank
 
@@ -118,29 +136,49 @@ module vmu_axi_master
 
   logic [READ_IDS-1:0] read_busy;
   logic ar_head_stale;
-  logic [WRITES-1:0] write_held;
-  logic [LINE_W-1:0] write_line [WRITES];
   logic [BANKS-1:0] fetch_write_hit;
   logic [BANKS-1:0] fetch_id_busy;
   logic [BANKS-1:0] fetch_eligible;
+  logic [BUCKETS-1:0] line_live;
+  logic [BUCKETS-1:0] region_live;
 
-  // a line fetch waits while a write to the line is outstanding, because AXI does not order them; the write
-  // list covers a store from its hand-over to its B response, and the write-through queue's hold covers it
-  // from its finish in the bank to the hand-over
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      fetch_write_hit[b] = 1'b0;
-      for (int w = 0; w < WRITES; w++) begin
-        if (write_held[w] && write_line[w] == fetch_held_line[b]) begin
-          fetch_write_hit[b] = 1'b1;
-        end
-      end
-      fetch_id_busy[b] = read_busy[{2'(b), fetch_held_entry[b]}]
-                         || (ar_head_stale && axi_arid == {2'(b), fetch_held_entry[b]});
+  // a fetch waits while a write to its line may be outstanding, because AXI does not order reads against
+  // writes. The queue's hold covers a write until the master takes its address, and the hold tables cover
+  // it after that. Both are looked up into a register, which also compares the write about to mark the
+  // tables, so no cycle goes uncovered and the AR decision starts from flops. A buffer in its first cycle
+  // has no such register yet, and its fetch then waits unless no write is outstanding. A store done in its
+  // bank in that cycle cannot match, because a fetch of its line allocated after it is buffered later
+  logic [BANKS-1:0] fetch_fresh;
+  logic [BANKS-1:0] table_hold;
+  logic [BANKS-1:0] write_hold;
+  logic writes_quiet;
+  logic [34:0] write_addr;
+  logic table_write;
+  logic [BUCKET_W-1:0] write_bucket [2];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_eligible
+    assign table_hold[b] = (line_live[fetch_held_line[b][BUCKET_W-1:0]]
+                            || (table_write && write_bucket[0] == fetch_held_line[b][BUCKET_W-1:0]))
+                           && (region_live[region_bucket(fetch_held_line[b])]
+                               || (table_write && write_bucket[1] == region_bucket(fetch_held_line[b])));
+    assign fetch_write_hit[b] = fetch_fresh[b] ? !writes_quiet || done_waiting : write_hold[b];
+    assign fetch_id_busy[b] = read_busy[{2'(b), fetch_held_entry[b]}]
+                              || (ar_head_stale && axi_arid == {2'(b), fetch_held_entry[b]});
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_fresh <= '0;
+    end else begin
+      fetch_fresh <= fetch_take;
     end
   end
 
-  assign fetch_eligible = fetch_held & ~fetch_write_hit & ~fetch_buffer_hold & ~fetch_id_busy;
+  always_ff @(posedge clk) begin
+    write_hold <= table_hold | fetch_buffer_hold;
+  end
+
+  assign fetch_eligible = fetch_held & ~fetch_write_hit & ~fetch_id_busy;
 
   // round-robin grant into the read address queue
 
@@ -389,39 +427,72 @@ module vmu_axi_master
     end
   end
 
-  // write slot: address and data are presented together, each held until its own transfer, because a
-  // slave may wait for WVALID before it raises AWREADY. A core reset leaves the slot alone, so a write
-  // once presented always completes with its own address, data and strobes
+  // write channels: each has its own register, loaded from its head of the write-through queue in the cycle
+  // in which the register is empty or transfers, so either channel may lead the other. A core reset leaves
+  // both alone, so a write once presented always completes with its own address, data and strobes
 
-  logic aw_open_next;
-  logic w_open_next;
-  logic [34:0] write_addr;
-  logic wr_take;
+  logic [SEQ_W-1:0] write_seq;
   logic aw_fire;
   logic w_fire;
+  logic aw_clk;
+  logic w_clk;
+  logic [SEQ_W-1:0] aw_count;
+  logic [SEQ_W-1:0] answered;
+  logic [SEQ_W-1:0] outstanding;
+  logic [SEQ_W-1:0] settled;
+  logic write_room;
+  logic b_seen;
+  logic [1:0] b_resp;
+  logic b_retire;
+  logic b_live;
+  logic [SEQ_W:0] stale_left;
 
-  assign wr_take = wr_valid && wr_ready && rst_n;
   assign aw_fire = axi_awvalid && axi_awready;
   assign w_fire = axi_wvalid && axi_wready;
-  assign aw_open_next = wr_take || (axi_awvalid && !aw_fire);
-  assign w_open_next = wr_take || (axi_wvalid && !w_fire);
+  assign aw_take = aw_valid && rst_n && write_room && (!axi_awvalid || aw_fire);
+  assign w_take = w_valid && rst_n && (!axi_wvalid || w_fire);
 
   always_ff @(posedge clk) begin
     if (!record_rst_n) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
     end else begin
-      axi_awvalid <= aw_open_next;
-      axi_wvalid <= w_open_next;
+      axi_awvalid <= aw_take || (axi_awvalid && !aw_fire);
+      axi_wvalid <= w_take || (axi_wvalid && !w_fire);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_take) begin
-      write_addr <= wr_addr;
-      axi_wdata <= wr_data;
-      axi_wstrb <= wr_strb;
+  // the payloads are clock gated, which keeps the late takes off wide enables; the gates leave out the
+  // core reset, which must not touch a write in flight
+  vmu_clock_gate u_gate_aw (
+    .clk(clk),
+    .enable(aw_take | !record_rst_n),
+    .scan_en(scan_en),
+    .gated_clk(aw_clk)
+  );
+
+  vmu_clock_gate u_gate_w (
+    .clk(clk),
+    .enable(w_take | !record_rst_n),
+    .scan_en(scan_en),
+    .gated_clk(w_clk)
+  );
+
+  // the address register also keeps the write's sequence number for the hold tables, which take it in the
+  // next cycle
+  always_ff @(posedge aw_clk) begin
+    write_addr <= aw_addr;
+    write_seq <= aw_count;
+    if (!record_rst_n) begin
+      aw_count <= '0;
+    end else begin
+      aw_count <= aw_count + 1'b1;
     end
+  end
+
+  always_ff @(posedge w_clk) begin
+    axi_wdata <= w_data;
+    axi_wstrb <= w_strb;
   end
 
   assign axi_awaddr = {write_addr, 5'd0};
@@ -431,65 +502,101 @@ module vmu_axi_master
   assign axi_awburst = 2'd1;
   assign axi_wlast = 1'b1;
 
-  // outstanding writes: line addresses in issue order, retired by B in order
+  // outstanding writes: a sequence number per address taken, in AW order, and B responses counted in the
+  // same order on the one ID. The address take arrives late from AWREADY, so the count takes it a cycle
+  // later, and the room flag, which must count it at once, only picks between two compares
 
-  logic [WRITES-1:0] write_stale;
-  logic [WRITE_PTR_W-1:0] write_head;
-  logic [WRITE_PTR_W-1:0] write_tail;
-  logic [WRITE_PTR_W:0] write_issued;
-  logic [WRITE_PTR_W:0] write_issued_next;
-  logic b_seen;
-  logic [1:0] b_resp;
-  logic b_retire;
-  logic b_live;
-
-  assign b_retire = b_seen && write_issued != '0;
-  assign b_live = b_retire && !write_stale[write_head];
-  assign write_issued_next = write_issued + (WRITE_PTR_W+1)'(aw_fire) - (WRITE_PTR_W+1)'(b_retire);
+  assign b_retire = b_seen && outstanding != '0;
+  assign b_live = b_retire && stale_left == '0;
+  assign settled = outstanding - SEQ_W'(b_retire) + SEQ_W'(table_write);
+  assign writes_quiet = outstanding == '0 && !table_write;
 
   always_ff @(posedge clk) begin
     if (!record_rst_n) begin
-      write_held <= '0;
-      write_stale <= '0;
-      write_head <= '0;
-      write_tail <= '0;
-      write_issued <= '0;
+      answered <= '0;
+      outstanding <= '0;
+      write_room <= 1'b1;
+      table_write <= 1'b0;
       b_seen <= 1'b0;
     end else begin
-      if (!rst_n) begin
-        write_stale <= write_stale | write_held;
-      end
-      if (wr_take) begin
-        write_held[write_tail] <= 1'b1;
-        write_stale[write_tail] <= 1'b0;
-        write_tail <= write_tail + 1'b1;
-      end
-      if (b_retire) begin
-        write_held[write_head] <= 1'b0;
-        write_head <= write_head + 1'b1;
-      end
-      write_issued <= write_issued_next;
+      table_write <= aw_take;
+      answered <= answered + SEQ_W'(b_retire);
+      outstanding <= settled;
+      write_room <= aw_take ? settled < SEQ_W'(WRITES_OUTSTANDING - 1) : settled != SEQ_W'(WRITES_OUTSTANDING);
       b_seen <= axi_bvalid && axi_bready && rst_n;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wr_take) begin
-      write_line[write_tail] <= wr_addr[34:1];
-    end
     if (axi_bvalid) begin
       b_resp <= axi_bresp;
     end
   end
 
+  // the B responses still owed to the writes of the core before its reset, which come first because B
+  // returns in AW order. They include the writes whose data went ahead and whose address is still in the
+  // queue, so the count takes one bit more than the outstanding writes
+  always_ff @(posedge clk) begin
+    if (!record_rst_n) begin
+      stale_left <= '0;
+    end else if (!rst_n) begin
+      stale_left <= (SEQ_W+1)'(settled) + (SEQ_W+1)'(data_ahead);
+    end else if (b_retire && stale_left != '0) begin
+      stale_left <= stale_left - 1'b1;
+    end
+  end
+
+  // hold tables: a write marks the bucket of its line and the bucket of its 2 KB region, each with its
+  // sequence number, and the B response with that number clears the mark unless a later write has taken
+  // the bucket since. A fetch waits while both of its buckets are marked. The marks are written from the
+  // address register in the cycle after the take, which keeps the take's fan-out small; the write that is
+  // on its way is compared on its own meanwhile. Its B response comes two cycles after the mark at the
+  // earliest
+  logic [BUCKETS-1:0] bucket_live [2];
+
+  assign write_bucket[0] = write_addr[BUCKET_W:1];
+  assign write_bucket[1] = region_bucket(write_addr[34:1]);
+
+  for (genvar t = 0; t < 2; t++) begin : g_table
+    for (genvar h = 0; h < BUCKETS; h++) begin : g_bucket
+      logic mark;
+      logic last_clk;
+      logic [SEQ_W-1:0] last;
+
+      assign mark = table_write && write_bucket[t] == BUCKET_W'(h);
+
+      vmu_clock_gate u_gate (
+        .clk(clk),
+        .enable(mark | !record_rst_n),
+        .scan_en(scan_en),
+        .gated_clk(last_clk)
+      );
+
+      always_ff @(posedge last_clk) begin
+        last <= write_seq;
+      end
+
+      always_ff @(posedge clk) begin
+        if (!record_rst_n) begin
+          bucket_live[t][h] <= 1'b0;
+        end else if (mark) begin
+          bucket_live[t][h] <= 1'b1;
+        end else if (b_retire && last == answered) begin
+          bucket_live[t][h] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign line_live = bucket_live[0];
+  assign region_live = bucket_live[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_ready <= 1'b0;
       axi_bready <= 1'b0;
       err_wr_slverr <= 1'b0;
       err_wr_decerr <= 1'b0;
     end else begin
-      wr_ready <= !aw_open_next && !w_open_next && write_issued_next < (WRITE_PTR_W+1)'(WRITES);
       axi_bready <= 1'b1;
       err_wr_slverr <= b_live && b_resp == RESP_SLVERR;
       err_wr_decerr <= b_live && b_resp == RESP_DECERR;
@@ -503,7 +610,7 @@ module vmu_axi_master
       idle <= 1'b0;
     end else begin
       idle <= !(|fetch_held) && !axi_arvalid && !(|read_busy) && !beat_held && !(|refill_valid)
-              && !(|write_held);
+              && !axi_awvalid && !axi_wvalid && writes_quiet;
     end
   end
 

@@ -14,6 +14,10 @@ package vmu_pkg;
   parameter int RET_CREDITS = 4;
   parameter int REFILL_CREDITS = 2;
 
+  // write-through queue and AXI writes
+  parameter int WRITE_ENTRIES = 8;
+  parameter int WRITES_OUTSTANDING = 255;
+
   // scan
   parameter int BANK_SCAN = 2;
   parameter int TOP_SCAN = 4;

@@ -325,6 +325,7 @@ module vmu_top
   logic [4*34-1:0] fetch_line;
   logic [4*34-1:0] fetch_buffer_line;
   logic [3:0] fetch_buffer_hold;
+  logic done_waiting;
   logic [4*ENTRY_W-1:0] fetch_entry;
   logic [3:0] refill_valid;
   logic [ENTRY_W-1:0] refill_entry;
@@ -332,11 +333,14 @@ module vmu_top
   logic [255:0] refill_data;
   logic refill_error;
   logic [3:0] top_refill_credit;
-  logic wr_valid;
-  logic wr_ready;
-  logic [34:0] wr_addr;
-  logic [31:0] wr_strb;
-  logic [255:0] wr_data;
+  logic write_aw_valid;
+  logic write_aw_take;
+  logic [34:0] write_aw_addr;
+  logic write_w_valid;
+  logic write_w_take;
+  logic [31:0] write_w_strb;
+  logic [255:0] write_w_data;
+  logic [$clog2(WRITE_ENTRIES):0] write_data_ahead;
   logic err_rd_slverr;
   logic err_rd_decerr;
   logic err_wr_slverr;
@@ -349,23 +353,28 @@ module vmu_top
     .clk(clk),
     .rst_n(rst_sync_n),
     .record_rst_n(record_rst_n),
+    .scan_en(scan_en),
     .fetch_valid(fetch_valid),
     .fetch_ready(fetch_ready),
     .fetch_line(fetch_line),
     .fetch_entry(fetch_entry),
     .fetch_buffer_line(fetch_buffer_line),
     .fetch_buffer_hold(fetch_buffer_hold),
+    .done_waiting(done_waiting),
     .refill_valid(refill_valid),
     .refill_entry(refill_entry),
     .refill_beat(refill_beat),
     .refill_data(refill_data),
     .refill_error(refill_error),
     .refill_credit(top_refill_credit),
-    .wr_valid(wr_valid),
-    .wr_ready(wr_ready),
-    .wr_addr(wr_addr),
-    .wr_strb(wr_strb),
-    .wr_data(wr_data),
+    .aw_valid(write_aw_valid),
+    .aw_take(write_aw_take),
+    .aw_addr(write_aw_addr),
+    .w_valid(write_w_valid),
+    .w_take(write_w_take),
+    .w_strb(write_w_strb),
+    .w_data(write_w_data),
+    .data_ahead(write_data_ahead),
     .err_rd_slverr(err_rd_slverr),
     .err_rd_decerr(err_rd_decerr),
     .err_wr_slverr(err_wr_slverr),
@@ -833,6 +842,7 @@ module vmu_top
   vmu_write_queue u_write_queue (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .record_rst_n(record_rst_n),
     .scan_en(scan_en),
     .reserve(wq_reserve),
     .ready(wq_ready),
@@ -843,11 +853,15 @@ module vmu_top
     .st_credit(bank_st_credit),
     .buffer_line(fetch_buffer_line),
     .buffer_hold(fetch_buffer_hold),
-    .wr_valid(wr_valid),
-    .wr_ready(wr_ready),
-    .wr_addr(wr_addr),
-    .wr_strb(wr_strb),
-    .wr_data(wr_data),
+    .done_waiting(done_waiting),
+    .aw_valid(write_aw_valid),
+    .aw_take(write_aw_take),
+    .aw_addr(write_aw_addr),
+    .w_valid(write_w_valid),
+    .w_take(write_w_take),
+    .w_strb(write_w_strb),
+    .w_data(write_w_data),
+    .data_ahead(write_data_ahead),
     .idle(write_idle)
   );
 
