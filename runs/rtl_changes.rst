@@ -46,14 +46,14 @@ c18c1fb     each bank's reset from a register beside it         top placement: 5
             block, which has not yet read its lane block        assembly read at the store data queue's read pointer while
                                                                 a unit-stride store's block, not yet read, waited behind
                                                                 a load that had no load data queue slot
-pending     AW and W from registers of their own, each able     requirements: one 256-bit block per cycle through round
+618c508     AW and W from registers of their own, each able     requirements: one 256-bit block per cycle through round
             to transfer every cycle, 255 writes outstanding     trips up to 128 cycles, stores included. The old master
             instead of 8, and the write list replaced by two    sent one write every two cycles and kept 8 outstanding,
             hold tables of line and region buckets              about 1,600 MB/s at a write round trip of 128 cycles
-pending     writes whose address the master has taken kept      review finding R1: with independent channels a core
+618c508     writes whose address the master has taken kept      review finding R1: with independent channels a core
             through a core reset with the record, and their     reset could discard writes taken on one channel only,
             data sent ahead of any new write                    and the slave then paired new addresses with old data
-pending     W offered once its store is done, independently     plan: either channel may run ahead of the other by a
+618c508     W offered once its store is done, independently     plan: either channel may run ahead of the other by a
             of AW, so either channel leads by up to 9 writes;   bounded number of writes, and review finding R1's case of
             a core reset keeps every write taken on one         several W accepted under a low AWREADY. W had waited for
             channel only and sends its other half first         its address, so a slave that raises AWREADY after W got
