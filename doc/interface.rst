@@ -664,3 +664,41 @@ one beat per cycle. The run prints::
 
 where N is the bytes taken at the lane load port from the transfer of block
 2,048 to that of block 6,144, divided by that time, in MB/s. The goal is 25,600.
+
+The same run then measures a store stream. It streams unit-stride stores of
+64-bit elements, 8,192 full blocks (256 KB) over four commands of 2,048 blocks,
+to lines that the cache does not hold, and the lanes offer a store block in
+every cycle. Its memory model accepts one write address and one write data
+transfer per cycle, independently of each other, and returns the B responses in
+order, at most one per cycle, each no earlier than 128 cycles after its write's
+address transfer. The run prints::
+
+    FIGURE sustained_store_mbps N
+
+where N is the bytes taken at the lane store port from the transfer of block
+2,048 to that of block 6,144, divided by that time, in MB/s. The goal is 25,600.
+
+Segment loads are measured with the load stream's settings and read round trip,
+one command for each of the 32 formats (every field count from 1 to 8 at every
+element width). Each command covers whole groups, at least 768 lane blocks, in
+lines that the cache does not hold. A format's rate is the bytes taken at the
+lane load port from the transfer of its lane block 256 to that of its last lane
+block, divided by that time. The run prints each format's rate and then::
+
+    FIGURE segment_load_mbps N
+
+where N is the lowest of the 32 rates, in MB/s. The goal is 25,600.
+
+Segment stores are measured in eight formats, one for each field count from 1 to
+8, with elements of 64, 32, 16 and 8 bits for 1 to 4 fields and again for 5 to 8
+fields, so every field count and every element width is measured. They run at
+the store stream's write round trip, with at least 256 lane blocks in each
+command. A format's rate is the bytes taken at the lane store port from the
+transfer of its lane block 128, after the 64-block store data queue has filled,
+to that of its last lane block. The run prints each format's rate and then::
+
+    FIGURE segment_store_mbps N
+
+where N is the lowest of the eight rates, in MB/s. Segment stores are assembled
+one element per cycle, so this figure falls short of 25,600 and is a known
+shortfall.

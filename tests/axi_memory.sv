@@ -48,8 +48,8 @@ module axi_memory (
   bit reorder = 0;
   bit newest_first = 0;
   bit interleave = 0;
-  bit write_at_response = 0;
-  int write_latency = 12;
+  // cycles from an AW transfer to its B response, and never before the cycle after its W
+  int write_round_trip = 12;
   int ar_ready_percent = 100;
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
@@ -57,6 +57,8 @@ module axi_memory (
   bit aw_hold = 0;
   bit ar_hold = 0;
   bit b_hold = 0;
+  // B responses still allowed, or -1 for no limit
+  int b_allowance = -1;
   int early_w = 0;
   int early_w_reset = 0;
   bit r_hold = 0;
@@ -67,6 +69,14 @@ module axi_memory (
   longint cycle = 0;
   int ar_total = 0;
   int aw_total = 0;
+  int w_total = 0;
+  int b_total = 0;
+  int writes_outstanding = 0;
+  longint ar_cycle[address_t];
+  longint b_cycle[address_t];
+  bit record_write_cycles = 0;
+  longint aw_cycles[$];
+  longint w_cycles[$];
   int ar_count[address_t];
   logic [6:0] ar_id[address_t];
   address_t ar_log[$];
@@ -91,6 +101,7 @@ module axi_memory (
   typedef struct {
     address_t address;
     bit stale;
+    longint taken;
   } write_address_t;
 
   typedef struct {
@@ -253,6 +264,7 @@ module axi_memory (
     ar_old = 0;
     aw_old = 0;
     w_old = 0;
+    writes_outstanding = 0;
     for (int b = 0; b < 4; b++) begin
       bank_outstanding[b] = 0;
     end
@@ -271,7 +283,14 @@ module axi_memory (
     ar_count.delete();
     ar_id.delete();
     ar_log.delete();
+    ar_cycle.delete();
+    b_cycle.delete();
     landed.delete();
+  endfunction
+
+  function automatic void clear_write_cycles();
+    aw_cycles.delete();
+    w_cycles.delete();
   endfunction
 
   function automatic bit busy();
@@ -346,7 +365,10 @@ module axi_memory (
     response_t response;
     if (trace) $display("AXI %0t W %010h strobes %08h", $realtime, target.address, beat.strobe);
     response.line = line_of(target.address);
-    response.due = cycle + longint'(write_latency);
+    response.due = target.taken + longint'(write_round_trip);
+    if (response.due <= cycle) begin
+      response.due = cycle + 1;
+    end
     response.stale = target.stale || beat.stale;
     response.resp = write_errors.lookup(target.address);
     response.address = target.address;
@@ -361,19 +383,13 @@ module axi_memory (
       check_reset_write(target.address, beat);
       if (response.resp == RESP_OKAY) begin
         board.image.write(target.address, beat.data, beat.strobe);
-        if (write_at_response) begin
-          response.strobe = beat.strobe;
-        end else begin
-          memory.write(target.address, beat.data, beat.strobe);
-        end
       end
     end else begin
       board.check_write(target.address, beat.strobe, beat.data);
-      if (response.resp == RESP_OKAY && write_at_response) begin
-        response.strobe = beat.strobe;
-      end else if (response.resp == RESP_OKAY) begin
-        memory.write(target.address, beat.data, beat.strobe);
-      end
+    end
+    // memory takes the data at the B response, so a read that went ahead of it returns the old bytes
+    if (response.resp == RESP_OKAY) begin
+      response.strobe = beat.strobe;
     end
     responses.push_back(response);
   endfunction
@@ -445,6 +461,7 @@ module axi_memory (
         ar_total++;
         ar_log.push_back(read.line);
         ar_id[read.line] = axi_arid;
+        ar_cycle[read.line] = cycle;
         if (ar_count.exists(read.line)) begin
           ar_count[read.line]++;
         end else begin
@@ -532,6 +549,8 @@ module axi_memory (
         beat.stale = w_old;
         beat.taken = cycle;
         w_old = 0;
+        w_total++;
+        if (record_write_cycles) w_cycles.push_back(cycle);
         if (write_addresses.size() != 0) begin
           pair_write(write_addresses.pop_front(), beat, 0);
         end else begin
@@ -566,7 +585,10 @@ module axi_memory (
         end
         target.address = address_t'(axi_awaddr);
         target.stale = aw_old;
+        target.taken = cycle;
         aw_old = 0;
+        writes_outstanding++;
+        if (record_write_cycles) aw_cycles.push_back(cycle);
         if (trace) $display("AXI %0t AW %010h", $realtime, target.address);
         if (write_datas.size() != 0) begin
           pair_write(target, write_datas[0], write_datas[0].taken != cycle);
@@ -583,12 +605,28 @@ module axi_memory (
       end
       aw_ready <= !aw_hold && memory_random.chance(aw_ready_percent);
 
+      // the unit's own limits on writes, counted at the port
+      if (writes_outstanding > WRITES_OUTSTANDING) begin
+        fail($sformatf("%0d writes outstanding, more than %0d", writes_outstanding, WRITES_OUTSTANDING));
+      end
+      if (write_datas.size() > DATA_LEAD) begin
+        fail($sformatf("W of %0d writes accepted ahead of their addresses, more than %0d", write_datas.size(), DATA_LEAD));
+      end
+      if (write_addresses.size() > ADDRESS_LEAD) begin
+        fail($sformatf("AW of %0d writes accepted ahead of their data, more than %0d", write_addresses.size(),
+                       ADDRESS_LEAD));
+      end
+
       // write response, in order on the one ID
       if (axi_bvalid && axi_bready) begin
         response_t response;
         response = responses.pop_front();
         if (trace) $display("AXI %0t B %010h%s", $realtime, response.address, response.stale ? " stale" : "");
         write_lines[response.line]--;
+        writes_outstanding--;
+        b_total++;
+        b_cycle[response.line] = cycle;
+        if (b_allowance > 0) b_allowance--;
         if (response.strobe != '0) begin
           memory.write(response.address, response.data, response.strobe);
         end
@@ -598,7 +636,7 @@ module axi_memory (
         end
       end
       if (!axi_bvalid || axi_bready) begin
-        if (responses.size() != 0 && cycle + 1 >= responses[0].due && !b_hold) begin
+        if (responses.size() != 0 && cycle + 1 >= responses[0].due && !b_hold && b_allowance != 0) begin
           b_valid <= 1;
           axi_bresp <= responses[0].resp;
         end else begin

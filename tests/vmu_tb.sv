@@ -123,12 +123,19 @@ module vmu_tb;
   bit store_hold = 0;
   // store blocks the lanes may still send, or -1 for no limit
   int store_allowance = -1;
+  longint store_blocks_taken = 0;
+  realtime store_block_time[longint];
+  bit record_store_times = 0;
 
   bit lanes_stalled = 0;
   int lane_ready_percent = 100;
   longint blocks_taken = 0;
   realtime block_time[longint];
   bit record_block_times = 0;
+  // the lanes drop ready for stall_length cycles once they have taken block stall_at_block
+  longint stall_at_block = -1;
+  int stall_length = 0;
+  int stall_left = 0;
   bit lane_waiting = 0;
   block_t lane_held_data = '0;
   logic lane_held_last = 0;
@@ -195,6 +202,10 @@ module vmu_tb;
       if (store_allowance > 0) begin
         store_allowance--;
       end
+      if (record_store_times) begin
+        store_block_time[store_blocks_taken] = $realtime;
+      end
+      store_blocks_taken++;
     end
     if (!powering_up && stim.store_queue.size() != 0 && ((lane_st_valid && !lane_st_ready) ||
                                                          (!store_hold && store_allowance != 0 && !store_random.chance(store_gap_percent)))) begin
@@ -216,6 +227,9 @@ module vmu_tb;
     lane_held_data = lane_ld_data;
     lane_held_last = lane_ld_last;
     lane_held_error = lane_ld_error;
+    if (stall_left > 0) begin
+      stall_left--;
+    end
     if (lane_ld_valid && lane_ld_ready && !rst_n) begin
       $display("lane block of a discarded load taken at %0.3f ns, before the synchronized reset", $realtime);
     end else if (lane_ld_valid && lane_ld_ready) begin
@@ -224,8 +238,11 @@ module vmu_tb;
         block_time[blocks_taken] = $realtime;
       end
       blocks_taken++;
+      if (blocks_taken == stall_at_block) begin
+        stall_left = stall_length;
+      end
     end
-    lane_ld_ready <= !powering_up && !lanes_stalled && lane_random.chance(lane_ready_percent);
+    lane_ld_ready <= !powering_up && !lanes_stalled && stall_left == 0 && lane_random.chance(lane_ready_percent);
   end
 
   // reset rules at the ports
@@ -493,6 +510,65 @@ module vmu_tb;
 
   // basic run
 
+  // two full groups and a tail group of every field count at every element width, loaded from memory and
+  // then again from the cache
+  task automatic segment_every_format();
+    address_t loads = fresh_region(65536);
+    address_t stores = fresh_region(65536);
+    start_case("segment_load_every_format");
+    u_memory.round_trip = 40;
+    for (int pass = 0; pass < 2; pass++) begin
+      address_t address = loads;
+      for (int nf = 0; nf < 8; nf++) begin
+        for (int ew = 0; ew < 4; ew++) begin
+          int per_block = 32 >> ew;
+          int tail = 1 + (nf + 3 * ew) % (per_block - 1);
+          load(MODE_SEGMENT, ew, nf, 2 * per_block + tail, address);
+          address += address_t'(32 * 3 * (nf + 1) + 32);
+        end
+      end
+      drain(pass == 0 ? "segment_load_every_format" : "segment_load_every_format from the cache");
+    end
+
+    start_case("segment_store_every_format");
+    for (int nf = 0; nf < 8; nf++) begin
+      for (int ew = 0; ew < 4; ew++) begin
+        int per_block = 32 >> ew;
+        int tail = 1 + (2 * nf + ew) % (per_block - 1);
+        store(MODE_SEGMENT, ew, nf, per_block + tail, stores);
+        load(MODE_SEGMENT, ew, nf, per_block + tail, stores);
+        stores += address_t'(32 * 2 * (nf + 1) + 64);
+      end
+    end
+    drain("segment_store_every_format");
+  endtask
+
+  // the lanes drop ready for one cycle and for 40 cycles inside a group, with every line hitting
+  task automatic segment_lanes_stall();
+    address_t base = fresh_region(65536);
+    int formats[2][2] = '{'{7, 0}, '{2, 1}};
+    start_case("segment_lanes_stall_in_group");
+    u_memory.round_trip = 40;
+    load(MODE_UNIT, 3, 0, 4 * 96, base);
+    drain("segment_lanes_stall_in_group warm-up");
+    foreach (formats[i]) begin
+      int fields = formats[i][0] + 1;
+      int per_block = 32 >> formats[i][1];
+      longint start = blocks_taken;
+      stall_at_block = start + fields + fields / 2;
+      stall_length = 1;
+      load(MODE_SEGMENT, formats[i][1], formats[i][0], 6 * per_block, base);
+      for (int waited = 0; waited < 400 && blocks_taken <= stall_at_block; waited++) @(negedge clk);
+      stall_at_block = start + 3 * fields + fields - 2;
+      stall_length = 40;
+      drain("segment_lanes_stall_in_group");
+      if (blocks_taken != start + 6 * fields) begin
+        fail($sformatf("segment_lanes_stall_in_group: %0d lane blocks, expected %0d", blocks_taken - start, 6 * fields));
+      end
+    end
+    stall_at_block = -1;
+  endtask
+
   task automatic test_basic();
     address_t region = fresh_region(65536);
     address_t other = fresh_region(65536);
@@ -554,6 +630,9 @@ module vmu_tb;
     load(MODE_SEGMENT, 3, 4, 5, region + 37888);
     load(MODE_SEGMENT, 2, 3, 8, region + 38912 + 17);
     drain("segment_loads");
+
+    segment_every_format();
+    segment_lanes_stall();
 
     start_case("unit_stride_stores");
     store(MODE_UNIT, 3, 0, 8, region);
@@ -638,6 +717,148 @@ module vmu_tb;
     end
   endtask
 
+  // the last fetch of a line came after the B response of the last write to it
+  task automatic check_fetch_after_response(address_t line, string where);
+    if (!u_memory.ar_cycle.exists(line)) begin
+      fail($sformatf("%s: line %010h never fetched", where, line));
+    end else if (!u_memory.b_cycle.exists(line)) begin
+      fail($sformatf("%s: line %010h fetched at cycle %0d with its write still unanswered", where, line,
+                     u_memory.ar_cycle[line]));
+    end else if (u_memory.ar_cycle[line] <= u_memory.b_cycle[line]) begin
+      fail($sformatf("%s: line %010h fetched at cycle %0d, its write's B response at cycle %0d", where, line,
+                     u_memory.ar_cycle[line], u_memory.b_cycle[line]));
+    end
+  endtask
+
+  task automatic wait_writes_outstanding(int count, string where, int limit = 2000);
+    for (int waited = 0; u_memory.writes_outstanding < count; waited++) begin
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d writes outstanding after %0d cycles, expected %0d", where,
+                       u_memory.writes_outstanding, limit, count));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // the first count transfers of one channel came in consecutive cycles, and with exact no others came
+  task automatic check_every_cycle(longint cycles[$], int count, bit exact, string where, string channel);
+    if (cycles.size() < count || (exact && cycles.size() != count)) begin
+      fail($sformatf("%s: %0d %s transfers, expected %s%0d", where, cycles.size(), channel, exact ? "" : "at least ",
+                     count));
+    end
+    for (int i = 1; i < cycles.size() && i < count; i++) begin
+      if (cycles[i] != cycles[i - 1] + 1) begin
+        fail($sformatf("%s: %s transfer %0d came %0d cycles after the one before", where, channel, i,
+                       cycles[i] - cycles[i - 1]));
+        return;
+      end
+    end
+  endtask
+
+  // a fetch held by the write hold goes out soon after the response that releases it
+  task automatic check_released_by(address_t line, address_t written, string where, int limit = 16);
+    if (!u_memory.ar_cycle.exists(line) || !u_memory.b_cycle.exists(written)) begin
+      fail($sformatf("%s: line %010h fetched %0d times, line %010h answered %0d", where, line,
+                     u_memory.ar_cycle.exists(line), written, u_memory.b_cycle.exists(written)));
+    end else if (u_memory.ar_cycle[line] <= u_memory.b_cycle[written] ||
+                 u_memory.ar_cycle[line] > u_memory.b_cycle[written] + limit) begin
+      fail($sformatf("%s: line %010h fetched at cycle %0d, the B response of the write to %010h at cycle %0d", where,
+                     line, u_memory.ar_cycle[line], written, u_memory.b_cycle[written]));
+    end
+  endtask
+
+  // a full set of outstanding writes, one block to each line, with every B response held back, and loads
+  // that miss on the line of the oldest write and on that of the youngest. The oldest write's line is
+  // alone in its 2 KB region and the youngest is the last write of its region and line bucket, so each
+  // fetch is released by its own write's response.
+  task automatic fetch_behind_write_set();
+    address_t base = fresh_region(65536);
+    address_t oldest = base;
+    address_t youngest = base + 2048 + 64 * address_t'(WRITES_OUTSTANDING - 2);
+    int responses;
+    start_case("fetch_behind_oldest_write");
+    u_memory.round_trip = 40;
+    u_memory.write_round_trip = 20;
+    u_memory.clear_counts();
+    u_memory.b_hold = 1;
+    store(MODE_UNIT, 3, 0, 4, oldest);
+    for (int i = 1; i < WRITES_OUTSTANDING; i++) begin
+      store(MODE_UNIT, 3, 0, 4, base + 2048 + 64 * address_t'(i - 1) + 32 * address_t'(i % 2));
+    end
+    load(MODE_UNIT, 3, 0, 8, oldest);
+    load(MODE_UNIT, 3, 0, 8, youngest);
+    wait_writes_outstanding(WRITES_OUTSTANDING, "fetch_behind_oldest_write");
+    wait_cycles(60);
+    check_reads(oldest, 0, "fetch_behind_oldest_write, every B held");
+    check_reads(youngest, 0, "fetch_behind_youngest_write, every B held");
+    responses = u_memory.b_total;
+    u_memory.b_allowance = 1;
+    u_memory.b_hold = 0;
+    for (int waited = 0; waited < 200 && u_memory.b_total == responses; waited++) @(negedge clk);
+    wait_cycles(60);
+    check_reads(youngest, 0, "fetch_behind_youngest_write, only the oldest B sent");
+    check_released_by(oldest, oldest, "fetch_behind_oldest_write");
+
+    start_case("fetch_behind_youngest_write");
+    u_memory.b_allowance = -1;
+    drain("fetch_behind_youngest_write");
+    check_released_by(youngest, youngest, "fetch_behind_youngest_write");
+    check_reads(oldest, 1, "fetch_behind_oldest_write");
+    check_reads(youngest, 1, "fetch_behind_youngest_write");
+    u_memory.write_round_trip = 12;
+  endtask
+
+  // a write marks both buckets of a fetch's line, or two writes mark one each, with B held. The fetch
+  // waits although no write is to its line, and goes out after the first response that clears a bucket.
+  task automatic fetch_held_by_bucket();
+    address_t base = (fresh_region(262144) + 131071) & ~address_t'(131071);
+    // one region up and 32 regions up fold to the same bucket, and the line bits stay
+    address_t written = base + 64 * 9;
+    address_t held = written + 2048 + 65536;
+    address_t line_mate = base + 4096 + 64 * 20;
+    address_t region_mate = base + 2048 * 5 + 64 * 3;
+    address_t held_twice = base + 2048 * 5 + 64 * 20;
+    string where = "fetch_held_by_bucket";
+    start_case(where);
+    if (line_bucket(held) != line_bucket(written) || region_bucket(held) != region_bucket(written) ||
+        line_bucket(held_twice) != line_bucket(line_mate) || region_bucket(held_twice) != region_bucket(region_mate) ||
+        region_bucket(held_twice) == region_bucket(line_mate) || line_bucket(held_twice) == line_bucket(region_mate)) begin
+      fail($sformatf("%s: lines chosen with the wrong buckets", where));
+    end
+    u_memory.round_trip = 40;
+    u_memory.write_round_trip = 20;
+    u_memory.clear_counts();
+    u_memory.b_hold = 1;
+    store(MODE_UNIT, 3, 0, 4, written);
+    // the marks are made when the master takes the address, so the load follows the AW transfer
+    wait_writes_outstanding(1, where);
+    wait_cycles(4);
+    load(MODE_UNIT, 3, 0, 8, held);
+    wait_cycles(120);
+    check_reads(held, 0, {where, ", one write marks both buckets"});
+    u_memory.b_hold = 0;
+    drain(where);
+    check_released_by(held, written, where);
+
+    u_memory.clear_counts();
+    u_memory.b_hold = 1;
+    store(MODE_UNIT, 3, 0, 4, line_mate);
+    store(MODE_UNIT, 3, 0, 4, region_mate + 32);
+    wait_writes_outstanding(2, where);
+    wait_cycles(4);
+    load(MODE_UNIT, 3, 0, 8, held_twice);
+    wait_cycles(120);
+    check_reads(held_twice, 0, {where, ", two writes mark one bucket each"});
+    u_memory.b_allowance = 1;
+    u_memory.b_hold = 0;
+    for (int waited = 0; waited < 300 && !u_memory.ar_cycle.exists(held_twice); waited++) @(negedge clk);
+    check_released_by(held_twice, line_mate, {where, ", two writes"});
+    u_memory.b_allowance = -1;
+    drain(where);
+    u_memory.write_round_trip = 12;
+  endtask
+
   // single-block loads, with a full store in their middle, issued in every cycle from well
   // before to well after the line's last R beat
   task automatic landing_race(address_t line, int latency, bit strided);
@@ -709,7 +930,7 @@ module vmu_tb;
 
     start_case("store_after_pending_load");
     u_memory.round_trip = 200;
-    u_memory.write_latency = 2;
+    u_memory.write_round_trip = 2;
     u_memory.reorder = 1;
     for (int i = 0; i < 4; i++) begin
       line = region + 8192 + address_t'(64 * i);
@@ -730,8 +951,7 @@ module vmu_tb;
 
     start_case("fetch_after_store");
     u_memory.round_trip = 20;
-    u_memory.write_latency = 300;
-    u_memory.write_at_response = 1;
+    u_memory.write_round_trip = 300;
     for (int i = 0; i < 4; i++) begin
       line = region + 10240 + address_t'(64 * i);
       if (i % 2 == 0) begin
@@ -742,8 +962,7 @@ module vmu_tb;
       load(MODE_UNIT, 3, 0, 8, line);
     end
     drain("fetch_after_store");
-    u_memory.write_at_response = 0;
-    u_memory.write_latency = 12;
+    u_memory.write_round_trip = 12;
 
     start_case("partial_store_hit");
     u_memory.round_trip = 40;
@@ -826,7 +1045,7 @@ module vmu_tb;
 
     start_case("writes_ahead_of_older_reads");
     u_memory.round_trip = 150;
-    u_memory.write_latency = 1;
+    u_memory.write_round_trip = 1;
     for (int i = 0; i < 40; i++) begin
       address_t base = region + 40960 + address_t'(64 * random_below(8)) + address_t'(random_below(64));
       case (random_below(4))
@@ -837,7 +1056,7 @@ module vmu_tb;
     end
     drain("writes_ahead_of_older_reads");
     u_memory.reorder = 0;
-    u_memory.write_latency = 12;
+    u_memory.write_round_trip = 12;
 
     start_case("probe_retry_resend");
     probe_retry_resend();
@@ -924,10 +1143,80 @@ module vmu_tb;
       end
     end
     set_run_ahead(0, 64, 2);
+
+    fetch_behind_write_set();
+    fetch_held_by_bucket();
     u_memory.round_trip = 128;
   endtask
 
   // capacity run
+
+  // B responses held until the outstanding limit is reached, then AWREADY held low for 200 cycles while
+  // they return. W may run ahead of the held addresses up to its bound meanwhile.
+  task automatic write_limit_then_address_held();
+    address_t base = fresh_region(65536);
+    int blocks = 2 * WRITES_OUTSTANDING + 2 * ADDRESS_LEAD + 16;
+    string where = "write_limit_then_address_held";
+    start_case(where);
+    u_memory.write_round_trip = 128;
+    u_memory.b_hold = 1;
+    store(MODE_UNIT, 3, 0, 4 * blocks, base);
+    wait_writes_outstanding(WRITES_OUTSTANDING, where);
+    wait_cycles(40);
+    u_memory.aw_hold = 1;
+    u_memory.b_hold = 0;
+    wait_cycles(200);
+    if (u_memory.write_datas.size() != DATA_LEAD) begin
+      fail($sformatf("%s: W of %0d writes taken with AWREADY low, expected %0d", where, u_memory.write_datas.size(),
+                     DATA_LEAD));
+    end
+    u_memory.aw_hold = 0;
+    drain(where);
+    load(MODE_UNIT, 3, 0, 4 * blocks, base);
+    drain(where);
+    u_memory.write_round_trip = 12;
+  endtask
+
+  // both write channels held while the master takes more stores than the bound, then one released: it
+  // takes exactly the bound, one per cycle, and the other channel follows at one per cycle once released
+  task automatic channel_run_ahead(bit data_first);
+    address_t base = fresh_region(65536);
+    int lead = data_first ? DATA_LEAD : ADDRESS_LEAD;
+    int blocks = lead + 8;
+    string where = data_first ? "w_ahead_of_address_bound" : "address_ahead_of_w_bound";
+    start_case(where);
+    u_memory.write_round_trip = 12;
+    u_memory.aw_hold = 1;
+    u_memory.w_hold = 1;
+    store(MODE_UNIT, 3, 0, 4 * blocks, base);
+    wait_cycles(100 + blocks);
+    u_memory.clear_write_cycles();
+    u_memory.record_write_cycles = 1;
+    if (data_first) begin
+      u_memory.w_hold = 0;
+    end else begin
+      u_memory.aw_hold = 0;
+    end
+    wait_cycles(lead + 40);
+    if (data_first) begin
+      check_every_cycle(u_memory.w_cycles, lead, 1, where, "W");
+    end else begin
+      check_every_cycle(u_memory.aw_cycles, lead, 1, where, "AW");
+    end
+    u_memory.clear_write_cycles();
+    u_memory.aw_hold = 0;
+    u_memory.w_hold = 0;
+    wait_cycles(lead + 20);
+    if (data_first) begin
+      check_every_cycle(u_memory.aw_cycles, lead, 0, {where, ", then"}, "AW");
+    end else begin
+      check_every_cycle(u_memory.w_cycles, lead, 0, {where, ", then"}, "W");
+    end
+    u_memory.record_write_cycles = 0;
+    drain(where);
+    load(MODE_UNIT, 3, 0, 4 * blocks, base);
+    drain(where);
+  endtask
 
   // every set of every bank starts empty, so lines 0 to 3 take ways 0 to 3. Round w loads the lines of
   // the other three ways, the one in way w's half first, which leaves way w both least recently used and
@@ -1142,6 +1431,10 @@ module vmu_tb;
       load(MODE_UNIT, 3, 0, 64, region + 24576 + address_t'(512 * i));
     end
     drain("store_queue_full");
+
+    write_limit_then_address_held();
+    channel_run_ahead(1);
+    channel_run_ahead(0);
   endtask
 
   // core reset run
@@ -1193,6 +1486,38 @@ module vmu_tb;
     end
   endtask
 
+  // a core reset while the lanes take a segment group, and a segment load presented from the reset on, so
+  // that it is taken in the first cycle of cmd_ready
+  task automatic segment_reset_in_group();
+    address_t base = fresh_region(65536);
+    longint start;
+    int accepted;
+    start_case("segment_core_reset_in_group");
+    u_memory.round_trip = 40;
+    load(MODE_UNIT, 3, 0, 4 * 128, base);
+    drain("segment_core_reset_in_group warm-up");
+    start = blocks_taken;
+    load(MODE_SEGMENT, 0, 7, 32 * 8, base);
+    load(MODE_SEGMENT, 2, 4, 8 * 8, base + 2048);
+    for (int waited = 0; waited < 400 && blocks_taken < start + 19; waited++) @(negedge clk);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_core_reset(0);
+    repeat (2) @(posedge clk);
+    #0.01;
+    load(MODE_SEGMENT, 1, 2, 16 * 3, base + 1024);
+    release_core_reset();
+    accepted = board.commands_accepted;
+    @(posedge clk);
+    #0.01;
+    if (board.commands_accepted != accepted + 1) begin
+      fail("segment_core_reset_in_group: load held valid from the release not taken in the first cycle of cmd_ready");
+    end
+    drain("segment_core_reset_in_group");
+    load(MODE_SEGMENT, 0, 7, 32 * 2, base);
+    drain("segment_core_reset_in_group, group again");
+  endtask
+
   task automatic test_core_reset();
     address_t region = fresh_region(65536);
     address_t written = region + 4096;
@@ -1209,7 +1534,7 @@ module vmu_tb;
     drain("core_reset warm-up");
     read_errors.add(failing, failing + 64, RESP_SLVERR);
     u_memory.round_trip = 250;
-    u_memory.write_latency = 400;
+    u_memory.write_round_trip = 400;
     aw_before = u_memory.aw_total;
     store(MODE_UNIT, 3, 0, 4, written);
     while (u_memory.aw_total == aw_before || u_memory.write_addresses.size() != 0) @(negedge clk);
@@ -1258,7 +1583,7 @@ module vmu_tb;
 
     start_case("core_reset_every_later_load");
     u_memory.round_trip = 60;
-    u_memory.write_latency = 12;
+    u_memory.write_round_trip = 12;
     load(MODE_UNIT, 3, 0, 24, written - 32);
     load(MODE_UNIT, 3, 0, 24, orphan - 32);
     load(MODE_UNIT, 3, 0, 64, region + 20480);
@@ -1336,6 +1661,7 @@ module vmu_tb;
     set_run_ahead(0, 64, 2);
 
     test_w_first();
+    segment_reset_in_group();
   endtask
 
   // APB reset run
@@ -1464,6 +1790,64 @@ module vmu_tb;
 
   // AXI errors run
 
+  // B responses with SLVERR, then DECERR, then both, among writes at one block per cycle
+  task automatic write_errors_in_stream();
+    address_t base = fresh_region(65536);
+    address_t streams[3] = '{base, base + 16384, base + 32768};
+    logic [3:0] expected[3] = '{4'h4, 4'h8, 4'hC};
+    start_case("write_errors_in_stream");
+    u_memory.write_round_trip = 128;
+    write_errors.add(streams[0] + 32 * 20, streams[0] + 32 * 24, RESP_SLVERR);
+    write_errors.add(streams[1] + 32 * 41, streams[1] + 32 * 42, RESP_DECERR);
+    write_errors.add(streams[2] + 32 * 3, streams[2] + 32 * 4, RESP_SLVERR);
+    write_errors.add(streams[2] + 32 * 60, streams[2] + 32 * 64, RESP_DECERR);
+    foreach (streams[i]) begin
+      store(MODE_UNIT, 3, 0, 256, streams[i]);
+      drain("write_errors_in_stream");
+      if (u_memory.error_events != expected[i]) begin
+        fail($sformatf("write_errors_in_stream: error responses %04b sent, expected %04b", u_memory.error_events,
+                       expected[i]));
+      end
+      check_error_register($sformatf("write_errors_in_stream %0d", i));
+      clear_error_bits(4'hF);
+    end
+    foreach (streams[i]) begin
+      load(MODE_UNIT, 3, 0, 256, streams[i]);
+    end
+    drain("write_errors_in_stream loads");
+    u_memory.write_round_trip = 12;
+  endtask
+
+  // one failed line in segment loads: the line of block 3F, which for an odd F holds the last block of
+  // group 2 and the first of group 3. Only the groups with a block in that line carry lane_ld_error.
+  task automatic segment_refill_error();
+    address_t base = fresh_region(65536);
+    int formats[6][2] = '{'{0, 3}, '{2, 0}, '{4, 2}, '{5, 1}, '{6, 3}, '{7, 0}};
+    address_t address = base;
+    start_case("segment_refill_error_in_group");
+    u_memory.round_trip = 60;
+    foreach (formats[i]) begin
+      int fields = formats[i][0] + 1;
+      int per_block = 32 >> formats[i][1];
+      address_t line = (address + address_t'(32 * 3 * fields)) & ~address_t'(63);
+      read_errors.add(line, line + 64, i % 2 == 0 ? RESP_SLVERR : RESP_DECERR);
+      load(MODE_SEGMENT, formats[i][1], formats[i][0], 6 * per_block - per_block / 2, address);
+      address += address_t'(32 * 6 * fields + 511) & ~address_t'(255);
+    end
+    drain("segment_refill_error_in_group");
+    check_error_register("segment_refill_error_in_group");
+    clear_error_bits(4'h3);
+    read_errors.clear();
+    address = base;
+    foreach (formats[i]) begin
+      int fields = formats[i][0] + 1;
+      int per_block = 32 >> formats[i][1];
+      load(MODE_SEGMENT, formats[i][1], formats[i][0], 6 * per_block - per_block / 2, address);
+      address += address_t'(32 * 6 * fields + 511) & ~address_t'(255);
+    end
+    drain("segment_refill_error_in_group, failed lines fetched again");
+  endtask
+
   task automatic test_axi_errors();
     address_t region = fresh_region(65536);
     address_t slverr = region + 4096;
@@ -1572,6 +1956,9 @@ module vmu_tb;
     lane_ready_percent = 100;
     u_memory.reorder = 0;
     u_memory.jitter = 0;
+
+    write_errors_in_stream();
+    segment_refill_error();
   endtask
 
   // APB traffic run
@@ -1646,8 +2033,142 @@ module vmu_tb;
     $display("FIGURE %s_to_ns %0d", figure, longint'(stop));
   endtask
 
+  // MB/s at a lane port between two blocks of a timed stream
+  function automatic longint port_rate(realtime times[longint], longint offset, longint first, longint last,
+                                       string where);
+    if (!times.exists(offset + first) || !times.exists(offset + last)) begin
+      fail($sformatf("%s: blocks %0d and %0d were not timed", where, first, last));
+      return 0;
+    end
+    return longint'(real'((last - first) * 32) / (times[offset + last] - times[offset + first]) * 1000.0);
+  endfunction
+
+  // field counts 1 to 8 for segment stores, with every element width twice and 8 fields at 8 bits
+  function automatic int figure_width(int fields);
+    return 3 - (fields - 1) % 4;
+  endfunction
+
+  task automatic store_stream_figure();
+    address_t base = fresh_region(262144);
+    longint offset = store_blocks_taken;
+    start_case("sustained_store_stream");
+    u_memory.write_round_trip = 128;
+    store_block_time.delete();
+    record_store_times = 1;
+    for (int c = 0; c < 4; c++) begin
+      store(MODE_UNIT, 3, 0, 8192, base + 65536 * address_t'(c));
+    end
+    drain("sustained_store_stream", 40 * 8192 + 4000);
+    record_store_times = 0;
+    $display("FIGURE sustained_store_mbps %0d", port_rate(store_block_time, offset, 2048, 6144, "sustained_store_stream"));
+  endtask
+
+  task automatic segment_load_figure();
+    longint lowest = -1;
+    start_case("segment_load_formats");
+    u_memory.round_trip = 128;
+    for (int fields = 1; fields <= 8; fields++) begin
+      for (int ew = 0; ew < 4; ew++) begin
+        int groups = (768 + fields - 1) / fields;
+        longint offset = blocks_taken;
+        longint mbps;
+        block_time.delete();
+        record_block_times = 1;
+        load(MODE_SEGMENT, ew, fields - 1, groups * (32 >> ew), fresh_region(32 * fields * groups));
+        drain("segment_load_formats", 40 * groups * fields + 4000);
+        record_block_times = 0;
+        mbps = port_rate(block_time, offset, 256, groups * fields - 1, "segment_load_formats");
+        $display("segment load of %0d fields of %0d bits: %0d MB/s", fields, 8 << ew, mbps);
+        if (lowest < 0 || mbps < lowest) lowest = mbps;
+      end
+    end
+    $display("FIGURE segment_load_mbps %0d", lowest);
+  endtask
+
+  task automatic segment_store_figure();
+    longint lowest = -1;
+    start_case("segment_store_formats");
+    u_memory.write_round_trip = 128;
+    for (int fields = 1; fields <= 8; fields++) begin
+      int ew = figure_width(fields);
+      int groups = (256 + fields - 1) / fields;
+      longint offset = store_blocks_taken;
+      longint mbps;
+      store_block_time.delete();
+      record_store_times = 1;
+      store(MODE_SEGMENT, ew, fields - 1, groups * (32 >> ew), fresh_region(32 * fields * groups));
+      drain("segment_store_formats", 40 * groups * fields + 4000);
+      record_store_times = 0;
+      mbps = port_rate(store_block_time, offset, 128, groups * fields - 1, "segment_store_formats");
+      $display("segment store of %0d fields of %0d bits: %0d MB/s", fields, 8 << ew, mbps);
+      if (lowest < 0 || mbps < lowest) lowest = mbps;
+    end
+    $display("FIGURE segment_store_mbps %0d", lowest);
+  endtask
+
+  // segment loads of changing formats, back to back from lines that all hit. A group's lane blocks leave in
+  // consecutive cycles, and the port may idle before a group only while the group's memory blocks are
+  // read, for as many cycles as it touches more blocks than the group before it has lane blocks.
+  task automatic segment_back_to_back();
+    address_t base = fresh_region(65536);
+    int formats[10][2] = '{'{7, 0}, '{0, 3}, '{3, 1}, '{6, 2}, '{1, 0}, '{5, 3}, '{2, 2}, '{4, 1}, '{0, 0}, '{7, 3}};
+    address_t address = base;
+    int allowed[$];
+    int previous_lanes = 0;
+    longint offset;
+    int idle = 0;
+    start_case("segment_back_to_back");
+    u_memory.round_trip = 40;
+    foreach (formats[i]) begin
+      int fields = formats[i][0] + 1;
+      int width = 1 << formats[i][1];
+      int per_block = 32 / width;
+      int length = 4 * per_block - (i % 3) * (per_block / 4);
+      for (int group = 0; group * per_block < length; group++) begin
+        int segments = length - group * per_block < per_block ? length - group * per_block : per_block;
+        int touched = (segments * fields * width + 31) / 32;
+        allowed.push_back(previous_lanes != 0 && touched > previous_lanes ? touched - previous_lanes : 0);
+        for (int f = 1; f < fields; f++) begin
+          allowed.push_back(0);
+        end
+        previous_lanes = fields;
+      end
+    end
+    load(MODE_UNIT, 3, 0, 4 * allowed.size(), base);
+    drain("segment_back_to_back warm-up");
+    u_memory.clear_counts();
+    offset = blocks_taken;
+    block_time.delete();
+    record_block_times = 1;
+    foreach (formats[i]) begin
+      int per_block = 32 >> formats[i][1];
+      load(MODE_SEGMENT, formats[i][1], formats[i][0], 4 * per_block - (i % 3) * (per_block / 4), address);
+      address += address_t'(32 * 4 * (formats[i][0] + 1));
+    end
+    drain("segment_back_to_back");
+    record_block_times = 0;
+    if (u_memory.ar_log.size() != 0) begin
+      fail($sformatf("segment_back_to_back: %0d lines fetched, expected all to hit", u_memory.ar_log.size()));
+    end
+    for (int k = 1; k < allowed.size(); k++) begin
+      longint cycles;
+      if (!block_time.exists(offset + k) || !block_time.exists(offset + k - 1)) begin
+        fail($sformatf("segment_back_to_back: lane block %0d not timed", k));
+        break;
+      end
+      cycles = longint'((block_time[offset + k] - block_time[offset + k - 1]) / period_ns);
+      idle += int'(cycles) - 1;
+      if (cycles - 1 > allowed[k]) begin
+        fail($sformatf("segment_back_to_back: lane block %0d of %0d came after %0d idle cycles, at most %0d allowed", k,
+                       allowed.size(), cycles - 1, allowed[k]));
+      end
+    end
+    $display("segment_back_to_back: %0d lane blocks with %0d idle cycles between them", allowed.size(), idle);
+  endtask
+
   task automatic test_workload();
     longint start_cycle;
+    watchdog_cycles = 600000;
     set_run_ahead(1, 128, 2);
     u_memory.round_trip = 128;
     u_memory.ar_ready_percent = 100;
@@ -1663,6 +2184,11 @@ module vmu_tb;
       u_memory.round_trip = 128 + shift;
       stream(fresh_region(65536), 1, 1024, 256, 1024 - 1, $sformatf("sustained_load_mbps_rt%0d", 128 + shift));
     end
+
+    segment_back_to_back();
+    store_stream_figure();
+    segment_load_figure();
+    segment_store_figure();
   endtask
 
   // random run
@@ -1676,8 +2202,7 @@ module vmu_tb;
       u_memory.jitter = int'(random_below(60));
       u_memory.reorder = random_below(2) == 1;
       u_memory.interleave = random_below(2) == 1;
-      u_memory.write_latency = 1 + int'(random_below(80));
-      u_memory.write_at_response = random_below(2) == 1;
+      u_memory.write_round_trip = 1 + int'(random_below(80));
       u_memory.ar_ready_percent = 50 + int'(random_below(51));
       u_memory.aw_ready_percent = 50 + int'(random_below(51));
       u_memory.w_ready_percent = 50 + int'(random_below(51));
@@ -1709,16 +2234,16 @@ module vmu_tb;
     command_gap_percent = 0;
     store_gap_percent = 0;
     lane_ready_percent = 100;
-    u_memory.write_at_response = 0;
     check_error_register("random");
   endtask
 
   // write data ahead of its address, as AXI4 allows, also across a core reset
   task automatic test_w_first();
     address_t region = fresh_region(65536);
-    axi_write_t owed;
+    axi_write_t owed[$];
     address_t line;
     int early;
+    int paired;
 
     start_case("w_first_stall");
     set_run_ahead(1, 16, 2);
@@ -1736,19 +2261,25 @@ module vmu_tb;
 
     start_case("w_first_core_reset");
     early = u_memory.early_w;
+    paired = u_memory.early_w_reset;
     load(MODE_UNIT, 3, 0, 64, region + 8192);
     u_memory.aw_hold = 1;
     store(MODE_UNIT, 3, 0, 16, region + 4096);
     while (u_memory.early_w == early) @(negedge clk);
-    wait_cycles(3);
-    owed = board.expected_writes[0];
-    line = owed.address & ~address_t'(63);
-    $display("owed write %010h strobes %08h", owed.address, owed.strobe);
+    // the W channel stops at its bound or at the last of the four writes
+    wait_cycles(10);
+    for (int i = 0; i < u_memory.write_datas.size() + int'(axi_wvalid) && i < board.expected_writes.size(); i++) begin
+      owed.push_back(board.expected_writes[i]);
+      $display("owed write %010h strobes %08h", owed[i].address, owed[i].strobe);
+    end
+    line = owed[0].address & ~address_t'(63);
     @(posedge clk);
     #(period_ns * 0.3);
     assert_core_reset(0);
-    // the store whose data went before the reset is still written in full
-    board.image.write(owed.address, owed.data, owed.strobe);
+    // the stores whose data went before the reset are still written in full
+    foreach (owed[i]) begin
+      board.image.write(owed[i].address, owed[i].data, owed[i].strobe);
+    end
     release_core_reset();
     load(MODE_UNIT, 3, 0, 8, line);
     load(MODE_UNIT, 3, 0, 32, region + 12288);
@@ -1759,11 +2290,13 @@ module vmu_tb;
     u_memory.aw_hold = 0;
     drain("w_first_core_reset");
     while (u_memory.stale_busy()) @(negedge clk);
-    if (u_memory.early_w_reset != 1) begin
-      fail($sformatf("%0d writes paired across the reset, expected 1", u_memory.early_w_reset));
+    if (u_memory.early_w_reset - paired != owed.size()) begin
+      fail($sformatf("%0d writes paired across the reset, expected %0d", u_memory.early_w_reset - paired, owed.size()));
     end
-    if (memory.read(owed.address) != board.image.read(owed.address)) begin
-      fail("write owed across the reset not in memory");
+    foreach (owed[i]) begin
+      if (memory.read(owed[i].address) != board.image.read(owed[i].address)) begin
+        fail($sformatf("write to %010h owed across the reset not in memory", owed[i].address));
+      end
     end
     check_error_register("w_first");
     load(MODE_UNIT, 3, 0, 64, region + 4096);
@@ -1968,9 +2501,56 @@ module vmu_tb;
     end
   endtask
 
+  // AWREADY low with W of some writes taken, or WREADY low with AW of some taken, across a core reset.
+  // Every write completes after it with its own address, data and strobes, ahead of new writes.
+  task automatic reset_with_writes_half_sent(bit data_first, int count);
+    address_t base = fresh_region(65536);
+    string where = data_first ? $sformatf("reset_with_%0d_w_ahead_of_aw", count)
+                              : $sformatf("reset_with_%0d_aw_ahead_of_w", count);
+    axi_write_t owed[$];
+    int sent = data_first ? u_memory.w_total : u_memory.aw_total;
+    int stale_writes = u_memory.stale_writes;
+    start_case(where);
+    u_memory.round_trip = 40;
+    if (data_first) begin
+      u_memory.aw_hold = 1;
+    end else begin
+      u_memory.w_hold = 1;
+    end
+    for (int i = 0; i < count; i++) begin
+      store(MODE_UNIT, 3, 0, 4, base + 320 * address_t'(i));
+    end
+    for (int waited = 0; waited < 300 && (data_first ? u_memory.w_total : u_memory.aw_total) - sent < count; waited++) begin
+      @(negedge clk);
+    end
+    if ((data_first ? u_memory.w_total : u_memory.aw_total) - sent != count) begin
+      fail($sformatf("%s: %0d writes sent on one channel before the reset, expected %0d", where,
+                     (data_first ? u_memory.w_total : u_memory.aw_total) - sent, count));
+    end
+    wait_cycles(3);
+    owed = board.expected_writes;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_core_reset(0);
+    release_core_reset();
+    wait_cycles(10);
+    u_memory.aw_hold = 0;
+    u_memory.w_hold = 0;
+    stores_after_reset(base + 32768, where);
+    check_old_transfers(where, 0, -1, stale_writes, count);
+    foreach (owed[i]) begin
+      check_memory_block(owed[i].address, where);
+    end
+    for (int i = 0; i < count; i++) begin
+      load(MODE_UNIT, 3, 0, 8, base + 320 * address_t'(i));
+    end
+    drain({where, " read back"});
+  endtask
+
   task automatic test_reset_axi_hold();
     address_t region = fresh_region(131072);
     address_t owed;
+    int owed_count;
     int stale_reads;
     int stale_writes;
     u_memory.round_trip = 40;
@@ -1982,8 +2562,8 @@ module vmu_tb;
     store(MODE_UNIT, 3, 0, 8, region);
     for (int waited = 0; waited < 200 && u_memory.early_w == 0; waited++) @(negedge clk);
     if (u_memory.early_w == 0) fail("reset_with_address_owed: no W accepted ahead of its address");
-    owed = board.expected_writes.size() != 0 ? board.expected_writes[0].address : region;
-    wait_cycles(3);
+    wait_cycles(10);
+    owed_count = u_memory.write_datas.size() + int'(axi_wvalid);
     @(posedge clk);
     #(period_ns * 0.3);
     assert_core_reset(0);
@@ -1991,8 +2571,9 @@ module vmu_tb;
     wait_cycles(10);
     u_memory.aw_hold = 0;
     stores_after_reset(region + 8192, "reset_with_address_owed");
-    check_old_transfers("reset_with_address_owed", 0, -1, stale_writes, 1);
-    check_memory_block(owed, "reset_with_address_owed");
+    check_old_transfers("reset_with_address_owed", 0, -1, stale_writes, owed_count);
+    check_memory_block(region, "reset_with_address_owed");
+    check_memory_block(region + 32, "reset_with_address_owed");
     load(MODE_UNIT, 3, 0, 8, region);
     drain("reset_with_address_owed read back");
 
@@ -2070,11 +2651,51 @@ module vmu_tb;
     end
     load(MODE_UNIT, 3, 0, 8, region + 65536);
     drain("reset_at_write_handshake read back");
+
+    reset_with_writes_half_sent(1, DATA_LEAD);
+    reset_with_writes_half_sent(1, 4);
+    reset_with_writes_half_sent(0, ADDRESS_LEAD);
+    reset_with_writes_half_sent(0, 4);
     check_error_register("reset_axi_hold");
     check_idle_status("reset_axi_hold");
   endtask
 
   // reset write order run
+
+  // the most writes outstanding with their B responses held, and a core reset. Each line is then loaded,
+  // which misses because the reset discards the cache, and must wait for its own write's response.
+  task automatic reset_with_writes_outstanding();
+    address_t base = fresh_region(64 * WRITES_OUTSTANDING);
+    string where = "core_reset_with_writes_outstanding";
+    start_case(where);
+    u_memory.round_trip = 20;
+    u_memory.clear_counts();
+    u_memory.b_hold = 1;
+    for (int i = 0; i < WRITES_OUTSTANDING; i++) begin
+      store(MODE_UNIT, 3, 0, 4, base + 64 * address_t'(i) + 32 * address_t'(i % 2));
+    end
+    wait_writes_outstanding(WRITES_OUTSTANDING, where);
+    wait_cycles(10);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_core_reset(0);
+    repeat (2) @(posedge clk);
+    #0.01;
+    for (int i = 0; i < WRITES_OUTSTANDING; i++) begin
+      load(MODE_UNIT, 3, 0, 8, base + 64 * address_t'(i));
+    end
+    release_core_reset();
+    wait_cycles(80);
+    for (int i = 0; i < WRITES_OUTSTANDING; i++) begin
+      check_reads(base + 64 * address_t'(i), 0, {where, ", B responses held"});
+    end
+    u_memory.b_hold = 0;
+    drain(where);
+    for (int i = 0; i < WRITES_OUTSTANDING; i++) begin
+      check_reads(base + 64 * address_t'(i), 1, where);
+      check_fetch_after_response(base + 64 * address_t'(i), where);
+    end
+  endtask
 
   // a store's address and data are taken and its B response held back; a core reset alone follows, and
   // the first load after it misses on the store's line. The memory applies a write only when it sends the
@@ -2082,7 +2703,6 @@ module vmu_tb;
   task automatic test_reset_write_order();
     address_t region = fresh_region(65536);
     u_memory.round_trip = 20;
-    u_memory.write_at_response = 1;
     for (int round = 0; round < 4; round++) begin
       address_t line = region + 4096 * address_t'(round) + 64 * address_t'(round);
       string where = $sformatf("fetch_after_reset_waits_for_b round %0d", round);
@@ -2120,7 +2740,7 @@ module vmu_tb;
       load_block(line + 32);
       drain({where, " later loads"});
     end
-    u_memory.write_at_response = 0;
+    reset_with_writes_outstanding();
     check_error_register("reset_write_order");
     check_idle_status("reset_write_order");
   endtask

@@ -31,6 +31,22 @@ package vmu_tb_pkg;
   localparam address_t ADDRESS_MASK = 64'hFF_FFFF_FFFF;
   // pending-line entries per bank of this release; the netlist runs have no package to read it from
   localparam int PENDING_LINES = 24;
+  // writes outstanding at once, from the AW transfer to the B response
+  localparam int WRITES_OUTSTANDING = 255;
+  // writes whose W is accepted without their AW, and the reverse
+  localparam int DATA_LEAD = 9;
+  localparam int ADDRESS_LEAD = 9;
+
+  // buckets of the write hold: line address bits [10:6], and the 2 KB region's bits [39:11] folded by XOR
+  // in groups of five. A fetch may wait while both of its buckets are marked by outstanding writes.
+  function automatic logic [4:0] line_bucket(address_t address);
+    return address[10:6];
+  endfunction
+
+  function automatic logic [4:0] region_bucket(address_t address);
+    logic [34:0] region = 35'(address[39:11]);
+    return region[4:0] ^ region[9:5] ^ region[14:10] ^ region[19:15] ^ region[24:20] ^ region[29:25] ^ region[34:30];
+  endfunction
 
   // failure record and random numbers live in classes, so that every call is one call
   // rather than a copy of the body at each call site
