@@ -34,6 +34,8 @@ route-top-4            vmu_top   final         +30       0.00      +12       0  
 route-top-5            vmu_top   final         +29       0.00      +8        0         0      82,982  80,354     ``top_relayout.rst``
 eco-top-1              vmu_top   ECO           +29       0.00      +8        0         0      82,984  80,354     ``top_eco.rst``
 synth-top-4            vmu_top   synthesis     +6        \-        \-        \-        \-     52,261  46,270     ``segment_buffer_layouts.rst``
+synth-bank-3           vmu_bank  synthesis     +0        \-        \-        \-        \-     14,609  8,123      ``rtl_changes.rst``
+synth-top-5            vmu_top   synthesis     +5        \-        \-        \-        \-     51,072  46,191     ``rtl_changes.rst``
 route-bank-6           vmu_bank  final         +39       0.00      +7        0         0      23,684  9,302      ``hold_buffers.rst``
 route-top-6            vmu_top   final         +15       0.00      +3        0         \-     \-      \-         ``clock_nets_ss.rst``
 eco-top-2              vmu_top   ECO           +18       0.00      +9        0         0      \-      \-         ``clock_nets_ss.rst``
