@@ -10,7 +10,10 @@ the same way, by working a concrete case through the changed design. Every fix
 below is part of the Weka-VMU specification, and each finding has a test or run
 that covers it. A second review of the plan, again from the requirements and the
 plan alone, gave C10 to C15. Where the specification had already closed a case,
-the table says so and names the run that shows it.
+the table says so and names the run that shows it. The changes at RTL freeze
+(store streams and segment loads at one block per cycle) were reviewed the same
+way, against the requirements, the plan and the specification, and gave C16 to
+C19.
 
 Bench runs are selected with ``+test=NAME``, and the case names in parentheses
 are the testbench cases within the run. ``make model`` runs the message model and
@@ -390,3 +393,61 @@ Makefile. The results of these tests are kept with the run records.
        ``signoff-bank-1``, 44.7 mW of it in memories), and the top's levels
        check fails without a passing bank run on the same layout.
      - ``make signoff``, the top's ir and levels checks
+   * - C16
+     - With AW and W on channels of their own, the interconnect holds AWREADY
+       low while it takes W of writes k and k + 1. A core reset then drops the
+       addresses of those writes. After the reset the slave pairs the first new
+       AW with W of k + 1, so every later write lands with the data of the one
+       before, and k + 1 never gets a B, so the hold on its line never ends.
+     - serious
+     - Either channel runs at most 9 writes ahead of the other. Every write that
+       has been sent on one channel only is part of the record that survives a
+       core reset, with the half that it still needs, and its other half is sent
+       after the reset ahead of any new write. The fetch hold of such a write
+       lasts from its store's completion in the bank to its B, across the reset.
+       The hold tables and the count of B responses owed are cleared only with
+       both resets. This replaces the write list that C13 rested on.
+     - ``+test=reset_axi_hold`` (``reset_with_9_w_ahead_of_aw``,
+       ``reset_with_9_aw_ahead_of_w``, ``reset_with_4_aw_ahead_of_w``), each
+       checking every write's data at its own address and the loads of those
+       lines after the reset; ``+test=reset_write_order``
+       (``reset_with_writes_outstanding``); ``+test=capacity``
+       (``w_ahead_of_address_bound``, ``address_ahead_of_w_bound``,
+       ``write_limit_then_address_held``); ``make model``
+   * - C17
+     - For eight fields of 8-bit elements the corner turn must hold a whole
+       group of 2,048 bits before its first lane block can leave, and 4,096 bits
+       while the next group fills. A direct multiplexer gives each lane byte
+       about 100 sources over the formats, about 17,000 cells with the storage
+       near 21,000, against a margin of 12,700 cells below the top's size check
+       of 54,000, before the store path's additions.
+     - serious
+     - Four layouts were counted before the RTL was written, and the cheapest
+       was built: rows rotated at fill, a row per byte column at drain, a
+       rotation by field and a fixed gather by format, 6,688 multiplexer
+       equivalents against 14,608 for the direct multiplexer. The top
+       synthesizes to 51,072 cells with both changes (``synth-top-5``).
+     - ``runs/segment_buffer_layouts.rst``; ``synth-top-4`` and ``synth-top-5``;
+       the sign-off's size check
+   * - C18
+     - The flow's extraction put three clock buffer inputs behind the top's
+       clock gates at 75.7 to 81.4 ps at SS, over the 75 ps limit on clock nets,
+       and the sign-off's one slew limit for every net does not show it. The
+       corner-turn buffer adds more gated groups.
+     - serious
+     - The tree and the top's ECO stage aim at 65 ps on every clock net, nets
+       behind clock gates included, and the bank's clock gates with more than
+       64 registers are copied. The project's own check measures every clock
+       net of each level at SS with the sign-off's extraction against 75 ps.
+     - ``make checks`` (``check-clock-slew-vmu_bank``,
+       ``check-clock-slew-vmu_top``); ``runs/clock_nets_ss.rst``
+   * - C19
+     - The load corner-turn buffer stands behind the load data queue, and
+       segment stores are assembled at the store data queue's read port, where a
+       lane block may arrive before its command. The turn cannot serve them, so
+       segment stores of 8-bit fields stay near 750 MB/s.
+     - minor
+     - None in the RTL: the requirements name the flop corner turn for segment
+       loads only. The workload measures segment stores, and the specification
+       and the README state their rate as a known shortfall.
+     - ``+test=workload`` (``FIGURE segment_store_mbps``)
