@@ -20,8 +20,9 @@ import yaml
 STAGES = ("synth", "floorplan", "place", "cts", "grt", "route", "final", "generate_abstract")
 
 # file lists of the results folder, which change as stages run, and names and thread counts of the
-# run itself; the levels' thread counts reach every stage as make's command-line variables
-VOLATILE = re.compile(r"^(RESULTS_\w+|RUN_LOG_NAME_STEM|TIME_\w+|NUM_CORES|FLOW_CORES_\w+)$")
+# run itself; the levels' thread counts and the sign-off's (THREADS) reach every stage as make's
+# command-line variables
+VOLATILE = re.compile(r"^(RESULTS_\w+|RUN_LOG_NAME_STEM|TIME_\w+|NUM_CORES|FLOW_CORES_\w+|THREADS)$")
 
 # the configuration itself counts by the values that it sets
 UNHASHED = ("DESIGN_CONFIG",)
