@@ -1,5 +1,7 @@
 name,figure,value
 vmu_bank,bench_cycles,8354
+vmu_bank,bench_segment_load_mbps,25600
+vmu_bank,bench_segment_store_mbps,749
 vmu_bank,bench_sustained_load_mbps,25600
 vmu_bank,bench_sustained_load_mbps_from_ns,3218
 vmu_bank,bench_sustained_load_mbps_rt129,25600
@@ -12,18 +14,19 @@ vmu_bank,bench_sustained_load_mbps_rt131,25600
 vmu_bank,bench_sustained_load_mbps_rt131_from_ns,14393
 vmu_bank,bench_sustained_load_mbps_rt131_to_ns,15352
 vmu_bank,bench_sustained_load_mbps_to_ns,8338
-vmu_bank,cell_area_um2,3313.06
+vmu_bank,bench_sustained_store_mbps,25600
+vmu_bank,cell_area_um2,3162.65
 vmu_bank,core_area_um2,15919
 vmu_bank,die_area_um2,16472.6
 vmu_bank,excepted_endpoints,0
 vmu_bank,exceptions,4
-vmu_bank,hold_slack_ns,0.00938
+vmu_bank,hold_slack_ns,0.006638
 vmu_bank,period_ns,1.25
-vmu_bank,power_mw,48.5137
-vmu_bank,setup_slack_ns,0.045151
+vmu_bank,power_mw,47.6718
+vmu_bank,setup_slack_ns,0.046784
 vmu_bank,synth_cells,14613
-vmu_bank,timed_endpoints,17586
-vmu_bank,wire_length_um,201227
+vmu_bank,timed_endpoints,17620
+vmu_bank,wire_length_um,199861
 vmu_top,bench_cycles,8354
 vmu_top,bench_sustained_load_mbps,25600
 vmu_top,bench_sustained_load_mbps_from_ns,3218
