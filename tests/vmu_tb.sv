@@ -2502,14 +2502,17 @@ module vmu_tb;
   endtask
 
   // AWREADY low with W of some writes taken, or WREADY low with AW of some taken, across a core reset.
-  // Every write completes after it with its own address, data and strobes, ahead of new writes.
+  // Every write completes after it with its own address, data and strobes, ahead of new writes. The
+  // leading channel is then held as well and two more stores follow. Below the bound the first is raised
+  // on that channel and kept, and a store raised on neither channel is discarded and never written.
   task automatic reset_with_writes_half_sent(bit data_first, int count);
     address_t base = fresh_region(65536);
     string where = data_first ? $sformatf("reset_with_%0d_w_ahead_of_aw", count)
                               : $sformatf("reset_with_%0d_aw_ahead_of_w", count);
-    axi_write_t owed[$];
+    int lead = data_first ? DATA_LEAD : ADDRESS_LEAD;
     int sent = data_first ? u_memory.w_total : u_memory.aw_total;
     int stale_writes = u_memory.stale_writes;
+    int kept;
     start_case(where);
     u_memory.round_trip = 40;
     if (data_first) begin
@@ -2523,12 +2526,20 @@ module vmu_tb;
     for (int waited = 0; waited < 300 && (data_first ? u_memory.w_total : u_memory.aw_total) - sent < count; waited++) begin
       @(negedge clk);
     end
-    if ((data_first ? u_memory.w_total : u_memory.aw_total) - sent != count) begin
-      fail($sformatf("%s: %0d writes sent on one channel before the reset, expected %0d", where,
-                     (data_first ? u_memory.w_total : u_memory.aw_total) - sent, count));
+    u_memory.aw_hold = 1;
+    u_memory.w_hold = 1;
+    store(MODE_UNIT, 3, 0, 4, base + 320 * address_t'(count));
+    store(MODE_UNIT, 3, 0, 4, base + 320 * address_t'(count + 1));
+    wait_cycles(40);
+    sent = (data_first ? u_memory.w_total : u_memory.aw_total) - sent;
+    if (sent < count || sent > lead) begin
+      fail($sformatf("%s: %0d writes sent on one channel before the reset, expected %0d to %0d", where, sent, count,
+                     lead));
     end
-    wait_cycles(3);
-    owed = board.expected_writes;
+    if (sent < lead && !(data_first ? axi_wvalid : axi_awvalid)) begin
+      fail($sformatf("%s: write %0d not presented on the leading channel, below its bound", where, sent));
+    end
+    kept = sent < lead ? sent + 1 : sent;
     @(posedge clk);
     #(period_ns * 0.3);
     assert_core_reset(0);
@@ -2537,11 +2548,9 @@ module vmu_tb;
     u_memory.aw_hold = 0;
     u_memory.w_hold = 0;
     stores_after_reset(base + 32768, where);
-    check_old_transfers(where, 0, -1, stale_writes, count);
-    foreach (owed[i]) begin
-      check_memory_block(owed[i].address, where);
-    end
-    for (int i = 0; i < count; i++) begin
+    check_old_transfers(where, 0, -1, stale_writes, kept);
+    for (int i = 0; i < count + 2; i++) begin
+      check_memory_block(base + 320 * address_t'(i), where);
       load(MODE_UNIT, 3, 0, 8, base + 320 * address_t'(i));
     end
     drain({where, " read back"});
@@ -2652,10 +2661,13 @@ module vmu_tb;
     load(MODE_UNIT, 3, 0, 8, region + 65536);
     drain("reset_at_write_handshake read back");
 
-    reset_with_writes_half_sent(1, DATA_LEAD);
-    reset_with_writes_half_sent(1, 4);
-    reset_with_writes_half_sent(0, ADDRESS_LEAD);
-    reset_with_writes_half_sent(0, 4);
+    // every count up to the bound, which also leaves the write-through queue's heads at each entry in turn
+    for (int count = 1; count <= DATA_LEAD; count++) begin
+      reset_with_writes_half_sent(1, count);
+    end
+    for (int count = 1; count <= ADDRESS_LEAD; count++) begin
+      reset_with_writes_half_sent(0, count);
+    end
     check_error_register("reset_axi_hold");
     check_idle_status("reset_axi_hold");
   endtask
