@@ -156,14 +156,21 @@ FLOW_ECO_CAP_MARGIN = 10
 # a clock net over the tree's target gets its driver one size up in this list, the tree's buffers and
 # one beyond them
 FLOW_ECO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# clock skew: leaves 14 ps and more before the top's median take a smaller driver, where their slew
+# stays under 70 ps and what their registers launch keeps 25 ps of setup slack
+FLOW_ECO_SKEW_EARLY = 14
+FLOW_ECO_SKEW_SLEW = 70
+FLOW_ECO_SKEW_SETUP_MIN = 25
 flow_eco_results = $(FLOW_BUILD)/vmu_top/results/asap7/vmu_top/$(FLOW_ECO_VARIANT)
 flow_eco_make = $(call flow_make,vmu_top) FLOW_VARIANT=$(FLOW_ECO_VARIANT) ECO_FROM=$(FLOW_ECO_FROM) \
   ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(FLOW_ECO_CAP_MARGIN) \
-  ECO_CLOCK_BUFFERS='$(FLOW_ECO_CLOCK_BUFFERS)'
+  ECO_CLOCK_BUFFERS='$(FLOW_ECO_CLOCK_BUFFERS)' ECO_SKEW_EARLY=$(FLOW_ECO_SKEW_EARLY) \
+  ECO_SKEW_SLEW=$(FLOW_ECO_SKEW_SLEW) ECO_SKEW_SETUP_MIN=$(FLOW_ECO_SKEW_SETUP_MIN)
 
 $(call flow_stamps,vmu_top)/eco.md5: $(call flow_results,vmu_top)/6_final.odb $(FLOW_SCRIPT_DIR)/top_eco.tcl \
     $(FLOW_SCRIPT_DIR)/corner_modes.tcl $(FLOW_SCRIPT_DIR)/clock_nets.tcl $(call flow_stamps,vmu_top)/settings.final FLOW_FORCE
-	@echo "$(FLOW_ECO_FROM) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_ECO_CAP_MARGIN) $(FLOW_ECO_CLOCK_BUFFERS)" | \
+	@echo "$(FLOW_ECO_FROM) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_ECO_CAP_MARGIN) $(FLOW_ECO_CLOCK_BUFFERS)" \
+	  "$(FLOW_ECO_SKEW_EARLY) $(FLOW_ECO_SKEW_SLEW) $(FLOW_ECO_SKEW_SETUP_MIN)"| \
 	  md5sum - $(filter-out FLOW_FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
