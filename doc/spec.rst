@@ -986,6 +986,13 @@ among the copies by location, so that the tree behind each copy stays within a
 small area. The top's gates are not copied, because copies spread over the arms
 left gates far from the tree's buffers and cost the input ports setup slack.
 
+The top's ECO stage trims the skew on the routed layout. A leaf buffer whose
+registers all arrive 14 ps or more before the median of the top's registers, at
+SS with the derates, takes the next smaller size, where its net stays under
+70 ps and the paths that those registers launch keep 25 ps of setup slack. The
+banks' latest flops stand about 80 ps after that median, so the trim keeps the
+flat skew within the 100 ps target.
+
 The port budgets count from the mean clock arrival at the port registers. Counted
 from an ideal edge at the ``clk`` port, an AXI output would have 1,250 - 625 =
 625 ps for insertion delay, clock-to-output and the wire to the pin, of which the

@@ -147,3 +147,38 @@ The classes rest on the timer's worst path through each buffer after repair,
 which may differ from the path that the repair mended. The flat timing of the
 bank alone was not run. The reference register of the input ports is still picked
 once for both modes.
+
+After the RTL freeze
+--------------------
+
+The frozen RTL's top (route-top-10, and eco-top-7 after its ECO stage,
+``freeze_closure.rst``) carries far more hold buffers than route-top-8, counted
+with ``make flow-vmu_top-hold-classes`` on eco-top-7:
+
+==================  ============  ============
+Class               route-top-8   eco-top-7
+==================  ============  ============
+scan shift          8,671         15,125
+memories            523           1,098
+port inputs         740           1,768
+bank boundary       173           54
+far-bank link       0             404
+rest                352           2,833
+total               10,459        21,282
+==================  ============  ============
+
+route-top-10 had 20,473 before the ECO stage. The ECO's skew trim moved the
+registers of 34 leaf nets 10 to 20 ps later, so paths into them lost that much
+hold slack, and its hold repair added the other 809. The scan class grew with the
+corner-turn buffer's 5,400 flip-flops, which sit in rows behind clock gates of
+their own and are stitched into the chains by location, so a chain often steps
+from one gated group into another whose branch ends later. One such path, into a
+register whose leaf the trim had slowed::
+
+    210.2 ^ u_store_queue.t1_src[4]$_DFF_P_/CLK
+    288.1 v u_axi.axi_wdata[197]$_DFF_P_/SI      (after hold24953, hold24954)
+    256.9 ^ u_axi.axi_wdata[197]$_DFF_P_/CLK      (behind u_axi.u_gate_w, leaf trimmed to BUFx4)
+
+This is a regression against the round's aim and is listed as open. Stitching
+each chain within the registers of one clock gate before it moves on, and
+trimming the skew before hold repair rather than after it, are the next steps.

@@ -1,0 +1,82 @@
+Closure at RTL freeze
+=====================
+
+The frozen RTL adds store streams at one block per cycle and the flop corner
+turn of segment loads, and fixes the segment store assembly. The bank's RTL did
+not change, so the bank was laid out again only for the flow's new hold corner
+and clock slew target (``hold_buffers.rst``, ``clock_nets_ss.rst``), as
+route-bank-6. The top was synthesized and laid out again with its ECO stage.
+
+Synthesis
+---------
+
+=============  ===========  =========  ===========  ====================================
+Run            Level        Cells      Flip-flops   Synthesis slack estimate
+=============  ===========  =========  ===========  ====================================
+synth-bank-3   vmu_bank     14,609     3,865        met, 0 ps to spare
+synth-top-3    vmu_top      41,277     15,758       met, 3 ps to spare (before the freeze)
+synth-top-5    vmu_top      51,072     20,274       met, 5 ps to spare
+=============  ===========  =========  ===========  ====================================
+
+The top stays under the size check's 54,000 cells. The corner-turn buffer takes
+about 11,500 cells of the increase, and the store path's hold tables and channel
+registers about 1,200, while the write list that they replace is gone
+(``segment_buffer_layouts.rst``).
+
+Top layouts
+-----------
+
+A first layout of the segment change alone (route-top-9, with the old store path)
+met timing in the flow, +25.5 ps setup and +8.8 ps hold after the ECO stage, so
+the corner turn's read paths close at 800 MHz. The frozen RTL then gave
+route-top-10, at +16.2 ps setup and +9.0 ps hold before the ECO stage and +19.6 ps
+and +10.0 ps after it (eco-top-5). Its flat timing passed, but the flat skew was
+100.0 ps against the 100 ps target::
+
+    latest u_bank3/u_lookup.g_tag[1].u_tag.u_macro/clk 521.9 ps, earliest u_segment.e_last_segments[2]$_DFF_P_/CLK 421.9 ps
+    FAIL skew 100.0 ps over 100 ps
+
+The banks' latest flops stood 82 ps after the median of the top's registers, and
+237 of the top's registers arrived more than 15 ps before that median. Two fixes
+were tried:
+
+- A tree balanced against bank models 43 ps shorter inside, in place of 53, with
+  each queue memory's driver also tried two nets up the tree (route-top-11). The
+  tree came out 25 ps earlier everywhere, the queue memories spread wider, the
+  skew rose to 112.1 ps and setup fell to -34.0 ps. Both settings were put back.
+- In the ECO stage, the driver of each leaf net whose registers all arrive 14 ps
+  or more before the top's median takes the next smaller buffer, where the net's
+  slew stays under 70 ps and the registers' launched paths keep 25 ps of setup.
+  In the first try, with a slew limit of 65 ps, most candidates were refused. A
+  second round of clock driver sizing after the ECO's routing (eco-top-6) also
+  sized a trunk buffer up and moved ``u_bank3`` 4.7 ps later, to a skew of
+  101.3 ps, so that round was dropped. A buffer inserted halfway along clock
+  nets whose driver was already the largest size stopped the ECO session with
+  STA-2201 and was dropped as well.
+
+eco-top-7, the ECO stage with the trim alone, is the signed-off layout. It
+changed 34 leaf drivers and moved their registers 10.5 to 20.1 ps later. The
+earliest register left, ``u_cmd_queue.g_entry[7].value[32]``, sits on a leaf that
+the trim does not reach, and sets the flat skew at 99.9 ps, with no margin.
+
+Figures of the signed-off layouts
+---------------------------------
+
+The own checks ran on route-bank-6 and eco-top-7 at commit 51a04fd, the
+sign-offs as ``signoff-bank-3`` and ``signoff-top-4`` (the run table).
+
+=====================================  ==============  ==============  =============================
+Figure                                 route-bank-6    eco-top-7       Target
+=====================================  ==============  ==============  =============================
+flat setup, SS                         +39.0 ps        +4.2 ps         at least 0
+flat hold, FF                          +7.1 ps         +7.1 ps         at least 0
+insertion, flat at SS                  281.0 ps        521.9 ps        at most 590 ps
+skew, flat at SS                       64.1 ps         99.9 ps        at most 100 ps
+clock wire above the leaves on trunks  94.9%           94.4%           at least 90%
+SLVT share                             1.2%            2.2%            at most 25%
+scan shift                             2 of 2 chains   12 of 12        every chain
+=====================================  ==============  ==============  =============================
+
+Not checked here: the hold buffers of eco-top-7 by path class were counted after
+the sign-off started (``hold_buffers.rst`` gives the counts of the layouts before
+the freeze), and no layout of this round was built from a fresh clone.
