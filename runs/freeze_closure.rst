@@ -80,3 +80,24 @@ scan shift                             2 of 2 chains   12 of 12        every cha
 Not checked here: the hold buffers of eco-top-7 by path class were counted after
 the sign-off started (``hold_buffers.rst`` gives the counts of the layouts before
 the freeze), and no layout of this round was built from a fresh clone.
+
+Clock nets over 75 ps
+---------------------
+
+The own check of clock-net transition, on the sign-off's extraction of
+eco-top-7, fails at the top (``check-clock-slew-1``)::
+
+    worst 77.9 ps at clkbuf_leaf_3_clk/A (BUFx12f_ASAP7_75t_L) on net clknet_3_2__f_clk
+    FAIL clkbuf_leaf_178_clk/A (BUFx4_ASAP7_75t_L) on clknet_leaf_57_clk at 75.1 ps over 75 ps
+    CHECK clock_slew_vmu_top FAIL worst clock-net transition 77.9 ps, 3 pins over the limit, 11 over 65 ps
+
+``clknet_3_2__f_clk`` runs from a BUFx16f at (284.6, 141.5) um to the leaf buffer
+of ``u_bank3`` at (398.5, 132.6) um, 112 um of it on M6 and 23 um on M7. The flow's
+extraction reads its far end at 68.5 ps, 9 ps below the sign-off's.
+``clknet_leaf_57_clk`` is a BUFx16f at (262.6, 117.7) um that drives a clock gate
+and nine leaf buffers over 176 um of wire, the two farthest at (315.3, 139.3) um.
+Both drivers are of the largest size, so the ECO's sizing cannot help. A buffer
+halfway along each net, or the far loads split onto a driver of their own, is the
+fix. It must keep the trunk to ``u_bank3`` no slower, since that bank's flops set
+the latest clock arrival and the skew has no margin left. The bank passes the
+same check at 59.1 ps.
