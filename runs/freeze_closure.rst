@@ -52,7 +52,7 @@ were tried:
   sized a trunk buffer up and moved ``u_bank3`` 4.7 ps later, to a skew of
   101.3 ps, so that round was dropped. A buffer inserted halfway along clock
   nets whose driver was already the largest size stopped the ECO session with
-  STA-2201 and was dropped as well.
+  an error from a property query and was dropped as well.
 
 eco-top-7, the ECO stage with the trim alone, is the signed-off layout. It
 changed 34 leaf drivers and moved their registers 10.5 to 20.1 ps later. The
