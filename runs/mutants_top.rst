@@ -145,3 +145,32 @@ copy of the RTL with the mutant put in passes all twelve runs. The sign-off's
 equivalence search gave no verdict on a design of this size, so the mutant is
 counted as a survivor rather than replaced.
 
+
+Run at RTL freeze
+-----------------
+
+The whole sign-off of the frozen RTL (``signoff-top-4``, 51a04fd) caught 29 of 30
+and 18 of 20, with one mutant proved equivalent and replaced. Three survived::
+
+  20,all,survived,,rtl/vmu_reset_sync.sv:22: u_preset_sync.rst_pin_n stuck at 0 at pin A of u_preset_sync.u_bypass
+  93,control,survived,,"rtl/vmu_corner_turn.sv:178: '!rst_n' stuck at 0, in the logic of u_segment.u_turn.g_fill[3].u_gate.enable"
+  109,control,survived,,"rtl/vmu_access_unit.sv:148: '!spare_assemble' inverted, in the logic of u_access.spare_reads"
+
+Mutant 109 removes the segment store assembly's wait for a store block held in
+the spare candidate register (8837e6c). Only the random run with seeds 5 and 20
+reaches that case, and the bench runs seed 1, so no run shows it. It needs a
+directed case: a load that waits for a full load data queue, a one-block
+unit-stride store behind it, then a segment store, checking the segment store's
+bytes at the AXI port. That case is not written yet, and the mutant stands as a
+survivor.
+
+Mutant 20 takes the APB domain's reset off its test-mode bypass, so that in test
+mode the APB reset comes through the synchronizer, two ``pclk`` edges late. The
+bench resets the core in test mode but not the APB domain, so no run shows the
+two edges. A case that releases ``preset_n`` in test mode and makes an APB access
+at once would catch it. Not written yet.
+
+Mutant 93 is the reset term of the corner turn's fill row 3 gate, the pattern of
+mutant 11 of the earlier draw: the row's registers have no reset, and no row is
+read before a fill writes it, so what the registers hold after a reset reaches no
+port.
