@@ -90,8 +90,8 @@ specification, section "Timing set-up"). The SoC's clock jitter, and its skew
 between the partner registers of a port, must fit within that uncertainty.
 
 The unit's insertion delay from the ``clk`` pin to every clock pin of both
-levels is 501.1 ps flat at SS with the late derates, and its skew 82.2 ps
-(``check-insertion-3``), against the specification's 590 ps and 100 ps. The port
+levels is 521.9 ps flat at SS with the late derates, and its skew 99.9 ps
+(``check-insertion-5``), against the specification's 590 ps and 100 ps. The port
 budgets count from the mean clock arrival at the unit's port registers, not from
 the ``clk`` pin, so the SoC must clock the partner registers of each port at that
 mean arrival, balancing its tree against the unit's latency. The run records do
@@ -280,16 +280,16 @@ the bank's (Weka-VMU specification, section "Power").
 =====================================  =============  ====================================
 Consumer                               Power at TT    Source
 =====================================  =============  ====================================
-``vmu_top`` with its four banks        264.0 mW       ``signoff-top-3``
-each ``vmu_bank``                      48.5 mW        ``signoff-bank-2``
-top's cells and queue memories         70.0 mW        difference of the two rows above
+``vmu_top`` with its four banks        264.0 mW       ``signoff-top-3``, before the freeze
+each ``vmu_bank``                      47.7 mW        ``signoff-bank-3``
 memories, within the figures above     104 mW         the specification's assumed macro
                                                       power
 =====================================  =============  ====================================
 
 The sign-off takes the power at TT from the workload run's activity on the final
 netlist. VSS returns the whole VDD current, about 377 mA at the TT corner's
-0.7 V, derived from the 264.0 mW. The sign-off runs record the total only, not its
+0.7 V, derived from the 264.0 mW. The frozen RTL's top figure is written by its
+whole sign-off run (``signoff-top-4``) into ``runs/signoff.csv``. The sign-off runs record the total only, not its
 split into internal, switching and leakage power.
 
 Static drop is limited to 2% per rail from the SoC's supply to the cells, and
@@ -302,12 +302,12 @@ rest of the 2% down to the M9 pins.
 Rail    Bank, from its M6     Top, from its M9      Unit         Left to the SoC's grid
         pins                  pins
 ======  ====================  ====================  ===========  ========================
-VDD     0.78%                 0.73%                 1.51%        0.49% (3.4 mV at 0.7 V)
-VSS     0.78%                 0.59%                 1.37%        0.63% (4.4 mV at 0.7 V)
+VDD     0.74%                 0.73%                 1.47%        0.53% (3.7 mV at 0.7 V)
+VSS     0.78%                 0.60%                 1.38%        0.62% (4.3 mV at 0.7 V)
 ======  ====================  ====================  ===========  ========================
 
-The bank's figure comes from ``signoff-bank-2``, whose record gives one drop for
-both rails, and the top's from ``signoff-top-3``. Adding the two worst points,
+The bank's figures come from ``signoff-bank-3`` and the top's from
+``signoff-top-4``. Adding the two worst points,
 which lie at different places, overstates the unit's drop, so the SoC's share is
 on the safe side. The share follows the layouts of those runs and is taken again
 from each signed-off run.
@@ -435,18 +435,17 @@ stream with its source, and is updated with each signed-off run.
 =============================  ============  ==========================================  ==================================
 Stream                         Goal          Figure today                                Source
 =============================  ============  ==========================================  ==================================
-unit-stride loads, read        25,600 MB/s   25,600 MB/s, measured by the workload       ``signoff-top-3``
+unit-stride loads, read        25,600 MB/s   25,600 MB/s, measured by the workload       ``signoff-bank-3``, ``signoff-top-4``
 round trip of 128 cycles                     run
-segment loads, read round      25,600 MB/s   one lane block every E cycles, from         README, "Known shortfalls", and
-trip of 128 cycles                           800 MB/s for 8-bit to 6,400 MB/s for        the sign-off's open items,
-                                             64-bit elements, derived and not            derived from the corner turn
-                                             measured                                    at one element per cycle
-full-block store stream,       25,600 MB/s   about 12,800 MB/s while B responses keep    README, "Known shortfalls",
-write round trip of 128                      fewer than 8 writes outstanding, and        Weka-VMU ports and registers,
-cycles                                       about 1,600 MB/s at a write round trip of   "Throughput", and the sign-off's
-                                             128 cycles, derived and not measured        open items
-segment stores                 none set      one memory block every E cycles, since      Weka-VMU specification,
-                                             the assembly takes one element per cycle    "Segment buffer"
+segment loads, read round      25,600 MB/s   25,600 MB/s, the lowest of the 32           ``signoff-bank-3``, ``signoff-top-4``
+trip of 128 cycles                           formats, measured by the workload run
+full-block store stream,       25,600 MB/s   25,600 MB/s, measured by the workload       ``signoff-bank-3``, ``signoff-top-4``
+write round trip of 128                      run; 10 writes every 11 cycles where the
+cycles                                       memory takes a write's data before its
+                                             address
+segment stores                 none set      749 MB/s for four fields of 8 bits, the     ``signoff-bank-3``, ``signoff-top-4``
+                                             lowest of eight formats, since the
+                                             assembly takes one element per cycle
 =============================  ============  ==========================================  ==================================
 
 The other shortfalls are these.
@@ -454,12 +453,10 @@ The other shortfalls are these.
 =================================  ==========================================  ===================================
 Shortfall                          Figure                                      Source
 =================================  ==========================================  ===================================
-size of the top                    41,277 cells against the planned 18,000     ``synth-top-3``
-size of the bank                   14,609 cells against the planned 25,000     ``signoff-bank-2``
-size limits of the sign-off        50,000 cells per bank and 36,000 at the     README, "Known shortfalls"
-                                   top, twice the specification's estimates
-mutants that no port can show      one at the top (29 of 30 and 20 of 20       ``signoff-top-3``,
-                                   caught), four in the bank (28 of 30 and     ``signoff-bank-2``
+size of the top                    51,072 cells against the estimated 18,000   ``synth-top-5``
+size of the bank                   14,609 cells against the estimated 25,000   ``synth-bank-3``
+surviving mutants                  three at the top (29 of 30 and 18 of 20     ``signoff-top-4``,
+                                   caught), four in the bank (28 of 30 and     ``signoff-bank-3``
                                    18 of 20)
 outputs at power-up                undefined up to edge e + 1 of each clock,   Weka-VMU ports and registers,
                                    two or three cycles                         "Resets"
@@ -467,10 +464,11 @@ memory timing                      each memory arc is an estimate, scaled      W
                                    from typical-only views                     set-up"
 memory layouts                     the kit's memories have no layout, so the   the flow settings of both levels
                                    GDS holds them as empty cells
-clock-net transition at SS         three clock buffer inputs behind the top's  "Top slew ECO and clock trunk
-                                   clock gates at 75.7 to 81.4 ps by the       layers", "Unchecked"
-                                   flow's extraction, against 75 ps, which
-                                   the sign-off passed
+clock-net transition at SS         two clock nets of the top at 77.9 and       ``check-clock-slew-1``,
+                                   75.1 ps by the sign-off's extraction,       "Closure at RTL freeze"
+                                   against 75 ps
+clock skew                         99.9 ps flat against 100 ps, no margin      ``check-insertion-5``
+hold buffers of the top            21,282, 15,125 of them on scan shift paths  "Hold buffers by path class"
 DRC coverage of the top            the deck ran on 389 of the die's 1,944      ``signoff-top-3``
                                    windows
 scan capture                       not simulated, shift only                   "First scan shift of the placed

@@ -42,6 +42,12 @@ eco-top-2              vmu_top   ECO           +18       0.00      +9        0  
 route-top-7            vmu_top   final         -7        -0.01     +9        0         \-     \-      \-         ``clock_nets_ss.rst``
 route-top-8            vmu_top   final         +33       0.00      +8        0         0      75,359  \-         ``hold_buffers.rst``
 eco-top-3              vmu_top   ECO           +33       0.00      +8        0         0      75,360  79,700     ``clock_nets_ss.rst``
+route-top-9            vmu_top   ECO           +25       0.00      +9        0         0      \-      \-         ``freeze_closure.rst``
+route-top-10           vmu_top   final         +16       0.00      +9        0         0      \-      \-         ``freeze_closure.rst``
+eco-top-5              vmu_top   ECO           +20       0.00      +10       0         0      \-      \-         ``freeze_closure.rst``
+route-top-11           vmu_top   ECO           -34       \-        +4        0         0      \-      \-         ``freeze_closure.rst``
+eco-top-6              vmu_top   ECO           +20       0.00      +8        0         0      \-      \-         ``freeze_closure.rst``
+eco-top-7              vmu_top   ECO           +20       0.00      +8        0         0      98,565  83,120     ``freeze_closure.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 From route-bank-6 and route-top-6 on, the flow times hold at FF with the FF
@@ -78,6 +84,16 @@ check-floorplan-1   both      starting utilization and arm channels       bank 5
 check-slvt-2        both      SLVT share of the final netlists            bank 1.2%, top 1.9%                                   c1ff4b4  ``check_slvt_first.rst``
 check-reset-x-2     vmu_top   four-state reset run of the RTL             0 unknown of 29,664 samples                           c1ff4b4  ``check_reset_x_first.rst``
 check-insertion-2   both      flat insertion and skew at SS               bank alone 272.6 ps, 51.0 ps; flat 485.4 ps, 86.5 ps  c1ff4b4  ``top_signoff.rst``
+signoff-bank-3      vmu_bank  whole sign-off of route-bank-6              SIGNOFF PASS, 28 passed, 6 not applicable             2e91adc  ``freeze_closure.rst``
+signoff-top-4       vmu_top   whole sign-off of eco-top-7                 all but drc passed; drc not ended at landing          51a04fd  ``freeze_closure.rst``
+check-flat-5        both      flat timing, SS and FF, both modes          top +4.2 ps setup, +7.1 ps hold; bank +39.0, +7.1     51a04fd  ``freeze_closure.rst``
+check-insertion-5   both      flat insertion and skew at SS               bank alone 281.0 ps, 64.1 ps; flat 521.9 ps, 99.9 ps  51a04fd  ``freeze_closure.rst``
+check-layers-5      both      clock wire above the leaves on trunks       bank 94.9%, top 94.4%                                 51a04fd  ``freeze_closure.rst``
+check-slvt-4        both      SLVT share of the final netlists            bank 1.2%, top 2.2%                                   51a04fd  ``freeze_closure.rst``
+check-scan-4        both      scan shift through every chain, routed      bank 2 of 2 chains, top 12 of 12                      51a04fd  ``freeze_closure.rst``
+check-reset-x-4     vmu_top   four-state reset run of the RTL             0 unknown of 29,664 samples                           51a04fd  ``freeze_closure.rst``
+check-floorplan-3   both      starting utilization and arm channels       bank 53.95%, channels 10.39 um                        51a04fd  ``freeze_closure.rst``
+check-clock-slew-1  both      every clock net at SS, sign-off parasitics  bank 59.1 ps; top 77.9 ps, fails on 2 nets            51a04fd  ``freeze_closure.rst``
 check-flat-2        vmu_top   flat timing, func and shift, SS and FF      setup +29.4 ps, hold +9.4 ps, all bank pins met       c1ff4b4  ``top_signoff.rst``
 check-layers-2      both      clock wire above the leaf buffers           bank 95.7% on M5-M6, top 89.8% on M6-M7               c1ff4b4  ``top_signoff.rst``
 check-flat-3        vmu_top   flat timing of eco-top-1 with route-bank-5  setup +27.3 ps, hold +10.2 ps, all bank pins met      b626c7f  ``top_relayout.rst``

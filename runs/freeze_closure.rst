@@ -71,7 +71,7 @@ Figure                                 route-bank-6    eco-top-7       Target
 flat setup, SS                         +39.0 ps        +4.2 ps         at least 0
 flat hold, FF                          +7.1 ps         +7.1 ps         at least 0
 insertion, flat at SS                  281.0 ps        521.9 ps        at most 590 ps
-skew, flat at SS                       64.1 ps         99.9 ps        at most 100 ps
+skew, flat at SS                       64.1 ps         99.9 ps         at most 100 ps
 clock wire above the leaves on trunks  94.9%           94.4%           at least 90%
 SLVT share                             1.2%            2.2%            at most 25%
 scan shift                             2 of 2 chains   12 of 12        every chain
@@ -101,3 +101,25 @@ halfway along each net, or the far loads split onto a driver of their own, is th
 fix. It must keep the trunk to ``u_bank3`` no slower, since that bank's flops set
 the latest clock arrival and the skew has no margin left. The bank passes the
 same check at 59.1 ps.
+
+Sign-off
+--------
+
+``signoff-bank-3`` (2e91adc, route-bank-6) gave SIGNOFF PASS, 28 passed and 6
+not applicable::
+
+    PASS  slack        36 of 36 items passed, 173 s
+    PASS  ir           2 of 2 items passed, 914 s
+    PASS  mutants      2 of 2 items passed, 1065 s
+    SIGNOFF PASS vmu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +46.8 ps, hold +6.6 ps, drop 0.74% VDD and 0.78% VSS, power
+47.7 mW at TT, and the bench's sustained load, store stream and segment load
+figures at 25,600 MB/s with segment stores at 749 MB/s.
+
+``signoff-top-4`` (51a04fd, eco-top-7 with the bank of ``signoff-bank-3``) passed
+every check that had ended when this was written: setup +10.4 ps at SS and hold
++7.3 ps at FF with the bank's views, drop 0.73% VDD and 0.60% VSS, mutants 29 of 30
+and 18 of 20, coverage, gate-level simulation, equivalence, LVS, clocks, sdc and
+routing. Its drc check, which takes most of a top run, had not ended, so the
+levels and goals checks and the verdict are not given here.

@@ -11,7 +11,7 @@ L-shaped top `vmu_top`.
 
 ![The routed top vmu_top with its four banks](runs/images/vmu_top.png)
 
-**Status: signed off at both levels.** In a fresh clone of 5873375, `make signoff` rebuilt both levels to GDS, the top's ECO stage included, and the sign-off gave SIGNOFF PASS for `vmu_bank` and for `vmu_top` with its four banks (`signoff-clean-1`). Its run of the project's own checks had not ended when this was written; the same checks pass on the identical layouts (`check-*-3`). The figures below come from the level-by-level runs `signoff-bank-2` and `signoff-top-3` on those layouts. The open items in `signoff/pending` are the locked size limits, which are looser than the specification, and the segment load rate.
+**Status: not signed off as a whole; both levels' sign-off runs are listed below.** The RTL is frozen with store streams and segment loads at one block per cycle. The bank's whole sign-off on its new layout gave SIGNOFF PASS (`signoff-bank-3`). The top's whole sign-off on its new layout (`signoff-top-4`) passed every check that had ended when this was written, all but drc. The project's own clock-net slew check fails at the top: two clock nets read 77.9 and 75.1 ps at SS against 75 ps (`signoff/pending`). No `make signoff` of the frozen RTL has been run in a fresh clone yet; the last one (`signoff-clean-1`, 5873375) was of the RTL before the freeze.
 
 ## Targets and results
 
@@ -22,59 +22,70 @@ estimate.
 
 | Target | Limit | `vmu_bank` | `vmu_top` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-bank-2`) | PASS (`signoff-top-3`) |
-| Setup slack, SS with OCV, aging and 40 ps uncertainty | at least 0 | +45.2 ps (`signoff-bank-2`) | +43.3 ps with the bank's views (`signoff-top-3`); +27.3 ps flat across both levels (`check-flat-3`) |
-| Hold slack, FF with OCV, aging and 10 ps uncertainty | at least 0 | +9.4 ps (`signoff-bank-2`) | +8.9 ps with the bank's views (`signoff-top-3`); +10.2 ps flat (`check-flat-3`) |
-| Sustained load throughput, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s, also at 129 to 131 cycles (`signoff-bank-2`, the top's bench) | 25,600 MB/s (`signoff-top-3`) |
-| Clock insertion, port to every clock pin, flat at SS | at most 590 ps | 272.6 ps alone (`check-insertion-2`) | 501.1 ps flat (`check-insertion-3`) |
-| Clock skew, flat at SS | at most 100 ps | 51.0 ps alone (`check-insertion-2`) | 82.2 ps flat (`check-insertion-3`) |
-| Clock slew at the registers, TT | at most 60 ps (sign-off's ASAP7 bar) | 36.4 ps (`signoff-bank-2`) | 37.2 ps (`signoff-top-3`) |
-| Clock wire above the leaf buffers on the trunk layers | at least 90% (M5-M6 bank, M6-M7 top) | 95.7% (`check-layers-3`) | 95.6% (`check-layers-3`) |
-| SLVT share of cells | at most 25% | 1.2% of the final netlist (`check-slvt-3`) | 1.9% (`check-slvt-3`) |
-| Starting utilization | 54% | 53.95% (`check-floorplan-2`) | |
-| Channel between the banks of an arm | at most 12 um | | 10.39 um (`check-floorplan-2`) |
-| Static IR drop per rail | 1.0% per level | 0.78% (`signoff-bank-2`) | 0.73% VDD, 0.59% VSS (`signoff-top-3`) |
-| Size (logic cells at synthesis) | 25,000 and 18,000 planned | 14,609 (`signoff-bank-2`) | 41,277 (`synth-top-3`) |
-| Mutants caught (all, control) | sign-off's bars | 28 of 30, 18 of 20 (`signoff-bank-2`) | 29 of 30, 20 of 20 (`signoff-top-3`) |
-| Scan shift through every chain | every chain | 2 of 2 (`check-scan-3`, routed) | 12 of 12 (`check-scan-3`, routed) |
-| No control output unknown after reset | none | | 0 unknown (`check-reset-x-3`) |
+| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-bank-3`) | every check passed but drc, which had not ended when this was written (`signoff-top-4`) |
+| Setup slack, SS with OCV, aging and 40 ps uncertainty | at least 0 | +46.8 ps (`signoff-bank-3`) | +10.4 ps with the bank's views (`signoff-top-4`); +4.2 ps flat across both levels (`check-flat-5`) |
+| Hold slack, FF with OCV, aging and 10 ps uncertainty | at least 0 | +6.6 ps (`signoff-bank-3`) | +7.3 ps with the bank's views (`signoff-top-4`); +7.1 ps flat (`check-flat-5`) |
+| Sustained load throughput, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s, also at 129 to 131 cycles (`signoff-bank-3`, the top's bench) | 25,600 MB/s (`signoff-top-4`, bench passed) |
+| Sustained store throughput, full blocks, 128-cycle write round trip | at least 25,600 MB/s | 25,600 MB/s (`signoff-bank-3`) | 25,600 MB/s (`signoff-top-4`, bench passed) |
+| Segment load throughput, lowest of the 32 formats, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s (`signoff-bank-3`) | 25,600 MB/s (`signoff-top-4`, bench passed) |
+| Segment store throughput, lowest of 8 formats | no target (known shortfall) | 749 MB/s (`signoff-bank-3`) | 749 MB/s (`signoff-top-4`, bench passed) |
+| Clock insertion, port to every clock pin, flat at SS | at most 590 ps | 281.0 ps alone (`check-insertion-5`) | 521.9 ps flat (`check-insertion-5`) |
+| Clock skew, flat at SS | at most 100 ps | 64.1 ps alone (`check-insertion-5`) | 99.9 ps flat (`check-insertion-5`) |
+| Clock-net transition at SS, every clock net, the sign-off's extraction | at most 75 ps | 59.1 ps (`check-clock-slew-1`) | 77.9 ps, fails on 2 nets (`check-clock-slew-1`) |
+| Clock slew at the registers, TT | at most 60 ps (sign-off's ASAP7 bar) | 36.9 ps (`signoff-bank-3`) | clocks check passed (`signoff-top-4`) |
+| Clock wire above the leaf buffers on the trunk layers | at least 90% (M5-M6 bank, M6-M7 top) | 94.9% (`check-layers-5`) | 94.4% (`check-layers-5`) |
+| SLVT share of cells | at most 25% | 1.2% of the final netlist (`check-slvt-4`) | 2.2% (`check-slvt-4`) |
+| Starting utilization | 54% | 53.95% (`check-floorplan-3`) | |
+| Channel between the banks of an arm | at most 12 um | | 10.39 um (`check-floorplan-3`) |
+| Die area (outline at RTL freeze) | at most 16,473 and 193,294 um2 | 16,473 um2 (`signoff-bank-3`) | 538.272 x 359.100 um box, judged at the end of `signoff-top-4` |
+| Static IR drop per rail | 1.0% per level | 0.74% VDD, 0.78% VSS (`signoff-bank-3`) | 0.73% VDD, 0.60% VSS (`signoff-top-4`) |
+| Size (cells at synthesis) | 25,000 and 18,000 estimated; check at 75,000 and 54,000 | 14,609 (`synth-bank-3`) | 51,072 (`synth-top-5`) |
+| Mutants caught (all, control) | sign-off's bars | 28 of 30, 18 of 20 (`signoff-bank-3`) | 29 of 30, 18 of 20 (`signoff-top-4`) |
+| Coverage of lines and branches, all runs | at least 90% | passed (`signoff-bank-3`) | passed (`signoff-top-4`) |
+| Scan shift through every chain | every chain | 2 of 2 (`check-scan-4`, routed) | 12 of 12 (`check-scan-4`, routed) |
+| No control output unknown after reset | none | | 0 unknown (`check-reset-x-4`) |
 
-The die outline that the floorplan uses is a box of 538.272 x 359.100 um with
-its northeast quarter notched for the lane array, 144,966 um2 inside the L. The
-bank's die is 128.712 x 127.980 um.
+The die outline is a box of 538.272 x 359.100 um with its northeast quarter
+notched for the lane array, 144,966 um2 inside the L. The bank's die is
+128.712 x 127.980 um.
 
 The runs behind the figures were made on these commits (the run table gives
 each run's record):
 
 | Run | Commit |
 |---|---|
-| `signoff-clean-1` | 5873375, `make signoff` in a fresh clone |
-| `signoff-bank-2` | ee68262, on the layout of route-bank-5 |
-| `signoff-top-3` | e84ce4c, on the layout of eco-top-1 (b626c7f), with the bank of `signoff-bank-2` |
-| `check-flat-3`, `check-insertion-3`, `check-layers-3`, `check-slvt-3`, `check-floorplan-2` | b626c7f |
-| `check-scan-3`, `check-reset-x-3` | 55170eb, 5f7ace1 |
-| `check-insertion-2` (the bank alone) | c1ff4b4 |
-| `synth-top-3` | 48a5067 |
+| `signoff-bank-3` | 2e91adc, on the layout of route-bank-6 |
+| `signoff-top-4` | 51a04fd, on the layout of eco-top-7, with the bank of `signoff-bank-3` |
+| `check-flat-5`, `check-insertion-5`, `check-layers-5`, `check-slvt-4`, `check-scan-4`, `check-reset-x-4`, `check-floorplan-3` | 51a04fd |
+| `check-clock-slew-1` | 51a04fd, on the parasitics of `signoff-bank-3` and `signoff-top-4` |
+| `synth-bank-3`, `synth-top-5` | f304fbe |
 
 ## Known shortfalls
 
-- Segment loads reach the lane port at one element per cycle, not one block
-  per cycle, because the corner turn reads the load data queue element by
-  element. Unit-stride and strided loads are not affected.
-- A full-block store stream runs at about 12,800 MB/s, since the AXI master
-  issues one write every two cycles with at most 8 outstanding.
-- The top maps to about 41,300 cells against the plan's 18,000, most of it in
-  flops of the queues, the far-bank links and the write-through queue; the
-  bank maps to about 14,600 against 25,000.
-- Mutants that no port can show survive: the reset term of one write-through
-  queue entry's clock gate at the top, and four in the bank
-  (`runs/mutants_top.rst`, `runs/mutants_bank.rst`).
+- Two clock nets at the top exceed 75 ps at SS by the sign-off's extraction:
+  the trunk to `u_bank3` (77.9 ps at `clkbuf_leaf_3_clk/A`) and a leaf net
+  that feeds two further buffers (75.1 ps). Their drivers are already of the
+  largest size (`runs/freeze_closure.rst`).
+- The flat clock skew is 99.9 ps against 100 ps, with no margin.
+- The top carries 21,282 hold buffers, 15,125 of them on scan shift paths,
+  about twice as many as before the corner-turn buffer (`runs/hold_buffers.rst`).
+- Segment stores are assembled one element per cycle at the store data
+  queue's read port, so a segment store stream writes between 749 MB/s (four
+  fields of 8 bits) and 3,564 MB/s, against 25,600 MB/s for full blocks. The
+  load corner-turn buffer cannot serve them (specification, "Segment buffer").
+- A memory that accepts a write's data only before its address gets 10 writes
+  every 11 cycles.
+- The top synthesizes to 51,072 cells against the estimate of 18,000, most of
+  it in flip-flops of the queues, the corner-turn buffer, the far-bank links and
+  the write-through queue; the bank to 14,609 against 25,000 (specification,
+  "Size at RTL freeze").
+- Mutants survive: four in the bank (`runs/mutants_bank.rst`), three at the
+  top, two of which need directed cases that are not written yet: the
+  segment store fix's wait, and the APB reset's test-mode bypass
+  (`runs/mutants_top.rst`).
 - At power-up the outputs are undefined for the two or three clock cycles
   before the synchronizers have taken the resets, so the interconnect port, the
   control core and the lanes must be in reset then (integration notes).
-- The locked size limits (50,000 cells per bank, 36,000 at the top) are twice
-  the specification's estimates, so the sign-off's size check is looser than
-  the specification.
 
 ## Building and testing
 
@@ -85,10 +96,11 @@ equivalence). `.ci/run` installs what else it uses and calls `make ci`.
 
 | Target | What it does |
 |---|---|
-| `make ci` | lock, design, bench and mutant checks of both levels, model self-tests, the bank's flow through global placement with its floorplan check, equivalence of that netlist, `signoff run --early` on both levels, and the project's own quick checks |
+| `make ci` | lock, design, bench, coverage and mutant checks of both levels, model self-tests, the bank's flow through global placement with its floorplan check, equivalence of that netlist, `signoff run --early` on both levels, and the project's own quick checks |
 | `make model` | the bank protocol models (outside CI) |
 | `make bench` | every testbench run on the RTL |
 | `make signoff` | every level from a clean checkout to GDS, the top's ECO stage, then the whole sign-off of each level and the project's own checks |
+| `make handoff` | the hand-off views of both levels into `build/handoff/`, with a manifest (`runs/handoff_manifest.txt`) |
 
 Build results go to `build/`, which is not committed.
 
