@@ -280,16 +280,15 @@ the bank's (Weka-VMU specification, section "Power").
 =====================================  =============  ====================================
 Consumer                               Power at TT    Source
 =====================================  =============  ====================================
-``vmu_top`` with its four banks        264.0 mW       ``signoff-top-3``, before the freeze
+``vmu_top`` with its four banks        257.5 mW       ``signoff-top-4``
 each ``vmu_bank``                      47.7 mW        ``signoff-bank-3``
 memories, within the figures above     104 mW         the specification's assumed macro
                                                       power
 =====================================  =============  ====================================
 
 The sign-off takes the power at TT from the workload run's activity on the final
-netlist. VSS returns the whole VDD current, about 377 mA at the TT corner's
-0.7 V, derived from the 264.0 mW. The frozen RTL's top figure is written by its
-whole sign-off run (``signoff-top-4``) into ``runs/signoff.csv``. The sign-off runs record the total only, not its
+netlist. VSS returns the whole VDD current, about 368 mA at the TT corner's
+0.7 V, derived from the 257.5 mW. The sign-off runs record the total only, not its
 split into internal, switching and leakage power.
 
 Static drop is limited to 2% per rail from the SoC's supply to the cells, and

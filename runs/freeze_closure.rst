@@ -118,8 +118,20 @@ Its figures: setup +46.8 ps, hold +6.6 ps, drop 0.74% VDD and 0.78% VSS, power
 figures at 25,600 MB/s with segment stores at 749 MB/s.
 
 ``signoff-top-4`` (51a04fd, eco-top-7 with the bank of ``signoff-bank-3``) passed
-every check that had ended when this was written: setup +10.4 ps at SS and hold
-+7.3 ps at FF with the bank's views, drop 0.73% VDD and 0.60% VSS, mutants 29 of 30
-and 18 of 20, coverage, gate-level simulation, equivalence, LVS, clocks, sdc and
-routing. Its drc check, which takes most of a top run, had not ended, so the
-levels and goals checks and the verdict are not given here.
+28 checks and failed one::
+
+    PASS  drc          3 of 3 items passed, 5152 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        4 of 6 items passed, 0 s
+            fail pending/bench_sustained_store_mbps: nothing fails under the pending row vmu_top:goals:bench_sustained_store_mbps: remove the row
+            fail pending/bench_segment_load_mbps: nothing fails under the pending row vmu_top:goals:bench_segment_load_mbps: remove the row
+    SIGNOFF FAIL vmu_top (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every goal was met (store stream and segment loads 25,600 MB/s, die area
+193,293 um2). The two rows had been taken out of ``signoff/pending`` while the run
+went on, after it had read the file, so the run judged them stale. The next whole
+run of the top is needed for its SIGNOFF PASS. Its figures: setup +10.4 ps at SS
+and hold +7.3 ps at FF with the bank's views, drop 0.73% VDD and 0.60% VSS, power
+257.5 mW at TT, clock slew at the registers 46.6 ps at TT, mutants 29 of 30 and
+18 of 20, coverage 100% of lines and branches, and drc on 389 of 1,944 windows
+with no marker outside the rules that stock blocks break.

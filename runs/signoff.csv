@@ -28,6 +28,8 @@ vmu_bank,synth_cells,14613
 vmu_bank,timed_endpoints,17620
 vmu_bank,wire_length_um,199861
 vmu_top,bench_cycles,8354
+vmu_top,bench_segment_load_mbps,25600
+vmu_top,bench_segment_store_mbps,749
 vmu_top,bench_sustained_load_mbps,25600
 vmu_top,bench_sustained_load_mbps_from_ns,3218
 vmu_top,bench_sustained_load_mbps_rt129,25600
@@ -40,16 +42,17 @@ vmu_top,bench_sustained_load_mbps_rt131,25600
 vmu_top,bench_sustained_load_mbps_rt131_from_ns,14393
 vmu_top,bench_sustained_load_mbps_rt131_to_ns,15352
 vmu_top,bench_sustained_load_mbps_to_ns,8338
-vmu_top,cell_area_um2,12198.5
+vmu_top,bench_sustained_store_mbps,25600
+vmu_top,cell_area_um2,14964.9
 vmu_top,core_area_um2,121445
 vmu_top,die_area_um2,193293
 vmu_top,excepted_endpoints,106
 vmu_top,exceptions,13
-vmu_top,hold_slack_ns,0.008912
+vmu_top,hold_slack_ns,0.00729
 vmu_top,max_delays_ns,1.25
 vmu_top,period_ns,1.25
-vmu_top,power_mw,263.994
-vmu_top,setup_slack_ns,0.043343
-vmu_top,synth_cells,41277
-vmu_top,timed_endpoints,70653
-vmu_top,wire_length_um,1.12623e+06
+vmu_top,power_mw,257.455
+vmu_top,setup_slack_ns,0.010393
+vmu_top,synth_cells,51072
+vmu_top,timed_endpoints,88883
+vmu_top,wire_length_um,1.26011e+06
