@@ -85,7 +85,7 @@ check-slvt-2        both      SLVT share of the final netlists            bank 1
 check-reset-x-2     vmu_top   four-state reset run of the RTL             0 unknown of 29,664 samples                           c1ff4b4  ``check_reset_x_first.rst``
 check-insertion-2   both      flat insertion and skew at SS               bank alone 272.6 ps, 51.0 ps; flat 485.4 ps, 86.5 ps  c1ff4b4  ``top_signoff.rst``
 signoff-bank-3      vmu_bank  whole sign-off of route-bank-6              SIGNOFF PASS, 28 passed, 6 not applicable             2e91adc  ``freeze_closure.rst``
-signoff-top-4       vmu_top   whole sign-off of eco-top-7                 FAIL: goals, on 2 stale pending rows; 28 passed      51a04fd  ``freeze_closure.rst``
+signoff-top-4       vmu_top   whole sign-off of eco-top-7                 FAIL: goals, on 2 stale pending rows; 28 passed       51a04fd  ``freeze_closure.rst``
 check-flat-5        both      flat timing, SS and FF, both modes          top +4.2 ps setup, +7.1 ps hold; bank +39.0, +7.1     51a04fd  ``freeze_closure.rst``
 check-insertion-5   both      flat insertion and skew at SS               bank alone 281.0 ps, 64.1 ps; flat 521.9 ps, 99.9 ps  51a04fd  ``freeze_closure.rst``
 check-layers-5      both      clock wire above the leaves on trunks       bank 94.9%, top 94.4%                                 51a04fd  ``freeze_closure.rst``
