@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 4
 FLOW_CORES_vmu_bank ?= 8
-FLOW_CORES_vmu_top ?= 6
+FLOW_CORES_vmu_top ?= 4
 FLOW_SCRIPT_DIR := $(FLOW_ROOT)/flow/scripts
 
 # the platform sets DONT_USE_CELLS outright, so additions go on the command line
@@ -156,9 +156,13 @@ FLOW_ECO_CAP_MARGIN = 10
 # a clock net over the tree's target gets its driver one size up in this list, the tree's buffers and
 # one beyond them
 FLOW_ECO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# clock skew: leaves 14 ps and more before the top's median take a smaller driver, where their slew
-# stays under 70 ps and what their registers launch keeps 25 ps of setup slack
-FLOW_ECO_SKEW_EARLY = 14
+# clock skew: off, so that the leaves stay as the tree left them. Where the tree's buffers stood
+# without a bound on their distance, leaves 14 ps and more before the top's median took a smaller
+# driver (FLOW_ECO_SKEW_EARLY = 14), where their slew stayed under 70 ps and what their registers
+# launch kept 25 ps of setup slack. On the tree of bounded buffer distance the skew is set by the
+# banks' earliest flops against the top's latest registers, and the 130 smaller drivers left it as
+# it was and took 8.4 ps of hold slack at FF.
+FLOW_ECO_SKEW_EARLY = off
 FLOW_ECO_SKEW_SLEW = 70
 FLOW_ECO_SKEW_SETUP_MIN = 25
 flow_eco_results = $(FLOW_BUILD)/vmu_top/results/asap7/vmu_top/$(FLOW_ECO_VARIANT)

@@ -37,10 +37,13 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $::detached_clock_pins] memory clock pins detached"
 
 # the tree balances the top's registers against each bank's clock pin plus the latency inside it
-# that its model gives. Routed, the trunks to the bank pins came out faster than the tree's estimate
+# that its model gives. Routed, the trunks to the bank pins come out faster than the tree's estimate
 # and the top's leaves, which the router lays on M2 to M4, slower, so that the top's registers stood
-# 53 ps (nominal) after the banks' flops. The tree is therefore built against a copy of the bank's
-# models whose inside latency is that much lower, and the banks take their own models back after it.
+# after the banks' flops (53 ps nominal on a tree of unbounded buffer distance). The tree is
+# therefore built against a copy of the bank's models whose inside latency is lower by
+# CTS_BANK_LATENCY_CORRECTION ps, and the banks take their own models back after it. With the
+# buffers at most 70 um apart, 53 ps left the banks about 15 ps after the top's registers, and 35 ps
+# brings the earliest and the latest flops of each side within 6 ps of the other's.
 proc bank_tree_model { source target library correction } {
   set stream [open $source]
   set text [read $stream]

@@ -214,8 +214,10 @@ proc size_clock_drivers { report } {
 }
 size_clock_drivers $report
 
-# clock skew: the top's registers on the earliest leaves stand about 100 ps before the banks' latest
-# flops in flat timing, while the top's own registers spread over 40 ps. The driver of a leaf net
+# clock skew, for a tree that leaves the top's registers on the earliest leaves far before the banks'
+# latest flops in flat timing (about 100 ps, where the top's own registers spread over 40 ps, on a
+# tree of unbounded buffer distance). With ECO_SKEW_EARLY = off the leaves stay as the tree left
+# them. Otherwise the driver of a leaf net
 # whose every register arrives more than ECO_SKEW_EARLY ps before the median of the top's registers,
 # at SS with its derates, takes the next smaller size of the tree's buffers, unless the net's slew
 # then passes ECO_SKEW_SLEW ps or a path launched from those registers has less than
@@ -228,87 +230,91 @@ proc late_clock_arrival { pin } {
   }
   return $late
 }
-set leaf_sinks [dict create]
-foreach net [clock_nets] {
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] } {
-      set driver $inst
-    } elseif { [[$iterm getMTerm] getName] == "CLK" && ![string match ICG* [[$inst getMaster] getName]] } {
-      lappend sinks $inst
-    }
-  }
-  if { $driver != "" && $sinks != {} && [string match BUF* [[$driver getMaster] getName]] } {
-    dict set leaf_sinks [$driver getName] [list $net $sinks]
-  }
-}
-set arrivals {}
-dict for {name entry} $leaf_sinks {
-  lassign $entry net sinks
-  set earliest ""
-  foreach inst $sinks {
-    set late [late_clock_arrival [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]]
-    if { $late != "" } {
-      lappend arrivals $late
-      if { $earliest == "" || $late < $earliest } {
-        set earliest $late
+if { $::env(ECO_SKEW_EARLY) eq "off" } {
+  puts $report "clock skew: leaf drivers left as they are"
+} else {
+  set leaf_sinks [dict create]
+  foreach net [clock_nets] {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $inst
+      } elseif { [[$iterm getMTerm] getName] == "CLK" && ![string match ICG* [[$inst getMaster] getName]] } {
+        lappend sinks $inst
       }
     }
+    if { $driver != "" && $sinks != {} && [string match BUF* [[$driver getMaster] getName]] } {
+      dict set leaf_sinks [$driver getName] [list $net $sinks]
+    }
   }
-  dict set leaf_sinks $name [list $net $sinks $earliest]
-}
-set arrivals [lsort -real $arrivals]
-set median [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
-puts $report [format "clock skew: median register arrival %.1f ps over %d registers" $median [llength $arrivals]]
-set smaller [lreverse $::env(ECO_CLOCK_BUFFERS)]
-dict for {name entry} $leaf_sinks {
-  lassign $entry net sinks earliest
-  if { $earliest == "" || $earliest >= $median - $::env(ECO_SKEW_EARLY) } {
-    continue
-  }
-  set driver [[ord::get_db_block] findInst $name]
-  set size [lsearch -exact $smaller [[$driver getMaster] getName]]
-  if { $size < 0 || $size == [llength $smaller] - 1 } {
-    puts $report [format "clock skew: leaf %s from %.1f ps, driver %s has no smaller size" $name $earliest \
-      [[$driver getMaster] getName]]
-    continue
-  }
-  set launch_slack ""
-  foreach inst $sinks {
-    foreach output {QN Q} {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/$output]
-      if { $pin != {} } {
-        set slack [get_property $pin slack_max]
-        if { $slack != "INF" && ($launch_slack == "" || $slack < $launch_slack) } {
-          set launch_slack $slack
+  set arrivals {}
+  dict for {name entry} $leaf_sinks {
+    lassign $entry net sinks
+    set earliest ""
+    foreach inst $sinks {
+      set late [late_clock_arrival [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]]
+      if { $late != "" } {
+        lappend arrivals $late
+        if { $earliest == "" || $late < $earliest } {
+          set earliest $late
         }
       }
     }
+    dict set leaf_sinks $name [list $net $sinks $earliest]
   }
-  if { $launch_slack != "" && $launch_slack < $::env(ECO_SKEW_SETUP_MIN) } {
-    puts $report [format "clock skew: leaf %s from %.1f ps left, launch slack %.1f ps" $name $earliest $launch_slack]
-    continue
-  }
-  set old [[$driver getMaster] getName]
-  set new [lindex $smaller [expr { $size + 1 }]]
-  set cell [get_cells [string map {[ \\[ ] \\]} $name]]
-  replace_cell $cell [lindex [get_lib_cells */$new] 0]
-  lassign [slowest_load $net] slew pin
-  if { $slew > $::env(ECO_SKEW_SLEW) } {
-    replace_cell $cell [lindex [get_lib_cells */$old] 0]
-    puts $report [format "clock skew: leaf %s from %.1f ps left, %s would give %.1f ps at %s" $name $earliest $new $slew $pin]
-    continue
-  }
-  set after ""
-  foreach inst $sinks {
-    set late [late_clock_arrival [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]]
-    if { $late != "" && ($after == "" || $late < $after) } {
-      set after $late
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+  puts $report [format "clock skew: median register arrival %.1f ps over %d registers" $median [llength $arrivals]]
+  set smaller [lreverse $::env(ECO_CLOCK_BUFFERS)]
+  dict for {name entry} $leaf_sinks {
+    lassign $entry net sinks earliest
+    if { $earliest == "" || $earliest >= $median - $::env(ECO_SKEW_EARLY) } {
+      continue
     }
+    set driver [[ord::get_db_block] findInst $name]
+    set size [lsearch -exact $smaller [[$driver getMaster] getName]]
+    if { $size < 0 || $size == [llength $smaller] - 1 } {
+      puts $report [format "clock skew: leaf %s from %.1f ps, driver %s has no smaller size" $name $earliest \
+        [[$driver getMaster] getName]]
+      continue
+    }
+    set launch_slack ""
+    foreach inst $sinks {
+      foreach output {QN Q} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/$output]
+        if { $pin != {} } {
+          set slack [get_property $pin slack_max]
+          if { $slack != "INF" && ($launch_slack == "" || $slack < $launch_slack) } {
+            set launch_slack $slack
+          }
+        }
+      }
+    }
+    if { $launch_slack != "" && $launch_slack < $::env(ECO_SKEW_SETUP_MIN) } {
+      puts $report [format "clock skew: leaf %s from %.1f ps left, launch slack %.1f ps" $name $earliest $launch_slack]
+      continue
+    }
+    set old [[$driver getMaster] getName]
+    set new [lindex $smaller [expr { $size + 1 }]]
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+    replace_cell $cell [lindex [get_lib_cells */$new] 0]
+    lassign [slowest_load $net] slew pin
+    if { $slew > $::env(ECO_SKEW_SLEW) } {
+      replace_cell $cell [lindex [get_lib_cells */$old] 0]
+      puts $report [format "clock skew: leaf %s from %.1f ps left, %s would give %.1f ps at %s" $name $earliest $new $slew $pin]
+      continue
+    }
+    set after ""
+    foreach inst $sinks {
+      set late [late_clock_arrival [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]]
+      if { $late != "" && ($after == "" || $late < $after) } {
+        set after $late
+      }
+    }
+    puts $report [format "clock skew: leaf %s from %.1f to %.1f ps, %s to %s" $name $earliest $after $old $new]
   }
-  puts $report [format "clock skew: leaf %s from %.1f to %.1f ps, %s to %s" $name $earliest $after $old $new]
 }
 
 set changed [expr { [eco_cells] != $cells_before }]

@@ -55,15 +55,18 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release_density.tcl
 # latency inside the banks, the queue memories hung on it afterwards, and timing repaired once the
 # port budgets follow the tree. The trunks get no non-default rule: at double spacing the router
 # could not keep them beside the straps on M6 and M7 and took M4 and M5 between the buffers behind
-# the clock gates.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -apply_ndr none \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# the clock gates. No two cells of the tree stand more than 70 um apart: with the tree's own spacing
+# the trunk to the far bank ran 114 um between two buffers and reached 77.9 ps at SS by the
+# sign-off's extraction, over the specification's 75 ps. At 70 um every clock net stays under
+# 70 ps, and at 60 um the added stages took the insertion delay past 590 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -distance_between_buffers 70 \
+  -apply_ndr none -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_finish.tcl
 export CTS_MEMORY_DRIVER = BUFx12f_ASAP7_75t_L
 export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
-export CTS_BANK_LATENCY_CORRECTION = 53
+export CTS_BANK_LATENCY_CORRECTION = 35
 export BANK_LIB_SS BANK_LIB_FF
 
 # global routing: the scan nets are repaired with the rest
