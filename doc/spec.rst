@@ -973,7 +973,11 @@ late delays by 1.05 for OCV and 1.07 for aging, together 1.1235, so the nominal
 budget is 590 / 1.1235 = 525 ps. Of this, 270 ps are allowed inside the bank and
 240 ps from the port to the banks' clock pins. The remaining 15 ps cover the
 difference in wire from the top's tree to the near and the far banks. The top's
-own registers are delayed to match the banks' internal latency. The transition
+own registers are delayed to match the banks' internal latency. No two cells of
+the top's tree stand more than 70 um apart, so that no clock net at the top
+spans the arm from its junction to the far bank in one piece. The added stages
+take the port-to-pin share to 246 to 258 ps nominal while the bank's own share
+stays under 250 ps, so the whole remains within 525 ps. The transition
 limits are 150 ps on data nets and 75 ps on clock nets at SS.
 
 The layout flow builds the tree and repairs the routed top against 65 ps on clock
@@ -986,12 +990,13 @@ among the copies by location, so that the tree behind each copy stays within a
 small area. The top's gates are not copied, because copies spread over the arms
 left gates far from the tree's buffers and cost the input ports setup slack.
 
-The top's ECO stage trims the skew on the routed layout. A leaf buffer whose
-registers all arrive 14 ps or more before the median of the top's registers, at
-SS with the derates, takes the next smaller size, where its net stays under
-70 ps and the paths that those registers launch keep 25 ps of setup slack. The
-banks' latest flops stand about 80 ps after that median, so the trim keeps the
-flat skew within the 100 ps target.
+The top's ECO stage can trim the skew on the routed layout: a leaf buffer whose
+registers all arrive a set time before the median of the top's registers, at SS
+with the derates, takes the next smaller size, where its net stays under 70 ps
+and the paths that those registers launch keep 25 ps of setup slack. On the tree
+of bounded buffer distance the trim is off: the flat skew is set by the banks'
+earliest flops against the top's latest registers, which the trim does not move,
+and the smaller drivers cost hold slack at FF.
 
 The port budgets count from the mean clock arrival at the port registers. Counted
 from an ideal edge at the ``clk`` port, an AXI output would have 1,250 - 625 =

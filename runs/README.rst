@@ -53,11 +53,21 @@ eco-top-9              vmu_top   ECO           +0        0.00      -0.3      \- 
 eco-top-10             vmu_top   ECO           +4        0.00      -13       \-        0      \-      \-         ``clock_nets_top.rst``
 eco-top-11             vmu_top   ECO           +13       0.00      +8        \-        0      \-      \-         ``clock_nets_top.rst``
 eco-top-12             vmu_top   ECO           +15       0.00      +8        \-        0      \-      \-         ``clock_nets_top.rst``
+tree-top-1             vmu_top   ECO           +33       0.00      +4        \-        0      \-      \-         ``top_clock_tree.rst``
+tree-top-2             vmu_top   ECO           +46       0.00      +0        \-        0      \-      \-         ``top_clock_tree.rst``
+tree-top-3             vmu_top   ECO           +41       0.00      +1        \-        0      \-      \-         ``top_clock_tree.rst``
+tree-top-4             vmu_top   ECO           +25       0.00      +1        \-        0      \-      \-         ``top_clock_tree.rst``
+route-top-12           vmu_top   final         +25       0.00      +7        0         0      96,981  83,043     ``top_clock_tree.rst``
+eco-top-13             vmu_top   ECO           +25       0.00      +7        0         0      96,985  83,042     ``top_clock_tree.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 From route-bank-6 and route-top-6 on, the flow times hold at FF with the FF
 derates, in a mode of its own, where the earlier runs applied the SS derates at
 both corners.
+
+The tree-top trials give the ECO stage's own figures at its end, from its
+report, and their build folders are gone; the other rows give the flow's final
+report.
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its
 final DEF by ``make flow-vmu_bank-picture``. ``signoff.csv`` holds the main

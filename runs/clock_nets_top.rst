@@ -86,3 +86,7 @@ setup. The fix belongs to the clock tree stage, with the trunk to ``u_bank3``
 buffered at about 60 um spacing from the start and the top's registers
 balanced against it, which needs the top laid out again and closed anew. That
 was not done.
+
+The tree was then built again with its buffers at most 70 um apart
+(``top_clock_tree.rst``): every clock net stays at 65.7 ps or less, and the
+flat skew falls to 80.8 ps.
