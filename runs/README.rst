@@ -119,6 +119,10 @@ drc-seed2-bank      vmu_bank  drc of route-bank-6 with --seed 2           PASS, 
 handoff-2           both      make handoff, project build                 145 views and their manifest                          495dfb3  ``handoff.rst``
 check-flat-6        vmu_top   flat timing of eco-top-13, SS and FF        setup +39.0 ps, hold +6.0 ps, all bank pins met       262315a  ``top_clock_tree.rst``
 check-insertion-6   vmu_top   flat insertion and skew at SS               568.3 ps, 80.8 ps over 35,695 clock pins              262315a  ``top_clock_tree.rst``
+signoff-clean-3     both      make signoff in a fresh clone               SIGNOFF PASS at both levels, 27 and 28 passed;        262315a  ``release_1_1.rst``
+                                                                          19 of 19 own checks pass
+drc-seed2-top       vmu_top   drc of eco-top-13 with --seed 2             PASS on the 389 windows of that draw                  262315a  ``release_1_1.rst``
+handoff-3           both      make handoff, project build                 145 views and their manifest                          85d8e87  ``release_1_1.rst``
 check-flat-2        vmu_top   flat timing, func and shift, SS and FF      setup +29.4 ps, hold +9.4 ps, all bank pins met       c1ff4b4  ``top_signoff.rst``
 check-layers-2      both      clock wire above the leaf buffers           bank 95.7% on M5-M6, top 89.8% on M6-M7               c1ff4b4  ``top_signoff.rst``
 check-flat-3        vmu_top   flat timing of eco-top-1 with route-bank-5  setup +27.3 ps, hold +10.2 ps, all bank pins met      b626c7f  ``top_relayout.rst``

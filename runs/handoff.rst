@@ -157,6 +157,17 @@ folder. With that mended, ``make handoff`` ran again in 3.5 minutes: no flow sta
 or constraint session ran, and it wrote the manifest. The clone had its script replaced before it
 reached that step.
 
+Release 1.1 (handoff-3)
+-----------------------
+
+``make handoff`` ran again in the project's build at 85d8e87, whose build inputs are 262315a's, after the top was laid out anew with
+its bounded clock tree (eco-top-13). No flow stage ran; it wrote the top's views and the manifest
+(e9c1072) in 43 minutes, beside the release's sign-off run. Against the manifest of
+handoff-2, the 12 views of the top that the layout gives changed (GDS, netlist, SPEF at three
+corners, the six SDC files, whose port delays refer to the register nearest the mean clock arrival,
+and the clock wire report); every bank view, grade set-up file and memory view stayed equal. The
+clock wire report gives the top 94.8% of 16,736 um above the leaf buffers on M6 and M7.
+
 Not checked
 -----------
 

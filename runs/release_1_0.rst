@@ -89,8 +89,10 @@ Not run
 - The top's drc with another ``--seed``: it was started twice and stopped
   both times, first to free the cores for the release runs and then after
   42 of its 389 windows at 14 threads, when it could not end before the session
-  did. Neither run gave a result, so the top's drc has run on 389 of its 1,944
-  windows, in the one draw that every run of it takes.
+  did. A third run, after the release, stopped at 56 windows when the
+  machine's disk filled. None gave a result, so the top's drc of release 1.0
+  has run on 389 of its 1,944 windows, in the one draw that every run of it
+  takes. Release 1.1's second draw is in ``release_1_1.rst``.
 - The top's whole sign-off through ``make signoff`` to its end: its own run was
   killed (above), and the top's release run in the same clone stands in for it.
 - A rebuild of the hand-off views in a fresh clone for release 1.0; the

@@ -11,34 +11,32 @@ L-shaped top `vmu_top`.
 
 ![The routed top vmu_top with its four banks](runs/images/vmu_top.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the frozen RTL laid out as route-bank-6 and eco-top-7, with the
-release runs made on commit da22862 in fresh clones (`runs/release_1_0.rst`).
-The tag `v1.0` marks the commit that adds this section, whose build inputs
-equal da22862's.
+Release 1.1 is the frozen RTL laid out as route-bank-6 and eco-top-13: the bank
+of release 1.0, and the top with its clock tree built again with its buffers at
+most 70 um apart (`runs/top_clock_tree.rst`). Its sign-off run is `make signoff`
+in a fresh clone of commit 262315a, with an empty build folder
+(`signoff-clean-3`, `runs/release_1_1.rst`). The tag `v1.1` marks the commit
+that adds this section, whose build inputs equal 262315a's.
 
-- **Signed off:** `vmu_bank` gave SIGNOFF PASS in `make signoff` in a fresh
-  clone (`signoff-clean-2`) and in `signoff run --release` (`release-bank-2`).
-  `vmu_top` gave SIGNOFF PASS in `signoff run --release` in the same fresh
-  clone (`release-top-1`), with every goal met. The top's sign-off of
-  `make signoff` itself was killed there by the out-of-memory killer while a
-  second top sign-off ran beside it, so the release run stands in for it.
-- **Own checks:** every check of `make signoff` passes on the release layouts
-  but one (`checks-release`): the top's clock-net transition at SS reads 77.9 ps
-  against 75 ps on two nets, open in `signoff/pending`. Five ECO trials each
-  broke the flat skew or setup (`runs/clock_nets_top.rst`); the fix needs the
-  top's clock tree rebuilt.
-- **Open:** the clock nets above; the flat skew at 99.9 ps against 100 ps; the
-  top's 21,282 hold buffers; segment stores at 749 MB/s; the top's drc in a
-  second draw of windows (not run); six bank mutants that survive another draw
-  (`release-bank-1`). Cases for five of them were written after the release
-  runs and are committed after the tag; the sixth changes no port behaviour.
+- **Signed off:** `make signoff` in the fresh clone gave SIGNOFF PASS for
+  `vmu_bank` (27 passed) and `vmu_top` (28 passed), every goal met, and all 19
+  of its own checks passed to the end of the run. The clone's final DEF and
+  netlists equal the project build's byte for byte.
+- **Closed since release 1.0:** every clock net of the top now stays at 65.8 ps
+  or less at SS (77.9 ps before), and the flat skew is 80.8 ps (99.9 ps before).
+  `signoff/pending` is empty.
+- **Open:** the top's 19,651 hold buffers, 15,377 of them on scan shift paths;
+  segment stores at 749 MB/s; no `signoff run --release` of the top of release
+  1.1 (the top of release 1.0 passed it as `release-top-1`); the bank's mutants
+  of another draw (`release-bank-1`), for five of whose six survivors cases
+  were added after release 1.0.
 - **Figures:** each figure below names its run, and the run table
-  (`runs/README.rst`) gives each run's commit and record. The release runs
-  reproduced every figure of `signoff-bank-3`, `signoff-top-4` and the own
-  checks at 51a04fd on the same layouts, but for the top's mutants, which rose
-  from 29 of 30 and 18 of 20 with two new cases.
+  (`runs/README.rst`) gives each run's commit and record.
+
+Release 1.0 (tag `v1.0`, route-bank-6 and eco-top-7) is recorded in
+`runs/release_1_0.rst`.
 
 ## Targets and results
 
@@ -49,28 +47,29 @@ estimate.
 
 | Target | Limit | `vmu_bank` | `vmu_top` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (`release-bank-2`, `signoff-clean-2`, `signoff-bank-3`) | PASS (`release-top-1`) |
-| Setup slack, SS with OCV, aging and 40 ps uncertainty | at least 0 | +46.8 ps (`release-bank-2`) | +10.4 ps with the bank's views (`release-top-1`); +4.2 ps flat across both levels (`checks-release`) |
-| Hold slack, FF with OCV, aging and 10 ps uncertainty | at least 0 | +6.6 ps (`release-bank-2`) | +7.3 ps with the bank's views (`release-top-1`); +7.1 ps flat (`checks-release`) |
-| Sustained load throughput, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s, also at 129 to 131 cycles (`release-bank-2`, the top's bench) | 25,600 MB/s (`release-top-1`) |
-| Sustained store throughput, full blocks, 128-cycle write round trip | at least 25,600 MB/s | 25,600 MB/s (`release-bank-2`) | 25,600 MB/s (`release-top-1`) |
-| Segment load throughput, lowest of the 32 formats, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s (`release-bank-2`) | 25,600 MB/s (`release-top-1`) |
-| Segment store throughput, lowest of 8 formats | no target (known shortfall) | 749 MB/s (`release-bank-2`) | 749 MB/s (`release-top-1`) |
-| Clock insertion, port to every clock pin, flat at SS | at most 590 ps | 281.0 ps alone (`check-insertion-5`) | 521.9 ps flat (`checks-release`) |
-| Clock skew, flat at SS | at most 100 ps | 64.1 ps alone (`check-insertion-5`) | 99.9 ps flat (`checks-release`) |
-| Clock-net transition at SS, every clock net, the sign-off's extraction | at most 75 ps | 59.1 ps (`checks-release`) | 77.9 ps, fails on 2 nets (`checks-release`) |
-| Clock slew at the registers, TT | at most 60 ps (sign-off's ASAP7 bar) | 36.9 ps (`release-bank-2`) | 46.6 ps (`release-top-1`) |
-| Clock wire above the leaf buffers on the trunk layers | at least 90% (M5-M6 bank, M6-M7 top) | 94.9% (`checks-release`) | 94.4% (`checks-release`) |
-| SLVT share of cells | at most 25% | 1.2% of the final netlist (`checks-release`) | 2.2% (`checks-release`) |
-| Starting utilization | 54% | 53.95% (`checks-release`) | |
-| Channel between the banks of an arm | at most 12 um | | 10.39 um (`checks-release`) |
-| Die area (outline at RTL freeze) | at most 16,473 and 193,294 um2 | 16,473 um2 (`release-bank-2`) | 193,293 um2 (`release-top-1`) |
-| Static IR drop per rail | 1.0% per level | 0.74% VDD, 0.78% VSS (`release-bank-2`) | 0.73% VDD, 0.60% VSS (`release-top-1`) |
+| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-clean-3`, `release-bank-2`) | PASS (`signoff-clean-3`) |
+| Setup slack, SS with OCV, aging and 40 ps uncertainty | at least 0 | +46.8 ps (`signoff-clean-3`) | +43.6 ps with the bank's views; +39.0 ps flat across both levels (`signoff-clean-3`) |
+| Hold slack, FF with OCV, aging and 10 ps uncertainty | at least 0 | +6.6 ps (`signoff-clean-3`) | +3.8 ps with the bank's views; +6.0 ps flat (`signoff-clean-3`) |
+| Sustained load throughput, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s, also at 129 to 131 cycles (`signoff-clean-3`, the top's bench) | 25,600 MB/s (`signoff-clean-3`) |
+| Sustained store throughput, full blocks, 128-cycle write round trip | at least 25,600 MB/s | 25,600 MB/s (`signoff-clean-3`) | 25,600 MB/s (`signoff-clean-3`) |
+| Segment load throughput, lowest of the 32 formats, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s (`signoff-clean-3`) | 25,600 MB/s (`signoff-clean-3`) |
+| Segment store throughput, lowest of 8 formats | no target (known shortfall) | 749 MB/s (`signoff-clean-3`) | 749 MB/s (`signoff-clean-3`) |
+| Clock insertion, port to every clock pin, flat at SS | at most 590 ps | 281.0 ps alone (`check-insertion-5`) | 568.3 ps flat (`signoff-clean-3`) |
+| Clock skew, flat at SS | at most 100 ps | 64.1 ps alone (`check-insertion-5`) | 80.8 ps flat (`signoff-clean-3`) |
+| Clock-net transition at SS, every clock net, the sign-off's extraction | at most 75 ps | 59.1 ps (`signoff-clean-3`) | 65.8 ps (`signoff-clean-3`) |
+| Clock slew at the registers, TT | at most 60 ps (sign-off's ASAP7 bar) | 36.9 ps (`signoff-clean-3`) | 41.9 ps (`signoff-clean-3`) |
+| Clock wire above the leaf buffers on the trunk layers | at least 90% (M5-M6 bank, M6-M7 top) | 94.9% (`signoff-clean-3`) | 94.8% (`signoff-clean-3`) |
+| SLVT share of cells | at most 25% | 1.2% of the final netlist (`signoff-clean-3`) | 4.1% (`signoff-clean-3`) |
+| Starting utilization | 54% | 53.95% (`signoff-clean-3`) | |
+| Channel between the banks of an arm | at most 12 um | | 10.39 um (`signoff-clean-3`) |
+| Die area (outline at RTL freeze) | at most 16,473 and 193,294 um2 | 16,473 um2 (`signoff-clean-3`) | 193,293 um2 (`signoff-clean-3`) |
+| Static IR drop per rail | 1.0% per level | 0.74% VDD, 0.78% VSS (`signoff-clean-3`) | 0.73% VDD, 0.60% VSS (`signoff-clean-3`) |
 | Size (cells at synthesis) | 25,000 and 18,000 estimated; check at 75,000 and 54,000 | 14,609 (`synth-bank-3`) | 51,072 (`synth-top-5`) |
-| Mutants caught (all, control) | sign-off's bars | 28 of 30, 18 of 20 (`release-bank-2`); 25 of 30 in another draw (`release-bank-1`) | 30 of 30, 19 of 20 (`release-top-1`) |
-| Coverage of lines and branches, all runs | at least 90% | 100% of lines and branches (`release-bank-2`) | 100% of lines and branches (`release-top-1`) |
-| Scan shift through every chain | every chain | 2 of 2 (`checks-release`, routed) | 12 of 12 (`checks-release`, routed) |
-| No control output unknown after reset | none | | 0 unknown (`checks-release`) |
+| Mutants caught (all, control) | sign-off's bars | 28 of 30, 18 of 20 (`signoff-clean-3`); 25 of 30 in another draw before its new cases (`release-bank-1`) | 30 of 30, 19 of 20 (`signoff-clean-3`) |
+| Coverage of lines and branches, all runs | at least 90% | 100% of lines and branches (`signoff-clean-3`) | 100% of lines and branches (`signoff-clean-3`) |
+| Scan shift through every chain | every chain | 2 of 2 (`signoff-clean-3`, routed) | 12 of 12 (`signoff-clean-3`, routed) |
+| No control output unknown after reset | none | | 0 unknown (`signoff-clean-3`) |
+| drc windows checked | sign-off's draw | 36 of 169 in each of two draws (`signoff-clean-3`, `drc-seed2-bank`) | 389 of 1,944 (`signoff-clean-3`); a second draw in `drc-seed2-top` |
 
 The die outline is a box of 538.272 x 359.100 um with its northeast quarter
 notched for the lane array, 144,966 um2 inside the L. The bank's die is
@@ -81,26 +80,25 @@ each run's record):
 
 | Run | Commit |
 |---|---|
-| `release-bank-2`, `release-top-1`, `signoff-clean-2`, `checks-release` | da22862, in fresh clones, on route-bank-6 and eco-top-7 rebuilt there |
-| `release-bank-1` | da22862, the bank's release run with `--seed 2` |
-| `signoff-bank-3` | 2e91adc, on the layout of route-bank-6 |
-| `signoff-top-4` | 51a04fd, on the layout of eco-top-7, with the bank of `signoff-bank-3` |
-| `check-flat-5`, `check-insertion-5`, `check-layers-5`, `check-slvt-4`, `check-scan-4`, `check-reset-x-4`, `check-floorplan-3` | 51a04fd |
-| `check-clock-slew-1` | 51a04fd, on the parasitics of `signoff-bank-3` and `signoff-top-4` |
+| `signoff-clean-3` | 262315a, in a fresh clone, on route-bank-6 and eco-top-13 rebuilt there, with the own checks of `make signoff` |
+| `drc-seed2-top` | 262315a, project build, on eco-top-13 |
+| `release-bank-2`, `release-bank-1` | da22862, in fresh clones, on route-bank-6 (release 1.0) |
+| `drc-seed2-bank` | 5af5c22, on route-bank-6 |
+| `check-insertion-5` | 51a04fd, the bank alone on route-bank-6 |
 | `synth-bank-3`, `synth-top-5` | f304fbe |
 
 ## Known shortfalls
 
-- Two clock nets at the top exceed 75 ps at SS by the sign-off's extraction:
-  the trunk to `u_bank3` (77.9 ps at `clkbuf_leaf_3_clk/A`) and a leaf net
-  that feeds two further buffers (75.1 ps). Their drivers are already of the
-  largest size, and five ECO trials (wider wires, repeaters, moved trunk
-  buffers, an SLVT driver, named swaps) each broke the flat skew or setup, the
-  best at 75.9 ps with setup at -2.8 ps (`runs/clock_nets_top.rst`). The fix
-  needs the top's clock tree rebuilt with the trunk to `u_bank3` buffered.
-- The flat clock skew is 99.9 ps against 100 ps, with no margin.
-- The top carries 21,282 hold buffers, 15,125 of them on scan shift paths,
-  about twice as many as before the corner-turn buffer (`runs/hold_buffers.rst`).
+- The top carries 19,651 hold buffers, 15,377 of them on scan shift paths
+  (`runs/top_clock_tree.rst`, `runs/hold_buffers.rst`).
+- The top's hold slack with the bank's views is +3.8 ps at FF, on the port
+  path from `axi_bresp[0]` (`signoff-clean-3`); the flow's hold repair reads
+  the banks from their models and keeps less than its 10 ps margin at some
+  port inputs, up to 8 ps less than the flat check finds
+  (`runs/top_clock_tree.rst`).
+- The top's clock tree takes 246 to 258 ps nominal from the `clk` port to the
+  banks' clock pins, over the 240 ps that the specification plans for that
+  share; the whole insertion is 568.3 ps against 590 ps.
 - Segment stores are assembled one element per cycle at the store data
   queue's read port, so a segment store stream writes between 749 MB/s (four
   fields of 8 bits) and 3,564 MB/s, against 25,600 MB/s for full blocks. The
@@ -117,8 +115,9 @@ each run's record):
   behaviour (`runs/mutants_top.rst`). Another draw of the bank's mutants (`--seed 2`) caught 25 of 30,
   under the bar; cases for five of its six survivors follow release 1.0,
   and the sixth changes no port behaviour.
-- The top's drc has run on one draw of 389 of its 1,944 windows; a second draw
-  was not run. The bank's has run on two draws of 36 of its 169 windows.
+- The top's drc has run on two draws of 389 of its 1,944 windows, the default
+  one and that of `--seed 2` (`drc-seed2-top`), whose overlap is not known; the
+  bank's on two draws of 36 of its 169 windows.
 - At power-up the outputs are undefined for the two or three clock cycles
   before the synchronizers have taken the resets, so the interconnect port, the
   control core and the lanes must be in reset then (integration notes).
@@ -141,7 +140,10 @@ equivalence). `.ci/run` installs what else it uses and calls `make ci`.
 Build results go to `build/`, which is not committed. The top's whole
 sign-off reached 16 to 19 GB of memory and took 80 minutes at 14 threads
 (`release-top-1`). Two of them side by side on a machine of 47 GB ran out of
-memory, and the kernel stopped one (`runs/release_1_0.rst`).
+memory, and the kernel stopped one (`runs/release_1_0.rst`). `make signoff
+THREADS=10` took 2 hours 18 minutes from an empty build folder, the top's
+sign-off 103 minutes of it, and left 14 GB in the build folder
+(`signoff-clean-3`). A full disk stops every running layout and sign-off.
 
 ## Repository
 
