@@ -123,6 +123,8 @@ signoff-clean-3     both      make signoff in a fresh clone               SIGNOF
                                                                           19 of 19 own checks pass
 drc-seed2-top       vmu_top   drc of eco-top-13 with --seed 2             PASS on the 389 windows of that draw                  262315a  ``release_1_1.rst``
 handoff-3           both      make handoff, project build                 145 views and their manifest                          85d8e87  ``release_1_1.rst``
+release-top-2       vmu_top   signoff run --release, clone of             SIGNOFF PASS, 29 passed, record matched               206079c  ``release_1_1.rst``
+                              signoff-clean-3
 check-flat-2        vmu_top   flat timing, func and shift, SS and FF      setup +29.4 ps, hold +9.4 ps, all bank pins met       c1ff4b4  ``top_signoff.rst``
 check-layers-2      both      clock wire above the leaf buffers           bank 95.7% on M5-M6, top 89.8% on M6-M7               c1ff4b4  ``top_signoff.rst``
 check-flat-3        vmu_top   flat timing of eco-top-1 with route-bank-5  setup +27.3 ps, hold +10.2 ps, all bank pins met      b626c7f  ``top_relayout.rst``

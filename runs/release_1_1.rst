@@ -28,12 +28,20 @@ drc-seed2-top       drc of eco-top-13 with ``--seed 2``, project    PASS, 389 wi
                     build at 262315a, 00:43 to 03:27 UTC at 4       1,944
                     threads
 handoff-3           ``make handoff``, project build at 85d8e87      145 views, ``handoff_manifest.txt``
+release-top-2       ``signoff run --release -j 11`` on the top,     SIGNOFF PASS, 29 passed; ``record`` matched 31
+                    in the clone of signoff-clean-3 brought to      of 31 figures
+                    206079c, 03:21 to 04:55 UTC
 ==================  ==============================================  ================================================
 
 The closing lines of signoff-clean-3::
 
     SIGNOFF PASS vmu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vmu_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The closing line of release-top-2, which compares its figures with the record
+that signoff-clean-3 wrote::
+
+    SIGNOFF PASS vmu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The closing lines of drc-seed2-top::
 
@@ -111,9 +119,6 @@ stays far under the 25% limit.
 Not run
 -------
 
-- ``signoff run --release`` on the top of release 1.1: there was no time for a
-  second whole sign-off of the top after signoff-clean-3 in the same session.
-  The bank's layout is unchanged, so release-bank-2 stands for it.
 - A rebuild of the hand-off views in a fresh clone for release 1.1; the
   manifest is of the project's build, whose final DEF and netlists equal the
   clone's.

@@ -17,19 +17,21 @@ Release 1.1 is the frozen RTL laid out as route-bank-6 and eco-top-13: the bank
 of release 1.0, and the top with its clock tree built again with its buffers at
 most 70 um apart (`runs/top_clock_tree.rst`). Its sign-off run is `make signoff`
 in a fresh clone of commit 262315a, with an empty build folder
-(`signoff-clean-3`, `runs/release_1_1.rst`). The tag `v1.1` marks the commit
-that adds this section, whose build inputs equal 262315a's.
+(`signoff-clean-3`, `runs/release_1_1.rst`). The tag `v1.1` marks the last commit
+that records these runs, whose build inputs equal 262315a's.
 
 - **Signed off:** `make signoff` in the fresh clone gave SIGNOFF PASS for
   `vmu_bank` (27 passed) and `vmu_top` (28 passed), every goal met, and all 19
   of its own checks passed to the end of the run. The clone's final DEF and
-  netlists equal the project build's byte for byte.
+  netlists equal the project build's byte for byte. `signoff run --release`
+  on the top in the same clone then gave SIGNOFF PASS, 29 passed, every figure
+  matching the record (`release-top-2`); the bank's layout is release 1.0's,
+  which passed it as `release-bank-2`.
 - **Closed since release 1.0:** every clock net of the top now stays at 65.8 ps
   or less at SS (77.9 ps before), and the flat skew is 80.8 ps (99.9 ps before).
   `signoff/pending` is empty.
 - **Open:** the top's 19,651 hold buffers, 15,377 of them on scan shift paths;
-  segment stores at 749 MB/s; no `signoff run --release` of the top of release
-  1.1 (the top of release 1.0 passed it as `release-top-1`); the bank's mutants
+  segment stores at 749 MB/s; the bank's mutants
   of another draw (`release-bank-1`), for five of whose six survivors cases
   were added after release 1.0.
 - **Figures:** each figure below names its run, and the run table
@@ -47,7 +49,7 @@ estimate.
 
 | Target | Limit | `vmu_bank` | `vmu_top` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-clean-3`, `release-bank-2`) | PASS (`signoff-clean-3`) |
+| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-clean-3`, `release-bank-2`) | PASS (`signoff-clean-3`, `release-top-2`) |
 | Setup slack, SS with OCV, aging and 40 ps uncertainty | at least 0 | +46.8 ps (`signoff-clean-3`) | +43.6 ps with the bank's views; +39.0 ps flat across both levels (`signoff-clean-3`) |
 | Hold slack, FF with OCV, aging and 10 ps uncertainty | at least 0 | +6.6 ps (`signoff-clean-3`) | +3.8 ps with the bank's views; +6.0 ps flat (`signoff-clean-3`) |
 | Sustained load throughput, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s, also at 129 to 131 cycles (`signoff-clean-3`, the top's bench) | 25,600 MB/s (`signoff-clean-3`) |
@@ -80,6 +82,7 @@ each run's record):
 
 | Run | Commit |
 |---|---|
+| `release-top-2` | 206079c, whose build inputs are 262315a's, in the clone of `signoff-clean-3` |
 | `signoff-clean-3` | 262315a, in a fresh clone, on route-bank-6 and eco-top-13 rebuilt there, with the own checks of `make signoff` |
 | `drc-seed2-top` | 262315a, project build, on eco-top-13 |
 | `release-bank-2`, `release-bank-1` | da22862, in fresh clones, on route-bank-6 (release 1.0) |
