@@ -170,6 +170,12 @@ foreach tap $taps {
     [clock_arrival $pin] [[[$driver findITerm A] getNet] getName] $mean]
 }
 
+# the scan chains are stitched again along the tree that now stands, memories included, before the
+# first hold repair (scan_order.tcl)
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
+scan_order_restitch
+estimate_parasitics -placement
+
 # every signal port gets a buffer of its own where the repairs so far have left it none, and keeps
 # it through the repairs to come, since the sign-off wants one at each port that switches; placement
 # had rebuilt the logic behind req_wdata[113] right at its pin
@@ -231,6 +237,8 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# the order checked again just before the first hold repair, on the tree with the port buffers
+scan_order_check "before the first hold repair" fast
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -63,6 +63,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -dista
   -apply_ndr none -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# scan chains stitched again along the tree before the first hold repair (scan_order.tcl): a hop
+# between leaf groups may have its capture clock up to SCAN_ORDER_SKEW ps after its launch clock at
+# FF, by the tree's estimate, and runs over at most SCAN_ORDER_HOP um where the order allows
+export SCAN_ORDER_SKEW = 2
+export SCAN_ORDER_HOP = 100
+export SCAN_ORDER_SCRIPT = $(FLOW_SCRIPTS)/scan_order.py
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_finish.tcl
 export CTS_MEMORY_DRIVER = BUFx12f_ASAP7_75t_L
 export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L

@@ -39,7 +39,8 @@ CHECKS_LEFS_vmu_top = $(CHECKS_CELL_LEFS) $(addprefix $(CHECKS_LEF)/,fakeregfile
   $(CHECKS_FLOW)/vmu_bank/abstract/vmu_bank.lef
 CHECKS_SCAN_DEF_vmu_bank ?= $(CHECKS_BANK_RESULTS)/6_final.def
 CHECKS_SCAN_DEF_vmu_top ?= $(CHECKS_TOP_RESULTS)/6_final.def
-checks_stitch_log = $(CHECKS_FLOW)/$(1)/logs/asap7/$(1)/base/3_1_place_gp_skip_io.log
+# the chains' lengths, clocks and end cells as the tree stage stitched them last
+checks_stitch_log = $(CHECKS_FLOW)/$(1)/logs/asap7/$(1)/base/4_1_cts.log
 
 # the top's chains 4 to 11 run through the banks, so the bank's netlist and report come along
 CHECKS_SCAN_NETLISTS_vmu_bank = $(CHECKS_BUILD)/scan_vmu_bank/netlist.v
