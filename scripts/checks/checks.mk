@@ -20,9 +20,10 @@ CHECKS_RTL = $(CHECKS_ROOT)/rtl/vmu_pkg.sv $(filter-out %/vmu_pkg.sv,$(sort $(wi
 
 checks: check-slvt-vmu_bank check-slvt-vmu_top check-reset-x check-scan-vmu_bank check-scan-vmu_top \
   check-clock-layers-vmu_bank check-clock-layers-vmu_top check-floorplan-targets check-flat-timing check-clock-insertion \
-  check-clock-slew-vmu_bank check-clock-slew-vmu_top
+  check-clock-slew-vmu_bank check-clock-slew-vmu_top check-hold-gap
 checks-bad: check-slvt-bad check-reset-x-bad check-scan-bad \
-  check-clock-layers-bad check-floorplan-targets-bad check-flat-timing-bad check-clock-insertion-bad check-clock-slew-bad
+  check-clock-layers-bad check-floorplan-targets-bad check-flat-timing-bad check-clock-insertion-bad check-clock-slew-bad \
+  check-hold-gap-bad
 
 # routed results of each level, the top's from its ECO stage
 checks_results = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/$(2)
@@ -334,3 +335,73 @@ check-clock-slew-bad:
 	grep -q "^FAIL [0-9]* clock nets without parasitics" $(CHECKS_SLEW_BAD)/check.log
 	grep -q "^CHECK clock_slew_bad_cut FAIL" $(CHECKS_SLEW_BAD)/check.log
 	@echo "the clock slew check failed the 20 ps limit and the cut parasitics, as it should"
+
+# hold at FF on the top, with the banks as their routed views and as their routed netlists and parasitics,
+# joined by endpoint and judged by the classes of the flow's hold repair. A session that stops leaves no
+# table, so its mode fails in the judge as well.
+CHECKS_GAP_CORNER = FF
+CHECKS_GAP_MODES ?= func shift
+CHECKS_GAP = $(CHECKS_BUILD)/hold_gap
+CHECKS_GAP_INPUTS_views = $(CHECKS_TOP_RESULTS)/6_final.v $(CHECKS_TOP_RESULTS)/6_final.spef \
+  $(CHECKS_BANK_VIEWS)/vmu_bank_$(CHECKS_GAP_CORNER).lib $(CHECKS_GRADE)/done
+CHECKS_GAP_INPUTS_flat = $(CHECKS_TOP_RESULTS)/6_final.v $(CHECKS_TOP_RESULTS)/6_final.spef \
+  $(CHECKS_BANK_RESULTS)/6_final.v $(CHECKS_BANK_RESULTS)/6_final.spef $(CHECKS_GRADE)/done
+CHECKS_GAP_ENV = GAP_CORNER=$(CHECKS_GAP_CORNER) GAP_BANKS="$(CHECKS_BANKS)" GRADE_DIR=$(CHECKS_GRADE) \
+  GAP_TOP_NETLIST=$(CHECKS_TOP_RESULTS)/6_final.v GAP_TOP_SPEF=$(CHECKS_TOP_RESULTS)/6_final.spef \
+  GAP_BANK_VIEW=$(CHECKS_BANK_VIEWS)/vmu_bank_$(CHECKS_GAP_CORNER).lib \
+  GAP_BANK_NETLIST=$(CHECKS_BANK_RESULTS)/6_final.v GAP_BANK_SPEF=$(CHECKS_BANK_RESULTS)/6_final.spef \
+  GAP_SDC=$(CHECKS_ROOT)/constraints/vmu_top.sdc
+
+# reading, mode, folder, check name, more environment
+checks_gap_session = ( mkdir -p $(3) && rm -f $(3)/$(1).tsv && \
+  for file in $(CHECKS_GAP_INPUTS_$(1)); do \
+    test -f $$file || { echo "CHECK $(4) FAIL no $$file"; exit 1; }; \
+  done && \
+  $(CHECKS_GAP_ENV) GAP_READING=$(1) GAP_MODE=$(2) GAP_OUT=$(3)/$(1).tsv $(5) \
+  $(call timer_run,$(CHECKS_SCRIPTS)/hold_gap.tcl,$(3)/$(1).log) \
+  || { tail -20 $(3)/$(1).log; rm -f $(3)/$(1).tsv; echo "CHECK $(4) FAIL $(1) timing session $(2) stopped"; exit 1; } )
+# check name, mode, folder, more options
+checks_gap_judge = $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/hold_gap.py --name $(1) --mode $(2) --corner $(CHECKS_GAP_CORNER) \
+  --banks $(CHECKS_BANKS) --views $(3)/views.tsv --flat $(3)/flat.tsv $(4)
+
+.PHONY: check-hold-gap check-hold-gap-bad
+check-hold-gap:
+	status=0; \
+	$(foreach mode,$(CHECKS_GAP_MODES),\
+	  $(foreach reading,views flat,$(call checks_gap_session,$(reading),$(mode),$(CHECKS_GAP)/$(mode),hold_gap_$(mode)) \
+	    || status=1;) \
+	  $(call checks_gap_judge,hold_gap,$(mode),$(CHECKS_GAP)/$(mode),--joined $(CHECKS_GAP)/$(mode)/joined.tsv) \
+	    > $(CHECKS_GAP)/$(mode)/check.log || status=1; \
+	  cat $(CHECKS_GAP)/$(mode)/check.log;) \
+	exit $$status
+
+# the functional tables against a hold limit of 50 ps, the flat table cut short, the flat table without
+# one endpoint, and a views session whose bank view is missing must each fail
+CHECKS_GAP_BAD = $(CHECKS_BUILD)/hold_gap_bad
+check-hold-gap-bad:
+	rm -rf $(CHECKS_GAP_BAD)
+	$(call checks_gap_session,views,func,$(CHECKS_GAP_BAD),hold_gap_bad_func)
+	$(call checks_gap_session,flat,func,$(CHECKS_GAP_BAD),hold_gap_bad_func)
+	! $(call checks_gap_judge,hold_gap_bad_limit,func,$(CHECKS_GAP_BAD),--hold-limit 50) > $(CHECKS_GAP_BAD)/check.log
+	mkdir -p $(CHECKS_GAP_BAD)/cut $(CHECKS_GAP_BAD)/short
+	cp $(CHECKS_GAP_BAD)/views.tsv $(CHECKS_GAP_BAD)/cut/views.tsv
+	head -n 20000 $(CHECKS_GAP_BAD)/flat.tsv > $(CHECKS_GAP_BAD)/cut/flat.tsv
+	! $(call checks_gap_judge,hold_gap_bad_cut,func,$(CHECKS_GAP_BAD)/cut) >> $(CHECKS_GAP_BAD)/check.log
+	cp $(CHECKS_GAP_BAD)/views.tsv $(CHECKS_GAP_BAD)/short/views.tsv
+	awk -F '\t' '/^u_axi/ && !dropped { dropped = 1; next } { print }' $(CHECKS_GAP_BAD)/flat.tsv \
+	  > $(CHECKS_GAP_BAD)/short/flat.tsv
+	! $(call checks_gap_judge,hold_gap_bad_short,func,$(CHECKS_GAP_BAD)/short) >> $(CHECKS_GAP_BAD)/check.log
+	! $(call checks_gap_session,views,func,$(CHECKS_GAP_BAD)/noview,hold_gap_bad_noview_func,\
+	  GAP_BANK_VIEW=$(CHECKS_GAP_BAD)/none.lib) >> $(CHECKS_GAP_BAD)/check.log
+	cp $(CHECKS_GAP_BAD)/flat.tsv $(CHECKS_GAP_BAD)/noview/flat.tsv
+	! $(call checks_gap_judge,hold_gap_bad_noview,func,$(CHECKS_GAP_BAD)/noview) >> $(CHECKS_GAP_BAD)/check.log
+	cat $(CHECKS_GAP_BAD)/check.log
+	grep -q "^FAIL port inputs: hold [0-9.]* ps under 50 ps" $(CHECKS_GAP_BAD)/check.log
+	grep -q "^CHECK hold_gap_bad_limit_func FAIL" $(CHECKS_GAP_BAD)/check.log
+	grep -q "^FAIL .*cut/flat.tsv ends before its timing session did" $(CHECKS_GAP_BAD)/check.log
+	grep -q "^CHECK hold_gap_bad_cut_func FAIL" $(CHECKS_GAP_BAD)/check.log
+	grep -q "^FAIL 1 endpoints only in the views reading" $(CHECKS_GAP_BAD)/check.log
+	grep -q "^CHECK hold_gap_bad_short_func FAIL" $(CHECKS_GAP_BAD)/check.log
+	grep -q "^CHECK hold_gap_bad_noview_func FAIL views timing session func stopped" $(CHECKS_GAP_BAD)/check.log
+	grep -q "^CHECK hold_gap_bad_noview_func FAIL no .*noview/views.tsv" $(CHECKS_GAP_BAD)/check.log
+	@echo "the hold gap check failed the 50 ps limit, the cut table, the missing endpoint and the stopped session, as it should"
