@@ -18,7 +18,7 @@ export ADDITIONAL_LEFS = $(BANK_VIEWS)/vmu_bank.lef \
 # graded libraries: tightened cells and scaled memories, trunk layers for clock wires
 include $(GRADE_DIR)/vmu_top/grade.mk
 export LIB_DIR = $(GRADE_LIB_DIR)
-export GRADE_DERATE_FF
+export GRADE_DERATE_FF GRADE_DERATE_SS
 export ADDITIONAL_LIBS = $(GRADE_MACRO_LIBS_SS) $(BANK_LIB_SS)
 export LAYER_PARASITICS_FILE = $(GRADE_PARASITICS)
 
