@@ -178,6 +178,17 @@ proc behind_clock_gate { inst } {
   }
   return 0
 }
+# a leaf net's driver drives register clock pins
+proc drives_registers { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK"
+         && ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+set ::leaf_drivers_sized 0
 proc size_clock_drivers { report } {
   set sized 0
   foreach net [clock_nets] {
@@ -205,6 +216,9 @@ proc size_clock_drivers { report } {
         [$driver getName] $master]
       replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] [lindex [get_lib_cells */$master] 0]
       incr sized
+      if { [drives_registers $net] } {
+        incr ::leaf_drivers_sized
+      }
     } else {
       puts $report [format "clock net %s: %.1f ps at %s, driver %s left as it is" [$net getName] $slew $pin \
         [[$driver getMaster] getName]]
@@ -324,12 +338,16 @@ if { $changed } {
   set touched [eco_reroute $pins_before]
   eco_extract repaired
 
-  # hold at the fast corner, where the new cells broke it
-  if { [sta::worst_slack_cmd min] < min(0.0, $hold_before) } {
+  # hold at the fast corner, where the new cells broke it. A resized leaf driver makes its registers'
+  # clock earlier, so that a scan hop that the order left without buffers, launched from that leaf,
+  # may lose its hold: with any leaf driver resized, hold is repaired with the flow's own margin.
+  set hold_margin [expr { $::leaf_drivers_sized ? $::env(HOLD_SLACK_MARGIN) : 0 }]
+  puts $report "leaf drivers resized: $::leaf_drivers_sized, hold repaired to a margin of $hold_margin ps"
+  if { [sta::worst_slack_cmd min] < min(0.0, $hold_before) || $::leaf_drivers_sized } {
     global_route -start_incremental
     set cells_repaired [eco_cells]
     set pins_repaired [eco_net_pins]
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
     eco_legalize $cells_repaired
     lappend touched {*}[eco_reroute $pins_repaired]
     eco_extract hold
