@@ -189,6 +189,20 @@ $(flow_eco_results)/6_final.gds: $(flow_eco_results)/6_final.odb $(FLOW_GDS_DEPS
 .PHONY: flow-vmu_top-eco
 flow-vmu_top-eco: $(flow_eco_results)/6_final.gds
 
+# cells, cell area and scan wiring of a level's final layout
+define flow_figures
+$(FLOW_BUILD)/$(1)/figures.rpt: $(2)/6_final.odb $(FLOW_SCRIPT_DIR)/layout_figures.tcl $(FLOW_SCRIPT_DIR)/scan_order.tcl
+	FIGURES_STAGE=6_final FIGURES_REPORT=$$@ FIGURES_TREE_TABLE=$(or $(FIGURES_TREE_TABLE_$(1)),$(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/scan_order.tsv) \
+	  $(3) RUN_LOG_NAME_STEM=figures run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/layout_figures.tcl \
+	  > $(FLOW_BUILD)/$(1)/figures.log
+	cat $$@
+
+.PHONY: flow-$(1)-figures
+flow-$(1)-figures: $(FLOW_BUILD)/$(1)/figures.rpt
+endef
+$(eval $(call flow_figures,vmu_bank,$(call flow_results,vmu_bank),$(call flow_make,vmu_bank)))
+$(eval $(call flow_figures,vmu_top,$(flow_eco_results),$(flow_eco_make)))
+
 # hold buffers of a level's final layout by the class of the paths that they delay: the bank's routed
 # layout, and the top's after its ECO stage
 define flow_hold_classes
@@ -202,6 +216,20 @@ flow-$(1)-hold-classes: $(FLOW_BUILD)/$(1)/hold_classes.rpt
 endef
 $(eval $(call flow_hold_classes,vmu_bank,$(call flow_results,vmu_bank),$(call flow_make,vmu_bank)))
 $(eval $(call flow_hold_classes,vmu_top,$(flow_eco_results),$(flow_eco_make)))
+
+# the same count at the tree stage and at global routing, where the scan order is judged before
+# detailed routing
+define flow_hold_classes_stage
+$(FLOW_BUILD)/$(1)/hold_classes_$(2).rpt: $(call flow_results,$(1))/$(2).odb $(FLOW_SCRIPT_DIR)/hold_classes.tcl \
+    $(FLOW_SCRIPT_DIR)/corner_modes.tcl
+	HOLD_STAGE=$(2) HOLD_REPORT=$$@ $(call flow_make,$(1)) RUN_LOG_NAME_STEM=hold_classes_$(2) run \
+	  RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/hold_classes.tcl > $(FLOW_BUILD)/$(1)/hold_classes_$(2).log
+	head -8 $$@
+
+.PHONY: flow-$(1)-hold-classes-$(2)
+flow-$(1)-hold-classes-$(2): $(FLOW_BUILD)/$(1)/hold_classes_$(2).rpt
+endef
+$(foreach level,vmu_bank vmu_top,$(foreach stage,4_cts 5_1_grt,$(eval $(call flow_hold_classes_stage,$(level),$(stage)))))
 
 # pictures and reports of a placed level
 flow_images = cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/$(1)/placed.def \
