@@ -336,7 +336,14 @@ proc scan_order_restitch { } {
       }
     }
   }
-  scan_order_write_table $table $chains [scan_crossing_flops $domains] fast
+  # the synchronizers' first stages, reset synchronizers included, whose data come from a pin
+  set crossing [scan_crossing_flops $domains]
+  foreach inst [scan_flops] {
+    if { [string match $::env(SCAN_ORDER_AVOID) [$inst getName]] } {
+      dict set crossing [$inst getName] 1
+    }
+  }
+  scan_order_write_table $table $chains $crossing fast
   set log [exec python3 $::env(SCAN_ORDER_SCRIPT) $table --out $order_file \
     --skew $::env(SCAN_ORDER_SKEW) --hop $::env(SCAN_ORDER_HOP)]
   puts $log

@@ -63,6 +63,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SCAN_ORDER_SKEW = 2
 export SCAN_ORDER_HOP = 100
 export SCAN_ORDER_SCRIPT = $(FLOW_SCRIPTS)/scan_order.py
+# no chain starts or ends on a synchronizer's first stage
+export SCAN_ORDER_AVOID = *sync.stage1*
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 
 # repair margins in ps, the hold margin as the specification derives it

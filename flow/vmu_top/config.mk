@@ -70,6 +70,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SCAN_ORDER_SKEW = 2
 export SCAN_ORDER_HOP = 100
 export SCAN_ORDER_SCRIPT = $(FLOW_SCRIPTS)/scan_order.py
+# no chain starts or ends on a synchronizer's first stage
+export SCAN_ORDER_AVOID = *sync.stage1*
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_finish.tcl
 export CTS_MEMORY_DRIVER = BUFx12f_ASAP7_75t_L
 export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
