@@ -58,8 +58,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release_density.tcl
 # the clock gates. No two cells of the tree stand more than 70 um apart: with the tree's own spacing
 # the trunk to the far bank ran 114 um between two buffers and reached 77.9 ps at SS by the
 # sign-off's extraction, over the specification's 75 ps. At 70 um every clock net stays under
-# 70 ps, and at 60 um the added stages took the insertion delay past 590 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -distance_between_buffers 70 \
+# 70 ps, and at 60 um the added stages took the insertion delay past 590 ps. Leaf clusters span up to
+# 60 um: on the placement that the bank's re-stitched views gave, the builder's own clusters made a
+# tree of 1,858 buffers and 19 levels whose queue memories reached 660 ps at SS.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 60 -repair_clock_nets -max_skew 40 \
+  -distance_between_buffers 70 \
   -apply_ndr none -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
