@@ -13,7 +13,8 @@ plan alone, gave C10 to C15. Where the specification had already closed a case,
 the table says so and names the run that shows it. The changes at RTL freeze
 (store streams and segment loads at one block per cycle) were reviewed the same
 way, against the requirements, the plan and the specification, and gave C16 to
-C19.
+C19. The plan for the scan order after release 1.1 was read against the released
+project and gave S1 to S3.
 
 Bench runs are selected with ``+test=NAME``, and the case names in parentheses
 are the testbench cases within the run. ``make model`` runs the message model and
@@ -451,3 +452,45 @@ Makefile. The results of these tests are kept with the run records.
        loads only. The workload measures segment stores, and the specification
        and the README state their rate as a known shortfall.
      - ``+test=workload`` (``FIGURE segment_store_mbps``)
+   * - S1
+     - A lock-up latch on ``clk`` would be a falling-edge sink that the flat
+       insertion check cannot time, a latch in the final netlist that the
+       sign-off fails without an allow entry, a load whose hold buffers fall into
+       the wrong class, and a cell that the scan shift check must pass through,
+       while the floorplan check traces the chains on the placed layout, before
+       any stitch at the tree stage.
+     - serious
+     - No latch is used: at the tree stage the ordered chains took 8 hold
+       buffers in the bank and 78 at the top, so a latch, whose clock pin
+       switches every cycle, pays nowhere. The scan shift check reads the chain
+       report of the tree stage and shifts the routed netlists. The floorplan
+       check's trace covers the placed chains only.
+     - ``make checks`` (``check-scan-vmu_bank``, ``check-scan-vmu_top``,
+       ``check-clock-insertion``); the sign-off's structure check;
+       ``runs/scan_order.rst``
+   * - S2
+     - The flow and the sign-off both time the banks by their routed views,
+       and only the flat check reads their netlists. The two readings differ in
+       both directions, and at the top's port inputs the flow's reference
+       register arrived 9.9 ps after the FF mean, where the sign-off's sat on it.
+     - serious
+     - The flow stays on the views. Each corner's mode refers the port budgets
+       to the register nearest the mean at that corner, with that corner's
+       derates. The hold gap check joins both readings by endpoint and judges
+       every class by the lower one: on the re-stitched top the lowest is
+       +10.22 ps, with gaps from -7.22 to +3.88 ps.
+     - ``make checks`` (``check-hold-gap``, ``check-flat-timing``);
+       ``make checks-bad`` (``check-hold-gap-bad``); the sign-off's timing;
+       ``runs/scan_order.rst``
+   * - S3
+     - The order rests on which leaf arrives later at the tree stage, but the
+       routed leaves and the ECO stage move the arrivals by several ps, and a
+       hop left unbuffered can lose its lead with nothing to restore it.
+     - serious
+     - The stated skew of 2 ps lies under what the measured drift leaves
+       (2.8 ps in the bank and 4.9 ps at the top), the order is checked again
+       just before the first hold repair, and the top's ECO stage repairs hold
+       to the flow's margin once it sizes up a leaf driver.
+     - ``make checks`` (``check-flat-timing``, shift mode at FF);
+       ``make check-flat-timing-vmu_bank``; the sign-off's hold in shift mode;
+       ``make flow-vmu_top-figures``; ``runs/scan_order.rst``

@@ -804,7 +804,18 @@ shift    every clock 10 ns                   scan shift; ``scan_en`` and ``test_
 
 Both levels have full scan. Each bank has 2 chains and the top has 4 of its own, and
 the top brings all 12 out on ``scan_in[11:0]`` and ``scan_out[11:0]``. Chains are
-stitched by location after the first global placement. In shift, both reset pins are
+stitched by location after the first global placement and again once the clock tree
+is built and the memories hang on it, before the first hold repair. The second
+stitch keeps each chain's length, ports, clock and end cells, and splits each clock
+domain's flops again by location. It then orders each chain along the tree: the
+flops of one leaf clock net follow each other, and a hop between leaves runs from
+the later clock at FF to the earlier one, or to one at most 2 ps later by the tree
+stage's estimate, over at most 100 um where the order allows. The 2 ps lie under
+the slack that such a hop keeps at no skew, less the hold margin and the drift
+of the skew from the tree stage to the routed layout (2.8 ps in the bank and
+4.9 ps at the top). No chain starts or ends on a synchronizer's first stage or on a
+flop whose data come from the other clock domain. No lock-up latch is used. In
+shift, both reset pins are
 held high and ``test_mode`` passes that level past the reset synchronizers, so no
 reset is asserted while their flops shift, and ``scan_en`` opens every clock gate
 through the gate's scan enable pin. The banks' resets are synchronous and sit behind
@@ -975,9 +986,10 @@ budget is 590 / 1.1235 = 525 ps. Of this, 270 ps are allowed inside the bank and
 difference in wire from the top's tree to the near and the far banks. The top's
 own registers are delayed to match the banks' internal latency. No two cells of
 the top's tree stand more than 70 um apart, so that no clock net at the top
-spans the arm from its junction to the far bank in one piece. The added stages
-take the port-to-pin share to 246 to 258 ps nominal while the bank's own share
-stays under 250 ps, so the whole remains within 525 ps. The transition
+spans the arm from its junction to the far bank in one piece, and no leaf
+cluster of the top spans more than 60 um. The added stages take the port-to-pin
+share to 235 to 259 ps nominal while the bank's own share stays under 250 ps, so
+the whole remains within 525 ps. The transition
 limits are 150 ps on data nets and 75 ps on clock nets at SS.
 
 The layout flow builds the tree and repairs the routed top against 65 ps on clock
@@ -990,7 +1002,11 @@ among the copies by location, so that the tree behind each copy stays within a
 small area. The top's gates are not copied, because copies spread over the arms
 left gates far from the tree's buffers and cost the input ports setup slack.
 
-The top's ECO stage can trim the skew on the routed layout: a leaf buffer whose
+The top's ECO stage sizes up the driver of a clock net that its extraction reads
+over 65 ps, unless a clock gate drives that net. Where such a driver clocks
+registers, the stage then repairs hold to the flow's margin, because the earlier
+clock can take the lead of a scan hop that the order left unbuffered (section
+"Modes and design for test"). The stage can also trim the skew on the routed layout: a leaf buffer whose
 registers all arrive a set time before the median of the top's registers, at SS
 with the derates, takes the next smaller size, where its net stays under 70 ps
 and the paths that those registers launch keep 25 ps of setup slack. On the tree

@@ -59,15 +59,22 @@ tree-top-3             vmu_top   ECO           +41       0.00      +1        \- 
 tree-top-4             vmu_top   ECO           +25       0.00      +1        \-        0      \-      \-         ``top_clock_tree.rst``
 route-top-12           vmu_top   final         +25       0.00      +7        0         0      96,981  83,043     ``top_clock_tree.rst``
 eco-top-13             vmu_top   ECO           +25       0.00      +7        0         0      96,985  83,042     ``top_clock_tree.rst``
+route-bank-7           vmu_bank  final         +45       0.00      +10       \-        0      20,734  9,194      ``scan_order.rst``
+order-top-1            vmu_top   ECO           +6        0.00      +10       \-        0      \-      \-         ``scan_order.rst``
+order-top-2            vmu_top   ECO           -44       -0.04     +11       \-        0      \-      \-         ``scan_order.rst``
+order-top-3            vmu_top   ECO           +21       0.00      +10       \-        0      \-      \-         ``scan_order.rst``
+order-top-4            vmu_top   ECO           +25       0.00      +10       \-        0      \-      \-         ``scan_order.rst``
+order-top-5            vmu_top   ECO           +23       0.00      +10       \-        0      84,970  81,842     ``scan_order.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 From route-bank-6 and route-top-6 on, the flow times hold at FF with the FF
 derates, in a mode of its own, where the earlier runs applied the SS derates at
 both corners.
 
-The tree-top trials give the ECO stage's own figures at its end, from its
-report, and their build folders are gone; the other rows give the flow's final
-report.
+The tree-top and order-top trials give the ECO stage's own figures at its end,
+from its report, and their build folders are gone; the other rows give the
+flow's final report. The cells and area of route-bank-7 and order-top-5 leave
+out fill, taps and decaps (``make flow-<level>-figures``).
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its
 final DEF by ``make flow-vmu_bank-picture``. ``signoff.csv`` holds the main
