@@ -10,6 +10,14 @@ FLOW_CORES_vmu_bank ?= 8
 FLOW_CORES_vmu_top ?= 4
 FLOW_SCRIPT_DIR := $(FLOW_ROOT)/flow/scripts
 
+# the memory tap trial's settings (flow/scripts/cts_finish.tcl) reach the flow only where given
+ifdef CTS_MEMORY_LEAD
+export CTS_MEMORY_LEAD
+endif
+ifdef CTS_MEMORY_LEVELS
+export CTS_MEMORY_LEVELS
+endif
+
 # the platform sets DONT_USE_CELLS outright, so additions go on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 

@@ -133,14 +133,18 @@ estimate_parasitics -placement
 # the two buffers make a memory about a stage later than the registers of its leaf, so each driver
 # is also tried one net further up the tree, beside the buffer that that net feeds, and left where
 # the memory comes nearer the registers' mean clock arrival. A net up the tree takes three drivers
-# at most: with all ten on one, its clock gates saw 76 ps edges at SS.
+# at most: with all ten on one, its clock gates saw 76 ps edges at SS. CTS_MEMORY_LEAD (ps) aims the
+# memories that much before the mean, and CTS_MEMORY_LEVELS sets how many nets from the leaf up are
+# tried; the release layouts take 0 and 2, and the memory tap trial 20 and 4 (runs/memory_taps.rst).
 set mean [mean_clock_arrival clk slow]
+set memory_lead [expr { [info exists ::env(CTS_MEMORY_LEAD)] ? $::env(CTS_MEMORY_LEAD) : 0 }]
+set memory_levels [expr { [info exists ::env(CTS_MEMORY_LEVELS)] ? $::env(CTS_MEMORY_LEVELS) : 2 }]
 set drivers_on [dict create]
 foreach tap $taps {
   lassign $tap driver path pin
   set input [$driver findITerm A]
   set best ""
-  foreach step [lrange $path end-1 end] {
+  foreach step [lrange $path end-[expr { $memory_levels - 1 }] end] {
     lassign $step net beside
     if { $step != [lindex $path end] && [dict exists $drivers_on [$net getName]]
          && [dict get $drivers_on [$net getName]] >= 3 } {
@@ -150,7 +154,7 @@ foreach tap $taps {
     $input connect $net
     $driver setLocation {*}[$beside getLocation]
     estimate_parasitics -placement
-    set gap [expr { abs([clock_arrival $pin] - $mean) }]
+    set gap [expr { abs([clock_arrival $pin] - ($mean - $memory_lead)) }]
     if { $best == "" || $gap < $best_gap } {
       set best $step
       set best_gap $gap

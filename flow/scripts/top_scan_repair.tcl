@@ -41,3 +41,4 @@ foreach {value ports} $held {
 }
 detailed_placement
 in_corner_modes { unset_case_analysis [get_ports scan_en] }
+source $::env(FLOW_SCRIPTS)/grt_hold_option.tcl

@@ -38,7 +38,7 @@ export MIN_CLK_ROUTING_LAYER = $(GRADE_CLOCK_TRUNK_MIN)
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/bank_fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/corner_modes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_finish.tcl
 
 # placement
