@@ -1,6 +1,12 @@
 # place and route: laypnr takes OpenROAD's command line, so the flow runs it under OpenROAD's name
 export OPENROAD_EXE ?= /usr/local/bin/laypnr
 
+# GRT_HOLD_MISSED_ONLY=1 gives global routing's hold repair laypnr's -hold_missed_only, through a hook
+# that the flow's scripts source before that stage (flow/scripts/grt_hold_option.tcl)
+ifeq ($(GRT_HOLD_MISSED_ONLY),1)
+export GRT_HOLD_HOOK := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/grt_hold_hook.tcl
+endif
+
 TOOLS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 TOOLS_GRADE ?= $(TOOLS_ROOT)/build/grade
 TOOLS_THREADS ?= 4
