@@ -65,16 +65,23 @@ order-top-2            vmu_top   ECO           -44       -0.04     +11       \- 
 order-top-3            vmu_top   ECO           +21       0.00      +10       \-        0      \-      \-         ``scan_order.rst``
 order-top-4            vmu_top   ECO           +25       0.00      +10       \-        0      \-      \-         ``scan_order.rst``
 order-top-5            vmu_top   ECO           +23       0.00      +10       \-        0      84,970  81,842     ``scan_order.rst``
+eco-top-14             vmu_top   ECO           +23       0.00      +10       \-        0      84,970  81,842     ``release_1_2.rst``
+taps-2                 vmu_bank  final         +68       0.00      +5        \-        0      19,212  9,065      ``memory_taps.rst``
+taps-2                 vmu_top   ECO           +61       0.00      -5        \-        0      82,005  81,547     ``memory_taps.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 From route-bank-6 and route-top-6 on, the flow times hold at FF with the FF
 derates, in a mode of its own, where the earlier runs applied the SS derates at
 both corners.
 
-The tree-top and order-top trials give the ECO stage's own figures at its end,
-from its report, and their build folders are gone; the other rows give the
-flow's final report. The cells and area of route-bank-7 and order-top-5 leave
-out fill, taps and decaps (``make flow-<level>-figures``).
+The tree-top and order-top trials and eco-top-14 give the ECO stage's own
+figures at its end, from its report, and the trials' build folders are gone;
+the other rows give the flow's final report. The cells and area of
+route-bank-7, order-top-5 and eco-top-14 leave out fill, taps and decaps
+(``make flow-<level>-figures``). eco-top-14 is order-top-5 built again from
+commit 23c6733, with the same final DEF and netlist. The rows of taps-2, the
+memory tap trial, give the flow's final report at both levels, with the cells
+and area of ``make flow-<level>-figures``.
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its
 final DEF by ``make flow-vmu_bank-picture``. ``signoff.csv`` holds the main
@@ -150,4 +157,34 @@ slack-top-8         vmu_top   sign-off slack and electrical of            both p
 check-flat-4        vmu_top   flat timing of eco-top-3 with route-bank-6  setup +27.0 ps, hold +7.1 ps, all bank pins met       \-       ``hold_buffers.rst``
 check-insertion-4   vmu_top   flat insertion and skew at SS               507.2 ps, 76.7 ps over 31,179 clock pins              \-       ``clock_nets_ss.rst``
 check-layers-4      both      clock wire above the leaf buffers           bank 94.9% on M5-M6, top 95.8% on M6-M7               \-       ``clock_nets_ss.rst``
+check-gap-1         vmu_top   hold at FF by class, the views against      lowest +4.29 ps at the port inputs, where the views   262315a  ``scan_order.rst``
+                              flat, on eco-top-13                         read 1.69 ps under the flat session
+check-flat-7        vmu_top   flat timing of order-top-5, SS and FF       setup +23.1 ps, hold +10.1 ps, all bank pins met      23c6733  ``scan_order.rst``
+check-insertion-7   vmu_top   flat insertion and skew at SS               565.4 ps, 91.1 ps over 35,695 clock pins              23c6733  ``scan_order.rst``
+check-gap-2         vmu_top   hold at FF by class, the views against      both modes pass; lowest +10.22 ps (scan), gap         23c6733  ``scan_order.rst``
+                              flat, on order-top-5                        -7.22 to +3.88 ps
+signoff-clean-5     both      make signoff in a fresh clone               SIGNOFF PASS at both levels, 27 and 28 passed;        9096191  ``release_1_2.rst``
+                                                                          20 of 20 own checks pass
+release-bank-3      vmu_bank  signoff run --release, clone of             SIGNOFF PASS, 28 passed, record matched 30 of 30      9096191  ``release_1_2.rst``
+                              signoff-clean-5
+mutants-seed2-1     vmu_bank  sign-off mutants with --seed 2, project     PASS, 29 of 30 caught, control 20 of 20;              9096191  ``release_1_2.rst``
+                                                                          survivor 32
+check-flat-8        vmu_bank  flat timing of route-bank-7 alone           setup +45.1 ps, hold +10.1 ps in both modes           9096191  ``release_1_2.rst``
+check-insertion-8   vmu_bank  flat insertion and skew at SS, bank alone   282.2 ps, 63.2 ps over 3,874 clock pins               9096191  ``release_1_2.rst``
+figures-1-2         both      cells, area, scan wiring, hold buffers by   bank 1,871 hold buffers (scan 18), top 5,553 (172)    9096191  ``release_1_2.rst``
+                              class of the release 1.2 layouts
+handoff-4           both      make handoff, project build                 145 views; 27 differ from release 1.1's               9096191  ``release_1_2.rst``
+handoff-5           both      make handoff, fresh clone                   145 views; 143 equal to handoff-4's with dates        17c1e39  ``release_1_2.rst``
+                                                                          left out, the two grade.mk carry the path
+rebuild-2           both      release 1.1 rebuilt from its commit         final netlists equal release 1.1's byte for byte      262315a  ``release_1_2.rst``
+power-1-1           both      sign-off power by kind of cell, release     bank 47.672 mW, top 66.754 mW without its banks       262315a  ``release_1_2.rst``
+                              1.1 rebuilt
+power-1-2           both      sign-off power by kind of cell, release     bank 47.682 mW, top 67.091 mW without its banks       17c1e39  ``release_1_2.rst``
+                              1.2, clone of handoff-5
+rebuild-3           both      both layouts from f3cffae without the       final DEFs and netlists equal release 1.2's           f3cffae  ``memory_taps.rst``
+                              trial settings, project build
+taps-2              both      memory tap trial in a fresh clone of        hold buffers bank 392, top 2,797; final DEFs equal    f3cffae  ``memory_taps.rst``
+                              f3cffae                                     those of taps-1
+taps-slack-1        both      sign-off slack, electrical and power of     bank passes, hold +4.5 ps; top fails hold on 2 ends,  f3cffae  ``memory_taps.rst``
+                              taps-2                                      -7.5 ps at FF
 ==================  ========  ==========================================  ====================================================  =======  ==================================
