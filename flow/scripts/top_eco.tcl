@@ -332,6 +332,15 @@ if { $::env(ECO_SKEW_EARLY) eq "off" } {
 }
 
 set changed [expr { [eco_cells] != $cells_before }]
+
+# ECO_HOLD_MARGIN, where it is a number of ps, repairs hold on the detailed routes to that margin at
+# every end that misses it, whatever else changed: the memory tap trial gives the flow's margin, since
+# its global routing keeps nothing in hand for the detailed routes (runs/memory_taps.rst). The release
+# layouts take off.
+set hold_all [expr { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "off" }]
+if { $hold_all && [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-12 } {
+  set changed 1
+}
 set touched {}
 if { $changed } {
   eco_legalize $cells_before
@@ -342,8 +351,11 @@ if { $changed } {
   # clock earlier, so that a scan hop that the order left without buffers, launched from that leaf,
   # may lose its hold: with any leaf driver resized, hold is repaired with the flow's own margin.
   set hold_margin [expr { $::leaf_drivers_sized ? $::env(HOLD_SLACK_MARGIN) : 0 }]
+  if { $hold_all } {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+  }
   puts $report "leaf drivers resized: $::leaf_drivers_sized, hold repaired to a margin of $hold_margin ps"
-  if { [sta::worst_slack_cmd min] < min(0.0, $hold_before) || $::leaf_drivers_sized } {
+  if { [sta::worst_slack_cmd min] < min(0.0, $hold_before) || $::leaf_drivers_sized || $hold_all } {
     global_route -start_incremental
     set cells_repaired [eco_cells]
     set pins_repaired [eco_net_pins]
