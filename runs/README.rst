@@ -68,6 +68,9 @@ order-top-5            vmu_top   ECO           +23       0.00      +10       \- 
 eco-top-14             vmu_top   ECO           +23       0.00      +10       \-        0      84,970  81,842     ``release_1_2.rst``
 taps-2                 vmu_bank  final         +68       0.00      +5        \-        0      19,212  9,065      ``memory_taps.rst``
 taps-2                 vmu_top   ECO           +61       0.00      -5        \-        0      82,005  81,547     ``memory_taps.rst``
+taps-eco-1             vmu_top   ECO           +62       0.00      +13       \-        0      86,023  81,867     ``memory_taps.rst``
+taps-3                 vmu_bank  final         +67       0.00      +9        \-        0      19,382  9,078      ``memory_taps.rst``
+taps-3                 vmu_top   ECO           +19       0.00      +10       \-        0      85,072  81,869     ``memory_taps.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 From route-bank-6 and route-top-6 on, the flow times hold at FF with the FF
@@ -79,9 +82,9 @@ figures at its end, from its report, and the trials' build folders are gone;
 the other rows give the flow's final report. The cells and area of
 route-bank-7, order-top-5 and eco-top-14 leave out fill, taps and decaps
 (``make flow-<level>-figures``). eco-top-14 is order-top-5 built again from
-commit 23c6733, with the same final DEF and netlist. The rows of taps-2, the
-memory tap trial, give the flow's final report at both levels, with the cells
-and area of ``make flow-<level>-figures``.
+commit 23c6733, with the same final DEF and netlist. The rows of taps-2,
+taps-eco-1 and taps-3, the memory tap trials, give the flow's final report at
+both levels, with the cells and area of ``make flow-<level>-figures``.
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its
 final DEF by ``make flow-vmu_bank-picture``. ``signoff.csv`` holds the main
@@ -187,4 +190,11 @@ taps-2              both      memory tap trial in a fresh clone of        hold b
                               f3cffae                                     those of taps-1
 taps-slack-1        both      sign-off slack, electrical and power of     bank passes, hold +4.5 ps; top fails hold on 2 ends,  f3cffae  ``memory_taps.rst``
                               taps-2                                      -7.5 ps at FF
+taps-eco-1          vmu_top   taps-2 with hold repaired on the detailed   6,815 hold buffers                                    67c3761  ``memory_taps.rst``
+                              routes to 10 ps
+taps-slack-2        vmu_top   sign-off slack, electrical and power of     all pass; setup +64.0 ps, hold +12.0 ps               67c3761  ``memory_taps.rst``
+                              taps-eco-1
+taps-3              both      the memory taps alone, in a fresh clone     hold buffers bank 562, top 7,159                      67c3761  ``memory_taps.rst``
+taps-slack-3        both      sign-off slack, electrical and power of     all pass; bank hold +7.5 ps, top setup +24.6 ps,      67c3761  ``memory_taps.rst``
+                              taps-3                                      hold +10.2 ps
 ==================  ========  ==========================================  ====================================================  =======  ==================================
