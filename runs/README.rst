@@ -170,6 +170,11 @@ signoff-clean-5     both      make signoff in a fresh clone               SIGNOF
                                                                           20 of 20 own checks pass
 release-bank-3      vmu_bank  signoff run --release, clone of             SIGNOFF PASS, 28 passed, record matched 30 of 30      9096191  ``release_1_2.rst``
                               signoff-clean-5
+release-top-3       vmu_top   signoff run --release, fresh clone, with    FAIL: levels and record (power without the banks);    17c1e39  ``release_1_2.rst``
+                              no run of the bank in its folder            27 passed
+release-bank-4      vmu_bank  signoff run --release, the same clone       SIGNOFF PASS, 28 passed, record matched 30 of 30      17c1e39  ``release_1_2.rst``
+release-top-4       vmu_top   signoff run --release, the same clone       SIGNOFF PASS, 29 passed, record matched 31 of 31      17c1e39  ``release_1_2.rst``
+ci-1-2              both      .ci/run with an empty HOME, fresh clone     exit 0, every step of make ci passed                  47fae85  ``release_1_2.rst``
 mutants-seed2-1     vmu_bank  sign-off mutants with --seed 2, project     PASS, 29 of 30 caught, control 20 of 20;              9096191  ``release_1_2.rst``
                                                                           survivor 32
 check-flat-8        vmu_bank  flat timing of route-bank-7 alone           setup +45.1 ps, hold +10.1 ps in both modes           9096191  ``release_1_2.rst``
