@@ -10,12 +10,17 @@ module fakeram7_64x28 (
   logic [27:0] mem [0:63];
 
   always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end else begin
-        rd_out <= mem[addr_in];
-      end
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  // the read data are defined only in the cycle after a read
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 

@@ -18,9 +18,12 @@ module fakeregfile_128x64 (
     end
   end
 
+  // the read data are defined only in the cycle after a read
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 
