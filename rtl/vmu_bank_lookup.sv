@@ -60,6 +60,8 @@ module vmu_bank_lookup
 
   // lookup register
   logic lookup_valid;
+  logic lookup_live;
+  logic tags_fresh;
   logic [1:0] lookup_op;
   logic [25:0] lookup_tag;
   logic [5:0] lookup_set;
@@ -129,6 +131,18 @@ module vmu_bank_lookup
   // a held request reads its own set again whenever no tag is written, so that it never compares a stale tag
   // a load enters only with a return credit in hand
   assign hold = lookup_valid & ~complete;
+
+  // A tag macro's output is defined only in the cycle after a read. A request held through a tag write was
+  // not read again in that cycle, so it waits one more cycle for its own read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tags_fresh <= 1'b1;
+    end else begin
+      tags_fresh <= ~(hold & tag_write);
+    end
+  end
+
+  assign lookup_live = lookup_valid & tags_fresh;
   assign head_load = (head_op == OP_LOAD);
   assign head_take = head_valid & ~hold & ~tag_write & (~head_load | load_ready);
   assign load_take = head_take & head_load;
@@ -245,7 +259,7 @@ module vmu_bank_lookup
   // a store to a pending line holds the bank until the entry is released
   always_comb begin
     complete = 1'b0;
-    if (lookup_valid) begin
+    if (lookup_live) begin
       if (load_hit) begin
         complete = 1'b1;
       end else if (load_merge) begin
@@ -262,38 +276,38 @@ module vmu_bank_lookup
     end
   end
 
-  assign allocate = lookup_valid & ((load_new & replay_space) | probe_new) & entry_ready;
+  assign allocate = lookup_live & ((load_new & replay_space) | probe_new) & entry_ready;
   assign allocate_way = victim;
   assign allocate_probe = is_probe;
-  assign merge = lookup_valid & load_merge & replay_space;
+  assign merge = lookup_live & load_merge & replay_space;
 
   assign replay_push = merge | (allocate & is_load);
   assign replay_entry = pending_match ? pending_match_entry : pending_free_entry;
 
   // array access of a hit
-  assign array_read = lookup_valid & load_hit;
-  assign refund = lookup_valid & is_load & ~hit & complete;
-  assign array_write = lookup_valid & is_store & lookup_full & hit & ~pending_match;
+  assign array_read = lookup_live & load_hit;
+  assign refund = lookup_live & is_load & ~hit & complete;
+  assign array_write = lookup_live & is_store & lookup_full & hit & ~pending_match;
   assign array_block = lookup_block;
   assign array_row = {lookup_set, hit_index};
   assign array_slot = lookup_slot;
 
-  assign store_partial = lookup_valid & is_store & ~lookup_full & hit & ~pending_match;
-  assign store_done = lookup_valid & is_store & ~pending_match;
+  assign store_partial = lookup_live & is_store & ~lookup_full & hit & ~pending_match;
+  assign store_done = lookup_live & is_store & ~pending_match;
 
   // per-set state updates
   assign touch = array_read | allocate;
   assign touch_index = allocate ? victim : hit_index;
   assign valid_clear = allocate ? victim_way : (store_partial ? hit_way : 4'b0000);
   assign nyr_clear = allocate ? victim_way : ((array_read | store_partial) ? hit_way : 4'b0000);
-  assign nyr_set = (lookup_valid & is_probe & hit) ? hit_way : 4'b0000;
+  assign nyr_set = (lookup_live & is_probe & hit) ? hit_way : 4'b0000;
   assign fill_way_onehot = 4'b0001 << fill_way;
 
   for (genvar s = 0; s < 64; s++) begin : g_set
     logic here;
     logic filling;
 
-    assign here = lookup_valid & (lookup_set == 6'(s));
+    assign here = lookup_live & (lookup_set == 6'(s));
     assign filling = fill_valid & (fill_set == 6'(s));
 
     always_ff @(posedge clk) begin
@@ -322,8 +336,8 @@ module vmu_bank_lookup
       probe_done <= 1'b0;
       probe_retry <= 1'b0;
     end else begin
-      probe_done <= lookup_valid & is_probe & complete;
-      probe_retry <= lookup_valid & probe_new & ~(pending_free & way_free);
+      probe_done <= lookup_live & is_probe & complete;
+      probe_retry <= lookup_live & probe_new & ~(pending_free & way_free);
     end
   end
 

@@ -74,8 +74,27 @@ module vmu_bank_replay
     .wdata(wdata)
   );
 
-  assign head_slot = rdata[7:1];
-  assign head_block = rdata[0];
+  // The register file's output is defined only in the cycle after a read, and the head may wait longer,
+  // so the head's word is taken into flops in that cycle.
+  logic fresh;
+  logic [7:0] kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fresh) begin
+      kept <= rdata[7:0];
+    end
+  end
+
+  assign head_slot = fresh ? rdata[7:1] : kept[7:1];
+  assign head_block = fresh ? rdata[0] : kept[0];
 
   for (genvar i = 0; i < WORDS; i++) begin : g_word
     logic write_here;

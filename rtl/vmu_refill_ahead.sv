@@ -65,6 +65,7 @@ module vmu_refill_ahead
   logic new_probe;
   logic new_granted;
   logic abandon;
+  logic signed [17:0] lead_stay;
 
   // the walker reads its entry through a register, taken only once the entry was in the queue and the index
   // had stopped moving
@@ -89,8 +90,8 @@ module vmu_refill_ahead
   assign r_start = r_avail && !v_op && v_has_blocks;
   assign r_skip = r_avail && !r_start;
   assign r_event = r_first || r_addr[39:6] != r_prev_line;
-  assign behind = lead < 18'sd0;
-  assign room = lead < $signed({10'd0, cfg_ra_distance});
+  assign behind = lead_stay < 18'sd0;
+  assign room = lead_stay < $signed({10'd0, cfg_ra_distance});
   assign abandon = q_pop && r_offset == 4'd0;
 
   // a step without a new line, or a line already reached, needs no probe
@@ -99,7 +100,6 @@ module vmu_refill_ahead
 
   logic [3:0] r_offset_up;
   logic signed [17:0] lead_up;
-  logic signed [17:0] lead_stay;
 
   assign lead_up = lead + 18'sd1 - 18'(line_event);
   assign lead_stay = lead - 18'(line_event);
@@ -172,6 +172,7 @@ module vmu_refill_ahead
   logic [31:0] rs_line [4];
   logic [7:0] rs_age [4];
   logic [3:0] hold [4];
+  logic [7:0] rs_age_now [4];
   logic [3:0] resend_ok;
   logic [3:0] push_ok;
   logic [1:0] resend_bank;
@@ -186,6 +187,11 @@ module vmu_refill_ahead
   logic [41:0] chosen;
   logic queue_room;
   logic queue_push;
+  logic pq0_live;
+  logic pq1_live;
+  logic pq0_stays;
+  logic [41:0] pq0_counted;
+  logic [41:0] pq1_counted;
 
   // a granted probe joins its bank's flight list a cycle after the grant, counted meanwhile as granted
   logic granted;
@@ -200,7 +206,7 @@ module vmu_refill_ahead
   end
 
   always_ff @(posedge clk) begin
-    granted_probe <= pq0;
+    granted_probe <= pq0_counted;
   end
 
   assign new_bank = r_addr[7:6];
@@ -208,19 +214,27 @@ module vmu_refill_ahead
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_ok
     logic [2:0] busy;
+    logic dropped0;
+    logic dropped1;
 
-    // probes of this bank from the walk until their lookup is done, queued, granted or in flight
+    assign dropped0 = pq0_valid && !pq0_live && pq0[1:0] == 2'(b);
+    assign dropped1 = pq1_valid && !pq1_live && pq1[1:0] == 2'(b);
+
+    // probes of this bank from the walk until their lookup is done or they are dropped, queued, granted or
+    // in flight
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy <= '0;
       end else begin
-        busy <= busy + 3'(queue_push && chosen[1:0] == 2'(b)) - 3'(probe_done[b]);
+        busy <= busy + 3'(queue_push && chosen[1:0] == 2'(b)) - 3'(probe_done[b]) - 3'(dropped0) - 3'(dropped1);
       end
     end
 
     // the reserve counts this unit's probes from the walk until their lookup is done
-    assign resend_ok[b] = run && queue_room && rs_valid[b] && hold[b] == 4'd0 && rs_age[b] != 8'd0
-                          && busy < 3'(TABLE) && {1'b0, free_entries[5*b +: 5]} > {1'b0, cfg_ra_reserve} + 6'(busy);
+    assign rs_age_now[b] = rs_age[b] - 8'(line_event && rs_age[b] != 8'd0);
+    assign resend_ok[b] = run && queue_room && rs_valid[b] && hold[b] == 4'd0 && rs_age_now[b] != 8'd0
+                          && rs_age_now[b] < cfg_ra_distance && busy < 3'(TABLE)
+                          && {1'b0, free_entries[5*b +: 5]} > {1'b0, cfg_ra_reserve} + 6'(busy);
     assign push_ok[b] = run && queue_room && !rs_valid[b] && busy < 3'(TABLE)
                         && {1'b0, free_entries[5*b +: 5]} > {1'b0, cfg_ra_reserve} + 6'(busy);
   end
@@ -239,45 +253,57 @@ module vmu_refill_ahead
   assign new_probe = r_busy && r_event && !behind && room && push_ok[new_bank];
   assign new_granted = new_probe && !resend_any;
   assign queue_push = resend_any || new_granted;
-  assign chosen = resend_any ? {rs_age[resend_bank], rs_line[resend_bank], resend_bank} : {lead[7:0], r_addr[39:6]};
+  assign chosen = resend_any ? {rs_age_now[resend_bank], rs_line[resend_bank], resend_bank}
+                             : {lead_stay[7:0], r_addr[39:6]};
+
+  // A queued probe counts its lead down on every line event, as the flight table does. It is dropped once
+  // the access unit reaches its line, once it lies beyond the distance, and once the unit stops, so that a
+  // probe that waits long for its bank's credit never fetches a line that no load needs.
+  assign pq0_counted = {pq0[41:34] - 8'(line_event), pq0[33:0]};
+  assign pq1_counted = {pq1[41:34] - 8'(line_event), pq1[33:0]};
+  assign pq0_live = pq0_valid && run && !(line_event && pq0[41:34] == 8'd0) && pq0[41:34] < cfg_ra_distance;
+  assign pq1_live = pq1_valid && run && !(line_event && pq1[41:34] == 8'd0) && pq1[41:34] < cfg_ra_distance;
+  assign pq0_stays = pq0_live && !probe_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pq0_valid <= 1'b0;
       pq1_valid <= 1'b0;
     end else begin
-      if (probe_grant) begin
-        pq0_valid <= pq1_valid || queue_push;
-        pq1_valid <= 1'b0;
-      end else if (pq0_valid) begin
-        pq1_valid <= pq1_valid || queue_push;
-      end else begin
-        pq0_valid <= queue_push;
-      end
+      pq0_valid <= pq0_stays || pq1_live || queue_push;
+      pq1_valid <= pq0_stays && (pq1_live || queue_push);
     end
   end
 
-  // the head probe is clocked only when it moves, so the grant drives one gate enable
+  // the head probe is clocked only when it moves or counts
   logic pq0_clk;
 
   vmu_clock_gate u_gate_pq0 (
     .clk(clk),
-    .enable(probe_grant | !pq0_valid | !rst_n),
+    .enable(!pq0_stays | line_event | !rst_n),
     .scan_en(scan_en),
     .gated_clk(pq0_clk)
   );
 
   always_ff @(posedge pq0_clk) begin
-    pq0 <= pq1_valid ? pq1 : chosen;
+    if (pq0_stays) begin
+      pq0 <= pq0_counted;
+    end else if (pq1_live) begin
+      pq0 <= pq1_counted;
+    end else begin
+      pq0 <= chosen;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!pq1_valid) begin
+    if (pq0_stays && pq1_live) begin
+      pq1 <= pq1_counted;
+    end else if (!pq1_valid) begin
       pq1 <= chosen;
     end
   end
 
-  assign probe_valid = pq0_valid;
+  assign probe_valid = pq0_live;
   assign probe_line = pq0[33:0];
 
   for (genvar b = 0; b < 4; b++) begin : g_table
@@ -308,7 +334,7 @@ module vmu_refill_ahead
         f_count[b] <= f_count[b] + 3'(push) - 3'(done);
         if (retry) begin
           rs_valid[b] <= 1'b1;
-        end else if (resend || !run || (line_event && rs_age[b] <= 8'd1) || rs_age[b] == 8'd0) begin
+        end else if (resend || !run || rs_age_now[b] == 8'd0 || rs_age[b] >= cfg_ra_distance) begin
           rs_valid[b] <= 1'b0;
         end
         if (retry) begin

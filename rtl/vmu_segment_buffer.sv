@@ -37,7 +37,7 @@ module vmu_segment_buffer
 );
 
   // load commands in flight between issue and the lanes
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 128;
   localparam int PTR_W = $clog2(DEPTH);
   localparam int CMD_W = 39;
 
@@ -335,8 +335,6 @@ module vmu_segment_buffer
   assign {r_slot, r_block, r_segment, r_offset, r_dest, r_ew, r_nf, r_row, r_first, r_end, r_last, r_free} = rq_head;
 
   assign issue = rq_valid[rq_read] && rq_filled[rq_read] && can_issue;
-  assign rd_valid = issue;
-  assign rd_slot = r_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -451,7 +449,7 @@ module vmu_segment_buffer
     end
   end
 
-  // read pipeline: the queue's output register holds its data until the next read
+  // read pipeline
   logic v1;
   logic v2;
   logic o_valid;
@@ -508,6 +506,15 @@ module vmu_segment_buffer
   assign s1_go = v1 && (!v2 || s2_go);
   assign can_issue = !v1 || s1_go;
 
+  // The queue's output is defined only in the cycle after a read, so a read that waits in the first stage
+  // reads its slot again in every cycle that the stage holds it.
+  logic [SLOT_W-1:0] t1_slot;
+  logic reread;
+
+  assign reread = v1 && !s1_go;
+  assign rd_valid = issue || reread;
+  assign rd_slot = reread ? t1_slot : r_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       v1 <= 1'b0;
@@ -535,6 +542,7 @@ module vmu_segment_buffer
   // the tags follow every cycle in which the stage can take a read, which keeps the slot lookup off their enable
   always_ff @(posedge clk) begin
     if (can_issue) begin
+      t1_slot <= r_slot;
       t1_block <= r_block;
       t1_segment <= r_segment;
       t1_offset <= r_offset;
