@@ -397,13 +397,25 @@ proc scan_order_restitch { } {
     }
     puts "scan chain $chain: clock [dict get $root_of $chain], [llength $flops] flops, ends in [join $end_cells { then }]"
     set location [[lindex $flops end] getLocation]
-    foreach name [list scan_out_invert_$chain scan_out_gate_$chain scan_out_buffer_$chain] {
+    foreach name [list scan_out_invert_$chain scan_out_gate_$chain] {
       set cell [$block findInst $name]
       if { $cell != "NULL" } {
         $cell setLocation {*}$location
         $cell setPlacementStatus PLACED
       }
     }
+
+    # the port's buffer stands at the port, so that the new chain end, wherever it lies, reaches it
+    # through the gate and the buffer drives only the short wire to the pin: left at the last flop, it
+    # drove 42 um to the bank's scan_out[0] at 151 ps of slew
+    set buffer [$block findInst scan_out_buffer_$chain]
+    set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set core [$block getCoreArea]
+    set master [$buffer getMaster]
+    set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
   set removed [scan_remove_idle_repeaters]
   puts "scan order: [dict size $new] chains stitched again, $removed repeaters without a load removed"
