@@ -28,6 +28,19 @@ set k [expr { ($aspect * (2 * $margin + $band + $margin) - $margin - $channel) /
 set height [expr { (-$k + sqrt($k * $k + 4 * $aspect / 2.0 * $core_area)) / $aspect }]
 set width [expr { $core_area / $height }]
 
+# The outline is frozen once the RTL is: the top's floorplan, its macro rows and its pins are built
+# around the bank's die, so a later RTL change keeps the frozen core and takes the utilization that
+# it gives, as long as that stays within half a point of the target.
+if { [info exists ::env(BANK_CORE_SIZE)] } {
+  puts [format "bank floorplan: %.1f um2 would take a core of %.3f x %.3f um at %g%%" $area $width $height \
+    $::env(FLOOR_UTILIZATION)]
+  lassign $::env(BANK_CORE_SIZE) width height
+  set utilization [expr { 100.0 * $area / ($width * $height) }]
+  if { abs($utilization - $::env(FLOOR_UTILIZATION)) > 0.5 } {
+    utl::error FLW 902 [format "the frozen core of %.3f x %.3f um would start at %.2f%%" $width $height $utilization]
+  }
+}
+
 # snap to sites and rows, then widen the right margin so that the die width is an odd number of
 # half M5 pitches: R180 copies then keep their pins on the top's M5 tracks
 foreach lib [$db getLibs] {

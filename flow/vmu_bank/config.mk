@@ -22,7 +22,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(GRADE_MACRO_LIBS_SS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(GRADE_MACRO_LIBS_FF)
 
-# floorplan
+# floorplan: the core frozen with the RTL at 126.522 x 125.820 um (die 128.712 x 127.980 um)
+export BANK_CORE_SIZE = 126.522 125.820
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/bank_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/bank_pins.tcl
