@@ -132,8 +132,10 @@ module vmu_tb;
   longint blocks_taken = 0;
   realtime block_time[longint];
   bit record_block_times = 0;
-  // the lanes drop ready for stall_length cycles once they have taken block stall_at_block
+  // the lanes drop ready for stall_length cycles once they have taken block stall_at_block, or every
+  // stall_period blocks
   longint stall_at_block = -1;
+  int stall_period = 0;
   int stall_length = 0;
   int stall_left = 0;
   bit lane_waiting = 0;
@@ -238,12 +240,138 @@ module vmu_tb;
         block_time[blocks_taken] = $realtime;
       end
       blocks_taken++;
-      if (blocks_taken == stall_at_block) begin
+      if (blocks_taken == stall_at_block || (stall_period != 0 && blocks_taken % stall_period == 0)) begin
         stall_left = stall_length;
       end
     end
     lane_ld_ready <= !powering_up && !lanes_stalled && stall_left == 0 && lane_random.chance(lane_ready_percent);
   end
+
+  // reads against the loads that need them
+
+  // a read is needed while a lane block with bytes from its line has still to reach the lanes, and with k lane
+  // blocks taken no access beyond those of block k and 130 more has issued, which bounds the lines reached
+  bit fetch_watch = 0;
+  longint fetch_base = 0;
+  longint fetch_taken = 0;
+  longint fetch_lanes = 0;
+  longint fetch_accesses = 0;
+  int fetch_distance = 0;
+  longint line_need[address_t];
+  address_t run_line[$];
+  longint run_last[$];
+  int access_run[$];
+  longint accesses_through[$];
+  int unneeded_reads = 0;
+  int beyond_reads = 0;
+  string first_unneeded = "";
+  string first_beyond = "";
+
+  function automatic void watch_start(int distance);
+    if (bench_busy()) begin
+      fail("fetch watch started with loads outstanding");
+    end
+    fetch_watch = 1;
+    fetch_base = blocks_taken;
+    fetch_taken = blocks_taken;
+    fetch_lanes = 0;
+    fetch_accesses = 0;
+    fetch_distance = distance;
+    line_need.delete();
+    run_line.delete();
+    run_last.delete();
+    access_run.delete();
+    accesses_through.delete();
+    unneeded_reads = 0;
+    beyond_reads = 0;
+    first_unneeded = "";
+    first_beyond = "";
+  endfunction
+
+  // unit-stride and strided loads only
+  function automatic void watch_load(int mode, int ew, int length, address_t base, int stride = 0);
+    command_t command = make_command(OP_LOAD, mode, ew, 0, length, base, stride);
+    int per_block = 32 / element_bytes(command);
+    int accesses = mode == MODE_STRIDED ? length : lane_blocks(command);
+    submit(command);
+    for (int j = 0; j < accesses; j++) begin
+      int block = mode == MODE_STRIDED ? j / per_block : j;
+      longint lane = fetch_base + fetch_lanes + longint'(block);
+      address_t address;
+      address_t line;
+      if (mode == MODE_STRIDED) begin
+        address = (base & ~address_t'(element_bytes(command) - 1)) + address_t'(j) * stride_of(command);
+      end else begin
+        address = (base & ~address_t'(31)) + address_t'(32 * j);
+      end
+      line = address & ADDRESS_MASK & ~address_t'(63);
+      if (run_line.size() == 0 || run_line[$] != line) begin
+        run_line.push_back(line);
+        run_last.push_back(lane);
+      end else begin
+        run_last[$] = lane;
+      end
+      access_run.push_back(run_line.size() - 1);
+      if (!line_need.exists(line) || line_need[line] < lane) begin
+        line_need[line] = lane;
+      end
+      fetch_accesses++;
+      if (mode != MODE_STRIDED || j % per_block == per_block - 1 || j == accesses - 1) begin
+        accesses_through.push_back(fetch_accesses);
+      end
+    end
+    fetch_lanes += longint'(lane_blocks(command));
+  endfunction
+
+  function automatic void check_fetch(address_t line);
+    longint taken = fetch_taken - fetch_base;
+    longint issued;
+    int reached;
+    int first = -1;
+    if (!line_need.exists(line) || line_need[line] < fetch_taken) begin
+      unneeded_reads++;
+      if (first_unneeded == "") begin
+        first_unneeded = $sformatf("line %010h at %0.3f ns with %0d lane blocks taken", line, $realtime, taken);
+      end
+      return;
+    end
+    foreach (run_line[r]) begin
+      if (first < 0 && run_line[r] == line && run_last[r] >= fetch_taken) begin
+        first = r;
+      end
+    end
+    issued = accesses_through[taken < accesses_through.size() ? taken : accesses_through.size() - 1] + 130;
+    reached = issued >= access_run.size() ? run_line.size() : access_run[issued - 1] + 1;
+    if (first >= reached + fetch_distance) begin
+      beyond_reads++;
+      if (first_beyond == "") begin
+        first_beyond = $sformatf("line %0d of the stream (%010h) at %0.3f ns, at most %0d lines reached", first,
+                                 line, $realtime, reached);
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (fetch_watch && rst_n && lane_ld_valid && lane_ld_ready) begin
+      fetch_taken++;
+    end
+    if (fetch_watch && axi_arvalid && axi_arready) begin
+      check_fetch(address_t'(axi_araddr));
+    end
+  end
+
+  task automatic watch_finish(string where);
+    fetch_watch = 0;
+    $display("%s: %0d lines in the stream, %0d reads that no load needs, %0d beyond the distance", where,
+             run_line.size(), unneeded_reads, beyond_reads);
+    if (unneeded_reads != 0) begin
+      fail($sformatf("%s: %0d reads that no load needs, the first of %s", where, unneeded_reads, first_unneeded));
+    end
+    if (beyond_reads != 0) begin
+      fail($sformatf("%s: %0d reads beyond the run-ahead distance %0d, the first of %s", where, beyond_reads,
+                     fetch_distance, first_beyond));
+    end
+  endtask
 
   // reset rules at the ports
 
@@ -569,6 +697,71 @@ module vmu_tb;
     stall_at_block = -1;
   endtask
 
+  // reads held in the read pipeline by lane stalls
+  task automatic lanes_stall_in_read_pipeline();
+    address_t base = fresh_region(65536);
+    int lengths[5] = '{1, 2, 3, 5, 9};
+    string where = "lanes_stall_in_read_pipeline";
+    start_case(where);
+    u_memory.round_trip = 40;
+    read_errors.add(base + 1024, base + 1088, RESP_SLVERR);
+    load(MODE_STRIDED, 3, 0, 128, base, 64);
+    drain({where, " warm-up"});
+    stall_period = 7;
+    foreach (lengths[i]) begin
+      stall_length = lengths[i];
+      load(MODE_UNIT, 3, 0, 4 * 64, base);
+      load(MODE_UNIT, 0, 0, 32 * 40 - 5, base + 2048);
+      load(MODE_STRIDED, 3, 0, 64, base + 8, 40);
+      load(MODE_STRIDED, 2, 0, 72, base + 4, 36);
+      load(MODE_SEGMENT, 1, 2, 48, base + 4096);
+      load(MODE_SEGMENT, 3, 0, 32, base + 960);
+      drain(where, 4000);
+    end
+    stall_period = 0;
+    read_errors.clear();
+    check_error_register(where);
+    clear_error_bits(4'hF);
+  endtask
+
+  // replay words held at the head of the replay queue
+  task automatic replay_head_waits();
+    address_t base = fresh_region(65536);
+    string where = "replay_head_waits";
+    int round_trip = u_memory.round_trip;
+    start_case(where);
+    u_memory.round_trip = 60;
+    u_memory.clear_counts();
+    for (int i = 0; i < 8; i++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        load_block(base + 64 * address_t'(bank) + 32 * address_t'(i % 2));
+      end
+    end
+    drain(where, 3000);
+    for (int bank = 0; bank < 4; bank++) begin
+      address_t warm = base + 16384 + 64 * address_t'(bank);
+      address_t line = base + 4096 + 64 * address_t'(bank);
+      load(MODE_STRIDED, 3, 0, 24, warm, 256);
+      drain({where, " warm-up"});
+      u_memory.round_trip = 30;
+      for (int i = 0; i < 5; i++) begin
+        load_block(line + 32 * address_t'(i % 2));
+      end
+      load(MODE_STRIDED, 3, 0, 48, warm, 256);
+      for (int i = 0; i < 5; i++) begin
+        load_block(line + 32 * address_t'(i % 2));
+        load(MODE_STRIDED, 3, 0, 4, warm + 256, 256);
+      end
+      drain(where, 3000);
+      u_memory.round_trip = 60;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      check_reads(base + 64 * address_t'(bank), 1, where);
+      check_reads(base + 4096 + 64 * address_t'(bank), 1, where);
+    end
+    u_memory.round_trip = round_trip;
+  endtask
+
   // lines k and l of one bank come back as k0 x0 x1 k1 l0 l1 on R, x of another bank, while loads that hit
   // read block 0 of the bank in two cycles of every three. k1 then lands in the first beat register, l0 in
   // the second, and l1 in the first again while l0 waits for its macro pair, so l1 must still be written
@@ -633,6 +826,8 @@ module vmu_tb;
       fail($sformatf("merges: line fetched %0d times", u_memory.ar_count[region + 4096]));
     end
 
+    replay_head_waits();
+
     start_case("partial_blocks_and_tails");
     load(MODE_UNIT, 0, 0, 45, region + 8192 + 7);
     load(MODE_UNIT, 1, 0, 3, region + 8192 + 64);
@@ -671,6 +866,7 @@ module vmu_tb;
 
     segment_every_format();
     segment_lanes_stall();
+    lanes_stall_in_read_pipeline();
 
     start_case("unit_stride_stores");
     store(MODE_UNIT, 3, 0, 8, region);
@@ -958,6 +1154,95 @@ module vmu_tb;
     set_run_ahead(0, 64, 2);
   endtask
 
+  // probes waiting on a bank that a one-set strided load keeps busy
+  task automatic probe_outlives_line();
+    string where = "probe_outlives_line";
+    start_case(where);
+    set_run_ahead(1, 47, 1);
+    u_memory.round_trip = 20;
+    u_memory.jitter = 140;
+    watch_start(47);
+    for (int round = 0; round < 8; round++) begin
+      address_t other = fresh_region(4096);
+      for (int i = 0; i < 6; i++) begin
+        watch_load(MODE_UNIT, 3, 4 * (1 + i % 3), other + 512 * address_t'(i));
+      end
+      watch_load(MODE_STRIDED, 0, 58, 64'h84_895a_d3e3 + 256 * address_t'(round), 16384);
+      drain(where, 4000);
+    end
+    watch_finish(where);
+    u_memory.jitter = 0;
+    set_run_ahead(0, 64, 2);
+  endtask
+
+  // a probe waiting behind a stride-256 stream to its bank
+  task automatic probe_long_wait();
+    string where = "probe_long_wait";
+    address_t base = fresh_region(262144);
+    start_case(where);
+    set_run_ahead(1, 40, 1);
+    u_memory.round_trip = 60;
+    watch_start(40);
+    watch_load(MODE_STRIDED, 3, 36, base, 256);
+    watch_load(MODE_STRIDED, 3, 400, base + 131072 + 64, 256);
+    for (int i = 0; i < 4; i++) begin
+      watch_load(MODE_UNIT, 3, 8, base + 65536 + 1024 * address_t'(i));
+    end
+    drain(where, 20000);
+    watch_finish(where);
+    set_run_ahead(0, 64, 2);
+  endtask
+
+  // a waiting probe once an image that stops refill-ahead has landed
+  task automatic probe_waiting_when_stopped(string how);
+    address_t base = fresh_region(65536);
+    address_t held = base + 64;
+    address_t later[5] = '{base + 4096, base + 4096 + 64, base + 4096 + 128, base + 8192 + 64, base + 8192};
+    string where = {"probe_waiting_when_", how};
+    int reads[5];
+    int round_trip = u_memory.round_trip;
+    start_case(where);
+    set_run_ahead(1, 47, 1);
+    u_memory.round_trip = 40;
+    u_memory.extra_latency[held] = 1200;
+    u_memory.clear_counts();
+
+    // loads of one slow line keep the credits of bank 1, and a store without data holds the access unit, so
+    // only a probe can read the later lines
+    store_allowance = 0;
+    load(MODE_STRIDED, 3, 0, 48, held, 0);
+    store(MODE_UNIT, 3, 0, 4, base + 12288 + 192);
+    foreach (later[i]) begin
+      load_block(later[i]);
+    end
+    wait_for_read(held);
+    wait_cycles(100);
+    if (how == "disabled") begin
+      u_apb.write(REG_CTRL, 32'h0);
+      wait_pclk(18);
+    end else if (how == "distance_zero") begin
+      u_apb.write(REG_RA_DISTANCE, 32'h0);
+      wait_pclk(18);
+    end else begin
+      assert_apb_reset();
+      release_apb_reset();
+      wait_config_landed(where);
+    end
+    foreach (later[i]) begin
+      reads[i] = u_memory.ar_count.exists(later[i]) ? u_memory.ar_count[later[i]] : 0;
+    end
+    for (int waited = 0; waited < 2000 && !u_memory.landed.exists(held); waited++) @(negedge clk);
+    wait_cycles(300);
+    foreach (later[i]) begin
+      check_reads(later[i], reads[i], {where, ", access unit held behind a store"});
+    end
+    store_allowance = -1;
+    drain(where);
+    u_memory.extra_latency.delete(held);
+    u_memory.round_trip = round_trip;
+    set_run_ahead(0, 64, 2);
+  endtask
+
   // A load of 129 blocks with the lanes stalled finds the 128 load data queue slots taken at its last
   // block, and the one-block store behind it waits in a candidate register, its lane block not yet read.
   // The segment store behind that must not assemble from the store data queue's read pointer until the
@@ -1210,6 +1495,11 @@ module vmu_tb;
     end
     set_run_ahead(0, 64, 2);
 
+    probe_outlives_line();
+    probe_long_wait();
+    probe_waiting_when_stopped("disabled");
+    probe_waiting_when_stopped("distance_zero");
+
     fetch_behind_write_set();
     fetch_held_by_bucket();
     u_memory.round_trip = 128;
@@ -1335,6 +1625,35 @@ module vmu_tb;
     end
   endtask
 
+  // load issue up to the 128 slots, with every R beat held
+  task automatic load_issue_up_to_slots(int commands, int blocks);
+    address_t base = fresh_region(65536);
+    int lines = blocks == 1 ? commands : commands * blocks / 2;
+    string where = $sformatf("load_issue_up_to_slots, %0d loads of %0d block%s", commands, blocks, blocks == 1 ? "" : "s");
+    start_case("load_issue_up_to_slots");
+    u_memory.round_trip = 40;
+    u_memory.clear_counts();
+    u_memory.r_hold = 1;
+    for (int c = 0; c < commands; c++) begin
+      if (blocks == 1) begin
+        load_block(base + 256 * address_t'(c / 4) + 64 * address_t'(c % 4));
+      end else begin
+        load(MODE_UNIT, 3, 0, 4 * blocks, base + 32 * address_t'(blocks * c));
+      end
+    end
+    wait_cycles(commands * blocks + 200);
+    if (u_memory.ar_log.size() != lines || u_memory.reads.size() != lines) begin
+      fail($sformatf("%s: %0d of %0d reads issued with every R beat held", where, u_memory.ar_log.size(), lines));
+    end
+    u_memory.r_hold = 0;
+    drain(where);
+    for (int i = 0; i < lines; i++) begin
+      address_t line = blocks == 1 ? base + 256 * address_t'(i / 4) + 64 * address_t'(i % 4)
+                                   : base + 64 * address_t'(i);
+      check_reads(line, 1, where);
+    end
+  endtask
+
   // all entries of every bank in use at once. Line k of each bank is its k-th miss into an empty table,
   // so it takes entry k. Each round gives two entries merged loads and a full store that must wait for
   // the release, and two others a failed refill, in rows where no other bank fails.
@@ -1433,6 +1752,10 @@ module vmu_tb;
 
     start_case("victim_order");
     victim_order();
+
+    load_issue_up_to_slots(60, 1);
+    load_issue_up_to_slots(30, 4);
+    load_issue_up_to_slots(16, 8);
 
     start_case("every_pending_entry");
     every_pending_entry();
@@ -1871,6 +2194,8 @@ module vmu_tb;
     wait_config_landed("APB reset during transfer");
     check_defaults("after preset_n during a transfer");
     check_run_ahead_bound(64, 0, "apb_reset_during_image_transfer");
+
+    probe_waiting_when_stopped("apb_reset");
 
     start_case("apb_reset_error_bits");
     read_errors.add(region + 65536 - 64, region + 65536, RESP_DECERR);
