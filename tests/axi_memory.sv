@@ -55,6 +55,8 @@ module axi_memory (
   int w_ready_percent = 100;
   bit w_hold = 0;
   bit aw_hold = 0;
+  // each write address accepted no earlier than the cycle after its data
+  bit aw_after_w = 0;
   bit ar_hold = 0;
   bit b_hold = 0;
   // B responses still allowed, or -1 for no limit
@@ -620,7 +622,7 @@ module axi_memory (
           write_lines[line_of(target.address)] = 1;
         end
       end
-      aw_ready <= !aw_hold && memory_random.chance(aw_ready_percent);
+      aw_ready <= !aw_hold && memory_random.chance(aw_ready_percent) && (!aw_after_w || write_datas.size() != 0);
 
       // the unit's own limits on writes, counted at the port
       if (writes_outstanding > WRITES_OUTSTANDING) begin

@@ -2504,6 +2504,22 @@ module vmu_tb;
     drain("sustained_store_stream", 40 * 8192 + 4000);
     record_store_times = 0;
     $display("FIGURE sustained_store_mbps %0d", port_rate(store_block_time, offset, 2048, 6144, "sustained_store_stream"));
+
+    // the same stream against a memory that takes each address only after its data
+    base = fresh_region(262144);
+    offset = store_blocks_taken;
+    start_case("store_stream_address_after_data");
+    u_memory.aw_after_w = 1;
+    store_block_time.delete();
+    record_store_times = 1;
+    for (int c = 0; c < 4; c++) begin
+      store(MODE_UNIT, 3, 0, 8192, base + 65536 * address_t'(c));
+    end
+    drain("store_stream_address_after_data", 40 * 8192 + 4000);
+    record_store_times = 0;
+    u_memory.aw_after_w = 0;
+    $display("FIGURE store_mbps_address_after_data %0d",
+             port_rate(store_block_time, offset, 2048, 6144, "store_stream_address_after_data"));
   endtask
 
   task automatic segment_load_figure();
@@ -2645,6 +2661,7 @@ module vmu_tb;
 
   task automatic test_workload();
     longint start_cycle;
+    int command_blocks;
     watchdog_cycles = 600000;
     set_run_ahead(1, 128, 2);
     u_memory.round_trip = 128;
@@ -2652,6 +2669,12 @@ module vmu_tb;
     lane_ready_percent = 100;
     start_case("sustained_unit_stride_stream");
     start_cycle = cycle;
+    // +command_blocks=N cuts the stream into commands of N lane blocks and ends the run there
+    if ($value$plusargs("command_blocks=%d", command_blocks)) begin
+      stream(fresh_region(262144), (8192 + command_blocks - 1) / command_blocks, command_blocks, 2048, 6144,
+             "load_mbps_short_commands");
+      return;
+    end
     stream(fresh_region(262144), 4, 2048, 2048, 6144, "sustained_load_mbps");
     $display("FIGURE cycles %0d", cycle - start_cycle);
 
