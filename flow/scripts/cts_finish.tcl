@@ -174,6 +174,36 @@ foreach tap $taps {
     [clock_arrival $pin] [[[$driver findITerm A] getNet] getName] $mean]
 }
 
+# Gates whose registers pass data to each other every cycle are hung on one clock net, the earlier of
+# the two, since the tree builder places each gate by location alone. The corner turn's fill row m and
+# copy row m stood on leaf nets up to 37 ps apart at SS, and every one of their 2,048 bit pairs then
+# took hold buffers.
+if { [info exists ::env(CTS_GATE_PAIRS)] } {
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      dict set gates [string map {\\ ""} [$inst getName]] $inst
+    }
+  }
+  foreach {first second} $::env(CTS_GATE_PAIRS) {
+    for { set row 0 } { [dict exists $gates "$first\[$row\].u_gate.u_icg"] } { incr row } {
+      set one [dict get $gates "$first\[$row\].u_gate.u_icg"]
+      set other [dict get $gates "$second\[$row\].u_gate.u_icg"]
+      set one_time [clock_arrival "[$one getName]/CLK"]
+      set other_time [clock_arrival "[$other getName]/CLK"]
+      if { $one_time > $other_time } {
+        lassign [list $one $other $one_time $other_time] other one other_time one_time
+      }
+      set net [[$one findITerm CLK] getNet]
+      [$other findITerm CLK] disconnect
+      [$other findITerm CLK] connect $net
+      puts [format "clock gates: %s moves from %.1f ps to the net of %s at %.1f ps" [$other getName] $other_time \
+        [$one getName] $one_time]
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # the scan chains are stitched again along the tree that now stands, memories included, before the
 # first hold repair (scan_order.tcl)
 source $::env(FLOW_SCRIPTS)/scan_order.tcl

@@ -76,6 +76,8 @@ export SCAN_ORDER_SCRIPT = $(FLOW_SCRIPTS)/scan_order.py
 # no chain starts or ends on a synchronizer's first stage
 export SCAN_ORDER_AVOID = *sync.stage1*
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_finish.tcl
+# the corner turn's fill and copy rows share each row's clock net (cts_finish.tcl)
+export CTS_GATE_PAIRS = u_segment.u_turn.g_fill u_segment.u_turn.g_copy
 export CTS_MEMORY_DRIVER = BUFx12f_ASAP7_75t_L
 export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
 export CTS_BANK_LATENCY_CORRECTION = 35
