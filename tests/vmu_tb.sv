@@ -2967,6 +2967,33 @@ module vmu_tb;
     end
   endtask
 
+  // A load that misses right behind an allocating miss of its bank waits in the lookup through the tag
+  // write, and its set's tags are read again before it decides. Its line has tag 0, so a compare with
+  // the zeros of a tag macro left unread would hit in every valid way of the set.
+  task automatic held_through_tag_write(int bank, int set);
+    address_t first;
+    address_t held;
+    for (int tag = 1; tag <= 3; tag++) begin
+      load_block(address_t'(tag) << 14 | address_t'(set) << 8 | address_t'(bank) << 6);
+    end
+    drain($sformatf("held_through_tag_write bank %0d fill", bank));
+    first = address_t'(4) << 14 | address_t'((set + 1) % 64) << 8 | address_t'(bank) << 6;
+    held = address_t'(set) << 8 | address_t'(bank) << 6;
+    u_memory.clear_counts();
+    // reads held on AR fill the AXI master's address path and the bank's fetch buffer, so that the first
+    // miss keeps the fetch register and the second waits in the lookup
+    u_memory.ar_hold = 1;
+    for (int k = 2; k < 6; k++) begin
+      load_block(address_t'(3 + k) << 14 | address_t'((set + k) % 64) << 8 | address_t'(bank) << 6);
+    end
+    wait_cycles(30);
+    load(MODE_STRIDED, 3, 0, 2, first, int'(held) - int'(first));
+    wait_cycles(40);
+    u_memory.ar_hold = 0;
+    drain($sformatf("held_through_tag_write bank %0d", bank));
+    check_reads(held, 1, $sformatf("held_through_tag_write bank %0d, tag 0 line", bank));
+  endtask
+
   task automatic test_victim_race();
     address_t region = fresh_region(262144);
 
@@ -2977,6 +3004,11 @@ module vmu_tb;
     start_case("tag_write_race_probe");
     set_run_ahead(1, 8, 2);
     tag_write_race(region, 24, "probe");
+
+    start_case("held_through_tag_write");
+    for (int bank = 0; bank < 4; bank++) begin
+      held_through_tag_write(bank, 9 + bank);
+    end
 
     start_case("probe_without_way");
     set_run_ahead(1, 16, 2);
