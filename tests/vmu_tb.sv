@@ -2263,6 +2263,26 @@ module vmu_tb;
 
   // one failed line in segment loads: the line of block 3F, which for an odd F holds the last block of
   // group 2 and the first of group 3. Only the groups with a block in that line carry lane_ld_error.
+  // ten misses of one bank in flight together, each refilled with an error on its first beat alone, so
+  // that every entry from 0 to 9 of that bank's pending-line table keeps a failed flag past a good beat
+  task automatic failed_line_every_entry();
+    address_t base = fresh_region(65536);
+    start_case("failed_line_every_entry");
+    u_memory.round_trip = 100;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int k = 0; k < 10; k++) begin
+        address_t line = base + address_t'(256 * k + 64 * bank);
+        read_errors.add(line, line + 64, k % 2 == 0 ? RESP_SLVERR : RESP_DECERR, 0, 1);
+        load_block(line + 32 * address_t'(k % 2));
+      end
+      drain($sformatf("failed_line_every_entry bank %0d", bank));
+      check_error_register($sformatf("failed_line_every_entry bank %0d", bank));
+      clear_error_bits(4'h3);
+      read_errors.clear();
+    end
+    u_memory.round_trip = 128;
+  endtask
+
   task automatic segment_refill_error();
     address_t base = fresh_region(65536);
     int formats[6][2] = '{'{0, 3}, '{2, 0}, '{4, 2}, '{5, 1}, '{6, 3}, '{7, 0}};
@@ -2402,6 +2422,7 @@ module vmu_tb;
 
     write_errors_in_stream();
     segment_refill_error();
+    failed_line_every_entry();
   endtask
 
   // APB traffic run

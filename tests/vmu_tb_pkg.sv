@@ -190,12 +190,15 @@ package vmu_tb_pkg;
     address_t high[$];
     logic [1:0] resp[$];
     bit second_beat_only[$];
+    bit first_beat_only[$];
 
-    function void add(address_t range_low, address_t range_high, logic [1:0] code, bit beat1_only = 0);
+    function void add(address_t range_low, address_t range_high, logic [1:0] code, bit beat1_only = 0,
+                      bit beat0_only = 0);
       low.push_back(range_low);
       high.push_back(range_high);
       resp.push_back(code);
       second_beat_only.push_back(beat1_only);
+      first_beat_only.push_back(beat0_only);
     endfunction
 
     function void clear();
@@ -203,11 +206,13 @@ package vmu_tb_pkg;
       high.delete();
       resp.delete();
       second_beat_only.delete();
+      first_beat_only.delete();
     endfunction
 
     function logic [1:0] lookup(address_t address, int beat = 1);
       for (int i = 0; i < low.size(); i++) begin
-        if (address >= low[i] && address < high[i] && (beat == 1 || !second_beat_only[i])) begin
+        if (address >= low[i] && address < high[i] && (beat == 1 || !second_beat_only[i])
+            && (beat == 0 || !first_beat_only[i])) begin
           return resp[i];
         end
       end
@@ -383,7 +388,8 @@ package vmu_tb_pkg;
       cached = '0;
       for (int j = 0; j < 32; j++) begin
         if (present[j]) begin
-          if (read_errors.lookup(address[j] & ~address_t'(63)) != RESP_OKAY) begin
+          if (read_errors.lookup(address[j] & ~address_t'(63), 0) != RESP_OKAY
+              || read_errors.lookup(address[j] & ~address_t'(63), 1) != RESP_OKAY) begin
             result.error = 1;
           end
           if ((address[j] >> 5) != cached_key) begin
