@@ -145,10 +145,11 @@ own domain on assertion and on release, so the pins need no timing relation to
 the clocks. Let edge e be the first edge of the domain's clock at which the
 synchronizer captures the pin low, and edge r the first at which it captures it
 high again. The forced outputs go low after edge e + 1 and the logic takes its
-reset values at edge e + 2. After release the outputs are freed after edge r + 1
-and the logic runs from edge r + 2. A reset pulse must last at least 4 cycles of
-its domain's clock, 5 ns for ``rst_n`` and 40 ns for ``preset_n``, with that
-clock running (Weka-VMU ports and registers, section "Resets").
+reset values at edge e + 2. After release the logic runs from edge r + 2, and the
+forced outputs are low at every edge up to r + 2. A reset pulse must last at
+least 4 cycles of its domain's clock, 5 ns for ``rst_n`` and 40 ns for
+``preset_n``, with that clock running (Weka-VMU ports and registers, section
+"Resets").
 
 ================================  ==========================================  ======================================
 Outputs                           While the reset is asserted                 After release
@@ -165,8 +166,10 @@ Outputs                           While the reset is asserted                 Af
                                   payload until its handshake and raises
                                   no new one. A reset of both domains
                                   clears them.
-``apb_pready``                    low from edge e + 2 of ``pclk``             at most two wait states on an
-                                                                              access that starts at once
+``apb_pready``                    low from edge e + 2 of ``pclk``             low at every edge up to r + 2, so
+                                                                              an access that starts at once
+                                                                              completes at edge r + 3 at the
+                                                                              earliest
 ``scan_out``                      0 in functional mode                        0 in functional mode
 ================================  ==========================================  ======================================
 
@@ -447,8 +450,8 @@ segment loads, read round      25,600 MB/s   25,600 MB/s, the lowest of the 32  
 trip of 128 cycles                           formats, measured by the workload run
 full-block store stream,       25,600 MB/s   25,600 MB/s, measured by the workload       ``signoff-clean-5``
 write round trip of 128                      run; 10 writes every 11 cycles where the
-cycles                                       memory takes a write's data before its
-                                             address
+cycles                                       memory accepts each write's address no
+                                             earlier than the cycle after its data
 segment stores                 none set      749 MB/s for four fields of 8 bits, the     ``signoff-clean-5``
                                              lowest of eight formats, since the
                                              assembly takes one element per cycle

@@ -159,12 +159,12 @@ load reads the block of each element once per element, so two elements in one
 block cost two accesses. A load that misses fetches the whole line.
 
 A unit-stride or segment store writes each touched memory block once, in
-ascending address order, with one AXI write whose strobes cover exactly the
-command's bytes in that block. A strided store writes each element with its own
-AXI write of one block, in element order, with ``w`` strobes set at the element's
-offset in its block. If two elements of one strided store fall on the same
-bytes, the later element is written later, so it wins. Data bytes whose strobe is
-low have no defined value.
+ascending address order from base, modulo 2\ :sup:`40`, with one AXI write whose
+strobes cover exactly the command's bytes in that block. A strided store writes
+each element with its own AXI write of one block, in element order, with ``w``
+strobes set at the element's offset in its block. If two elements of one strided
+store fall on the same bytes, the later element is written later, so it wins.
+Data bytes whose strobe is low have no defined value.
 
 Lane load port
 --------------
@@ -187,12 +187,13 @@ error response, and the block's data are then all zero. The lanes may hold
 one memory block read, so a unit-stride lane block takes one slot, a segment
 group takes one slot for each memory block that it touches, and a strided lane
 block takes one slot per element. Loads continue to issue while fewer than 128
-slots are taken. Behind the queue the unit holds the lane block that waits for
-the lanes and up to two segment groups, whose slots are already free again.
-Let the lanes take k lane blocks of a load and then stall, and number the
-load's memory blocks from 0 in address order. No block beyond block k + 130 of a
-unit-stride load is then issued, and none beyond block k + 2F + 128 of a segment
-load.
+slots are taken. Behind the queue the unit holds up to two segment groups, whose
+slots are already free again. A unit-stride or strided lane block keeps its slots
+until the lanes take it, unless it waits in the corner-turn buffer as a group of
+one (see Throughput). Let the lanes take k lane blocks of a load and then stall,
+and number the load's memory blocks from 0 in address order. No block beyond
+block k + 130 of a unit-stride load is then issued, and none beyond block
+k + 2F + 128 of a segment load.
 
 Lane store port
 ---------------
@@ -262,9 +263,9 @@ above it. ``axi_arid[6:5]`` equals address bits [7:6], the bank that holds the
 line, and ``axi_arid[4:0]`` is the index of the bank's pending-line entry, below
 ``PENDING_LINES``. An ID is never used for a second read before both beats of
 its earlier read have been accepted, so at most ``4 * PENDING_LINES`` reads are
-outstanding. At most one read of a line is outstanding at a time, and a line is
-fetched again only after it has left the cache. Reads may be issued in any order
-across lines and banks.
+outstanding. At most one read of a line is outstanding at a time, apart from
+reads left over from before a core reset, and a line is fetched again only after
+it has left the cache. Reads may be issued in any order across lines and banks.
 
 The memory may return the beats of different IDs in any order and interleaved,
 as AXI4 allows. The two beats of one ID arrive in order, with ``axi_rlast`` low
@@ -378,7 +379,8 @@ writes' halves.
 A new image changes only how far the refill-ahead unit runs ahead. Commands in
 flight are not affected beyond that, and no load data, store effect or order at
 the ports depends on when an APB write lands. Fetches already issued complete
-normally after ``ra_enable`` is cleared or the distance is lowered.
+normally after ``ra_enable`` is cleared or the distance is lowered. A fetch is
+issued once its probe has been sent to its bank.
 
 ``STATUS.config_landed`` reads 1 once the core has taken the image after the
 last reset of either domain, at most 16 ``pclk`` cycles after the later of the two
@@ -472,9 +474,12 @@ more loads on one line than can be queued     loads issue as room frees, and the
 behind its fetch                              fetched once
 store to a line that is being fetched         the store's write leaves only after the read's second
                                               beat, and loads before it return the fetched data
-load fetch of a line that an earlier store    the read is issued only after the B response of that
-writes                                        store's write, also while the write still waits to
-                                              be issued
+load fetch of a line that an earlier store    the read of a load miss is issued only after the B
+writes                                        response of that store's write, also while the write
+                                              still waits to be issued. A refill-ahead fetch may
+                                              read the line before the store has been issued to its
+                                              bank. The store then updates or invalidates the
+                                              fetched line.
 refill-ahead fetch and a load miss on one     a refill-ahead fetch never evicts a line that a load
 set                                           has not read, and waits while no way is free of such
                                               lines. A load miss may evict such a line, and waits
@@ -505,9 +510,7 @@ lands in the first flop's setup and hold window. The outputs below go low after
 edge e + 1 and stay low at every edge from e + 2 until the reset has ended. A
 transfer can therefore still complete at edges e and e + 1, and the reset then
 removes its effect like that of any earlier transfer. The logic behind each port
-takes its reset values at edge e + 2. When the pin rises and is captured high at
-edge r, the outputs are released after edge r + 1, and the logic runs from edge
-r + 2.
+takes its reset values at edge e + 2.
 
 =======================================================  ==========================
 Output                                                   Forced low
@@ -517,6 +520,10 @@ Output                                                   Forced low
 ``apb_pready``                                           by the APB reset
 ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``         never
 =======================================================  ==========================
+
+When the pin rises and is captured high at edge r, the logic runs from edge r + 2,
+and the forced outputs above are low at every edge up to r + 2. A valid is raised
+at edge x when it is high from just after edge x.
 
 The minimum reset pulse is 4 cycles of the domain's own clock (5 ns for
 ``rst_n`` and 40 ns for ``preset_n``), with the clock running. The unit keeps a
@@ -602,11 +609,10 @@ changes.
 
 An access that completes at edge e or e + 1 of ``pclk`` completes normally, and a
 register that it writes is then returned to its reset value. An APB access may
-start in the first ``pclk`` cycle after ``preset_n`` rises.
-``apb_pready`` stays low until the reset synchronizer has released, which adds at
-most two wait states to such an access, and the access then completes normally.
-With ``test_mode`` high the synchronizer is bypassed, so such an access has no
-wait state.
+start in the first ``pclk`` cycle after ``preset_n`` rises. ``apb_pready`` is low
+at every edge up to r + 2, so such an access completes at edge r + 3 at the
+earliest, and it is otherwise served normally. With ``test_mode`` high the
+synchronizer is bypassed, so such an access has no wait state.
 
 Timing at the ports
 -------------------
@@ -635,23 +641,30 @@ Throughput
 The lane load port delivers one block per cycle, which is 32 bytes at 800 MHz or
 25,600 MB/s, for unit-stride and segment loads. It does so for lines that hit
 and, with the refill-ahead unit enabled, for a stream from memory whose round
-trip is up to 128 cycles. A strided load issues one element per cycle, so its
-lane blocks come at most once every E cycles. A command with no block costs no
-issue cycle. Stores issue at up to one block or element per cycle. A unit-stride
-store stream of full blocks runs at one memory block per cycle, 25,600 MB/s at the
-lane store port, while the memory accepts each AW and W in the cycle in which it
-is first presented and returns B responses within 252 cycles of the AW transfer.
+trip is up to 128 cycles in load commands of at least 5 lane blocks each. The
+command queue holds 8 commands, and the refill-ahead unit reads only those, so
+shorter commands leave it too few lines ahead of the access unit to cover the
+round trip. A strided load issues at most one element per cycle,
+so its lane blocks come at most once every E cycles. Strided loads, and the lane
+block after a strided one, have no other stated rate. A command with no block
+costs no issue cycle. Stores issue at up to one block or element per cycle. A
+unit-stride store stream of full blocks runs at one memory block per cycle,
+25,600 MB/s at the lane store port, while the memory accepts each AW and W in the
+cycle in which it is first presented and returns B responses within 252 cycles of
+the AW transfer.
 With a longer write round trip of R cycles the stream gets 255 writes every R + 3
-cycles. A memory that raises AWREADY only in the cycle after it has accepted a W
-gets 10 writes every 11 cycles.
+cycles. A memory that accepts each write's address no earlier than the cycle
+after its data gets 10 writes every 11 cycles.
 
 Segment loads keep this rate for every element width and field count, and from
 one command to the next. The first lane block of a segment group can leave only
 once all memory blocks of the group have been read. Where a group that touches B
 memory blocks follows a group of L lane blocks and B is larger than L, the port
 is therefore idle for B - L cycles before the new group, when the group's memory
-blocks are read at one per cycle. A unit-stride lane block counts as a group of
-one here.
+blocks are read at one per cycle. A unit-stride lane block that waits in the
+corner-turn buffer counts as a group of one here. It waits there when it arrives
+while the buffer holds a group. After one that goes straight to the port, the
+port is idle for B + 1 cycles before the group.
 
 The workload run measures the load figure. It streams unit-stride loads of 64-bit
 elements, 8,192 blocks (256 KB) over four commands of 2,048 blocks, so no line

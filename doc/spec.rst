@@ -141,7 +141,9 @@ bank       return register         the bank's return stream, sent only with a re
 
 The command queue's 8 commands, which include the two in its decode stages, let
 the refill-ahead unit work two or more commands ahead of the access unit with the
-command lengths of the workload.
+command lengths of the workload. The segment buffer's queue of 128 load commands
+matches the 128 slots, since every load command that reaches it holds at least
+one slot, so load issue stops at the slots and never at the commands.
 
 Bank ports
 ^^^^^^^^^^
@@ -259,7 +261,9 @@ replay frees a word or the AXI master takes the fetch register, and no access is
 lost, because every request in the bank is
 covered by a credit. While a request waits in the lookup stage it reads its set's
 tags again in every cycle in which no tag is written, so it never compares a tag
-read from before the last tag write. A probe never waits for an entry or a way.
+read from before the last tag write. A tag macro's output is defined only in the
+cycle after a read, so a request that waits through a tag write decides nothing
+in the next cycle and waits for its own read. A probe never waits for an entry or a way.
 Without a free entry or an eligible way it completes with ``probe_retry``, and it
 waits only for the fetch register.
 
@@ -286,7 +290,9 @@ owning entry of each word and a ready flag, set when its line lands, are kept in
 flops, so that the drain finds the lowest ready word in one cycle. Merged loads of
 one line therefore drain in any order, which is allowed because each carries its
 own slot. The remaining bits of the word are written as zero. A word is free once
-it has been read.
+it has been read. The macro's output is defined only in the cycle after a read,
+so the head word is taken into flops in that cycle and drives the replay from
+there while it waits.
 
 A replay reads the data array at the entry's way and returns the block like a
 hit. A replay needs two return credits in hand, so that the last credit is left to
@@ -407,10 +413,13 @@ on a new line.
 A probe to bank b is sent only while the bank's ``free_entries``, less the probes
 to that bank still in flight, exceeds RA_RESERVE, and while fewer than four probes
 are in flight to that bank. It also needs a request credit of that bank, and it is
-never sent to the bank of the access unit's next access. A probe that completes with
-``probe_retry`` is kept, one per bank, and sent again after 15 cycles. It is
-dropped once the access unit has reached its line. The unit starts after a reset
-only when the configuration image has landed.
+never sent to the bank of the access unit's next access. A probe waits for that
+grant in two registers, which count its lead down on every line event. A probe that
+completes with ``probe_retry`` is kept, one per bank, and sent again after 15
+cycles. A waiting or retried probe is dropped once the access unit has reached its
+line, once its lead is no longer below RA_DISTANCE, and once ``ra_enable`` is 0 or
+no image has landed. The unit starts after a reset only when the configuration
+image has landed.
 
 The access unit has priority at the crossbar, so probes use only the cycles and
 credits that the access unit leaves. The probes pass the same two registers as
@@ -421,10 +430,12 @@ Segment buffer
 --------------
 
 The load data queue holds one memory block per slot. The read side keeps its own
-queue of 8 load commands in flight and walks the current command, reading one
+queue of 128 load commands in flight and walks the current command, reading one
 slot per cycle, and only a slot that the access unit has reserved and the return
 arbiter has filled. Each read passes the queue's output register and a data
-register. A unit-stride block then goes whole into the lane block register, with
+register. The output is defined only in the cycle after a read, so a read that
+cannot move on into the data register reads its slot again in every cycle that
+it waits. A unit-stride block then goes whole into the lane block register, with
 the bytes past the command's end set to zero. A strided load reads one slot per
 element and writes each element into the lane block register at its byte lanes,
 E elements to a lane block. A segment load reads the touched memory blocks of
@@ -762,10 +773,13 @@ therefore completes on them at an edge at which the logic behind them is in
 reset. ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are not forced low
 (see Write-through queue and AXI master). Every clock gate wrapper receives an
 enable that includes the synchronized reset, so gated flops are reset too.
-Release takes the same two edges. The minimum pulse of 4 cycles of the domain's
-own clock keeps the synchronized reset low for at least 3 edges, even when both
-edges of the pin land in the first flop's setup window, so every flop behind it
-sees at least one reset edge.
+Release takes the same two edges. When the first flop captures the pin high at
+edge r, the synchronized reset rises after edge r + 1, and the registers behind
+the forced outputs load their first value out of reset at edge r + 2, so those
+outputs are low at every edge up to r + 2. The minimum pulse of 4 cycles of the
+domain's own clock keeps the synchronized reset low for at least 3 edges, even
+when both edges of the pin land in the first flop's setup window, so every flop
+behind it sees at least one reset edge.
 
 Each bank takes ``rst_n`` from a register of the top that loads the synchronized
 core reset, has no reset of its own and is placed beside the bank. The
@@ -1171,10 +1185,15 @@ queue in cycle 3, so the master takes the address and the data in cycle 4, and t
 entry can be reserved again in cycle 5. Each entry is thus held for 8 cycles, and
 the 8 entries sustain one store per cycle while each AW and W is accepted in the
 cycle in which it is first presented. Every cycle that either waits holds an entry
-one cycle longer. A memory that raises AWREADY only in the cycle after it has
-accepted a W makes the AW register take each address a cycle after its store is
-done, and the entries are then held a cycle longer. A stream measured 23,271 MB/s
-with such a memory, at write round trips of 12 and 128 cycles.
+one cycle longer. A memory that accepts each write's address no earlier than the
+cycle after its data gets 10 writes every 11 cycles. The master's AW register
+then takes each address a cycle after the store is done, and the entries are
+held a cycle longer. The workload run measures the store stream against such a
+memory too::
+
+    FIGURE store_mbps_address_after_data N
+
+where N was 23,271 MB/s in the sign-off run ``signoff-clean-6``.
 
 With a write round trip of R cycles from the AW transfer to the B response, a
 write holds one of the ``WRITES_OUTSTANDING`` places for R + o cycles. The

@@ -147,8 +147,8 @@ each run's record):
   queue's read port, so a segment store stream writes between 749 MB/s (four
   fields of 8 bits) and 3,564 MB/s, against 25,600 MB/s for full blocks. The
   load corner-turn buffer cannot serve them (specification, "Segment buffer").
-- A memory that accepts a write's data only before its address gets 10 writes
-  every 11 cycles.
+- A memory that accepts each write's address no earlier than the cycle after
+  its data gets 10 writes every 11 cycles.
 - The top synthesizes to 51,072 cells against the estimate of 18,000, most of
   it in flip-flops of the queues, the corner-turn buffer, the far-bank links and
   the write-through queue; the bank to 14,609 against 25,000 (specification,
