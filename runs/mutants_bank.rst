@@ -183,3 +183,30 @@ The default draw (``--only mutants -j 2``) still passes as in the last row of th
 table above: 28 of 30 and 18 of 20, with survivors 15, 25, 91 and 106, in 570 s.
 Neither check ran on a netlist, and the bench's runs in the four-state simulator,
 coverage and the gate-level runs were not repeated with the new cases.
+
+Release 1.3 RTL
+---------------
+
+The RTL mends of release 1.3 (``rtl_defects.rst``) moved the draw by one place
+in each list, so release 1.2's survivors 15 and 25 are 16 and 26 here. The
+first run on the mended RTL (bank-fn1, commit 9352e7b) caught 28 of 30 and 17
+of 20, one control mutant proved equivalent and replaced::
+
+          note: survivor 110 (control): rtl/vmu_bank_pending.sv:223: u_pending.failed[3] stuck at 0 in 'failed[e] | written_error', in the logic of u_pending.failed
+
+Mutant 110 drops entry 3's failed flag when a refill beat is written, so a line
+whose first beat failed and whose second beat did not lands as good. No run
+refilled entry 3 with an error on the first beat alone. ``failed_line_every_entry``
+(axi_errors run) keeps ten misses of each bank in flight, each with an error on
+its first beat only. On a copy of the RTL with the mutation made by hand it
+fails at once::
+
+  FAIL t=8193.125 ns, case failed_line_every_entry: lane load block 0 of command 72: expected last 1 error 1 data 0000...0000, seen last 1 error 0 data ea07...9c71
+
+With it (bank-fn2, commit af6efb0) the check caught 28 of 30 and 18 of 20, and
+the survivors are release 1.2's four, each described above::
+
+          note: survivor 16 (all): rtl/vmu_bank_return.sv:90: u_return.u_data_gate.enable stuck at 1
+          note: survivor 26 (all): rtl/vmu_bank_pending.sv:269: bit 0 of '$countones(~busy)' stuck at 0 in '$countones(~busy)', in the logic of u_pending.free_entries (Yosys's $add, pin B, bit 0 of 3)
+          note: survivor 91 (control): rtl/vmu_bank_pending.sv:173: '~rst_n' stuck at 0, in the logic of u_pending.g_entry[3].entry_enable
+          note: survivor 106 (control): rtl/vmu_bank_pending.sv:195: u_data.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_pending.failed
