@@ -218,3 +218,39 @@ Mutant 93 is the reset term of the corner turn's fill row 3 gate, the pattern of
 mutant 11 of the earlier draw: the row's registers have no reset, and no row is
 read before a fill writes it, so what the registers hold after a reset reaches no
 port.
+
+Release 1.3 RTL
+---------------
+
+On the mended RTL of release 1.3 (``rtl_defects.rst``) the check caught 29 of 30
+and 18 of 20, with one control mutant proved equivalent and replaced, both
+before the new cases of f82b10a and af6efb0 (top-fn1, commit 9352e7b) and with
+them (top-fn2, commit af6efb0)::
+
+  PASS  mutants      2 of 2 items passed, 819 s
+          note: survivor 5 (all): rtl/vmu_segment_buffer.sv:51: u_segment.cmd_ready stuck at 1
+          note: survivor 93 (control): rtl/vmu_corner_turn.sv:178: '!rst_n' stuck at 0, in the logic of u_segment.u_turn.g_fill[3].u_gate.enable
+          note: survivor 103 (control): rtl/vmu_bank_lookup.sv:141: 'hold & tag_write' stuck at 0 in '~(hold & tag_write)', in the logic of u_bank1.u_lookup.tags_fresh
+
+Mutant 93 is the one described above. Mutant 5 holds the segment buffer's
+``cmd_ready`` at 1. The queue behind it holds 128 load commands, and a command
+reaches it only with its first access, after which it holds a load data queue
+slot until the read side has walked it. The commands in the queue and in the
+two staging registers behind it therefore hold at least one slot each, and the
+access unit stops at 128 slots, so the queue never holds more than 127 and
+``cmd_ready`` is 1 in every reachable state. No test can catch it.
+
+Mutant 103 turns off the lookup's wait for its own tag read after a tag write.
+A request that waits in the lookup through a tag write then decides on tags that
+the other ways did not read. In the bench's own build an unread tag macro reads
+as zeros, and ``held_through_tag_write`` (victim_race run) fails on a copy of the
+RTL with the mutation made by hand, since its load to a line of tag 0 hits in
+every valid way::
+
+  FAIL t=9016.875 ns, case held_through_tag_write: lane load block 0 of command 198: expected last 1 error 0 data 0000...57f92eab7f76e00dd7b5c4afda0670ff, seen last 1 error 0 data 0000...b31a75c05c76ad8cd7b5c4afda0670ff
+
+The sign-off's mutant runs start from random values and give unknowns random
+values, so the unread tags almost never equal the request's tag. A request that
+waits in the lookup is a miss, a merge or a store to a pending line, which a
+compare that finds no way decides in the same way, so no port shows the mutant
+there.

@@ -80,17 +80,24 @@ With all the new models every one of the 12 runs fails on release 1.2 in
 Verilator. On the mended RTL all 12 pass in Verilator and in the four-state
 simulator.
 
-The first sign-off mutant check on the mended RTL left two survivors that a test
-could reach. Mutant 103 of the top's control draw turns the lookup's new wait
-off; ``held_through_tag_write`` (victim_race run) catches it, since a load to a
-line of tag 0 that waits through the tag write then hits in every valid way on
-the unread macros' zeros. Mutant 110 of the bank's control draw drops entry 3's
-failed flag when a beat is written; ``failed_line_every_entry`` (axi_errors run),
-with errors on the first beat alone, catches it. Both were checked against a
-copy of the RTL with the mutation made by hand. The third, mutant 5 of the
-top's draw, holds ``cmd_ready`` of the segment buffer at 1, which no input can
-observe now: the queue holds at most 127 commands, since each command in it or
-in the two staging registers holds a slot (``mutants_top.rst``).
+The first sign-off mutant check on the mended RTL (bank-fn1, top-fn1) left
+three new survivors:
+
+- Mutant 110 of the bank's control draw drops entry 3's failed flag when a beat
+  is written. ``failed_line_every_entry`` (axi_errors run), with errors on the
+  first beat alone, catches it: on a copy of the RTL with the mutation made by
+  hand it fails, and the sign-off's next check (bank-fn2) lists it as caught.
+- Mutant 103 of the top's control draw turns the lookup's new wait off.
+  ``held_through_tag_write`` (victim_race run) catches it on a copy with the
+  mutation made by hand, in the bench's own build, where an unread tag macro
+  reads as zeros: a load to a line of tag 0 that waits through the tag write
+  then hits in every valid way. The sign-off's mutant runs give unknowns random
+  values, so the unread tags almost never match, and a request that waits in
+  the lookup is a miss either way, so the outcome at the ports does not change
+  and 103 stays a survivor there (top-fn2).
+- Mutant 5 of the top's draw holds the segment buffer's ``cmd_ready`` at 1,
+  which no input can observe: each command in the queue or in the two staging
+  registers holds a slot, so the queue holds at most 127 commands.
 
 Throughput by command length
 ----------------------------
