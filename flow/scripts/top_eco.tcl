@@ -189,6 +189,55 @@ proc drives_registers { net } {
   return 0
 }
 set ::leaf_drivers_sized 0
+# A root buffer behind a clock gate that is over the target keeps the leaf buffers on its own side of
+# the loads' mean x, and those on the far side get a repeater of its size, halfway between the root
+# and their mean place. The gate's own output keeps its single load, since a root buffer sized up
+# there gave the gate a slow edge. The far link's request gate drove registers over 125 um of the
+# east band through one root buffer, 83 ps at its far leaves.
+proc split_clock_root { net driver report } {
+  set block [ord::get_db_block]
+  lassign [$driver getLocation] root_x root_y
+  set loads {}
+  set sum_x 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+      incr sum_x [lindex [[$iterm getInst] getLocation] 0]
+    }
+  }
+  set far_left [expr { $sum_x / [llength $loads] > $root_x }]
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    if { ($x < $root_x) == $far_left } {
+      lappend far $iterm
+      incr far_x $x
+      incr far_y $y
+    }
+  }
+  if { [llength $far] == 0 || [llength $far] == [llength $loads] } {
+    puts $report "clock net [$net getName]: loads all on one side of [$driver getName], left as it is"
+    return 0
+  }
+  set name [$driver getName]
+  set repeater [odb::dbInst_create $block [$driver getMaster] "${name}_far"]
+  $repeater setLocation [expr { ($root_x + $far_x / [llength $far]) / 2 }] [expr { ($root_y + $far_y / [llength $far]) / 2 }]
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $net
+  set far_net [odb::dbNet_create $block "[$net getName]_far"]
+  $far_net setSigType CLOCK
+  [$repeater findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  puts $report [format "clock net %s: %d of %d loads of %s behind the repeater %s" [$net getName] [llength $far] \
+    [llength $loads] $name [$repeater getName]]
+  return 1
+}
+
 proc size_clock_drivers { report } {
   set sized 0
   foreach net [clock_nets] {
@@ -219,6 +268,8 @@ proc size_clock_drivers { report } {
       if { [drives_registers $net] } {
         incr ::leaf_drivers_sized
       }
+    } elseif { [behind_clock_gate $driver] && ![drives_registers $net] && [split_clock_root $net $driver $report] } {
+      incr sized
     } else {
       puts $report [format "clock net %s: %.1f ps at %s, driver %s left as it is" [$net getName] $slew $pin \
         [[$driver getMaster] getName]]
