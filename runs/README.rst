@@ -71,6 +71,18 @@ taps-2                 vmu_top   ECO           +61       0.00      -5        \- 
 taps-eco-1             vmu_top   ECO           +62       0.00      +13       \-        0      86,023  81,867     ``memory_taps.rst``
 taps-3                 vmu_bank  final         +67       0.00      +9        \-        0      19,382  9,078      ``memory_taps.rst``
 taps-3                 vmu_top   ECO           +19       0.00      +10       \-        0      85,072  81,869     ``memory_taps.rst``
+synth-bank-4           vmu_bank  synthesis     \-        \-        \-        \-        \-     15,356  \-         ``rtl_defects.rst``
+synth-top-6            vmu_top   synthesis     \-        \-        \-        \-        \-     59,200  \-         ``rtl_defects.rst``
+route-bank-8           vmu_bank  final         +55       0.00      +9        \-        0      \-      \-         ``release_1_3.rst``
+route-top-13           vmu_top   detailed      \-        \-        \-        786       399    \-      \-         ``release_1_3.rst``
+route-bank-9           vmu_bank  final         \-        \-        \-        \-        0      \-      \-         ``release_1_3.rst``
+route-top-14           vmu_top   detailed      \-        \-        \-        1,017     383    \-      \-         ``release_1_3.rst``
+route-top-15           vmu_top   detailed      \-        \-        \-        347       370    \-      \-         ``release_1_3.rst``
+route-bank-10          vmu_bank  final         +69       0.00      +11       \-        0      21,373  9,224      ``release_1_3.rst``
+route-top-16           vmu_top   ECO           +37       0.00      -2        386       0      \-      \-         ``release_1_3.rst``
+route-top-17           vmu_top   final         +26       0.00      +10       457       0      \-      \-         ``release_1_3.rst``
+eco-top-15             vmu_top   ECO           +27       0.00      +10       457       0      94,672  84,223     ``release_1_3.rst``
+eco-top-16             vmu_top   ECO           +28       0.00      +10       457       0      94,673  84,223     ``release_1_3.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 From route-bank-6 and route-top-6 on, the flow times hold at FF with the FF
@@ -85,6 +97,12 @@ route-bank-7, order-top-5 and eco-top-14 leave out fill, taps and decaps
 commit 23c6733, with the same final DEF and netlist. The rows of taps-2,
 taps-eco-1 and taps-3, the memory tap trials, give the flow's final report at
 both levels, with the cells and area of ``make flow-<level>-figures``.
+route-top-13 to route-top-15 stopped at detailed routing with the violations
+given, route-bank-9 was judged by a sign-off run of slack, electrical and power,
+and route-top-16's row gives its ECO stage's report. The cells and area of
+route-bank-10, eco-top-15 and eco-top-16 leave out fill, taps and decaps. eco-top-15 and eco-top-16 are the ECO stage on route-top-17 at commits
+eb0ad2a and 6d0b6cd; route-bank-10 and eco-top-16 are the layouts of release
+1.3.
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its
 final DEF by ``make flow-vmu_bank-picture``. ``signoff.csv`` holds the main
@@ -202,4 +220,32 @@ taps-slack-2        vmu_top   sign-off slack, electrical and power of     all pa
 taps-3              both      the memory taps alone, in a fresh clone     hold buffers bank 562, top 7,159                      67c3761  ``memory_taps.rst``
 taps-slack-3        both      sign-off slack, electrical and power of     all pass; bank hold +7.5 ps, top setup +24.6 ps,      67c3761  ``memory_taps.rst``
                               taps-3                                      hold +10.2 ps
+bench-1-3           vmu_top   the testbench's new cases on release 1.2    release 1.2 fails each new case; the mended RTL       9352e7b  ``rtl_defects.rst``
+                              and on the mended RTL                       passes all 12 runs, also four-state
+function-bank-1     vmu_bank  sign-off lock, design, bench, coverage      PASS; mutants 28 of 30, control 17 of 20,             9352e7b  ``mutants_bank.rst``
+                              and mutants on the mended RTL               survivors 16, 26, 91, 106, 110
+function-top-1      vmu_top   the same at the top                         PASS; mutants 29 of 30, control 18 of 20,             9352e7b  ``mutants_top.rst``
+                                                                          survivors 5, 93, 103
+function-bank-2     vmu_bank  the same with the new error case            PASS; 28 of 30, 18 of 20, survivors 16, 26, 91, 106   af6efb0  ``mutants_bank.rst``
+function-top-2      vmu_top   the same with the new lookup case           PASS; 29 of 30, 18 of 20, survivors 5, 93, 103        af6efb0  ``mutants_top.rst``
+slack-bank-7        vmu_bank  sign-off slack, electrical and power of     electrical fails, ``scan_out[0]`` at 0.1514 ns;       1b5bbc6  ``release_1_3.rst``
+                              route-bank-8                                setup +58.2 ps, hold +9.2 ps
+slack-bank-8        vmu_bank  the same on route-bank-9                    all pass; setup +53.4 ps, hold +9.2 ps, 47.75 mW      7710f4e  ``release_1_3.rst``
+slack-bank-9        vmu_bank  the same on route-bank-10                   all pass; setup +78.3 ps, hold +10.0 ps, 47.711 mW    f89bc44  ``release_1_3.rst``
+slack-top-9         vmu_top   the same on route-top-16 (its ECO stage)    hold fails at 2 ends, -2.6 ps; setup +44.5 ps,        f89bc44  ``release_1_3.rst``
+                                                                          67.733 mW without the banks
+slack-top-10        vmu_top   the same on eco-top-15                      all pass; setup +28.7 ps, hold +9.3 ps, 67.453 mW     eb0ad2a  ``release_1_3.rst``
+                                                                          without the banks
+check-slew-top-1    vmu_top   own clock-net check on the extraction of    FAIL, 79.2 ps on the far link's request gate tree     eb0ad2a  ``release_1_3.rst``
+                              slack-top-10
+rebuild-4           vmu_top   release 1.2 rebuilt to global routing in a  227 edges over, 5,553 hold buffers; routes with no    339ba32  ``release_1_3.rst``
+                              work tree                                   violation
+check-insertion-9   vmu_bank  flat insertion and skew at SS, bank alone   260.3 ps, 48.9 ps over 3,884 clock pins               34548d4  ``release_1_3.rst``
+figures-1-3         both      cells, area, scan wiring, hold buffers by   bank 1,813 hold buffers (scan 18), top 5,626 (185)    6d0b6cd  ``release_1_3.rst``
+                              class of the release 1.3 layouts
+signoff-clean-6     both      make signoff in a fresh clone of eb0ad2a,   bank SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 27    6d0b6cd  ``release_1_3.rst``
+                              the top's part and the own checks at        passed, size open; 19 of 20 own checks pass,
+                              6d0b6cd                                     clock insertion 591.6 ps fails
+handoff-6           both      make handoff, project build                 145 views; 30 differ from release 1.2's               6d0b6cd  ``release_1_3.rst``
+ci-1-3              both      .ci/run with an empty HOME, fresh clone     exit 0, every step of make ci passed                  6d0b6cd  ``release_1_3.rst``
 ==================  ========  ==========================================  ====================================================  =======  ==================================

@@ -189,7 +189,7 @@ Release 1.3 RTL
 
 The RTL mends of release 1.3 (``rtl_defects.rst``) moved the draw by one place
 in each list, so release 1.2's survivors 15 and 25 are 16 and 26 here. The
-first run on the mended RTL (bank-fn1, commit 9352e7b) caught 28 of 30 and 17
+first run on the mended RTL (function-bank-1, commit 9352e7b) caught 28 of 30 and 17
 of 20, one control mutant proved equivalent and replaced::
 
           note: survivor 110 (control): rtl/vmu_bank_pending.sv:223: u_pending.failed[3] stuck at 0 in 'failed[e] | written_error', in the logic of u_pending.failed
@@ -203,7 +203,7 @@ fails at once::
 
   FAIL t=8193.125 ns, case failed_line_every_entry: lane load block 0 of command 72: expected last 1 error 1 data 0000...0000, seen last 1 error 0 data ea07...9c71
 
-With it (bank-fn2, commit af6efb0) the check caught 28 of 30 and 18 of 20, and
+With it (function-bank-2, commit af6efb0) the check caught 28 of 30 and 18 of 20, and
 the survivors are release 1.2's four, each described above::
 
           note: survivor 16 (all): rtl/vmu_bank_return.sv:90: u_return.u_data_gate.enable stuck at 1

@@ -224,8 +224,8 @@ Release 1.3 RTL
 
 On the mended RTL of release 1.3 (``rtl_defects.rst``) the check caught 29 of 30
 and 18 of 20, with one control mutant proved equivalent and replaced, both
-before the new cases of f82b10a and af6efb0 (top-fn1, commit 9352e7b) and with
-them (top-fn2, commit af6efb0)::
+before the new cases of f82b10a and af6efb0 (function-top-1, commit 9352e7b) and with
+them (function-top-2, commit af6efb0)::
 
   PASS  mutants      2 of 2 items passed, 819 s
           note: survivor 5 (all): rtl/vmu_segment_buffer.sv:51: u_segment.cmd_ready stuck at 1

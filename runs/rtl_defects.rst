@@ -80,13 +80,13 @@ With all the new models every one of the 12 runs fails on release 1.2 in
 Verilator. On the mended RTL all 12 pass in Verilator and in the four-state
 simulator.
 
-The first sign-off mutant check on the mended RTL (bank-fn1, top-fn1) left
+The first sign-off mutant check on the mended RTL (function-bank-1, function-top-1) left
 three new survivors:
 
 - Mutant 110 of the bank's control draw drops entry 3's failed flag when a beat
   is written. ``failed_line_every_entry`` (axi_errors run), with errors on the
   first beat alone, catches it: on a copy of the RTL with the mutation made by
-  hand it fails, and the sign-off's next check (bank-fn2) lists it as caught.
+  hand it fails, and the sign-off's next check (function-bank-2) lists it as caught.
 - Mutant 103 of the top's control draw turns the lookup's new wait off.
   ``held_through_tag_write`` (victim_race run) catches it on a copy with the
   mutation made by hand, in the bench's own build, where an unread tag macro
@@ -94,7 +94,7 @@ three new survivors:
   then hits in every valid way. The sign-off's mutant runs give unknowns random
   values, so the unread tags almost never match, and a request that waits in
   the lookup is a miss either way, so the outcome at the ports does not change
-  and 103 stays a survivor there (top-fn2).
+  and 103 stays a survivor there (function-top-2).
 - Mutant 5 of the top's draw holds the segment buffer's ``cmd_ready`` at 1,
   which no input can observe: each command in the queue or in the two staging
   registers holds a slot, so the queue holds at most 127 commands.
