@@ -6,9 +6,8 @@ SoC. It contains four instances of the hardened bank partition ``vmu_bank`` and
 the top level's logic and queue memories, and the SoC sees only ``vmu_top``.
 The ports, registers and reset outcomes are defined in the Weka-VMU ports and
 registers document, and the internal design in the Weka-VMU specification. These
-notes give what chip integration needs beyond them. They describe release 1.2,
-whose sign-off run was made in a fresh clone of 9096191, whose build inputs are
-those of 23c6733 (``signoff-clean-5``).
+notes give what chip integration needs beyond them. They describe release 1.3,
+whose sign-off run was made in a fresh clone of eb0ad2a (``signoff-clean-6``).
 Each figure below names the
 run that gave it, as listed in the run table ("Runs"), or the document and
 section that state it.
@@ -31,13 +30,14 @@ Pins
 ----
 
 The floorplan scripts give each group of ports its edge, region and layer, and
-the pin placer orders the pins inside a region. The positions below are measured
-in the final DEF of the top's ECO stage eco-top-7, the layout of release 1.0.
-The pins of eco-top-13 and eco-top-14, the layouts of releases 1.1 and 1.2, are
-at the same places, since the pin placer and the bank's pins are unchanged, though
-the top's cells of release 1.2 are placed elsewhere. Pins do not move after placement, and the final DEF of each hand-off layout
-gives their exact places. Distances along the west and south
-edges are counted from the box's southwest corner.
+the pin placer orders the pins inside a region by the placement of the cells
+that they connect. The positions below are measured in the final DEF of
+eco-top-15, the layout of release 1.3. Its pins lie on the same edges, layers and
+regions as release 1.2's, but the new RTL placed the top's cells elsewhere, so
+the pins that the pin placer orders moved within their regions. Pins do not move
+after placement, and the final DEF of each hand-off layout gives their exact
+places. Distances along the west and south edges are counted from the box's
+southwest corner.
 
 ======================  ==================  ======  ============================  ===============================
 Ports                   Edge                Layer   Position                      Order
@@ -52,9 +52,9 @@ Ports                   Edge                Layer   Position                    
                                                                                   corner, data bit 0 upward
 AXI valids and          south edge          M5      11.05 to 11.92 um             pairs of W, R, B, AW and AR
 readies, 10                                                                       from the west
-other ``axi_*``, 684    south edge          M5      12.0 to 267.1 um              pin placer (R data at 173.1
-                                                                                  to 267.1 um, W data at 150.1
-                                                                                  to 249.5 um)
+other ``axi_*``, 684    south edge          M5      12.0 to 267.1 um              pin placer (R data at 176.8
+                                                                                  to 266.7 um, W data at 156.5
+                                                                                  to 254.2 um)
 ``rst_n``,              west edge           M4      79.4 to 80.0 um               ``rst_n``, ``preset_n``,
 ``preset_n``, command                                                             ``cmd_valid``, ``cmd_ready``,
 and APB handshakes                                                                ``apb_psel``, ``apb_pready``,
@@ -62,9 +62,9 @@ and APB handshakes                                                              
 ``clk``                 west edge           M4      169.64 um                     within 10 um below the inner
                                                                                   corner's height
 ``cmd_data``, 128       west edge           M4      12.0 to 174.1 um              pin placer
-other ``apb_*``, 78     west edge           M4      107.9 to 176.6 um             pin placer
-``pclk``,               west edge           M4      112.81 um, 121.07 um and      pin placer
-``test_mode``,                                      39.8 to 177.5 um
+other ``apb_*``, 78     west edge           M4      104.3 to 176.5 um             pin placer
+``pclk``,               west edge           M4      112.81 um, 127.60 um and      pin placer
+``test_mode``,                                      29.5 to 177.5 um
 ``scan_*``, 25
 ======================  ==================  ======  ============================  ===============================
 
@@ -93,8 +93,9 @@ specification, section "Timing set-up"). The SoC's clock jitter, and its skew
 between the partner registers of a port, must fit within that uncertainty.
 
 The unit's insertion delay from the ``clk`` pin to every clock pin of both
-levels is 565.4 ps flat at SS with the late derates, and its skew 91.1 ps
-(``signoff-clean-5``), against the specification's 590 ps and 100 ps. The port
+levels is 591.6 ps flat at SS with the late derates, over the specification's
+590 ps at three queue memories' read clocks, and its skew 87.7 ps against
+100 ps (``signoff-clean-6``). The port
 budgets count from the mean clock arrival at the unit's port registers, not from
 the ``clk`` pin, so the SoC must clock the partner registers of each port at that
 mean arrival, balancing its tree against the unit's latency. The run records do
@@ -286,19 +287,19 @@ the bank's (Weka-VMU specification, section "Power").
 =====================================  =============  ====================================
 Consumer                               Power at TT    Source
 =====================================  =============  ====================================
-``vmu_top`` with its four banks        257.8 mW       ``signoff-clean-5``
-each ``vmu_bank``                      47.7 mW        ``signoff-clean-5``
+``vmu_top`` with its four banks        258.4 mW       ``signoff-clean-6``
+each ``vmu_bank``                      47.7 mW        ``signoff-clean-6``
 memories, within the figures above     104 mW         the specification's assumed macro
                                                       power
 =====================================  =============  ====================================
 
 The sign-off takes the power at TT from the workload run's activity on the final
-netlist. VSS returns the whole VDD current, about 368 mA at the TT corner's
-0.7 V, derived from the 257.8 mW. Of the top's own cells, the clock tree draws
-3.5 mW, the registers and clock gates 5.4 mW and the other logic 6.5 mW, and
-leakage is 1.1 mW of the whole (``signoff-clean-5``, the sign-off's power
-report). Release 1.1 drew 257.4 mW; the difference is explained in the release
-1.2 record.
+netlist. VSS returns the whole VDD current, about 369 mA at the TT corner's
+0.7 V, derived from the 258.4 mW. Of the top's own cells, the clock tree draws
+3.7 mW, the registers and clock gates 5.5 mW and the other logic 6.8 mW, and
+leakage is 1.1 mW of the whole (``signoff-clean-6``, the sign-off's power
+report). Release 1.2 drew 257.8 mW; the segment buffer's queue of 128 load
+commands takes the rest.
 
 Static drop is limited to 2% per rail from the SoC's supply to the cells, and
 the drops of the levels add. The specification gives the bank 1.0% below its M6
@@ -314,8 +315,8 @@ VDD     0.74%                 0.73%                 1.47%        0.53% (3.7 mV a
 VSS     0.78%                 0.60%                 1.38%        0.62% (4.3 mV at 0.7 V)
 ======  ====================  ====================  ===========  ========================
 
-Both levels' figures come from ``signoff-clean-5``, and equal those of
-releases 1.0 and 1.1. Adding the two worst points,
+Both levels' figures come from ``signoff-clean-6``, and equal those of
+releases 1.0 to 1.2. Adding the two worst points,
 which lie at different places, overstates the unit's drop, so the SoC's share is
 on the safe side. The share follows the layouts of those runs and is taken again
 from each signed-off run.
@@ -348,24 +349,24 @@ of each bank out on ``scan_in[11:0]`` and ``scan_out[11:0]``.
 =========================  ==========================  ======  =========
 Scan port bits             Chain                       Clock   Flops
 =========================  ==========================  ======  =========
-0, 1 and 2                 the top's chains 0 to 2     clk     6,730, 6,730, 6,731
+0, 1 and 2                 the top's chains 0 to 2     clk     8,296, 8,297, 8,297
 3                          the top's chain 3           pclk    83
-4 + 2b                     chain 0 of bank b           clk     1,932
-5 + 2b                     chain 1 of bank b           clk     1,933
+4 + 2b                     chain 0 of bank b           clk     1,937
+5 + 2b                     chain 1 of bank b           clk     1,938
 =========================  ==========================  ======  =========
 
-The lengths are those that ``signoff-clean-5`` shifted on the routed layouts of
-release 1.2, the same as release 1.1's, so the top's four chains hold its 20,274
-flops. Chains are stitched after placement and again along the clock tree before
-the first hold repair, so the order of the flops in a chain differs from release
-1.1's and each netlist gives its own. No chain uses a lock-up latch, and none
+The lengths are those that ``signoff-clean-6`` shifted on the routed layouts of
+release 1.3, so the top's four chains hold its 24,973 flops. Chains are
+stitched after placement and again along the clock tree before the first hold
+repair, so the order of the flops in a chain differs from release to release
+and each netlist gives its own. No chain uses a lock-up latch, and none
 starts or ends on a synchronizer's first stage.
 
 In shift, ``scan_en`` and ``test_mode`` are held high, both reset pins are held
 high, and ``clk`` and ``pclk`` both run at 100 MHz. ``test_mode`` releases the
 resets straight from the pins, past the synchronizers, and ``scan_en`` opens every
 clock gate. Each chain shifted its pattern through at exactly its length and not
-inverted on the routed layouts of both levels (``signoff-clean-5``). In functional
+inverted on the routed layouts of both levels (``signoff-clean-6``). In functional
 operation ``scan_en`` and ``test_mode`` are held low, each ``scan_out`` bit
 reads 0, because each chain ends in an AND with ``scan_en``, and ``scan_in`` is
 ignored.
@@ -444,15 +445,15 @@ stream with its source, and is updated with each signed-off run.
 =============================  ============  ==========================================  ==================================
 Stream                         Goal          Figure today                                Source
 =============================  ============  ==========================================  ==================================
-unit-stride loads, read        25,600 MB/s   25,600 MB/s, measured by the workload       ``signoff-clean-5``
+unit-stride loads, read        25,600 MB/s   25,600 MB/s, measured by the workload       ``signoff-clean-6``
 round trip of 128 cycles                     run
-segment loads, read round      25,600 MB/s   25,600 MB/s, the lowest of the 32           ``signoff-clean-5``
+segment loads, read round      25,600 MB/s   25,600 MB/s, the lowest of the 32           ``signoff-clean-6``
 trip of 128 cycles                           formats, measured by the workload run
-full-block store stream,       25,600 MB/s   25,600 MB/s, measured by the workload       ``signoff-clean-5``
+full-block store stream,       25,600 MB/s   25,600 MB/s, measured by the workload       ``signoff-clean-6``
 write round trip of 128                      run; 10 writes every 11 cycles where the
 cycles                                       memory accepts each write's address no
                                              earlier than the cycle after its data
-segment stores                 none set      749 MB/s for four fields of 8 bits, the     ``signoff-clean-5``
+segment stores                 none set      749 MB/s for four fields of 8 bits, the     ``signoff-clean-6``
                                              lowest of eight formats, since the
                                              assembly takes one element per cycle
 =============================  ============  ==========================================  ==================================
@@ -462,28 +463,29 @@ The other shortfalls are these.
 =================================  ==========================================  ===================================
 Shortfall                          Figure                                      Source
 =================================  ==========================================  ===================================
-size of the top                    51,072 cells against the estimated 18,000   ``synth-top-5``
-size of the bank                   14,609 cells against the estimated 25,000   ``synth-bank-3``
-surviving mutants                  one at the top (30 of 30 and 19 of 20       ``signoff-clean-5``,
-                                   caught), four in the bank (28 of 30 and     ``mutants-seed2-1``
-                                   18 of 20); the bank's draw of ``--seed 2``
-                                   caught 29 of 30 and 20 of 20
+size of the top                    59,200 cells against the estimated 18,000,  ``synth-top-6``, ``signoff-clean-6``
+                                   58,829 without buffers and ties against
+                                   the 54,000 that the size check allows, so
+                                   the top is not signed off
+size of the bank                   15,356 cells against the estimated 25,000   ``synth-bank-4``
+surviving mutants                  three at the top (29 of 30 and 18 of 20     ``function-top-2``,
+                                   caught), four in the bank (28 of 30 and     ``function-bank-2``
+                                   18 of 20)
 outputs at power-up                undefined up to edge e + 1 of each clock,   Weka-VMU ports and registers,
                                    two or three cycles                         "Resets"
 memory timing                      each memory arc is an estimate, scaled      Weka-VMU specification, "Timing
                                    from typical-only views                     set-up"
 memory layouts                     the kit's memories have no layout, so the   the flow settings of both levels
                                    GDS holds them as empty cells
-clock insertion, port to the       234.6 to 259.1 ps nominal against the       ``check-insertion-7``,
-banks' clock pins                  240 ps that the specification plans;        ``signoff-clean-5``
-                                   565.4 ps in all against 590 ps
-hold slack of the top with the     +9.8 ps at FF, from a return queue          ``signoff-clean-5``
-bank's views                       register into a load queue memory
-hold buffers                       5,553 at the top and 1,871 in each bank,    "Scan chains ordered along the
-                                   172 and 18 of them on scan shift paths      clock tree"
-DRC coverage of the top            the deck ran on 389 of the die's 1,944      ``signoff-clean-5``,
-                                   windows in the default draw, and on a       ``drc-seed2-top``
-                                   second draw on release 1.1's layout
+clock insertion, port to the       268.0 to 289.8 ps nominal against the       ``signoff-clean-6``
+banks' clock pins                  240 ps that the specification plans;
+                                   591.6 ps in all against 590 ps
+hold slack of the top with the     +9.3 ps at FF                               ``signoff-clean-6``
+bank's views
+hold buffers                       5,626 at the top and 1,813 in each bank,    ``figures-1-3``
+                                   185 and 18 of them on scan shift paths
+DRC coverage of the top            the deck ran on 389 of the die's 1,944      ``signoff-clean-6``
+                                   windows in the default draw
 scan capture                       not simulated, shift only                   "First scan shift of the placed
                                                                                levels", "Not checked"
 mean clock arrival at the port     not recorded in the run records             Clocks above

@@ -11,46 +11,47 @@ L-shaped top `vmu_top`.
 
 ![The routed top vmu_top with its four banks](runs/images/vmu_top.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the frozen RTL laid out as route-bank-7 and eco-top-14. Both
-levels stitch their scan chains a second time once the clock tree is built,
-along the tree and before the first hold repair, and refer the port budgets to
-a register picked at each corner; the top's clock tree bounds its leaf
-clusters at 60 um across (`runs/scan_order.rst`). Its layouts are built by
-commit 23c6733. Its sign-off run is `make signoff` in a fresh clone of 9096191,
-whose build inputs equal 23c6733's, with an empty build folder
-(`signoff-clean-5`, `runs/release_1_2.rst`). Later commits add flow settings
-for the memory tap trials, off unless given on make's command line; without
-them the flow of f3cffae and the ECO stage of 67c3761 rebuilt both layouts
-byte for byte (`rebuild-3`).
+Release 1.3 mends three RTL defects of release 1.2 (`runs/rtl_defects.rst`).
+Refill-ahead probes that wait for their grant count their lead down and are
+dropped once the access unit reaches their line, beyond the distance, or once
+the unit stops. The segment buffer holds 128 load commands, so that load issue
+stops only at the 128 load data queue slots. The read paths take a memory's
+output only in the cycle after its read, as the kit's register file model
+defines it, and the project's memory models now give unknown data after a cycle
+without a read. Both levels were laid out again as route-bank-10 and eco-top-16
+(built by commit 6d0b6cd), with the bank's core kept at its RTL-freeze size, each
+scan chain's port buffer at its port, the corner turn's fill and copy rows of
+each index on one clock net, and a repeater in one gated clock net at the ECO
+stage (`runs/release_1_3.rst`). Its sign-off run, `signoff-clean-6`, began as
+`make signoff` in a fresh clone of eb0ad2a with an empty build folder, which
+signed off the bank; the top's part was stopped once the own clock-net check had
+failed on the project build's ECO layout, and the clone was brought to 6d0b6cd,
+which adds the ECO stage's repeater, the top's open size row, documents and two
+testbench cases, to rebuild the ECO stage and run the top's sign-off and
+the own checks.
 
-- **Signed off:** `make signoff` in the fresh clone gave SIGNOFF PASS for
-  `vmu_bank` (27 passed) and `vmu_top` (28 passed), every goal met, and all 20
-  of its own checks passed to the end of the run. The clone's final DEFs and
-  netlists equal the project build's byte for byte. `signoff run --release`
-  gave SIGNOFF PASS for the bank in that clone (28 passed, every recorded figure
-  matched, `release-bank-3`) and again in a fresh clone of 17c1e39
-  (`release-bank-4`), and then for the top there (29 passed, levels passed, all
-  31 recorded figures matched, `release-top-4`). A first top run in that clone,
-  made before any run of the bank there, failed `levels` and `record` on that
-  alone (`release-top-3`).
-- **Gained:** hold buffers on scan shift paths fell from 844 to 18 in the
-  bank and from 15,377 to 172 at the top (97.9% and 98.9%, against the 80%
-  asked for), and all hold buffers from 2,449 to 1,871 and from 19,651 to
-  5,553. The top has 84,970 cells where it had 96,985, and 81,841.5 um2 of cell
-  area where it had 82,837.1; the bank 20,734 cells and 9,194.0 um2 where it had
-  21,346 and 9,233.8. Hold at FF rose to +9.6 ps in the bank and +9.8 ps at the
-  top with the bank's views. Power stayed at 47.7 mW and rose from 257.4 to
-  257.8 mW (see Known shortfalls).
-- **Open:** the top's other hold buffer classes (2,548 on its own
-  paths, 1,549 on port inputs, 790 on the bank boundary and far-bank link, 494
-  into the memories), whose causes are traced but not removed: the trials of
-  the memory taps and of global routing's hold repair beat release 1.2 at one
-  level only (`runs/memory_taps.rst`); segment stores at 749 MB/s; drc on a
-  part of the windows.
+- **Signed off:** `vmu_bank`: SIGNOFF PASS, 27 passed (`signoff-clean-6`).
+- **Not signed off:** `vmu_top` gave SIGNOFF OPEN, 27 passed, with the size
+  check open: the segment buffer's 128 load commands take the top to 58,829
+  logic cells at synthesis against the 54,000 that the check allows (the whole
+  unit has 120,237 against the requirements' 118,000). Of the 20 own checks, 19
+  pass and the flat clock insertion fails at 591.6 ps against 590 ps, set by
+  three queue memories' read clocks that the tree hung late. Both stand in
+  `signoff/pending`.
+- **Changed:** the top has 94,673 cells and 5,626 hold buffers where release
+  1.2 had 84,970 and 5,553, draws 258.4 mW where it drew 257.8, and meets setup
+  by 29.6 ps and hold by 9.3 ps with the bank's views (23.6 ps and 9.9 ps flat).
+  The bank has 21,373 cells and 1,813 hold buffers, 47.7 mW, +78.3 ps and
+  +10.0 ps. Every throughput goal is met as before.
 - **Figures:** each figure below names its run, and the run table
   (`runs/README.rst`) gives each run's commit and record.
+
+Release 1.2 (route-bank-7 and eco-top-14) was signed off by `make signoff` in a
+fresh clone of 9096191 (`signoff-clean-5`, `release-top-4`,
+`runs/release_1_2.rst`); its record is kept at commit 339ba32 and it builds from
+commit 23c6733.
 
 Release 1.1 (route-bank-6 and eco-top-13) was signed off by `make signoff` in a
 fresh clone of 262315a (`signoff-clean-3`, `release-top-2`,
@@ -69,31 +70,31 @@ estimate.
 
 | Target | Limit | `vmu_bank` | `vmu_top` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-clean-5`, `release-bank-3`, `release-bank-4`) | PASS (`signoff-clean-5`, `release-top-4`) |
-| Setup slack, SS with OCV, aging and 40 ps uncertainty | at least 0 | +50.6 ps (`signoff-clean-5`) | +41.0 ps with the bank's views; +23.1 ps flat across both levels (`signoff-clean-5`) |
-| Hold slack, FF with OCV, aging and 10 ps uncertainty | at least 0 | +9.6 ps (`signoff-clean-5`) | +9.8 ps with the bank's views; +10.1 ps flat (`signoff-clean-5`) |
-| Sustained load throughput, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s, also at 129 to 131 cycles (`signoff-clean-5`, the top's bench) | 25,600 MB/s (`signoff-clean-5`) |
-| Sustained store throughput, full blocks, 128-cycle write round trip | at least 25,600 MB/s | 25,600 MB/s (`signoff-clean-5`) | 25,600 MB/s (`signoff-clean-5`) |
-| Segment load throughput, lowest of the 32 formats, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s (`signoff-clean-5`) | 25,600 MB/s (`signoff-clean-5`) |
-| Segment store throughput, lowest of 8 formats | no target (known shortfall) | 749 MB/s (`signoff-clean-5`) | 749 MB/s (`signoff-clean-5`) |
-| Clock insertion, port to every clock pin, flat at SS | at most 590 ps | 282.2 ps alone (`check-insertion-8`) | 565.4 ps flat (`signoff-clean-5`) |
-| Clock skew, flat at SS | at most 100 ps | 63.2 ps alone (`check-insertion-8`) | 91.1 ps flat (`signoff-clean-5`) |
-| Clock-net transition at SS, every clock net, the sign-off's extraction | at most 75 ps | 58.9 ps (`signoff-clean-5`) | 63.8 ps (`signoff-clean-5`) |
-| Clock slew at the registers, TT | at most 60 ps (sign-off's ASAP7 bar) | 36.7 ps (`signoff-clean-5`) | 38.9 ps (`signoff-clean-5`) |
-| Clock wire above the leaf buffers on the trunk layers | at least 90% (M5-M6 bank, M6-M7 top) | 94.6% (`signoff-clean-5`) | 95.1% (`signoff-clean-5`) |
-| SLVT share of cells | at most 25% | 1.3% of the final netlist (`signoff-clean-5`) | 2.9% (`signoff-clean-5`) |
-| Starting utilization | 54% | 53.95% (`signoff-clean-5`) | |
-| Channel between the banks of an arm | at most 12 um | | 10.39 um (`signoff-clean-5`) |
-| Die area (outline at RTL freeze) | at most 16,473 and 193,294 um2 | 16,473 um2 (`signoff-clean-5`) | 193,293 um2 (`signoff-clean-5`) |
-| Static IR drop per rail | 1.0% per level | 0.74% VDD, 0.78% VSS (`signoff-clean-5`) | 0.73% VDD, 0.60% VSS (`signoff-clean-5`) |
-| Size (cells at synthesis) | 25,000 and 18,000 estimated; check at 75,000 and 54,000 | 14,609 (`synth-bank-3`) | 51,072 (`synth-top-5`) |
-| Mutants caught (all, control) | sign-off's bars | 28 of 30, 18 of 20 (`signoff-clean-5`); 29 of 30, 20 of 20 in the draw of `--seed 2` (`mutants-seed2-1`) | 30 of 30, 19 of 20 (`signoff-clean-5`) |
-| Coverage of lines and branches, all runs | at least 90% | 100% of lines and branches (`signoff-clean-5`) | 100% of lines and branches (`signoff-clean-5`) |
-| Scan shift through every chain | every chain | 2 of 2 (`signoff-clean-5`, routed) | 12 of 12 (`signoff-clean-5`, routed) |
-| Hold buffers on scan shift paths (release 1.2) | at least 80% fewer than release 1.1: at most 168 and 3,075 | 18, from 844 (`figures-1-2`) | 172, from 15,377 (`figures-1-2`) |
-| Hold at FF by the lower of the views' and the flat reading, each path class (own check) | at least 0 | | +10.22 ps, on a scan hop (`signoff-clean-5`) |
-| No control output unknown after reset | none | | 0 unknown (`signoff-clean-5`) |
-| drc windows checked | sign-off's draw | 36 of 169 (`signoff-clean-5`); another draw in `drc-seed2-bank`, on release 1.0's bank | 389 of 1,944 (`signoff-clean-5`); another draw in `drc-seed2-top`, on release 1.1's top |
+| Sign-off verdict | SIGNOFF PASS | PASS (`signoff-clean-6`) | OPEN: size open (`signoff-clean-6`) |
+| Setup slack, SS with OCV, aging and 40 ps uncertainty | at least 0 | +78.3 ps (`signoff-clean-6`) | +29.6 ps with the bank's views; +23.6 ps flat across both levels (`signoff-clean-6`) |
+| Hold slack, FF with OCV, aging and 10 ps uncertainty | at least 0 | +10.0 ps (`signoff-clean-6`) | +9.3 ps with the bank's views; +9.9 ps flat (`signoff-clean-6`) |
+| Sustained load throughput, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s, also at 129 to 131 cycles (`signoff-clean-6`, the top's bench) | 25,600 MB/s (`signoff-clean-6`) |
+| Sustained store throughput, full blocks, 128-cycle write round trip | at least 25,600 MB/s | 25,600 MB/s (`signoff-clean-6`) | 25,600 MB/s (`signoff-clean-6`) |
+| Segment load throughput, lowest of the 32 formats, 128-cycle round trip | at least 25,600 MB/s | 25,600 MB/s (`signoff-clean-6`) | 25,600 MB/s (`signoff-clean-6`) |
+| Segment store throughput, lowest of 8 formats | no target (known shortfall) | 749 MB/s (`signoff-clean-6`) | 749 MB/s (`signoff-clean-6`) |
+| Clock insertion, port to every clock pin, flat at SS | at most 590 ps | 260.3 ps alone (`check-insertion-9`) | **591.6 ps flat, open** (`signoff-clean-6`) |
+| Clock skew, flat at SS | at most 100 ps | 48.9 ps alone (`check-insertion-9`) | 87.7 ps flat (`signoff-clean-6`) |
+| Clock-net transition at SS, every clock net, the sign-off's extraction | at most 75 ps | 58.7 ps (`signoff-clean-6`) | 63.9 ps (`signoff-clean-6`) |
+| Clock slew at the registers, TT | at most 60 ps (sign-off's ASAP7 bar) | 38.2 ps (`signoff-clean-6`) | 34.8 ps (`signoff-clean-6`) |
+| Clock wire above the leaf buffers on the trunk layers | at least 90% (M5-M6 bank, M6-M7 top) | 94.2% (`signoff-clean-6`) | 96.6% (`signoff-clean-6`) |
+| SLVT share of cells | at most 25% | 1.1% of the final netlist (`signoff-clean-6`) | 2.9% (`signoff-clean-6`) |
+| Starting utilization | 54% | 54.18% at the core frozen with the RTL (`signoff-clean-6`) | |
+| Channel between the banks of an arm | at most 12 um | | 10.39 um (`signoff-clean-6`) |
+| Die area (outline at RTL freeze) | at most 16,473 and 193,294 um2 | 16,473 um2 (`signoff-clean-6`) | 193,293 um2 (`signoff-clean-6`) |
+| Static IR drop per rail | 1.0% per level | 0.74% VDD, 0.78% VSS (`signoff-clean-6`) | 0.73% VDD, 0.60% VSS (`signoff-clean-6`) |
+| Size (cells at synthesis) | 25,000 and 18,000 estimated; check at 75,000 and 54,000 logic cells | 15,356 (`synth-bank-4`) | 59,200, **58,829 logic cells, open** (`synth-top-6`, `signoff-clean-6`) |
+| Mutants caught (all, control) | sign-off's bars | 28 of 30, 18 of 20 (`function-bank-2`); 28 of 30, 17 of 20 in `signoff-clean-6`, before the first-beat error case | 29 of 30, 18 of 20 (`signoff-clean-6`) |
+| Coverage of lines and branches, all runs | at least 90% | 100% of lines and branches (`signoff-clean-6`) | 100% of lines and branches (`signoff-clean-6`) |
+| Scan shift through every chain | every chain | 2 of 2 (`signoff-clean-6`, routed) | 12 of 12 (`signoff-clean-6`, routed) |
+| Hold buffers on scan shift paths (release 1.2's target) | at least 80% fewer than release 1.1: at most 168 and 3,075 | 18 (`figures-1-3`) | 185 (`figures-1-3`) |
+| Hold at FF by the lower of the views' and the flat reading, each path class (own check) | at least 0 | | +9.88 ps, on a scan hop (`signoff-clean-6`) |
+| No control output unknown after reset | none | | 0 unknown (`signoff-clean-6`) |
+| drc windows checked | sign-off's draw | 36 of 169 (`signoff-clean-6`) | 389 of 1,944 (`signoff-clean-6`) |
 
 The die outline is a box of 538.272 x 359.100 um with its northeast quarter
 notched for the lane array, 144,966 um2 inside the L. The bank's die is
@@ -104,66 +105,57 @@ each run's record):
 
 | Run | Commit |
 |---|---|
-| `signoff-clean-5` | 9096191, whose build inputs are 23c6733's, in a fresh clone, on route-bank-7 and eco-top-14 rebuilt there, with the own checks of `make signoff` |
-| `release-bank-3` | 9096191 with the record of `signoff-clean-5`, in its clone |
-| `release-bank-4`, `release-top-3`, `release-top-4` | 17c1e39, whose record is that of `signoff-clean-5`, in the fresh clone of `handoff-5` |
-| `ci-1-2` | 47fae85, `.ci/run` in a fresh clone with an empty HOME |
-| `mutants-seed2-1`, `figures-1-2`, `check-insertion-8`, `check-flat-8`, `handoff-4` | 9096191 to 17c1e39, project build, whose final DEFs equal the clone's |
-| `handoff-5`, `power-1-2` | 17c1e39 in a fresh clone with an empty build folder, whose final DEFs and netlists equal those of `signoff-clean-5` |
-| `power-1-1`, `rebuild-2` | 262315a (release 1.1) rebuilt in a work tree, whose final netlists equal release 1.1's |
-| `taps-2`, `rebuild-3` | f3cffae, the trial in a fresh clone and the release layouts in the project build (`runs/memory_taps.rst`) |
-| `drc-seed2-top` | 262315a, project build, on eco-top-13 (release 1.1) |
-| `drc-seed2-bank` | 5af5c22, on route-bank-6 (releases 1.0 and 1.1) |
-| `synth-bank-3`, `synth-top-5` | f304fbe |
+| `signoff-clean-6` | a fresh clone of eb0ad2a (`make signoff`: the bank's sign-off on route-bank-10), brought to 6d0b6cd for the top's sign-off on eco-top-16 and the own checks; its final DEFs and netlists equal the project build's |
+| `function-bank-2`, `function-top-2` | af6efb0, project build |
+| `figures-1-3`, `handoff-6` | 6d0b6cd, project build |
+| `check-insertion-9` | 34548d4, project build, on route-bank-10 |
+| `ci-1-3` | 6d0b6cd, `.ci/run` in a fresh clone with an empty HOME |
+| `synth-bank-4`, `synth-top-6` | f89bc44 and later, whose RTL and synthesis inputs are unchanged up to 6d0b6cd |
 
 ## Known shortfalls
 
-- The top carries 5,553 hold buffers and the bank 1,871 (`figures-1-2`). At the
-  top, 2,548 sit on the top's other paths, most of them between the corner
-  turn's fill and copy rows, whose clock gates stand on different leaf nets;
-  1,549 on port inputs, whose budgets refer to a register on another branch of
-  the tree; 587 on the far-bank link and 203 at the bank boundary, most of them
-  added at global routing on paths that met the margin already; 494 into the
-  queue memories, which ask for 50 ps of hold. In the bank, 1,284 go into the
-  memories and 569 onto port inputs. Two fixes were replayed on release 1.1 and
-  laid out as trials after the release (`runs/memory_taps.rst`): memory clock
-  taps aimed 20 ps earlier and up to three nets up the tree, and a hold repair
-  at global routing that keeps nothing in hand beyond the margin. Together they
-  took the hold buffers to 392 in the bank and 2,797 at the top, but the top
-  then missed hold by 7.5 ps at two ends (`taps-2`), and repairing those on the
-  detailed routes to the same margin brought it back to 6,815 (`taps-eco-1`).
-  The taps alone gave the bank 562 and the top 7,159 (`taps-3`). No trial beats
-  release 1.2 at both levels, and none is signed off.
-- Power does not fall with the hold buffers: the 14,098 that left the top
-  drew only 0.106 mW at the workload's activity, while the top's clock tree,
-  whose leaf clusters are now bounded at 60 um across, grew by 729 cells and
-  0.358 mW; the top's own cells draw 0.337 mW more and each bank 0.010 mW more
-  (`power-1-1`, `power-1-2`, `runs/release_1_2.rst`).
-- The top's clock tree takes 234.6 to 259.1 ps nominal from the `clk` port to
-  the banks' clock pins, partly over the 240 ps that the specification plans for
-  that share; the whole insertion is 565.4 ps against 590 ps, and the skew
-  91.1 ps against 100 ps (`check-insertion-7`, `signoff-clean-5`).
+- The top is not signed off. Its size check is open at 58,829 logic cells
+  against 54,000: the segment buffer must hold a load command for each of the
+  128 load data queue slots so that load issue stops only at the slots (ports
+  and registers, "Lane load port"), and its 128 commands of 39 bits add 4,699
+  flip-flops and 120 clock gates. The whole unit has 120,237 logic cells against
+  the requirements' 118,000, and the split between the levels is the plan's
+  estimate (`signoff/pending`, `runs/release_1_3.rst`).
+- The flat clock insertion is 591.6 ps against 590 ps, skew 87.7 ps
+  (`signoff-clean-6`). The tree stage hung five queue memory clock pins on one
+  leaf net 41 ps after the register mean, because the net above it already fed
+  three memory taps; three of them are the only pins over 590 ps, the next at
+  586.4 ps. The top's tree grew with the queue's 4,699 flip-flops, and its
+  nominal latency to the banks' clock pins is 268.0 to 289.8 ps against the
+  240 ps that the specification plans for that share.
+- Load commands shorter than 5 lane blocks do not hide a 128-cycle round trip,
+  since the refill-ahead unit reads only the command queue's 8 commands: 24,363
+  MB/s at 4 lane blocks and 21,098 MB/s at 1 (`runs/rtl_defects.rst`, ports and
+  registers, "Throughput").
+- The top carries 5,626 hold buffers and the bank 1,813 (`figures-1-3`). At the
+  top, 1,776 sit on port inputs, whose budgets refer to a register on another
+  branch of the tree; 1,748 on the top's other paths; 1,182 into the queue
+  memories, which ask for 50 ps of hold, on a tree whose memory taps stand up to
+  41 ps after the register mean; 634 on the far-bank link and 101 at the bank
+  boundary; 185 on scan shift paths. In the bank, 1,308 go into the memories
+  and 487 onto port inputs. The memory tap trials of release 1.2
+  (`runs/memory_taps.rst`) were not repeated on release 1.3.
 - Segment stores are assembled one element per cycle at the store data
   queue's read port, so a segment store stream writes between 749 MB/s (four
   fields of 8 bits) and 3,564 MB/s, against 25,600 MB/s for full blocks. The
   load corner-turn buffer cannot serve them (specification, "Segment buffer").
 - A memory that accepts each write's address no earlier than the cycle after
-  its data gets 10 writes every 11 cycles.
-- The top synthesizes to 51,072 cells against the estimate of 18,000, most of
-  it in flip-flops of the queues, the corner-turn buffer, the far-bank links and
-  the write-through queue; the bank to 14,609 against 25,000 (specification,
-  "Size at RTL freeze").
-- Mutants survive: four in the bank's default draws (28 of 30 and 18 of 20
-  caught, `signoff-clean-5`), three of which change no port behaviour and one
-  of which can only hold the refill-ahead unit back by one line
-  (`runs/mutants_bank.rst`); one in the bank's draw of `--seed 2` (29 of 30 and
-  20 of 20, `mutants-seed2-1`), which resets a pending entry's way register to a
-  value that no port can see; one at the top that changes no port behaviour
-  (`runs/mutants_top.rst`).
-- The top's drc has run on two draws of 389 of its 1,944 windows, the default
-  one on release 1.2 and that of `--seed 2` on release 1.1 (`drc-seed2-top`),
-  whose overlap is not known; the bank's on two draws of 36 of its 169 windows,
-  the second on release 1.0's bank.
+  its data gets 10 writes every 11 cycles, 23,271 MB/s (`signoff-clean-6`).
+- Mutants survive: four in the bank (28 of 30 and 18 of 20 caught,
+  `function-bank-2`), three of which change no port behaviour and one of which
+  can only hold the refill-ahead unit back by one line
+  (`runs/mutants_bank.rst`); three at the top (29 of 30 and 18 of 20,
+  `signoff-clean-6`): one that no input can reach, one that changes no port
+  behaviour, and the lookup's new wait after a tag write turned off, which the
+  bench's own build catches but the sign-off's runs, whose unknowns are random,
+  do not (`runs/mutants_top.rst`).
+- drc ran on the default draw of windows only on release 1.3: 36 of the
+  bank's 169 and 389 of the top's 1,944.
 - At power-up the outputs are undefined for the two or three clock cycles
   before the synchronizers have taken the resets, so the interconnect port, the
   control core and the lanes must be in reset then (integration notes).
@@ -189,7 +181,8 @@ sign-off reached 16 to 19 GB of memory and took 80 minutes at 14 threads
 memory, and the kernel stopped one (`runs/release_1_0.rst`). `make signoff
 THREADS=8` took 2 hours 34 minutes from an empty build folder, the top's
 sign-off about 115 minutes of it and the bank's 18, and the layouts of both
-levels about 20 minutes (`signoff-clean-5`). The top's sign-off counts each
+levels about 20 minutes (`signoff-clean-5`); on release 1.3 the top's sign-off
+and the own checks took 70 minutes together at 8 threads (`signoff-clean-6`). The top's sign-off counts each
 bank's power and judges its GDS from a passing run of the bank in the same
 `build/signoff`, so the bank's run comes first: `make signoff
 SIGNOFF_ARGS=--release` keeps that order, and a top run alone in a folder with
