@@ -176,17 +176,20 @@ FLOW_ECO_SKEW_SETUP_MIN = 25
 # hold on the detailed routes: off, so that hold is repaired only as above; the memory tap trial gives
 # the flow's margin of 10 ps (runs/memory_taps.rst)
 FLOW_ECO_HOLD_MARGIN = off
+# queue memories whose clock arrives more than 30 ps after the registers' mean at SS get a larger
+# buffer at their clock pin (top_eco.tcl)
+FLOW_ECO_MEMORY_LATE = 30
 flow_eco_results = $(FLOW_BUILD)/vmu_top/results/asap7/vmu_top/$(FLOW_ECO_VARIANT)
 flow_eco_make = $(call flow_make,vmu_top) FLOW_VARIANT=$(FLOW_ECO_VARIANT) ECO_FROM=$(FLOW_ECO_FROM) \
   ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(FLOW_ECO_CAP_MARGIN) \
   ECO_CLOCK_BUFFERS='$(FLOW_ECO_CLOCK_BUFFERS)' ECO_SKEW_EARLY=$(FLOW_ECO_SKEW_EARLY) \
   ECO_SKEW_SLEW=$(FLOW_ECO_SKEW_SLEW) ECO_SKEW_SETUP_MIN=$(FLOW_ECO_SKEW_SETUP_MIN) \
-  ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN)
+  ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) ECO_MEMORY_LATE=$(FLOW_ECO_MEMORY_LATE)
 
 $(call flow_stamps,vmu_top)/eco.md5: $(call flow_results,vmu_top)/6_final.odb $(FLOW_SCRIPT_DIR)/top_eco.tcl \
     $(FLOW_SCRIPT_DIR)/corner_modes.tcl $(FLOW_SCRIPT_DIR)/clock_nets.tcl $(call flow_stamps,vmu_top)/settings.final FLOW_FORCE
 	@echo "$(FLOW_ECO_FROM) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_ECO_CAP_MARGIN) $(FLOW_ECO_CLOCK_BUFFERS)" \
-	  "$(FLOW_ECO_SKEW_EARLY) $(FLOW_ECO_SKEW_SLEW) $(FLOW_ECO_SKEW_SETUP_MIN)" \
+	  "$(FLOW_ECO_SKEW_EARLY) $(FLOW_ECO_SKEW_SLEW) $(FLOW_ECO_SKEW_SETUP_MIN) $(FLOW_ECO_MEMORY_LATE)" \
 	  $(if $(filter-out off,$(FLOW_ECO_HOLD_MARGIN)),"hold $(FLOW_ECO_HOLD_MARGIN)") | \
 	  md5sum - $(filter-out FLOW_FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

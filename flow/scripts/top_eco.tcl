@@ -382,6 +382,50 @@ if { $::env(ECO_SKEW_EARLY) eq "off" } {
   }
 }
 
+# queue memories whose clock arrives at SS more than ECO_MEMORY_LATE ps after the mean of the
+# registers: the buffer at the memory's clock pin takes the next size of the tree's buffers. The tree
+# stage had hung five memory taps on one leaf net 41 ps after the mean, and three of those read
+# clocks set the flat insertion at 591.6 ps, over the specification's 590 ps.
+if { [info exists ::env(ECO_MEMORY_LATE)] && $::env(ECO_MEMORY_LATE) ne "off" } {
+  set arrivals {}
+  set index 0
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if { [incr index] % 10 == 0 } {
+      set cell [$pin instance]
+      if { ![get_property $cell is_macro] } {
+        set late [late_clock_arrival $pin]
+        if { $late != "" } {
+          lappend arrivals $late
+        }
+      }
+    }
+  }
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  puts $report [format "memory clocks: register mean %.1f ps over %d registers" $mean [llength $arrivals]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match clock_memory_pin_* [$inst getName]] } {
+      continue
+    }
+    set pin ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set late [late_clock_arrival $pin]
+    if { $late == "" || $late <= $mean + $::env(ECO_MEMORY_LATE) } {
+      continue
+    }
+    set size [lsearch -exact $::env(ECO_CLOCK_BUFFERS) [[$inst getMaster] getName]]
+    if { $size < 0 || $size >= [llength $::env(ECO_CLOCK_BUFFERS)] - 1 } {
+      continue
+    }
+    set master [lindex $::env(ECO_CLOCK_BUFFERS) [expr { $size + 1 }]]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+    puts $report [format "memory clocks: %s at %.1f ps, %s to %s" [get_full_name $pin] $late [$inst getName] $master]
+  }
+}
+
 set changed [expr { [eco_cells] != $cells_before }]
 
 # ECO_HOLD_MARGIN, where it is a number of ps, repairs hold on the detailed routes to that margin at
