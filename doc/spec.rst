@@ -1232,31 +1232,33 @@ Size at RTL freeze
 ------------------
 
 The requirements estimate 25,000 cells per bank and 18,000 at the top, about
-118,000 in all. Synthesis of the frozen RTL at ``PENDING_LINES = 24`` gives the
-following (runs ``synth-bank-3`` and ``synth-top-5`` in the run table).
+118,000 in all. Synthesis of the RTL at ``PENDING_LINES = 24`` gives the
+following (runs ``synth-bank-4`` and ``synth-top-6`` in the run table).
 
 ==============  ==========  =========  ===========
 Level           Estimate    Cells      Flip-flops
 ==============  ==========  =========  ===========
-bank, each      25,000      14,609     3,866
-top             18,000      51,072     20,274
-whole unit      118,000     109,508
+bank, each      25,000      15,356     3,875
+top             18,000      59,200     24,973
+whole unit      118,000     120,624
 ==============  ==========  =========  ===========
 
 The bank stays below its estimate because its pending-line entries are the only
 part that grows with ``PENDING_LINES``, at about 170 cells each, and 24 entries
-is the top of the accepted range. The top is 2.8 times its estimate, for three
+is the top of the accepted range. The top is 3.3 times its estimate, for four
 reasons. Every queue between the banks and the ports is built from flip-flops
 beside its macros: the four return FIFOs, the far-bank link registers and the
 write-through queue hold about 8,700 flip-flops. The corner-turn buffer of
 segment loads holds two 2,048-bit banks of flip-flops and its lane block register,
 about 5,400 flip-flops and 15,500 cells (``segment_buffer_layouts.rst``), which the
 estimate did not foresee. The store path holds 255 outstanding writes, whose hold
-tables and channel registers take about 1,200 cells. The top is no partition with
+tables and channel registers take about 1,200 cells. The segment buffer's queue of
+128 load commands of 39 bits takes about 4,700 flip-flops and 120 clock gates. The top is no partition with
 a fixed outline, and its L leaves room for the count beside the banks and queue
 macros, so the count does not break the floorplan. The locked cell ceilings are
 twice the estimates, and the size check allows 1.5 times the ceiling, so the top
-is judged against 54,000 cells.
+is judged against 54,000 cells without buffers and ties. Its 58,829 exceed that,
+and the check stands open.
 
 Protocol decisions
 ------------------
