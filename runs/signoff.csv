@@ -45,7 +45,7 @@ vmu_top,bench_sustained_load_mbps_rt131_from_ns,14388
 vmu_top,bench_sustained_load_mbps_rt131_to_ns,15347
 vmu_top,bench_sustained_load_mbps_to_ns,8337
 vmu_top,bench_sustained_store_mbps,25600
-vmu_top,cell_area_um2,16272.8
+vmu_top,cell_area_um2,16273.4
 vmu_top,core_area_um2,121445
 vmu_top,die_area_um2,193293
 vmu_top,excepted_endpoints,106
@@ -53,8 +53,8 @@ vmu_top,exceptions,13
 vmu_top,hold_slack_ns,0.009279
 vmu_top,max_delays_ns,1.25
 vmu_top,period_ns,1.25
-vmu_top,power_mw,258.429
-vmu_top,setup_slack_ns,0.029647
+vmu_top,power_mw,258.444
+vmu_top,setup_slack_ns,0.030136
 vmu_top,synth_cells,59200
 vmu_top,timed_endpoints,107919
-vmu_top,wire_length_um,1.42943e+06
+vmu_top,wire_length_um,1.42945e+06
