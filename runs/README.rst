@@ -83,6 +83,7 @@ route-top-16           vmu_top   ECO           +37       0.00      -2        386
 route-top-17           vmu_top   final         +26       0.00      +10       457       0      \-      \-         ``release_1_3.rst``
 eco-top-15             vmu_top   ECO           +27       0.00      +10       457       0      94,672  84,223     ``release_1_3.rst``
 eco-top-16             vmu_top   ECO           +28       0.00      +10       457       0      94,673  84,223     ``release_1_3.rst``
+eco-top-17             vmu_top   ECO           +24       0.00      +10       457       0      94,673  84,224     ``release_1_3.rst``
 =====================  ========  ============  ========  ========  ========  ========  =====  ======  =========  ==========================
 
 From route-bank-6 and route-top-6 on, the flow times hold at FF with the FF
@@ -100,9 +101,10 @@ both levels, with the cells and area of ``make flow-<level>-figures``.
 route-top-13 to route-top-15 stopped at detailed routing with the violations
 given, route-bank-9 was judged by a sign-off run of slack, electrical and power,
 and route-top-16's row gives its ECO stage's report. The cells and area of
-route-bank-10, eco-top-15 and eco-top-16 leave out fill, taps and decaps. eco-top-15 and eco-top-16 are the ECO stage on route-top-17 at commits
-eb0ad2a and 6d0b6cd; route-bank-10 and eco-top-16 are the layouts of release
-1.3.
+route-bank-10 and eco-top-15 to eco-top-17 leave out fill, taps and decaps.
+eco-top-15, eco-top-16 and eco-top-17 are the ECO stage on route-top-17 at
+commits eb0ad2a, 6d0b6cd and 8af31cf; route-bank-10 and eco-top-17 are the
+layouts of release 1.3.
 
 The picture of the routed bank, ``images/vmu_bank.png``, is drawn from its
 final DEF by ``make flow-vmu_bank-picture``. ``signoff.csv`` holds the main
@@ -248,4 +250,11 @@ signoff-clean-6     both      make signoff in a fresh clone of eb0ad2a,   bank S
                               6d0b6cd                                     clock insertion 591.6 ps fails
 handoff-6           both      make handoff, project build                 145 views; 30 differ from release 1.2's               6d0b6cd  ``release_1_3.rst``
 ci-1-3              both      .ci/run with an empty HOME, fresh clone     exit 0, every step of make ci passed                  6d0b6cd  ``release_1_3.rst``
+slack-top-11        vmu_top   sign-off slack and electrical of            both pass; setup +30.1 ps, hold +9.3 ps               8af31cf  ``release_1_3.rst``
+                              eco-top-17
+check-insertion-10  vmu_top   flat insertion and skew at SS, eco-top-17   586.1 ps, 82.1 ps over 40,434 clock pins              8af31cf  ``release_1_3.rst``
+signoff-clean-7     vmu_top   the clone of signoff-clean-6 brought to     top SIGNOFF OPEN, 27 passed, size open; 20 of 20      8af31cf  ``release_1_3.rst``
+                              8af31cf, the top's sign-off and the own     own checks pass
+                              checks
+handoff-7           both      make handoff, project build                 145 views; 30 differ from release 1.2's               8af31cf  ``release_1_3.rst``
 ==================  ========  ==========================================  ====================================================  =======  ==================================

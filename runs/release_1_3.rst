@@ -14,10 +14,11 @@ routing or by a sign-off run of slack, electrical and power:
 - the corner turn's fill and copy rows of each index hang on one clock net
   before the first hold repair (``CTS_GATE_PAIRS``, ``cts_finish.tcl``);
 - the top's ECO stage gives a root buffer behind a clock gate a repeater for
-  the leaf buffers on its far side, where its net is over the tree's slew target
-  (``top_eco.tcl``).
+  the leaf buffers on its far side, where its net is over the tree's slew target,
+  and a larger pin buffer to each queue memory whose clock arrives more than
+  30 ps after the registers' mean (``top_eco.tcl``, ``FLOW_ECO_MEMORY_LATE``).
 
-The layouts are route-bank-10 and eco-top-16, built by commit 6d0b6cd.
+The layouts are route-bank-10 and eco-top-17, built by commit 8af31cf.
 
 Layouts
 -------
@@ -73,6 +74,15 @@ stage's extraction, the flow's slack is unchanged (setup +23.3 ps, hold +3.1
 ps at FF by its own reading), no hold buffer was added, and detailed routing
 left no violation.
 
+The whole sign-off of eco-top-16 then failed one own check, the flat clock
+insertion, at 591.6 ps against the specification's 590 ps (below). Its three
+latest pins were queue memories' read clocks on one leaf net. With the pin
+buffers of the five memory clocks on that net one size up (eco-top-17), the
+three read clocks came to 584.2, 582.6 and 580.9 ps and the insertion to 586.1
+ps, now set by a register of the far link's request gate (check-insertion-10).
+Slack and electrical passed on it (slack-top-11: setup +30.1 ps, hold +9.3 ps),
+nothing else in the layout changed, and no hold buffer was added.
+
 A rebuild of release 1.2 in a work tree (rebuild-4) gave the comparison at
 global routing: 227 gcell edges over capacity at its end and 5,553 hold
 buffers, where route-top-14 had 1,017 and 7,452.
@@ -98,6 +108,8 @@ route-top-17       fill and copy gates paired                no violation; 5,626
 eco-top-15         ECO stage of route-top-17                 one clock net at 79.2 ps, the own clock-net
                                                              check fails (check-slew-top-1)
 eco-top-16         the far side of that net on a repeater    29.8 and 63.3 ps at its leaves; slack unchanged
+eco-top-17         five memory pin buffers one size up       flat insertion 586.1 ps (check-insertion-10);
+                                                             slack, electrical pass (slack-top-11)
 =================  ========================================  ============================================
 
 Sign-off
@@ -113,13 +125,17 @@ signoff-clean-6     the same clone brought to 6d0b6cd: ``make       vmu_top: SIG
                     signoff-vmu_top THREADS=8``, which rebuilt the  (58,829 logic cells against 54,000); 19 of the
                     ECO stage, then the own checks of ``make        20 own checks pass, clock_insertion fails at
                     signoff``, 03:17 to 04:27 UTC                   591.6 ps against 590 ps
-handoff-6           ``make handoff THREADS=4``, project build at    145 views; against release 1.2's manifest 43
-                    6d0b6cd                                         equal, 72 equal with dates left out, 30 differ
+signoff-clean-7     the same clone brought to 8af31cf: ``make       vmu_top: SIGNOFF OPEN, 27 passed, size open;
+                    signoff-vmu_top THREADS=8``, which rebuilt the  all 20 own checks pass, clock insertion
+                    ECO stage, then the own checks, 04:43 to 05:57  586.1 ps
+                    UTC
+handoff-7           ``make handoff THREADS=4``, project build at    145 views; against release 1.2's manifest 43
+                    8af31cf                                         equal, 72 equal with dates left out, 30 differ
 ci-1-3              ``.ci/run`` with an empty HOME in a fresh       exit 0, every step of ``make ci`` passed, 03:40
                     clone of 6d0b6cd                                to 03:56 UTC
 ==================  ==============================================  ================================================
 
-The closing lines of signoff-clean-6::
+The closing lines of signoff-clean-6 (the bank, and the top on eco-top-16)::
 
     SIGNOFF PASS vmu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     OPEN  size         1 of 2 items passed, 52 s
@@ -134,13 +150,18 @@ The closing lines of signoff-clean-6::
     PASS  goals        4 of 4 items passed, 0 s
     SIGNOFF OPEN vmu_top (not signed off): 27 passed; open: size; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
+signoff-clean-7 on eco-top-17 gave the same items, with ``drc`` in 4,161 s and
+``mutants`` in 3,072 s, and closed with the same verdict::
+
+    SIGNOFF OPEN vmu_top (not signed off): 27 passed; open: size; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
 The bank's part ran on the clone's first commit, eb0ad2a, whose testbench lacks
 ``failed_line_every_entry``, so its mutant check caught 28 of 30 and 17 of 20
 (survivors 16, 26, 91, 106 and 110); with that case the bank's check catches 18
 of 20 (function-bank-2). The top's part ran on 6d0b6cd with both new cases.
 The lock check found nothing to compare in the clone and did not apply.
 
-The own checks, in the order that ``make signoff`` runs them::
+The own checks of signoff-clean-7, in the order that ``make signoff`` runs them::
 
     CHECK slvt_vmu_bank PASS 1.1% SLVT (243 of 21,364 cells, limit 25%)
     CHECK slvt_vmu_top PASS 2.9% SLVT (2,742 of 94,661 cells, limit 25%)
@@ -148,38 +169,39 @@ The own checks, in the order that ``make signoff`` runs them::
     CHECK scan_shift_vmu_bank PASS 2 of 2 chains shift at their length (1937, 1938 flops)
     CHECK scan_shift_vmu_top PASS 12 of 12 chains shift at their length (8296, 8297, 8297, 83, 1937, 1938, 1937, 1938, 1937, 1938, 1937, 1938 flops)
     CHECK clock_layers_vmu_bank PASS 94.2% of 2828 um above the leaf buffers on M5 and M6
-    CHECK clock_layers_vmu_top PASS 96.6% of 39082 um above the leaf buffers on M6 and M7
+    CHECK clock_layers_vmu_top PASS 96.6% of 39084 um above the leaf buffers on M6 and M7
     CHECK floorplan_targets_utilization PASS starting utilization 54.18% (8625 um2 of instances over 15919 um2 of core, target 54% within 0.5)
     CHECK floorplan_targets_channels PASS channels 10.39 um (north arm) and 10.39 um (east arm), limit 12 um
     CHECK flat_timing_pins PASS 3688 of 3688 bank pins met by the top's wires in 4 instances
-    CHECK flat_timing_func_SS PASS setup WNS 23.6 ps, TNS 0.000 ns, worst across a bank boundary 66.1 ps
-    CHECK flat_timing_shift_SS PASS setup WNS 990.1 ps, TNS 0.000 ns, worst across a bank boundary 4165.4 ps
+    CHECK flat_timing_func_SS PASS setup WNS 24.9 ps, TNS 0.000 ns, worst across a bank boundary 66.1 ps
+    CHECK flat_timing_shift_SS PASS setup WNS 990.1 ps, TNS 0.000 ns, worst across a bank boundary 4179.6 ps
     CHECK flat_timing_func_FF PASS hold WNS 9.9 ps, TNS 0.000 ns, worst across a bank boundary 27.3 ps
     CHECK flat_timing_shift_FF PASS hold WNS 9.9 ps, TNS 0.000 ns, worst across a bank boundary 27.3 ps
     CHECK clock_insertion_pins PASS 3688 of 3688 bank pins met by the top's wires in 4 instances
-    CHECK clock_insertion FAIL insertion 591.6 ps, skew 87.7 ps over 40434 clock pins
+    CHECK clock_insertion PASS insertion 586.1 ps, skew 82.2 ps over 40434 clock pins
     CHECK clock_slew_vmu_bank PASS worst clock-net transition 58.7 ps, 0 pins over the limit, 0 over 65 ps
     CHECK clock_slew_vmu_top PASS worst clock-net transition 63.9 ps, 0 pins over the limit, 0 over 65 ps
-    CHECK hold_gap_func PASS 53946 endpoints, lowest hold 9.88 ps (scan), gap -10.49 to +7.18 ps, median +0.00 ps
-    CHECK hold_gap_shift PASS 53960 endpoints, lowest hold 9.88 ps (scan), gap -10.49 to +18.33 ps, median +0.00 ps
+    CHECK hold_gap_func PASS 53946 endpoints, lowest hold 9.88 ps (scan), gap -10.72 to +22.09 ps, median +0.00 ps
+    CHECK hold_gap_shift PASS 53960 endpoints, lowest hold 9.88 ps (scan), gap -10.72 to +22.09 ps, median +0.00 ps
 
-The insertion check's latest pins are three queue memories' read clocks::
+On eco-top-16 (signoff-clean-6) the same checks passed but one::
 
+    CHECK clock_insertion FAIL insertion 591.6 ps, skew 87.7 ps over 40434 clock pins
     latest u_load_queue.g_ram[2].u_ram.u_macro/rclk 591.6 ps, earliest u_bank0/u_return.ret_data[141]$_SDFF_PP0_/CLK 504.0 ps
 
 The tree stage hung five memory clock pins (load data queue memory 2's read
 clock, both clocks of store data queue memories 2 and 3) on one leaf net,
 ``clknet_leaf_60_clk``, 41 ps after the register mean of 482.5 ps at SS, since
-the net above it already fed three memory taps. The next pin is a register of
-the far link's request gate at 586.4 ps. Both ``size`` and ``clock_insertion``
-stand in ``signoff/pending``, so the top is not signed off.
+the net above it already fed three memory taps. eco-top-17 sizes their pin
+buffers up (Layouts above). The size check stands in ``signoff/pending``, so the
+top is not signed off.
 
 Before and after
 ----------------
 
 Release 1.2 is route-bank-7 and eco-top-14 as signed off by
-``signoff-clean-5``; release 1.3 is route-bank-10 and eco-top-16 as signed off
-by ``signoff-clean-6``. Hold buffers, cells and cell area are counted as in the
+``signoff-clean-5``; release 1.3 is route-bank-10 and eco-top-17, judged by
+``signoff-clean-6`` (the bank) and ``signoff-clean-7`` (the top). Hold buffers, cells and cell area are counted as in the
 record of release 1.2, release 1.3's in the project build (``figures-1-3``),
 whose final DEFs and netlists equal the clone's byte for byte.
 
@@ -196,14 +218,14 @@ Hold buffers, rest                             0           0           2,548    
 Hold buffers, all                              1,871       1,813       5,553       5,626
 Hold buffers at the tree stage, all            1,196       1,224       2,441       2,131
 Cells of the final layout                      20,734      21,373      84,970      94,673
-Cell area of the final layout, um2             9,194.0     9,224.0     81,841.5    84,223.0
-Power at TT, mW                                47.682      47.703      257.819     258.429
-Setup at SS with the bank's views, ps          +50.6       +78.3       +41.0       +29.6
-Setup at SS, flat (own check), ps              +45.1       \-          +23.1       +23.6
+Cell area of the final layout, um2             9,194.0     9,224.0     81,841.5    84,223.6
+Power at TT, mW                                47.682      47.703      257.819     258.444
+Setup at SS with the bank's views, ps          +50.6       +78.3       +41.0       +30.1
+Setup at SS, flat (own check), ps              +45.1       \-          +23.1       +24.9
 Hold at FF with the bank's views, ps           +9.6        +10.0       +9.8        +9.3
 Hold at FF, flat (own check), ps               +10.1       \-          +10.1       +9.9
-Clock insertion at SS, flat, ps                282.2       260.3       565.4       591.6
-Clock skew at SS, flat, ps                     63.2        48.9        91.1        87.7
+Clock insertion at SS, flat, ps                282.2       260.3       565.4       586.1
+Clock skew at SS, flat, ps                     63.2        48.9        91.1        82.2
 Clock slew at the registers, TT, ps            36.7        38.2        38.9        34.8
 Worst clock-net transition at SS, ps           58.9        58.7        63.8        63.9
 SLVT share of the final netlist                1.3%        1.1%        2.9%        2.9%
@@ -216,13 +238,13 @@ and check-insertion-9). The top's extra cells are the segment buffer's queue of
 128 load commands. The top's tree has 24,973 register clock pins against
 20,274, and its nominal latency from the ``clk`` port to the banks' clock pins
 rose from 234.6 to 259.1 ps to 268.0 to 289.8 ps; the flat insertion rose from
-565.4 to 591.6 ps, set by the three memory read clocks above. Power rose by 0.61 mW at the top with the queue's flops and clock
-gates, and by 0.02 mW in each bank.
+565.4 to 586.1 ps. Power rose by 0.62 mW at the top with the queue's flops and
+clock gates, and by 0.02 mW in each bank.
 
 Hand-off
 --------
 
-``make handoff`` wrote 145 views in the project build at 6d0b6cd (handoff-6),
+``make handoff`` wrote 145 views in the project build at 8af31cf (handoff-7),
 whose final DEFs equal the clone's, and ``runs/handoff_manifest.txt`` is its
 manifest. Against release 1.2's manifest, 43 views are equal, 72 equal with the
 date fields left out, and 30 differ: the levels' ``grade/grade.mk``, which carry
