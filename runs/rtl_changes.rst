@@ -58,10 +58,10 @@ c18c1fb     each bank's reset from a register beside it         top placement: 5
             a core reset keeps every write taken on one         several W accepted under a low AWREADY. W had waited for
             channel only and sends its other half first         its address, so a slave that raises AWREADY after W got
                                                                 one write every two cycles (23,271 MB/s now)
-1b5bbc6     refill-ahead probes waiting for their grant count   a defect report on release 1.2: probes read lines that the
+1b5bbc6     refill-ahead probes waiting for their grant count   release 1.2: probes read lines that the
             their lead down and are dropped once reached,       access unit had delivered, beyond the distance and after
             beyond the distance or with the unit stopped        ``ra_enable`` = 0 (``rtl_defects.rst``)
-1b5bbc6     segment buffer's read-side queue of 128 load        the same report: load issue stopped at 11 to 14 commands,
+1b5bbc6     segment buffer's read-side queue of 128 load        release 1.2: load issue stopped at 11 to 14 commands,
             commands instead of 8                               not at the 128 slots
 1b5bbc6     a read held in the segment buffer's first stage     the kit's register file model: read data undefined after a
             reads its slot again; the replay head word kept     cycle without a read, so lane blocks came out wrong and

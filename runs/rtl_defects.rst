@@ -110,14 +110,14 @@ commands, so short commands leave it too few lines ahead:
 Lane blocks          Release 1.2     Mended RTL
 ===================  ==============  ==============
 1                    3,532 MB/s      21,098 MB/s
-4                    11,973 MB/s     24,363 MB/s
-5                    \-              25,600 MB/s
-8                    22,263 MB/s     25,600 MB/s
+4                    11,970 MB/s     24,363 MB/s
+5                    14,584 MB/s     25,600 MB/s
+8                    22,358 MB/s     25,600 MB/s
 16                   25,600 MB/s     25,600 MB/s
 ===================  ==============  ==============
 
-The release 1.2 column is the defect report's measurement at the same settings,
-not rerun here. The workload run now also measures the store stream against a
+The release 1.2 column was measured with the same testbench on the release 1.2
+RTL (339ba32) and its holding memory models. The workload run now also measures the store stream against a
 memory that accepts each write's address no earlier than the cycle after its
 data: 23,271 MB/s (``store_mbps_address_after_data``).
 
