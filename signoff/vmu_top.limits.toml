@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+# the requirements fix about 118,000 cells in all and only estimate the levels; the top holds a load
+# command for every load data queue slot, and the banks stay below their estimate
+cells = 40000
 
 [limits]
 ir_drop_pct = 1.0
