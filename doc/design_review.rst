@@ -421,7 +421,7 @@ Makefile. The results of these tests are kept with the run records.
        while the next group fills. A direct multiplexer gives each lane byte
        about 100 sources over the formats, about 17,000 cells with the storage
        near 21,000, against a margin of 12,700 cells below the top's size check
-       of 54,000, before the store path's additions.
+       as it then stood, 54,000, before the store path's additions.
      - serious
      - Four layouts were counted before the RTL was written, and the cheapest
        was built: rows rotated at fill, a row per byte column at drain, a

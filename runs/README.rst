@@ -257,4 +257,12 @@ signoff-clean-7     vmu_top   the clone of signoff-clean-6 brought to     top SI
                               8af31cf, the top's sign-off and the own     own checks pass
                               checks
 handoff-7           both      make handoff, project build                 145 views; 30 differ from release 1.2's               8af31cf  ``release_1_3.rst``
+signoff-clean-8     both      make signoff in a fresh clone of e09435e,   bank SIGNOFF PASS, 28 passed; top SIGNOFF FAIL on     e09435e  ``release_1_3.rst``
+                              the top's size ceiling at 40,000            size alone: 58,829 cells pass, nothing under the
+                                                                          pending row
+signoff-clean-9     both      make signoff in a fresh clone of 0617dd7,   bank SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29    0617dd7  ``release_1_3.rst``
+                              size row removed from signoff/pending       passed; 20 of 20 own checks pass
+release-bank-5      vmu_bank  signoff run --release, clone of             SIGNOFF PASS, 29 passed, record 31 of 31              0617dd7  ``release_1_3.rst``
+                              signoff-clean-8 brought to 0617dd7
+release-top-5       vmu_top   the same after release-bank-5               SIGNOFF PASS, 30 passed, record 32 of 32              0617dd7  ``release_1_3.rst``
 ==================  ========  ==========================================  ====================================================  =======  ==================================

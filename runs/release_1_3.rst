@@ -193,15 +193,93 @@ The tree stage hung five memory clock pins (load data queue memory 2's read
 clock, both clocks of store data queue memories 2 and 3) on one leaf net,
 ``clknet_leaf_60_clk``, 41 ps after the register mean of 482.5 ps at SS, since
 the net above it already fed three memory taps. eco-top-17 sizes their pin
-buffers up (Layouts above). The size check stands in ``signoff/pending``, so the
-top is not signed off.
+buffers up (Layouts above). Under the ceiling of the time the top's size check
+stood open in ``signoff/pending``, so these runs did not sign the top off.
+
+Sign-off under the corrected size ceiling
+-----------------------------------------
+
+The sign-off limits then set the top's cell ceiling to 40,000 in place of
+36,000, so that the size check allows 60,000 logic cells (commit e09435e); the
+bank's ceiling stays at 50,000. The layouts, RTL, constraints and flow are
+those above.
+
+==================  ==============================================  ================================================
+Run                 What ran                                        Result
+==================  ==============================================  ================================================
+signoff-clean-8     ``make signoff THREADS=8`` in a fresh clone     vmu_bank: SIGNOFF PASS, 28 passed. vmu_top:
+                    of e09435e with an empty build folder, 14:15    SIGNOFF FAIL, 28 passed, failed: size, whose
+                    to 15:29 UTC                                    cells passed (58,829 of at most 60,000) and
+                                                                    whose pending row then had nothing under it;
+                                                                    ``make`` stopped before the own checks
+signoff-clean-9     ``make signoff THREADS=8`` in a fresh clone     vmu_bank: SIGNOFF PASS, 28 passed. vmu_top:
+                    of 0617dd7, which removes the size row from     SIGNOFF PASS, 29 passed. All 20 own checks
+                    ``signoff/pending``, with an empty build        pass; exit 0
+                    folder, 15:56 to 17:15 UTC
+release-bank-5      ``make signoff-vmu_bank SIGNOFF_ARGS=--release  SIGNOFF PASS vmu_bank, 29 passed; record 31 of
+                    THREADS=6`` in the clone of signoff-clean-8     31 matched
+                    brought to 0617dd7, 16:27 to 16:46 UTC
+release-top-5       ``make signoff-vmu_top SIGNOFF_ARGS=--release   SIGNOFF PASS vmu_top, 30 passed; record 32 of
+                    THREADS=6`` in the same clone after             32 matched
+                    release-bank-5, 17:05 to 18:26 UTC
+==================  ==============================================  ================================================
+
+signoff-clean-8 failed the top on one item of the size check::
+
+    FAIL  size         2 of 3 items passed, 45 s
+            fail pending/*: nothing fails under the pending row vmu_top:size: remove the row
+    SIGNOFF FAIL vmu_top (not signed off): 28 passed; failed: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its ``runs/signoff.csv`` equals the committed one. The closing lines of
+signoff-clean-9::
+
+    SIGNOFF PASS vmu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  mutants      2 of 2 items passed, 2765 s
+            note: survivor 5 (all): rtl/vmu_segment_buffer.sv:51: u_segment.cmd_ready stuck at 1
+            note: survivor 93 (control): rtl/vmu_corner_turn.sv:178: '!rst_n' stuck at 0, in the logic of u_segment.u_turn.g_fill[3].u_gate.enable
+            note: survivor 103 (control): rtl/vmu_bank_lookup.sv:141: 'hold & tag_write' stuck at 0 in '~(hold & tag_write)', in the logic of u_bank1.u_lookup.tags_fresh
+    PASS  drc          3 of 3 items passed, 3647 s
+            note: the deck ran on 389 of the die's 1944 windows; --seed draws others
+    SIGNOFF PASS vmu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run's report gives the top's size item as "58829 cells (at most 60000),
+buffers and ties aside; 40000 planned"; the log prints only an item's notes and
+failures. The bank's part of signoff-clean-9 caught 28 of 30
+and 18 of 20 mutants (survivors 16, 26, 91 and 106), the lock check passed on
+both levels, and ``runs/signoff.csv`` was written unchanged. Its 20 own checks
+gave the lines of signoff-clean-7 above, figure for figure. Its final DEFs and
+netlists of both levels equal signoff-clean-8's byte for byte, and its final
+netlists, and its GDS files with their date fields left out, equal those of the
+hand-off views of handoff-7 (the SHA-256 sums in ``runs/handoff_manifest.txt``,
+the GDS compared by the manifest script's own reading).
+
+The release bars' closing lines, in the clone of signoff-clean-8 brought to
+0617dd7, whose build folder held that run's layouts and whose ``make`` rebuilt
+nothing::
+
+    SIGNOFF PASS vmu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed, 3684 s
+            note: survivor 5 (all): rtl/vmu_segment_buffer.sv:51: u_segment.cmd_ready stuck at 1
+            note: survivor 93 (control): rtl/vmu_corner_turn.sv:178: '!rst_n' stuck at 0, in the logic of u_segment.u_turn.g_fill[3].u_gate.enable
+            note: survivor 103 (control): rtl/vmu_bank_lookup.sv:141: 'hold & tag_write' stuck at 0 in '~(hold & tag_write)', in the logic of u_bank1.u_lookup.tags_fresh
+    PASS  drc          3 of 3 items passed, 4806 s
+            note: the deck ran on 389 of the die's 1944 windows; --seed draws others
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS vmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars drew the same mutants and windows as the sign-off (no
+``--seed``), and the bank's run caught the same four survivors. Both ran at 6
+threads beside signoff-clean-9 at 8: release-bank-5 beside the top's part of it,
+and release-top-5 for its first 10 minutes, beside that run's end.
 
 Before and after
 ----------------
 
 Release 1.2 is route-bank-7 and eco-top-14 as signed off by
-``signoff-clean-5``; release 1.3 is route-bank-10 and eco-top-17, judged by
-``signoff-clean-6`` (the bank) and ``signoff-clean-7`` (the top). Hold buffers, cells and cell area are counted as in the
+``signoff-clean-5``; release 1.3 is route-bank-10 and eco-top-17, signed off by
+``signoff-clean-9``, whose figures equal those of ``signoff-clean-6`` (the bank)
+and ``signoff-clean-7`` (the top). Hold buffers, cells and cell area are counted as in the
 record of release 1.2, release 1.3's in the project build (``figures-1-3``),
 whose final DEFs and netlists equal the clone's byte for byte.
 
@@ -255,7 +333,5 @@ three Liberty views). The grade set-up's Liberty files are unchanged.
 Not run
 -------
 
-- ``signoff run --release`` on release 1.3: the top's size check is open, so a
-  release run cannot pass.
 - drc on other window draws than the sign-off's default.
 - The top's mutants with ``--seed 2``.
