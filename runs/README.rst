@@ -265,4 +265,5 @@ signoff-clean-9     both      make signoff in a fresh clone of 0617dd7,   bank S
 release-bank-5      vmu_bank  signoff run --release, clone of             SIGNOFF PASS, 29 passed, record 31 of 31              0617dd7  ``release_1_3.rst``
                               signoff-clean-8 brought to 0617dd7
 release-top-5       vmu_top   the same after release-bank-5               SIGNOFF PASS, 30 passed, record 32 of 32              0617dd7  ``release_1_3.rst``
+ci-1-4              both      .ci/run with an empty HOME, fresh clone     exit 0, every step of make ci passed                  8782c5f  ``release_1_3.rst``
 ==================  ========  ==========================================  ====================================================  =======  ==================================

@@ -222,6 +222,9 @@ release-bank-5      ``make signoff-vmu_bank SIGNOFF_ARGS=--release  SIGNOFF PASS
 release-top-5       ``make signoff-vmu_top SIGNOFF_ARGS=--release   SIGNOFF PASS vmu_top, 30 passed; record 32 of
                     THREADS=6`` in the same clone after             32 matched
                     release-bank-5, 17:05 to 18:26 UTC
+ci-1-4              ``.ci/run`` with an empty HOME in a fresh       exit 0, every step of ``make ci`` passed, 18:37
+                    clone of 8782c5f, whose changes after           to 18:51 UTC
+                    0617dd7 are documents alone
 ==================  ==============================================  ================================================
 
 signoff-clean-8 failed the top on one item of the size check::

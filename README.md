@@ -106,7 +106,7 @@ each run's record):
 | `release-bank-5`, `release-top-5` | 0617dd7, a second fresh clone (that of `signoff-clean-8`, made at e09435e), `make signoff-<level> SIGNOFF_ARGS=--release` |
 | `figures-1-3`, `handoff-7` | 8af31cf, project build |
 | `check-insertion-9` | 34548d4, project build, on route-bank-10 |
-| `ci-1-3` | 6d0b6cd, `.ci/run` in a fresh clone with an empty HOME |
+| `ci-1-4` | 8782c5f, `.ci/run` in a fresh clone with an empty HOME |
 | `synth-bank-4`, `synth-top-6` | f89bc44 and later, whose RTL and synthesis inputs are unchanged up to 6d0b6cd |
 
 ## Known shortfalls
